@@ -1,0 +1,108 @@
+.. ==========================================================================
+.. microarchitecture.rst : Joigny-TE units and their interfaces
+.. ==========================================================================
+
+===============================
+Joigny-TE microarchitecture
+===============================
+
+1 Units
+=======
+
+The block is built from the units below, in data-flow order. Each is one
+module in its own file under ``rtl/``. SRAMs, clock gates, clock muxes and
+synchronizers sit behind the wrappers ``te_fifo_ram``, ``te_clock_gate``,
+``te_clock_mux`` and ``te_sync``.
+
+==================  ===========  ==================================================
+Module              Clock        Work
+==================  ===========  ==================================================
+te_retire           core_clk     C1 input registers, C2 live mask, discontinuities,
+                                 segments and size sums
+te_lane_pc          core_clk     C3 address recurrence and segment bases, C4 lane
+                                 addresses, C5 copies for the comparator groups
+te_filter           core_clk     C6 comparison, C7 traced mask and bundle record
+te_comparator       core_clk     one range comparator against eight lanes
+te_context          core_clk     context register and change detection
+te_sync_sched       core_clk,    sync due, byte count, timestamp and syncreq capture
+                    atb_clk
+te_packetizer       core_clk     C8 packets and lengths, overflow restart
+te_byte_queue       core_clk     C9 offsets, C10 steering, 80-byte queue,
+                                 transfer register
+te_packer           enc_clk      E1 capture, E2 rotation and masked write, drop,
+                                 partial-word close
+te_fifo             enc_clk,     pointers, bank clock gates, read side, flush and
+                    atb_clk      idle time-out
+te_fifo_ram         enc_clk,     one ``fakeregfile_128x64``
+                    atb_clk
+te_atb              atb_clk      ATB master with two-entry output buffer
+te_ahb              hclk         AHB-Lite slave
+te_regs             hclk         register file
+te_shadow           core_clk     shadow copy handshake
+te_clkgen           core_clk     phase counter, alignment, clock muxes, clk_phase
+te_rstgen           core_clk,    reset distribution
+                    enc_clk
+==================  ===========  ==================================================
+
+2 Interfaces between unit groups
+================================
+
+The groups meet at the signals below. Structures are defined in ``te_pkg``.
+
+2.1 Front end to packetizer (core_clk, end of C7)
+-------------------------------------------------
+
+=================  =====  ============================================================
+Signal             Bits   Meaning
+=================  =====  ============================================================
+bundle_c7          struct ``te_bundle_t``, one per core_clk cycle
+reset_c7_n         1      ``core_rst_n`` delayed along with the bundle, active low
+protocol_error     1      sticky protocol error (``STATUS.ERROR``), core_clk
+=================  =====  ============================================================
+
+``bundle_c7.live`` is 0 for a bundle with no valid lane or one dropped for a
+protocol error. ``known`` and ``enabled`` are the values that the filter used
+for this bundle, so ``traced`` is zero when either is 0.
+
+2.2 Packetizer to packer (core_clk to enc_clk)
+----------------------------------------------
+
+The transfer register has two halves of 16 bytes. In a core_clk cycle with
+``phase_advance`` high the queue writes half 0 when ``phase[0]`` is 1 and
+half 1 when ``phase[0]`` is 0, with its count set to the bytes released
+(0 to 16). The enc_clk edge captures both halves, half 0 first in stream
+order.
+
+===================  =======  ========================================================
+Signal               Bits     Meaning
+===================  =======  ========================================================
+xfer_data            256      byte k of half h on bits 128h+8k+7 : 128h+8k
+xfer_count           2 x 5    bytes valid in each half, from byte 0
+xfer_mark            2        half h holds the first byte of a RESTART slot
+xfer_mark_pos        2 x 4    position of that byte in the half
+stream_idle          1        queue, C8 to C10 and transfer register hold no byte
+===================  =======  ========================================================
+
+2.3 Packer and FIFO to packetizer (enc_clk to core_clk)
+-------------------------------------------------------
+
+===================  =====  ==========================================================
+Signal               Bits   Meaning
+===================  =====  ==========================================================
+fifo_free_bytes      15     free bytes in the FIFO, after the last write, enc_clk
+fifo_drop            1      the packer is dropping bytes until a RESTART mark
+===================  =====  ==========================================================
+
+2.4 Clocks and resets
+---------------------
+
+===================  =====  ==========================================================
+Signal               Bits   Meaning
+===================  =====  ==========================================================
+enc_clk, atb_clk     1      divided clocks from ``te_clkgen``
+phase                2      phase counter, core_clk register
+phase_advance        1      the next core_clk edge advances the counter
+enc_core_rst_n       1      ``core_rst_n`` registered for the enc_clk logic
+shadow_rst_n         1      ``ahb_rst_n`` through ``te_sync`` into core_clk
+config               struct ``te_config_t`` from the shadows, core_clk
+===================  =====  ==========================================================
