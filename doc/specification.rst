@@ -82,7 +82,7 @@ states that this edge must load phase 0.
   enc_clk and one atb_clk cycle and never shortens one.
 * A second pulse during a hold is ignored.
 
-While the counter holds, the byte queue releases no bytes (section 6.3), so
+While the counter holds, the byte queue releases no bytes (section 6.5), so
 each half of the transfer register is written once per enc_clk capture.
 
 The phase is undefined until the first pulse. The cluster clock controller
@@ -90,6 +90,8 @@ gives one during the power-on reset.
 
 2.3 Modes
 ---------
+
+The block has the three modes below.
 
 ==========  ==============  ============  ==========================================
 Mode        ``scan_mode``   ``scan_en``   Clocking
@@ -144,11 +146,90 @@ ahb_rst_n      hclk        8 hclk cycles             Returns the registers to th
 ``core_rst_n`` and ``atb_rst_n`` low together clear both FIFO pointers.
 No port accepts a transfer while the logic behind it is in reset.
 
+3.2 Minimum reset lengths
+-------------------------
+
+Each minimum length in section 3.1 covers every clock, pipeline stage and
+handshake that its reset must clear, with the spare cycles shown. The terms
+below are counted in the clock of the reset. A phase hold from ``clk_align``
+can fall inside a reset, and it is counted once where it lengthens the path.
+
+``core_rst_n`` clears the core_clk pipeline and the enc_clk packer, and the
+STATUS bits that it clears are read on hclk. The terms are listed below.
+
+=================================================================  ============
+Term                                                               core_clk
+=================================================================  ============
+Reset carried down C1 to C10 with the data                         10
+Byte queue and transfer register cleared                           1
+Packer samples the reset at its next enc_clk edge                  2
+One phase hold during the reset                                    3
+Packer E1 and E2 cleared, partial word closed with PAD             4
+Closed word counted on the read side, free space on the core side  2
+Pipeline total                                                     22
+STATUS bits seen cleared on hclk (4 hclk cycles)                   32
+Minimum length                                                     32
+=================================================================  ============
+
+The hclk term sets the length. The cleared ``STATUS.OVERFLOWED`` crosses into
+hclk through a two-stage ``te_sync``, which needs two hclk cycles and one more
+for the unknown phase between the clocks, and one further cycle covers the
+data phase of a read. Four hclk cycles are 20 ns, which is 32 core_clk
+cycles, so a read after the release never returns a value from before the
+reset. The pipeline needs 22 cycles and has 10 to spare.
+
+``atb_rst_n`` clears the ATB master and the read side, and the write side
+must see it long enough to drop what is in flight and to note the overflow
+restart. The terms are listed below.
+
+=================================================================  ============
+Term                                                               atb_clk
+=================================================================  ============
+ATB master, output buffer, flush state and sync request register   1
+SRAM read issued before the reset, discarded from the buffer       1
+Write side sees the reset, E1 and E2 written or dropped            2
+Read pointer takes the write pointer of the last write             1
+Overflow restart noted on the core side                            1
+Total                                                              6
+Minimum length                                                     8
+=================================================================  ============
+
+The write side learns of the reset through an enc_clk register and then
+needs two enc_clk cycles for the bytes already in E1 and E2, three enc_clk
+cycles in all, which round up to two atb_clk cycles. The read side sees each
+write one enc_clk cycle late (section 7.2), so the read pointer follows the
+write pointer one atb_clk cycle after the last write. Eight cycles leave two
+to spare. Because a hold only lengthens an atb_clk cycle, these counts hold
+through an alignment.
+
+``ahb_rst_n`` clears the slave, the registers and both ends of the shadow
+handshake. The terms are listed below.
+
+=================================================================  ============
+Term                                                               hclk
+=================================================================  ============
+Slave, registers and the hclk end of the handshake                 1
+Reset through ``te_sync`` into core_clk, core end and shadows      1
+Acknowledge synchronizer refilled from the cleared core end        3
+Total                                                              5
+Minimum length                                                     8
+=================================================================  ============
+
+The core end takes the reset after two synchronizer stages, one cycle for
+the unknown phase and one edge to clear, four core_clk cycles or 2.5 ns,
+which is within one hclk cycle. An acknowledge toggle can be in flight when
+the reset starts, so the two-stage acknowledge synchronizer on hclk must
+then sample the cleared core end for two cycles plus one for the unknown
+phase before the slave may leave reset. Eight cycles leave three to spare.
+The hclk copies of ``STATUS.ERROR`` and ``STATUS.OVERFLOWED`` are refilled in
+the same three cycles.
+
 4 Ports
 =======
 
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 4 fF. Budgets
-count from the mean clock arrival at the port registers.
+count from the mean clock arrival at the port registers. The interfaces are
+listed below with their clocks, budgets and edges.
 
 ==============  =================================================  ========  =================  =================
 Interface       Ports                                              Clock     Budget             Edge
@@ -165,6 +246,8 @@ Test            ``scan_mode``, ``scan_en``, ``scan_in``,           shift     2.0
 
 4.1 Port list
 -------------
+
+Every port of ``joigny_te`` is listed below.
 
 ==================  =====  =====  =========================================================
 Port                Dir    Width  Function
@@ -225,6 +308,7 @@ scan_out            out    8      Scan chain outputs
 A lane i is valid when ``rt_valid[i]`` is 1. Valid lanes form a prefix from
 lane 0; a lane after the first invalid one is ignored. The instruction of a
 lane is 4 bytes long when ``rt_size[i]`` is 1 and 2 bytes long otherwise.
+When ``rt_isa`` is 0 every lane is 4 bytes long and ``rt_size`` is ignored.
 
 A valid lane is a *discontinuity* when its exception code is non-zero, or when
 its class is not 0 and ``rt_taken[i]`` is 1. A lane with a non-zero exception
@@ -249,7 +333,8 @@ the target of lane i if lane i is a discontinuity, else the address of lane i
 plus its size. Addresses wrap at 2^64.
 
 A bundle with ``rt_restart`` set and no valid lane sets the address of lane 0
-of the next bundle to ``rt_target0``.
+of the next bundle to ``rt_target0`` and clears ``STATUS.ERROR``. The next
+bundle with a live lane is then sent with TRACE_ON (or SYNC).
 
 5.3 Protocol errors
 -------------------
@@ -258,8 +343,9 @@ A bundle with more live discontinuities than it has targets (three, or two in
 a restart bundle) is a protocol error. The encoder then sets ``STATUS.ERROR``,
 traces nothing of that bundle and holds the address unknown. While the
 address is unknown no bundle is traced. The next bundle with ``rt_restart``
-set clears ``STATUS.ERROR`` and makes the address known again. The address is
-also unknown after ``core_rst_n``.
+set clears ``STATUS.ERROR`` and makes the address known again, unless that
+bundle is itself a protocol error. The address is also unknown after
+``core_rst_n``, which clears ``STATUS.ERROR``.
 
 5.4 Context
 -----------
@@ -316,25 +402,28 @@ EXCEPTION   the last live lane is an exception lane
 6.3 Packet formats
 ------------------
 
-Multi-byte fields are little-endian. The header byte names the packet.
+Multi-byte fields are little-endian. The header byte names the packet. The
+packets are listed below.
 
-================  ===========  ======  ======================================================
-Packet            Header       Bytes   Payload
-================  ===========  ======  ======================================================
-ALIGN             0x00 x 12,   13      none
+================  ============  ======  ======================================================
+Packet            Header        Bytes   Payload
+================  ============  ======  ======================================================
+ALIGN             0x00 x 12,    13      none
                   then 0x80
-OVERFLOW          0x02         1       none
-SYNC              0x03         22      address (8), context (5), timestamp (8)
-CONTEXT           0x04         6       context (5)
-EXCEPTION         0x05         2       exception code of the last live lane (bits 5:0)
-BLOCK             0x10 to 0x1F 3 or 4  see below
-TARGET            0x20 + n-1   1 + n   low n bytes of the target, n = 1 to 8
-TRACE_ON          0x28 + n-1   1 + n   low n bytes of the address of lane 0, n = 1 to 8
-PAD               0xFF         1       none
-================  ===========  ======  ======================================================
+OVERFLOW          0x02          1       none
+SYNC              0x03          22      address (8), context (5), timestamp (8)
+CONTEXT           0x04          6       context (5)
+EXCEPTION         0x05          2       exception code of the last live lane (bits 5:0)
+BLOCK             0x10 to 0x1F  3 or 4  see below
+TARGET            0x20 + n-1    1 + n   low n bytes of the target, n = 1 to 8
+TRACE_ON          0x28 + n-1    1 + n   low n bytes of the address of lane 0, n = 1 to 8
+PAD               0xFF          1       none
+================  ============  ======  ======================================================
 
 Context field (5 bytes): VMID in bytes 0 and 1, ASID in bytes 2 and 3, and
-byte 4 holds EL in bits 1:0, SS in bits 3:2 and ISA in bit 4 (bits 7:5 are 0).
+byte 4 holds EL in bits 1:0, SS in bits 3:2, ISA in bit 4 and a constant 1 in
+bit 5 (bits 7:6 are 0). The constant bit keeps byte 4 from ever reading 0x00
+or 0x80.
 
 BLOCK: header ``0x10 | ISA << 3 | (live lanes - 1)``. Byte 1 is the traced
 mask (bit i for lane i). Byte 2 is the discontinuity mask of the live lanes.
@@ -350,11 +439,14 @@ one bundle, TRACE_ON is compressed first, then TARGET0, then TARGET1, each
 against the reference left by the one before. After ALIGN the reference is
 unknown until the next SYNC.
 
-The ALIGN sequence never occurs inside packet data, because every header
-other than ALIGN's is non-zero and no payload field is longer than eight
-bytes. A decoder recognizes twelve 0x00 bytes followed by 0x80 in any state,
-drops a packet that it had not finished, and parses on from the byte after
-0x80. PAD is ignored wherever a header is expected.
+The ALIGN sequence never occurs inside packet data. Every header other than
+ALIGN's is non-zero and never 0x80, and every payload run of zero bytes is at
+most eight bytes long, except the address and the first four context bytes of
+SYNC, which are followed by context byte 4 (never 0x80). A decoder recognizes
+twelve 0x00 bytes followed by 0x80 in any state, drops every packet that the
+ALIGN overlaps, and parses on from the byte after 0x80. PAD is ignored
+wherever a header is expected. A decoder that starts, or starts again after
+``atb_rst_n``, ignores every byte before the first ALIGN.
 
 6.4 Synchronization
 -------------------
@@ -398,7 +490,8 @@ not fit is dropped, and the stream restarts as after an overflow (section 8).
 The FIFO holds 1,024 words of 16 bytes in sixteen ``fakeregfile_128x64``
 macros behind the ``te_fifo_ram`` wrapper. Two macros form one 128-bit bank
 (bytes 0 to 7 in the first, 8 to 15 in the second). Word w lies in bank
-w mod 8, row w / 8. The write pointer counts bytes (14 bits, one wrap bit).
+w mod 8, row w / 8. The write pointer counts bytes in 15 bits, 14 address
+bits and a wrap bit.
 
 7.2 Write side
 --------------
@@ -424,7 +517,11 @@ makes it complete. The write side closes a partial word in these cases:
 
 * the read side asks for it after a flush request or an idle time-out, and no
   byte is in flight between the queue and the SRAM,
-* ``core_rst_n`` is asserted.
+* ``core_rst_n`` is asserted. The write side first writes ALIGN right after
+  the last byte written and then fills the rest of that word with PAD, so that
+  a packet cut by the reset is dropped by the decoder. If fewer than 13 bytes
+  are free it writes nothing and drops bytes until the next RESTART mark,
+  whose ALIGN then follows the cut packet directly.
 
 The read side asks for a close when the FIFO holds no complete word and a
 partial word exists, and either ``atb_afvalid`` is high or the FIFO has been
@@ -454,7 +551,7 @@ and SYNC.
 Registers are 32 bits, at word addresses on the AHB-Lite slave. Only word
 accesses (``ahb_size`` = 2) are accepted; any other size gets an ERROR
 response. Unused addresses read 0 and ignore writes. Reads return the
-hclk-side values.
+hclk-side values. The register map is given below.
 
 ==========  ================  ======  =======  ===========================================
 Address     Register          Access  Reset    Fields
@@ -475,6 +572,8 @@ Address     Register          Access  Reset    Fields
 ==========  ================  ======  =======  ===========================================
 
 Comparator registers above ``ADDR_COMPARATORS`` read 0 and ignore writes.
+Each register write is copied on its own, so a comparator must be disabled
+while its bounds are rewritten.
 
 9.1 Shadow copy
 ---------------
@@ -498,16 +597,16 @@ The stages from the retire pins to the SRAM write are listed below.
 Stage      Work                                                           core_clk
 =========  =============================================================  ==========
 C1         Input registers                                                1
-C2         Live mask, discontinuities, segment of each lane, size sums   1
+C2         Live mask, discontinuities, segment of each lane, size sums    1
 C3         Address recurrence and the three segment bases                 1
 C4         Lane addresses                                                 1
 C5         Address copies beside the four comparator groups               1
-C6, C7     Comparison, then the traced mask                              2
+C6, C7     Comparison, then the traced mask                               2
 C8         Packets and their lengths                                      1
 C9, C10    Slot offsets, then byte steering into the queue                2
 Queue      Wait in the queue, 80 bytes at 16 a cycle                      at most 5
-E1, E2     Transfer capture, rotation, masked SRAM write                   at most 4
-Total                                                                      at most 19
+E1, E2     Transfer capture, rotation, masked SRAM write                  at most 4
+Total                                                                     at most 19
 =========  =============================================================  ==========
 
 The bound of 20 core_clk cycles holds with the phase counter running. A
@@ -522,9 +621,359 @@ register straight to a register. hclk crossings use ``te_sync``
 two-flip-flop synchronizers, and the shadows are a qualified crossing behind
 the request synchronizer. No multicycle path is used.
 
+11.1 Synchronous family
+-----------------------
+
+Every crossing among core_clk, enc_clk and atb_clk leaves a register and
+enters a register with no logic between them. The setup check of such a path
+falls between the nearest pair of edges, one core_clk period, and the hold
+check falls on the common edge, so every crossing closes like a core_clk
+stage and needs no exception. A value that one domain uses in logic is first
+captured by a register of that domain. The crossings are listed below.
+
+=====================  =====================  ===========================================
+From                   To                     Signals
+=====================  =====================  ===========================================
+core_clk               enc_clk                transfer register halves with counts and
+                                              marks, ``stream_idle``, ``enc_core_rst_n``
+enc_clk                core_clk               ``fifo_free_bytes``, ``fifo_drop``
+enc_clk                atb_clk                complete-word count, write byte pointer,
+                                              close done
+atb_clk                enc_clk                read pointer, close request, ATB reset
+enc_clk (SRAM wclk)    atb_clk (SRAM rclk)    FIFO rows, read one enc_clk cycle or more
+                                              after their last write
+atb_clk                core_clk               timestamp, sync request
+core_clk               atb_clk                ``ATB_ID`` and ``IDLE_TIMEOUT`` shadows
+=====================  =====================  ===========================================
+
+No multicycle path is used, so the routed block reports no excepted path
+among the synchronous family. It reports the skew measured at the crossing
+registers and at the SRAM clock pins against the 60 ps of section 14.
+
+11.2 hclk crossings
+-------------------
+
+hclk is asynchronous to the family. Each single-bit crossing passes a
+two-stage ``te_sync``, and the configuration passes as a qualified crossing.
+The crossings are listed below.
+
+=====================  =====================  ===========================================
+From                   To                     Crossing
+=====================  =====================  ===========================================
+hclk                   core_clk               copy request toggle, ``te_sync``
+hclk                   core_clk               registers into shadows, qualified by the
+                                              synchronized request
+port ``ahb_rst_n``     core_clk               ``shadow_rst_n``, ``te_sync``
+port ``atb_rst_n``     core_clk               reset state for the alignment of section
+                                              2.2, ``te_sync``
+core_clk               hclk                   copy acknowledge toggle, ``te_sync``
+core_clk               hclk                   ``STATUS.ERROR`` and ``STATUS.OVERFLOWED``,
+                                              one ``te_sync`` each
+=====================  =====================  ===========================================
+
+The hclk registers do not change from the request toggle until the
+acknowledge returns, and the core side samples them at least two core_clk
+edges after the toggle. The paths into the first synchronizer stages and
+into the shadows are constrained by a data-path maximum delay of one
+core_clk period (625 ps) instead of a false path, and hold is not checked
+between the unrelated edges. This bound keeps the qualified data settled one
+cycle before the copy and keeps each synchronizer input short. A reset port
+that feeds a ``te_sync`` on core_clk has its port budget added to the bound,
+because its delay counts from the edge of its own clock outside the block.
+
+``atb_rst_n`` belongs to the family, but the alignment must see it while
+atb_clk has no defined phase, so that one use passes a ``te_sync`` on
+core_clk. Timed as an atb_clk input, its 1.0 ns budget could never meet a
+core_clk capture, so it takes the same bound as ``ahb_rst_n``. Apart from
+the test ports, which are timed in the test modes only, these bounds are the
+only timing exceptions of the block, and each carries its reason in the
+constraints.
+
+11.3 Crossings in capture
+-------------------------
+
+In capture mode ``te_clock_mux`` feeds core_clk to the enc_clk and atb_clk
+trees, so each crossing of section 11.1 becomes a path within core_clk
+between two branches that were balanced for the divided clocks. The
+divider flip-flop is bypassed, so the divided branches arrive earlier than
+in func. Hold on these paths is closed in capture mode at the slow and fast
+corners, like func.
+
 12 Test
 =======
 
 Every functional register is a scan flip-flop. The seven chains of the
 synchronous family and the one chain of hclk never mix clock trees.
 Synchronizer flip-flops are kept off the chains.
+
+12.1 Scan chains
+----------------
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays on one
+clock tree, so no lockup latch is needed, and the chains of one tree are
+balanced in length. The first split of the seven family chains follows the
+share of flip-flops on each tree, and scan insertion sets the final split and
+the lengths. The assignment is listed below.
+
+=======  =============  ====================================================
+Chain    Tree           Logic
+=======  =============  ====================================================
+0 to 4   core_clk       encoder pipeline, queue, shadows, clock generation
+5        enc_clk        packer and FIFO write side
+6        atb_clk        FIFO read side, ATB master, timestamp capture
+7        hclk           AHB-Lite slave and registers
+=======  =============  ====================================================
+
+The SRAM macros are not on any chain. No chain ends on the first stage of a
+synchronizer.
+
+12.2 Test modes
+---------------
+
+Shift and capture use the clocks of section 2.3. The checks of each mode are
+listed below.
+
+=========  ============  ==========  ============================================
+Mode       scan_mode     scan_en     Timed
+=========  ============  ==========  ============================================
+func       0             0           setup at SS, hold at SS and FF
+shift      1             1           chain paths, setup and hold at SS and FF
+capture    1             0           setup at SS at 200 MHz, hold at SS and FF
+=========  ============  ==========  ============================================
+
+In shift every core_clk edge moves chains 0 to 6 by one flip-flop and every
+hclk edge moves chain 7. Capture applies one edge with ``scan_en`` low. The
+test ports have 2.0 ns, 40% of the shift period, in and out.
+
+13 Floorplan
+============
+
+The sizes in this section are first estimates from the planned synthesis
+area. The placed and routed figures of the flow replace them.
+
+13.1 Outline
+------------
+
+The outline is a 2:1 rectangle of width W and height H with its northeast
+corner removed, 0.4 W wide and 0.45 H tall, so the L-shaped core covers
+0.82 W H. The debug block of the cluster sits in the notch, which is a hard
+placement and routing keep-out on every layer. Utilization is 62% of the
+L-shaped core, counting the routed standard cells and the macros. The
+derivation is given below.
+
+=================================================  ================  ==========================
+Quantity                                           Value             Basis
+=================================================  ================  ==========================
+Synthesized standard cells                         11,000 um2        16 comparators
+Growth to routed cells                             15 to 25%         scan, SRAM hold buffers,
+                                                                     taps, trees, repair
+Routed standard cells                              13,500 um2        about 23% growth
+SRAM macros                                        4,494 um2         16 x 8.36 um x 33.6 um
+Cells and macros                                   17,994 um2
+Core area at 62%                                   29,023 um2
+H, from 0.82 W H with W = 2 H                      133.03 um
+H, rounded up to whole rows of 0.27 um             133.11 um         493 rows
+W                                                  266.22 um         4,930 sites of 0.054 um
+Notch                                              106.49 um x       0.4 W x 0.45 H
+                                                   59.90 um
+=================================================  ================  ==========================
+
+With the rounded outline the core holds 29,058 um2, and the estimate gives
+61.9% utilization.
+
+13.2 Regions
+------------
+
+The regions follow the data flow from the retire pins on the south edge to
+the ATB pins at the notch. They are listed below.
+
+=====================================  ============================================================
+Logic                                  Place
+=====================================  ============================================================
+Input registers and lane addresses     band along the south edge, under the retire pins
+(C1 to C4)
+Comparator groups with their C5        four groups across the south half of both arms, above the
+address copies (C5 to C7)              input band
+Shadows                                beside the filter bank, on its west side
+Packetizer, context, sync scheduler    north of the filter bank, near the inner corner of the
+and byte queue (C8 to C10)             notch
+Packer                                 between the byte queue and the FIFO
+FIFO macros and control                northeast of the west arm, below the north edge
+ATB master                             channel between the FIFO and the west side of the notch
+Timestamp capture                      along the south side of the notch
+Clock generation and crossing          near the inner corner of the notch
+registers of the three trees
+AHB-Lite slave and registers           along the west edge
+=====================================  ============================================================
+
+13.3 FIFO macros
+----------------
+
+Each ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall, with every
+signal pin on its west side on M4 and its supply pins on M4 across its
+width. A bank is two macros mirrored face to face, the west one in MY and the
+east one in R0, around an 8 um pin channel, so every macro keeps R0 or MY. A
+bank is 24.72 um wide. The eight banks stand in two rows of four with a
+0.5 um halo around every macro, which makes the FIFO about 103 um wide and
+69 um tall.
+
+Each pin channel holds the bank's input hold buffers, for which the HB delay
+cells are allowed, and the two ``te_clock_gate`` cells of the bank, one for
+``wclk`` and one for ``rclk``. Each gate then drives the two macros of its
+bank over equal wires. The FIFO leaves a channel of about 12 um to the west
+side of the notch for the ATB master, and its read data leaves the banks
+toward that channel.
+
+13.4 Pins
+---------
+
+Pins on the south edge and on the south side of the notch are on M5, and
+pins on the west edge and on the west side of the notch are on M4. The pin
+groups are listed below.
+
+==================================  =====  ==============================  =============
+Group                               Pins   Edge                            Span
+==================================  =====  ==============================  =============
+Retire bundle and clock control     257    south, middle                   99 um
+``clk_phase`` and ATB master        147    west side of the notch          42 um
+Timestamp                           64     south side of the notch         25 um
+AHB-Lite slave                      88     west                            34 um
+Test                                18     west, south end                 7 um
+Total                               574
+==================================  =====  ==============================  =============
+
+The spans assume a pitch of 0.384 um (eight tracks) except on the west side
+of the notch, where 0.288 um (six tracks) keeps the group within the 60 um
+side. ``core_clk`` is placed in the middle of the retire pins and ``hclk`` in
+the middle of the AHB-Lite pins.
+
+13.5 Power grid
+---------------
+
+The grid layers are listed below. Signals use M1 to M7, so M8 and M9 carry
+only supply.
+
+=========  ===========  ==========================================================
+Layer      Direction    Use
+=========  ===========  ==========================================================
+M1, M2     horizontal   rails along every standard cell row
+M5         vertical     straps across the core and over the macros, tied to the
+                        M4 supply pins of every macro
+M6         horizontal   straps across the core
+M8         horizontal   straps carrying the supply pins of the block
+M9         vertical     straps carrying the supply pins of the block
+=========  ===========  ==========================================================
+
+The static drop is at most 3% on each rail, 18.9 mV at 0.63 V. Sign-off adds
+2 mW to the Liberty power of every SRAM. With the bank clocks gated so that
+only written and read banks are clocked, each SRAM draws about 2.5 mW in all,
+40 mW for the sixteen, most of it in the FIFO region. The grid is sized for
+that figure. The SRAM Liberty model is a single typical corner (0.7 V,
+25 C), so every SRAM power and timing figure in this specification is an
+estimate.
+
+14 Clock trees
+==============
+
+14.1 Insertion and skew
+-----------------------
+
+Insertion delay counts from the ``core_clk`` port at SS. It is at most
+380 ps on core_clk and 450 ps on enc_clk and atb_clk. Skew is at most 60 ps
+within each domain and among the three trees at every crossing register,
+SRAM clock pins included. Every sink of the three trees is built into one
+window so that each crossing meets the 60 ps without a special branch. The
+targets are given below.
+
+==========  ====================  ===================================  ==========  ===============
+Clock       Root                  Sinks                                Limit       Target
+==========  ====================  ===================================  ==========  ===============
+core_clk    port ``core_clk``     core_clk registers                   380 ps      330 to 380 ps
+enc_clk     enc_clk mux output    packer, FIFO write side, SRAM        450 ps      330 to 380 ps
+                                  ``wclk`` through the bank gates
+atb_clk     atb_clk mux output    FIFO read side, ATB master,          450 ps      330 to 380 ps
+                                  timestamp, SRAM ``rclk`` through
+                                  the bank gates
+hclk        port ``hclk``         AHB-Lite slave and registers         none        skew 60 ps
+==========  ====================  ===================================  ==========  ===============
+
+The window is 50 ps wide, leaving 10 ps of the 60 ps for extraction. The
+divided clocks reach their trees through the divider and the mux, which take
+a fixed part of the window. That part is estimated below.
+
+============================================  ============
+Segment of a divided clock                    Estimate
+============================================  ============
+``core_clk`` port to the divider clock pin    60 ps
+Divider flip-flop, clock to output            85 ps
+``te_clock_mux``                              25 ps
+Divided tree with the bank clock gates        160 to 210 ps
+At the sinks                                  330 to 380 ps
+============================================  ============
+
+The 70 ps between the target and the 450 ps limit is kept as margin on the
+divider and the mux. ``te_clkgen`` and the crossing registers of the three
+trees are gathered near the inner corner of the notch, where the divided
+trees start close to their sinks.
+
+14.2 Port registers and test modes
+----------------------------------
+
+The port registers of each interface sit on one branch of their tree and are
+balanced within 30 ps of their mean arrival, which meets 5% of the period or
+30 ps on every interface. In shift and capture the muxes pass core_clk into
+the same trees, and the window is not rebuilt. Hold in capture is closed as
+section 11.3 states.
+
+15 Stage timing budget
+======================
+
+15.1 core_clk stage
+-------------------
+
+A core_clk stage has 625 ps at SS with 5% on-chip variation. The budget of
+one stage is derived below.
+
+============================================================  ==========
+Item                                                          ps
+============================================================  ==========
+Period                                                        625
+Scan flip-flop clock to output (``SDFHx1``)                   -85
+Setup of the capturing flip-flop                              -25
+Setup uncertainty, 3% of the period                           -19
+Skew between launch and capture                               -60
+5% derate on the data path (about 475 ps)                     -24
+5% derate on both clock paths below their common point        -23
+(about 230 ps each)
+Logic and wire                                                390
+============================================================  ==========
+
+At 35 to 42 ps an LVT gate with its wire, the RTL is written for at most ten
+LVT gate levels a stage. SLVT cells are used for at most 25% of the
+instances. Each lane address fans out to 2 x ``ADDR_COMPARATORS`` compare
+inputs, so C5 carries it to four copies, each beside its comparator group
+and driving eight inputs. The block-wide wire of about 190 um then lies in a
+stage with no other logic.
+
+15.2 Port budgets
+-----------------
+
+The budgets of section 4 leave the time below inside the block, counted from
+the mean clock arrival at the port registers.
+
+==========================  ==========  ========  ========  ========
+Interface                   Clock       Period    Outside   Inside
+==========================  ==========  ========  ========  ========
+Retire bundle, clock        core_clk    625 ps    280 ps    345 ps
+control
+Divider phase               core_clk    625 ps    280 ps    345 ps
+ATB master, timestamp       atb_clk     2.5 ns    1.0 ns    1.5 ns
+AHB-Lite slave              hclk        5.0 ns    2.5 ns    2.5 ns
+Test                        shift       5.0 ns    2.0 ns    3.0 ns
+==========================  ==========  ========  ========  ========
+
+The retire inputs enter the C1 registers with no logic, which leaves about
+280 ps of wire after setup and uncertainty, so the input band lies under the
+pins. ``clk_phase`` leaves its own registers and has about 240 ps of wire
+after clock to output and uncertainty, so those registers sit beside the
+pins at the notch.

@@ -1,0 +1,631 @@
+.. ==========================================================================
+.. interface.rst : Joigny-TE behaviour at the ports and registers
+.. ==========================================================================
+
+===========================
+Joigny-TE port behaviour
+===========================
+
+1 Design
+========
+
+This document gives what is seen at the ports and registers of
+``joigny_te``, cycle by cycle, and the outcome wherever two requests meet on
+one address or resource. The rules behind it are those of the block
+specification, cited by section. Where the specification leaves an outcome
+open, the project has settled it, and the rule is marked *(project's
+choice)*. Section 11 lists these rules.
+
+An edge is a rising edge of the clock named. A signal is sampled at an edge
+when a register clocked by that edge takes it, and the cycle after an edge
+runs from that edge to the next one of the same clock. R is the core_clk
+edge at which a bundle is sampled at the retire pins. The stream is the
+sequence of bytes that the encoder sends, in the order of ``atb_data``.
+
+2 Clock control and divider phase
+=================================
+
+2.1 Divided clock edges
+-----------------------
+
+``clk_phase`` shows, after every core_clk edge, the phase loaded at that
+edge, which is the internal counter itself. The enc_clk rising edges are the
+core_clk edges after which ``clk_phase`` reads 0 or 2, and the atb_clk rising
+edges are those after which it reads 0. A testbench finds the edges on which
+the ATB and timestamp ports act from ``clk_phase``. With the counter running,
+``clk_phase`` steps 0, 1, 2, 3 on successive edges. It repeats a value only
+during a hold (section 2.2) and jumps only at a pulse in reset (section 2.3).
+
+2.2 Alignment out of reset
+--------------------------
+
+Let E0 be the edge that samples ``clk_align`` high and p the value of
+``clk_phase`` in the cycle before E0. Unless the pulse is in reset as defined
+in section 2.3, E0 advances the counter as usual to c = (p + 1) mod 4. When
+c is not 0, the next c edges hold the value c, and the counter then counts
+on, so E0 + 4 loads 0 in every case. The pulse edge advances and the hold
+covers edges E0 + 1 to E0 + c (project's choice). The four cases are given
+below.
+
+=====  =====  ==========================  ====================  ================  ===============
+p      c      ``clk_phase`` after E0 to   enc_clk rises at      atb_clk rises at  Held edges
+              E0 + 4
+=====  =====  ==========================  ====================  ================  ===============
+3      0      0 1 2 3 0                   E0, E0+2, E0+4        E0, E0+4          none
+0      1      1 1 2 3 0                   E0+2, E0+4            E0+4              E0+1
+1      2      2 2 2 3 0                   E0, E0+4              E0+4              E0+1, E0+2
+2      3      3 3 3 3 0                   E0+4                  E0+4              E0+1 to E0+3
+=====  =====  ==========================  ====================  ================  ===============
+
+Each held edge lengthens the enc_clk cycle and the atb_clk cycle that contain
+it by one core_clk cycle. The longest enc_clk cycle is therefore five and the
+longest atb_clk cycle seven core_clk cycles, and no cycle is shortened. A
+pulse sampled at a held edge is ignored. A pulse at any other edge is a new
+pulse, and at E0 + 4k it finds c = 0 and changes nothing.
+
+Every interface goes on working through a hold. Bundles are sampled at every
+core_clk edge, and the ATB and timestamp ports act at the atb_clk edges of
+the table. The byte queue releases nothing at a held edge, so no byte is lost
+or written twice, the latency bound grows by the held edges (section 3.4),
+and a queue that fills during the hold drops a bundle as an overflow
+(specification, section 8).
+
+2.3 Alignment in reset
+----------------------
+
+A pulse at E0 is in reset when ``core_rst_n`` is sampled low at E0 and
+``atb_rst_n`` has been low at the port at the three core_clk edges before
+E0. It is out of reset when ``core_rst_n`` is sampled high at E0 or
+``atb_rst_n`` has been high at those three edges. The divider sees
+``atb_rst_n`` through a two-stage ``te_sync`` on core_clk (specification,
+section 11.2), so a pulse within three core_clk cycles of an ``atb_rst_n``
+change may act either way (project's choice).
+
+In reset, E0 loads 0 whatever p is, an undefined phase included, and the
+counter counts on from E0 + 1. A divided clock that was high stays high
+longer, and one that was low rises at E0. The cases are given below.
+
+===========  ==========================  ====================  ================  ==================================
+p            ``clk_phase`` after E0 to   enc_clk rises at      atb_clk rises at  Effect
+             E0 + 4
+===========  ==========================  ====================  ================  ==================================
+0            0 1 2 3 0                   E0+2, E0+4            E0+4              both clocks high one cycle longer
+1            0 1 2 3 0                   E0, E0+2, E0+4        E0+4              atb_clk high two cycles longer
+2            0 1 2 3 0                   E0+2, E0+4            E0, E0+4          atb_clk cycle of three core_clk
+                                                                                 cycles, enc_clk high longer
+3            0 1 2 3 0                   E0, E0+2, E0+4        E0, E0+4          none
+undefined    0 1 2 3 0                   E0+2, E0+4, and E0    E0+4, and E0      defined from E0
+                                         if it was low         if it was low
+===========  ==========================  ====================  ================  ==================================
+
+The short atb_clk cycle for p = 2 is the reason why this rule applies only
+while the atb_clk logic is in reset.
+
+3 Retire bundle
+===============
+
+3.1 Sampling
+------------
+
+A bundle is sampled at every core_clk edge. The port has no ready signal and
+never stalls the core. A bundle with no valid lane and ``rt_restart`` low has
+no effect. Bundles sampled while ``core_rst_n`` is in reset are ignored, and
+the first bundle after a core reset is taken as section 8.1 states.
+
+3.2 Conditions on the core
+--------------------------
+
+The testbench, like the core, keeps the conditions below.
+
+* With ``rt_isa`` 0, every valid lane has ``rt_size`` 1. BLOCK carries no
+  size mask for this ISA, so a decoder takes four bytes for every
+  instruction, while the encoder uses ``rt_size`` as given (project's
+  choice).
+* After its own reset the core sends a bundle with ``rt_restart`` set before
+  any bundle that it expects to be traced, because the address is unknown
+  until then (specification, section 5.3).
+
+3.3 Cases within one bundle
+---------------------------
+
+The outcomes of the special cases of one bundle are listed below.
+
+=================================================  ==============================================================
+Case                                               Outcome
+=================================================  ==============================================================
+Lane with an exception code and a taken branch     One discontinuity, whose target is its vector (specification,
+                                                   section 5.1).
+Lane of class 0 with ``rt_taken`` 1                Not a discontinuity (specification, section 5.1).
+``rt_valid`` not a prefix                          Lanes after the first invalid one are ignored.
+Valid lanes behind the oldest exception lane       Killed, 0 in every BLOCK mask. Their discontinuities do not
+                                                   count toward a protocol error.
+Restart bundle with two live discontinuities       Protocol error, ``STATUS.ERROR`` set and the address unknown.
+                                                   The restart in the same bundle does not clear the error
+                                                   (project's choice).
+Restart bundle with no valid lane                  Sets the address of the next bundle (specification, section
+                                                   5.2), clears ``STATUS.ERROR`` and makes the address known. The
+                                                   next bundle with a live lane is treated as a restart bundle
+                                                   and carries TRACE_ON, or SYNC when one is due (project's
+                                                   choice).
+Live lanes, none traced                            Bundle not emitted. The next emitted bundle carries TRACE_ON
+                                                   (specification, section 6.2).
+=================================================  ==============================================================
+
+Without the rule for a restart bundle with no valid lane, the next bundle
+would start at a new address while the stream stayed continuous, and a
+decoder would follow the old one.
+
+3.4 Latency
+-----------
+
+The latency of a bundle runs from R to the enc_clk edge at which the SRAM
+write port takes the last byte of the bundle. It is at most 20 core_clk
+cycles, plus one for every held edge (section 2.2) between R and that write
+(project's choice of how a hold counts). The testbench asserts the bound on
+every bundle that is written whole. A bundle with dropped bytes is exempt.
+
+4 Trace stream
+==============
+
+4.1 Bytes and words
+-------------------
+
+Stream byte k of a beat is on ``atb_data[8k+7:8k]``, and beats leave in FIFO
+order. Every beat carries 16 bytes with ``atb_bytes`` at 15. The stream is
+the packets of the emitted bundles in retire order, with PAD bytes (0xFF)
+only where a word was closed (specification, section 7.4). PAD bytes fill a
+word to its end, and the next byte starts a new word.
+
+The decoder of the testbench ignores PAD where a header is expected. It
+recognizes ALIGN in any state and drops every packet that contains a byte of
+the ALIGN sequence. To do so it holds each decoded packet until the 13 bytes
+that follow it are known not to complete an ALIGN (project's choice). A
+packet that was cut and then completed by later bytes that are not ALIGN,
+such as PAD, cannot be recognized, so the checks of section 4.2 compare raw
+bytes.
+
+With the formats of the specification, a SYNC whose context is all zero can
+hold twelve 0x00 bytes followed by 0x80 inside its payload, for example an
+address below 0x100 followed by a timestamp whose low byte is 0x80. A decoder
+then takes an ALIGN inside the SYNC and loses the packet. This case is open.
+
+4.2 Breaks in the stream
+------------------------
+
+Trace is lost only at the breaks listed below. In every case the bytes before
+the break are a byte prefix of the stream that the reference model expects,
+and they can end inside a packet.
+
+==========================  ==============================================  ===============================================
+Cause                       Bytes at the break                              Restart
+==========================  ==============================================  ===============================================
+Overflow (specification,    prefix, then PAD when the last word was         ALIGN, OVERFLOW, SYNC on the next emitted
+section 8)                  closed                                          bundle
+``core_rst_n``              prefix, then PAD to the end of the word         ALIGN, SYNC on the first emitted bundle after
+                                                                            the release, starting a word
+``atb_rst_n``               bytes before the first ALIGN after the          ALIGN, OVERFLOW, SYNC (section 8.4)
+                            release are not checked
+``CTRL.TRACE_EN`` to 0,     stream stops after a whole bundle, with no      ALIGN, SYNC on the first emitted bundle once
+``ahb_rst_n``               marker                                          trace is enabled again
+Protocol error              stream stops after the last bundle before       ALIGN, SYNC on the first emitted bundle after
+                            the error                                       the address is known again
+==========================  ==============================================  ===============================================
+
+After a core reset, every bundle sampled at least 20 core_clk cycles before
+the edge that first samples ``core_rst_n`` low is written whole. A later
+bundle can be whole, cut or lost (project's choice). The bundles lost at an
+overflow are those between the prefix and the restart bundle. The testbench
+counts them but does not predict them.
+
+4.3 Synchronization
+-------------------
+
+The sync count of a bundle is the number of stream bytes, PAD excluded, from
+the first byte of the last RESTART slot to the end of the emitted bundle
+before it. An emitted bundle is due a periodic SYNC when ``SYNC_PERIOD`` is
+not 0 and its sync count is at least ``SYNC_PERIOD`` (specification, section
+6.4).
+
+A periodic or requested SYNC can wait only while the bundle with the SYNC
+does not fit in the byte queue, which the ports do not show. The queue holds
+no byte that entered more than five cycles earlier, and a bundle with its
+RESTART slot takes at most 60 bytes. The testbench therefore requires the
+SYNC on the first due bundle when the bundles emitted from the eight edges
+before its R carry at most 20 bytes in all and no held edge falls among
+those eight edges. Otherwise it accepts the SYNC on a later emitted bundle
+(project's choice). Each bundle between carries no SYNC and is compressed
+against the old reference.
+
+A SYNC that is due after ``core_rst_n``, after ``CTRL.TRACE_EN`` goes from 0
+to 1, after the address becomes known, or after an overflow never waits. If
+the bundle with that RESTART slot does not fit, the bundle is dropped as an
+overflow, and the next emitted bundle carries ALIGN, OVERFLOW and SYNC
+(project's choice).
+
+A request sampled at atb_clk edge A (section 5.4) is answered by the first
+SYNC on an emitted bundle with R at or after A - 6. No SYNC on a bundle with
+R before A - 6 answers it. The first emitted bundle with R at or after A + 2
+carries a SYNC unless the answer came earlier or the SYNC waits as above
+(project's choice of window). Causes that are due together share one RESTART
+slot, which carries OVERFLOW when an overflow restart is among them.
+
+4.4 Timestamp in a SYNC
+-----------------------
+
+The timestamp of a SYNC is the value of ``ts_value`` sampled at one of the
+atb_clk edges from R - 1 to R + 8 of its bundle. The specification counts
+eight cycles back from the edge at which the bundle leaves C8, which is
+R + 7 or R + 8, and the testbench accepts either (project's choice).
+
+5 ATB master
+============
+
+5.1 Beats
+---------
+
+A beat is presented with ``atb_valid`` high and is transferred at the first
+atb_clk edge that samples ``atb_ready`` high. Until then ``atb_data``,
+``atb_bytes`` and ``atb_id`` hold, and ``atb_valid`` stays high, as the ATB
+protocol requires. Only ``atb_rst_n`` withdraws a beat. While the FIFO holds
+complete words and ``atb_ready`` is high, a beat is transferred at every
+atb_clk edge. ``atb_id`` is the ``ATB_ID`` shadow at the time the beat is
+first presented, so it changes only between beats (project's choice).
+
+5.2 Flush
+---------
+
+``atb_afvalid`` sampled high at atb_clk edge A, with no flush in progress,
+starts a flush and notes the write byte pointer. ``atb_afready`` is then high
+for exactly one atb_clk cycle, once every byte before that pointer has been
+transferred in a beat, and the partial word that holds the last of them is
+closed with PAD if needed. The funnel holds ``atb_afvalid`` high until the
+edge that samples ``atb_afready`` high. If ``atb_afvalid`` is still high at
+the next edge, that edge starts a new flush (project's choice).
+
+The bytes before the pointer include every byte of every bundle with R at
+least 24 core_clk cycles before A, plus one cycle for every held edge in
+between. Bytes of later bundles may or may not be included (project's
+choice). ``atb_afready`` rises no earlier than the cycle after the edge that
+transfers the last such beat, and no later than two atb_clk cycles after it,
+or after A when no byte is pending (project's choice).
+
+5.3 Idle time-out
+-----------------
+
+With ``IDLE_TIMEOUT`` at N, not 0, ``atb_ready`` high and no new byte
+arriving, a partial word is closed and its beat is presented no earlier than
+N - 2 and no later than N + 8 atb_clk cycles after the transfer of the last
+complete word (project's choice). With N at 0 a partial word leaves only by a
+flush or is closed by a core reset.
+
+5.4 Sync request
+----------------
+
+Every atb_clk edge that samples ``atb_syncreq`` high outside ``atb_rst_n``
+makes a request, answered as section 4.3 states. Requests sampled before the
+answering SYNC merge into it, so a request held high for several cycles is
+answered once, or twice if it is still high after the answer (project's
+choice). A request sampled while ``atb_rst_n`` is in reset is ignored.
+
+5.5 Meeting requests
+--------------------
+
+The outcomes where requests meet at the ATB master are listed below.
+
+=========================================  ===================================================================
+Case                                       Outcome
+=========================================  ===================================================================
+Overflow during a flush                    The flush completes. Every byte before the noted pointer is
+                                           already in the SRAM, so a dropped byte never belongs to the flush,
+                                           and ``atb_afready`` does not wait for the restart. The word that
+                                           holds the pointer is sent when PAD or the restart bundle completes
+                                           it.
+Flush while ATB is in reset                ``atb_afvalid`` is ignored and ``atb_afready`` stays low. A request
+                                           still high at the first edge after the release edge starts a new
+                                           flush. The FIFO is then empty, so only a partial word can be
+                                           pending, and it is closed and sent.
+Sync request during a sync                 A SYNC on a bundle with R before A - 6 does not answer the request
+                                           sampled at A, so a second SYNC follows. Requests before the answer
+                                           merge into it.
+Sync request during an overflow wait       The RESTART slot of the restart bundle answers it.
+Flush and idle time-out together           One close, one PAD fill.
+Flush during a core reset                  The flush completes, and the word closed by the reset counts.
+``ATB_ID`` change while a beat waits       The waiting beat keeps its ID.
+Flush with ``atb_ready`` held low          ``atb_afready`` waits for the beats, with no time limit.
+=========================================  ===================================================================
+
+6 Timestamp
+===========
+
+``ts_value`` is sampled at every atb_clk edge, in or out of any reset, since
+the port has no handshake (project's choice). The source changes it after an
+atb_clk edge within the 1.0 ns budget. Section 4.4 gives the sample that a
+SYNC carries.
+
+7 AHB-Lite slave and registers
+==============================
+
+7.1 Transfers
+-------------
+
+An address phase is sampled at the hclk edge at which ``ahb_sel``,
+``ahb_ready`` and ``ahb_trans[1]`` are high, so NONSEQ and SEQ are
+transfers, while IDLE and BUSY get a zero-wait OKAY. The outcomes of a
+transfer are listed below.
+
+=============================================  ===================================================================
+Transfer                                       Outcome
+=============================================  ===================================================================
+Read, ``ahb_size`` 2                           zero wait states, the hclk-side value at the end of the previous
+                                               transfer, so a read after a write returns the written value
+Write, ``ahb_size`` 2, no copy in flight       zero wait states, register written at the edge that ends the data
+                                               phase, copy started
+Write, ``ahb_size`` 2, copy in flight          wait states until the copy ends (section 7.2), then as above
+Any size other than 2                          two-cycle ERROR response, no register change, no copy
+Write to STATUS, ID, an unused address or a    OKAY, no register change, copy started, since every accepted write
+comparator at or above ``ADDR_COMPARATORS``    starts one
+=============================================  ===================================================================
+
+``ahb_addr[1:0]`` is ignored, and register bits without a field read 0 and
+ignore writes (project's choice).
+
+7.2 Shadow copy
+---------------
+
+Let H0 be the hclk edge that ends the data phase of an accepted write.
+``STATUS.COPY_BUSY`` reads 1 from H0 until the copy ends, and reads 0 from
+the fourth hclk edge after H0 at the latest, unless another write has ended
+since (project's choice of bound). A write whose data phase meets a copy in
+flight has at most four wait states (project's choice). A read is never held
+by a copy, and a core reset does not lengthen one.
+
+The configuration takes effect at a bundle boundary (specification, section
+9.1). Bundles with R more than 8 core_clk cycles before H0 use the old
+configuration, and bundles with R after the edge at which ``COPY_BUSY``
+reads 0 again use the new one. Each bundle in between uses one of them
+whole, and once one bundle uses the new configuration every later bundle
+does (project's choice of window). ``SYNC_PERIOD`` takes effect within the
+same window, in an order against the bundles that is free. ``ATB_ID`` takes
+effect on beats first presented after the copy, and ``IDLE_TIMEOUT`` on the
+time-out counted after it.
+
+7.3 Status
+----------
+
+``STATUS.ERROR`` and ``STATUS.OVERFLOWED`` reach hclk through a two-stage
+``te_sync`` each. A read returns a value that the core side held within the
+three hclk cycles before the data phase (project's choice). Seen from the
+ports, ``ERROR`` reads 1 from five hclk cycles after R of an error bundle
+until five hclk cycles after R of the next restart bundle. An error that a
+restart clears within three hclk cycles may never read 1. ``OVERFLOWED``
+reads 1 from eight hclk cycles after R of the first bundle that lost bytes,
+or after an atb_clk edge that samples ``atb_rst_n`` low outside a core reset
+(section 8.4), until the next ``core_rst_n``. ``core_rst_n`` clears ``ERROR`` as well as
+``OVERFLOWED`` (project's choice).
+
+7.4 Meeting requests
+--------------------
+
+The outcomes where requests meet at the registers are listed below.
+
+=========================================  ===================================================================
+Case                                       Outcome
+=========================================  ===================================================================
+AHB write during a shadow copy             The write waits with ``ahb_readyout`` low until the copy ends,
+                                           then completes with OKAY and starts the next copy. The copy in
+                                           flight carries the values from before the waiting write.
+Second write to one register before the    The second write waits as above. The shadows take the first value
+copy                                       and then the second, so no written value is skipped, and the
+                                           first is in effect between the two copies.
+Read after a write to one register         The read returns the written value at once. The shadows follow
+                                           later.
+Two halves of one comparator bound         Each half is copied alone, so between the two copies the
+                                           comparator uses a bound with one half new. Software, and the
+                                           testbench, disables the comparator or trace while it rewrites a
+                                           bound, or accepts either filtering in that window.
+Write during a core reset                  Completes as outside the reset, because the shadows and the
+                                           handshake ignore ``core_rst_n``.
+Write to ``CTRL`` during an overflow wait  The restart waits for space as before. If trace is disabled, the
+                                           overflow restart stays pending until trace is enabled again.
+=========================================  ===================================================================
+
+8 Resets
+========
+
+8.1 Entering and leaving
+------------------------
+
+A reset is in effect from the first edge of its clock that samples it low to
+the edge that first samples it high, the release edge. Its outputs take
+their reset values after the first edge that samples it low, as listed
+below.
+
+=============  ==============================================  ==================================
+Reset          Outputs during the reset                        First transfer accepted
+=============  ==============================================  ==================================
+core_rst_n     ``clk_phase`` keeps counting, ATB and AHB       bundle sampled at the first edge
+               outputs unaffected                              after the release edge
+atb_rst_n      ``atb_valid`` and ``atb_afready`` low,          ready, flush or sync request
+               ``atb_id`` and ``atb_data`` undefined           sampled at the first edge after
+                                                               the release edge
+ahb_rst_n      ``ahb_readyout`` high, ``ahb_resp`` OKAY,       address phase sampled at the
+               ``ahb_rdata`` 0                                 first edge after the release edge
+=============  ==============================================  ==================================
+
+A transfer sampled at the release edge itself may be accepted or ignored,
+and the testbench presents none there (project's choice). Each reset lasts at
+least its minimum length (specification, sections 3.1 and 3.2).
+
+8.2 Power-on
+------------
+
+The testbench, like the cluster, holds all three resets low from the start
+and gives ``clk_align`` once ``core_rst_n`` and ``atb_rst_n`` have been low
+for three core_clk cycles. Because atb_clk has no defined phase before that
+pulse, the minimum lengths of ``core_rst_n`` and ``atb_rst_n`` are counted
+from the pulse edge (project's choice). ``ahb_rst_n`` lasts at least 8 hclk
+cycles. After the last release no control output is unknown. These are
+``clk_phase``, ``atb_valid``, ``atb_afready``, ``ahb_readyout`` and
+``ahb_resp``.
+
+8.3 Each reset alone
+--------------------
+
+The specification, section 3.1, gives the effect of each reset alone. Seen
+at the ports, a core reset ends the stream as section 4.2 states, while the
+words written before it drain to ATB. An ATB reset drops the beat in flight
+and every unread word, and an AHB reset returns every register to its reset
+value and stops trace at a bundle boundary. Bundles with R more than 16
+core_clk cycles before the hclk edge that first samples ``ahb_rst_n`` low
+are traced as before, bundles with R after that edge are not, and trace
+stops at one bundle boundary in between (project's choice of window).
+
+8.4 Resets together
+-------------------
+
+The outcomes of resets that overlap are listed below.
+
+===========================  =====================================================================================
+Resets                       Outcome
+===========================  =====================================================================================
+core_rst_n and atb_rst_n     Both FIFO pointers are cleared, and the next written byte is byte 0 of word 0. The
+                             next emitted bundle carries ALIGN and SYNC, and OVERFLOW as well when an atb_clk edge
+                             after the release edge of ``core_rst_n`` sampled ``atb_rst_n`` low. When the two
+                             releases fall within four core_clk cycles, either outcome is accepted (project's
+                             choice).
+core_rst_n and ahb_rst_n     Each acts as alone. Trace is disabled until software enables it again.
+atb_rst_n and ahb_rst_n      Each acts as alone. The overflow restart stays pending until trace is enabled.
+All three                    As core_rst_n and atb_rst_n together, with trace disabled.
+===========================  =====================================================================================
+
+Every ``atb_rst_n`` that ends after ``core_rst_n`` makes an overflow
+restart, whether or not a byte was dropped, because unread words may have
+been discarded and the ATB side has lost its place in the stream (project's
+choice). It also sets ``STATUS.OVERFLOWED``.
+
+8.5 A reset during a transfer between clocks
+--------------------------------------------
+
+A reset can start in any cycle of a transfer from one clock to another. The
+outcomes are listed below, and each holds at every core_clk edge of the
+transfer, at all four phases.
+
+=============================================  ===========  ================================================================
+Transfer                                       Reset        Outcome
+=============================================  ===========  ================================================================
+Transfer register halves to the packer         core_rst_n   bytes not yet written are discarded, no byte is written twice,
+(core_clk to enc_clk)                                       and the stream shows the prefix, PAD, ALIGN and SYNC
+                                               atb_rst_n    the packer drops the bytes until the next RESTART slot
+Word write and its count to the read side      core_rst_n   a complete word drains, a partial word is closed with PAD
+(enc_clk to atb_clk)                                        and drains
+                                               atb_rst_n    the word is discarded with the FIFO and is never sent
+SRAM read and the beat, ``atb_valid`` high     atb_rst_n    ``atb_valid`` low after the first edge in reset, the beat is
+and ``atb_ready`` low (atb_clk)                             never completed and is not sent again
+                                               core_rst_n   no effect
+Flush request and close (atb_clk to enc_clk    atb_rst_n    flush abandoned, ``atb_afready`` low, the partial word stays
+and back)                                                   until the restart completes it or a new request closes it
+                                               core_rst_n   the reset closes the word once, and the flush completes
+Sync request and timestamp (atb_clk to         core_rst_n   absorbed by the SYNC that follows the core reset
+core_clk)                                      atb_rst_n    a request sampled in reset is ignored, and the restart after
+                                                            the reset carries a SYNC
+Free space and drop state (enc_clk to          core_rst_n   the SYNC after the release is written if it fits, otherwise
+core_clk)                                                   an overflow restart follows
+Copy request and acknowledge (hclk to          ahb_rst_n    the shadows end at the reset values whether or not the copy
+core_clk and back)                                          happened, ``COPY_BUSY`` reads 0 after the release, and no
+                                                            copy is pending
+                                               core_rst_n   the copy completes as outside the reset
+AHB transfer, address phase, data phase or     ahb_rst_n    abandoned, no register written, ``ahb_readyout`` high in the
+wait state                                                  reset
+Hold of the phase counter                      any          the hold completes, since no reset touches the counter, unless
+                                                            a new pulse in reset meets it (section 2.3)
+=============================================  ===========  ================================================================
+
+9 Resources inside the block
+============================
+
+Some requests meet on resources that the ports do not show. Their outcomes
+are fixed so that the port behaviour above holds, and they are listed below.
+
+=========================================  ===================================================================
+Case                                       Outcome
+=========================================  ===================================================================
+SRAM row written and read at one edge      Never happens. The read side reads only complete words, one
+                                           enc_clk cycle or more after their last write (specification,
+                                           section 7.2). The write side treats a word as unread until the
+                                           read pointer, updated at the read edge, has passed it, so a row
+                                           is written again only after the edge that read it. The testbench
+                                           asserts at every ``te_fifo_ram`` that no edge writes and reads one
+                                           row (project's choice).
+Partial word closed while bytes arrive     The close is made only when no byte is in flight (specification,
+                                           section 7.4), so the word ends at a bundle boundary and PAD lies
+                                           where a header is expected. Bytes that enter later start at the next word. Bytes
+                                           that arrive before the close complete the word, and the close is
+                                           not made.
+Transfer register half during a hold       Written once per enc_clk capture, since the queue releases
+                                           nothing at a held edge (section 2.2).
+Byte queue, SYNC and its bundle            Section 4.3.
+Three-word write and a read of another     Free. The banks and rows differ.
+bank at one edge
+=========================================  ===================================================================
+
+10 Test
+=======
+
+The test ports act in the modes of the specification, section 2.3, as
+listed below.
+
+=========  =====================================================================================
+Mode       Behaviour
+=========  =====================================================================================
+func       ``scan_in`` is ignored, and ``scan_out`` has no defined value.
+shift      Every core_clk edge moves chains 0 to 6 by one flip-flop, and every hclk edge moves
+           chain 7. ``scan_out[k]`` shows the last flip-flop of chain k after each edge.
+capture    One edge with ``scan_en`` low loads every scan flip-flop from its functional input.
+=========  =====================================================================================
+
+``scan_mode`` and ``scan_en`` change between edges, as inputs with the 2.0 ns
+budget. Scan insertion sets the chain lengths. After test the functional
+state is undefined, and the power-on sequence of section 8.2 is needed before
+func use (project's choice).
+
+11 Rules settled by the project
+===============================
+
+The rules that the project settled where the specification leaves the
+outcome open are listed below, with the section that states each.
+
+====  ==========================================================================  =======
+No.   Rule                                                                        Section
+====  ==========================================================================  =======
+1     Pulse edge advances, hold on the next c edges                               2.2
+2     In reset means ``atb_rst_n`` low at the three edges before the pulse        2.3
+3     With ``rt_isa`` 0 every valid lane has ``rt_size`` 1                        3.2
+4     A restart in an erroneous bundle does not clear the error                   3.3
+5     A restart bundle with no valid lane clears the error and makes the next     3.3
+      bundle a restart bundle
+6     Latency bound grows by the held edges                                       3.4
+7     Decoder drops packets that hold ALIGN bytes, with 13 bytes of look-ahead    4.1
+8     Bundles up to 20 cycles before a core reset can be cut or lost              4.2
+9     When a due SYNC may wait                                                    4.3
+10    A mandatory SYNC that does not fit makes an overflow                        4.3
+11    Window of the SYNC that answers a request                                   4.3
+12    Timestamp window R - 1 to R + 8                                             4.4
+13    ``atb_id`` changes only between beats                                       5.1
+14    ``atb_afvalid`` still high after ``atb_afready`` starts a new flush         5.2
+15    Bytes covered by a flush and the ``atb_afready`` delay                      5.2
+16    Idle time-out window N - 2 to N + 8                                         5.3
+17    Merging of sync requests                                                    5.4
+18    ``ts_value`` sampled in every reset state                                   6
+19    ``ahb_addr[1:0]`` ignored, bits without a field read 0                      7.1
+20    ``COPY_BUSY`` within four hclk edges, at most four wait states              7.2
+21    Window in which a new configuration takes effect                            7.2
+22    STATUS bits at most three hclk cycles old, ``core_rst_n`` clears            7.3
+      ``ERROR``
+23    Transfer at the release edge may be accepted or ignored                     8.1
+24    Power-on lengths counted from the first pulse                               8.2
+25    Window in which an AHB reset stops trace                                    8.3
+26    Overflow restart after every ``atb_rst_n`` that ends after                  8.4
+      ``core_rst_n``
+27    Assertion that no SRAM row is written and read at one edge                  9
+28    Power-on sequence after test                                                10
+====  ==========================================================================  =======
