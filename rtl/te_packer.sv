@@ -1,0 +1,326 @@
+// ============================================================================
+// te_packer.sv : Byte packer from transfer register to FIFO words
+// ============================================================================
+
+module te_packer
+  import te_pkg::*;
+(
+  input  logic                          enc_clk,
+  input  logic                          enc_core_rst_n,
+
+  // Transfer register
+  input  logic [255:0]                  xfer_data,
+  input  logic [1:0][4:0]               xfer_count,
+  input  logic [1:0]                    xfer_mark,
+  input  logic [1:0][3:0]               xfer_mark_pos,
+  input  logic                          stream_idle,
+
+  // FIFO write side
+  input  logic [BYTE_POINTER-1:0]       write_pointer,
+  input  logic [BYTE_POINTER-5:0]       read_pointer_enc,
+  input  logic                          atb_rst_enc_n,
+  input  logic                          close_request_enc,
+  input  logic [BYTE_POINTER-5:0]       close_word_enc,
+  output logic [5:0]                    write_end,
+  output logic [FIFO_BANKS-1:0]         bank_write,
+  output logic [FIFO_BANKS-1:0][6:0]    bank_row,
+  output logic [FIFO_BANKS-1:0][15:0]   bank_mask,
+  output logic [FIFO_BANKS-1:0][127:0]  bank_data,
+
+  // Free space and overflow
+  output logic [BYTE_POINTER-1:0]       fifo_free_bytes,
+  output logic                          fifo_drop
+);
+
+  localparam int WORD_POINTER = BYTE_POINTER - 4;
+
+  // --------------------------------------------------------------------------
+  // E1 capture
+  // --------------------------------------------------------------------------
+  logic [1:0][15:0][7:0]  half_data;
+  logic [1:0][4:0]        half_count;
+  logic [1:0]             half_mark;
+  logic [1:0][3:0]        half_mark_pos;
+  logic                   queue_idle;
+
+  // The counts are captured without reset, to keep logic off the crossing.
+  // The core reset clears the transfer register on core_clk, and E2 ignores
+  // the capture while enc_core_rst_n is low.
+  always_ff @(posedge enc_clk) begin
+    half_data     <= xfer_data;
+    half_count    <= xfer_count;
+    half_mark     <= xfer_mark;
+    half_mark_pos <= xfer_mark_pos;
+    queue_idle    <= stream_idle;
+  end
+
+  // --------------------------------------------------------------------------
+  // E2 mode
+  // --------------------------------------------------------------------------
+  logic        dropping;
+  logic        core_reset;
+  logic        read_reset;
+  logic [3:0]  offset;
+  logic        restart0;
+  logic        restart1;
+  logic        no_restart;
+  logic        close_match;
+  logic        close;
+
+  assign core_reset = !enc_core_rst_n;
+  assign read_reset = !atb_rst_enc_n;
+  assign offset     = write_pointer[3:0];
+
+  // Restart mark while dropping
+  assign restart0   = dropping && half_mark[0];
+  assign restart1   = dropping && !half_mark[0] && half_mark[1];
+  assign no_restart = dropping && !half_mark[0] && !half_mark[1];
+
+  // Partial word close
+  assign close_match = close_word_enc == write_pointer[BYTE_POINTER-1:4];
+  assign close       = !read_reset && (offset != '0) && (core_reset || (close_request_enc && close_match && queue_idle));
+
+  // --------------------------------------------------------------------------
+  // E2 byte counts
+  // --------------------------------------------------------------------------
+  // Every count, end and rotation is formed for each mode straight from the
+  // registers, and the mode selects among them, to keep the free space
+  // compare off the adders.
+  logic [4:0]  count0;
+  logic [4:0]  count1;
+  logic [4:0]  mark0;
+  logic [4:0]  mark1;
+  logic [5:0]  bytes_normal;
+  logic [5:0]  bytes_restart0;
+  logic [5:0]  bytes_restart1;
+  logic [4:0]  tail_restart0;
+  logic [5:0]  free_low;
+  logic        free_large;
+  logic        fits_normal;
+  logic        fits_restart0;
+  logic        fits_restart1;
+  logic        fits;
+
+  assign count0 = half_count[0];
+  assign count1 = half_count[1];
+  assign mark0  = {1'b0, half_mark_pos[0]};
+  assign mark1  = {1'b0, half_mark_pos[1]};
+
+  assign bytes_normal   = {1'b0, count0} + {1'b0, count1};
+  assign bytes_restart0 = {1'b0, count0} + {1'b0, count1} - {1'b0, mark0};
+  assign bytes_restart1 = {1'b0, count1} - {1'b0, mark1};
+  assign tail_restart0  = count0 - mark0;
+
+  // Free space check
+  assign free_low      = {1'b0, fifo_free_bytes[4:0]};
+  assign free_large    = fifo_free_bytes[BYTE_POINTER-1:5] != '0;
+  assign fits_normal   = free_large || (free_low >= bytes_normal);
+  assign fits_restart0 = free_large || (free_low >= bytes_restart0);
+  assign fits_restart1 = free_large || (free_low >= bytes_restart1);
+
+  always_comb begin
+    if (restart0) begin
+      fits = fits_restart0;
+    end else if (restart1) begin
+      fits = fits_restart1;
+    end else begin
+      fits = fits_normal;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // E2 end of the write
+  // --------------------------------------------------------------------------
+  logic [5:0]  end_normal;
+  logic [5:0]  end_restart0;
+  logic [5:0]  end_restart1;
+  logic [5:0]  end_full;
+
+  assign end_normal   = {2'b0, offset} + bytes_normal;
+  assign end_restart0 = {2'b0, offset} + bytes_restart0;
+  assign end_restart1 = {2'b0, offset} + bytes_restart1;
+  assign end_full     = {2'b0, offset} + free_low;
+
+  always_comb begin
+    if (close) begin
+      write_end = 6'd16;
+    end else if (core_reset || read_reset || no_restart) begin
+      write_end = {2'b0, offset};
+    end else if (!fits) begin
+      write_end = end_full;
+    end else if (restart0) begin
+      write_end = end_restart0;
+    end else if (restart1) begin
+      write_end = end_restart1;
+    end else begin
+      write_end = end_normal;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // E2 half 1 position and rotations
+  // --------------------------------------------------------------------------
+  logic [5:0]  split;
+  logic [3:0]  rotate0;
+  logic [3:0]  rotate1;
+
+  always_comb begin
+    if (restart0) begin
+      split   = {2'b0, offset} + {1'b0, tail_restart0};
+      rotate0 = offset - mark0[3:0];
+      rotate1 = offset + tail_restart0[3:0];
+    end else if (restart1) begin
+      split   = {2'b0, offset};
+      rotate0 = offset;
+      rotate1 = offset - mark1[3:0];
+    end else begin
+      split   = {2'b0, offset} + {1'b0, count0};
+      rotate0 = offset;
+      rotate1 = offset + count0[3:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drop and close state
+  // --------------------------------------------------------------------------
+  always_ff @(posedge enc_clk) begin
+    if (!enc_core_rst_n) begin
+      dropping <= 1'b0;
+    end else if (read_reset) begin
+      dropping <= 1'b1;
+    end else begin
+      dropping <= no_restart || !fits;
+    end
+  end
+
+  assign fifo_drop = dropping;
+
+  // --------------------------------------------------------------------------
+  // Free bytes after the write
+  // --------------------------------------------------------------------------
+  // The free word count is formed for each possible word step from the
+  // registers, and the end of the write picks one of them.
+  logic [WORD_POINTER-1:0]        free_words;
+  logic [3:0][WORD_POINTER-1:0]   free_words_after;
+  logic [1:0]                     word_step;
+
+  assign free_words = {~read_pointer_enc[WORD_POINTER-1], read_pointer_enc[WORD_POINTER-2:0]} - write_pointer[BYTE_POINTER-1:4];
+
+  for (genvar step = 0; step < 4; step++) begin : g_free
+    assign free_words_after[step] = free_words - WORD_POINTER'(step);
+  end
+
+  assign word_step = write_end[5:4] + 2'(write_end[3:0] != '0);
+
+  always_ff @(posedge enc_clk) begin
+    if (read_reset) begin
+      fifo_free_bytes <= '0;
+    end else begin
+      fifo_free_bytes <= {free_words_after[word_step], 4'd0 - write_end[3:0]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rotation to the byte pointer
+  // --------------------------------------------------------------------------
+  logic [15:0][7:0]  rotated0;
+  logic [15:0][7:0]  rotated1;
+
+  always_comb begin
+    for (int unsigned i = 0; i < 16; i++) begin
+      rotated0[i] = half_data[0][4'(i) - rotate0] | {8{close}};
+      rotated1[i] = half_data[1][4'(i) - rotate1] | {8{close}};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Word masks and half select
+  // --------------------------------------------------------------------------
+  logic [2:0][15:0]  word_mask;
+  logic [2:0][15:0]  word_upper;
+  logic [2:0]        word_used;
+
+  always_comb begin
+    for (int unsigned i = 0; i < 16; i++) begin
+      word_mask[0][i]  = (6'(i) >= {2'b0, offset}) && (6'(i) < write_end);
+      word_mask[1][i]  = 6'(i + 16) < write_end;
+      word_mask[2][i]  = 6'(i + 32) < write_end;
+      word_upper[0][i] = 6'(i) >= split;
+      word_upper[1][i] = 6'(i + 16) >= split;
+      word_upper[2][i] = 1'b1;
+    end
+  end
+
+  assign word_used[0] = write_end > {2'b0, offset};
+  assign word_used[1] = write_end > 6'd16;
+  assign word_used[2] = write_end > 6'd32;
+
+  // --------------------------------------------------------------------------
+  // Bank steering
+  // --------------------------------------------------------------------------
+  logic [2:0]  first_bank;
+  logic [6:0]  first_row;
+  logic [6:0]  next_row;
+
+  assign first_bank = write_pointer[6:4];
+  assign first_row  = write_pointer[BYTE_POINTER-2:7];
+  assign next_row   = first_row + 7'd1;
+
+  for (genvar bank = 0; bank < FIFO_BANKS; bank++) begin : g_bank
+    logic [2:0]   word;
+    logic         wrapped;
+    logic [15:0]  upper;
+
+    assign word           = 3'(bank) - first_bank;
+    assign wrapped        = ({1'b0, first_bank} + {1'b0, word}) > 4'd7;
+    assign bank_row[bank] = wrapped ? next_row : first_row;
+
+    always_comb begin
+      case (word)
+        3'd0: begin
+          bank_write[bank] = word_used[0];
+          bank_mask[bank]  = word_mask[0];
+          upper            = word_upper[0];
+        end
+        3'd1: begin
+          bank_write[bank] = word_used[1];
+          bank_mask[bank]  = word_mask[1];
+          upper            = word_upper[1];
+        end
+        3'd2: begin
+          bank_write[bank] = word_used[2];
+          bank_mask[bank]  = word_mask[2];
+          upper            = word_upper[2];
+        end
+        default: begin
+          bank_write[bank] = 1'b0;
+          bank_mask[bank]  = '0;
+          upper            = '1;
+        end
+      endcase
+    end
+
+    for (genvar i = 0; i < 16; i++) begin : g_byte
+      assign bank_data[bank][8*i +: 8] = upper[i] ? rotated1[i] : rotated0[i];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  idle_queue_holds_no_byte : assert property (
+    @(posedge enc_clk) disable iff (!enc_core_rst_n)
+    queue_idle |-> (half_count == '0)
+  );
+
+  mark_inside_half0 : assert property (
+    @(posedge enc_clk) disable iff (!enc_core_rst_n)
+    half_mark[0] |-> ({1'b0, half_mark_pos[0]} < half_count[0])
+  );
+
+  mark_inside_half1 : assert property (
+    @(posedge enc_clk) disable iff (!enc_core_rst_n)
+    half_mark[1] |-> ({1'b0, half_mark_pos[1]} < half_count[1])
+  );
+
+endmodule
