@@ -59,13 +59,19 @@ module te_packer
   // --------------------------------------------------------------------------
   logic        dropping;
   logic        core_reset;
+  logic        core_reset_seen;
+  logic        reset_first;
   logic        read_reset;
   logic [3:0]  offset;
   logic        restart0;
   logic        restart1;
   logic        no_restart;
   logic        close_match;
+  logic        pad_close;
+  logic        align_room;
+  logic        align_close;
   logic        close;
+  logic [5:0]  close_end;
 
   assign core_reset = !enc_core_rst_n;
   assign read_reset = !atb_rst_enc_n;
@@ -76,9 +82,24 @@ module te_packer
   assign restart1   = dropping && !half_mark[0] && half_mark[1];
   assign no_restart = dropping && !half_mark[0] && !half_mark[1];
 
-  // Partial word close
+  // Partial word close on request
   assign close_match = close_word_enc == write_pointer[BYTE_POINTER-1:4];
-  assign close       = !read_reset && (offset != '0) && (core_reset || (close_request_enc && close_match && queue_idle));
+  assign pad_close   = !read_reset && (offset != '0) && close_request_enc && close_match && queue_idle;
+
+  // The core reset writes ALIGN and PAD once, at its first enc_clk edge, and
+  // on a word boundary too, as the reset may have cut a packet there. In an
+  // ATB reset the read pointer moves past the word, so nothing is written.
+  always_ff @(posedge enc_clk) begin
+    core_reset_seen <= core_reset;
+  end
+
+  assign reset_first = core_reset && !core_reset_seen;
+  assign align_room  = fifo_free_bytes >= BYTE_POINTER'(ALIGN_BYTES);
+  assign align_close = reset_first && !read_reset && align_room;
+  assign close       = pad_close || align_close;
+
+  // ALIGN from byte 4 on runs into the next word
+  assign close_end = (align_close && (offset > 4'd3)) ? 6'd32 : 6'd16;
 
   // --------------------------------------------------------------------------
   // E2 byte counts
@@ -143,7 +164,7 @@ module te_packer
 
   always_comb begin
     if (close) begin
-      write_end = 6'd16;
+      write_end = close_end;
     end else if (core_reset || read_reset || no_restart) begin
       write_end = {2'b0, offset};
     end else if (!fits) begin
@@ -183,9 +204,15 @@ module te_packer
   // --------------------------------------------------------------------------
   // Drop and close state
   // --------------------------------------------------------------------------
+  // A core reset with no room for ALIGN drops until the next RESTART mark,
+  // whose ALIGN then follows the cut packet. Both resets together clear it.
   always_ff @(posedge enc_clk) begin
-    if (!enc_core_rst_n) begin
-      dropping <= 1'b0;
+    if (core_reset) begin
+      if (read_reset) begin
+        dropping <= 1'b0;
+      end else if (reset_first) begin
+        dropping <= !align_room;
+      end
     end else if (read_reset) begin
       dropping <= 1'b1;
     end else begin
@@ -223,13 +250,42 @@ module te_packer
   // --------------------------------------------------------------------------
   // Rotation to the byte pointer
   // --------------------------------------------------------------------------
-  logic [15:0][7:0]  rotated0;
-  logic [15:0][7:0]  rotated1;
+  // The ALIGN close clears the data ahead of the rotation, where the halves
+  // arrive early, so the late rotation selects meet no extra gate.
+  logic [1:0][15:0][7:0]  half_kept;
+  logic [15:0][7:0]       rotated0;
+  logic [15:0][7:0]       rotated1;
+
+  assign half_kept = align_close ? '0 : half_data;
 
   always_comb begin
     for (int unsigned i = 0; i < 16; i++) begin
-      rotated0[i] = half_data[0][4'(i) - rotate0] | {8{close}};
-      rotated1[i] = half_data[1][4'(i) - rotate1] | {8{close}};
+      rotated0[i] = half_kept[0][4'(i) - rotate0];
+      rotated1[i] = half_kept[1][4'(i) - rotate1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Close bytes
+  // --------------------------------------------------------------------------
+  // ALIGN from the byte pointer, then PAD
+  logic [2:0][15:0][7:0]  close_fill;
+
+  always_comb begin
+    for (int unsigned word = 0; word < 3; word++) begin
+      for (int unsigned i = 0; i < 16; i++) begin
+        logic [5:0]  place;
+
+        place = 6'(16 * word + i) - {2'b0, offset};
+
+        if (pad_close || (align_close && (place > 6'(ALIGN_ZEROS)))) begin
+          close_fill[word][i] = HDR_PAD;
+        end else if (align_close && (place == 6'(ALIGN_ZEROS))) begin
+          close_fill[word][i] = HDR_ALIGN_END;
+        end else begin
+          close_fill[word][i] = '0;
+        end
+      end
     end
   end
 
@@ -267,9 +323,10 @@ module te_packer
   assign next_row   = first_row + 7'd1;
 
   for (genvar bank = 0; bank < FIFO_BANKS; bank++) begin : g_bank
-    logic [2:0]   word;
-    logic         wrapped;
-    logic [15:0]  upper;
+    logic [2:0]        word;
+    logic              wrapped;
+    logic [15:0]       upper;
+    logic [15:0][7:0]  fill;
 
     assign word           = 3'(bank) - first_bank;
     assign wrapped        = ({1'b0, first_bank} + {1'b0, word}) > 4'd7;
@@ -281,27 +338,31 @@ module te_packer
           bank_write[bank] = word_used[0];
           bank_mask[bank]  = word_mask[0];
           upper            = word_upper[0];
+          fill             = close_fill[0];
         end
         3'd1: begin
           bank_write[bank] = word_used[1];
           bank_mask[bank]  = word_mask[1];
           upper            = word_upper[1];
+          fill             = close_fill[1];
         end
         3'd2: begin
           bank_write[bank] = word_used[2];
           bank_mask[bank]  = word_mask[2];
           upper            = word_upper[2];
+          fill             = close_fill[2];
         end
         default: begin
           bank_write[bank] = 1'b0;
           bank_mask[bank]  = '0;
           upper            = '1;
+          fill             = '0;
         end
       endcase
     end
 
     for (genvar i = 0; i < 16; i++) begin : g_byte
-      assign bank_data[bank][8*i +: 8] = upper[i] ? rotated1[i] : rotated0[i];
+      assign bank_data[bank][8*i +: 8] = (upper[i] ? rotated1[i] : rotated0[i]) | fill[i];
     end
   end
 
