@@ -1,0 +1,265 @@
+#==============================================================================
+# common.tcl : shared procedures of the layout flow
+#==============================================================================
+
+#------------------------------------------------------------------------------
+# Run settings
+#------------------------------------------------------------------------------
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc flow_fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}
+
+#------------------------------------------------------------------------------
+# Libraries
+#------------------------------------------------------------------------------
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_timing_libraries {corner} {
+  foreach lib [dict get $::liberty $corner] {
+    read_liberty $lib
+  }
+}
+
+# The platform leaves M8 and M9 without resistance, which stops drop analysis
+proc read_wire_parasitics {} {
+  source $::rc_script
+  set_layer_rc -layer M8 -resistance $::m8_resistance
+  set_layer_rc -layer M9 -resistance $::m9_resistance
+}
+
+proc apply_dont_use {} {
+  set_dont_use $::dont_use
+  unset_dont_use $::hold_cells
+}
+
+#------------------------------------------------------------------------------
+# Geometry
+#------------------------------------------------------------------------------
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Index runs inside names compare as numbers, so bank[10] follows bank[9].
+proc natural_compare {a b} {
+  set left  [regexp -all -inline -- {\d+|\D+} $a]
+  set right [regexp -all -inline -- {\d+|\D+} $b]
+  foreach x $left y $right {
+    if {$x eq $y} {
+      continue
+    }
+    if {$x eq ""} { return -1 }
+    if {$y eq ""} { return 1 }
+    if {[string is digit $x] && [string is digit $y]} {
+      return [expr {$x < $y ? -1 : 1}]
+    }
+    return [string compare $x $y]
+  }
+  return 0
+}
+
+proc natural_sort {names} {
+  return [lsort -command natural_compare $names]
+}
+
+#------------------------------------------------------------------------------
+# Design queries
+#------------------------------------------------------------------------------
+
+proc is_supply_port {bterm} {
+  set net [$bterm getNet]
+  return [expr {$net ne "NULL" && [$net getSigType] in {POWER GROUND}}]
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[is_supply_port $bterm]} {
+      continue
+    }
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [natural_sort $names]
+}
+
+proc instances_of_master {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc cell_and_macro_area {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+
+# Spread ports evenly over one stretch of an edge, each on a routing track.
+# The shape lies wholly on the block side of the edge (facing names the way
+# out), so pins on the notch sides stay clear of its routing obstructions.
+proc spread_pins {ports layer facing edge from to} {
+  set count [llength $ports]
+  if {$count == 0} {
+    flow_fail "no ports for the $facing-facing stretch $from to $to"
+  }
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  if {$facing in {west east}} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set width [microns [$tech_layer getWidth]]
+  set depth $::pin_depth
+  set step [expr {($to - $from) / $count}]
+  if {$step < 2 * [microns [$tech_layer getPitch]]} {
+    flow_fail "$count pins do not fit on $layer between $from and $to"
+  }
+
+  set index 0
+  foreach port $ports {
+    set wanted [dbu [expr {$from + ($index + 0.5) * $step}]]
+    set track [lindex $tracks [lsearch -sorted -integer -bisect $tracks $wanted]]
+    set along [microns $track]
+    switch $facing {
+      west  { set location [list [expr {$edge + $depth / 2}] $along]; set size [list $depth $width] }
+      east  { set location [list [expr {$edge - $depth / 2}] $along]; set size [list $depth $width] }
+      south { set location [list $along [expr {$edge + $depth / 2}]]; set size [list $width $depth] }
+      north { set location [list $along [expr {$edge - $depth / 2}]]; set size [list $width $depth] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+
+#------------------------------------------------------------------------------
+# Floorplan figures
+#------------------------------------------------------------------------------
+
+# The notch is the only hard placement blockage, and the L is the core without it
+proc notch_blockage {} {
+  set found {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      lappend found [$blockage getBBox]
+    }
+  }
+  if {[llength $found] != 1} {
+    flow_fail "expected one hard placement blockage for the notch, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc l_core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set notch [notch_blockage]
+  set overlap_x [expr {max(0, min([$core xMax], [$notch xMax]) - max([$core xMin], [$notch xMin]))}]
+  set overlap_y [expr {max(0, min([$core yMax], [$notch yMax]) - max([$core yMin], [$notch yMin]))}]
+  return [expr {[microns [$core dx]] * [microns [$core dy]] - [microns $overlap_x] * [microns $overlap_y]}]
+}
+
+#------------------------------------------------------------------------------
+# Timing
+#------------------------------------------------------------------------------
+
+# Worst and total setup slack by capture clock against the goal of each,
+# with the worst paths of each clock in a line apiece
+proc report_placed_timing {goals} {
+  set summary {}
+  set worst_paths {}
+  set met 1
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    set shown 0
+    foreach end [find_timing_paths -path_group $name -path_delay max -sort_by_slack \
+                   -group_path_count 1000000 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+      if {$shown < 3} {
+        lappend worst_paths [format "  %-10s %8.1f  %s -> %s" $name $slack \
+                               [get_full_name [$end startpoint]] [get_full_name [$end pin]]]
+        incr shown
+      }
+    }
+    set goal [expr {[dict exists $goals $name] ? [dict get $goals $name] : 0.0}]
+    if {$worst > 1e20} {
+      lappend summary [format "  %-10s %10s %12s %10s %10.1f  %s" $name - - - $goal "no path"]
+      continue
+    }
+    set result met
+    if {$worst < $goal} {
+      set result missed
+      set met 0
+    }
+    lappend summary [format "  %-10s %10.1f %12.1f %10d %10.1f  %s" $name $worst $total $failing $goal $result]
+  }
+
+  puts "Setup at the slow corner"
+  puts [format "  %-10s %10s %12s %10s %10s  %s" clock "WNS (ps)" "TNS (ps)" failing "goal (ps)" result]
+  puts [join $summary \n]
+  puts "Worst paths"
+  puts [format "  %-10s %8s  %s" clock "slack" "start -> end"]
+  puts [join $worst_paths \n]
+  return $met
+}

@@ -1,0 +1,16 @@
+#==============================================================================
+# draw.tcl : picture of a placed DEF
+#==============================================================================
+source flow/common.tcl
+source flow/joigny_te/setup.tcl
+
+set def_file   [flow_env FLOW_DEF   $build_dir/3_place.def]
+set image_file [flow_env FLOW_IMAGE $build_dir/3_place.png]
+
+read_physical
+read_def $def_file
+
+# Supply nets left out of the picture
+save_image -width 1200 \
+  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $image_file

@@ -1,0 +1,60 @@
+#==============================================================================
+# place.tcl : joigny_te placement, scan stitching and repair
+#==============================================================================
+source flow/common.tcl
+source flow/joigny_te/setup.tcl
+source flow/scan.tcl
+
+set_thread_count $threads
+read_db $build_dir/2_floorplan.odb
+read_timing_libraries slow
+read_sdc $sdc_file
+read_wire_parasitics
+apply_dont_use
+set_routing_layers -signal $signal_layers
+
+#==============================================================================
+# Scan chains
+#==============================================================================
+
+# Chains follow a first placement, so that each hop is short
+global_placement -density $place_density
+stitch_scan_chains
+
+#==============================================================================
+# Placement and repair
+#==============================================================================
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# scan_en is held by case analysis in the SDC, so its tree needs -case_ports
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+#==============================================================================
+# Reports
+#==============================================================================
+write_scan_chains $build_dir/scan_chains.tsv $build_dir/scan_order.tsv
+
+# Static drop at the default activity, an estimate until the workload runs
+estimate_parasitics -placement
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+analyze_power_grid -net VDD
+analyze_power_grid -net VSS
+
+set path_report $build_dir/3_place_paths.rpt
+close [open $path_report w]
+foreach clock [all_clocks] {
+  report_checks -path_delay max -path_group [get_name $clock] -group_path_count 3 \
+    -fields {fanout capacitance} -digits 1 >> $path_report
+}
+report_placed_timing $setup_goal
+
+lassign [cell_and_macro_area] cell_area macro_area
+puts [format "Utilization over the L: %.1f %% (cells %.1f um2, macros %.1f um2, L %.1f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / [l_core_area]}] $cell_area $macro_area [l_core_area]]
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

@@ -1,0 +1,119 @@
+#==============================================================================
+# setup.tcl : joigny_te block settings
+#==============================================================================
+
+#------------------------------------------------------------------------------
+# Design and run
+#------------------------------------------------------------------------------
+set design       joigny_te
+set build_dir    [flow_env FLOW_BUILD   build/joigny_te]
+set netlist      [flow_env FLOW_NETLIST $build_dir/synth/joigny_te.v]
+set sdc_file     [flow_env FLOW_SDC     constraints/joigny_te.sdc]
+set threads      [flow_env FLOW_THREADS 8]
+
+#------------------------------------------------------------------------------
+# Kit
+#------------------------------------------------------------------------------
+set platform     $::env(FLOW_HOME)/platforms/asap7
+set tech_lef     $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs    [list \
+                    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs   [list $platform/lef/fakeregfile_128x64.lef]
+set rc_script    $platform/setRC.tcl
+set track_script $platform/openRoad/make_tracks.tcl
+set site         asap7sc7p5t
+set supply       0.63
+
+# Liberty by corner, LVT and SLVT, the macro last
+set lib_dir      $platform/lib/NLDM
+set macro_lib    [flow_env FLOW_MACRO_LIB $lib_dir/fakeregfile_128x64.lib]
+set liberty      [dict create]
+foreach {corner tag} {slow SS typical TT fast FF} {
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]
+    }
+  }
+  lappend files $macro_lib
+  dict set liberty $corner $files
+}
+
+# Cells kept out of repair. The hold buffers (HB*) are freed for the SRAM inputs.
+set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set hold_cells   {HB*xp67_ASAP7_75t_*}
+set tap_master   TAPCELL_ASAP7_75t_L
+
+#------------------------------------------------------------------------------
+# Outline
+#------------------------------------------------------------------------------
+set utilization  62.0
+set growth       1.25
+set aspect       2.0
+set notch_width  0.40
+set notch_height 0.45
+set core_margin  1.08
+set outline_step 4.32
+set notch_step_x 0.432
+set notch_step_y 2.16
+
+#------------------------------------------------------------------------------
+# FIFO macros
+#------------------------------------------------------------------------------
+set macro_master     fakeregfile_128x64
+set macro_count      16
+set macro_halves     {*.u_low.* *.u_high.*}
+set macro_halo       0.5
+set pin_channel      8.0
+set bank_gap         1.0
+set macro_row_gap    8.64
+set atb_channel      8.64
+set macro_orients    {MY R0}
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+set pin_depth        0.288
+set notch_pin_gap    0.1
+set signal_layers    M2-M7
+set pins_horizontal  M4
+set pins_vertical    M5
+set south_pins       {rt_*}
+set clock_pins       {core_clk clk_align core_rst_n}
+set south_span       {0.25 0.75}
+set notch_west_pins  {atb_* clk_phase*}
+set notch_south_pins {ts_value*}
+set west_pins        {ahb_* hclk}
+set west_span        {0.35 0.90}
+set scan_pins        {scan_*}
+set scan_span        {0.03 0.22}
+
+#------------------------------------------------------------------------------
+# Taps and power grid
+#------------------------------------------------------------------------------
+set tap_distance     25
+set tap_limit        30
+set strap_m5         {width 0.12  pitch 2.7  offset 0.3}
+set strap_m6         {width 0.288 pitch 5.4  offset 0.513}
+set strap_m8         {width 1.6   pitch 10.8}
+set strap_m9         {width 1.6   pitch 10.8 offset 4.0}
+set m8_resistance    8.4e-3
+set m9_resistance    8.9e-3
+set cut_pitch_m6_m7  0.078
+set cut_pitch_m8_m9  0.114
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_flops       {*.stage1_q* *.stage2_q*}
+set hclk_root        hclk
+set sync_chains      7
+set hclk_chain       7
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+set place_density    0.62
+set setup_goal       {core_clk -31 enc_clk -62 atb_clk -125 hclk -250}
