@@ -1,0 +1,165 @@
+// ============================================================================
+// te_regs.sv : Configuration and status registers
+// ============================================================================
+
+module te_regs
+  import te_pkg::*;
+(
+  input  logic        hclk,
+  input  logic        ahb_rst_n,
+
+  // Register access
+  input  logic        write_enable,
+  input  logic [9:0]  access_addr,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
+  output logic        copy_busy,
+
+  // Shadow copy handshake
+  output logic        copy_request,
+  input  logic        copy_acknowledge,
+
+  // Status from core_clk
+  input  logic        protocol_error,
+  input  logic        overflowed,
+
+  output te_config_t  registers
+);
+
+  localparam te_config_t CONFIG_RESET = '{
+    trace_en:     1'b0,
+    el_filter:    EL_FILTER_RESET,
+    sync_period:  SYNC_PERIOD_RESET,
+    atb_id:       ATB_ID_RESET,
+    idle_timeout: IDLE_TIMEOUT_RESET,
+    default:      '0
+  };
+
+  // ==========================================================================
+  // Address decode
+  // ==========================================================================
+  // Word addresses: globals at 0x00 to 0x07, comparator n at 0x40 + 8n.
+  // Bit 6 of the word address is inverted in place of subtracting 0x40.
+  logic       global_select;
+  logic       comparator_select;
+  logic [3:0] comparator_index;
+  logic [2:0] comparator_field;
+
+  assign global_select     = (access_addr[9:3] == 7'd0);
+  assign comparator_index  = {~access_addr[6], access_addr[5:3]};
+  assign comparator_field  = access_addr[2:0];
+  assign comparator_select = (access_addr[9:8] == 2'd0)
+                           & (access_addr[7:6] != 2'd0)
+                           & (access_addr[7:6] != 2'd3);
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  te_config_t registers_q;
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_rst_n) begin
+      registers_q <= CONFIG_RESET;
+    end else if (write_enable) begin
+      if (global_select) begin
+        case (access_addr[2:0])
+          3'd0: registers_q.trace_en     <= write_data[0];
+          3'd2: registers_q.el_filter    <= write_data[3:0];
+          3'd3: registers_q.sync_period  <= write_data[15:0];
+          3'd4: registers_q.atb_id       <= write_data[6:0];
+          3'd5: registers_q.idle_timeout <= write_data[15:0];
+          default: ;
+        endcase
+      end
+      for (int n = 0; n < ADDR_COMPARATORS; n++) begin
+        if (comparator_select && comparator_index == 4'(n)) begin
+          case (comparator_field)
+            3'd0: registers_q.cmp_low[n][31:0]   <= write_data;
+            3'd1: registers_q.cmp_low[n][63:32]  <= write_data;
+            3'd2: registers_q.cmp_high[n][31:0]  <= write_data;
+            3'd3: registers_q.cmp_high[n][63:32] <= write_data;
+            3'd4: begin
+              registers_q.cmp_enable[n]  <= write_data[0];
+              registers_q.cmp_exclude[n] <= write_data[1];
+            end
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  assign registers = registers_q;
+
+  // ==========================================================================
+  // Copy request and status
+  // ==========================================================================
+  logic request_q;
+  logic acknowledge_sync;
+  logic error_sync;
+  logic overflow_sync;
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_rst_n) begin
+      request_q <= 1'b0;
+    end else if (write_enable) begin
+      request_q <= ~request_q;
+    end
+  end
+
+  te_sync u_acknowledge_sync (
+    .clk   (hclk),
+    .rst_n (ahb_rst_n),
+    .d     (copy_acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  te_sync u_error_sync (
+    .clk   (hclk),
+    .rst_n (ahb_rst_n),
+    .d     (protocol_error),
+    .q     (error_sync)
+  );
+
+  te_sync u_overflow_sync (
+    .clk   (hclk),
+    .rst_n (ahb_rst_n),
+    .d     (overflowed),
+    .q     (overflow_sync)
+  );
+
+  assign copy_request = request_q;
+  assign copy_busy    = request_q ^ acknowledge_sync;
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+  always_comb begin
+    read_data = '0;
+    if (global_select) begin
+      case (access_addr[2:0])
+        3'd0: read_data[0]    = registers_q.trace_en;
+        3'd1: read_data[2:0]  = {copy_busy, overflow_sync, error_sync};
+        3'd2: read_data[3:0]  = registers_q.el_filter;
+        3'd3: read_data[15:0] = registers_q.sync_period;
+        3'd4: read_data[6:0]  = registers_q.atb_id;
+        3'd5: read_data[15:0] = registers_q.idle_timeout;
+        3'd6: read_data[4:0]  = 5'(ADDR_COMPARATORS);
+        default: ;
+      endcase
+    end
+    for (int n = 0; n < ADDR_COMPARATORS; n++) begin
+      if (comparator_select && comparator_index == 4'(n)) begin
+        case (comparator_field)
+          3'd0: read_data      = registers_q.cmp_low[n][31:0];
+          3'd1: read_data      = registers_q.cmp_low[n][63:32];
+          3'd2: read_data      = registers_q.cmp_high[n][31:0];
+          3'd3: read_data      = registers_q.cmp_high[n][63:32];
+          3'd4: read_data[1:0] = {registers_q.cmp_exclude[n], registers_q.cmp_enable[n]};
+          default: ;
+        endcase
+      end
+    end
+  end
+
+endmodule
