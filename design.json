@@ -4,7 +4,6 @@
     "rtl/te_pkg.sv",
     "rtl/te_sync.sv",
     "rtl/te_clock_gate.sv",
-    "rtl/te_clock_mux.sv",
     "rtl/te_clkgen.sv",
     "rtl/te_rstgen.sv",
     "rtl/te_ahb.sv",

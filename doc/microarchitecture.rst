@@ -10,9 +10,8 @@ Joigny-TE microarchitecture
 =======
 
 The block is built from the units below, in data-flow order. Each is one
-module in its own file under ``rtl/``. SRAMs, clock gates, clock muxes and
-synchronizers sit behind the wrappers ``te_fifo_ram``, ``te_clock_gate``,
-``te_clock_mux`` and ``te_sync``.
+module in its own file under ``rtl/``. SRAMs, clock gates and synchronizers
+sit behind the wrappers ``te_fifo_ram``, ``te_clock_gate`` and ``te_sync``.
 
 ==================  ===========  ==================================================
 Module              Clock        Work
@@ -39,7 +38,7 @@ te_atb              atb_clk      ATB master with two-entry output buffer
 te_ahb              hclk         AHB-Lite slave
 te_regs             hclk         register file
 te_shadow           core_clk     shadow copy handshake
-te_clkgen           core_clk     phase counter, alignment, clock muxes, clk_phase
+te_clkgen           core_clk     phase counter, alignment, clock gates, clk_phase
 te_rstgen           core_clk,    reset distribution
                     enc_clk
 ==================  ===========  ==================================================
@@ -96,13 +95,13 @@ fifo_drop            1      the packer is dropping bytes until a RESTART mark
 2.4 Clocks and resets
 ---------------------
 
-===================  =====  ==========================================================
-Signal               Bits   Meaning
-===================  =====  ==========================================================
-enc_clk, atb_clk     1      divided clocks from ``te_clkgen``
-phase                2      phase counter, core_clk register
-phase_advance        1      the next core_clk edge advances the counter
-enc_core_rst_n       1      ``core_rst_n`` registered for the enc_clk logic
-shadow_rst_n         1      ``ahb_rst_n`` through ``te_sync`` into core_clk
-config               struct ``te_config_t`` from the shadows, core_clk
-===================  =====  ==========================================================
+===================  ======  ==========================================================
+Signal               Bits    Meaning
+===================  ======  ==========================================================
+enc_clk, atb_clk     1       core_clk through the gates of ``te_clkgen``
+phase                2       phase counter, core_clk register
+phase_advance        1       the next core_clk edge advances the counter
+enc_core_rst_n       1       ``core_rst_n`` registered for the enc_clk logic
+shadow_rst_n         1       ``ahb_rst_n`` through ``te_sync`` into core_clk
+config               struct  ``te_config_t`` from the shadows, core_clk
+===================  ======  ==========================================================

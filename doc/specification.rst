@@ -56,16 +56,31 @@ atb_clk     ``core_clk`` divided by 4           2.5 ns     core_clk
 hclk        port ``hclk``                       5.0 ns     5.0 ns
 ==========  ==================================  =========  ==========
 
-``phase`` advances by one on every ``core_clk`` rising edge. ``enc_clk`` is
-high while ``phase[0]`` is 0 and ``atb_clk`` is high while ``phase[1]`` is 0,
-so enc_clk rises on the edges that load phase 0 or 2, and atb_clk rises on
-the edges that load phase 0. Every atb_clk rising edge is therefore an
-enc_clk and a core_clk rising edge. ``clk_phase[1:0]`` is a registered copy
-of ``phase`` and reads the value loaded at the last core_clk edge, so a
-core_clk edge after which ``clk_phase`` reads 0 is a rising edge of all three.
+``phase`` advances by one on every ``core_clk`` rising edge. enc_clk rises
+on the edges that load phase 0 or 2, and atb_clk rises on the edges that load
+phase 0. Every atb_clk rising edge is therefore an enc_clk and a core_clk
+rising edge. ``clk_phase[1:0]`` is a registered copy of ``phase`` and reads
+the value loaded at the last core_clk edge, so a core_clk edge after which
+``clk_phase`` reads 0 is a rising edge of all three, except at an at-once
+load as stated below.
 
-Each divided clock leaves through a clock mux wrapper (``te_clock_mux``) that
-selects ``core_clk`` while ``scan_mode`` is 1.
+Each divided clock is ``core_clk`` through a clock gate wrapper
+(``te_clock_gate``) in ``te_clkgen``. The gate's enable is a core_clk register
+that is 1 in the cycle before each edge on which its clock rises. A divided
+clock is therefore high for the first half of the core_clk cycle after its
+rising edge, about 312 ps, and low for the rest of its period. Its rising edge
+is the core_clk edge itself, delayed only by the gate, and no divided clock
+is the output of a flip-flop.
+
+A held edge (section 2.2) never opens a gate. An at-once load of phase 0
+during both resets is decided at the edge that samples the pulse, too late
+for the enables: that edge rises enc_clk only if the counter would have
+advanced to phase 0 or 2 without the pulse, and atb_clk only if it would
+have advanced to phase 0. Either way the divided cycle around the pulse is
+lengthened, never shortened.
+
+While ``scan_mode`` is 1 both gates are open, so enc_clk and atb_clk are
+core_clk through the same cells and with the same delay as in func.
 
 2.2 Phase alignment
 -------------------
@@ -692,11 +707,11 @@ constraints.
 11.3 Crossings in capture
 -------------------------
 
-In capture mode ``te_clock_mux`` feeds core_clk to the enc_clk and atb_clk
-trees, so each crossing of section 11.1 becomes a path within core_clk
-between two branches that were balanced for the divided clocks. The
-divider flip-flop is bypassed, so the divided branches arrive earlier than
-in func. Hold on these paths is closed in capture mode at the slow and fast
+In capture mode ``scan_mode`` holds both ``te_clock_gate`` cells of
+``te_clkgen`` open, so each crossing of section 11.1 becomes a path within
+core_clk between two branches that were balanced for the divided clocks. The
+divided branches pass the same gate cells as in func, so they arrive as in
+func. Hold on these paths is closed in capture mode at the slow and fast
 corners, like func.
 
 12 Test
@@ -889,41 +904,46 @@ targets are given below.
 Clock       Root                  Sinks                                Limit       Target
 ==========  ====================  ===================================  ==========  ===============
 core_clk    port ``core_clk``     core_clk registers                   380 ps      330 to 380 ps
-enc_clk     enc_clk mux output    packer, FIFO write side, SRAM        450 ps      330 to 380 ps
+enc_clk     enc_clk gate output   packer, FIFO write side, SRAM        450 ps      330 to 380 ps
                                   ``wclk`` through the bank gates
-atb_clk     atb_clk mux output    FIFO read side, ATB master,          450 ps      330 to 380 ps
+atb_clk     atb_clk gate output   FIFO read side, ATB master,          450 ps      330 to 380 ps
                                   timestamp, SRAM ``rclk`` through
                                   the bank gates
 hclk        port ``hclk``         AHB-Lite slave and registers         none        skew 60 ps
 ==========  ====================  ===================================  ==========  ===============
 
 The window is 50 ps wide, leaving 10 ps of the 60 ps for extraction. The
-divided clocks reach their trees through the divider and the mux, which take
-a fixed part of the window. That part is estimated below.
+divided clocks reach their trees through the clock gates of ``te_clkgen``,
+which take a fixed part of the window. That part is estimated below.
 
 ============================================  ============
 Segment of a divided clock                    Estimate
 ============================================  ============
-``core_clk`` port to the divider clock pin    60 ps
-Divider flip-flop, clock to output            85 ps
-``te_clock_mux``                              25 ps
-Divided tree with the bank clock gates        160 to 210 ps
+``core_clk`` port to the gate clock pin       60 ps
+``te_clock_gate``, clock to gated clock       40 ps
+Divided tree with the bank clock gates        230 to 280 ps
 At the sinks                                  330 to 380 ps
 ============================================  ============
 
 The 70 ps between the target and the 450 ps limit is kept as margin on the
-divider and the mux. ``te_clkgen`` and the crossing registers of the three
-trees are gathered near the inner corner of the notch, where the divided
-trees start close to their sinks.
+gates. ``te_clkgen`` and the crossing registers of the three trees are
+gathered near the inner corner of the notch, where the divided trees start
+close to their sinks.
+
+The enable register of each gate is clocked at the end of the core_clk tree
+while the gate sits near the root, so the enable path loses about 320 ps of
+its period. Each enable register therefore drives its gate with no logic but
+the inverter on its QN output and is placed beside it, which leaves about
+130 ps for the wire at SS.
 
 14.2 Port registers and test modes
 ----------------------------------
 
 The port registers of each interface sit on one branch of their tree and are
 balanced within 30 ps of their mean arrival, which meets 5% of the period or
-30 ps on every interface. In shift and capture the muxes pass core_clk into
-the same trees, and the window is not rebuilt. Hold in capture is closed as
-section 11.3 states.
+30 ps on every interface. In shift and capture the open gates pass core_clk
+into the same trees, and the window is not rebuilt. Hold in capture is
+closed as section 11.3 states.
 
 15 Stage timing budget
 ======================

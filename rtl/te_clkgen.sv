@@ -1,5 +1,5 @@
 // ============================================================================
-// te_clkgen.sv : Divider phase counter and divided clocks
+// te_clkgen.sv : Phase counter and gated divided clocks
 // ============================================================================
 
 module te_clkgen (
@@ -67,7 +67,7 @@ module te_clkgen (
   // Phase for the encoder
   // ==========================================================================
   // Own registers for the wide fan-out into the byte queue, so that the
-  // counter and the clock registers keep short nets. advance_q is taken from
+  // counter and the gate enables keep short nets. advance_q is taken from
   // the next state and equals ~hold_edge.
   logic [1:0] phase_logic_q;
   logic       advance_q;
@@ -84,43 +84,54 @@ module te_clkgen (
   assign phase_advance = advance_q;
 
   // ==========================================================================
-  // Clock and port copies
+  // Clock gate enables
   // ==========================================================================
-  // Separate registers drive the clock muxes and the port, so synthesis must
-  // keep them apart from phase_q.
-  logic       enc_clock_q;
-  logic       atb_clock_q;
+  // Each enable holds, for one core_clk cycle, whether the next edge advances
+  // the counter to phase 0 or 2 (enc_clk) or to phase 0 (atb_clk). The gate
+  // passes that edge and the high half of core_clk after it. Hold edges never
+  // open a gate, so a hold lengthens a divided cycle and adds no edge.
+  //
+  // An at-once load is decided by the ports at its own edge, too late for the
+  // enable. That edge is a divided edge only if the counter would have
+  // advanced to phase 0 or 2 (enc_clk) or phase 0 (atb_clk) anyway, so the
+  // divided cycle around it is lengthened, never shortened.
+  logic enc_enable_next;
+  logic atb_enable_next;
+  logic enc_enable_q;
+  logic atb_enable_q;
+
+  assign enc_enable_next = ~hold_edge_next & phase_next[0];
+  assign atb_enable_next = ~hold_edge_next & (phase_next == 2'd3);
+
+  // Own registers for the gates and the port, kept apart from phase_q
   logic [1:0] clk_phase_q;
 
-  // The clock registers use blocking assignments so that the divided clocks
-  // rise in the same simulation step as core_clk, before any register on
-  // core_clk updates. Registers on either side then sample as in hardware.
   always_ff @(posedge core_clk) begin
-    enc_clock_q = ~phase_next[0];
-    atb_clock_q = ~phase_next[1];
-  end
-
-  always_ff @(posedge core_clk) begin
-    clk_phase_q <= phase_next;
+    enc_enable_q <= enc_enable_next;
+    atb_enable_q <= atb_enable_next;
+    clk_phase_q  <= phase_next;
   end
 
   assign clk_phase = clk_phase_q;
 
   // ==========================================================================
-  // Clock muxes
+  // Clock gates
   // ==========================================================================
-  te_clock_mux u_enc_mux (
-    .a      (enc_clock_q),
-    .b      (core_clk),
-    .select (scan_mode),
-    .y      (enc_clk)
+  // scan_mode opens both gates, so in shift and capture the divided trees get
+  // core_clk through the same cell and with the same delay as in func.
+  // Generated clocks are defined on the gated_clk pin of each gate.
+  te_clock_gate u_enc_gate (
+    .clk         (core_clk),
+    .enable      (enc_enable_q),
+    .test_enable (scan_mode),
+    .gated_clk   (enc_clk)
   );
 
-  te_clock_mux u_atb_mux (
-    .a      (atb_clock_q),
-    .b      (core_clk),
-    .select (scan_mode),
-    .y      (atb_clk)
+  te_clock_gate u_atb_gate (
+    .clk         (core_clk),
+    .enable      (atb_enable_q),
+    .test_enable (scan_mode),
+    .gated_clk   (atb_clk)
   );
 
 endmodule
