@@ -1,0 +1,1795 @@
+// ============================================================================
+// joigny_te_tb.sv : Self-checking testbench of the trace encoder
+// ============================================================================
+
+module joigny_te_tb;
+
+  import te_pkg::*;
+  import te_model_pkg::*;
+  import te_tb_pkg::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic          core_clk   = 1'b0;
+  logic          core_rst_n = 1'b0;
+  logic          clk_align  = 1'b0;
+  logic [1:0]    clk_phase;
+
+  retire_t       rt = '0;
+
+  logic [63:0]   ts_value   = '0;
+
+  logic          atb_rst_n  = 1'b0;
+  logic          atb_valid;
+  logic          atb_ready  = 1'b0;
+  logic [127:0]  atb_data;
+  logic [3:0]    atb_bytes;
+  logic [6:0]    atb_id;
+  logic          atb_afvalid = 1'b0;
+  logic          atb_afready;
+  logic          atb_syncreq = 1'b0;
+
+  logic          hclk       = 1'b0;
+  logic          ahb_rst_n  = 1'b0;
+  logic          ahb_sel    = 1'b0;
+  logic [11:0]   ahb_addr   = '0;
+  logic [1:0]    ahb_trans  = '0;
+  logic          ahb_write  = 1'b0;
+  logic [2:0]    ahb_size   = 3'd2;
+  logic [31:0]   ahb_wdata  = '0;
+  logic          ahb_ready;
+  logic [31:0]   ahb_rdata;
+  logic          ahb_readyout;
+  logic          ahb_resp;
+
+  logic [7:0]    scan_out;
+
+  // Single slave on the bus
+  assign ahb_ready = ahb_readyout;
+
+  joigny_te dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .clk_align    (clk_align),
+    .clk_phase    (clk_phase),
+    .rt_valid     (rt.valid),
+    .rt_size      (rt.size),
+    .rt_class     (rt.branch_class),
+    .rt_taken     (rt.taken),
+    .rt_excode    (rt.excode),
+    .rt_restart   (rt.restart),
+    .rt_target0   (rt.target0),
+    .rt_target1   (rt.target1),
+    .rt_vmid      (rt.vmid),
+    .rt_asid      (rt.asid),
+    .rt_el        (rt.el),
+    .rt_ss        (rt.ss),
+    .rt_isa       (rt.isa),
+    .ts_value     (ts_value),
+    .atb_rst_n    (atb_rst_n),
+    .atb_valid    (atb_valid),
+    .atb_ready    (atb_ready),
+    .atb_data     (atb_data),
+    .atb_bytes    (atb_bytes),
+    .atb_id       (atb_id),
+    .atb_afvalid  (atb_afvalid),
+    .atb_afready  (atb_afready),
+    .atb_syncreq  (atb_syncreq),
+    .hclk         (hclk),
+    .ahb_rst_n    (ahb_rst_n),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp),
+    .scan_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (8'h00),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+  string        test_name = "workload";
+  int           seed = 1;
+  bit           verbose;
+  real          period_ns = 0.625;
+  int           core_high_ps;
+  int           core_low_ps;
+  realtime      period;
+  realtime      hclk_period;
+  te_random     rng;
+  te_program    core_program;
+  te_scoreboard sb;
+
+  initial begin
+    int period_ps;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    verbose = $test$plusargs("verbose");
+    period_ps    = $rtoi(period_ns * 1000.0 + 0.5);
+    core_high_ps = period_ps / 2;
+    core_low_ps  = period_ps - core_high_ps;
+    period       = period_ps * 1ps;
+    hclk_period  = 5015 * 1ps;
+    rng     = new(longint'(seed) * 1000 + test_name.len());
+    core_program = new(rng);
+    sb      = new(period);
+    sb.verbose = verbose;
+    te_sram_monitor_pkg::record_reads = 1'b1;
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // core_clk
+  initial begin
+    #1ps;
+    forever begin
+      #(core_low_ps * 1ps);
+      core_clk = 1'b1;
+      #(core_high_ps * 1ps);
+      core_clk = 1'b0;
+    end
+  end
+
+  // hclk runs 0.3% slow against its nominal 5 ns, so that its edges drift
+  // across the core_clk cycle.
+  initial begin
+    #(1733ps);
+    forever begin
+      hclk = 1'b1;
+      #(2507ps);
+      hclk = 1'b0;
+      #(2508ps);
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  event         tick;
+  longint       cycle = '0;
+  realtime      last_rise = 0.0;
+
+  // Controls set by the test sequence, applied at the next falling edge
+  bit           traffic_on = '0;
+  longint       bundles_in_reset = '0;
+  longint       bundles_idle = '0;
+  longint       bundles_scripted = '0;
+  longint       bundles_generated = '0;
+  retire_t      scripted [$];
+  int           core_reset_cycles = 1000;
+  int           atb_reset_cycles  = 1000;
+  bit           align_request = '0;
+  int           align_load = -1;
+  typedef enum int { READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_PATTERN } ready_mode_t;
+  ready_mode_t  ready_mode = READY_ALWAYS;
+  int           ready_permille = 500;
+  bit [15:0]    ready_pattern = 16'hFFFF;
+  bit           syncreq_request = '0;
+  bit           afvalid_request = '0;
+
+  // Values driven in the previous cycles
+  bit           atb_ready_driven = '0;
+  bit           atb_rst_history [2] = '{default: 1'b0};
+  bit           atb_released = '0;
+  bit [63:0]    ts_driven = '0;
+  bit           ts_pending = '0;
+
+  // Phase of the dividers
+  bit           phase_known = '0;
+  bit [1:0]     phase_prev = '0;
+  int           hold_left = '0;
+  int           atb_low_edges = '0;
+  int           atb_high_edges = '0;
+  bit           atb_edge = '0;
+  longint       atb_cycle = '0;
+  longint       held_edges = '0;
+  longint       align_pulses = '0;
+
+  // Sampled at the rising edge
+  logic         sampled_valid = '0;
+  logic [127:0] sampled_data = '0;
+  logic [3:0]   sampled_bytes = '0;
+  logic [6:0]   sampled_id = '0;
+  logic         sampled_afready = '0;
+
+  // ATB bookkeeping
+  te_trace_bundle atb_marker = null;
+  realtime      core_release_time = 0.0;
+  bit           waiting_valid = '0;
+  logic [127:0] waiting_data = '0;
+  logic [6:0]   waiting_id = '0;
+  longint       last_beat_cycle = '0;
+  longint       previous_beat_cycle = '0;
+  bit           afvalid_active = '0;
+  bit           flush_counts_valid = '0;
+  longint       flush_writes = '0;
+  longint       flush_reached = '0;
+  longint       written_base = '0;
+  longint       received_base = '0;
+  int           afready_count = '0;
+  int           expected_atb_id = ATB_ID_RESET;
+  int           alternate_atb_id = -1;
+  bit           measure_drain = '0;
+  longint       drain_beats = '0;
+  longint       drain_cycles = '0;
+  bit           drain_started = '0;
+  int           drain_idle = '0;
+
+  function void fail(string text);
+    sb.error(text);
+  endfunction
+
+  // ==========================================================================
+  // Rising edge: sample what the slaves see
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    sampled_valid   = atb_valid;
+    sampled_data    = atb_data;
+    sampled_bytes   = atb_bytes;
+    sampled_id      = atb_id;
+    sampled_afready = atb_afready;
+    last_rise       = $realtime;
+  end
+
+  // ==========================================================================
+  // Falling edge: check, then drive the next cycle
+  // ==========================================================================
+  always @(negedge core_clk) begin
+    check_phase();
+    if (atb_edge)
+      atb_cycle_end();
+    drive_core();
+    cycle++;
+    -> tick;
+  end
+
+  // --------------------------------------------------------------------------
+  // Divider phase
+  // --------------------------------------------------------------------------
+  // Out of reset a pulse advances the counter to c and holds it for the next
+  // c edges. In reset, with atb_rst_n low at the three edges before, the pulse
+  // loads 0 at once. A pulse within three edges of an atb_rst_n change may
+  // act either way.
+  function automatic void check_phase();
+    logic [1:0] now_phase  = clk_phase;
+    bit         pulse      = clk_align;
+    bit [1:0]   next_phase = phase_prev + 2'd1;
+    bit         in_reset   = !core_rst_n && atb_low_edges >= 3;
+    bit         out_reset  = core_rst_n || atb_high_edges >= 3;
+
+    atb_edge = 1'b0;
+    if (!phase_known) begin
+      if (pulse && !out_reset) begin
+        if (now_phase !== 2'd0)
+          fail($sformatf("clk_phase %b after clk_align in reset", now_phase));
+        phase_known = 1'b1;
+        phase_prev  = 2'd0;
+        atb_edge    = 1'b1;
+      end
+      count_atb_reset();
+      return;
+    end
+
+    if ($isunknown(now_phase)) begin
+      fail("clk_phase unknown");
+    end else if (pulse && (in_reset || (!out_reset && now_phase == 2'd0 && next_phase != 2'd0))) begin
+      if (now_phase != 2'd0)
+        fail($sformatf("clk_phase %0d after clk_align in reset", now_phase));
+      hold_left = 0;
+    end else if (hold_left > 0) begin
+      if (now_phase != phase_prev)
+        fail($sformatf("clk_phase %0d at a held edge, expected %0d", now_phase, phase_prev));
+      hold_left--;
+      held_edges++;
+      sb.add_hold($realtime);
+    end else begin
+      if (now_phase != next_phase)
+        fail($sformatf("clk_phase %0d after %0d", now_phase, phase_prev));
+      if (pulse)
+        hold_left = next_phase;
+    end
+
+    atb_edge   = phase_prev[1] && !now_phase[1];
+    phase_prev = now_phase;
+    count_atb_reset();
+  endfunction
+
+  function void count_atb_reset();
+    if (atb_rst_n) begin
+      atb_high_edges++;
+      atb_low_edges = 0;
+    end else begin
+      atb_low_edges++;
+      atb_high_edges = 0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // ATB slave, timestamp and flush, once per atb_clk cycle
+  // --------------------------------------------------------------------------
+  function automatic void atb_cycle_end();
+    bit beat;
+
+    atb_cycle++;
+
+    // Timestamp and sync request sampled at this edge
+    if (ts_pending)
+      sb.ts_sampled(ts_driven, last_rise);
+    if (atb_syncreq && atb_rst_n) begin
+      if (verbose)
+        $display("%0t syncreq sampled", last_rise);
+      sb.syncreq(last_rise);
+    end
+
+    // A beat waits unchanged until it is taken
+    if (waiting_valid && atb_rst_n && !atb_rst_history[1]) begin
+      if (sampled_valid !== 1'b1 || sampled_data !== waiting_data || sampled_id !== waiting_id)
+        fail("atb_valid, atb_data or atb_id changed before atb_ready");
+    end
+
+    // What the edge just passed transferred
+    if (atb_rst_history[0] && atb_rst_history[1]) begin
+      if (sampled_valid !== 1'b0 || sampled_afready !== 1'b0)
+        fail($sformatf("atb_valid %b atb_afready %b during ATB reset", sampled_valid, sampled_afready));
+    end else if (atb_released && $isunknown({sampled_valid, sampled_afready})) begin
+      fail("atb_valid or atb_afready unknown");
+    end
+    beat = sampled_valid === 1'b1 && atb_ready_driven;
+    waiting_valid = sampled_valid === 1'b1 && !atb_ready_driven && atb_rst_n;
+    waiting_data  = sampled_data;
+    waiting_id    = sampled_id;
+    if (beat) begin
+      if ($isunknown(sampled_data))
+        fail("atb_data unknown in a beat");
+      if (sampled_bytes !== 4'd15)
+        fail($sformatf("atb_bytes %0d", sampled_bytes));
+      if (sampled_id !== 7'(expected_atb_id) && sampled_id !== 7'(alternate_atb_id))
+        fail($sformatf("atb_id %h, expected %h", sampled_id, expected_atb_id));
+      if (verbose)
+        $display("%0t beat %h", $realtime, sampled_data);
+      sb.beat(sampled_data);
+      previous_beat_cycle = last_beat_cycle;
+      last_beat_cycle     = atb_cycle;
+    end
+
+    // Drain rate from the first beat, over 1000 beats or until 8 idle cycles
+    if (measure_drain) begin
+      if (beat) begin
+        drain_started = 1'b1;
+        drain_beats++;
+        drain_idle = 0;
+      end else if (drain_started) begin
+        drain_idle++;
+      end
+      if (drain_started)
+        drain_cycles++;
+      if (drain_beats >= 1000 || drain_idle >= 8) begin
+        drain_cycles -= drain_idle;
+        measure_drain = 1'b0;
+      end
+    end
+
+    // Flush: every byte written before the request is sent, then atb_afready
+    if (afvalid_active && flush_reached < 0
+        && sb.bytes_received - received_base >= flush_writes - written_base)
+      flush_reached = atb_cycle;
+    if (sampled_afready === 1'b1 && !atb_rst_history[1]) begin
+      if (!atb_afvalid) begin
+        fail("atb_afready without atb_afvalid");
+      end else begin
+        afready_count++;
+        if (flush_counts_valid && flush_reached < 0)
+          fail("atb_afready before the flushed bytes were sent");
+        else if (flush_counts_valid && atb_cycle - flush_reached > 2)
+          fail($sformatf("atb_afready %0d atb_clk cycles after the last flushed beat",
+                         atb_cycle - flush_reached));
+      end
+      atb_afvalid    = 1'b0;
+      afvalid_active = 1'b0;
+    end
+
+    // Drive the next atb_clk cycle
+    if (atb_reset_cycles > 0) begin
+      if (atb_rst_n) begin
+        if (verbose)
+          $display("%0t ATB reset", $realtime);
+        atb_marker = sb.model.atb_reset(last_rise + 4 * period);
+        sb.decoder.lose_sync("ATB reset");
+        atb_afvalid        = 1'b0;
+        afvalid_active     = 1'b0;
+        flush_counts_valid = 1'b0;
+      end
+      atb_rst_n = 1'b0;
+      atb_reset_cycles--;
+    end else begin
+      // An ATB reset that ends after the core reset makes an overflow restart
+      if (!atb_rst_n) begin
+        atb_released = 1'b1;
+        if (verbose)
+          $display("%0t ATB reset released at the next atb_clk edge", $realtime);
+        if (atb_marker != null)
+          atb_marker.requires_overflow = core_rst_n && core_release_time < last_rise;
+      end
+      atb_rst_n = 1'b1;
+    end
+    atb_rst_history[1] = atb_rst_history[0];
+    atb_rst_history[0] = !atb_rst_n;
+
+    case (ready_mode)
+      READY_ALWAYS:  atb_ready = 1'b1;
+      READY_NEVER:   atb_ready = 1'b0;
+      READY_RANDOM:  atb_ready = rng.chance(ready_permille);
+      READY_PATTERN: atb_ready = ready_pattern[atb_cycle % 16];
+    endcase
+    if (!atb_rst_n)
+      atb_ready = 1'b0;
+    atb_ready_driven = atb_ready;
+
+    atb_syncreq = 1'b0;
+    if (syncreq_request && atb_rst_n) begin
+      atb_syncreq     = 1'b1;
+      syncreq_request = 1'b0;
+    end
+    if (afvalid_request && atb_rst_n && !afvalid_active) begin
+      atb_afvalid     = 1'b1;
+      afvalid_active  = 1'b1;
+      afvalid_request = 1'b0;
+      flush_writes    = te_sram_monitor_pkg::byte_writes;
+      flush_reached   = -1;
+    end
+
+    ts_driven  = {rng.next64() & 64'hFFFF_FF00_0000_0000} | 64'(atb_cycle);
+    ts_value   = ts_driven;
+    ts_pending = 1'b1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Retire bundle, core reset and clk_align
+  // --------------------------------------------------------------------------
+  function automatic void drive_core();
+    realtime capture = last_rise + period;
+    bit      in_reset;
+    bit      release_cycle;
+    retire_t r;
+
+    bit      was_in_reset = !core_rst_n;
+
+    // Core reset
+    if (core_reset_cycles > 0) begin
+      if (core_rst_n) begin
+        if (verbose)
+          $display("%0t core reset", $realtime);
+        sb.model.core_reset(capture);
+        core_program.need_restart = 1'b1;
+      end
+      core_rst_n = 1'b0;
+      core_reset_cycles--;
+    end else begin
+      core_rst_n = 1'b1;
+    end
+    in_reset      = !core_rst_n;
+    release_cycle = core_rst_n && was_in_reset;
+    if (release_cycle) begin
+      core_release_time = capture;
+      if (verbose)
+        $display("%0t core reset released at the edge of %0t", $realtime, capture);
+    end
+
+    // clk_align
+    clk_align = 1'b0;
+    if (align_request && phase_known
+        && (align_load < 0 || 2'(phase_prev + 2'd1) == 2'(align_load))) begin
+      clk_align     = 1'b1;
+      align_request = 1'b0;
+      align_pulses++;
+    end else if (align_request && !phase_known) begin
+      clk_align     = 1'b1;
+      align_request = 1'b0;
+    end
+
+    // Bundle. Every branch counts its bundles, which also keeps the simulator
+    // from merging the branches into one expression that calls every function.
+    if (in_reset) begin
+      r = core_program.idle_bundle();
+      if (traffic_on)
+        r.valid = 8'(rng.next64());
+      bundles_in_reset++;
+    end else if (release_cycle || (!traffic_on && scripted.size() == 0)) begin
+      r = core_program.idle_bundle();
+      bundles_idle++;
+    end else if (scripted.size() > 0) begin
+      r = scripted.pop_front();
+      bundles_scripted++;
+    end else begin
+      r = core_program.next();
+      bundles_generated++;
+    end
+    rt = r;
+    if (!in_reset && !release_cycle)
+      void'(sb.model.step(r, capture));
+  endfunction
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  int unsigned mirror_ctrl;
+  int unsigned mirror_el_filter;
+  int unsigned mirror_sync_period;
+  int unsigned mirror_atb_id;
+  int unsigned mirror_idle_timeout;
+  bit [63:0]   mirror_low  [ADDR_COMPARATORS];
+  bit [63:0]   mirror_high [ADDR_COMPARATORS];
+  bit [1:0]    mirror_cmp  [ADDR_COMPARATORS];
+  int          ahb_waits_max = '0;
+
+  function void mirror_reset();
+    mirror_ctrl         = 0;
+    mirror_el_filter    = EL_FILTER_RESET;
+    mirror_sync_period  = SYNC_PERIOD_RESET;
+    mirror_atb_id       = ATB_ID_RESET;
+    mirror_idle_timeout = IDLE_TIMEOUT_RESET;
+    for (int n = 0; n < ADDR_COMPARATORS; n++) begin
+      mirror_low[n]  = '0;
+      mirror_high[n] = '0;
+      mirror_cmp[n]  = '0;
+    end
+  endfunction
+
+  // Field mask and expected value of a register
+  function bit [31:0] register_mask(bit [11:0] address);
+    int n;
+    case (address)
+      12'h000: return 32'h0000_0001;
+      12'h004: return 32'h0000_0000;
+      12'h008: return 32'h0000_000F;
+      12'h00C: return 32'h0000_FFFF;
+      12'h010: return 32'h0000_007F;
+      12'h014: return 32'h0000_FFFF;
+      12'h018: return 32'h0000_001F;
+      default: ;
+    endcase
+    if (address < 12'h100)
+      return 32'h0;
+    n = (address - 12'h100) / 32;
+    if (n >= ADDR_COMPARATORS)
+      return 32'h0;
+    case ((address - 12'h100) % 32)
+      0, 4, 8, 12: return 32'hFFFF_FFFF;
+      16:          return 32'h0000_0003;
+      default:     return 32'h0;
+    endcase
+  endfunction
+
+  function bit [31:0] register_value(bit [11:0] address);
+    int n;
+    case (address)
+      12'h000: return mirror_ctrl;
+      12'h008: return mirror_el_filter;
+      12'h00C: return mirror_sync_period;
+      12'h010: return mirror_atb_id;
+      12'h014: return mirror_idle_timeout;
+      12'h018: return ADDR_COMPARATORS;
+      default: ;
+    endcase
+    if (address < 12'h100)
+      return 32'h0;
+    n = (address - 12'h100) / 32;
+    if (n >= ADDR_COMPARATORS)
+      return 32'h0;
+    case ((address - 12'h100) % 32)
+      0:       return mirror_low[n][31:0];
+      4:       return mirror_low[n][63:32];
+      8:       return mirror_high[n][31:0];
+      12:      return mirror_high[n][63:32];
+      16:      return 32'(mirror_cmp[n]);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function void mirror_write(bit [11:0] address, bit [31:0] value);
+    int n;
+    case (address)
+      12'h000: mirror_ctrl         = value & 32'h1;
+      12'h008: mirror_el_filter    = value & 32'hF;
+      12'h00C: mirror_sync_period  = value & 32'hFFFF;
+      12'h010: mirror_atb_id       = value & 32'h7F;
+      12'h014: mirror_idle_timeout = value & 32'hFFFF;
+      default: ;
+    endcase
+    if (address == 12'h00C) begin
+      if (verbose)
+        $display("%0t SYNC_PERIOD %0d", $realtime, value);
+      sb.sync_period_written(value & 32'hFFFF, $realtime);
+    end
+    if (address < 12'h100)
+      return;
+    n = (address - 12'h100) / 32;
+    if (n >= ADDR_COMPARATORS)
+      return;
+    case ((address - 12'h100) % 32)
+      0:  mirror_low[n][31:0]   = value;
+      4:  mirror_low[n][63:32]  = value;
+      8:  mirror_high[n][31:0]  = value;
+      12: mirror_high[n][63:32] = value;
+      16: mirror_cmp[n]         = value[1:0];
+      default: ;
+    endcase
+  endfunction
+
+  function te_config_t mirror_config();
+    te_config_t value;
+    value = '0;
+    value.trace_en     = mirror_ctrl[0];
+    value.el_filter    = 4'(mirror_el_filter);
+    value.sync_period  = 16'(mirror_sync_period);
+    value.atb_id       = 7'(mirror_atb_id);
+    value.idle_timeout = 16'(mirror_idle_timeout);
+    for (int n = 0; n < ADDR_COMPARATORS; n++) begin
+      value.cmp_enable[n]  = mirror_cmp[n][0];
+      value.cmp_exclude[n] = mirror_cmp[n][1];
+      value.cmp_low[n]     = mirror_low[n];
+      value.cmp_high[n]    = mirror_high[n];
+    end
+    return value;
+  endfunction
+
+  // One transfer with an idle cycle after it
+  task automatic ahb_access(input bit write, input bit [11:0] address, input bit [2:0] size,
+                            input bit [31:0] wdata, output bit [31:0] rdata, output bit error);
+    int waits = 0;
+    @(negedge hclk);
+    ahb_sel   = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_addr  = address;
+    ahb_write = write;
+    ahb_size  = size;
+    ahb_wdata = rng.next64();
+    forever begin
+      @(posedge hclk);
+      if (ahb_readyout === 1'b1)
+        break;
+      if (++waits > 64) begin
+        fail("ahb_readyout low for 64 cycles in an address phase");
+        break;
+      end
+    end
+    @(negedge hclk);
+    ahb_sel   = rng.chance(200);
+    ahb_trans = 2'b00;
+    ahb_addr  = 12'(rng.next64());
+    ahb_write = rng.below(2);
+    ahb_size  = 3'(rng.next64());
+    ahb_wdata = write ? wdata : 32'(rng.next64());
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (ahb_readyout === 1'b1) begin
+        rdata = ahb_rdata;
+        error = ahb_resp;
+        break;
+      end
+      if ($isunknown(ahb_readyout))
+        fail("ahb_readyout unknown");
+      if (++waits > 64) begin
+        fail("ahb_readyout low for 64 cycles in a data phase");
+        error = 1'b1;
+        break;
+      end
+    end
+    if (waits > ahb_waits_max)
+      ahb_waits_max = waits;
+    if (!error && !write && $isunknown(rdata))
+      fail($sformatf("ahb_rdata unknown at %h", address));
+
+    // Reads are never held, writes wait for one copy at most, ERROR takes two cycles
+    if (size != 3'd2 && !(error && waits == 1))
+      fail($sformatf("size %0d at %h: ERROR %b after %0d wait states", size, address, error, waits));
+    if (size == 3'd2 && !write && waits != 0)
+      fail($sformatf("read of %h held for %0d cycles", address, waits));
+    if (size == 3'd2 && write && waits > 4)
+      fail($sformatf("write of %h held for %0d cycles", address, waits));
+  endtask
+
+  // IDLE and BUSY get a zero-wait OKAY
+  task automatic ahb_idle(bit [1:0] trans);
+    @(negedge hclk);
+    ahb_sel   = 1'b1;
+    ahb_trans = trans;
+    ahb_write = 1'b1;
+    ahb_addr  = 12'h000;
+    @(negedge hclk);
+    ahb_sel   = 1'b0;
+    ahb_trans = 2'b00;
+    @(posedge hclk);
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
+      fail($sformatf("HTRANS %b answered %b %b", trans, ahb_readyout, ahb_resp));
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] value);
+    bit [31:0] rdata;
+    bit        error;
+    // atb_id may show either value until the copy is seen
+    if (address == 12'h010) begin
+      alternate_atb_id = expected_atb_id;
+      expected_atb_id  = value & 32'h7F;
+    end
+    ahb_access(1'b1, address, 3'd2, value, rdata, error);
+    if (error)
+      fail($sformatf("ERROR response to a write of %h", address));
+    mirror_write(address, value);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] value);
+    bit error;
+    ahb_access(1'b0, address, 3'd2, 32'h0, value, error);
+    if (error)
+      fail($sformatf("ERROR response to a read of %h", address));
+  endtask
+
+  // Bits without a field read 0, and ahb_addr[1:0] is ignored
+  task automatic reg_check(bit [11:0] address);
+    bit [31:0] value;
+    bit [11:0] word     = {address[11:2], 2'b00};
+    bit [31:0] expected = register_value(word) & register_mask(word);
+    reg_read(address, value);
+    if (value != expected)
+      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic status_read(output bit [2:0] status);
+    bit [31:0] value;
+    reg_read(12'h004, value);
+    status = value[2:0];
+  endtask
+
+  // Waits for the shadows to take the last write
+  task automatic wait_copy();
+    bit [2:0] status;
+    for (int i = 0; i < 3; i++) begin
+      status_read(status);
+      if (!status[2])
+        break;
+      if (i == 2)
+        fail("STATUS.COPY_BUSY still set at the third read after a write");
+    end
+    wait_cycles(4);
+  endtask
+
+  // Configuration changes with no bundle in flight
+  task automatic pause_traffic();
+    traffic_on = 1'b0;
+    wait_cycles(24);
+  endtask
+
+  task automatic commit_config();
+    wait_copy();
+    sb.model.set_config(mirror_config());
+    wait_cycles(16);
+    alternate_atb_id = -1;
+  endtask
+
+  task automatic set_trace(bit enable);
+    reg_write(12'h000, {31'h0, enable});
+  endtask
+
+  task automatic set_comparator(int n, bit [63:0] low, bit [63:0] high, bit enable, bit exclude);
+    reg_write(12'h100 + 12'(32 * n), low[31:0]);
+    reg_write(12'h104 + 12'(32 * n), low[63:32]);
+    reg_write(12'h108 + 12'(32 * n), high[31:0]);
+    reg_write(12'h10C + 12'(32 * n), high[63:32]);
+    reg_write(12'h110 + 12'(32 * n), {30'h0, exclude, enable});
+  endtask
+
+  task automatic clear_comparators();
+    for (int n = 0; n < ADDR_COMPARATORS; n++)
+      if (mirror_cmp[n] != 0)
+        reg_write(12'h110 + 12'(32 * n), 32'h0);
+  endtask
+
+  task automatic check_all_registers();
+    reg_check(12'h000);
+    reg_check(12'h008);
+    reg_check(12'h00C);
+    reg_check(12'h010);
+    reg_check(12'h014);
+    reg_check(12'h018);
+    reg_check(12'h01C);
+    reg_check(12'h0FC);
+    for (int n = 0; n < ADDR_COMPARATORS; n += 5) begin
+      for (int k = 0; k < 5; k++)
+        reg_check(12'h100 + 12'(32 * n + 4 * k));
+      reg_check(12'h114 + 12'(32 * n));
+    end
+    reg_check(12'h100 + 12'(32 * ADDR_COMPARATORS));
+    reg_check(12'hFFC);
+  endtask
+
+  // AHB reset of a number of hclk cycles, with transfers offered during it.
+  // Bundles sampled up to 16 cycles before the first edge in reset may or
+  // may not be traced, and later ones are not.
+  task automatic ahb_reset(int cycles);
+    @(negedge hclk);
+    alternate_atb_id = expected_atb_id;
+    expected_atb_id  = ATB_ID_RESET;
+    ahb_rst_n = 1'b0;
+    for (int i = 0; i < cycles; i++) begin
+      ahb_sel   = 1'b1;
+      ahb_trans = 2'b10;
+      ahb_write = 1'b1;
+      ahb_size  = 3'd2;
+      ahb_addr  = 12'h000;
+      ahb_wdata = 32'h1;
+      @(posedge hclk);
+      if (i == 0) begin
+        if (verbose)
+          $display("%0t AHB reset", $realtime);
+        sb.model.mark_optional_since($realtime - 16.01 * period);
+        mirror_reset();
+        sb.model.set_config(mirror_config());
+        sb.sync_period_written(SYNC_PERIOD_RESET, $realtime - 16.01 * period);
+      end
+      @(negedge hclk);
+    end
+    ahb_sel   = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_rst_n = 1'b1;
+    fork
+      begin
+        #(3 * hclk_period + 16 * period);
+        alternate_atb_id = -1;
+      end
+    join_none
+  endtask
+
+  // Outputs of the slave in reset and after it
+  bit ahb_reset_seen = '0;
+  bit ahb_released = '0;
+  always @(posedge hclk) begin
+    if (ahb_reset_seen) begin
+      if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== 32'h0)
+        fail($sformatf("AHB outputs %b %b %h in reset", ahb_readyout, ahb_resp, ahb_rdata));
+    end else if (ahb_released && $isunknown({ahb_readyout, ahb_resp})) begin
+      fail("ahb_readyout or ahb_resp unknown");
+    end
+    if (!ahb_rst_n)
+      ahb_released = 1'b1;
+    ahb_reset_seen = !ahb_rst_n;
+  end
+
+  // ==========================================================================
+  // Sequencing tasks
+  // ==========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  task automatic wait_atb_cycles(int count);
+    longint target = atb_cycle + count;
+    while (atb_cycle < target)
+      @(tick);
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_reset_cycles = cycles;
+    wait_cycles(cycles + 1);
+  endtask
+
+  task automatic atb_reset(int cycles);
+    atb_reset_cycles = cycles;
+    wait_atb_cycles(cycles + 1);
+  endtask
+
+  // Waits for an atb_clk edge, then for the given core_clk offset after it
+  task automatic atb_offset(int offset);
+    longint start = atb_cycle;
+    while (atb_cycle == start)
+      @(tick);
+    wait_cycles(offset);
+  endtask
+
+  task automatic align(int load);
+    align_load    = load;
+    align_request = 1'b1;
+    while (align_request)
+      @(tick);
+    wait_cycles(6);
+  endtask
+
+  task automatic flush();
+    afvalid_request = 1'b1;
+    for (int i = 0; i < 20000 && (afvalid_request || afvalid_active); i++)
+      @(tick);
+    if (afvalid_request || afvalid_active)
+      fail("no atb_afready after atb_afvalid");
+  endtask
+
+  // Waits until the FIFO has been empty for a while
+  task automatic drain(int quiet_atb_cycles);
+    longint last_beats = sb.beats;
+    int     quiet = 0;
+    for (int i = 0; i < 40000 && quiet < quiet_atb_cycles; i++) begin
+      wait_atb_cycles(1);
+      if (sb.beats == last_beats)
+        quiet++;
+      else
+        quiet = 0;
+      last_beats = sb.beats;
+    end
+  endtask
+
+  task automatic allow_overflow(bit allowed);
+    sb.allow_overflow(allowed, $realtime);
+  endtask
+
+  task automatic check_status(bit [2:0] mask, bit [2:0] value, string what);
+    bit [2:0] status;
+    status_read(status);
+    if ((status & mask) != (value & mask))
+      fail($sformatf("STATUS %b, expected %b under mask %b (%s)", status, value, mask, what));
+  endtask
+
+  // ==========================================================================
+  // Power-on
+  // ==========================================================================
+  // All three resets start asserted and clk_align loads the phase while the
+  // core and ATB resets overlap, as the cluster clock controller does.
+  task automatic power_on();
+    atb_marker = sb.model.atb_reset(0);
+    fork
+      begin
+        repeat (10) @(negedge hclk);
+        ahb_rst_n = 1'b1;
+      end
+    join_none
+    wait_cycles(3);
+    align_request = 1'b1;
+    while (!phase_known)
+      @(tick);
+
+    // Both releases on one edge: 9 atb_clk cycles after the pulse
+    core_reset_cycles = 42;
+    atb_reset_cycles  = 9;
+    wait_cycles(48);
+    while (!ahb_rst_n)
+      @(tick);
+    mirror_reset();
+    sb.model.set_config(mirror_config());
+    traffic_on = 1'b0;
+    // Whatever the memories did before the resets acted is not judged
+    te_sram_monitor_pkg::same_row_collisions = 0;
+    te_sram_monitor_pkg::read_events.delete();
+    written_base       = te_sram_monitor_pkg::byte_writes;
+    received_base      = sb.bytes_received;
+    flush_counts_valid = 1'b1;
+  endtask
+
+  task automatic restart_trace();
+    pause_traffic();
+    set_trace(1'b1);
+    commit_config();
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic start_trace();
+    set_trace(1'b1);
+    commit_config();
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+  task automatic finish_run();
+    pause_traffic();
+    scripted.delete();
+    ready_mode = READY_ALWAYS;
+    while (atb_reset_cycles > 0 || core_reset_cycles > 0 || align_request)
+      @(tick);
+    wait_cycles(40);
+    drain(20);
+
+    // A few bundles with everything traced report a drop still pending
+    clear_comparators();
+    reg_write(12'h008, 32'hF);
+    set_trace(1'b1);
+    commit_config();
+    core_program.mode          = PROGRAM_RANDOM;
+    core_program.idle_permille = 500;
+    core_program.far_permille  = 100;
+    core_program.burst_permille = 0;
+    core_program.error_permille = 0;
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    pause_traffic();
+    wait_cycles(40);
+    drain(20);
+    flush();
+    drain(20);
+    sb.finish();
+    if (sb.worst_latency > 0)
+      $display("latency worst %0d cycles, bundle retired at %0t", sb.worst_latency, sb.worst_latency_time);
+    $display("core_clk cycles %0d, bundles driven %0d generated and %0d scripted, %0d emitted by the model",
+             cycle, bundles_generated, bundles_scripted, sb.model.emitted_bundles);
+    $display("bundles delivered %0d lost %0d, lanes traced %0d, SYNC %0d, OVERFLOW %0d, ALIGN %0d, damaged %0d",
+             sb.delivered_bundles, sb.lost_bundles, sb.delivered_lanes, sb.syncs, sb.overflows,
+             sb.decoder.align_count, sb.decoder.loss_count);
+    $display("beats %0d, PAD bytes %0d, clk_align pulses %0d, held edges %0d",
+             sb.beats, sb.decoder.pad_bytes, align_pulses, held_edges);
+    if (sb.delivered_bundles == 0)
+      fail("no bundle delivered");
+    if (te_sram_monitor_pkg::same_row_collisions > 0)
+      fail($sformatf("%0d SRAM edges wrote and read one row", te_sram_monitor_pkg::same_row_collisions));
+    if (test_name == "workload")
+      report_workload();
+    if (test_name == "trickle")
+      report_trickle();
+    if (sb.errors > 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, sb.errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Stops a run that hangs
+  initial begin
+    #(4ms);
+    $display("ERROR watchdog at %0t in %s", $realtime, test_name);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // workload: eight lanes every cycle, 32 bytes an enc_clk cycle, full drain
+  // --------------------------------------------------------------------------
+  realtime window_start = 0.0;
+  longint  window_cycles = '0;
+
+  task automatic run_workload();
+    start_trace();
+    core_program.mode         = PROGRAM_LOOP;
+    core_program.need_restart = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+
+    // Sustained trace, measured over a window
+    window_start  = last_rise + period;
+    window_cycles = 4000;
+    sb.set_window(window_start, window_start + window_cycles * period);
+    wait_cycles(4000);
+
+    // 16 bytes each core_clk cycle, no periodic sync to keep the rate exact
+    pause_traffic();
+    reg_write(12'h00C, 32'd0);
+    commit_config();
+    core_program.mode         = PROGRAM_SIXTEEN;
+    core_program.need_restart = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(900);
+
+    // Fill the FIFO with ATB stalled
+    allow_overflow(1'b1);
+    ready_mode = READY_NEVER;
+    wait_cycles(1500);
+    pause_traffic();
+    wait_cycles(100);
+
+    // Drain a full FIFO
+    drain_beats   = 0;
+    drain_cycles  = 0;
+    drain_started = 1'b0;
+    measure_drain = 1'b1;
+    ready_mode    = READY_ALWAYS;
+    drain(20);
+    allow_overflow(1'b0);
+
+    // Trace again after the overflow
+    reg_write(12'h00C, 32'd1024);
+    commit_config();
+    core_program.mode         = PROGRAM_LOOP;
+    core_program.need_restart = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(800);
+  endtask
+
+  task automatic report_workload();
+    real retired = real'(sb.window_lanes) / real'(window_cycles);
+    real drained = (drain_cycles > 0) ? 16.0 * real'(drain_beats) / real'(drain_cycles) : 0.0;
+    $display("FIGURE retired_per_core_cycle %0.2f", retired);
+    $display("FIGURE atb_bytes_per_cycle %0.2f", drained);
+    $display("FIGURE retire_to_fifo_max_cycles %0d", sb.worst_latency);
+    if (retired < 8.0)
+      fail($sformatf("%0.2f instructions traced a cycle", retired));
+    if (drain_beats < 1000)
+      fail($sformatf("drain of a full FIFO gave only %0d beats", drain_beats));
+    if (drained < 16.0)
+      fail($sformatf("drain of %0.2f bytes an atb_clk cycle", drained));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // trickle: one byte an enc_clk cycle, idle time-out and flush
+  // --------------------------------------------------------------------------
+  int partial_words_closed = '0;
+
+  task automatic expect_partial_word(bit pending, string what);
+    longint written  = te_sram_monitor_pkg::byte_writes - written_base;
+    longint received = sb.bytes_received - received_base;
+    if (pending && written % 16 != 0) begin
+      partial_words_closed++;
+      if (received >= written)
+        fail($sformatf("partial word sent too early (%s)", what));
+    end
+    if (!pending && received != written)
+      fail($sformatf("%0d bytes written, %0d received (%s)", written, received, what));
+  endtask
+
+  // The closed word follows the last complete one after N - 2 to N + 8 cycles
+  task automatic check_idle_close(int timeout);
+    longint gap = last_beat_cycle - previous_beat_cycle;
+    if (gap < timeout - 2 || gap > timeout + 8)
+      fail($sformatf("idle time-out of %0d closed the word after %0d cycles", timeout, gap));
+  endtask
+
+  task automatic run_trickle();
+    longint pads;
+    start_trace();
+    core_program.mode         = PROGRAM_TRICKLE;
+    core_program.need_restart = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    pads = sb.decoder.pad_bytes;
+    wait_cycles(6000);
+    if (sb.decoder.pad_bytes != pads)
+      fail("PAD bytes sent during a steady trickle");
+
+    // Idle time-out of 64 atb_clk cycles
+    traffic_on = 1'b0;
+    wait_cycles(40);
+    wait_atb_cycles(40);
+    expect_partial_word(1'b1, "idle time-out of 64");
+    wait_atb_cycles(64);
+    expect_partial_word(1'b0, "idle time-out of 64");
+    if (partial_words_closed > 0)
+      check_idle_close(64);
+
+    // Time-out off: only a flush sends the partial word
+    reg_write(12'h014, 32'd0);
+    commit_config();
+    traffic_on = 1'b1;
+    wait_cycles(333);
+    traffic_on = 1'b0;
+    wait_cycles(40);
+    wait_atb_cycles(300);
+    expect_partial_word(1'b1, "time-out off");
+    flush();
+    wait_atb_cycles(4);
+    expect_partial_word(1'b0, "flush");
+
+    // Short time-out
+    reg_write(12'h014, 32'd5);
+    commit_config();
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    traffic_on = 1'b0;
+    wait_cycles(40);
+    wait_atb_cycles(20);
+    expect_partial_word(1'b0, "idle time-out of 5");
+
+    // Flush during traffic
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    flush();
+    wait_cycles(200);
+  endtask
+
+  task automatic report_trickle();
+    check_status(3'b010, 3'b000, "no overflow in trickle");
+    if (sb.bytes_received - received_base != te_sram_monitor_pkg::byte_writes - written_base)
+      fail($sformatf("%0d beats for %0d bytes written", sb.beats,
+                     te_sram_monitor_pkg::byte_writes - written_base));
+    if (sb.decoder.pad_bytes > 16 * (afready_count + 4))
+      fail($sformatf("%0d PAD bytes", sb.decoder.pad_bytes));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // sync: period boundary at every offset, syncreq, trace enable
+  // --------------------------------------------------------------------------
+  task automatic run_sync();
+    start_trace();
+    core_program.mode          = PROGRAM_TWO_REGIONS;
+    core_program.idle_permille = 750;
+    core_program.need_restart  = 1'b1;
+    for (int step = 0; step < 16; step++) begin
+      pause_traffic();
+      reg_write(12'h00C, 32'(90 + 9 * step + rng.below(9)));
+      commit_config();
+      traffic_on = 1'b1;
+      wait_cycles(100 + rng.below(50));
+      if (step % 3 == 1)
+        syncreq_request = 1'b1;
+      wait_cycles(150);
+    end
+
+    // Requests alone
+    pause_traffic();
+    reg_write(12'h00C, 32'd0);
+    commit_config();
+    core_program.mode = PROGRAM_RANDOM;
+    traffic_on = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(40 + rng.below(120));
+      syncreq_request = 1'b1;
+    end
+    wait_cycles(100);
+
+    // Trace enable from 0 to 1
+    pause_traffic();
+    reg_write(12'h00C, 32'd200);
+    set_trace(1'b0);
+    commit_config();
+    traffic_on = 1'b1;
+    wait_cycles(150);
+    pause_traffic();
+    set_trace(1'b1);
+    commit_config();
+    traffic_on = 1'b1;
+    wait_cycles(400);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // overflow: drops at the queue and at the FIFO, release at every offset
+  // --------------------------------------------------------------------------
+  task automatic run_overflow();
+    start_trace();
+    allow_overflow(1'b1);
+
+    // Two far targets in every bundle with ATB ready
+    core_program.mode         = PROGRAM_TWO_FAR;
+    core_program.need_restart = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    pause_traffic();
+    drain(10);
+
+    // Fill the FIFO, then stall and release around the drop
+    core_program.mode         = PROGRAM_SIXTEEN;
+    core_program.need_restart = 1'b1;
+    ready_mode = READY_NEVER;
+    traffic_on = 1'b1;
+    wait_cycles(1200);
+    core_program.mode            = PROGRAM_RANDOM;
+    core_program.far_permille    = 700;
+    core_program.branch_permille = 250;
+    core_program.burst_permille  = 100;
+    core_program.idle_permille   = 50;
+    for (int offset = 0; offset < 8; offset++) begin
+      atb_offset(offset % 4);
+      ready_mode = READY_ALWAYS;
+      wait_atb_cycles(6 + offset);
+      if (offset == 3)
+        syncreq_request = 1'b1;
+      ready_mode = READY_NEVER;
+      wait_cycles(120 + 7 * offset);
+    end
+
+    // Partial readiness while the stream recovers
+    ready_mode     = READY_RANDOM;
+    ready_permille = 300;
+    wait_cycles(1500);
+    ready_mode = READY_ALWAYS;
+    pause_traffic();
+    drain(10);
+    check_status(3'b010, 3'b010, "OVERFLOWED after drops");
+    core_reset(32);
+    check_status(3'b010, 3'b000, "OVERFLOWED after a core reset");
+    allow_overflow(1'b0);
+    core_program.far_permille   = 200;
+    core_program.burst_permille = 0;
+    traffic_on = 1'b1;
+    wait_cycles(400);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // errors: three discontinuities, exceptions, AHB error responses
+  // --------------------------------------------------------------------------
+  task automatic run_errors();
+    bit [31:0] value;
+    bit        error;
+    start_trace();
+    core_program.mode               = PROGRAM_RANDOM;
+    core_program.exception_permille = 400;
+    core_program.junk_permille      = 300;
+    core_program.need_restart       = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+
+    // Exceptions on lane 0
+    core_program.lanes_max = 1;
+    wait_cycles(200);
+    core_program.lanes_max = 8;
+
+    // Three discontinuities, silence, then a restart
+    for (int i = 0; i < 3; i++) begin
+      pause_traffic();
+      scripted.push_back(core_program.error_bundle());
+      core_program.need_restart    = 1'b0;
+      core_program.restart_permille = 0;
+      for (int k = 0; k < 150; k++)
+        scripted.push_back(core_program.next_random());
+      core_program.restart_permille = 5;
+      wait_cycles(90);
+      check_status(3'b001, 3'b001, "ERROR after three discontinuities");
+      while (scripted.size() > 0)
+        @(tick);
+      core_program.need_restart = 1'b1;
+      traffic_on = 1'b1;
+      wait_cycles(100);
+      check_status(3'b001, 3'b000, "ERROR cleared by rt_restart");
+    end
+
+    // Random protocol errors
+    core_program.error_permille = 20;
+    wait_cycles(800);
+    core_program.error_permille = 0;
+    core_program.need_restart   = 1'b1;
+    wait_cycles(100);
+
+    // Sizes other than a word
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_access(1'b1, 12'h00C, 3'(size), 32'h0000_0077, value, error);
+      if (!error)
+        fail($sformatf("no ERROR for a write of size %0d", size));
+      ahb_access(1'b0, 12'h000, 3'(size), 32'h0, value, error);
+      if (!error)
+        fail($sformatf("no ERROR for a read of size %0d", size));
+    end
+
+    // A core reset clears STATUS.ERROR
+    pause_traffic();
+    scripted.push_back(core_program.error_bundle());
+    wait_cycles(90);
+    check_status(3'b001, 3'b001, "ERROR before a core reset");
+    core_reset(32);
+    check_status(3'b011, 3'b000, "ERROR and OVERFLOWED after a core reset");
+    traffic_on = 1'b1;
+    wait_cycles(100);
+
+    // IDLE and BUSY transfers, and the low address bits
+    ahb_idle(2'b00);
+    ahb_idle(2'b01);
+    reg_check(12'h00D);
+    reg_check(12'h00E);
+    reg_check(12'h00F);
+
+    // Unused addresses and read-only registers
+    reg_write(12'h01C, 32'hFFFF_FFFF);
+    reg_write(12'h018, 32'hFFFF_FFFF);
+    reg_write(12'h004, 32'hFFFF_FFFF);
+    reg_write(12'h200 + 12'(32 * ADDR_COMPARATORS), 32'hFFFF_FFFF);
+    check_all_registers();
+    wait_cycles(200);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // filter: ranges at their bounds, include and exclude, EL filter
+  // --------------------------------------------------------------------------
+  task automatic filter_phase(int cycles);
+    commit_config();
+    traffic_on = 1'b1;
+    wait_cycles(cycles);
+    pause_traffic();
+    clear_comparators();
+    reg_write(12'h008, 32'hF);
+  endtask
+
+  task automatic run_filter();
+    bit [63:0] base = 64'h0000_7F00_0000_1000;
+    start_trace();
+    core_program.mode            = PROGRAM_RANDOM;
+    core_program.region_low      = base;
+    core_program.region_size     = 64'h400;
+    core_program.branch_permille = 40;
+    core_program.far_permille    = 0;
+    core_program.need_restart    = 1'b1;
+    pause_traffic();
+
+    // Include range on lane addresses, then on odd bounds
+    set_comparator(0, base + 64'h100, base + 64'h1FE, 1'b1, 1'b0);
+    filter_phase(500);
+    set_comparator(7, base + 64'h101, base + 64'h1FF, 1'b1, 1'b0);
+    filter_phase(500);
+
+    // Exclude alone, and an exclude inside an include
+    set_comparator(15, base + 64'h200, base + 64'h2FF, 1'b1, 1'b1);
+    filter_phase(500);
+    set_comparator(3, base, base + 64'h3FF, 1'b1, 1'b0);
+    set_comparator(4, base + 64'h180, base + 64'h183, 1'b1, 1'b1);
+    filter_phase(500);
+
+    // Two includes, a disabled range, a single address
+    set_comparator(1, base + 64'h000, base + 64'h07F, 1'b1, 1'b0);
+    set_comparator(2, base + 64'h300, base + 64'h37F, 1'b1, 1'b0);
+    set_comparator(5, base, base + 64'h3FF, 1'b0, 1'b1);
+    set_comparator(6, base + 64'h204, base + 64'h204, 1'b1, 1'b0);
+    filter_phase(500);
+
+    // Inverted bounds never hit
+    set_comparator(8, base + 64'h300, base + 64'h100, 1'b1, 1'b0);
+    set_comparator(9, base + 64'h300, base + 64'h100, 1'b1, 1'b1);
+    filter_phase(300);
+
+    // EL filter with the level changing
+    core_program.context_permille = 300;
+    reg_write(12'h008, 32'h5);
+    filter_phase(500);
+    reg_write(12'h008, 32'h0);
+    filter_phase(200);
+    core_program.context_permille = 30;
+
+    // Addresses that wrap at 2^64
+    core_program.region_low  = 64'hFFFF_FFFF_FFFF_FE00;
+    core_program.region_size = 64'h200;
+    core_program.need_restart = 1'b1;
+    set_comparator(10, 64'hFFFF_FFFF_FFFF_FF00, 64'hFFFF_FFFF_FFFF_FFFF, 1'b1, 1'b0);
+    set_comparator(11, 64'h0, 64'h0000_0000_0000_00FF, 1'b1, 1'b0);
+    filter_phase(500);
+
+    // Every comparator on random ranges
+    core_program.region_low  = base;
+    core_program.region_size = 64'h400;
+    core_program.need_restart = 1'b1;
+    for (int n = 0; n < ADDR_COMPARATORS; n++) begin
+      bit [63:0] low = base + (rng.below(64) * 16);
+      set_comparator(n, low, low + rng.below(64) * 2, rng.below(4) != 0, rng.below(3) == 0);
+    end
+    filter_phase(600);
+
+    // Trace off
+    set_trace(1'b0);
+    filter_phase(200);
+    set_trace(1'b1);
+    filter_phase(300);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets: each alone in mid-traffic, first access after each
+  // --------------------------------------------------------------------------
+  task automatic run_resets();
+    start_trace();
+    allow_overflow(1'b1);
+    core_program.mode           = PROGRAM_RANDOM;
+    core_program.far_permille   = 400;
+    core_program.burst_permille = 30;
+    core_program.idle_permille  = 80;
+    core_program.need_restart   = 1'b1;
+    ready_mode     = READY_RANDOM;
+    ready_permille = 700;
+    traffic_on = 1'b1;
+    wait_cycles(800);
+
+    // Core reset alone, long packets in flight
+    for (int offset = 0; offset < 4; offset++) begin
+      atb_offset(offset);
+      core_reset(32 + 3 * offset);
+      wait_cycles(300);
+    end
+
+    // ATB reset alone, flush and syncreq in the first cycle after it
+    atb_reset_cycles = 8;
+    while (atb_reset_cycles > 0 || !atb_rst_n)
+      @(tick);
+    afvalid_request = 1'b1;
+    wait_cycles(400);
+    atb_reset_cycles = 10;
+    while (atb_reset_cycles > 0 || !atb_rst_n)
+      @(tick);
+    syncreq_request = 1'b1;
+    wait_cycles(400);
+
+    // AHB reset alone, a write in the first cycle after it
+    ahb_reset(8);
+    reg_write(12'h008, 32'hE);
+    check_all_registers();
+    restart_trace();
+    wait_cycles(400);
+
+    // Two core resets during one ATB stall
+    ready_mode = READY_NEVER;
+    wait_cycles(600);
+    core_reset(32);
+    wait_cycles(300);
+    core_reset(40);
+    wait_cycles(200);
+    ready_mode = READY_ALWAYS;
+    wait_cycles(400);
+
+    // AHB writes during a core reset
+    core_reset_cycles = 400;
+    wait_cycles(2);
+    reg_write(12'h008, 32'h7);
+    reg_write(12'h010, 32'h22);
+    commit_config();
+    if (core_rst_n)
+      fail("core reset ended before the shadows took the writes");
+    while (core_reset_cycles > 0)
+      @(tick);
+    wait_cycles(500);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_lengths: every reset at its minimum length, alone and together
+  // --------------------------------------------------------------------------
+  task automatic run_reset_lengths();
+    start_trace();
+    allow_overflow(1'b1);
+    core_program.mode          = PROGRAM_RANDOM;
+    core_program.far_permille  = 300;
+    core_program.need_restart  = 1'b1;
+    ready_mode     = READY_PATTERN;
+    ready_pattern  = 16'hB6DB;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+
+    for (int offset = 0; offset < 4; offset++) begin
+      atb_offset(offset);
+      core_reset(32);
+      wait_cycles(250);
+    end
+    for (int offset = 0; offset < 2; offset++) begin
+      atb_reset(8);
+      wait_cycles(250);
+    end
+    ahb_reset(8);
+    restart_trace();
+    wait_cycles(250);
+
+    // All three together, started at each core_clk cycle of an atb_clk cycle
+    for (int offset = 0; offset < 4; offset++) begin
+      atb_offset(offset);
+      core_reset_cycles = 32;
+      atb_reset_cycles  = 8;
+      ahb_reset(8);
+      while (core_reset_cycles > 0 || atb_reset_cycles > 0)
+        @(tick);
+      restart_trace();
+      wait_cycles(250);
+    end
+
+    // Core and ATB together, the ATB reset ending six cycles later
+    atb_offset(0);
+    core_reset_cycles = 32;
+    atb_reset_cycles  = 8;
+    wait_cycles(290);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // align: clk_align at every phase, in and out of reset, with a backlog
+  // --------------------------------------------------------------------------
+  task automatic run_align();
+    start_trace();
+    core_program.mode           = PROGRAM_RANDOM;
+    core_program.far_permille   = 200;
+    core_program.burst_permille = 30;
+    core_program.burst_length   = 2;
+    core_program.idle_permille  = 400;
+    core_program.need_restart   = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(400);
+
+    // Out of reset, at every phase
+    for (int round = 0; round < 3; round++) begin
+      for (int load = 0; load < 4; load++) begin
+        align(load);
+        wait_cycles(60 + rng.below(80));
+      end
+    end
+
+    // A second pulse during a hold of three edges
+    align_load    = 3;
+    align_request = 1'b1;
+    while (align_request)
+      @(tick);
+    align_load    = -1;
+    align_request = 1'b1;
+    wait_cycles(200);
+
+    // During a core reset alone and an ATB reset alone. The SYNC after each
+    // reset never waits, so a burst behind it may now overflow the queue.
+    allow_overflow(1'b1);
+    core_reset_cycles = 60;
+    wait_cycles(10);
+    align(2);
+    while (core_reset_cycles > 0)
+      @(tick);
+    wait_cycles(300);
+    atb_reset_cycles = 16;
+    wait_atb_cycles(3);
+    align(3);
+    while (atb_reset_cycles > 0)
+      @(tick);
+    wait_cycles(300);
+
+    // Both resets: the phase loads at once
+    for (int load = 0; load < 4; load++) begin
+      core_reset_cycles = 48;
+      atb_reset_cycles  = 10;
+      wait_cycles(8);
+      align(load);
+      while (core_reset_cycles > 0 || atb_reset_cycles > 0)
+        @(tick);
+      wait_cycles(300);
+    end
+    ready_mode = READY_ALWAYS;
+    wait_cycles(300);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // shadow: AHB reset after odd and even copies, access while tracing
+  // --------------------------------------------------------------------------
+  task automatic run_shadow();
+    start_trace();
+    core_program.mode         = PROGRAM_RANDOM;
+    core_program.need_restart = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+
+    // One copy since the AHB reset, then the reset
+    ahb_reset(8);
+    wait_cycles(300);
+    check_all_registers();
+
+    // Two copies, then the reset
+    pause_traffic();
+    set_trace(1'b1);
+    reg_write(12'h008, 32'hF);
+    commit_config();
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    ahb_reset(8);
+    wait_cycles(300);
+
+    // Three copies, then the reset
+    pause_traffic();
+    reg_write(12'h00C, 32'd512);
+    reg_write(12'h008, 32'hB);
+    set_trace(1'b1);
+    commit_config();
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    ahb_reset(8);
+    wait_cycles(200);
+
+    // Reads and writes while tracing
+    pause_traffic();
+    set_trace(1'b1);
+    commit_config();
+    traffic_on = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      case (rng.below(4))
+        0: reg_write(12'h00C, 32'(150 + rng.below(2000)));
+        1: reg_write(12'h014, 32'(rng.below(100)));
+        2: begin
+          reg_write(12'h010, 32'(rng.below(128)));
+          wait_copy();
+          wait_cycles(40);
+          alternate_atb_id = -1;
+        end
+        default: set_comparator(12, rng.next64(), rng.next64(), 1'b0, rng.below(2));
+      endcase
+      reg_check(12'h00C);
+      reg_check(12'h118 + 12'(32 * rng.below(ADDR_COMPARATORS)) - 12'h18);
+      reg_check(12'h000);
+    end
+
+    // Back-to-back writes wait for the copy in flight
+    ahb_waits_max = 0;
+    reg_write(12'h014, 32'd64);
+    reg_write(12'h014, 32'd65);
+    reg_write(12'h014, 32'd64);
+    reg_check(12'h014);
+    wait_cycles(300);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random: every mechanism at random
+  // --------------------------------------------------------------------------
+  task automatic run_random();
+    start_trace();
+    allow_overflow(1'b1);
+    core_program.mode         = PROGRAM_RANDOM;
+    core_program.need_restart = 1'b1;
+    traffic_on = 1'b1;
+    for (int step = 0; step < 40; step++) begin
+      case (rng.below(12))
+        0: core_reset(32 + rng.below(20));
+        1: atb_reset(8 + rng.below(4));
+        2: begin
+          ahb_reset(8 + rng.below(4));
+          restart_trace();
+        end
+        3: align(rng.below(4));
+        4: syncreq_request = 1'b1;
+        5: afvalid_request = 1'b1;
+        6: begin
+          ready_mode     = ready_mode_t'(rng.below(4));
+          ready_permille = rng.range(100, 900);
+          ready_pattern  = 16'(rng.next64());
+        end
+        7: begin
+          core_program.far_permille       = rng.below(800);
+          core_program.branch_permille    = rng.below(400);
+          core_program.exception_permille = rng.below(200);
+          core_program.context_permille   = rng.below(200);
+          core_program.idle_permille      = rng.below(600);
+          core_program.burst_permille     = rng.below(60);
+          core_program.isa_permille       = rng.below(1000);
+        end
+        8: begin
+          reg_write(12'h00C, 32'(rng.below(3) == 0 ? 0 : 60 + rng.below(1000)));
+          reg_write(12'h014, 32'(rng.below(80)));
+        end
+        9: begin
+          pause_traffic();
+          core_program.region_size = 64'h800;
+          for (int n = 0; n < 3; n++) begin
+            bit [63:0] low = core_program.region_low + rng.below(2048);
+            set_comparator(rng.below(ADDR_COMPARATORS), low, low + rng.below(512),
+                           rng.below(2), rng.below(2));
+          end
+          reg_write(12'h008, 32'(rng.range(1, 15)));
+          commit_config();
+          traffic_on = 1'b1;
+        end
+        10: begin
+          pause_traffic();
+          scripted.push_back(core_program.error_bundle());
+          traffic_on = 1'b1;
+        end
+        default: reg_check(rng.chance(500) ? 12'h00C : 12'h018);
+      endcase
+      wait_cycles(100 + rng.below(300));
+    end
+    ready_mode = READY_ALWAYS;
+    wait_cycles(300);
+  endtask
+
+  initial begin
+    #2ps;
+    $display("run %s seed %0d period %0t", test_name, seed, period);
+    power_on();
+    case (test_name)
+      "workload":      run_workload();
+      "trickle":       run_trickle();
+      "sync":          run_sync();
+      "overflow":      run_overflow();
+      "errors":        run_errors();
+      "filter":        run_filter();
+      "resets":        run_resets();
+      "reset_lengths": run_reset_lengths();
+      "align":         run_align();
+      "shadow":        run_shadow();
+      "random":        run_random();
+      default: begin
+        $display("BENCH FAIL unknown run %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
