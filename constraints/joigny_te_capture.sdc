@@ -1,0 +1,40 @@
+# ============================================================================
+# joigny_te_capture.sdc : Joigny-TE scan capture mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+set shift_period 5000
+
+set core_period  $shift_period
+set enc_period   $shift_period
+set atb_period   $shift_period
+set hclk_period  $shift_period
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# scan_mode holds both clock gates open, so the divided trees carry core_clk
+# through the same cells as in func. Capture is the test mode in which the
+# registers load D, so the crossings among the three trees are timed here
+# on a common edge.
+create_generated_clock -name enc_clk -source [get_ports core_clk] -divide_by 1 \
+    [get_pins u_clkgen.u_enc_gate.u_cell/GCLK]
+create_generated_clock -name atb_clk -source [get_ports core_clk] -divide_by 1 \
+    [get_pins u_clkgen.u_atb_gate.u_cell/GCLK]
+
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Capture: the clock gates are open and every scan flop loads D
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] joigny_te_common.sdc]
+
+# ----------------------------------------------------------------------------
+# Test ports
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] joigny_te_scan.sdc]
