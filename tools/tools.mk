@@ -34,3 +34,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Equivalence and own checks
+# ----------------------------------------------------------------------------
+-include tools/equiv.mk
+-include tools/checks.mk
