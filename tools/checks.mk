@@ -1,0 +1,164 @@
+# ============================================================================
+# checks.mk : Own checks that sign-off does not make
+# ============================================================================
+
+.PHONY: xcheck scan_check vt_check own_checks
+
+CHECKS_DIR     = build/checks
+CHECKS_TIMEOUT ?= 600
+ICG_MODEL      = tb/models/ICGx1_ASAP7_75t_L.sv
+MACRO_MODEL    = tb/models/fakeregfile_128x64.sv
+
+# $(call check_inputs,CHECK,FILES) stops the check on the first file that
+# cannot be read
+define check_inputs
+	@mkdir -p $(CHECKS_DIR)
+	@for file in $(2); do \
+	    test -r $$file || { echo "$(1): FAIL: cannot read $$file"; exit 1; }; \
+	done
+endef
+
+# $(call check_status,CHECK,LOG) names a time-out or a crash of the last
+# command from its exit status
+define check_status
+	if [ $$status -eq 124 ]; then echo "$(1): FAIL: time-out after $(CHECKS_TIMEOUT) s, see $(2)"; exit 1; fi; \
+	if [ $$status -gt 128 ]; then echo "$(1): FAIL: killed by signal $$((status - 128)), see $(2)"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state run of the top-level bench
+# ----------------------------------------------------------------------------
+# The bench fails a run when atb_valid, atb_afready, ahb_readyout, ahb_resp
+# or clk_phase is unknown once its reset has acted. The resets run releases
+# each reset alone in mid-traffic, so every check is met more than once.
+XCHECK_RTL_LIST ?= $(RTL_LIST)
+XCHECK_TEST     ?= resets
+XCHECK_SEED     ?= 1
+XCHECK_LOG       = $(CHECKS_DIR)/xcheck.log
+
+xcheck:
+	$(call check_inputs,xcheck,$(XCHECK_RTL_LIST) tb/files.f $(ICG_MODEL))
+	@echo "xcheck: +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) on $(XCHECK_RTL_LIST), log $(XCHECK_LOG)"
+	@timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(XCHECK_RTL_LIST) -f tb/files.f $(ICG_MODEL) \
+	    --top joigny_te_tb --timescale 1ns/1ps --seed $(XCHECK_SEED) $(SIM_THREADS) \
+	    +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) > $(XCHECK_LOG) 2>&1; \
+	status=$$?; \
+	$(call check_status,xcheck,$(XCHECK_LOG)); \
+	grep -m 10 "^ERROR.*unknown" $(XCHECK_LOG); \
+	if ! grep -q "^run $(XCHECK_TEST) seed" $(XCHECK_LOG); then \
+	    tail -5 $(XCHECK_LOG); echo "xcheck: FAIL: the run did not start"; exit 1; fi; \
+	if grep -q "^ERROR.*unknown" $(XCHECK_LOG); then \
+	    echo "xcheck: FAIL: a control output is unknown after reset"; exit 1; fi; \
+	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(XCHECK_LOG) \
+	    || [ "$$(tail -1 $(XCHECK_LOG))" != "BENCH PASS" ]; then \
+	    tail -5 $(XCHECK_LOG); echo "xcheck: FAIL: exit $$status, no BENCH PASS at the end"; exit 1; fi
+	@grep "^core_clk cycles" $(XCHECK_LOG)
+	@echo "xcheck: PASS: no control output unknown after reset, BENCH PASS"
+
+# ----------------------------------------------------------------------------
+# Scan shift on the stitched netlist
+# ----------------------------------------------------------------------------
+# The final netlist when it is newer than the chain file, else one written
+# from the placed database: a layout that is being rebuilt has new chains
+# and an old final netlist.
+SCAN_CHAINS    ?= $(BUILD)/scan_chains.tsv
+SCAN_FINAL      = $(BUILD)/6_final.v
+SCAN_PLACED_DB  = $(BUILD)/3_place.odb
+SCAN_PLACED     = $(CHECKS_DIR)/3_place.v
+SCAN_CELLS      = $(CHECKS_DIR)/cells.v
+SCAN_PLUSARGS   = $(CHECKS_DIR)/scan_plusargs.f
+SCAN_LOG        = $(CHECKS_DIR)/scan_check.log
+SCAN_CHAIN_COUNT = 8
+
+# Liberty of the flow: slow corner, LVT and SLVT
+CHECK_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBS      = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+                    $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+
+define check_libs
+	@test $(words $(CHECK_LIBS)) -eq 10 \
+	    || { echo "scan_check: FAIL: $(words $(CHECK_LIBS)) of 10 Liberty files in $(CHECK_LIB_DIR)"; exit 1; }
+endef
+
+# Clock gates get no model from Liberty, so the ICG model stands in for them
+$(SCAN_CELLS): $(CHECK_LIBS) tools/checks.mk
+	@mkdir -p $(@D)
+	$(check_libs)
+	@echo "scan_check: cell models from $(words $(CHECK_LIBS)) Liberty files, $@"
+	@$(SYNTH) models $(addprefix --lib ,$(CHECK_LIBS)) -o $@ > $(CHECKS_DIR)/cells.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/cells.log; echo "scan_check: FAIL: cell models"; exit 1; }
+
+# One line a chain: index 0 to 7 in order, clock, length, parity, ports
+$(SCAN_PLUSARGS): FORCE
+	$(call check_inputs,scan_check,$(SCAN_CHAINS))
+	@awk -F'\t' -v count=$(SCAN_CHAIN_COUNT) ' \
+	    NR == 1 { if ($$0 != "chain\tclock\tlength\tparity\tscan_in\tscan_out") { bad = "unparsed header"; exit } next } \
+	    NF != 6 || $$1 != NR - 2 || $$3 !~ /^[1-9][0-9]*$$/ || $$4 !~ /^[01]$$/ \
+	        || $$5 != "scan_in[" $$1 "]" || $$6 != "scan_out[" $$1 "]" { bad = "unparsed line " NR; exit } \
+	    { printf "+chain_length_%s=%s\n+chain_parity_%s=%s\n+chain_clock_%s=%s\n", $$1, $$3, $$1, $$4, $$1, $$2 } \
+	    END { if (bad == "" && NR - 1 != count) bad = NR - 1 " chains, " count " expected"; \
+	          if (bad != "") { print "scan_check: FAIL: $(SCAN_CHAINS): " bad > "/dev/stderr"; exit 1 } }' \
+	    $(SCAN_CHAINS) > $@.new || { rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+
+scan_check: $(SCAN_CELLS) $(SCAN_PLUSARGS)
+	$(check_libs)
+	$(call check_inputs,scan_check,$(ICG_MODEL) $(MACRO_MODEL) tb/scan/joigny_te_scan_tb.sv)
+	@netlist="$(SCAN_NETLIST)"; \
+	if [ -z "$$netlist" ] && [ -f $(SCAN_FINAL) ] && [ $(SCAN_FINAL) -nt $(SCAN_CHAINS) ]; then \
+	    netlist=$(SCAN_FINAL); \
+	elif [ -z "$$netlist" ] && [ -f $(SCAN_PLACED_DB) ] && [ $(SCAN_PLACED_DB) -nt $(SCAN_CHAINS) ]; then \
+	    echo "scan_check: $(SCAN_FINAL) is missing or older than $(SCAN_CHAINS), writing $(SCAN_PLACED)"; \
+	    PLACED_DB=$(SCAN_PLACED_DB) PLACED_NETLIST=$(SCAN_PLACED) $(PNR) -exit tb/scan/placed_netlist.tcl \
+	        > $(CHECKS_DIR)/3_place_netlist.log 2>&1 \
+	        || { tail -5 $(CHECKS_DIR)/3_place_netlist.log; echo "scan_check: FAIL: placed netlist"; exit 1; }; \
+	    netlist=$(SCAN_PLACED); \
+	elif [ -z "$$netlist" ]; then \
+	    echo "scan_check: FAIL: no netlist newer than $(SCAN_CHAINS) ($(SCAN_FINAL) or $(SCAN_PLACED_DB))"; exit 1; \
+	fi; \
+	test -r $$netlist || { echo "scan_check: FAIL: cannot read $$netlist"; exit 1; }; \
+	echo "scan_check: $$netlist with $(SCAN_CHAINS), log $(SCAN_LOG)"; \
+	timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SCAN_CELLS) $(ICG_MODEL) $(MACRO_MODEL) $$netlist \
+	    tb/scan/joigny_te_scan_tb.sv -f $(SCAN_PLUSARGS) --top joigny_te_scan_tb \
+	    --timescale 1ns/1ps -nospecify --seed 1 $(SIM_THREADS) > $(SCAN_LOG) 2>&1; \
+	status=$$?; \
+	$(call check_status,scan_check,$(SCAN_LOG)); \
+	grep "^chain \|^ERROR" $(SCAN_LOG); \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $(SCAN_LOG))" != "SCAN PASS" ]; then \
+	    tail -3 $(SCAN_LOG); echo "scan_check: FAIL: exit $$status, no SCAN PASS at the end"; exit 1; fi
+	@echo "scan_check: PASS: every chain shifts its pattern with its length and parity"
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+VT_FILE  ?= $(BUILD)/6_final.v
+VT_LIMIT ?= 25
+
+vt_check:
+	@python3 scripts/check_vt.py $(VT_FILE) --limit $(VT_LIMIT)
+
+# ----------------------------------------------------------------------------
+# All own checks
+# ----------------------------------------------------------------------------
+# The layout checks read the databases as they stand: -o keeps make from
+# starting a layout stage, so run the flow first.
+OWN_CHECKS = xcheck scan_check vt_check check_floorplan clock_report
+OWN_CHECKS_KEEP = -o $(BUILD)/3_place.odb -o $(BUILD)/6_final.odb
+
+own_checks:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    log=$(CHECKS_DIR)/own_$$check.log; \
+	    timeout $(CHECKS_TIMEOUT) $(MAKE) --no-print-directory $(OWN_CHECKS_KEEP) $$check > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then \
+	        printf "%-16s PASS\n" $$check; passed=$$((passed + 1)); \
+	    elif [ $$status -eq 124 ]; then \
+	        printf "%-16s FAIL  time-out, %s\n" $$check $$log; failed=$$((failed + 1)); \
+	    else \
+	        printf "%-16s FAIL  %s\n" $$check $$log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
