@@ -595,8 +595,25 @@ module te_byte_queue
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The registers hold any value until the core reset has acted, so the
+  // check waits for a register that only the reset sets.
+  logic reset_acted;
+
+  initial begin
+    reset_acted = 1'b0;
+  end
+
+  // A plain always block, as the initial block writes the same register
+  always @(posedge core_clk) begin
+    if (!reset_c9_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Every bundle that is written starts at the write pointer
-  assert property (@(posedge core_clk) disable iff (!reset_c9_n)
+  assert property (@(posedge core_clk) disable iff (!reset_c9_n || !reset_acted)
                    admit |-> (s10_start_row == write_row) && (s10_start_col == write_col));
+`endif
 
 endmodule

@@ -220,7 +220,20 @@ module te_packer
     end
   end
 
-  assign fifo_drop = dropping;
+  // Overflow restart owed to the packetizer: bytes were dropped and no
+  // RESTART mark has been written since. The drop that a core reset starts
+  // owes none, because the first restart after the reset ends it.
+  //
+  // The last cycle of an ATB reset decides: the restart is owed when the
+  // core is out of reset then, and not when both resets are low. A core reset
+  // alone keeps it, so an ATB reset that ends just before still gets OVERFLOW.
+  always_ff @(posedge enc_clk) begin
+    if (read_reset) begin
+      fifo_drop <= !core_reset;
+    end else if (!core_reset && !no_restart) begin
+      fifo_drop <= !fits || (fifo_drop && !dropping && (half_mark == '0));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Free bytes after the write
@@ -369,19 +382,36 @@ module te_packer
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The registers hold any value until the core reset has acted, so each
+  // check waits for a register that only the reset sets.
+  logic reset_acted;
+
+  initial begin
+    reset_acted = 1'b0;
+  end
+
+  // A plain always block, as the initial block writes the same register
+  always @(posedge enc_clk) begin
+    if (core_reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   idle_queue_holds_no_byte : assert property (
-    @(posedge enc_clk) disable iff (!enc_core_rst_n)
+    @(posedge enc_clk) disable iff (!enc_core_rst_n || !reset_acted)
     queue_idle |-> (half_count == '0)
   );
 
   mark_inside_half0 : assert property (
-    @(posedge enc_clk) disable iff (!enc_core_rst_n)
+    @(posedge enc_clk) disable iff (!enc_core_rst_n || !reset_acted)
     half_mark[0] |-> ({1'b0, half_mark_pos[0]} < half_count[0])
   );
 
   mark_inside_half1 : assert property (
-    @(posedge enc_clk) disable iff (!enc_core_rst_n)
+    @(posedge enc_clk) disable iff (!enc_core_rst_n || !reset_acted)
     half_mark[1] |-> ({1'b0, half_mark_pos[1]} < half_count[1])
   );
+`endif
 
 endmodule

@@ -122,7 +122,7 @@ module te_packetizer
   // once. The packer leaves its drop state at overflow restarts and at the
   // first restart after a core reset, so only these are marked.
   assign drop_rise        = fifo_drop_seen && !fifo_drop_last;
-  assign drop_stuck       = fifo_drop_seen && !overflow_pending && !first_restart && (restart_age == 5'd31);
+  assign drop_stuck       = fifo_drop_seen && !overflow_pending && (restart_age == 5'd31);
   assign overflow_trigger = queue_drop || drop_rise || drop_stuck;
 
   // The queue room is measured two cycles late, so the restart also waits
@@ -132,9 +132,12 @@ module te_packetizer
   assign restart_sent = bundle_sent && overflow_pending;
   assign marked_sent  = restart_sent || (forced_taken && first_restart);
 
+  // The drop copy is cleared in reset, so that a drop that an ATB reset
+  // starts before this stage leaves reset still counts as a rise. fifo_drop
+  // never shows the drop of the core reset itself.
   always_ff @(posedge core_clk) begin
     if (!reset_c7_n) begin
-      fifo_drop_last   <= 1'b1;
+      fifo_drop_last   <= 1'b0;
       first_restart    <= 1'b1;
       overflow_pending <= 1'b0;
       overflowed       <= 1'b0;
