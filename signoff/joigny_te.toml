@@ -76,8 +76,39 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_filter.protocol_error", "u_packetizer.overflowed", "u_regs.request_q", "u_shadow.acknowledge_q"]
+reason = "status bits and the shadow copy's request and acknowledge toggles, each through te_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ahb_rst_n"]
+to     = ["u_rstgen.u_ahb_reset_sync.stage1_q"]
+reason = "the AHB reset reaches the core_clk shadows only through te_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["atb_rst_n"]
+to     = ["u_rstgen.u_atb_reset_sync.stage1_q"]
+reason = "the phase counter must see the ATB reset before atb_clk has a phase, so the port also enters core_clk through te_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.registers_q"]
+to     = ["u_shadow.config_q"]
+reason = "the registers hold still while a copy is in flight, and the copy enable follows from the request synchronizer"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]"]
+reason = "only word accesses are accepted, and a sequential transfer is served like a non-sequential one"
+
 [[allow]]
 what   = "constant_output"
 names  = ["atb_bytes"]
