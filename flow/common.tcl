@@ -38,6 +38,16 @@ proc read_timing_libraries {corner} {
   }
 }
 
+# One scene a corner, named after it
+proc read_timing_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::liberty $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # The platform leaves M8 and M9 without resistance, which stops drop analysis
 proc read_wire_parasitics {} {
   source $::rc_script
@@ -213,8 +223,48 @@ proc l_core_area {} {
 }
 
 #------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+# Violations in a report of detailed_route -output_drc
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+#------------------------------------------------------------------------------
 # Timing
 #------------------------------------------------------------------------------
+
+# The functional mode at the slow and fast corners, and each test mode at
+# both, read once the tree is built so that port budgets count from it
+proc read_mode_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::sdc_file
+  set_propagated_clock [all_clocks]
+  dict for {mode file} $::test_modes {
+    read_sdc -mode $mode $file
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $::liberty $corner]
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+proc report_scene_slack {stage} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "%s, worst slack at %-10s setup %7.1f ps, hold %7.1f ps" $stage $name \
+            [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
+}
 
 # Worst and total setup slack by capture clock against the goal of each,
 # with the worst paths of each clock in a line apiece
@@ -262,4 +312,78 @@ proc report_placed_timing {goals} {
   puts [format "  %-10s %8s  %s" clock "slack" "start -> end"]
   puts [join $worst_paths \n]
   return $met
+}
+
+#------------------------------------------------------------------------------
+# Clock latency
+#------------------------------------------------------------------------------
+
+# Register and macro clock pins that a clock reaches. Clock gates pass the
+# clock on and are part of the tree, not its sinks. Macros are added by hand,
+# because all_registers lists one clock pin a cell.
+proc clock_sinks {clock} {
+  set candidates [all_registers -clock_pins -edge_triggered]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[sta::is_clock $pin]} {
+          lappend candidates $pin
+        }
+      }
+    }
+  }
+
+  set sinks [dict create]
+  foreach pin $candidates {
+    set name [get_full_name $pin]
+    if {[dict exists $sinks $name]} {
+      continue
+    }
+    if {$clock ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+      continue
+    }
+    set passes_clock 0
+    foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set passes_clock 1
+      }
+    }
+    if {!$passes_clock} {
+      dict set sinks $name $pin
+    }
+  }
+  return [dict values $sinks]
+}
+
+# Arrival of the clock's rising edge at a pin, counted from the port of its
+# source clock, midway between early and late so that the 5% derates cancel.
+# Empty where the clock does not reach the pin.
+proc pin_clock_latency {pin clock scene} {
+  sta::with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  foreach line [split $text \n] {
+    if {![string match "($clock ^)*" $line]} {
+      continue
+    }
+    if {![regexp {^\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+      flow_fail "cannot read the arrival at [get_full_name $pin]: $line"
+    }
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean_clock_latency {pins clock scene} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set latency [pin_clock_latency $pin $clock $scene]
+    if {$latency ne ""} {
+      set total [expr {$total + $latency}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    flow_fail "$clock reaches none of its [llength $pins] sinks"
+  }
+  return [expr {$total / $count}]
 }

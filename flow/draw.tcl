@@ -1,16 +1,17 @@
 #==============================================================================
-# draw.tcl : picture of a placed DEF
+# draw.tcl : picture of a placed or routed DEF
 #==============================================================================
 source flow/common.tcl
 source flow/joigny_te/setup.tcl
 
 set def_file   [flow_env FLOW_DEF   $build_dir/3_place.def]
 set image_file [flow_env FLOW_IMAGE $build_dir/3_place.png]
+set width      [flow_env FLOW_IMAGE_WIDTH 1200]
 
 read_physical
 read_def $def_file
 
 # Supply nets left out of the picture
-save_image -width 1200 \
+save_image -width $width \
   -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   $image_file

@@ -9,6 +9,7 @@ set design       joigny_te
 set build_dir    [flow_env FLOW_BUILD   build/joigny_te]
 set netlist      [flow_env FLOW_NETLIST $build_dir/synth/joigny_te.v]
 set sdc_file     [flow_env FLOW_SDC     constraints/joigny_te.sdc]
+set test_modes   [dict create shift [file join [file dirname $sdc_file] joigny_te_shift.sdc]]
 set threads      [flow_env FLOW_THREADS 8]
 
 #------------------------------------------------------------------------------
@@ -19,7 +20,10 @@ set tech_lef     $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs    [list \
                     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_lefs   [list $platform/lef/fakeregfile_128x64.lef]
+# The kit's register file LEF runs its M4 supply pins to 24 nm from the
+# signal pins, under the 72 nm that wide M4 needs. The flow reads a run-time
+# copy with those pins 48 nm shorter at each end, as in the kit's 64x64 file.
+set macro_lefs   [list [flow_env FLOW_MACRO_LEF $platform/lef/fakeregfile_128x64.lef]]
 set rc_script    $platform/setRC.tcl
 set track_script $platform/openRoad/make_tracks.tcl
 set site         asap7sc7p5t
@@ -116,4 +120,37 @@ set hclk_chain       7
 # Placement
 #------------------------------------------------------------------------------
 set place_density    0.62
+set port_buffer      BUFx2_ASAP7_75t_L
 set setup_goal       {core_clk -31 enc_clk -62 atb_clk -125 hclk -250}
+
+#------------------------------------------------------------------------------
+# Clock trees
+#------------------------------------------------------------------------------
+set divided_clocks    {enc_clk atb_clk}
+set gate_inset        4.0
+set clock_layer       M5
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                       BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set tree_skew         30
+set setup_margin      10
+set hold_margin       15
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+set top_signal_layer   M7
+set route_setup_margin 5
+set route_hold_margin  10
+set eco_hold_margin    5
+set rc_rules           $platform/rcx_patterns.rules
+
+#------------------------------------------------------------------------------
+# Fill and views
+#------------------------------------------------------------------------------
+set fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set layout_tech        $platform/KLayout/asap7.lyt
+set cell_gds           [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+                             $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set empty_cells        {fake.*}
+set python             [flow_env PYTHON_EXE python3]
