@@ -13,6 +13,9 @@ SIM     = poppy
 EQUIV   = eqcheck
 SIGNOFF = signoff
 
+# Router's own command variants, sourced by every layout stage
+FLOW_TOOL_HOOKS = tools/hooks/flow.tcl
+
 SYNTH_VERSION = $(shell $(SYNTH) --version)
 PNR_VERSION   = $(shell laypnr --version)
 
