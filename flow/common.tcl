@@ -19,6 +19,22 @@ proc flow_fail {message} {
 }
 
 #------------------------------------------------------------------------------
+# Tool hooks
+#------------------------------------------------------------------------------
+
+# The make include may name a file of the router's own command variants
+set hook_file [flow_env FLOW_HOOKS ""]
+if {$hook_file ne ""} {
+  source $hook_file
+}
+
+if {[info commands repair_port_nets] eq ""} {
+  proc repair_port_nets {} {
+    repair_design
+  }
+}
+
+#------------------------------------------------------------------------------
 # Libraries
 #------------------------------------------------------------------------------
 

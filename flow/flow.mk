@@ -4,11 +4,12 @@
 
 .PHONY: floorplan place clock route eco final views clock_report check_floorplan
 
-FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(DESIGN)/setup.tcl
+FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(DESIGN)/setup.tcl $(FLOW_TOOL_HOOKS)
 FLOW_SDC    = constraints/$(DESIGN).sdc
 MACRO_LEF   = $(BUILD)/kit/fakeregfile_128x64.lef
 FLOW_ENV    = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) \
-              FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS) FLOW_MACRO_LEF=$(MACRO_LEF)
+              FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS) FLOW_MACRO_LEF=$(MACRO_LEF) \
+              FLOW_HOOKS=$(FLOW_TOOL_HOOKS)
 OPENROAD   ?= openroad
 
 FLOORPLAN_ODB = $(BUILD)/2_floorplan.odb

@@ -81,7 +81,8 @@ proc swap_scan_flops {} {
 #------------------------------------------------------------------------------
 
 # Walk back from a clock pin through buffers, inverters and clock gates to
-# the pin or port that roots its tree.
+# the pin or port that roots its tree. A clock gate that defines a generated
+# clock roots a tree of its own.
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -105,6 +106,10 @@ proc clock_root {iterm} {
     if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^ICG} $master_name]} {
+      set gated "[$inst getName]/GCLK"
+      if {[clock_of_root $gated] ne $gated} {
+        return $gated
+      }
       set net [[$inst findITerm CLK] getNet]
     } else {
       return "[$inst getName]/[[$driver getMTerm] getName]"
@@ -292,12 +297,17 @@ proc stitch_scan_chains {} {
     dict lappend trees $root $inst
   }
 
-  # Chains by tree
+  # Chains by tree, in the order of the family's clocks
   set sync_sizes [dict create]
-  foreach root [natural_sort [dict keys $trees]] {
-    if {$root ne $::hclk_root} {
-      dict set sync_sizes $root [llength [dict get $trees $root]]
+  foreach clock $::sync_clocks {
+    foreach root [dict keys $trees] {
+      if {[clock_of_root $root] eq $clock} {
+        dict set sync_sizes $root [llength [dict get $trees $root]]
+      }
     }
+  }
+  if {[dict size $sync_sizes] + 1 != [dict size $trees]} {
+    flow_fail "clock trees [dict keys $trees] do not match $::sync_clocks and $::hclk_root"
   }
   if {![dict exists $trees $::hclk_root]} {
     flow_fail "no scan flip-flop on the $::hclk_root tree"
@@ -308,7 +318,7 @@ proc stitch_scan_chains {} {
   dict for {root count} $shares {
     foreach flops [cut_into [serpentine_order [dict get $trees $root]] $count] {
       stitch_chain $chain $flops
-      puts "Chain $chain: [llength $flops] flip-flops on $root"
+      puts "Chain $chain: [llength $flops] flip-flops on [clock_of_root $root]"
       incr chain
     }
   }

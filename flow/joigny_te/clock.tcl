@@ -64,10 +64,9 @@ foreach inst $clock_cells {
 puts "Clock cells placed by the plan: [llength $clock_cells]"
 
 # The moved gates left their scan_mode and enable buffers behind, so those
-# nets are repaired again. scan_mode is held by case analysis, hence
-# -case_ports.
+# nets are repaired again, scan_mode with the port nets.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_port_nets
 detailed_placement
 estimate_parasitics -placement
 

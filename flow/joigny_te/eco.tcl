@@ -26,8 +26,10 @@ detailed_placement
 global_route -end_incremental
 
 detailed_route -output_drc $build_dir/5_eco_drc.rpt -top_routing_layer $top_signal_layer -verbose 1
-puts "Router violations: [router_violations $build_dir/5_eco_drc.rpt]"
-puts "Every net routed: [expr {[design_is_routed -verbose] ? "yes" : "no"}]"
+set violations [router_violations $build_dir/5_eco_drc.rpt]
+set routed [design_is_routed -verbose]
+puts "Router violations: $violations"
+puts "Every net routed: [expr {$routed ? "yes" : "no"}]"
 
 write_db $build_dir/5_eco.odb
 
@@ -39,3 +41,8 @@ write_spef $build_dir/5_eco.spef
 read_spef $build_dir/5_eco.spef
 report_scene_slack "After the ECO"
 report_placed_timing $setup_goal
+
+# A stage with router violations or open nets is not handed on
+if {$violations > 0 || !$routed} {
+  flow_fail "the ECO left $violations router violations, routed $routed"
+}

@@ -28,11 +28,11 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Every switching port gets a buffer of its own, which sign-off asks for.
 # The cell is named, because the hold cells are free and would be taken as
-# the smallest buffer. scan_en is held by case analysis in the SDC, so its
-# tree needs -case_ports.
+# the smallest buffer. scan_en is held by case analysis in the SDC, and its
+# tree comes from the port net repair.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
-repair_design -case_ports
+repair_port_nets
 detailed_placement
 check_placement
 

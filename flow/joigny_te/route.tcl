@@ -45,9 +45,11 @@ detailed_route -output_drc $build_dir/5_route_drc.rpt -top_routing_layer $top_si
   -verbose 1
 
 set antenna_nets [check_antennas -report_file $build_dir/5_route_antenna.rpt]
-puts "Router violations: [router_violations $build_dir/5_route_drc.rpt]"
+set violations [router_violations $build_dir/5_route_drc.rpt]
+set routed [design_is_routed -verbose]
+puts "Router violations: $violations"
 puts "Antenna violations: $antenna_nets"
-puts "Every net routed: [expr {[design_is_routed -verbose] ? "yes" : "no"}]"
+puts "Every net routed: [expr {$routed ? "yes" : "no"}]"
 
 # Extraction drops the router's patches from the database, so save first
 write_db $build_dir/5_route.odb
@@ -60,3 +62,8 @@ write_spef $build_dir/5_route.spef
 read_spef $build_dir/5_route.spef
 report_scene_slack "Routed"
 report_placed_timing $setup_goal
+
+# A stage with router violations, antennas or open nets is not handed on
+if {$violations > 0 || $antenna_nets > 0 || !$routed} {
+  flow_fail "routing left $violations violations, $antenna_nets antenna nets, routed $routed"
+}

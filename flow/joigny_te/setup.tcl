@@ -113,6 +113,7 @@ set cut_pitch_m8_m9  0.114
 set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_flops       {*.stage1_q* *.stage2_q*}
 set hclk_root        hclk
+set sync_clocks      {core_clk enc_clk atb_clk}
 set sync_chains      7
 set hclk_chain       7
 
