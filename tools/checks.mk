@@ -145,20 +145,29 @@ vt_check:
 OWN_CHECKS = xcheck scan_check vt_check check_floorplan clock_report
 OWN_CHECKS_KEEP = -o $(BUILD)/3_place.odb -o $(BUILD)/6_final.odb
 
+# A failing check whose name starts a row of the pending list is open, not
+# failed, and a passing check must not be listed; a time-out always fails
+OWN_PENDING = signoff/pending
+
 own_checks:
 	@mkdir -p $(CHECKS_DIR)
-	@passed=0; failed=0; \
+	@passed=0; open=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    log=$(CHECKS_DIR)/own_$$check.log; \
 	    timeout $(CHECKS_TIMEOUT) $(MAKE) --no-print-directory $(OWN_CHECKS_KEEP) $$check > $$log 2>&1; \
 	    status=$$?; \
-	    if [ $$status -eq 0 ]; then \
+	    if [ $$status -eq 0 ] && grep -q "^$$check[[:space:]]" $(OWN_PENDING) 2>/dev/null; then \
+	        printf "%-16s FAIL  passes, but is still on the pending list\n" $$check; failed=$$((failed + 1)); \
+	    elif [ $$status -eq 0 ]; then \
 	        printf "%-16s PASS\n" $$check; passed=$$((passed + 1)); \
 	    elif [ $$status -eq 124 ]; then \
 	        printf "%-16s FAIL  time-out, %s\n" $$check $$log; failed=$$((failed + 1)); \
+	    elif grep -q "^$$check[[:space:]]" $(OWN_PENDING) 2>/dev/null; then \
+	        printf "%-16s OPEN  pending: %s\n" $$check "$$(grep "^$$check[[:space:]]" $(OWN_PENDING) | sed 's/^[^[:space:]]*[[:space:]]*//')"; \
+	        open=$$((open + 1)); \
 	    else \
 	        printf "%-16s FAIL  %s\n" $$check $$log; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
