@@ -16,94 +16,95 @@ listed below with its failing case, its severity, the fix in this design
 with the section of the block specification that states it, and the
 testbench run or flow run that covers it.
 
-=====  ==============================================  ========  ================================================  ======================  =======
+=====  ==============================================  ========  ================================================  ======================  ==========
 ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
-=====  ==============================================  ========  ================================================  ======================  =======
-DR-1   One trace byte per enc_clk cycle. Every word    high      Partial words are written in place with byte      ``trickle``             not run
+=====  ==============================================  ========  ================================================  ======================  ==========
+DR-1   One trace byte per enc_clk cycle. Every word    high      Partial words are written in place with byte      ``trickle``             passes
        was padded and sent after one enc_clk cycle,              masks and leave only by a flush or an idle
        so the FIFO filled at the drain rate with 2 to            time-out, closed with PAD (sections 7.2, 7.4 and
        4 bytes of trace a word and dropped trace at              7.5).
        light load.
-DR-2   A periodic sync chosen after a bundle's         high      The sync is chosen from the previous cycle's      ``sync``                not run
+DR-2   A periodic sync chosen after a bundle's         high      The sync is chosen from the previous cycle's      ``sync``                passes
        targets were compressed was placed ahead of               count and placed ahead of the next bundle, whose
        that bundle. From the last address                        addresses are compressed against the SYNC
        0x0000_5555_5555_1000, a decoder starting at              address (section 6.4).
        the sync read 0x0000_5555_5C00_2340 for
        0x0000_5555_5555_2340.
-DR-3   The queue released 16 bytes a core_clk cycle    medium    The queue fills alternate halves of a 32-byte     ``workload``            not run
+DR-3   The queue released 16 bytes a core_clk cycle    medium    The queue fills alternate halves of a 32-byte     ``workload``            passes
        into a register loaded once per enc_clk cycle,            transfer register, which enc_clk captures whole
        so 16 of the 32 bytes of an enc_clk cycle                 (section 6.5).
        crossed and a 32-byte burst broke the latency
        bound.
-DR-4   With the FIFO full, two words were dropped and  medium    Every byte after the first dropped one is         ``overflow``            not run
+DR-4   With the FIFO full, two words were dropped and  medium    Every byte after the first dropped one is         ``overflow``            passes
        a third, which starts inside a packet, was                dropped until the RESTART slot, which is sent
        written ahead of the overflow packet when a               only when the free space covers it and every
        word freed up.                                            byte in flight (section 8).
-DR-5   A taken branch, a taken indirect branch and an  medium    More live discontinuities than targets is a       ``errors``              not run
+DR-5   A taken branch, a taken indirect branch and an  medium    More live discontinuities than targets is a       ``errors``              passes
        interrupt in one bundle gave three                        protocol error, which sets STATUS.ERROR and
        discontinuities for two targets, so the vector            stops trace until the next rt_restart (section
        and every later address were lost.                        5.3).
-DR-6   A reset of one side cleared only its own        high      A core reset keeps the write pointer and closes   ``resets``              not run
-       pointer. With the read pointer at 500 and the             the partial word, an ATB reset moves the read
-       write pointer at 520, a core reset exposed                pointer to the write pointer, and both together
-       1,548 stale words, and an ATB reset resent                clear both (section 3.1).
-       290.
-DR-7   clk_align acted only while two resets           high      In the combined reset the pulse loads the phase   ``align``               not run
+DR-6   A reset of one side cleared only its own        high      A core reset keeps the write pointer, writes      ``resets``              passes
+       pointer. With the read pointer at 500 and the             ALIGN after the last byte and closes its word
+       write pointer at 520, a core reset exposed                with PAD, an ATB reset moves the read pointer to
+       1,548 stale words, and an ATB reset resent                the write pointer, and both together clear both
+       290.                                                      (sections 3.1 and 7.4).
+DR-7   clk_align acted only while two resets           high      In the combined reset the pulse loads the phase   ``align``               passes
        overlapped, so a pulse after one reset left               at once. Otherwise the counter holds for one to
        the divider one to three cycles off, and no               three cycles, which only lengthens cycles, and
        port showed the phase.                                    clk_phase shows the phase (sections 2.1 and
                                                                  2.2).
-DR-8   After an even number of copies an AHB reset     medium    Both ends of the handshake and the shadows are    ``shadow``              not run
+DR-8   After an even number of copies an AHB reset     medium    Both ends of the handshake and the shadows are    ``shadow``              passes
        found the toggle at its reset value and                   reset by ahb_rst_n alone, and a core reset
        requested no copy, so trace stayed enabled.               leaves the shadows as they are (sections 3.1 and
        Writes during a core reset held ahb_readyout              9.1).
        low for the whole reset.
-DR-9   A transfer in the first cycle after a reset     medium    Every reset is synchronous to the clock of its    ``resets``              not run
+DR-9   A transfer in the first cycle after a reset     medium    Every reset is synchronous to the clock of its    ``resets``              passes
        was lost behind a reset synchronizer, both an             interface and timed as an input, and the core
        AHB write after ahb_rst_n and the rt_restart              reset travels down the pipeline with the data
        bundle after core_rst_n.                                  (section 3).
-DR-10  A core_clk stage was budgeted at 480 ps and 12  high      At most ten LVT levels a stage, with the lane     placed timing run       not run
+DR-10  A core_clk stage was budgeted at 480 ps and 12  high      At most ten LVT levels a stage, with the lane     placed timing run       see runs/
        gate levels. The 85 ps clock to output, 60 ps             addresses carried to their four copies in C5, a
        of skew and the derates leave about 390 ps,               stage with no other logic (sections 10 and 15).
        and C4 held a select, a 64-bit add and a 190
        um drive.
-DR-11  Compaction of about ten variable-length slots   high      Offsets in C9 and steering in C10, paid for by    latency assertion in    not run
+DR-11  Compaction of about ten variable-length slots   high      Offsets in C9 and steering in C10, paid for by    latency assertion in    passes
        in one stage took about 21 gate levels, and               the cycles saved in DR-1 and DR-3. With the       every run
        splitting it made the worst case 21 cycles.               80-byte queue of R2-1 the table totals at most
                                                                  19 cycles (section 10).
-DR-12  Cells and macros filled 61.4% of the outline    medium    The outline is sized for the routed cell area at  routed utilization and  not run
+DR-12  Cells and macros filled 61.4% of the outline    medium    The outline is sized for the routed cell area at  routed utilization and  see runs/
        before the SRAM and scan hold buffers, taps,              62%, about 266 um by 133 um, with 8 um pin        fast-corner hold,
        clock trees and the growth to routing.                    channels, 0.5 um halos and the HB delay cells     placed timing run in
                                                                  freed for hold (section 13).                      part
-DR-13  The macro Liberty gives 1.345 pJ per clock      medium    The wclk and rclk of each bank are gated, so      sign-off power and      not run
+DR-13  The macro Liberty gives 1.345 pJ per clock      medium    The wclk and rclk of each bank are gated, so      sign-off power and      see runs/
        edge on each port, 3.23 mW a macro with                   only written and read banks are clocked, and the  static drop
        free-running clocks on top of the 2 mW that               grid is sized for about 2.5 mW an SRAM (section
        sign-off adds, 84 mW for sixteen against 32               13.5).
        mW.
-R2-1   Two indirect branches a bundle to unrelated     high      The queue holds 80 bytes, so its last byte still  ``overflow``            not run
+R2-1   Two indirect branches a bundle to unrelated     high      The queue holds 80 bytes, so its last byte still  ``overflow``            passes
        64-bit targets put more bytes into the queue              meets the bound. A bundle enters whole or not at
        each cycle than the 16 it released. With the              all, and one that does not fit is dropped as an
        FIFO nearly empty the queue fell behind, broke            overflow, with OVERFLOW and a full sync
        the 20-cycle bound and lost bytes with no                 (sections 6.5, 8 and 10).
        overflow packet.
-R2-2   A packet cut by an overflow made the decoder    high      Every restart begins with ALIGN, twelve 0x00      ``overflow``            not run
+R2-2   A packet cut by an overflow made the decoder    high      Every restart begins with ALIGN, twelve 0x00      ``overflow``            passes
        read the overflow packet as payload, and                  bytes and 0x80, which a decoder recognizes in
-       nothing in the stream let it find its place               any state (sections 6.2 and 6.3). A SYNC payload
-       again.                                                    with an all-zero context can still hold the
-                                                                 pattern, which is open (port behaviour, section
-                                                                 4.1).
-R2-3   A partial word closed by a core reset was sent  high      A closed word is filled with PAD (0xFF), which a  ``resets``              not run
+       nothing in the stream let it find its place               any state (sections 6.2 and 6.3). Bit 5 of
+       again.                                                    context byte 4 is a constant 1, so no SYNC or
+                                                                 CONTEXT payload holds the pattern (section 6.3).
+R2-3   A partial word closed by a core reset was sent  high      A closed word is filled with PAD (0xFF), which a  ``resets``              passes
        as 16 valid bytes, 11 of them stale.                      decoder ignores where a header is expected, and
-                                                                 every word is sent with atb_bytes at 15
-                                                                 (sections 3.1, 7.3 and 7.4).
-R2-4   Scan capture (scan_mode 1, scan_en 0) ran on    medium    A capture mode in the constraints and in the      capture mode timed at   not run
+                                                                 every word is sent with atb_bytes at 15. A core
+                                                                 reset writes ALIGN ahead of the PAD, so the
+                                                                 decoder drops the cut packet (sections 3.1, 7.3
+                                                                 and 7.4).
+R2-4   Scan capture (scan_mode 1, scan_en 0) ran on    medium    A capture mode in the constraints and in the      capture mode timed at   see runs/
        bypassed clocks that no timing mode checked,              sign-off configuration, with hold closed at the   both corners
        and hold at the crossings could fail by about             slow and fast corners (sections 2.3, 11.3 and
        60 ps.                                                    12.2).
-R2-5   Realigning the divider during trace wrote one   high      The queue releases no bytes while the phase       ``align``               not run
+R2-5   Realigning the divider during trace wrote one   high      The queue releases no bytes while the phase       ``align``               passes
        half of the transfer register twice before a              counter holds (sections 2.2 and 6.5).
        capture, so its first bytes were lost.
-=====  ==============================================  ========  ================================================  ======================  =======
+=====  ==============================================  ========  ================================================  ======================  ==========
 
 2 Cover
 =======
@@ -116,15 +117,47 @@ and close no finding of their own, and ``reset_lengths`` applies every reset
 at its minimum length (specification, section 3.2). Every run carries the
 latency assertion and prints its worst case.
 
-No test or run of the table has been run yet, so every status reads *not
-run*. A status changes to the result when the run has been seen to pass or
-fail.
+The testbench statuses are those of one run of the sign-off bench check in
+Verilator, made with the command below on the working tree of commit 9872d87,
+in which the RTL, the testbench and the reference model were as committed::
+
+   signoff run signoff/joigny_te.toml --only bench -j 4 --out /var/cache/joigny_te/docs_c/so-bench
+
+All eleven runs of the design description ended with BENCH PASS, and the
+check passed. The times and worst latencies that the runs printed are listed
+below.
+
+=====================  ===========  ============  ==============================
+Run                    Result       Wall time     Worst latency (core_clk)
+=====================  ===========  ============  ==============================
+workload               passes       2.8 s         17
+trickle                passes       2.3 s         17
+sync                   passes       1.9 s         17
+overflow               passes       2.2 s         18
+errors                 passes       1.6 s         18
+filter                 passes       2.4 s         17
+resets                 passes       2.1 s         18
+reset_lengths          passes       1.3 s         18
+align                  passes       1.1 s         18
+shadow                 passes       1.2 s         17
+random, seed 7         passes       3.1 s         18
+=====================  ===========  ============  ==============================
+
+The flow rows (DR-10, DR-12, DR-13 and R2-4) are judged from the records of
+the flow runs, and their status points there. A status changes again when a
+later run is seen to pass or fail.
 
 3 Open points
 =============
 
-The fix of R2-2 does not hold for a SYNC whose context is all zero, because
-its address, context and timestamp fields lie next to each other and can
-hold twelve 0x00 bytes followed by 0x80. A fixed non-zero bit in byte 4 of
-the context field, which is never 0x80, would close it. That change alters
-the packet format, so it waits for a decision on the specification.
+No open point remains. The open point of R2-2, a SYNC whose context is all
+zero, was closed by a change of the packet format. The block
+specification, section 6.3, sets bit 5 of context byte 4 to a constant 1, so
+that byte reads 0x20 to 0x3F and is never 0x00 or 0x80. The longest run of
+0x00 bytes in a SYNC is then its address and context bytes 0 to 3, twelve
+bytes, and the byte after them is never 0x80, so a SYNC cannot hold the
+ALIGN sequence. The RTL builds context byte 4 in this way for SYNC and
+CONTEXT alike, and the reference model encodes it in the same way. The
+closure rests on the format and a reading of the RTL. The testbench draws a
+zero VMID and ASID in about a quarter of its contexts, but no run was
+checked for a SYNC with the byte pattern of the original failing case.

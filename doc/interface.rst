@@ -29,12 +29,25 @@ sequence of bytes that the encoder sends, in the order of ``atb_data``.
 -----------------------
 
 ``clk_phase`` shows, after every core_clk edge, the phase loaded at that
-edge, which is the internal counter itself. The enc_clk rising edges are the
-core_clk edges after which ``clk_phase`` reads 0 or 2, and the atb_clk rising
-edges are those after which it reads 0. A testbench finds the edges on which
-the ATB and timestamp ports act from ``clk_phase``. With the counter running,
-``clk_phase`` steps 0, 1, 2, 3 on successive edges. It repeats a value only
-during a hold (section 2.2) and jumps only at a pulse in reset (section 2.3).
+edge. It is a register of its own that loads the same value as the counter.
+
+enc_clk and atb_clk are core_clk passed by two clock gates in ``te_clkgen``.
+The enable of each gate is a core_clk register that is set in the cycle
+before each edge that the gate passes. A divided clock therefore rises with
+a core_clk edge, later only by the delay of the gate, is high for the high
+half of that core_clk cycle and low for the rest of its period
+(specification, section 2.1). There is no clock multiplexer. The SE pin of
+both gates is tied to ``scan_mode``, so in shift and capture the gates are
+open and the divided clocks are core_clk through the same cells as in func.
+
+With the counter running, ``clk_phase`` steps 0, 1, 2, 3 on successive
+edges, enc_clk rises at the edges after which ``clk_phase`` reads 0 or 2, and
+atb_clk rises at those after which it reads 0. A testbench finds the edges on
+which the ATB and timestamp ports act from ``clk_phase``. ``clk_phase``
+repeats a value only during a hold (section 2.2), and a held edge raises
+neither divided clock. It jumps only at a pulse in reset (section 2.3), where
+the pulse edge raises a divided clock only as the table of that section
+gives.
 
 2.2 Alignment out of reset
 --------------------------
@@ -82,24 +95,30 @@ section 11.2), so a pulse within three core_clk cycles of an ``atb_rst_n``
 change may act either way (project's choice).
 
 In reset, E0 loads 0 whatever p is, an undefined phase included, and the
-counter counts on from E0 + 1. A divided clock that was high stays high
-longer, and one that was low rises at E0. The cases are given below.
+counter counts on from E0 + 1. The gate enables for E0 were set in the cycle
+before, from the count without the pulse, so E0 raises enc_clk only when p is
+1 or 3 and atb_clk only when p is 3. The divided cycles around E0 are
+lengthened or unchanged, and none is shortened. The cases are given below,
+with each length change counted in core_clk cycles against the running
+count.
 
 ===========  ==========================  ====================  ================  ==================================
 p            ``clk_phase`` after E0 to   enc_clk rises at      atb_clk rises at  Effect
              E0 + 4
 ===========  ==========================  ====================  ================  ==================================
-0            0 1 2 3 0                   E0+2, E0+4            E0+4              both clocks high one cycle longer
-1            0 1 2 3 0                   E0, E0+2, E0+4        E0+4              atb_clk high two cycles longer
-2            0 1 2 3 0                   E0+2, E0+4            E0, E0+4          atb_clk cycle of three core_clk
-                                                                                 cycles, enc_clk high longer
+0            0 1 2 3 0                   E0+2, E0+4            E0+4              enc_clk and atb_clk cycles one
+                                                                                 longer
+1            0 1 2 3 0                   E0, E0+2, E0+4        E0+4              atb_clk cycle two longer
+2            0 1 2 3 0                   E0+2, E0+4            E0+4              enc_clk cycle one longer, atb_clk
+                                                                                 cycle three longer
 3            0 1 2 3 0                   E0, E0+2, E0+4        E0, E0+4          none
-undefined    0 1 2 3 0                   E0+2, E0+4, and E0    E0+4, and E0      defined from E0
-                                         if it was low         if it was low
+undefined    0 1 2 3 0                   E0+2, E0+4, and E0    E0+4, and E0      defined after E0
+                                         if its enable was     if its enable
+                                         set                   was set
 ===========  ==========================  ====================  ================  ==================================
 
-The short atb_clk cycle for p = 2 is the reason why this rule applies only
-while the atb_clk logic is in reset.
+The longest divided cycles are those of a hold, five core_clk cycles for
+enc_clk and seven for atb_clk (section 2.2).
 
 3 Retire bundle
 ===============
@@ -117,10 +136,9 @@ the first bundle after a core reset is taken as section 8.1 states.
 
 The testbench, like the core, keeps the conditions below.
 
-* With ``rt_isa`` 0, every valid lane has ``rt_size`` 1. BLOCK carries no
-  size mask for this ISA, so a decoder takes four bytes for every
-  instruction, while the encoder uses ``rt_size`` as given (project's
-  choice).
+* With ``rt_isa`` 0, every valid lane has ``rt_size`` 1. The encoder itself
+  takes every lane of this ISA as four bytes and ignores ``rt_size``
+  (specification, section 5.1), and BLOCK carries no size mask for it.
 * After its own reset the core sends a bundle with ``rt_restart`` set before
   any bundle that it expects to be traced, because the address is unknown
   until then (specification, section 5.3).
@@ -171,10 +189,12 @@ every bundle that is written whole. A bundle with dropped bytes is exempt.
 -------------------
 
 Stream byte k of a beat is on ``atb_data[8k+7:8k]``, and beats leave in FIFO
-order. Every beat carries 16 bytes with ``atb_bytes`` at 15. The stream is
-the packets of the emitted bundles in retire order, with PAD bytes (0xFF)
-only where a word was closed (specification, section 7.4). PAD bytes fill a
-word to its end, and the next byte starts a new word.
+order. Every beat carries 16 bytes with ``atb_bytes`` at 15, a closed word
+included. The stream is the packets of the emitted bundles in retire order.
+Other bytes appear only where a word was closed (specification, section
+7.4): PAD bytes (0xFF), which fill a word to its end so that the next byte
+starts a new word, and the ALIGN sequence that a core reset writes ahead of
+its PAD (section 4.5).
 
 The decoder of the testbench ignores PAD where a header is expected. It
 recognizes ALIGN in any state and drops every packet that contains a byte of
@@ -184,10 +204,11 @@ packet that was cut and then completed by later bytes that are not ALIGN,
 such as PAD, cannot be recognized, so the checks of section 4.2 compare raw
 bytes.
 
-With the formats of the specification, a SYNC whose context is all zero can
-hold twelve 0x00 bytes followed by 0x80 inside its payload, for example an
-address below 0x100 followed by a timestamp whose low byte is 0x80. A decoder
-then takes an ALIGN inside the SYNC and loses the packet. This case is open.
+No packet holds the ALIGN sequence, a SYNC with an all-zero context
+included. The longest run of 0x00 bytes in a SYNC is its address and the
+first four bytes of its context, twelve bytes, and context byte 4 that
+follows has bit 5 set, so it reads 0x20 to 0x3F and never 0x80
+(specification, section 6.3). CONTEXT ends with the same byte.
 
 4.2 Breaks in the stream
 ------------------------
@@ -201,8 +222,9 @@ Cause                       Bytes at the break                              Rest
 ==========================  ==============================================  ===============================================
 Overflow (specification,    prefix, then PAD when the last word was         ALIGN, OVERFLOW, SYNC on the next emitted
 section 8)                  closed                                          bundle
-``core_rst_n``              prefix, then PAD to the end of the word         ALIGN, SYNC on the first emitted bundle after
-                                                                            the release, starting a word
+``core_rst_n``              prefix, then ALIGN and PAD to the end of the    ALIGN, SYNC on the first emitted bundle after
+                            word in which ALIGN ends (section 4.5)          the release, starting a word when the close
+                                                                            was written
 ``atb_rst_n``               bytes before the first ALIGN after the          ALIGN, OVERFLOW, SYNC (section 8.4)
                             release are not checked
 ``CTRL.TRACE_EN`` to 0,     stream stops after a whole bundle, with no      ALIGN, SYNC on the first emitted bundle once
@@ -257,6 +279,40 @@ atb_clk edges from R - 1 to R + 8 of its bundle. The specification counts
 eight cycles back from the edge at which the bundle leaves C8, which is
 R + 7 or R + 8, and the testbench accepts either (project's choice).
 
+4.5 Close at a core reset
+-------------------------
+
+The packer takes ``core_rst_n`` through a core_clk and an enc_clk register.
+At the first enc_clk edge at which it sees the reset, it writes the ALIGN
+sequence from the byte after the last byte written and fills the rest of the
+word in which ALIGN ends with PAD. It does so on a word boundary too,
+because the reset may have cut a packet that ended a word. Bytes that reach
+the packer at that edge or later in the reset are discarded, so a bundle cut
+by the reset leaves a prefix followed by ALIGN, and the decoder drops the cut
+packet. The bytes written depend on the byte
+offset o of the write pointer, as listed below.
+
+===========  ==================================================  ==============
+Offset o     Bytes written from byte o                           Words closed
+===========  ==================================================  ==============
+0 to 3       ALIGN, then 3 - o PAD                               one
+4 to 15      ALIGN across the word end, then 19 - o PAD          two
+===========  ==================================================  ==============
+
+The close is written once per reset, and the write pointer is then on a word
+boundary. Each closed word is complete and is sent whole, like any other,
+with ``atb_bytes`` at 15. The first bundle emitted after the release brings
+its own ALIGN and SYNC, so a core reset leaves two ALIGN sequences in the
+stream.
+
+Two cases write no close. With ``atb_rst_n`` also in reset, both FIFO
+pointers are cleared (section 8.4). With fewer than 13 bytes free in the
+FIFO, the packer writes nothing and drops every byte until the RESTART slot
+of the first restart after the release. That drop makes no overflow restart.
+The ALIGN of the restart then follows the cut packet, directly or after the
+PAD of a close that a flush or the idle time-out asked for in the meantime,
+which is made once the queue is idle.
+
 5 ATB master
 ============
 
@@ -301,11 +357,14 @@ flush or is closed by a core reset.
 5.4 Sync request
 ----------------
 
-Every atb_clk edge that samples ``atb_syncreq`` high outside ``atb_rst_n``
-makes a request, answered as section 4.3 states. Requests sampled before the
-answering SYNC merge into it, so a request held high for several cycles is
-answered once, or twice if it is still high after the answer (project's
-choice). A request sampled while ``atb_rst_n`` is in reset is ignored.
+Every atb_clk edge that samples ``atb_syncreq`` high makes a request,
+answered as section 4.3 states. Requests sampled before the answering SYNC
+merge into it, so a request held high for several cycles is answered once,
+or twice if it is still high after the answer (project's choice). The
+request register has no reset, so ``atb_rst_n`` does not mask the port. A
+request sampled while ``atb_rst_n`` is in reset is answered at the latest by
+the SYNC of the overflow restart that follows that reset (section 8.4), and
+one that meets ``core_rst_n`` by the SYNC after the core reset.
 
 5.5 Meeting requests
 --------------------
@@ -329,7 +388,12 @@ Sync request during a sync                 A SYNC on a bundle with R before A - 
                                            merge into it.
 Sync request during an overflow wait       The RESTART slot of the restart bundle answers it.
 Flush and idle time-out together           One close, one PAD fill.
-Flush during a core reset                  The flush completes, and the word closed by the reset counts.
+Flush during a core reset                  The flush completes. The word that the reset closes with ALIGN and
+                                           PAD (section 4.5) is sent as part of it. When the reset finds
+                                           fewer than 13 bytes free and closes nothing, the flush asks for a
+                                           PAD close, which is made once the queue is idle.
+Sync request during an ATB reset           Answered by the SYNC of the overflow restart after the reset, or
+                                           earlier (section 5.4).
 ``ATB_ID`` change while a beat waits       The waiting beat keeps its ID.
 Flush with ``atb_ready`` held low          ``atb_afready`` waits for the beats, with no time limit.
 =========================================  ===================================================================
@@ -514,22 +578,28 @@ transfer, at all four phases.
 Transfer                                       Reset        Outcome
 =============================================  ===========  ================================================================
 Transfer register halves to the packer         core_rst_n   bytes not yet written are discarded, no byte is written twice,
-(core_clk to enc_clk)                                       and the stream shows the prefix, PAD, ALIGN and SYNC
-                                               atb_rst_n    the packer drops the bytes until the next RESTART slot
-Word write and its count to the read side      core_rst_n   a complete word drains, a partial word is closed with PAD
-(enc_clk to atb_clk)                                        and drains
+(core_clk to enc_clk)                                       and the stream shows the prefix, ALIGN, PAD, then ALIGN and
+                                                            SYNC (section 4.5)
+                                               atb_rst_n    the packer writes nothing in the reset and drops every byte
+                                                            after it until the RESTART slot of the overflow restart
+Word write and its count to the read side      core_rst_n   a complete word drains, a partial word is closed with ALIGN
+(enc_clk to atb_clk)                                        and PAD and drains, or stays open when fewer than 13 bytes
+                                                            are free (section 4.5)
                                                atb_rst_n    the word is discarded with the FIFO and is never sent
 SRAM read and the beat, ``atb_valid`` high     atb_rst_n    ``atb_valid`` low after the first edge in reset, the beat is
 and ``atb_ready`` low (atb_clk)                             never completed and is not sent again
                                                core_rst_n   no effect
-Flush request and close (atb_clk to enc_clk    atb_rst_n    flush abandoned, ``atb_afready`` low, the partial word stays
-and back)                                                   until the restart completes it or a new request closes it
+Flush request and close (atb_clk to enc_clk    atb_rst_n    flush abandoned, ``atb_afready`` low, and the partial word
+and back)                                                   abandoned, since the write pointer moves on to the next word
+                                                            and the read pointer follows it
                                                core_rst_n   the reset closes the word once, and the flush completes
+                                                            (section 5.5)
 Sync request and timestamp (atb_clk to         core_rst_n   absorbed by the SYNC that follows the core reset
-core_clk)                                      atb_rst_n    a request sampled in reset is ignored, and the restart after
-                                                            the reset carries a SYNC
+core_clk)                                      atb_rst_n    the request stands and is answered by the SYNC of the
+                                                            overflow restart after the reset, or earlier (section 5.4)
 Free space and drop state (enc_clk to          core_rst_n   the SYNC after the release is written if it fits, otherwise
-core_clk)                                                   an overflow restart follows
+core_clk)                                                   an overflow restart follows. The drop that a reset starts
+                                                            for lack of room for ALIGN raises no overflow.
 Copy request and acknowledge (hclk to          ahb_rst_n    the shadows end at the reset values whether or not the copy
 core_clk and back)                                          happened, ``COPY_BUSY`` reads 0 after the release, and no
                                                             copy is pending
@@ -551,16 +621,21 @@ Case                                       Outcome
 =========================================  ===================================================================
 SRAM row written and read at one edge      Never happens. The read side reads only complete words, one
                                            enc_clk cycle or more after their last write (specification,
-                                           section 7.2). The write side treats a word as unread until the
-                                           read pointer, updated at the read edge, has passed it, so a row
-                                           is written again only after the edge that read it. The testbench
-                                           asserts at every ``te_fifo_ram`` that no edge writes and reads one
-                                           row (project's choice).
-Partial word closed while bytes arrive     The close is made only when no byte is in flight (specification,
-                                           section 7.4), so the word ends at a bundle boundary and PAD lies
-                                           where a header is expected. Bytes that enter later start at the next word. Bytes
-                                           that arrive before the close complete the word, and the close is
-                                           not made.
+                                           section 7.2). The write side counts free space from an enc_clk
+                                           copy of the read pointer, which the read edge advances, so a row
+                                           is written again at the third enc_clk edge after the edge that
+                                           read it at the earliest. The SRAM model of the testbench counts
+                                           every edge that writes and reads one row of one macro, and a run
+                                           with any such edge fails (project's choice).
+Partial word closed while bytes arrive     A close on request is made only when no byte is in flight
+                                           (specification, section 7.4), so the word ends at a bundle
+                                           boundary and PAD lies where a header is expected. Bytes that enter
+                                           later start at the next word. Bytes that arrive before the close
+                                           complete the word, and the close is not made.
+Partial word closed by a core reset while  The close is made at the first enc_clk edge of the packer in
+bytes arrive                               reset whatever is in flight. Bytes at the packer at that edge and
+                                           later are discarded, and ALIGN follows the last byte written
+                                           (section 4.5).
 Transfer register half during a hold       Written once per enc_clk capture, since the queue releases
                                            nothing at a held edge (section 2.2).
 Byte queue, SYNC and its bundle            Section 4.3.
@@ -599,33 +674,32 @@ No.   Rule                                                                      
 ====  ==========================================================================  =======
 1     Pulse edge advances, hold on the next c edges                               2.2
 2     In reset means ``atb_rst_n`` low at the three edges before the pulse        2.3
-3     With ``rt_isa`` 0 every valid lane has ``rt_size`` 1                        3.2
-4     A restart in an erroneous bundle does not clear the error                   3.3
-5     A restart bundle with no valid lane clears the error and makes the next     3.3
+3     A restart in an erroneous bundle does not clear the error                   3.3
+4     A restart bundle with no valid lane clears the error and makes the next     3.3
       bundle a restart bundle
-6     Latency bound grows by the held edges                                       3.4
-7     Decoder drops packets that hold ALIGN bytes, with 13 bytes of look-ahead    4.1
-8     Bundles up to 20 cycles before a core reset can be cut or lost              4.2
-9     When a due SYNC may wait                                                    4.3
-10    A mandatory SYNC that does not fit makes an overflow                        4.3
-11    Window of the SYNC that answers a request                                   4.3
-12    Timestamp window R - 1 to R + 8                                             4.4
-13    ``atb_id`` changes only between beats                                       5.1
-14    ``atb_afvalid`` still high after ``atb_afready`` starts a new flush         5.2
-15    Bytes covered by a flush and the ``atb_afready`` delay                      5.2
-16    Idle time-out window N - 2 to N + 8                                         5.3
-17    Merging of sync requests                                                    5.4
-18    ``ts_value`` sampled in every reset state                                   6
-19    ``ahb_addr[1:0]`` ignored, bits without a field read 0                      7.1
-20    ``COPY_BUSY`` within four hclk edges, at most four wait states              7.2
-21    Window in which a new configuration takes effect                            7.2
-22    STATUS bits at most three hclk cycles old, ``core_rst_n`` clears            7.3
+5     Latency bound grows by the held edges                                       3.4
+6     Decoder drops packets that hold ALIGN bytes, with 13 bytes of look-ahead    4.1
+7     Bundles up to 20 cycles before a core reset can be cut or lost              4.2
+8     When a due SYNC may wait                                                    4.3
+9     A mandatory SYNC that does not fit makes an overflow                        4.3
+10    Window of the SYNC that answers a request                                   4.3
+11    Timestamp window R - 1 to R + 8                                             4.4
+12    ``atb_id`` changes only between beats                                       5.1
+13    ``atb_afvalid`` still high after ``atb_afready`` starts a new flush         5.2
+14    Bytes covered by a flush and the ``atb_afready`` delay                      5.2
+15    Idle time-out window N - 2 to N + 8                                         5.3
+16    Merging of sync requests                                                    5.4
+17    ``ts_value`` sampled in every reset state                                   6
+18    ``ahb_addr[1:0]`` ignored, bits without a field read 0                      7.1
+19    ``COPY_BUSY`` within four hclk edges, at most four wait states              7.2
+20    Window in which a new configuration takes effect                            7.2
+21    STATUS bits at most three hclk cycles old, ``core_rst_n`` clears            7.3
       ``ERROR``
-23    Transfer at the release edge may be accepted or ignored                     8.1
-24    Power-on lengths counted from the first pulse                               8.2
-25    Window in which an AHB reset stops trace                                    8.3
-26    Overflow restart after every ``atb_rst_n`` that ends after                  8.4
+22    Transfer at the release edge may be accepted or ignored                     8.1
+23    Power-on lengths counted from the first pulse                               8.2
+24    Window in which an AHB reset stops trace                                    8.3
+25    Overflow restart after every ``atb_rst_n`` that ends after                  8.4
       ``core_rst_n``
-27    Assertion that no SRAM row is written and read at one edge                  9
-28    Power-on sequence after test                                                10
+26    Check that no SRAM row is written and read at one edge                      9
+27    Power-on sequence after test                                                10
 ====  ==========================================================================  =======

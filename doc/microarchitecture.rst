@@ -37,7 +37,7 @@ te_fifo_ram         enc_clk,     one ``fakeregfile_128x64``
 te_atb              atb_clk      ATB master with two-entry output buffer
 te_ahb              hclk         AHB-Lite slave
 te_regs             hclk         register file
-te_shadow           core_clk     shadow copy handshake
+te_shadow           core_clk     shadow copy handshake and shadows
 te_clkgen           core_clk     phase counter, alignment, clock gates, clk_phase
 te_rstgen           core_clk,    reset distribution
                     enc_clk
@@ -51,13 +51,13 @@ The groups meet at the signals below. Structures are defined in ``te_pkg``.
 2.1 Front end to packetizer (core_clk, end of C7)
 -------------------------------------------------
 
-=================  =====  ============================================================
-Signal             Bits   Meaning
-=================  =====  ============================================================
-bundle_c7          struct ``te_bundle_t``, one per core_clk cycle
-reset_c7_n         1      ``core_rst_n`` delayed along with the bundle, active low
-protocol_error     1      sticky protocol error (``STATUS.ERROR``), core_clk
-=================  =====  ============================================================
+=================  ======  ============================================================
+Signal             Bits    Meaning
+=================  ======  ============================================================
+bundle_c7          struct  ``te_bundle_t``, one per core_clk cycle
+reset_c7_n         1       ``core_rst_n`` delayed along with the bundle, active low
+protocol_error     1       sticky protocol error (``STATUS.ERROR``), core_clk
+=================  ======  ============================================================
 
 ``bundle_c7.live`` is 0 for a bundle with no valid lane or one dropped for a
 protocol error. ``known`` and ``enabled`` are the values that the filter used
@@ -77,10 +77,14 @@ Signal               Bits     Meaning
 ===================  =======  ========================================================
 xfer_data            256      byte k of half h on bits 128h+8k+7 : 128h+8k
 xfer_count           2 x 5    bytes valid in each half, from byte 0
-xfer_mark            2        half h holds the first byte of a RESTART slot
+xfer_mark            2        half h holds the first byte of a marked RESTART slot
 xfer_mark_pos        2 x 4    position of that byte in the half
-stream_idle          1        queue, C8 to C10 and transfer register hold no byte
+stream_idle          1        no bundle in C8 to C10, and the queue and both halves
+                              hold no byte, registered
 ===================  =======  ========================================================
+
+Only the RESTART slots that end a drop of the packer are marked: those of an
+overflow restart and of the first restart after a core reset.
 
 2.3 Packer and FIFO to packetizer (enc_clk to core_clk)
 -------------------------------------------------------
@@ -88,9 +92,20 @@ stream_idle          1        queue, C8 to C10 and transfer register hold no byt
 ===================  =====  ==========================================================
 Signal               Bits   Meaning
 ===================  =====  ==========================================================
-fifo_free_bytes      15     free bytes in the FIFO, after the last write, enc_clk
-fifo_drop            1      the packer is dropping bytes until a RESTART mark
+fifo_free_bytes      15     free bytes in the FIFO after the last write, 0 during
+                            ``atb_rst_n``, enc_clk
+fifo_drop            1      an overflow restart is owed, enc_clk
 ===================  =====  ==========================================================
+
+``fifo_drop`` is set when the packer drops a byte for lack of room. During
+``atb_rst_n`` it is set at every edge at which the packer is out of the core
+reset and cleared at every other, so the last edge of the ATB reset decides.
+It falls at the edge that writes a marked RESTART slot. It is not the
+packer's own drop state: the drop that a core reset starts when fewer than
+13 bytes are free for ALIGN owes no restart, because the first restart after
+the reset ends it, so ``fifo_drop`` stays low. The packetizer starts an
+overflow restart when ``fifo_drop`` rises, or when it is high with no restart
+pending 31 core_clk cycles or more after the last marked restart left C8.
 
 2.4 Clocks and resets
 ---------------------
@@ -98,10 +113,13 @@ fifo_drop            1      the packer is dropping bytes until a RESTART mark
 ===================  ======  ==========================================================
 Signal               Bits    Meaning
 ===================  ======  ==========================================================
-enc_clk, atb_clk     1       core_clk through the gates of ``te_clkgen``
-phase                2       phase counter, core_clk register
+enc_clk, atb_clk     1       core_clk through the clock gates of ``te_clkgen``, whose
+                             SE pin is ``scan_mode``
+phase                2       copy of the phase counter for the byte queue, core_clk
 phase_advance        1       the next core_clk edge advances the counter
-enc_core_rst_n       1       ``core_rst_n`` registered for the enc_clk logic
+enc_core_rst_n       1       ``core_rst_n`` through a core_clk and an enc_clk register
+atb_rst_sync_n       1       ``atb_rst_n`` through ``te_sync`` into core_clk, for the
+                             alignment in reset
 shadow_rst_n         1       ``ahb_rst_n`` through ``te_sync`` into core_clk
 config               struct  ``te_config_t`` from the shadows, core_clk
 ===================  ======  ==========================================================

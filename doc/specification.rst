@@ -137,9 +137,10 @@ Reset          Domain      Minimum length            Effect
 =============  ==========  ========================  ============================================
 core_rst_n     core_clk    32 core_clk cycles        Clears the encoder pipeline, the byte queue,
                                                      the transfer register and the packer. The
-                                                     FIFO write pointer keeps its value. A partial
-                                                     word is closed with PAD bytes (section 7.4),
-                                                     so every word already written still drains.
+                                                     FIFO write pointer keeps its value. ALIGN is
+                                                     written after the last byte and its word is
+                                                     closed with PAD bytes (section 7.4), so every
+                                                     word already written still drains.
                                                      The address is unknown until ``rt_restart``.
                                                      The configuration shadows keep their values.
                                                      After release the stream starts with
@@ -179,7 +180,7 @@ Reset carried down C1 to C10 with the data                         10
 Byte queue and transfer register cleared                           1
 Packer samples the reset at its next enc_clk edge                  2
 One phase hold during the reset                                    3
-Packer E1 and E2 cleared, partial word closed with PAD             4
+Packer E1 and E2 cleared, ALIGN written and its word closed        4
 Closed word counted on the read side, free space on the core side  2
 Pipeline total                                                     22
 STATUS bits seen cleared on hclk (4 hclk cycles)                   32
@@ -308,7 +309,7 @@ ahb_ready           in     1      HREADY of the bus
 ahb_rdata           out    32     HRDATA
 ahb_readyout        out    1      HREADYOUT
 ahb_resp            out    1      HRESP: 0 OKAY, 1 ERROR
-scan_mode           in     1      Test mode, selects core_clk for the divided clocks
+scan_mode           in     1      Test mode, opens the clock gates of the divided clocks
 scan_en             in     1      Scan shift enable
 scan_in             in     8      Scan chain inputs: 0 to 6 synchronous family, 7 hclk
 scan_out            out    8      Scan chain outputs
@@ -532,15 +533,19 @@ makes it complete. The write side closes a partial word in these cases:
 
 * the read side asks for it after a flush request or an idle time-out, and no
   byte is in flight between the queue and the SRAM,
-* ``core_rst_n`` is asserted. The write side first writes ALIGN right after
-  the last byte written and then fills the rest of that word with PAD, so that
-  a packet cut by the reset is dropped by the decoder. If fewer than 13 bytes
-  are free it writes nothing and drops bytes until the next RESTART mark,
-  whose ALIGN then follows the cut packet directly.
+* ``core_rst_n`` is asserted. At its first enc_clk edge in reset the write
+  side writes ALIGN right after the last byte written and then fills the rest
+  of the word in which ALIGN ends with PAD, so that a packet cut by the reset
+  is dropped by the decoder. ALIGN is written on a word boundary too, and from
+  byte 4 of a word on it runs into the next word. If fewer than 13 bytes are
+  free it writes nothing and drops bytes until the next RESTART mark, whose
+  ALIGN then follows the cut packet. With ``atb_rst_n`` also low it writes
+  nothing.
 
 The read side asks for a close when the FIFO holds no complete word and a
-partial word exists, and either ``atb_afvalid`` is high or the FIFO has been
-so for ``IDLE_TIMEOUT`` atb_clk cycles (0 disables the time-out).
+partial word exists, and either a flush is in progress (section 7.5) or the
+FIFO has been so for ``IDLE_TIMEOUT`` atb_clk cycles (0 disables the
+time-out).
 
 7.5 Flush
 ---------
@@ -652,9 +657,11 @@ From                   To                     Signals
 core_clk               enc_clk                transfer register halves with counts and
                                               marks, ``stream_idle``, ``enc_core_rst_n``
 enc_clk                core_clk               ``fifo_free_bytes``, ``fifo_drop``
-enc_clk                atb_clk                complete-word count, write byte pointer,
-                                              close done
-atb_clk                enc_clk                read pointer, close request, ATB reset
+enc_clk                atb_clk                write byte pointer, which gives the
+                                              complete-word count, and the pointer clear
+                                              of both resets
+atb_clk                enc_clk                read pointer, close request with its word,
+                                              ATB reset
 enc_clk (SRAM wclk)    atb_clk (SRAM rclk)    FIFO rows, read one enc_clk cycle or more
                                               after their last write
 atb_clk                core_clk               timestamp, sync request
