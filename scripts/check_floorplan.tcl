@@ -57,6 +57,10 @@ if {[file extension $database] eq ".def"} {
 } else {
   read_db $database
 }
+
+# The SDC names the generated clocks whose gates root trees of their own
+read_timing_libraries slow
+read_sdc $sdc_file
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -375,7 +379,7 @@ if {!$stitched} {
         fail "[$inst getName] is on two chains"
       }
       dict set on_chain [$inst getName] $chain
-      dict set roots [clock_root [$inst findITerm CLK]] 1
+      dict set roots [clock_of_root [clock_root [$inst findITerm CLK]]] 1
       lappend names [netlist_name [$inst getName]]
     }
     set trees [dict keys $roots]

@@ -5,7 +5,7 @@
 // Shifts a pseudo-random pattern into every chain from scan_in[k] and checks
 // that scan_out[k] returns it exactly length_k edges later, inverted where the
 // chain's parity is 1. Each chain's length, parity and clock come from
-// plusargs: +chain_length_K=N +chain_parity_K=0|1 +chain_clock_K=core_clk|hclk.
+// plusargs: +chain_length_K=N +chain_parity_K=0|1 +chain_clock_K=NAME.
 // Every chain is shifted for the longest length plus +extra=N edges (256 by
 // default), so each checks at least that many bits after its own flush.
 module joigny_te_scan_tb;
@@ -13,7 +13,10 @@ module joigny_te_scan_tb;
   localparam int      CHAINS    = 8;
   localparam realtime PERIOD    = 5ns;
   localparam realtime HCLK_SKEW = 1250ps;
-  localparam string   CLOCKS [2] = '{"core_clk", "hclk"};
+  localparam string   CLOCKS [4] = '{"core_clk", "enc_clk", "atb_clk", "hclk"};
+
+  // With scan_mode at 1 the divided clocks pass core_clk through their gates
+  localparam int      CLOCK_PORT [4] = '{0, 0, 0, 1};
 
   // --------------------------------------------------------------------------
   // Ports
@@ -86,6 +89,7 @@ module joigny_te_scan_tb;
   int    length [CHAINS];
   bit    parity [CHAINS];
   int    clock  [CHAINS];
+  int    tree   [CHAINS];
   int    extra = 256;
   int    edges;
   int    errors = 0;
@@ -116,13 +120,16 @@ module joigny_te_scan_tb;
       parity[k] = value[0];
       name = $sformatf("chain_clock_%0d=%%s", k);
       clock[k] = -1;
+      tree[k]  = 0;
       if ($value$plusargs(name, clock_name)) begin
         foreach (CLOCKS[c])
-          if (clock_name == CLOCKS[c])
-            clock[k] = c;
+          if (clock_name == CLOCKS[c]) begin
+            clock[k] = CLOCK_PORT[c];
+            tree[k]  = c;
+          end
       end
       if (clock[k] < 0)
-        fail($sformatf("chain %0d: no +chain_clock_%0d of core_clk or hclk", k, k));
+        fail($sformatf("chain %0d: no +chain_clock_%0d of a known clock", k, k));
       if (length[k] > edges)
         edges = length[k];
     end
@@ -236,7 +243,7 @@ module joigny_te_scan_tb;
     while (!all_done());
     foreach (length[k]) begin
       $display("chain %0d %s length %5d parity %0d: %5d bits checked, %0d ones, %0d wrong",
-               k, CLOCKS[clock[k]], length[k], parity[k], checked[k], ones[k], wrong[k]);
+               k, CLOCKS[tree[k]], length[k], parity[k], checked[k], ones[k], wrong[k]);
       if (checked[k] < extra)
         fail($sformatf("chain %0d: only %0d bits checked", k, checked[k]));
       if (ones[k] == 0 || ones[k] == checked[k])
