@@ -67,6 +67,7 @@ module te_byte_queue
   localparam int TARGET1_PAD    = (TAIL_BYTES - 11) * 8;
   localparam int HEAD_PAD       = (64 - HEAD_BYTES) * 8;
   localparam int TAIL_PAD       = (48 - TAIL_BYTES) * 8;
+  localparam int INDEX_ROWS     = 8;
 
   // --------------------------------------------------------------------------
   // Reset along the stages
@@ -348,7 +349,7 @@ module te_byte_queue
   logic [3:0][15:0][7:0]       head_shifted;
   logic [2:0][15:0][7:0]       tail_shifted;
   logic [1:0]                  tail_row;
-  logic [QUEUE_BYTES-1:0]      placed_enable;
+  logic [INDEX_ROWS*16-1:0]    placed_enable;
   logic [ROWS-1:0][2:0]        row_chunk;
   logic [ROWS-1:0][15:0][7:0]  row_data;
 
@@ -356,7 +357,10 @@ module te_byte_queue
   assign tail_shifted = {{TAIL_PAD{1'b0}}, s10_tail} << {s10_tail_shift[3:0], 3'b000};
   assign tail_row     = s10_tail_shift[5:4];
 
+  // Sized for every value of the three-bit row chunk, so that the rows that
+  // only an unreset start row can name read 0 instead of past the end
   always_comb begin
+    placed_enable = '0;
     for (int w = 0; w < QUEUE_BYTES; w++) begin
       placed_enable[w] = (7'(w) >= {3'd0, s10_start_col}) && (7'(w) < s10_end_col);
     end
@@ -402,9 +406,15 @@ module te_byte_queue
   logic       admit;
   logic       drop_now;
   logic [7:0] fill_after;
+  logic       fits_held;
+  logic       fits_released;
 
-  assign fill_after = {1'b0, occupancy} + {2'd0, s10_total};
-  assign admit      = s10_valid && (fill_after <= 8'(QUEUE_BYTES)) && (!dropping || s10_overflow);
+  // The bytes released at this edge make room for the bundle. A queue of
+  // fewer than 16 bytes empties, and then any bundle fits either way.
+  assign fill_after    = {1'b0, occupancy} + {2'd0, s10_total};
+  assign fits_held     = fill_after <= 8'(QUEUE_BYTES);
+  assign fits_released = fill_after <= 8'(QUEUE_BYTES + 16);
+  assign admit         = s10_valid && (fits_held || (phase_advance && fits_released)) && (!dropping || s10_overflow);
   assign drop_now   = s10_valid && !admit && (!dropping || s10_overflow);
 
   // Bundles that are dropped count too. A drop is always followed by an
@@ -430,6 +440,7 @@ module te_byte_queue
   logic [4:0]       release_bytes;
   logic [4:0]       released_now;
   logic [2:0]       read_row_next;
+  logic [INDEX_ROWS-1:0][15:0][7:0] ring_rows;
   logic [15:0][7:0] column_data;
   logic [15:0][7:0] release_data;
   logic [6:0]       occupancy_released;
@@ -443,9 +454,13 @@ module te_byte_queue
   assign occupancy_written  = occupancy + (admit ? {1'b0, s10_total} : 7'd0);
   assign occupancy_both     = occupancy_released + (admit ? {1'b0, s10_total} : 7'd0);
 
+  // Rows past the ring read 0, which only the read row before the core reset
+  // can select
+  assign ring_rows = {{(INDEX_ROWS-ROWS)*128{1'b0}}, ring};
+
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      column_data[j] = (4'(j) >= read_col) ? ring[read_row][j] : ring[read_row_next][j];
+      column_data[j] = (4'(j) >= read_col) ? ring_rows[read_row][j] : ring_rows[read_row_next][j];
     end
     for (int k = 0; k < 16; k++) begin
       release_data[k] = column_data[4'(k) + read_col];

@@ -161,26 +161,44 @@ module te_fifo
   // Flush
   // --------------------------------------------------------------------------
   logic                     flush_active;
+  logic                     flush_settle;
   logic                     flush_start;
+  logic                     flush_match;
+  logic                     pointer_still;
   logic                     flush_done;
   logic [WORD_POINTER-1:0]  flush_target;
+  logic [BYTE_POINTER-1:0]  flush_pointer;
 
-  assign flush_start = atb_rst_q && atb_afvalid && !flush_active && !atb_afready;
-  assign flush_done  = flush_active && (sent_pointer == flush_target);
+  // At the request edge the write pointer copy here is one atb_clk cycle
+  // old, so the target is taken again one cycle later, from the pointer of
+  // the request edge. In that cycle the first target holds only if the
+  // pointer has not moved, which keeps an idle flush as fast as before.
+  assign flush_start   = atb_rst_q && atb_afvalid && !flush_active && !atb_afready;
+  assign flush_match   = sent_pointer == flush_target;
+  assign pointer_still = write_pointer_atb == flush_pointer;
+  assign flush_done    = flush_active && flush_match && (!flush_settle || pointer_still);
 
   always_ff @(posedge atb_clk) begin
     if (!atb_rst_n) begin
       flush_active <= 1'b0;
+      flush_settle <= 1'b0;
       atb_afready  <= 1'b0;
     end else begin
       flush_active <= flush_start || (flush_active && !flush_done);
+      flush_settle <= flush_start;
       atb_afready  <= flush_done;
     end
   end
 
   always_ff @(posedge atb_clk) begin
-    if (flush_start || pointer_clear_atb) begin
+    if (flush_start || flush_settle || pointer_clear_atb) begin
       flush_target <= complete_words + WORD_POINTER'(partial_word);
+    end
+  end
+
+  always_ff @(posedge atb_clk) begin
+    if (flush_start) begin
+      flush_pointer <= write_pointer_atb;
     end
   end
 
