@@ -73,7 +73,15 @@ proc read_wire_parasitics {} {
 
 proc apply_dont_use {} {
   set_dont_use $::dont_use
+  set_dont_use $::hold_cells
+}
+
+# Only hold repair may use the hold cells. Setup and slew repair would take
+# them as the smallest buffers and drive whole buffer trees with them.
+proc repair_hold {margin} {
   unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }
 
 #------------------------------------------------------------------------------

@@ -160,3 +160,14 @@ clock_report: $(FINAL_ODB)
 # ----------------------------------------------------------------------------
 check_floorplan: $(PLACE_ODB)
 	$(FLOW_ENV) $(PNR) -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Picture for the README
+# ----------------------------------------------------------------------------
+# Macros, cells and clock wires of the routed block, signal wires left out,
+# small enough to commit
+.PHONY: picture
+picture: $(BUILD)/6_final.def flow/draw.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=runs/$(DESIGN)_layout.png \
+	    FLOW_IMAGE_WIDTH=640 FLOW_IMAGE_SIGNALS=false $(OPENROAD) -no_init -exit flow/draw.tcl \
+	    > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }

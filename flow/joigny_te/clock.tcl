@@ -93,7 +93,10 @@ read_mode_constraints
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
+
+# Slew and load once more, on the nets that the hold cells lengthened
+repair_port_nets
 detailed_placement
 check_placement
 

@@ -21,7 +21,10 @@ report_scene_slack "Routed"
 # are brought up to date around them, and the router then connects them.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
+
+# Slew and load once more, on the nets that the hold cells lengthened
+repair_port_nets
 detailed_placement
 global_route -end_incremental
 

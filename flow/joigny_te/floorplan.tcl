@@ -228,29 +228,30 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, M5 and M6 straps, and M8 and M9 straps that carry the block pins.
-# Straps of the two nets alternate at half a pitch. M6 and M8 both run
-# east-west: each M8 strap lies over an M6 strap of its own net, so that no
-# M8 strap covers an M6 strap of the other net and blocks its stack to M9.
+# Rails, M5 and M6 straps, M7 straps, and M8 and M9 straps that carry the
+# block pins. Straps of the two nets alternate at half a pitch. M6 and M8 both
+# run east-west and each M8 strap lies over an M6 strap of its own net. They
+# meet only through the M7 straps, because a via along the whole overlap of
+# two parallel straps leaves an M7 bar wider than the kit allows.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-foreach name {strap_m5 strap_m6 strap_m9} {
+foreach name {strap_m5 strap_m6 strap_m7 strap_m9} {
   dict set $name spacing [expr {[dict get [set $name] pitch] / 2 - [dict get [set $name] width]}]
 }
 set m6_pitch [dict get $strap_m6 pitch]
 dict set strap_m8 spacing [expr {$m6_pitch / 2 - [dict get $strap_m8 width]}]
 dict set strap_m8 offset [expr {[dict get $strap_m6 offset] + [dict get $strap_m6 width] / 2 \
                                 + $m6_pitch - [dict get $strap_m8 width] / 2}]
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $strap_m8 M9 $strap_m9] {
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $cut_pitch_m6_m7
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m8_m9
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # The M5 straps cross the macros, whose supply pins run on M4

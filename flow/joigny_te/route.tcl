@@ -21,7 +21,10 @@ estimate_parasitics -global_routing
 # Repair on the global routes, then route again what the repair changed
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
+
+# Slew and load once more, on the nets that the hold cells lengthened
+repair_port_nets
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -44,7 +44,8 @@ foreach {corner tag} {slow SS typical TT fast FF} {
   dict set liberty $corner $files
 }
 
-# Cells kept out of repair. The hold buffers (HB*) are freed for the SRAM inputs.
+# Cells kept out of repair. The hold buffers (HB*) serve hold repair alone,
+# chiefly at the SRAM inputs.
 set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set hold_cells   {HB*xp67_ASAP7_75t_*}
 set tap_master   TAPCELL_ASAP7_75t_L
@@ -53,7 +54,9 @@ set tap_master   TAPCELL_ASAP7_75t_L
 # Outline
 #------------------------------------------------------------------------------
 set utilization  62.0
-set growth       1.25
+# Growth from the synthesized to the routed cell area, as measured on the
+# routed trial r5 (12035 um2 against 10165 um2)
+set growth       1.19
 set aspect       2.0
 set notch_width  0.40
 set notch_height 0.45
@@ -100,11 +103,12 @@ set tap_distance     25
 set tap_limit        30
 set strap_m5         {width 0.12  pitch 2.7  offset 0.3}
 set strap_m6         {width 0.288 pitch 5.4  offset 0.513}
+set strap_m7         {width 0.544 pitch 10.8  offset 1.3}
 set strap_m8         {width 1.6   pitch 10.8}
 set strap_m9         {width 1.6   pitch 10.8 offset 4.0}
 set m8_resistance    8.4e-3
 set m9_resistance    8.9e-3
-set cut_pitch_m6_m7  0.078
+set cut_pitch_m6_m7  {0.08 0.08}
 set cut_pitch_m8_m9  0.114
 
 #------------------------------------------------------------------------------
