@@ -5,10 +5,14 @@
 include = "signoff/joigny_te.limits.toml"
 design  = "design.json"
 
+# A layout trial in another build folder is judged with -D build=FOLDER
+[vars]
+build = "build/joigny_te"
+
 [files]
-synth = "build/joigny_te/synth/joigny_te.v"
-def   = "build/joigny_te/6_final.def"
-gds   = "build/joigny_te/6_final.gds"
+synth = "$build/synth/joigny_te.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -95,6 +99,13 @@ from   = ["atb_rst_n"]
 to     = ["u_rstgen.u_atb_reset_sync.stage1_q"]
 reason = "the phase counter must see the ATB reset before atb_clk has a phase, so the port also enters core_clk through te_sync"
 
+# Timed, not synchronized: the ATB reset of the read side
+[[crossing]]
+scheme = "other"
+from   = ["atb_rst_n"]
+to     = ["u_atb.*", "u_fifo.*"]
+reason = "atb_rst_n is synchronous to atb_clk, a gated branch of core_clk, and resets the ATB master and the FIFO read side directly within the 1.0 ns ATB input budget, so the first transfer after it is not lost; only the phase counter's copy goes through te_sync"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.registers_q"]
@@ -117,10 +128,14 @@ reason = "every word is sent whole, with PAD in closed words, so ATBYTES is alwa
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The kit's own model of this register file has other pin names.
+# The kit's own model of this register file has other pin names. The kit's
+# LEF runs the M4 supply pins to 24 nm from the signal pins, closer than any
+# wire on those pins may come, so the layout is made with a copy whose supply
+# pins end 72 nm from them, as in the kit's 64x64 register file.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lef   = "$build/kit/fakeregfile_128x64.lef"
 
 # ----------------------------------------------------------------------------
 # Scan
