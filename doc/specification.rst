@@ -770,9 +770,6 @@ test ports have 2.0 ns, 40% of the shift period, in and out.
 13 Floorplan
 ============
 
-The sizes in this section are first estimates from the planned synthesis
-area. The placed and routed figures of the flow replace them.
-
 13.1 Outline
 ------------
 
@@ -781,27 +778,30 @@ corner removed, 0.4 W wide and 0.45 H tall, so the L-shaped core covers
 0.82 W H. The debug block of the cluster sits in the notch, which is a hard
 placement and routing keep-out on every layer. Utilization is 62% of the
 L-shaped core, counting the routed standard cells and the macros. The
-derivation is given below.
+floorplan script derives the outline from the synthesized cell area and the
+growth to routed cells that the routed trial r5 measured. The derivation at
+RTL freeze is given below.
 
 =================================================  ================  ==========================
 Quantity                                           Value             Basis
 =================================================  ================  ==========================
-Synthesized standard cells                         11,000 um2        16 comparators
-Growth to routed cells                             15 to 25%         scan, SRAM hold buffers,
-                                                                     taps, trees, repair
-Routed standard cells                              13,500 um2        about 23% growth
+Synthesized standard cells                         10,165 um2        16 comparators
+Growth to routed cells                             1.19              routed trial r5, 12,035
+                                                                     um2 routed
+Routed standard cells                              12,096 um2
 SRAM macros                                        4,494 um2         16 x 8.36 um x 33.6 um
-Cells and macros                                   17,994 um2
-Core area at 62%                                   29,023 um2
-H, from 0.82 W H with W = 2 H                      133.03 um
-H, rounded up to whole rows of 0.27 um             133.11 um         493 rows
-W                                                  266.22 um         4,930 sites of 0.054 um
-Notch                                              106.49 um x       0.4 W x 0.45 H
-                                                   59.90 um
+Cells and macros                                   16,590 um2
+Core area at 62%                                   26,758 um2
+Die W x H, rounded up to the 4.32 um outline step  263.52 x 131.76   W = 2 H
+Notch, rounded to the site and row steps           158.11 um from x  0.4 W x 0.45 H
+                                                   and 73.44 um
+                                                   from y
+L-shaped core                                      27,725 um2        core margin 1.08 um
 =================================================  ================  ==========================
 
-With the rounded outline the core holds 29,058 um2, and the estimate gives
-61.9% utilization.
+The outline step leaves the core 3.6% larger than the bound, so the routed
+block fills about 60% of it. The next smaller step, 259.20 um wide, gives a
+core below the bound.
 
 13.2 Regions
 ------------
@@ -833,7 +833,12 @@ AHB-Lite slave and registers           along the west edge
 
 Each ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall, with every
 signal pin on its west side on M4 and its supply pins on M4 across its
-width. A bank is two macros mirrored face to face, the west one in MY and the
+width. The kit's LEF starts the supply pins 24 nm from the signal pins, where
+M4 wider than 25 nm needs 72 nm to any metal, so a wire on any signal pin
+breaks the spacing rule. The flow and sign-off read a copy of the LEF whose
+supply pins run from 0.096 um to 8.264 um, 72 nm clear of the signal pins as
+in the kit's 64x64 register file. The macro has no layout in the kit, so the
+copy must be confirmed against the real macro before tape-out. A bank is two macros mirrored face to face, the west one in MY and the
 east one in R0, around an 8 um pin channel, so every macro keeps R0 or MY. A
 bank is 24.72 um wide. The eight banks stand in two rows of four with a
 0.5 um halo around every macro, which makes the FIFO about 103 um wide and
@@ -873,7 +878,9 @@ the middle of the AHB-Lite pins.
 ---------------
 
 The grid layers are listed below. Signals use M1 to M7, so M8 and M9 carry
-only supply.
+only supply. Each M8 strap lies over an M6 strap of its own net, and the two
+meet only through M7 straps, because a via along the whole overlap would
+leave an M7 bar wider than the kit's 0.64 um limit.
 
 =========  ===========  ==========================================================
 Layer      Direction    Use
@@ -882,6 +889,7 @@ M1, M2     horizontal   rails along every standard cell row
 M5         vertical     straps across the core and over the macros, tied to the
                         M4 supply pins of every macro
 M6         horizontal   straps across the core
+M7         vertical     narrow straps (0.544 um) that join M6 to M8
 M8         horizontal   straps carrying the supply pins of the block
 M9         vertical     straps carrying the supply pins of the block
 =========  ===========  ==========================================================
