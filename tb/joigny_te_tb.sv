@@ -968,6 +968,8 @@ module joigny_te_tb;
     traffic_on = 1'b0;
     // Whatever the memories did before the resets acted is not judged
     te_sram_monitor_pkg::same_row_collisions = 0;
+    te_sram_monitor_pkg::idle_write_edges    = 0;
+    te_sram_monitor_pkg::idle_read_edges     = 0;
     te_sram_monitor_pkg::read_events.delete();
     written_base       = te_sram_monitor_pkg::byte_writes;
     received_base      = sb.bytes_received;
@@ -1029,6 +1031,9 @@ module joigny_te_tb;
       fail("no bundle delivered");
     if (te_sram_monitor_pkg::same_row_collisions > 0)
       fail($sformatf("%0d SRAM edges wrote and read one row", te_sram_monitor_pkg::same_row_collisions));
+    if (te_sram_monitor_pkg::idle_write_edges > 0 || te_sram_monitor_pkg::idle_read_edges > 0)
+      fail($sformatf("bank clocks not gated: %0d write and %0d read clock edges on idle macros",
+                     te_sram_monitor_pkg::idle_write_edges, te_sram_monitor_pkg::idle_read_edges));
     if (test_name == "workload")
       report_workload();
     if (test_name == "trickle")
@@ -1080,12 +1085,14 @@ module joigny_te_tb;
     traffic_on = 1'b1;
     wait_cycles(900);
 
-    // Fill the FIFO with ATB stalled
+    // Fill the FIFO with ATB stalled, then a core reset with no room for ALIGN
     allow_overflow(1'b1);
     ready_mode = READY_NEVER;
     wait_cycles(1500);
     pause_traffic();
     wait_cycles(100);
+    core_reset(32);
+    wait_cycles(20);
 
     // Drain a full FIFO
     drain_beats   = 0;
@@ -1234,6 +1241,20 @@ module joigny_te_tb;
       syncreq_request = 1'b1;
     end
     wait_cycles(100);
+
+    // A request sampled around the forced SYNC of a restart after a
+    // protocol error, at eight offsets between the two
+    core_program.mode = PROGRAM_RANDOM;
+    for (int offset = 0; offset < 8; offset++) begin
+      pause_traffic();
+      scripted.push_back(core_program.error_bundle());
+      wait_cycles(30);
+      atb_offset(offset);
+      scripted.push_back(core_program.restart_bundle(8));
+      syncreq_request = 1'b1;
+      traffic_on = 1'b1;
+      wait_cycles(60);
+    end
 
     // Trace enable from 0 to 1
     pause_traffic();
@@ -1397,6 +1418,112 @@ module joigny_te_tb;
     reg_write(12'h008, 32'hF);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Comparator sweep
+  // --------------------------------------------------------------------------
+  // Each comparator is enabled alone, so its hit on every lane decides the
+  // traced mask. The two settings give every bit of each bound once as 1 and
+  // once as 0, while the other bound still admits the address.
+  localparam bit [63:0] SWEEP_LOW  [2] = '{64'h5555_5555_5555_5555, 64'h2AAA_AAAA_AAAA_AAAA};
+  localparam bit [63:0] SWEEP_HIGH [2] = '{64'hAAAA_AAAA_AAAA_AAAA, 64'hD555_5555_5555_5555};
+
+  function longint fifo_backlog();
+    return (te_sram_monitor_pkg::byte_writes - written_base) - (sb.bytes_received - received_base);
+  endfunction
+
+  // Eight sequential lanes from a restart address, one bundle a cycle
+  task automatic sweep_send(bit [63:0] start);
+    retire_t r;
+    while (fifo_backlog() > 8192)
+      @(tick);
+    r = core_program.full_sequential();
+    r.restart = 1'b1;
+    r.target0 = start;
+    scripted.push_back(r);
+    @(tick);
+  endtask
+
+  task automatic sweep_settle();
+    while (scripted.size() > 0)
+      @(tick);
+    wait_cycles(24);
+  endtask
+
+  // Addresses that differ from the bound first at bit k. With bit k of the
+  // bound at 1 the address is below the bound there, else above it with the
+  // lower bits below, so that a compare that loses bit k gives the other
+  // answer. The low bound is compared as address >= LOW, the high bound as
+  // HIGH >= address. The other lanes step by 4 up from the address for LOW
+  // and down to it for HIGH. Below bit 7 that step reaches bit k, so each
+  // lane then gets its own bundle.
+  task automatic sweep_bit(bit [63:0] bound, bit high_side, int k);
+    bit [63:0] bit_k   = 64'd1 << k;
+    bit [63:0] below_k = bit_k - 64'd1;
+    bit [63:0] address;
+    if (!high_side)
+      address = bound[k] ? (bound & ~bit_k) : ((bound | bit_k) & ~below_k);
+    else
+      address = bound[k] ? ((bound & ~bit_k) | below_k) : (bound | bit_k);
+    if (k < 7) begin
+      for (int lane = 0; lane < LANES; lane++)
+        sweep_send(address - 64'(4 * lane));
+    end else begin
+      sweep_send(high_side ? address - 64'd28 : address);
+    end
+  endtask
+
+  task automatic sweep_comparator(int n);
+    bit [11:0] base = 12'h100 + 12'(32 * n);
+    bit [31:0] tag  = 32'(n) << 16;
+    bit [63:0] low;
+    bit [63:0] high;
+
+    // Distinct words read back field by field, then an inverted range that
+    // differs from each address only in bit 63
+    low  = {32'h8000_0011 | tag, 32'h1000_0022 | tag};
+    high = {32'h7000_0033 | tag, 32'h2000_0044 | tag};
+    set_comparator(n, low, high, 1'b1, 1'b0);
+    for (int field = 0; field < 5; field++)
+      reg_check(base + 12'(4 * field));
+    commit_config();
+    sweep_send(low & ~(64'd1 << 63));
+    sweep_send((high | (64'd1 << 63)) - 64'd28);
+    sweep_settle();
+
+    for (int setting = 0; setting < 2; setting++) begin
+      low  = SWEEP_LOW[setting];
+      high = SWEEP_HIGH[setting];
+      reg_write(base + 12'h000, low[31:0]);
+      reg_write(base + 12'h004, low[63:32]);
+      reg_write(base + 12'h008, high[31:0]);
+      reg_write(base + 12'h00C, high[63:32]);
+      commit_config();
+
+      // One below, at and one above each bound on every lane
+      if (setting == 0) begin
+        for (int delta = -31; delta <= 3; delta++)
+          sweep_send(low + 64'(delta));
+        for (int delta = -31; delta <= 3; delta++)
+          sweep_send(high + 64'(delta));
+      end
+      for (int k = 0; k < 64; k++) begin
+        sweep_bit(low, 1'b0, k);
+        sweep_bit(high, 1'b1, k);
+      end
+      sweep_settle();
+    end
+    reg_write(base + 12'h010, 32'h0);
+  endtask
+
+  task automatic run_comparator_sweep();
+    pause_traffic();
+    core_program.isa = 1'b0;
+    for (int n = 0; n < ADDR_COMPARATORS; n++)
+      sweep_comparator(n);
+    commit_config();
+    core_program.need_restart = 1'b1;
+  endtask
+
   task automatic run_filter();
     bit [63:0] base = 64'h0000_7F00_0000_1000;
     start_trace();
@@ -1464,11 +1591,62 @@ module joigny_te_tb;
     filter_phase(200);
     set_trace(1'b1);
     filter_phase(300);
+
+    // Every bit of both bounds of every comparator on every lane
+    run_comparator_sweep();
+    core_program.region_low  = base;
+    core_program.region_size = 64'h400;
+    traffic_on = 1'b1;
+    wait_cycles(200);
   endtask
 
   // --------------------------------------------------------------------------
   // resets: each alone in mid-traffic, first access after each
   // --------------------------------------------------------------------------
+  // One lane in sequence: a BLOCK of three bytes
+  function automatic retire_t single_lane_bundle();
+    retire_t r;
+    r = core_program.full_sequential();
+    r.valid = 8'h01;
+    core_program.advance(r, 1);
+    return r;
+  endfunction
+
+  // A flush leaves the write pointer on a word boundary, and BLOCKs of three
+  // bytes then step it to the offset, so that the reset writes its ALIGN and
+  // PAD from each byte offset of a word. The idle time-out and the periodic
+  // sync are off meanwhile.
+  task automatic core_reset_at_offsets();
+    longint written;
+    int     blocks;
+    pause_traffic();
+    ready_mode = READY_ALWAYS;
+    reg_write(12'h00C, 32'd0);
+    reg_write(12'h014, 32'd0);
+    commit_config();
+    core_program.isa = 1'b0;
+    for (int offset = 0; offset < 16; offset++) begin
+      scripted.push_back(core_program.restart_bundle(1));
+      wait_cycles(30);
+      flush();
+      wait_cycles(8);
+      written = te_sram_monitor_pkg::byte_writes;
+      blocks  = (11 * offset) % 16;
+      for (int i = 0; i < blocks; i++) begin
+        scripted.push_back(single_lane_bundle());
+        scripted.push_back(core_program.idle_bundle());
+      end
+      wait_cycles(2 * blocks + 30);
+      if (te_sram_monitor_pkg::byte_writes - written != 3 * blocks)
+        fail($sformatf("%0d bytes written for %0d BLOCKs ahead of the reset at offset %0d",
+                       te_sram_monitor_pkg::byte_writes - written, blocks, offset));
+      core_reset(32);
+      wait_cycles(40);
+    end
+    reg_write(12'h00C, 32'd1024);
+    reg_write(12'h014, 32'd64);
+    commit_config();
+  endtask
   task automatic run_resets();
     start_trace();
     allow_overflow(1'b1);
@@ -1488,6 +1666,13 @@ module joigny_te_tb;
       core_reset(32 + 3 * offset);
       wait_cycles(300);
     end
+
+    // Core reset at every byte offset of the write pointer
+    core_reset_at_offsets();
+    ready_mode = READY_RANDOM;
+    core_program.need_restart = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(200);
 
     // ATB reset alone, flush and syncreq in the first cycle after it
     atb_reset_cycles = 8;

@@ -541,10 +541,32 @@ package te_tb_pkg;
       beats++;
       attach_write_times(data, write_time);
       for (int k = 0; k < 16; k++) begin
-        decoder.push(data[8*k +: 8], write_time[k]);
+        push_byte(data[8*k +: 8], write_time[k], k);
         bytes_received++;
       end
       drain_decoder();
+    endfunction
+
+    // PAD fills a closed word to its end, so PAD where a header is expected
+    // never stands at byte 0 of a word. The decoder parses a byte only once
+    // 12 more are in its ALIGN window, so the word offsets wait in a window
+    // that follows the decoder's.
+    int offset_window [$];
+
+    function void push_byte(bit [7:0] data, realtime write_time, int offset);
+      longint pads    = decoder.pad_bytes;
+      bit     tracked = decoder.started && !decoder.hunting;
+      int     parsed  = -1;
+      offset_window.push_back(offset);
+      decoder.push(data, write_time);
+      if (decoder.window_data.size() == 0) begin
+        offset_window.delete();
+        return;
+      end
+      while (offset_window.size() > decoder.window_data.size())
+        parsed = offset_window.pop_front();
+      if (tracked && parsed == 0 && decoder.pad_bytes > pads)
+        error("PAD where a header is expected at byte 0 of a word");
     endfunction
 
     function void attach_write_times(bit [127:0] data, output realtime write_time [16]);

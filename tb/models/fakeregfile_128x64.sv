@@ -8,7 +8,8 @@
 // Every read carries the time at which each byte of the row was last written,
 // so the bench can measure the write latency of every byte it receives on ATB
 // without looking inside the design. Recording is off until the bench sets
-// record_reads.
+// record_reads. Clock edges that arrive with the port's enable low are
+// counted, because the bank clocks are gated to the accessed banks.
 `ifndef SYNTHESIS
 package te_sram_monitor_pkg;
 
@@ -24,6 +25,8 @@ package te_sram_monitor_pkg;
   int          instances = 0;
   longint      byte_writes = 0;
   int          same_row_collisions = 0;
+  int          idle_write_edges = 0;
+  int          idle_read_edges = 0;
   read_event_t read_events [$];
 
   function automatic int register_instance();
@@ -79,6 +82,8 @@ module fakeregfile_128x64 (
 
   // One edge must never write and read one row
   always @(posedge wclk) begin
+    if (wen_in !== 1'b1)
+      te_sram_monitor_pkg::idle_write_edges++;
     if (wen_in === 1'b1) begin
       last_write_time = te_sram_monitor_pkg::now();
       last_write_row  = waddr_in;
@@ -96,6 +101,8 @@ module fakeregfile_128x64 (
   // Read times
   always @(posedge rclk) begin
     te_sram_monitor_pkg::read_event_t event_record;
+    if (ren_in !== 1'b1)
+      te_sram_monitor_pkg::idle_read_edges++;
     if (ren_in === 1'b1) begin
       last_read_time = te_sram_monitor_pkg::now();
       last_read_row  = raddr_in;
