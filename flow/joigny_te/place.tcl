@@ -27,12 +27,21 @@ stitch_scan_chains
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Every switching port gets a buffer of its own, which sign-off asks for.
-# The cell is named, because the hold cells are free and would be taken as
-# the smallest buffer. scan_en is held by case analysis in the SDC, and its
-# tree comes from the port net repair.
+# scan_en is held by case analysis in the SDC, and its tree comes from the
+# port net repair.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_port_nets
+
+# The nets between the ports and their buffers are kept out of later repair,
+# which would otherwise hang logic on them again, as setup repair did on
+# ahb_wdata[2] in trial r5. The clock ports are left to the tree builder.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk hclk}} {
+    $net setDoNotTouch 1
+  }
+}
 detailed_placement
 check_placement
 
