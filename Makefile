@@ -44,3 +44,18 @@ endif
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Integration
+# ----------------------------------------------------------------------------
+.PHONY: ci signoff
+ci:
+	bash scripts/ci.sh
+
+# Every stage from a clean build folder, the whole sign-off run and the own
+# checks; outside CI
+signoff:
+	rm -rf $(BUILD) build/equiv build/checks
+	$(MAKE) final THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
+	$(MAKE) equiv own_checks THREADS=$(THREADS)
