@@ -271,6 +271,13 @@ carries a SYNC unless the answer came earlier or the SYNC waits as above
 (project's choice of window). Causes that are due together share one RESTART
 slot, which carries OVERFLOW when an overflow restart is among them.
 
+A request may be answered by one SYNC or by two. A SYNC on a bundle with R
+from A - 6 to A - 1, such as the forced SYNC of a restart after a protocol
+error, answers it, and a second SYNC may then follow on a later emitted
+bundle. The second comes at the latest on the first emitted bundle with R at
+or after A + 2, unless it waits as above. The count and the bundles that
+carry them are free within this window (project's choice).
+
 4.4 Timestamp in a SYNC
 -----------------------
 
@@ -338,12 +345,17 @@ closed with PAD if needed. The funnel holds ``atb_afvalid`` high until the
 edge that samples ``atb_afready`` high. If ``atb_afvalid`` is still high at
 the next edge, that edge starts a new flush (project's choice).
 
-The bytes before the pointer include every byte of every bundle with R at
-least 24 core_clk cycles before A, plus one cycle for every held edge in
-between. Bytes of later bundles may or may not be included (project's
-choice). ``atb_afready`` rises no earlier than the cycle after the edge that
-transfers the last such beat, and no later than two atb_clk cycles after it,
-or after A when no byte is pending (project's choice).
+The noted pointer is the write pointer after the last FIFO write made at an
+enc_clk edge before A, so the flush covers exactly the bytes written to the
+SRAM before A. A byte written at A or later is not covered, even when it
+leaves in the same beat. The covered bytes include every byte of every bundle
+with R at least 24 core_clk cycles before A, plus one cycle for every held
+edge in between.
+
+Let X be the edge that transfers the last beat holding a covered byte, or A
+if that beat was transferred at A or earlier. The first edge that samples
+``atb_afready`` high is X + 1 or X + 2, so ``atb_afready`` rises at X or
+X + 1 (project's choice). The design raises it at X + 1.
 
 5.3 Idle time-out
 -----------------
@@ -384,8 +396,9 @@ Flush while ATB is in reset                ``atb_afvalid`` is ignored and ``atb_
                                            flush. The FIFO is then empty, so only a partial word can be
                                            pending, and it is closed and sent.
 Sync request during a sync                 A SYNC on a bundle with R before A - 6 does not answer the request
-                                           sampled at A, so a second SYNC follows. Requests before the answer
-                                           merge into it.
+                                           sampled at A, so a second SYNC follows. A SYNC on a bundle with R
+                                           from A - 6 to A - 1 answers it, and a second SYNC may still follow
+                                           (section 4.3). Requests before the answer merge into it.
 Sync request during an overflow wait       The RESTART slot of the restart bundle answers it.
 Flush and idle time-out together           One close, one PAD fill.
 Flush during a core reset                  The flush completes. The word that the reset closes with ALIGN and
@@ -682,7 +695,7 @@ No.   Rule                                                                      
 7     Bundles up to 20 cycles before a core reset can be cut or lost              4.2
 8     When a due SYNC may wait                                                    4.3
 9     A mandatory SYNC that does not fit makes an overflow                        4.3
-10    Window of the SYNC that answers a request                                   4.3
+10    Window of the SYNC that answers a request, one or two SYNCs                 4.3
 11    Timestamp window R - 1 to R + 8                                             4.4
 12    ``atb_id`` changes only between beats                                       5.1
 13    ``atb_afvalid`` still high after ``atb_afready`` starts a new flush         5.2

@@ -213,8 +213,10 @@ module joigny_te_tb;
   longint       previous_beat_cycle = '0;
   bit           afvalid_active = '0;
   bit           flush_counts_valid = '0;
+  bit           flush_started = '0;
   longint       flush_writes = '0;
   longint       flush_reached = '0;
+  longint       writes_before_rise = '0;
   longint       written_base = '0;
   longint       received_base = '0;
   int           afready_count = '0;
@@ -250,6 +252,7 @@ module joigny_te_tb;
     if (atb_edge)
       atb_cycle_end();
     drive_core();
+    writes_before_rise = te_sram_monitor_pkg::byte_writes;
     cycle++;
     -> tick;
   end
@@ -380,8 +383,15 @@ module joigny_te_tb;
       end
     end
 
-    // Flush: every byte written before the request is sent, then atb_afready
-    if (afvalid_active && flush_reached < 0
+    // Flush
+    // A flush starts at the first edge that samples atb_afvalid high with
+    // atb_rst_n high at it and at the edge before. It covers the bytes written
+    // before that edge, which the count taken at the last falling edge holds.
+    if (afvalid_active && !flush_started && !atb_rst_history[0] && !atb_rst_history[1]) begin
+      flush_started = 1'b1;
+      flush_writes  = writes_before_rise;
+    end
+    if (flush_started && flush_reached < 0
         && sb.bytes_received - received_base >= flush_writes - written_base)
       flush_reached = atb_cycle;
     if (sampled_afready === 1'b1 && !atb_rst_history[1]) begin
@@ -389,7 +399,7 @@ module joigny_te_tb;
         fail("atb_afready without atb_afvalid");
       end else begin
         afready_count++;
-        if (flush_counts_valid && flush_reached < 0)
+        if (flush_counts_valid && (flush_reached < 0 || flush_reached == atb_cycle))
           fail("atb_afready before the flushed bytes were sent");
         else if (flush_counts_valid && atb_cycle - flush_reached > 2)
           fail($sformatf("atb_afready %0d atb_clk cycles after the last flushed beat",
@@ -413,9 +423,13 @@ module joigny_te_tb;
       atb_rst_n = 1'b0;
       atb_reset_cycles--;
     end else begin
-      // An ATB reset that ends after the core reset makes an overflow restart
+      // An ATB reset that ends after the core reset makes an overflow restart.
+      // The FIFO discards every byte written before the release.
       if (!atb_rst_n) begin
-        atb_released = 1'b1;
+        atb_released       = 1'b1;
+        written_base       = te_sram_monitor_pkg::byte_writes;
+        received_base      = sb.bytes_received;
+        flush_counts_valid = 1'b1;
         if (verbose)
           $display("%0t ATB reset released at the next atb_clk edge", $realtime);
         if (atb_marker != null)
@@ -445,7 +459,7 @@ module joigny_te_tb;
       atb_afvalid     = 1'b1;
       afvalid_active  = 1'b1;
       afvalid_request = 1'b0;
-      flush_writes    = te_sram_monitor_pkg::byte_writes;
+      flush_started   = 1'b0;
       flush_reached   = -1;
     end
 
