@@ -62,7 +62,7 @@ DR-9   A transfer in the first cycle after a reset     medium    Every reset is 
        was lost behind a reset synchronizer, both an             interface and timed as an input, and the core
        AHB write after ahb_rst_n and the rt_restart              reset travels down the pipeline with the data
        bundle after core_rst_n.                                  (section 3).
-DR-10  A core_clk stage was budgeted at 480 ps and 12  high      At most ten LVT levels a stage, with the lane     placed timing run       see runs/
+DR-10  A core_clk stage was budgeted at 480 ps and 12  high      At most ten LVT levels a stage, with the lane     placed timing run       met, s6
        gate levels. The 85 ps clock to output, 60 ps             addresses carried to their four copies in C5, a
        of skew and the derates leave about 390 ps,               stage with no other logic (sections 10 and 15).
        and C4 held a select, a 64-bit add and a 190
@@ -71,11 +71,11 @@ DR-11  Compaction of about ten variable-length slots   high      Offsets in C9 a
        in one stage took about 21 gate levels, and               the cycles saved in DR-1 and DR-3. With the       every run
        splitting it made the worst case 21 cycles.               80-byte queue of R2-1 the table totals at most
                                                                  19 cycles (section 10).
-DR-12  Cells and macros filled 61.4% of the outline    medium    The outline is sized for the routed cell area at  routed utilization and  see runs/
+DR-12  Cells and macros filled 61.4% of the outline    medium    The outline is sized for the routed cell area at  routed utilization and  59.8%, s6
        before the SRAM and scan hold buffers, taps,              62%, about 266 um by 133 um, with 8 um pin        fast-corner hold,
        clock trees and the growth to routing.                    channels, 0.5 um halos and the HB delay cells     placed timing run in
                                                                  freed for hold (section 13).                      part
-DR-13  The macro Liberty gives 1.345 pJ per clock      medium    The wclk and rclk of each bank are gated, so      sign-off power and      see runs/
+DR-13  The macro Liberty gives 1.345 pJ per clock      medium    The wclk and rclk of each bank are gated, so      sign-off power and      passes, s6
        edge on each port, 3.23 mW a macro with                   only written and read banks are clocked, and the  static drop
        free-running clocks on top of the 2 mW that               grid is sized for about 2.5 mW an SRAM (section
        sign-off adds, 84 mW for sixteen against 32               13.5).
@@ -97,7 +97,7 @@ R2-3   A partial word closed by a core reset was sent  high      A closed word i
                                                                  reset writes ALIGN ahead of the PAD, so the
                                                                  decoder drops the cut packet (sections 3.1, 7.3
                                                                  and 7.4).
-R2-4   Scan capture (scan_mode 1, scan_en 0) ran on    medium    A capture mode in the constraints and in the      capture mode timed at   see runs/
+R2-4   Scan capture (scan_mode 1, scan_en 0) ran on    medium    A capture mode in the constraints and in the      capture mode timed at   passes, s6
        bypassed clocks that no timing mode checked,              sign-off configuration, with hold closed at the   both corners
        and hold at the crossings could fail by about             slow and fast corners (sections 2.3, 11.3 and
        60 ps.                                                    12.2).
@@ -121,7 +121,7 @@ The testbench statuses are those of one run of the sign-off bench check in
 Verilator, made with the command below on the working tree of commit 9872d87,
 in which the RTL, the testbench and the reference model were as committed::
 
-   signoff run signoff/joigny_te.toml --only bench -j 4 --out /var/cache/joigny_te/docs_c/so-bench
+   signoff run signoff/joigny_te.toml --only bench -j 4 --out build/signoff/bench
 
 All eleven runs of the design description ended with BENCH PASS, and the
 check passed. The times and worst latencies that the runs printed are listed
@@ -143,9 +143,22 @@ shadow                 passes       1.2 s         17
 random, seed 7         passes       3.1 s         18
 =====================  ===========  ============  ==============================
 
-The flow rows (DR-10, DR-12, DR-13 and R2-4) are judged from the records of
-the flow runs, and their status points there. A status changes again when a
-later run is seen to pass or fail.
+The flow rows are judged from the whole sign-off run s6 on the layout of
+commit e11e417, whose record is kept with the runs. That run also passed
+the eleven bench runs again. The figures behind them are listed below.
+
+=======  ==================================================================
+ID       Figure in s6
+=======  ==================================================================
+DR-10    Placed setup WNS at SS of +0.2 ps on core_clk, against a goal of
+         -31 ps, and +25.4 ps at sign-off
+DR-12    59.8% routed utilization over the L, and +12.3 ps of hold at
+         sign-off over every mode and both corners
+DR-13    86.5 mW on the workload, 39.5 mW of it in the SRAMs, and a static
+         drop of 0.47% on VDD and 0.46% on VSS
+R2-4     The capture mode is timed at SS and FF, and slack passes in every
+         mode
+=======  ==================================================================
 
 3 Open points
 =============

@@ -1,0 +1,42 @@
+.. ==========================================================================
+.. table.rst : Joigny-TE table of runs
+.. ==========================================================================
+
+====================
+Joigny-TE run table
+====================
+
+1 Layout runs
+=============
+
+Every run that reached a layout stage is listed below, oldest first. Slack
+is the flow's own extracted figure at the last stage reached (setup at SS,
+hold at FF, func mode) unless the row names a sign-off run. TNS is 0 where
+WNS is positive. Overflow is that of the last global route, DRC the router's
+count or the sign-off deck's judged markers, and area the standard cell area
+of the last stage. The record named in the last column, kept in this
+folder, gives the details.
+
+=======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
+Run      Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC           Cells (um2)  Record
+=======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
+synth-1  52dc837  synthesis  n/a       n/a       n/a        n/a       n/a           10,163       First synthesis
+route-1  trial    route      -167.8    n/a       +14.2      0         3,009 router  n/a          Route 1
+route-2  trial    final      +16.5     0         +13.2      0         0 router      n/a          Route 2
+full-1   a3201b5  sign-off   +29.2     0         +13.4      0         17,832 deck   11,967       Sign-off run 1
+r3       9872d87  final      +23.3     0         +12.5      0         0 router      12,060       Route 3
+r4       baca2fc  final      +26.5     0         +12.9      0         0 router      12,115       Route 3
+r5       f00041e  final      +24.1     0         +13.0      0         0 router      12,035       Route 3
+s5-b     aadf798  sign-off   +28.5     0         +13.1      0         0 deck        12,035       Route 3
+r6       f00041e  final      +7.6      0         +13.0      0         0 router      12,083       Route 3
+s6 flow  e11e417  final      +21.0     0         +13.1      0         0 router      12,080       Sign-off run s6
+s6       e11e417  sign-off   +25.4     0         +12.3      0         0 deck        11,938       Sign-off run s6
+=======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
+
+r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
+baca2fc then took in. r5 ran the flow of commit f00041e with the earlier
+growth of 1.25, and r6 ran that commit as it stands. s5-b is the sign-off
+run on the layout of r5 without the bench, coverage and mutants, and failed
+on one port buffer (electrical). s6 is the whole sign-off run, with its flow
+figures in the row before it. s5-b is the sign-off run on
+the layout of r5, without the bench, coverage and mutants.
