@@ -767,6 +767,12 @@ In shift every core_clk edge moves chains 0 to 6 by one flip-flop and every
 hclk edge moves chain 7. Capture applies one edge with ``scan_en`` low. The
 test ports have 2.0 ns, 40% of the shift period, in and out.
 
+The two clock gates of ``te_clkgen`` take ``scan_mode`` as their test
+enable, so enc_clk and atb_clk follow core_clk in shift and capture. The 16
+bank clock gates of the FIFO take ``scan_en`` instead: they are open in
+shift, and in capture each bank clock follows its functional write or read
+enable, as in func.
+
 13 Floorplan
 ============
 
