@@ -49,6 +49,12 @@ The figures come from the sign-off run itself, except that the cell area
 differs from the flow's 12,080 um2 because sign-off counts other cells
 (taps and fill aside).
 
+The integration steps of ``make ci`` then ran on a fresh clone of commit
+``3a3a682`` with an empty build folder, in 25.7 minutes, and all six passed.
+That clone's layout gave the same flow figures as s6 (setup +21.0 ps at SS,
+hold +13.1 ps at FF, 59.8% over the L), so the layout rebuilds exactly at
+eight threads.
+
 3 Limits of the run
 ===================
 
