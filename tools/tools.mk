@@ -43,3 +43,24 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 -include tools/equiv.mk
 -include tools/checks.mk
+
+# ----------------------------------------------------------------------------
+# Tool check
+# ----------------------------------------------------------------------------
+# Every command and module that the build and the integration steps use,
+# each named on a line of its own when it is missing
+CHECKED_COMMANDS = $(SYNTH) laypnr $(SIM) $(EQUIV) $(SIGNOFF) openroad verilator sha256sum timeout gzip
+PYTHON_EXE ?= python3
+
+.PHONY: check_tools
+check_tools:
+	@missing=0; \
+	for command in $(CHECKED_COMMANDS); do \
+	    if command -v $$command > /dev/null; then echo "found    $$command"; \
+	    else echo "MISSING  $$command: not on PATH"; missing=$$((missing + 1)); fi; \
+	done; \
+	if $(PYTHON_EXE) -c "import klayout.db" 2> /dev/null; then echo "found    klayout.db in $(PYTHON_EXE)"; \
+	else echo "MISSING  klayout.db: $(PYTHON_EXE) cannot import it (set PYTHON_EXE)"; missing=$$((missing + 1)); fi; \
+	if [ -d "$(FLOW_HOME)/platforms/asap7" ]; then echo "found    kit in $(FLOW_HOME)/platforms/asap7"; \
+	else echo "MISSING  kit: $(FLOW_HOME)/platforms/asap7 (set FLOW_HOME)"; missing=$$((missing + 1)); fi; \
+	test $$missing -eq 0 || { echo "check_tools: FAIL: $$missing missing"; exit 1; }
