@@ -48,7 +48,7 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
-step tools       bash -c 'for tool in make python3 verilator openroad signoff; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done'
+step tools       make --no-print-directory check_tools
 step function    signoff_step "$LOGS/function.verdict" --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
 step flow        make final THREADS="$THREADS"
 step early       signoff_step "$LOGS/early.verdict" --early build/joigny_te/3_place.def --out build/signoff/ci-early
