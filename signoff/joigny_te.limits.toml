@@ -83,3 +83,10 @@ min = 16.0
 [[goal]]
 figure = "bench_retire_to_fifo_max_cycles"
 max = 20.0
+
+# Outline at RTL freeze: 62% utilization over the L of the frozen design's
+# routed cells and SRAMs (16,574 um2) needs an L-shaped core of 26,732 um2,
+# which on a 2:1 die with a 0.40 W x 0.45 H notch is about 259.7 x 129.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 33750.0
