@@ -22,13 +22,15 @@ lassign [cell_and_macro_area] cell_area macro_area
 set routed_area [expr {$cell_area * $growth}]
 set core_need   [expr {($routed_area + $macro_area) / ($utilization / 100.0)}]
 set notch_share [expr {$notch_width * $notch_height}]
-set width       [snap_up [expr {sqrt($core_need * $aspect / (1.0 - $notch_share))}] $outline_step]
+set ring        [expr {2 * $core_margin * $aspect}]
+set width       [expr {$ring + [snap_up [expr {sqrt($core_need * $aspect / (1.0 - $notch_share)) - $ring}] $outline_step]}]
 
-# Round up until the L-shaped core holds the need
+# Grow until the L-shaped core holds the need. The notch edges round
+# outward, into the block, so the notch is never under its share.
 while {1} {
   set height  [expr {$width / $aspect}]
-  set notch_x [expr {round($width * (1.0 - $notch_width) / $notch_step_x) * $notch_step_x}]
-  set notch_y [expr {round($height * (1.0 - $notch_height) / $notch_step_y) * $notch_step_y}]
+  set notch_x [snap_down [expr {$width * (1.0 - $notch_width)}] $notch_step_x]
+  set notch_y [snap_down [expr {$height * (1.0 - $notch_height)}] $notch_step_y]
   set core_l  [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) \
                      - ($width - $notch_x) * ($height - $notch_y)}]
   if {$core_l >= $core_need} {
