@@ -158,8 +158,9 @@ clock_report: $(FINAL_ODB)
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-check_floorplan: $(PLACE_ODB)
+check_floorplan: $(PLACE_ODB) $(FINAL_ODB)
 	$(FLOW_ENV) $(PNR) -exit scripts/check_floorplan.tcl
+	$(FLOW_ENV) FLOW_CHECK_DB=$(FINAL_ODB) $(PNR) -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Picture for the README

@@ -14,7 +14,9 @@ set top_signal_layer M7
 set allowed_orients  {R0 MY}
 set chain_count      8
 set notch_share      {0.40 0.45}
-set notch_tolerance  0.02
+set notch_excess     0.02
+# Routed cells and SRAMs of the frozen design (run s6), which set the outline
+set frozen_area      16574.0
 set edge_tolerance   0.5
 
 set failures 0
@@ -145,11 +147,49 @@ foreach layer $routing_layers {
 }
 set width_share  [expr {($die_width - $notch_x) / $die_width}]
 set height_share [expr {($die_height - $notch_y) / $die_height}]
-if {abs($width_share - [lindex $notch_share 0]) > $notch_tolerance
-    || abs($height_share - [lindex $notch_share 1]) > $notch_tolerance} {
-  fail [format "notch is %.3f W by %.3f H" $width_share $height_share]
+lassign $notch_share least_width least_height
+if {$width_share < $least_width - 1e-6 || $height_share < $least_height - 1e-6
+    || $width_share > $least_width + $notch_excess || $height_share > $least_height + $notch_excess} {
+  fail [format "notch is %.3f W by %.3f H, expected at least %.2f W by %.2f H" \
+          $width_share $height_share $least_width $least_height]
 } else {
   pass [format "notch %.3f W by %.3f H, obstructed on %d layers" $width_share $height_share [llength $notch_layers]]
+}
+
+# Outline from 62% of the frozen area: the smallest die on the outline step
+# whose L holds it. The steps must be those of the kit's rows and sites.
+set kit_site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site] ne "NULL"} {
+    set kit_site [$lib findSite $site]
+  }
+}
+if {$kit_site eq "NULL"} {
+  flow_fail "site $site is not in the libraries"
+}
+foreach {name value} [list outline_step [expr {2 * [microns [$kit_site getHeight]]}] \
+                           notch_step_x [microns [$kit_site getWidth]] \
+                           notch_step_y [microns [$kit_site getHeight]]] {
+  if {abs([set $name] - $value) > 1e-6} {
+    fail "flow $name is [set $name], the kit's rows and sites give $value"
+  }
+}
+proc outline_l_core {width} {
+  set height  [expr {$width / $::die_aspect}]
+  set notch_x [snap_down [expr {$width * (1.0 - [lindex $::notch_share 0])}] $::notch_step_x]
+  set notch_y [snap_down [expr {$height * (1.0 - [lindex $::notch_share 1])}] $::notch_step_y]
+  return [expr {($width - 2 * $::core_margin) * ($height - 2 * $::core_margin)
+                - ($width - $notch_x) * ($height - $notch_y)}]
+}
+set core_need [expr {$frozen_area / ($max_utilization / 100.0)}]
+set l_here    [outline_l_core $die_width]
+set l_smaller [outline_l_core [expr {$die_width - $outline_step}]]
+set message [format "L-shaped core of the outline %.1f um2, one step smaller %.1f um2, needed %.1f um2" \
+               $l_here $l_smaller $core_need]
+if {$l_here < $core_need - 1e-6 || $l_smaller >= $core_need} {
+  fail $message
+} else {
+  pass $message
 }
 
 # Hard placement blockage over the notch
@@ -208,7 +248,18 @@ if {$inside == 0 && $wired == 0} {
 #==============================================================================
 # Utilization over the L
 #==============================================================================
-lassign [cell_and_macro_area] cell_area macro_area
+# Fillers of a routed database are not cells
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / [l_core_area]}]
 set message [format "utilization over the L %.1f %% (cells %.1f um2, macros %.1f um2, L %.1f um2)" \
   $placed_utilization $cell_area $macro_area [l_core_area]]
