@@ -33,6 +33,8 @@ FORCE:
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/reports.mk
+-include flow/handoff.mk
 
 synth: $(SYNTH_NETLIST)
 
