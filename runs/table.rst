@@ -31,6 +31,8 @@ s5-b     aadf798  sign-off   +28.5     0         +13.1      0         0 deck    
 r6       f00041e  final      +7.6      0         +13.0      0         0 router      12,083       Route 3
 s6 flow  e11e417  final      +21.0     0         +13.1      0         0 router      12,080       Sign-off run s6
 s6       e11e417  sign-off   +25.4     0         +12.3      0         0 deck        11,938       Sign-off run s6
+r7       cda3ce4  final      +20.1     0         +12.8      0         0 router      12,100       Route 4
+r7 s     cda3ce4  sign-off   +25.6     0         +12.6      0         0 deck        11,960       Route 4
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -38,5 +40,5 @@ baca2fc then took in. r5 ran the flow of commit f00041e with the earlier
 growth of 1.25, and r6 ran that commit as it stands. s5-b is the sign-off
 run on the layout of r5 without the bench, coverage and mutants, and failed
 on one port buffer (electrical). s6 is the whole sign-off run, with its flow
-figures in the row before it. s5-b is the sign-off run on
-the layout of r5, without the bench, coverage and mutants.
+figures in the row before it. r7 is the first layout at the frozen
+outline, and r7 s its sign-off run without the function group.
