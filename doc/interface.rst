@@ -265,18 +265,19 @@ overflow, and the next emitted bundle carries ALIGN, OVERFLOW and SYNC
 (project's choice).
 
 A request sampled at atb_clk edge A (section 5.4) is answered by the first
-SYNC on an emitted bundle with R at or after A - 6. No SYNC on a bundle with
-R before A - 6 answers it. The first emitted bundle with R at or after A + 2
-carries a SYNC unless the answer came earlier or the SYNC waits as above
-(project's choice of window). Causes that are due together share one RESTART
-slot, which carries OVERFLOW when an overflow restart is among them.
+SYNC on an emitted bundle with R at or after A - 5, or at or after A - 4
+when that SYNC is forced (specification, section 6.4). No earlier SYNC
+answers it. The first emitted bundle with R at or after A + 2 carries a SYNC
+unless the answer came earlier or the SYNC waits as above (project's choice
+of window). Causes that are due together share one RESTART slot, which
+carries OVERFLOW when an overflow restart is among them.
 
-A request may be answered by one SYNC or by two. A SYNC on a bundle with R
-from A - 6 to A - 1, such as the forced SYNC of a restart after a protocol
-error, answers it, and a second SYNC may then follow on a later emitted
-bundle. The second comes at the latest on the first emitted bundle with R at
-or after A + 2, unless it waits as above. The count and the bundles that
-carry them are free within this window (project's choice).
+Each request is answered by exactly one SYNC. The request reaches the
+encoder while the bundle with R at A - 5 is in C9, where a periodic or
+requested SYNC is chosen, and a forced SYNC is chosen one stage earlier, in
+C8. A forced SYNC on a bundle with R at A - 6 or A - 5, such as that of a
+restart after a protocol error, therefore leaves the request due, and a
+second SYNC on a later emitted bundle answers it.
 
 4.4 Timestamp in a SYNC
 -----------------------
@@ -395,10 +396,10 @@ Flush while ATB is in reset                ``atb_afvalid`` is ignored and ``atb_
                                            still high at the first edge after the release edge starts a new
                                            flush. The FIFO is then empty, so only a partial word can be
                                            pending, and it is closed and sent.
-Sync request during a sync                 A SYNC on a bundle with R before A - 6 does not answer the request
-                                           sampled at A, so a second SYNC follows. A SYNC on a bundle with R
-                                           from A - 6 to A - 1 answers it, and a second SYNC may still follow
-                                           (section 4.3). Requests before the answer merge into it.
+Sync request during a sync                 A SYNC on a bundle with R before A - 5, or a forced SYNC with R
+                                           before A - 4, does not answer the request sampled at A, so a
+                                           second SYNC follows (section 4.3). A later SYNC answers it, and
+                                           no second SYNC follows. Requests before the answer merge into it.
 Sync request during an overflow wait       The RESTART slot of the restart bundle answers it.
 Flush and idle time-out together           One close, one PAD fill.
 Flush during a core reset                  The flush completes. The word that the reset closes with ALIGN and
@@ -695,7 +696,7 @@ No.   Rule                                                                      
 7     Bundles up to 20 cycles before a core reset can be cut or lost              4.2
 8     When a due SYNC may wait                                                    4.3
 9     A mandatory SYNC that does not fit makes an overflow                        4.3
-10    Window of the SYNC that answers a request, one or two SYNCs                 4.3
+10    Window of the SYNC that answers a request                                   4.3
 11    Timestamp window R - 1 to R + 8                                             4.4
 12    ``atb_id`` changes only between beats                                       5.1
 13    ``atb_afvalid`` still high after ``atb_afready`` starts a new flush         5.2

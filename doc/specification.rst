@@ -479,6 +479,12 @@ is sent:
 * ``atb_syncreq`` was sampled high,
 * an overflow restart (section 8).
 
+A SYNC of the first or the last case is forced. It is chosen for its bundle
+in C8 and never waits, while a periodic or requested SYNC is chosen in C9
+(section 10). A request that becomes due after the bundle with a forced SYNC
+has left C8 is not met by that SYNC. It stays due, and a second SYNC is sent
+with a later emitted bundle.
+
 The SYNC packet carries the address of lane 0 of its bundle, the bundle's
 context, and the timestamp. The timestamp is the value of ``ts_value``
 sampled on an atb_clk edge at most 8 core_clk cycles before the bundle left

@@ -416,6 +416,7 @@ module joigny_te_tb;
           $display("%0t ATB reset", $realtime);
         atb_marker = sb.model.atb_reset(last_rise + 4 * period);
         sb.decoder.lose_sync("ATB reset");
+        sb.restart_from = -1;
         atb_afvalid        = 1'b0;
         afvalid_active     = 1'b0;
         flush_counts_valid = 1'b0;
@@ -496,6 +497,8 @@ module joigny_te_tb;
     release_cycle = core_rst_n && was_in_reset;
     if (release_cycle) begin
       core_release_time = capture;
+      if (atb_rst_n && flush_counts_valid)
+        sb.restart_from = received_base + te_sram_monitor_pkg::byte_writes - written_base;
       if (verbose)
         $display("%0t core reset released at the edge of %0t", $realtime, capture);
     end
@@ -1039,8 +1042,8 @@ module joigny_te_tb;
     $display("bundles delivered %0d lost %0d, lanes traced %0d, SYNC %0d, OVERFLOW %0d, ALIGN %0d, damaged %0d",
              sb.delivered_bundles, sb.lost_bundles, sb.delivered_lanes, sb.syncs, sb.overflows,
              sb.decoder.align_count, sb.decoder.loss_count);
-    $display("beats %0d, PAD bytes %0d, clk_align pulses %0d, held edges %0d",
-             sb.beats, sb.decoder.pad_bytes, align_pulses, held_edges);
+    $display("beats %0d, PAD bytes %0d, clk_align pulses %0d, held edges %0d, restarts after core resets %0d",
+             sb.beats, sb.decoder.pad_bytes, align_pulses, held_edges, sb.restarts_checked);
     if (sb.delivered_bundles == 0)
       fail("no bundle delivered");
     if (te_sram_monitor_pkg::same_row_collisions > 0)
@@ -1661,6 +1664,38 @@ module joigny_te_tb;
     reg_write(12'h014, 32'd64);
     commit_config();
   endtask
+  // The FIFO is filled with ATB stalled and 16 bytes a cycle, so that the
+  // reset finds less room than ALIGN needs and the packer is already
+  // dropping.
+  task automatic core_reset_without_room(bit ready_in_reset);
+    program_mode_t mode = core_program.mode;
+    longint        written;
+    pause_traffic();
+    reg_write(12'h008, 32'hF);
+    commit_config();
+    ready_mode = READY_NEVER;
+    core_program.mode         = PROGRAM_SIXTEEN;
+    core_program.need_restart = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    if (fifo_backlog() < FIFO_WORDS * 16 - ALIGN_BYTES + 1)
+      fail($sformatf("FIFO holds only %0d bytes ahead of the core reset without room", fifo_backlog()));
+    written = te_sram_monitor_pkg::byte_writes;
+    core_reset_cycles = 40;
+    wait_cycles(26);
+    if (ready_in_reset)
+      ready_mode = READY_ALWAYS;
+    while (core_reset_cycles > 0)
+      @(tick);
+    if (te_sram_monitor_pkg::byte_writes != written)
+      fail($sformatf("%0d bytes written in a core reset without room for ALIGN",
+                     te_sram_monitor_pkg::byte_writes - written));
+    wait_cycles(60);
+    ready_mode = READY_ALWAYS;
+    core_program.mode = mode;
+    wait_cycles(300);
+  endtask
+
   task automatic run_resets();
     start_trace();
     allow_overflow(1'b1);
@@ -1716,6 +1751,11 @@ module joigny_te_tb;
     wait_cycles(200);
     ready_mode = READY_ALWAYS;
     wait_cycles(400);
+
+    // Core resets with fewer than 13 bytes free, with ATB ready again during
+    // the reset and after the restart. Nothing is written in the reset.
+    core_reset_without_room(1'b1);
+    core_reset_without_room(1'b0);
 
     // AHB writes during a core reset
     core_reset_cycles = 400;
@@ -1872,6 +1912,24 @@ module joigny_te_tb;
     wait_cycles(300);
     ahb_reset(8);
     wait_cycles(200);
+
+    // AHB reset in each of the first four hclk cycles of a copy, with the
+    // acknowledge rising and then falling. COPY_BUSY reads 0 at once after
+    // the release, and the first write waits for no copy.
+    for (int offset = 0; offset < 8; offset++) begin
+      reg_write(12'h014, 32'(70 + offset));
+      if (offset >= 4)
+        reg_write(12'h014, 32'(80 + offset));
+      repeat (offset % 4) @(posedge hclk);
+      ahb_reset(8);
+      check_status(3'b100, 3'b000, "COPY_BUSY after an AHB reset during a copy");
+      ahb_waits_max = 0;
+      reg_write(12'h008, 32'hD);
+      if (ahb_waits_max != 0)
+        fail($sformatf("first write after an AHB reset during a copy held for %0d cycles", ahb_waits_max));
+      reg_check(12'h014);
+      wait_copy();
+    end
 
     // Reads and writes while tracing
     pause_traffic();

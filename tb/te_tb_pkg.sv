@@ -417,8 +417,7 @@ package te_tb_pkg;
     // Timestamps, holds, requests and overflow windows
     realtime         ts_time [longint unsigned];
     realtime         hold_time [$];
-    realtime         syncreq_time [$];
-    realtime         syncreq_seen [$];
+    realtime         request_open [$];
     realtime         recent_time [$];
     int              recent_bytes [$];
     realtime         overflow_from [$];
@@ -491,10 +490,12 @@ package te_tb_pkg;
     endfunction
 
     function void syncreq(realtime at_time);
-      syncreq_time.push_back(at_time);
-      syncreq_seen.push_back(at_time);
-      while (syncreq_seen.size() > 32)
-        void'(syncreq_seen.pop_front());
+      request_open.push_back(at_time);
+    endfunction
+
+    // Whole core_clk cycles from one edge to another
+    function int cycles_between(realtime from_time, realtime to_time);
+      return int'($floor((to_time - from_time) / period + 0.5));
     endfunction
 
     function void ts_sampled(bit [63:0] value, realtime at_time);
@@ -553,12 +554,27 @@ package te_tb_pkg;
     // that follows the decoder's.
     int offset_window [$];
 
+    // Stream byte from which a core reset allows only PAD and the zeros of
+    // a cut ALIGN up to the next ALIGN, -1 for none
+    longint restart_from = -1;
+    longint restarts_checked;
+
     function void push_byte(bit [7:0] data, realtime write_time, int offset);
       longint pads    = decoder.pad_bytes;
+      longint aligns  = decoder.align_count;
       bit     tracked = decoder.started && !decoder.hunting;
       int     parsed  = -1;
       offset_window.push_back(offset);
       decoder.push(data, write_time);
+      if (restart_from >= 0 && bytes_received >= restart_from) begin
+        if (decoder.align_count > aligns) begin
+          restart_from = -1;
+          restarts_checked++;
+        end else if (data != HDR_PAD && data != 8'h00) begin
+          error($sformatf("byte %02x ahead of the restart after a core reset", data));
+          restart_from = -1;
+        end
+      end
       if (decoder.window_data.size() == 0) begin
         offset_window.delete();
         return;
@@ -627,6 +643,7 @@ package te_tb_pkg;
       int             lowest_period;
       bit             one_period;
       bit             required;
+      bit             forced;
       bit             trace_on;
       bit             legit;
       te_stream_state state;
@@ -712,22 +729,24 @@ package te_tb_pkg;
       periods_between(last_sync_retire - 64 * period, e.retire_time + 8 * period, lowest_period, one_period);
       if (d.has_sync) begin
         syncs++;
-        legit = required || d.has_overflow || syncreq_pending(e.retire_time)
+        forced = required || d.has_overflow;
+        legit = forced || sync_requested(e.retire_time)
                 || (lowest_period != 0 && d.bytes_since_sync >= lowest_period)
                 || (e.sync_period != 0 && d.bytes_since_sync >= e.sync_period);
         if (!legit)
           error($sformatf("SYNC without a cause after %0d bytes: %s", d.bytes_since_sync, d.describe()));
         sync_carry       = 1'b0;
         last_sync_retire = e.retire_time;
-        while (syncreq_time.size() > 0 && syncreq_time[0] < last_sync_retire + 6 * period)
-          void'(syncreq_time.pop_front());
+        requests_answered(e.retire_time, forced);
       end else begin
         if (required)
           error($sformatf("SYNC missing on %s", d.describe()));
         if (light && one_period && lowest_period != 0 && d.bytes_since_sync >= lowest_period)
           error($sformatf("periodic SYNC missing after %0d bytes on %s", d.bytes_since_sync, d.describe()));
-        if (light && syncreq_time.size() > 0 && e.retire_time >= syncreq_time[0] + 2 * period)
-          error($sformatf("syncreq at %0t not answered by %s", syncreq_time[0], d.describe()));
+        if (light && request_open.size() > 0 && cycles_between(request_open[0], e.retire_time) >= 2) begin
+          error($sformatf("syncreq at %0t not answered by %s", request_open[0], d.describe()));
+          void'(request_open.pop_front());
+        end
       end
       recent_time.push_back(e.retire_time);
       recent_bytes.push_back(d.raw.size());
@@ -753,7 +772,8 @@ package te_tb_pkg;
 
       check_latency(e, d);
       if (verbose)
-        $display("%0t delivered %s", $realtime, e.describe());
+        $display("%0t delivered %s%s%s", $realtime, e.describe(), d.has_overflow ? " with OVERFLOW" : "",
+                 d.has_sync ? " with SYNC" : "");
 
       // Consume
       for (int j = 0; j <= found; j++)
@@ -807,16 +827,28 @@ package te_tb_pkg;
       return 1'b0;
     endfunction
 
-    // A request sampled at A is answered by a SYNC on a bundle with R from
-    // A - 6. A request already answered still excuses one more SYNC soon after.
-    function bit syncreq_pending(realtime retire_time);
-      foreach (syncreq_seen[i])
-        if (retire_time >= syncreq_seen[i] - 6 * period && retire_time <= syncreq_seen[i] + 40 * period)
-          return 1'b1;
-      foreach (syncreq_time[i])
-        if (retire_time >= syncreq_time[i] - 6 * period)
+    // Sync requests
+    // A request sampled at A is answered by the first SYNC on a bundle with
+    // R at or after A - 5, or at or after A - 4 for a forced SYNC. A forced
+    // SYNC is chosen one stage earlier than the others, so a request that
+    // arrives just behind it stays due and is answered by a second SYNC.
+    localparam int ANSWER_FROM = -5;
+
+    function bit sync_requested(realtime retire_time);
+      foreach (request_open[i])
+        if (cycles_between(request_open[i], retire_time) >= ANSWER_FROM)
           return 1'b1;
       return 1'b0;
+    endfunction
+
+    function void requests_answered(realtime retire_time, bit forced);
+      int first = forced ? ANSWER_FROM + 1 : ANSWER_FROM;
+      while (request_open.size() > 0 && cycles_between(request_open[0], retire_time) >= first) begin
+        if (verbose)
+          $display("%0t syncreq at %0t answered by the SYNC of the bundle at %0t", $realtime,
+                   request_open[0], retire_time);
+        void'(request_open.pop_front());
+      end
     endfunction
 
     // A due SYNC may wait only behind more than 20 bytes or a hold in the
@@ -877,6 +909,8 @@ package te_tb_pkg;
       end
       if (missing > 3)
         error($sformatf("%0d bundles never received", missing));
+      if (request_open.size() > 0)
+        error($sformatf("syncreq at %0t never answered", request_open[0]));
       if (unmatched_beats > 0 && need_write_times)
         error($sformatf("%0d ATB beats match no SRAM read", unmatched_beats));
     endfunction
