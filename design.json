@@ -50,7 +50,8 @@
       "+test=reset_lengths",
       "+test=align",
       "+test=shadow",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=random +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

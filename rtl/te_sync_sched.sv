@@ -127,9 +127,11 @@ module te_sync_sched
     end
   end
 
-  // Clamped to 64, which no bundle of 60 bytes reaches
+  // Clamped to 64, which no bundle of 60 bytes reaches. The gap belongs to
+  // the registered period until the new one's difference is added, so the
+  // registered period decides whether the periodic sync is on.
   always_comb begin
-    if (sync_period == 16'd0 || gap > 18'sd63) begin
+    if (gap_period == 16'd0 || gap > 18'sd63) begin
       period_gap = 7'd64;
     end else if (gap <= 18'sd0) begin
       period_gap = 7'd0;
