@@ -14,9 +14,24 @@ The RTL is frozen at commit ``ef6542f``, the last commit that changed
 the same edge and the flush target of the request edge, whose reasons are
 two failing bench seeds (align 19 and random 11). A later RTL change needs a
 reason from a report, a review finding or a failing test, and is listed
-here with it.
+here with it. The changes after the freeze are listed below.
 
-2 Outline at 62% utilization
+=======  =====================  ================================================  ==========================================
+Commit   Module                 Change                                            Reason
+=======  =====================  ================================================  ==========================================
+ffa2401  ``te_sync_sched``      the periodic sync is on or off by the registered  bench run random, seed 9: SYNC without a
+                                period, which the byte gap belongs to, not by     cause after 849 bytes, when SYNC_PERIOD
+                                the period of the current cycle                   returns from 0 to 1024 at an AHB reset and
+                                                                                  the stale gap of the off period reads as
+                                                                                  due for one cycle
+=======  =====================  ================================================  ==========================================
+
+Seed 9 of the random run joins the bench's runs as the regression of this
+change. Synthesis of the changed RTL gives 73,913 cells and 10,179 um2
+against 73,858 cells and 10,165 um2, and the outline below still holds the
+need that follows from it (26,776 um2). Layout run r8 of the changed RTL
+routed at 61.7% over the L.
+
 2 Outline at 62% utilization
 ============================
 
