@@ -2,6 +2,7 @@
 # merge_gds.py : routed DEF and cell layouts into one GDS
 #==============================================================================
 import argparse
+import os
 import re
 import sys
 
@@ -18,12 +19,19 @@ def main():
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
-    # Layer map and reader settings from the kit. The LEF paths are given in
-    # full, because the technology file counts them from the DEF's folder.
+    # Layer map and reader settings from the kit. The reader looks for a
+    # relative LEF path in the DEF's folder, so every path is made absolute.
+    # A LEF that it misses leaves its macros as empty cells without a size,
+    # and the references to mirrored ones then land a macro width off.
     technology = db.Technology()
     technology.load(arguments.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = arguments.lef
+    lef_files = [os.path.abspath(path) for path in arguments.lef]
+    absent = [path for path in lef_files if not os.path.isfile(path)]
+    if absent:
+        print("merge_gds: no LEF " + ", ".join(absent), file=sys.stderr)
+        return 1
+    options.lefdef_config.lef_files = lef_files
     options.lefdef_config.read_lef_with_def = False
 
     # Cells are placed empty and take their layout from the library GDS, not
@@ -52,7 +60,12 @@ def main():
     for cell in top_cells:
         cell.prune_cell()
 
-    layout.write(arguments.output)
+    # Dates are written as zero, not as the time of the run, to keep the file
+    # identical between runs on one DEF
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.output, save_options)
     print(f"merge_gds: {arguments.output} from {arguments.def_file}, "
           f"{len(list(layout.each_cell()))} cells, top {top.name}")
     return 0
