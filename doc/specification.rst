@@ -791,29 +791,31 @@ corner removed, 0.4 W wide and 0.45 H tall, so the L-shaped core covers
 placement and routing keep-out on every layer. Utilization is 62% of the
 L-shaped core, counting the routed standard cells and the macros. The
 floorplan script derives the outline from the synthesized cell area and the
-growth to routed cells that the routed trial r5 measured. The derivation at
-RTL freeze is given below.
+growth to routed cells that the routed trial r5 measured, and takes the
+smallest die whose L-shaped core holds the need. The die width moves in
+steps of 0.54 um (one row of 0.27 um at 2:1), and the notch edges round
+outward to the next site (0.054 um) and row, so the notch is never under
+0.40 W by 0.45 H. The derivation for the frozen RTL is given below.
 
 =================================================  ================  ==========================
 Quantity                                           Value             Basis
 =================================================  ================  ==========================
-Synthesized standard cells                         10,165 um2        16 comparators
+Synthesized standard cells                         10,179 um2        16 comparators
 Growth to routed cells                             1.19              routed trial r5, 12,035
                                                                      um2 routed
-Routed standard cells                              12,096 um2
+Routed standard cells                              12,113 um2
 SRAM macros                                        4,494 um2         16 x 8.36 um x 33.6 um
-Cells and macros                                   16,590 um2
-Core area at 62%                                   26,758 um2
-Die W x H, rounded up to the 4.32 um outline step  263.52 x 131.76   W = 2 H
-Notch, rounded to the site and row steps           158.11 um from x  0.4 W x 0.45 H
-                                                   and 73.44 um
+Cells and macros                                   16,608 um2
+Core area at 62%                                   26,787 um2
+Die W x H, on the 0.54 um outline step             259.74 x 129.87   W = 2 H, 33,732 um2
+Notch, rounded outward to the site and row steps   155.844 um from   0.400 W x 0.451 H
+                                                   x and 71.28 um
                                                    from y
-L-shaped core                                      27,725 um2        core margin 1.08 um
+L-shaped core                                      26,808 um2        core margin 1.08 um
 =================================================  ================  ==========================
 
-The outline step leaves the core 3.6% larger than the bound, so the routed
-block fills about 60% of it. The next smaller step, 259.20 um wide, gives a
-core below the bound.
+The next smaller step, 259.20 um wide, gives an L-shaped core of 26,711 um2,
+below the need.
 
 13.2 Regions
 ------------
@@ -870,21 +872,22 @@ Pins on the south edge and on the south side of the notch are on M5, and
 pins on the west edge and on the west side of the notch are on M4. The pin
 groups are listed below.
 
-==================================  =====  ==============================  =============
-Group                               Pins   Edge                            Span
-==================================  =====  ==============================  =============
-Retire bundle and clock control     257    south, middle                   99 um
-``clk_phase`` and ATB master        147    west side of the notch          42 um
-Timestamp                           64     south side of the notch         25 um
-AHB-Lite slave                      88     west                            34 um
-Test                                18     west, south end                 7 um
+==================================  =====  ==============================  ==========================
+Group                               Pins   Edge                            Stretch
+==================================  =====  ==============================  ==========================
+Retire bundle and clock control     257    south, middle                   0.25 W to 0.75 W
+``clk_phase`` and ATB master        147    west side of the notch          notch corner to core top
+Timestamp                           64     south side of the notch         notch corner to core right
+AHB-Lite slave                      88     west                            0.35 H to 0.90 H
+Test                                18     west, south end                 0.03 H to 0.22 H
 Total                               574
-==================================  =====  ==============================  =============
+==================================  =====  ==============================  ==========================
 
-The spans assume a pitch of 0.384 um (eight tracks) except on the west side
-of the notch, where 0.288 um (six tracks) keeps the group within the 60 um
-side. ``core_clk`` is placed in the middle of the retire pins and ``hclk`` in
-the middle of the AHB-Lite pins.
+Each group is spread evenly over its stretch, each pin on the nearest track
+of its layer, so the pitch follows from the outline (about 0.5 um on the
+south edge of the frozen outline). ``core_clk``, ``clk_align`` and
+``core_rst_n`` are placed in the middle of the retire pins, and ``hclk`` at
+the north end of the AHB-Lite pins.
 
 13.5 Power grid
 ---------------
