@@ -142,7 +142,7 @@ vt_check:
 # ----------------------------------------------------------------------------
 # The layout checks read the databases as they stand: -o keeps make from
 # starting a layout stage, so run the flow first.
-OWN_CHECKS = xcheck scan_check vt_check check_floorplan clock_report
+OWN_CHECKS = xcheck scan_check vt_check check_floorplan clock_report crossing_skew
 OWN_CHECKS_KEEP = -o $(BUILD)/3_place.odb -o $(BUILD)/6_final.odb
 
 # A failing check whose name starts a row of the pending list is open, not
