@@ -2,7 +2,7 @@ name,figure,value
 joigny_te,bench_atb_bytes_per_cycle,16
 joigny_te,bench_retire_to_fifo_max_cycles,17
 joigny_te,bench_retired_per_core_cycle,8
-joigny_te,cell_area_um2,11959.5
+joigny_te,cell_area_um2,11907.4
 joigny_te,core_area_um2,32895.5
 joigny_te,die_area_um2,33732.4
 joigny_te,excepted_endpoints,12796
@@ -14,4 +14,4 @@ joigny_te,power_mw,87.0322
 joigny_te,setup_slack_ns,0.025564
 joigny_te,synth_cells,73842
 joigny_te,timed_endpoints,79124
-joigny_te,wire_length_um,891018
+joigny_te,wire_length_um,871821
