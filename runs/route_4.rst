@@ -94,7 +94,7 @@ Wire length (sign-off)              867,544 um          891,018 um
 Power on the workload               86.5 mW             87.0 mW
 Static drop                         0.47%               0.53%
 DRC windows checked                 76 of 378           68 of 338
-Insertion delay core_clk (own)      268.7 ps            250.1 ps
+Latest core_clk sink (own)          268.7 ps            259.2 ps
 Skew core / enc / atb / hclk (own)  19.0/11.1/9.1/9.5   16.4/13.0/12.5/7.5
 Crossing and SRAM skew (own)        12.3 ps             17.5 ps
 SLVT share (own)                    10.2%               5.7%
