@@ -27,7 +27,8 @@ ffa2401  ``te_sync_sched``      the periodic sync is on or off by the registered
 =======  =====================  ================================================  ==========================================
 
 Seed 9 of the random run joins the bench's runs as the regression of this
-change. Synthesis of the changed RTL gives 73,913 cells and 10,179 um2
+change. Synthesis of the changed RTL gives 73,913 cells (73,897 in the
+sign-off count, which leaves out the 16 macros) and 10,179 um2
 against 73,858 cells and 10,165 um2, and the outline below still holds the
 need that follows from it (26,787 um2). Layout run r8 of the changed RTL
 routed at 61.7% over the L.

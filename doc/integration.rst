@@ -1,0 +1,558 @@
+.. ==========================================================================
+.. integration.rst : Joigny-TE integration notes for the cluster
+.. ==========================================================================
+
+===========================
+Joigny-TE integration notes
+===========================
+
+1 Block and views
+=================
+
+``joigny_te`` is the instruction trace encoder of one core of the server
+SoC. In each 1.6 GHz core_clk cycle it takes a retire bundle of up to eight
+instructions, encodes the traced lanes into a packet stream held in sixteen
+``fakeregfile_128x64`` register files, and drains the stream to the trace
+funnel as an ATB master, with an AHB-Lite slave for its configuration.
+
+The block is hardened as one level in ASAP7 and is placed in the cluster as
+a hard macro. The views and figures given here are those of the closing
+layout s7, built by ``make signoff`` at commit ``089cdaa`` on a fresh clone,
+and of sign-off run s7 that judged it, unless a figure names another run.
+The GDS and DEF of s7 are byte-identical to those of layout run r8, so the
+hand-off folder, its checks and the crossing skew and exception reports
+made on r8 describe s7 as well.
+
+The RTL is the frozen RTL with one later change in ``te_sync_sched``, after
+which the periodic sync is switched on by the registered period (Joigny-TE
+RTL freeze, section 1). Sign-off counts 73,897 cells in the synthesized
+netlist.
+
+1.1 Hand-off views
+------------------
+
+The hand-off views are listed below with the corner and mode that each
+serves.
+
+======================  =========================  ===================  =======  ==================================
+View                    File                       Corner               Mode     Content
+======================  =========================  ===================  =======  ==================================
+Routed database         ``joigny_te.odb``          all                  all      routed block with fill
+Layout                  ``joigny_te.gds``          all                  all      register files as empty cells
+Abstract                ``joigny_te.lef``          all                  all      pins, obstructions over the L
+Liberty timing model    ``joigny_te_slow.lib``     SS, 0.63 V, 100 C    func     arcs from core_clk and hclk
+Liberty timing model    ``joigny_te_fast.lib``     FF, 0.77 V, 0 C      func     arcs from core_clk and hclk
+Gate netlist            ``joigny_te.v``            all                  all      without fill and taps
+Parasitics              ``joigny_te_slow.spef``    SS                   all      extracted routed nets
+Parasitics              ``joigny_te_fast.spef``    FF                   all      extracted routed nets
+Constraints             ``joigny_te_func.sdc``     SS and FF            func     clocks, budgets, exceptions
+Constraints             ``joigny_te_shift.sdc``    SS and FF            shift    clocks at 200 MHz, scan budgets
+Constraints             ``joigny_te_capture.sdc``  SS and FF            capture  clocks at 200 MHz, scan budgets
+======================  =========================  ===================  =======  ==================================
+
+The make target ``handoff`` collects these files for a named layout run
+and writes the manifest ``manifest.tsv`` beside them, which lists the size,
+checksum, run and commit of each file. The folder of the closing layout was
+made as ``make handoff RUN=r8``, so its manifest names run r8 and commit
+``ffa2401`` (marked as built with uncommitted changes). Its GDS checksum is
+that of the s7 GDS. The LEF that the final stage of the flow writes beside
+the layout obstructs the whole rectangle, the notch included, and is not a
+hand-off view.
+
+The abstract check of the folder passed. It found the size of the abstract
+equal to the die, no obstruction or pin shape in the notch, obstructions
+over the L on 13 layers with openings at the pins, and the 574 signal pins
+matching the ports of the netlist in name, direction, side and layer. The
+router found access points on every signal pin. The obstructions follow the
+L, but the bounding box of the abstract is still the whole 259.74 x
+129.87 um rectangle and covers the notch. A cluster tool that keeps other
+cells out of the bounding box of a macro therefore also keeps the debug
+block out of the notch, unless it is set to take the obstructions alone.
+
+In the GDS of s7 the eight register files in MY orientation are placed on
+their macros. The GDS of s6 and r7 had these eight references one macro
+width to the west, and neither of those files is used for the cluster.
+
+1.2 Timing views
+----------------
+
+Each Liberty model serves func mode at one corner. It was written in a
+session that loaded that corner alone, from the func constraints without
+``set_driving_cell``. Its arcs therefore hold no input driver, and the
+cluster times the block with the drivers it places. The arcs start at the
+clock pins of the block and include its clock trees, so the latency of
+section 5.5 is already part of each clock-to-output and setup value. The
+four ``atb_bytes`` pins carry no arc, since they are held at 15. The
+cluster applies the global derates of the block (0.95 early, 1.05 late) to
+the instance of the view.
+
+The timing view check of the hand-off folder timed each model at the block
+boundary against the flat block at the same corner, with setup at SS and
+hold at FF. The reconvergence credit was left out of the flat session,
+because a view cannot carry it. Every port slack of the views lies within
+10 ps of the flat block, and the worst difference on r8 was 2.9 ps. Against
+the sign-off of the block itself, which takes that credit, a cluster sees
+output slacks up to about 45 ps lower for setup at SS and up to about 22 ps
+lower for hold at FF.
+
+The bounds on ``atb_rst_n`` and ``ahb_rst_n`` into their core_clk
+synchronizers are maximum delays with the clock latency ignored
+(section 7), and the model writer leaves out every exception given with
+``-to``. A view cannot carry these bounds, so the cluster times the two
+reset pins against their port budgets of section 7 and not by their arcs.
+
+The slow and fast SPEF files are identical, because the kit has one set of
+extraction rules for both corners. The corners differ only in the cell
+views. The test modes have no Liberty model, and the scan ports are timed
+by the shift and capture constraints alone.
+
+At the end of its flow s7 had a worst setup slack of +20.5 ps at SS and a
+worst hold slack of +12.7 ps at FF in func mode. Sign-off run s7 read
++23.6 ps and +11.9 ps, the worst of all modes and corners.
+
+2 Outline
+=========
+
+The block is a 2:1 rectangle with its northeast corner removed, so the core
+is L-shaped. The debug block of the cluster sits in the notch. The outline
+of s7 was measured on its final DEF and floorplan log and is given below,
+with coordinates from the southwest corner of the die.
+
+==============================  ==============================================
+Quantity                        Value
+==============================  ==============================================
+Die width x height              259.74 x 129.87 um
+Bounding-box area               33,732 um2
+Notch, west edge                x = 155.844 um
+Notch, south edge               y = 71.280 um
+Notch width x height            103.896 x 58.590 um
+Notch share                     0.400 W x 0.451 H
+Core margin                     1.08 um on each side, along the notch too
+L-shaped core                   26,808 um2
+Routed utilization over the L   61.7% (12,048 um2 of cells, 4,494 um2 of SRAMs)
+==============================  ==============================================
+
+The notch is a hard keep-out of the block for placement and for routing on
+M1 to M9 and Pad, and no shape of the block lies in it. The cluster
+therefore has all of it for the debug block and its wiring. The standard
+cell rows stop 1.08 um short of the notch, the M8 straps beside it end at
+x = 154.844 um and the M9 straps below it end at y = 70.280 um. The ATB and
+divider phase pins face the notch from its west side and the timestamp pins
+from its south side (section 3), so the debug block reaches them without
+crossing the block.
+
+The outline of s6 (263.52 x 131.76 um) no longer applies. Its notch was
+0.443 H tall and overlapped the debug block by about 1 um (Route 4: the
+frozen outline at 62% utilization, section 2).
+
+3 Pins
+======
+
+The block has 574 signal pins and the two supply pins of section 4. The
+signal pins lie on the south and west edges and on both sides of the notch,
+and the east and north edges carry none. Each signal pin is a shape of
+0.024 x 0.288 um on its layer, reaching into the block from its edge. The
+pins on the notch sides end 0.1 um short of the notch edges.
+
+The pin groups of s7, counted in its final DEF and in the hand-off
+abstract, are listed below. The stretch runs from the first to the last pin
+centre along the edge.
+
+=========================  ===================================  =========================  =====================  =====  ==============  ====
+Group                      Ports                                Side                       Stretch (um)           Layer  Pitch (um)      Pins
+=========================  ===================================  =========================  =====================  =====  ==============  ====
+Retire and clock control   ``rt_*``, ``core_clk``,              south edge                 x 65.148 to 194.508    M5     0.480 to 0.528  257
+                           ``clk_align``, ``core_rst_n``
+Divider phase and ATB      ``clk_phase``, ``atb_*``             notch west side,           y 71.436 to 128.556    M4     0.384 to 0.432  147
+                                                                x = 155.600
+Timestamp                  ``ts_value``                         notch south side,          x 156.636 to 257.820   M5     1.584 to 1.632  64
+                                                                y = 71.036
+AHB-Lite                   ``ahb_*``, ``hclk``                  west edge                  y 45.852 to 116.460    M4     0.768 to 0.816  88
+Test                       ``scan_*``                           west edge, south end       y 4.572 to 27.852      M4     1.344 to 1.392  18
+Total                                                                                                                                     574
+=========================  ===================================  =========================  =====================  =====  ==============  ====
+
+The clock and reset pins stand at the places below in s7.
+
+==============  =============================  ====================================
+Pin             Position (um)                  Place in its group
+==============  =============================  ====================================
+core_clk        x = 129.852, south edge        middle of the retire pins
+clk_align       x = 129.324, south edge        beside ``core_clk``
+core_rst_n      x = 130.332, south edge        beside ``core_clk``
+hclk            y = 116.460, west edge         north end of the AHB-Lite pins
+ahb_rst_n       y = 83.964, west edge          within the AHB-Lite pins
+atb_rst_n       y = 127.020, notch west side   near the north end of the ATB pins
+clk_phase       y = 128.172 and 128.556        north end of the notch west side
+==============  =============================  ====================================
+
+The groups stand on the stretches that the block specification plans
+(section 13.4), with ``core_clk``, ``clk_align`` and ``core_rst_n`` in the
+middle of the retire pins and ``hclk`` at the north end of the AHB-Lite
+pins. Three inputs are not read by the logic (``ahb_addr[1:0]`` and
+``ahb_trans[0]``), and ``atb_bytes`` is held at 15.
+
+4 Supply
+========
+
+4.1 Supply pins
+---------------
+
+The block has one supply, VDD, and its ground, VSS. Both are pins on M8 and
+M9 only, formed by the top straps of the grid. The pin shapes of s7 are
+listed below.
+
+=====  =====  ==========  ==========  ==========  ======  ===========================================
+Net    Layer  Direction   Width (um)  Pitch (um)  Shapes  Extent (um)
+=====  =====  ==========  ==========  ==========  ======  ===========================================
+VDD    M9     vertical    1.6         10.8        23      centres x 10.48 to 248.08
+VSS    M9     vertical    1.6         10.8        24      centres x 5.08 to 253.48
+VDD    M8     horizontal  1.6         10.8        12      centres y 9.037 to 127.837
+VSS    M8     horizontal  1.6         10.8        12      centres y 6.337 to 125.137
+=====  =====  ==========  ==========  ==========  ======  ===========================================
+
+The straps of the two nets alternate at 5.4 um. The M9 straps run from
+y = 1.071 um to 128.799 um west of the notch and to 70.280 um below it. The
+M8 straps run from x = 1.080 um to 258.660 um below the notch and to
+154.844 um beside it.
+
+4.2 Grid
+--------
+
+The grid layers of the block are listed below. Signals are routed on M2 to
+M7, and sign-off run s7 found no signal wire on M1, M8 or M9.
+
+=====  ==========  ==========  ==========  ======================================================
+Layer  Direction   Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ==========  ======================================================
+M1     horizontal  0.018       row         rails along the standard cell rows
+M2     horizontal  0.018       row         rails over the M1 rails, and signals
+M3     vertical                            signals only
+M4     horizontal                          signals, and the supply pins of the register files
+M5     vertical    0.12        2.7         straps across the core and over the register files,
+                                           tied to their M4 supply pins
+M6     horizontal  0.288       5.4         straps across the core
+M7     vertical    0.544       10.8        straps that join M6 to M8
+M8     horizontal  1.6         10.8        straps carrying the supply pins
+M9     vertical    1.6         10.8        straps carrying the supply pins
+=====  ==========  ==========  ==========  ======================================================
+
+Each M8 strap lies over an M6 strap of the same net, and the two meet only
+through the M7 straps. A via array along the whole overlap would leave an M7
+bar wider than the 0.64 um that the kit allows.
+
+4.3 Joining the cluster grid
+----------------------------
+
+The cluster joins the block from above only, with vias from its grid on the
+layer above M9 onto the M9 straps of both nets. The abstract obstructs M8
+and M9 over the L, so the cluster runs no wire on those layers across the
+block, and the M8 pins are fed through the M9 straps. The cluster lands on
+all M9 straps of both nets, because the drop figures of section 4.4 assume
+a supply on each of them.
+
+4.4 Static drop
+---------------
+
+The static drop of the block alone, from sign-off run s7, is listed below.
+The analysis ran at the typical corner (0.7 V) with the activity of the
+bench workload, and with ideal supplies on the 23 VDD and 24 VSS pin shapes
+on M9. The workload drew 86.1 mW, of which 39.5 mW was in the register
+files. That share is the Liberty power of the typical-only SRAM view plus
+2 mW for each macro, so both drop figures are estimates.
+
+=====  ==========  =========  =====================  =========================================
+Rail   Worst drop  Of 0.7 V   Share of the 3% limit  Worst instance, position (um)
+=====  ==========  =========  =====================  =========================================
+VDD    3.61 mV     0.52%      17%                    ``clkbuf_leaf_98_core_clk``, (146.718, 3.51)
+VSS    3.28 mV     0.47%      16%                    ``clkbuf_leaf_110_core_clk``, (156.546, 3.78)
+=====  ==========  =========  =====================  =========================================
+
+About 2.5% of each rail is left for the grid and bumps of the cluster.
+Against 18.9 mV, the 3% of 0.63 V that the block specification (section
+13.5) takes, the VDD drop is 19% of the limit. Sign-off run s6 read 0.47% on
+VDD and 0.46% on VSS on the older outline.
+
+5 Clocks
+========
+
+The clocks of the block are listed below. Setup uncertainty is 3% of each
+period and hold uncertainty is 8 ps. Cells and wires are derated by 5% each
+way, and the register files by 10%.
+
+==========  ========================================  ========  ============  ============
+Clock       Source                                    func      shift and     Pin
+                                                                capture
+==========  ========================================  ========  ============  ============
+core_clk    port                                      0.625 ns  5.0 ns        south edge
+enc_clk     core_clk through the gate                 1.25 ns   5.0 ns        none
+            ``u_clkgen.u_enc_gate.u_cell/GCLK``
+atb_clk     core_clk through the gate                 2.5 ns    5.0 ns        none
+            ``u_clkgen.u_atb_gate.u_cell/GCLK``
+hclk        port, asynchronous to the others          5.0 ns    5.0 ns        west edge
+==========  ========================================  ========  ============  ============
+
+5.1 core_clk
+------------
+
+The block was closed with ``core_clk``, like all inputs, driven by a
+``BUFx4_ASAP7_75t_L``. The cluster drives it from a clock buffer at least as
+strong, placed near the pin. The pin loads the cluster tree with 9.38 fF at
+SS and 9.84 fF at FF, and the views allow a transition of up to 310 ps at
+SS and 309 ps at FF there.
+
+The tree of the block starts at the pin, and the views carry its latency.
+The cluster balances its tree with the block's ``core_clk`` pin reached
+earlier than the cluster registers by that latency (section 5.5), so the
+registers that exchange data with the block are clocked together with the
+port registers of the block.
+
+5.2 Divider alignment and phase
+-------------------------------
+
+``clk_align`` is a pulse of one core_clk cycle, sampled at each core_clk
+edge and driven from a core_clk register of the cluster clock controller
+within the 280 ps input budget. The edge that samples it high names an edge
+that loads phase 0. While ``core_rst_n`` is low and ``atb_rst_n`` has been
+low for the three core_clk edges before, that edge loads phase 0 at once.
+Outside reset the counter holds for one to three edges, so that the named
+edge plus four loads phase 0. A hold lengthens one enc_clk cycle and one
+atb_clk cycle and never shortens one, and a pulse during a hold is ignored.
+The phase is undefined until the first pulse.
+
+The cluster aligns the block with its own divided clocks by giving the
+pulse at an edge on which the cluster atb_clk rises. From then on the
+atb_clk edges of the block fall on those of the cluster, the ATB funnel and
+the timestamp of the debug block included. A repeated pulse on an aligned
+edge changes nothing.
+
+``clk_phase[1:0]`` is an output register that loads the same value as the
+phase counter. After each core_clk edge it shows the phase loaded at that
+edge, counting 0, 1, 2, 3. A core_clk edge after which it reads 0 is also an
+enc_clk and an atb_clk edge, and one after which it reads 2 is an enc_clk
+edge. A value repeats only during a hold, and it jumps only at a pulse in
+reset (Joigny-TE port behaviour, section 2). The cluster can compare it
+with its divider to check the alignment.
+
+5.3 Divided clocks
+------------------
+
+enc_clk and atb_clk are core_clk passed by two clock gates in
+``te_clkgen``, each enabled in the cycle before the edge that it passes. The
+constraints declare them as clocks generated from the ``core_clk`` port at
+the gate outputs, enc_clk on edges 1, 2 and 5 and atb_clk on edges 1, 2 and
+9 of core_clk. Each is therefore high for the first half of the core_clk
+cycle after its rising edge. In shift and capture ``scan_mode`` holds both
+gates open, and both trees carry core_clk through the same cells as in func.
+
+Neither divided clock has a pin, and the arcs of the ATB and timestamp pins
+in the Liberty models are related to the ``core_clk`` pin. The cluster
+therefore declares atb_clk on the ``core_clk`` pin of the block, with a
+period of 2500 ps, high for 312.5 ps and rising with core_clk on the edge
+that loads phase 0 (section 5.2). The ``atb_*`` and ``ts_value`` pins are
+timed against this clock and the ``rt_*``, clock control and ``clk_phase``
+pins against core_clk, and the paths of each group to the other clocks on
+the pin are cut. The timing view check of section 1.2 timed the pins in
+this way. The setting was not tried on a cluster.
+
+5.4 hclk
+--------
+
+hclk is the 200 MHz fabric clock and is asynchronous to core_clk. Single
+bits cross through two-stage ``te_sync`` synchronizers, and the
+configuration crosses as a qualified copy, so the cluster needs no phase
+relation between hclk and core_clk. In shift hclk moves scan chain 7.
+
+5.5 Insertion delay and skew
+----------------------------
+
+The clock report of s7 gives the latency at the slow corner from the
+``core_clk`` or ``hclk`` port, as the mean of early and late arrival. Its
+figures are listed below.
+
+===========================  =====  =============  ==========  ============  ==========  =========  ==========
+Clock                        Sinks  Earliest (ps)  Mean (ps)   Latest (ps)   Limit (ps)  Skew (ps)  Limit (ps)
+===========================  =====  =============  ==========  ============  ==========  =========  ==========
+core_clk                     9,017  237.6          243.2       250.7         380         13.1       60
+enc_clk                      353    236.1          239.0       248.6         450         12.5       60
+atb_clk                      469    236.6          242.1       248.7         450         12.1       60
+hclk                         2,145  204.6          209.4       215.4         none        10.8       60
+Crossings and SRAM clocks    455    236.1          239.7       248.7         none        12.6       60
+===========================  =====  =============  ==========  ============  ==========  =========  ==========
+
+The latest sinks of enc_clk and atb_clk are the ``wclk`` pin of
+``u_fifo.g_bank[0].u_high`` and the ``rclk`` pin of
+``u_fifo.g_bank[2].u_low``. The SRAM clock pins rest on the typical-only
+macro view, so their arrivals are estimates. At the fast corner sign-off
+run s7 read mean arrivals at the port registers of 145.3 ps on core_clk,
+142.2 ps on enc_clk, 142.4 ps on atb_clk and 133.5 ps on hclk. The same run
+read a skew at SS among the port registers of 6.8 ps on core_clk (limit
+31.25 ps), 5.9 ps on atb_clk and 6.5 ps on hclk.
+
+The crossing skew report of the layout found every crossing direction
+within 60 ps at SS and at FF. The worst register pair is 7.3 ps (core_clk
+to atb_clk at FF), and the worst pair of SRAM ``wclk`` and ``rclk`` pins is
+7.4 ps at SS, an estimate.
+
+6 Resets
+========
+
+6.1 Reset inputs
+----------------
+
+Each reset is active low and synchronous to the clock of its interface, and
+the cluster drives each from a register of that clock. The dividers run
+through all resets. The reset inputs are listed below with their minimum
+lengths from the block specification, section 3.1.
+
+============  ========  =====================  ==================================================  ================
+Reset         Clock     Minimum length         Use inside the block                                Input budget
+============  ========  =====================  ==================================================  ================
+core_rst_n    core_clk  32 core_clk cycles     used on core_clk, and by the packer through a       280 ps
+                        (20 ns)                core_clk and an enc_clk register
+atb_rst_n     atb_clk   8 atb_clk cycles       used on atb_clk by the ATB master and the FIFO      1.0 ns, and
+                        (20 ns)                read side, and through a two-stage ``te_sync``      1.625 ns to the
+                                               into core_clk for the divider alignment             synchronizer
+ahb_rst_n     hclk      8 hclk cycles          used on hclk by the slave and the registers, and    2.5 ns, and
+                        (40 ns)                through a two-stage ``te_sync`` into core_clk for   3.125 ns to the
+                                               the configuration shadows                           synchronizer
+============  ========  =====================  ==================================================  ================
+
+The length of ``core_rst_n`` is set by four hclk cycles, the time that the
+cleared status bits take to reach the hclk side. It holds for hclk at
+200 MHz. With a slower hclk the core reset lasts at least four hclk cycles.
+
+6.2 Power-on sequence
+---------------------
+
+The cluster brings the block out of power-on reset in the steps below.
+
+1. Hold ``core_rst_n``, ``atb_rst_n`` and ``ahb_rst_n`` low from power-on,
+   with core_clk and hclk running.
+2. Once ``core_rst_n`` and ``atb_rst_n`` have been low for three core_clk
+   cycles, pulse ``clk_align`` for one core_clk cycle. The pulse edge loads
+   phase 0, and the divided clocks have a defined phase from then on.
+3. Keep ``core_rst_n`` low for at least 32 core_clk cycles and
+   ``atb_rst_n`` for at least 8 atb_clk cycles, both counted from the pulse
+   edge, and ``ahb_rst_n`` for at least 8 hclk cycles.
+4. Release ``atb_rst_n`` at least four core_clk cycles before
+   ``core_rst_n``. An ATB reset that ends after the core reset starts the
+   stream with an overflow restart and sets ``STATUS.OVERFLOWED``
+   (Joigny-TE port behaviour, section 8.4).
+5. Present the first transfer of each interface at the first edge after its
+   release edge or later. A transfer at the release edge itself may be
+   accepted or ignored.
+
+After scan test the functional state is undefined, and the sequence is
+repeated before func use.
+
+7 Port budgets
+==============
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the port registers of the block. The maximum is the setup budget,
+and the minimum of 0 is the hold budget. All inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and all outputs carry 4 fF. The budgets of the
+func constraints are listed below.
+
+==============  =======================================================  ========  =========  =========
+Interface       Ports                                                    Clock     Inputs     Outputs
+==============  =======================================================  ========  =========  =========
+Retire bundle   ``rt_*``                                                 core_clk  280 ps
+Clock control   ``clk_align``, ``core_rst_n``                            core_clk  280 ps
+Divider phase   ``clk_phase``                                            core_clk             280 ps
+ATB master      ``atb_rst_n``, ``atb_ready``, ``atb_afvalid``,           atb_clk   1.0 ns     1.0 ns
+                ``atb_syncreq`` in, ``atb_valid``, ``atb_data``,
+                ``atb_bytes``, ``atb_id``, ``atb_afready`` out
+Timestamp       ``ts_value``                                             atb_clk   1.0 ns
+AHB-Lite        ``ahb_*`` in, ``ahb_rdata``, ``ahb_readyout``,           hclk      2.5 ns     2.5 ns
+                ``ahb_resp`` out
+Test            ``scan_in``, ``scan_out``                                chain     2.0 ns     2.0 ns
+==============  =======================================================  ========  =========  =========
+
+The exceptions that touch the ports are listed below.
+
+===========================================  ==============================================================
+Paths                                        Constraint
+===========================================  ==============================================================
+``atb_rst_n`` to its core_clk ``te_sync``    maximum delay of 1.625 ns (the ATB budget and one core_clk
+                                             period), clock latency ignored
+``ahb_rst_n`` to its core_clk ``te_sync``    maximum delay of 3.125 ns (the AHB budget and one core_clk
+                                             period), clock latency ignored
+hclk to core_clk and core_clk to hclk        maximum delay of 0.625 ns, no hold check
+``scan_in``, ``scan_out`` in func            false paths
+===========================================  ==============================================================
+
+In func at SS the exception report of the layout gives the worst slack
+under each bound as 175.4 ps on ``atb_rst_n``, 162.5 ps on ``ahb_rst_n``,
+307.3 ps from hclk to core_clk and 508.3 ps from core_clk to hclk.
+
+In shift and capture chain k runs from ``scan_in[k]`` to ``scan_out[k]`` on
+one tree, chains 0 to 4 on core_clk, chain 5 on enc_clk, chain 6 on
+atb_clk and chain 7 on hclk, with 2.0 ns in and out (40% of the 5.0 ns shift
+period). ``scan_mode`` and ``scan_en`` are held constant in each mode and
+change between edges, as inputs with the same 2.0 ns. The functional ports
+keep their func budgets in shift and capture.
+
+8 Points to confirm with the macro owner
+========================================
+
+The register file ``fakeregfile_128x64`` comes from the kit with a typical
+timing and power view only, a LEF whose supply pins had to be corrected, and
+no layout. The items below rest on these views and are confirmed with the
+owner of the macro before tape-out.
+
+===================  ==========================================================  ==========================================
+Item                 Assumption in s7                                            What rests on it
+===================  ==========================================================  ==========================================
+Timing view          one typical corner (0.7 V, 25 C), used at SS and FF with    setup and hold of the SRAM write and read
+                     a derate of 10% each way                                    paths, the SRAM clock pin arrivals
+                                                                                 (section 5.5), all estimates
+Power                Liberty power plus 2 mW for each macro                      39.5 mW of the 86.1 mW workload power and
+                                                                                 the static drop of section 4.4, all
+                                                                                 estimates
+Abstract             corrected LEF with the M4 supply pins from 0.096 to         the wires on the SRAM signal pins, the M4
+                     8.264 um, 48 nm shorter at each end than in the kit's       to M5 grid vias over the macros, and the
+                     LEF (0.048 to 8.312 um), which leaves 72 nm to the          spacing checks of the block
+                     signal pins at 0 to 0.024 um
+Layout               none, so the GDS holds empty cells and LVS took each        the GDS merge and LVS of the cluster
+                     macro as its LEF pins
+Function             the bench and sign-off used the project's model of          the function of the FIFO
+                     the register file, since the kit's model has other pin
+                     names
+===================  ==========================================================  ==========================================
+
+M4 wider than 25 nm needs 72 nm to any metal. If the supply pins of the real
+macro come closer than 72 nm to its signal pins, the wires on those pins
+break that rule, and the block is routed again on the real LEF.
+
+9 Known limits
+==============
+
+The items below are open at s7.
+
+* The DRC deck of sign-off run s7 ran on 68 of the 338 windows of the die,
+  and further draws of windows were checked on the same layout. The windows
+  that no DRC draw reached are listed in the run record. The 71,366
+  markers in 16 rules that stock blocks also break were not judged.
+* The register file has a typical-only timing and power view, so its
+  timing, power and drop figures are estimates. The corrected copy of its
+  LEF is to be confirmed with the owner of the macro (section 8).
+* Three mutants of the draw of 30 survive in sign-off run s7 (12, 19 and
+  22), and all 20 control mutants are caught. No legal stimulus shows 12 or
+  19 at the ports, and 19 survives a bench check after every core-reset
+  release. Mutant 22 is equivalent, since the compare against 16 does not
+  depend on bit 0 of the occupancy, but the mutant check did not prove it.
+* Equivalence and the logic checks of sign-off compare only with
+  ``scan_en`` and ``scan_mode`` at 0, and no ATPG was run.
+* The slow and fast SPEF files are identical, because the kit has one set
+  of extraction rules (section 1.2).
+* The static drop was computed with ideal supplies on the M9 pins, not on
+  the bumps of the cluster.
+* The request window of the SYNC (Joigny-TE port behaviour, section 4.3)
+  rests on simulation, not on a proof.
+* The ``atb_rst_n`` crossings to the FIFO read side are listed with a
+  reason and were not verified by the crossing check, and shift mode was
+  not searched for crossings.
+* The block has not been timed inside a cluster. The ``atb_clk`` setting of
+  section 5.3 was tried only in the timing view check.
