@@ -71,7 +71,7 @@ out, wall, parallel, jobs, seeds = sys.argv[1], int(sys.argv[2]), sys.argv[3], s
 DIE_AREA = (235, 0)
 VIAS = {(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0), (95, 0)}
 HALO = 1.5
-failures, rows, covered, markers = [], [], {}, []
+failures, rows, covered, markers, centred = [], [], {}, [], []
 grid = None
 
 def tile(x, y):
@@ -114,6 +114,13 @@ def window_place(path):
         return "empty"
     places = [(column, line) for column in range(grid[0]) for line in range(grid[1])
               if box.inside(tile_box((column, line)).enlarged(HALO, HALO))]
+    if len(places) > 1:
+        # A lone cell on a tile edge, as beside the notch, fits both tiles.
+        # It goes to the tile that holds its centre, and is counted.
+        centre = tile(box.center().x, box.center().y)
+        if centre in places:
+            centred.append(os.path.basename(path))
+            return centre
     return places[0] if len(places) == 1 else None
 
 for seed in seeds:
@@ -200,6 +207,7 @@ summary += ["",
             f"Union with the default draw      {len(reached)}",
             f"Reached by no draw               {len(missed)}, with draws 0 in windows.tsv",
             f"Markers outside the stock rules  {len(markers)}",
+            f"Windows placed by their centre   {len(centred)}" + (f" ({', '.join(centred)})" if centred else ""),
             (f"Run time of the reused draws     {wall} s, summed" if os.environ.get("REUSE") == "1" else
              f"Wall time                        {wall} s, {parallel} draws side by side, -j {jobs} each"),
             f"Peak memory used on the machine  " + (f"{max(used) / 1024:.1f} GiB, every job on it" if used else "not sampled")]
