@@ -33,6 +33,9 @@ s6 flow  e11e417  final      +21.0     0         +13.1      0         0 router  
 s6       e11e417  sign-off   +25.4     0         +12.3      0         0 deck        11,938       Sign-off run s6
 r7       cda3ce4  final      +20.1     0         +12.8      0         0 router      12,100       Route 4
 r7 s     cda3ce4  sign-off   +25.6     0         +12.6      0         0 deck        11,960       Route 4
+r8       ffa2401  final      +20.5     0         +12.7      0         0 router      12,048       Sign-off run s7
+s7a      59c257a  sign-off   +23.6     0         +11.9      0         0 deck        11,907       Sign-off run s7
+s7       089cdaa  sign-off   +23.6     0         +11.9      0         0 deck        11,907       Sign-off run s7
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -41,4 +44,9 @@ growth of 1.25, and r6 ran that commit as it stands. s5-b is the sign-off
 run on the layout of r5 without the bench, coverage and mutants, and failed
 on one port buffer (electrical). s6 is the whole sign-off run, with its flow
 figures in the row before it. r7 is the first layout at the frozen
-outline, and r7 s its sign-off run without the function group.
+outline, and r7 s its sign-off run without the function group. r8 ran the
+RTL change of commit ffa2401 with the GDS merge change that commit 3f97df3
+then took in. s7a is
+the first whole run of ``make signoff`` on a fresh clone, which failed only
+the record check, and s7 the repeat after the record was renewed; both
+built the layout of r8 byte for byte.
