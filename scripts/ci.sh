@@ -51,9 +51,23 @@ signoff_step() {
 step tools       make --no-print-directory check_tools
 step function    signoff_step "$LOGS/function.verdict" --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
 step flow        make final THREADS="$THREADS"
-step early       signoff_step "$LOGS/early.verdict" --early build/joigny_te/3_place.def --out build/signoff/ci-early
+
+# The early checks read only the placed design, so they run beside the
+# equivalence proofs and the own checks. The step's line and counts are
+# taken from its own log once it ends.
+( step early signoff_step "$LOGS/early.verdict" --early build/joigny_te/3_place.def \
+    --out build/signoff/ci-early ) > "$LOGS/early.step" 2>&1 &
+early=$!
 step equivalence make equiv THREADS="$THREADS"
 step own_checks  make own_checks THREADS="$THREADS"
+wait "$early"
+cat "$LOGS/early.step"
+if grep -q "^PASS  early " "$LOGS/early.step"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures+=("early")
+fi
 
 # ----------------------------------------------------------------------------
 # Summary
