@@ -18,62 +18,110 @@ specification is `doc/specification.rst`.
 
 ## Status
 
-The block is signed off: the whole sign-off run s6 gave `SIGNOFF PASS`
-(28 checks passed, none pending) on the layout that `make final THREADS=8`
-built at commit `e11e417`, and the project's own checks passed on the same
-layout. The record of sign-off run s6 in `runs/` lists the limits that the
-command itself states beside the PASS: its DRC deck ran on 76 sampled
-windows of 378, the SRAM has a typical-only timing and power view and no
-layout, and the static drop was computed with ideal supplies on the M9 pins.
-Flat timing across a hierarchy does not apply, because the block is a single
-level with no hardened partition.
+Release 1.0 is commit `089cdaa`. On a fresh clone of that commit,
+`make signoff THREADS=8` rebuilt every stage from an empty build folder and
+the whole sign-off run s7 gave `SIGNOFF PASS`; the equivalence proofs and
+the project's own checks passed on the same layout. The two hand-off
+reports, the hand-off views and the DRC draws were made from that layout by
+committed scripts. The later commits change only records, documents and the
+DRC draw script, none of which is an input of the layout or of the sign-off
+run.
+The record of sign-off run s7 in `runs/` gives the details, and the
+integration notes are `doc/integration.rst`.
 
-RTL freeze is declared at commit `ef6542f`. At 62% utilization over the L
-the routed cells and macros (16,574 um2) need a core of 26,732 um2. On the
-4.32 um outline step this gives a die of 263.52 x 131.76 um (34,721 um2
-bounding box) with a notch of 105.41 x 58.32 um at its northeast corner, and
-a routed utilization of 59.8%. The derivation is in the RTL freeze record, and
-the hand-off reports of excepted paths and crossing skew and the table of
-runs are kept in `runs/` as well.
+The outline follows from the RTL freeze: at 62% utilization over the L the
+routed cells and macros of the frozen design (16,574 um2) need a core of
+26,732 um2, and the smallest die on the outline step of one row that holds
+it is 259.74 x 129.87 um (33,732 um2), with a notch of 103.90 x 58.59 um
+(0.400 W x 0.451 H) from (155.844, 71.28) um. The RTL freeze record gives
+the derivation and the one RTL change after the freeze, whose reason was a
+failing bench seed.
 
-Known limits that stay open: four mutants survive (27 of 30 and 19 of 20
-caught; the reasons are in the run record), the bench scoreboard accepts an
-extra SYNC up to 40 cycles after a request where the port behaviour allows
-two cycles, and the bench, coverage, mutant and gate-level results of s6 ran
-on a working copy of the bench that the next commit finished; CI repeats the
-bench, coverage and mutants on the committed files. The register file LEF
-that the flow and sign-off read is a corrected copy of the kit's (section
-13.3 of the specification), to be confirmed against the real macro.
+DRC: the deck of the sign-off run checks a fifth of the die's windows in a
+draw (68 of 338). Four further draws on the same layout reached 188 of the
+338 windows in all, with no marker outside the stock rules. The other 150
+windows were not checked by any draw (50 wholly in the notch, 12 on its
+edge, 61 on a register file macro, 27 with standard cells only); the record
+of sign-off run s7 lists them.
+
+Known limits that stay open:
+
+- Three mutants of the draw of 30 survive (12, 19 and 22). No legal
+  stimulus shows 12 or 19 at the ports, and 22 looks equivalent; the run
+  record of s7 gives each reason. Every control mutant is caught.
+- The register file has a typical-only timing and power view and no layout.
+  Its timing, power and drop figures are estimates, and the flow and
+  sign-off read a corrected copy of its LEF (specification, section 13.3),
+  to be confirmed with the macro's owner.
+- Equivalence and the sign-off logic checks compare with `scan_en` and
+  `scan_mode` at 0. The chains are covered by the own scan shift
+  simulation, and no ATPG was run.
+- The static drop was computed with ideal supplies on the M9 pins, and the
+  slow and fast SPEF are the same, since the kit has one set of extraction
+  rules.
+- The SYNC request window of the port behaviour document rests on
+  simulation, not on a proof.
+
+## Release 1.0
+
+Release 1.0 is commit `089cdaa`. A fresh clone of it rebuilds the released
+layout with `make signoff THREADS=8`, in 77 minutes at eight cores with about
+36 GB of memory, and the commands below then make the hand-off views, the two
+reports and the DRC draws from that layout.
+
+| Step | Command | Record |
+|---|---|---|
+| Layout, whole sign-off run, equivalence, own checks | `make signoff THREADS=8` | `runs/signoff_3.rst`, `runs/excerpts/signoff_3.txt` |
+| Hand-off views, manifest and their checks | `make handoff handoff_checks RUN=s7` | `runs/excerpts/handoff_s7.txt` |
+| Excepted paths and crossing skew | `make handoff_reports LAYOUT=s7` | `runs/handoff.rst` |
+| Further DRC draws | `scripts/drc_draws.sh OUT` with `SEEDS="1 2 3 4"` | `runs/excerpts/drc_draws_s7.txt`, `runs/drc_windows_s7.tsv` |
+
+The views, the corner and mode that each serves, and how the cluster uses
+them are given in the integration notes, `doc/integration.rst`. The outline
+and the change after the RTL freeze are in `runs/freeze.rst`, and the layout
+runs that led to the release in `runs/route_4.rst` and `runs/table.rst`.
 
 ## Targets and measured results
 
 The targets of the requirements are listed below against the measured
-figures, each with the run and commit that produced it.
+figures, each with the run and commit that produced it. Run s7 is the whole
+sign-off run of `make signoff` at commit `089cdaa`; its layout is
+byte-identical to that of run r8 and of the first build of that run (GDS
+and DEF checksums), so the own checks and reports of those builds stand for
+it.
 
 | Target                                     | Limit                        | Measured                                | Run, commit                 |
 |--------------------------------------------|------------------------------|-----------------------------------------|-----------------------------|
-| core_clk setup at SS, func, shift, capture | 0.625 ns, slack >= 0         | +25.4 ps                                | s6, e11e417                 |
-| enc_clk, atb_clk, hclk setup               | 1.25, 2.5, 5.0 ns            | met (worst of all clocks above)         | s6, e11e417                 |
-| Hold at SS and FF, every mode              | slack >= 0, 8 ps uncertainty | +12.3 ps                                | s6, e11e417                 |
-| Port budgets, uncertainty, 5% OCV          | as specified                 | sdc and slack checks pass               | s6, e11e417                 |
-| Insertion delay, core_clk                  | 380 ps                       | 268.7 ps                                | own clock report, s6 layout |
-| Insertion delay, enc_clk / atb_clk         | 450 ps                       | 263.4 / 260.4 ps                        | own clock report, s6 layout |
-| Skew in each domain                        | 60 ps                        | 19.0 / 11.1 / 9.1 / 9.5 ps              | own clock report, s6 layout |
-| Skew at crossing registers and SRAM clocks | 60 ps                        | 12.3 ps                                 | own clock report, s6 layout |
-| SLVT share of instances                    | 25%                          | 10.2%                                   | own SLVT check, s6 layout   |
-| Utilization over the L                     | 62%                          | 59.8% (outline step)                    | s6 flow, e11e417            |
-| Signal layers                              | M1 to M7                     | M2 to M7, routing check passes          | s6, e11e417                 |
-| Static IR drop                             | 3% a rail                    | 0.47% VDD, 0.46% VSS                    | s6, e11e417                 |
-| Power on the workload                      | none                         | 86.5 mW (39.5 mW SRAMs)                 | s6, e11e417                 |
-| Instances                                  | about 85,000                 | 73,858 synthesized, 83,467 routed       | s6 flow, e11e417            |
-| SRAMs placed                               | 16                           | 16, R0 or MY                            | s6, e11e417                 |
-| Retired instructions a core_clk cycle      | 8                            | 8.00                                    | bench workload, s6          |
-| ATB bytes an atb_clk cycle                 | 16                           | 16.00                                   | bench workload, s6          |
-| Retire to FIFO write                       | 20 cycles                    | 17 cycles                               | bench workload, s6          |
-| Mutants caught                             | 85%                          | 90% all, 95% control                    | s6, e11e417                 |
-| Line and branch coverage                   | 90%                          | coverage check passes                   | s6, e11e417                 |
-| DRC, LVS, routing, antennas                | clean                        | pass (DRC on 76 sampled windows)        | s6, e11e417                 |
-| Scan chains                                | 7 family + 1 hclk, no mixing | 5 core, 1 enc, 1 atb, 1 hclk, all shift | own scan check, s6 layout   |
+| core_clk setup at SS, func, shift, capture | 0.625 ns, slack >= 0         | +23.6 ps                                | s7, 089cdaa                 |
+| enc_clk, atb_clk, hclk setup               | 1.25, 2.5, 5.0 ns            | met (worst of all clocks above)         | s7, 089cdaa                 |
+| Hold at SS and FF, every mode              | slack >= 0, 8 ps uncertainty | +11.9 ps                                | s7, 089cdaa                 |
+| Port budgets, uncertainty, 5% OCV          | as specified                 | sdc and slack checks pass               | s7, 089cdaa                 |
+| Die area at the frozen outline             | 33,750 um2                   | 33,732 um2 (259.74 x 129.87 um)         | s7, 089cdaa                 |
+| Notch                                      | 0.40 W x 0.45 H, at least    | 0.400 W x 0.451 H                       | own floorplan check, s7     |
+| Utilization over the L                     | 62%                          | 61.7% routed, 60.4% placed              | own floorplan check, s7     |
+| Insertion delay, core_clk                  | 380 ps                       | 243.2 ps mean, 250.7 ps latest          | own clock report, s7        |
+| Insertion delay, enc_clk / atb_clk         | 450 ps                       | 248.6 / 248.7 ps latest                 | own clock report, s7        |
+| Skew in each domain                        | 60 ps                        | 13.1 / 12.5 / 12.1 / 10.8 ps            | own clock report, s7        |
+| Skew at crossing registers, each direction | 60 ps                        | 7.3 ps worst pair, SS and FF            | own crossing skew, s7       |
+| Skew over all crossing and SRAM clock pins | 60 ps                        | 12.6 ps at SS (SRAM pins estimates)     | own crossing skew, s7       |
+| SLVT share of instances                    | 25%                          | 8.5%                                    | own SLVT check, s7          |
+| Signal layers                              | M1 to M7                     | M2 to M7, routing check passes          | s7, 089cdaa                 |
+| Static IR drop                             | 3% a rail                    | 0.52% VDD, 0.47% VSS (estimate)         | s7, 089cdaa                 |
+| Power on the workload                      | none                         | 86.1 mW (39.5 mW SRAMs, estimate)       | s7, 089cdaa                 |
+| Instances                                  | about 85,000                 | 73,897 synthesized, 83,332 placed       | s7, 089cdaa                 |
+| SRAMs placed                               | 16                           | 16, R0 or MY                            | s7, 089cdaa                 |
+| Retired instructions a core_clk cycle      | 8                            | 8                                       | bench workload, s7          |
+| ATB bytes an atb_clk cycle                 | 16                           | 16                                      | bench workload, s7          |
+| Retire to FIFO write                       | 20 cycles                    | 17 cycles                               | bench workload, s7          |
+| Mutants caught                             | 85% all, 70% control         | 90% all (27 of 30), 100% control        | s7, 089cdaa                 |
+| Line and branch coverage                   | 90%                          | 99.5% lines, 98.2% branches             | s7, 089cdaa                 |
+| DRC, LVS, routing, antennas                | clean                        | pass; DRC as in the Status section      | s7, 089cdaa                 |
+| Scan chains                                | 7 family + 1 hclk, no mixing | 5 core, 1 enc, 1 atb, 1 hclk, all shift | own scan check, s7          |
+| Timing view against the flat block         | 10 ps (own tolerance)        | 2.9 ps worst port                       | own view check, r8 layout   |
+
+CI: `.ci/run` on a fresh clone of commit `4712932` with an empty HOME gave
+6 passed and 0 failed in 27.9 minutes, and rebuilt the layout of s7 byte
+for byte (record of sign-off run s7, section 6).
 
 ## Build and test
 
@@ -82,7 +130,10 @@ sign-off command on the lock, the design description, the bench, coverage and
 mutants, the flow at full size to the final database and GDS, the sign-off
 command's early checks on the placed design, the equivalence proof of the
 synthesized and final netlists against the RTL, and the project's own checks.
-It ends with a line `N passed, M failed`. `make signoff` rebuilds every stage
+It ends with a line `N passed, M failed`. Before it, `.ci/run` installs any
+missing base package with apt-get and stops with one `MISSING` line for each
+tool of the machine image that it cannot find (`make check_tools`).
+`make signoff` rebuilds every stage
 from an empty build folder and runs the whole sign-off and the own checks; it
 runs outside CI.
 
@@ -93,15 +144,20 @@ runs outside CI.
 | `make route` | clock trees and routing |
 | `make final` | ECO, fill, GDS, LEF, Liberty, netlist, SPEF and SDC hand-off views |
 | `make picture` | `runs/joigny_te_layout.png` from the final DEF |
+| `make handoff RUN=NAME` | hand-off views with their manifest and checks, from the routed block |
+| `make handoff_reports` | excepted paths and crossing skew reports of the routed block |
+| `scripts/drc_draws.sh` | the DRC check over further draws of sampled windows |
 | `make equiv` | equivalence of the synthesized and final netlists with the RTL |
-| `make own_checks` | floorplan and scan rules, clock report, four-state run, scan shift, SLVT share |
+| `make own_checks` | floorplan and scan rules, clock report, crossing skew, four-state run, scan shift, SLVT share |
 | `make signoff` | every stage from a clean build folder, then the whole sign-off run |
 
 Required tools: the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, Verilator, OpenROAD and KLayout for
 pictures and the GDS merge, and the installed sign-off command `signoff`.
 Only a `SIGNOFF PASS` of that command counts as signed off. Items that do not
-pass yet stand in `signoff/pending` with their figures.
+pass yet would stand in `signoff/pending` (sign-off and own checks) or
+`tb/pending` (bench runs) with their figures; neither list has an entry at
+release 1.0.
 
 ## Repository
 
