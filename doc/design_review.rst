@@ -174,3 +174,58 @@ CONTEXT alike, and the reference model encodes it in the same way. The
 closure rests on the format and a reading of the RTL. The testbench draws a
 zero VMID and ASID in about a quarter of its contexts, but no run was
 checked for a SYNC with the byte pattern of the original failing case.
+
+4 Release 1.1 review
+====================
+
+The change of release 1.1 (``STATUS.OVERFLOWED`` write-one-to-clear and
+``ID.REVISION``, block specification, section 9.2) was reviewed before its
+RTL was used, from the requirements, the block specification and the port
+behaviour document alone, by working concrete cases through them with
+core_clk at 1.6 GHz and an asynchronous hclk at 200 MHz. H0 is the hclk edge
+that ends the data phase of the clearing write and C the core_clk edge at
+which the clear is decided. The findings are listed below with the fix taken
+and the testbench run that covers each. The run names are those of the
+release 1.1 bench, whose cases are described in the testbench document.
+
+=====  ==============================================  ========  ================================================  ======================  ==========
+ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
+=====  ==============================================  ========  ================================================  ======================  ==========
+E1-1   A clear was refused while an overflow restart   high      The pending restart no longer refuses a clear.    ``overflow``,           fixed
+       was pending or owed. With trace disabled the              Every traced bundle that the overflow wait holds  ``resets``
+       restart never comes, so after an ATB reset at             back sets the bit again, and a clear is refused
+       power-on every clear was refused although no              only for 7 cycles after a loss (section 9.2).
+       trace was being lost.
+E1-2   The refusal was stated through internal         medium    The port behaviour document, section 7.3, gives   ``overflow``            fixed
+       events (C, pending state, emission), so the               the outcome from R of the lost bundles and the
+       testbench could not predict a clear's outcome             ATB reset edges against H0, with a window in
+       from the ports.                                           which either value is accepted.
+E1-3   The meeting table called every overflow before  medium    The row now refers to the window of section 7.3.  ``overflow``            fixed
+       C new, which made every clear after any
+       overflow read 1.
+E1-4   The resets meant by both were not named, and    medium    Named as ``core_rst_n`` and ``ahb_rst_n``, with   ``resets``              fixed
+       an ``atb_rst_n`` that ends after the core                 the ATB release of the port behaviour document,
+       reset sets the bit, so the first read after               section 8.4 as the exception. The release 1.0
+       power-on had two expected values.                         behaviour at that release is kept.
+E1-5   The 32-cycle minimum of ``core_rst_n`` did not  low       Section 3.2 states that the bit is cleared by     ``reset_lengths``       fixed
+       say when the bit is cleared.                              the reset carried to C7, 4.4 ns after the reset
+                                                                 starts, within the unknown-phase cycle of the
+                                                                 hclk term.
+E1-6   An overflow set one hclk cycle before the       low       The outcome holds unless a later loss has         ``overflow``            fixed
+       first read with ``COPY_BUSY`` 0 is not seen               reached hclk, and later losses follow section
+       there, against a sentence that required 1.                7.3 (1 from eight hclk cycles after R).
+E1-7   A STATUS write with bit 1 at 0 was said to      low       Every STATUS write starts a copy and sets         ``shadow``              fixed
+       change nothing, although it starts a copy.                ``COPY_BUSY``, and changes no register bit.
+E1-8   An AHB reset was allowed to drop a clear that   low       The clear is decided within 3.2 ns of H0, before  ``resets``              fixed
+       is always decided before the reset can act.               any hclk edge can sample the reset, so the
+                                                                 documents now give one outcome.
+E1-9   The maximum-delay bound of section 11.2 named   low       The register of the clear flag is named in the    sign-off exceptions     fixed
+       only the synchronizer stages and the shadows.             bound and its reason. The constraint is by
+                                                                 clock, so the endpoint was already bounded.
+=====  ==============================================  ========  ================================================  ======================  ==========
+
+Twenty-three cases held without a fault, among them a loss at each cycle of
+the crossing, a loss that starts and ends inside it, a clear with
+``atb_ready`` held low, clears during and in the first cycle after each
+reset, the ``ahb_rst_n`` and ``atb_rst_n`` minimum lengths, ``ID`` reading
+0x0000_0110 with 16 comparators, and the scan rule.

@@ -440,7 +440,10 @@ Write, ``ahb_size`` 2, no copy in flight       zero wait states, register writte
                                                phase, copy started
 Write, ``ahb_size`` 2, copy in flight          wait states until the copy ends (section 7.2), then as above
 Any size other than 2                          two-cycle ERROR response, no register change, no copy
-Write to STATUS, ID, an unused address or a    OKAY, no register change, copy started, since every accepted write
+Write to STATUS                                OKAY, copy started as for every write, and a clear of
+                                               ``OVERFLOWED`` requested when bit 1 is 1 (section 7.3); no
+                                               register bit changes
+Write to ID, an unused address or a            OKAY, no register change, copy started, since every accepted write
 comparator at or above ``ADDR_COMPARATORS``    starts one
 =============================================  ===================================================================
 
@@ -478,8 +481,34 @@ until five hclk cycles after R of the next restart bundle. An error that a
 restart clears within three hclk cycles may never read 1. ``OVERFLOWED``
 reads 1 from eight hclk cycles after R of the first bundle that lost bytes,
 or after an atb_clk edge that samples ``atb_rst_n`` low outside a core reset
-(section 8.4), until the next ``core_rst_n``. ``core_rst_n`` clears ``ERROR`` as well as
-``OVERFLOWED`` (project's choice).
+(section 8.4), until the next ``core_rst_n`` or an applied clear.
+``core_rst_n`` clears ``ERROR`` as well as ``OVERFLOWED`` (project's choice).
+``ID`` reads ``ADDR_COMPARATORS`` in bits 4:0 and the revision, 1, in bits
+11:8.
+
+A clear is written as 1 to ``STATUS`` bit 1 in a write whose data phase
+ends at H0, and travels with the copy of section 7.2 (specification, section
+9.2). A bundle is lost when the bench sees it neither delivered nor excused
+by a core reset or an AHB reset. The reads of ``OVERFLOWED`` from the read
+that first returns ``COPY_BUSY`` 0 after the clear are listed below. Times
+are counted in core_clk edges, plus one for each edge held by ``clk_align``
+(project's choice of windows).
+
+==============================================================  =====================================
+Events around the clear                                         ``OVERFLOWED``
+==============================================================  =====================================
+A bundle with R at or after H0 - 11 is lost, or an atb_clk      1
+edge at or after H0 samples ``atb_rst_n`` low outside a core
+reset
+No bundle with R at or after H0 - 64 is lost, and no atb_clk    0, until a later loss reaches hclk
+edge from H0 - 64 on samples ``atb_rst_n`` low
+Otherwise                                                       0 or 1
+==============================================================  =====================================
+
+A loss after the read follows the rule above: ``OVERFLOWED`` reads 1 from
+eight hclk cycles after R of the bundle that lost bytes. Reads between H0
+and the first read with ``COPY_BUSY`` 0 return the value before the clear
+or 1. A clear never hides a loss of a bundle with R at or after H0 - 11.
 
 7.4 Meeting requests
 --------------------
@@ -505,6 +534,15 @@ Write during a core reset                  Completes as outside the reset, becau
                                            handshake ignore ``core_rst_n``.
 Write to ``CTRL`` during an overflow wait  The restart waits for space as before. If trace is disabled, the
                                            overflow restart stays pending until trace is enabled again.
+Clear of ``OVERFLOWED`` and a new          The loss wins in every cycle of the crossing, as section 7.3
+overflow                                   lists: a bundle lost with R at or after H0 - 11 reads 1 once
+                                           ``COPY_BUSY`` reads 0.
+Clear while trace is being lost            With traced bundles held back (``atb_ready`` held low and the
+                                           FIFO full, or during ``atb_rst_n``), ``OVERFLOWED`` reads 1.
+                                           With no traced bundle, or trace disabled, the clear is applied
+                                           and the overflow restart stays pending.
+Clear during a core reset                  No effect beyond the reset, which clears ``OVERFLOWED`` and has
+                                           priority. The copy completes.
 =========================================  ===================================================================
 
 8 Resets
@@ -618,6 +656,14 @@ Copy request and acknowledge (hclk to          ahb_rst_n    the shadows end at t
 core_clk and back)                                          happened, ``COPY_BUSY`` reads 0 after the release, and no
                                                             copy is pending
                                                core_rst_n   the copy completes as outside the reset
+Clear of ``OVERFLOWED`` with its copy (hclk    ahb_rst_n    a write completed before the reset is decided as outside
+to core_clk and back)                                       it, a write abandoned by the reset requests no clear, and
+                                                            ``COPY_BUSY`` reads 0 after the release
+                                               core_rst_n   ``OVERFLOWED`` reads 0 after the reset, whether or not the
+                                                            clear was applied
+                                               core_rst_n   ``OVERFLOWED`` reads 0 after the resets, unless an
+                                               and          ``atb_rst_n`` ends after ``core_rst_n`` (section 8.4)
+                                               ahb_rst_n
 AHB transfer, address phase, data phase or     ahb_rst_n    abandoned, no register written, ``ahb_readyout`` high in the
 wait state                                                  reset
 Hold of the phase counter                      any          the hold completes, since no reset touches the counter, unless

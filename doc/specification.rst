@@ -156,7 +156,10 @@ ahb_rst_n      hclk        8 hclk cycles             Returns the registers to th
                                                      reset values through a synchronizer into
                                                      core_clk. ``ahb_readyout`` is high and no
                                                      transfer is accepted. The encoder stops at a
-                                                     bundle boundary.
+                                                     bundle boundary. A clear of
+                                                     ``STATUS.OVERFLOWED`` already written is
+                                                     decided before the reset acts (section
+                                                     9.2).
 =============  ==========  ========================  ============================================
 
 ``core_rst_n`` and ``atb_rst_n`` low together clear both FIFO pointers.
@@ -193,6 +196,9 @@ for the unknown phase between the clocks, and one further cycle covers the
 data phase of a read. Four hclk cycles are 20 ns, which is 32 core_clk
 cycles, so a read after the release never returns a value from before the
 reset. The pipeline needs 22 cycles and has 10 to spare.
+``STATUS.OVERFLOWED`` is cleared by the reset carried to C7, 4.4 ns after the
+reset starts, and the unknown-phase cycle of the hclk term absorbs that delay
+(4.4 + 5 + 5 + 5 ns is below the 20 ns).
 
 ``atb_rst_n`` clears the ATB master and the read side, and the write side
 must see it long enough to drop what is in flight and to note the overflow
@@ -583,13 +589,15 @@ hclk-side values. The register map is given below.
 Address     Register          Access  Reset    Fields
 ==========  ================  ======  =======  ===========================================
 0x000       CTRL              RW      0        bit 0 TRACE_EN
-0x004       STATUS            RO      --       bit 0 ERROR, bit 1 OVERFLOWED (sticky,
-                                               cleared by core_rst_n), bit 2 COPY_BUSY
+0x004       STATUS            RO/W1C  --       bit 0 ERROR, bit 1 OVERFLOWED (sticky,
+                                               cleared by core_rst_n or by writing 1,
+                                               section 9.2), bit 2 COPY_BUSY
 0x008       EL_FILTER         RW      0xF      bits 3:0, trace at exception level n
 0x00C       SYNC_PERIOD       RW      1024     bits 15:0, bytes between syncs, 0 off
 0x010       ATB_ID            RW      0x10     bits 6:0
 0x014       IDLE_TIMEOUT      RW      64       bits 15:0, atb_clk cycles, 0 off
-0x018       ID                RO      --       bits 4:0 ADDR_COMPARATORS
+0x018       ID                RO      --       bits 4:0 ADDR_COMPARATORS, bits 11:8
+                                               REVISION (1)
 0x100+32n   ACMP_LOW_LO(n)    RW      0        low bound, bits 31:0
 0x104+32n   ACMP_LOW_HI(n)    RW      0        low bound, bits 63:32
 0x108+32n   ACMP_HIGH_LO(n)   RW      0        high bound, bits 31:0
@@ -600,6 +608,10 @@ Address     Register          Access  Reset    Fields
 Comparator registers above ``ADDR_COMPARATORS`` read 0 and ignore writes.
 Each register write is copied on its own, so a comparator must be disabled
 while its bounds are rewritten.
+
+``ID.REVISION`` reads 1 in release 1.1, in which ``STATUS.OVERFLOWED`` is
+write-one-to-clear. Release 1.0 reads 0 in those bits, and its
+``STATUS.OVERFLOWED`` is cleared by ``core_rst_n`` alone.
 
 9.1 Shadow copy
 ---------------
@@ -613,6 +625,62 @@ arrives. A write that arrives while a copy is in flight waits with
 ``ahb_readyout`` low until the copy ends. Both ends of the handshake and the
 shadows are reset by ``ahb_rst_n`` alone. A new configuration takes effect
 at a bundle boundary.
+
+9.2 Overflow status
+-------------------
+
+``STATUS.OVERFLOWED`` is held on core_clk. It is set by every overflow of
+section 8, including the one that ``atb_rst_n`` causes, and again by every
+bundle with a traced lane that the overflow wait holds back, because such a
+bundle is lost trace too. It therefore reports every capture that lost trace
+since the last applied clear or core reset.
+
+A write to STATUS with bit 1 set requests a clear. Like every accepted
+write, a STATUS write starts a shadow copy and sets ``COPY_BUSY`` (section
+9.1). It changes no register bit, and with bit 1 at 0 it requests nothing.
+
+The clear travels with that copy. The slave holds a clear flag beside the
+registers, written by every accepted write (1 for a STATUS write with bit 1
+set, 0 for any other write). The core side takes the flag in the copy cycle
+and applies the clear at the next core_clk edge, C, two to five core_clk
+cycles after the write's data phase ends. A loss below means an overflow
+detected, or a traced bundle held back by the overflow wait. The outcome at C
+is listed below.
+
+====================================================  =======================================
+Condition at C                                        ``OVERFLOWED`` after C
+====================================================  =======================================
+A loss at C                                           1, the new loss wins
+A loss at one of the 7 core_clk edges before C        unchanged, the clear is refused
+Otherwise                                             0
+====================================================  =======================================
+
+The refusal window is longer than the crossing from the write to C, so a
+loss in any cycle of the crossing keeps the bit set and a new overflow is
+never lost. A clear during an overflow that is still in progress, with the
+FIFO full behind a stalled ATB or during ``atb_rst_n``, is refused while
+traced bundles are being held back, and the next bundle held back sets the
+bit again if it was applied. While trace is disabled no bundle is held back,
+so a clear after an ATB reset at power-on is applied, although the overflow
+restart stays pending until trace is enabled. A refused clear is not
+retried. Software reads STATUS after the copy and writes the clear again if
+it still needs one.
+
+Reads return the hclk copy of the bit through a two-stage ``te_sync``, as
+before. Reads before ``COPY_BUSY`` reads 0 again return the value from before
+the clear or 1. The read that first returns ``COPY_BUSY`` at 0, and every
+later read, return the outcome at C unless a later loss has reached hclk.
+The port behaviour document, section 7.3, gives these rules at the ports.
+
+``core_rst_n`` clears ``OVERFLOWED`` as in release 1.0 and takes priority
+over a clear. ``ahb_rst_n`` clears the slave's clear flag and both ends of
+the copy handshake. A clear whose write completed at an hclk edge that
+sampled ``ahb_rst_n`` high is decided at C, within 3.2 ns, before the next
+hclk edge can sample the reset, so that reset never drops it. A write whose
+data phase meets the reset is abandoned and requests no clear.
+``core_rst_n`` and ``ahb_rst_n`` together leave the bit at 0. An
+``atb_rst_n`` that ends after ``core_rst_n`` sets it again (port behaviour
+document, section 8.4).
 
 10 Pipeline and latency
 =======================
@@ -691,6 +759,8 @@ From                   To                     Crossing
 hclk                   core_clk               copy request toggle, ``te_sync``
 hclk                   core_clk               registers into shadows, qualified by the
                                               synchronized request
+hclk                   core_clk               overflow clear flag into its core_clk
+                                              register, qualified by the same request
 port ``ahb_rst_n``     core_clk               ``shadow_rst_n``, ``te_sync``
 port ``atb_rst_n``     core_clk               reset state for the alignment of section
                                               2.2, ``te_sync``
@@ -701,8 +771,9 @@ core_clk               hclk                   ``STATUS.ERROR`` and ``STATUS.OVER
 
 The hclk registers do not change from the request toggle until the
 acknowledge returns, and the core side samples them at least two core_clk
-edges after the toggle. The paths into the first synchronizer stages and
-into the shadows are constrained by a data-path maximum delay of one
+edges after the toggle. The paths into the first synchronizer stages,
+into the shadows and into the core_clk register of the overflow clear flag
+are constrained by a data-path maximum delay of one
 core_clk period (625 ps) instead of a false path, and hold is not checked
 between the unrelated edges. This bound keeps the qualified data settled one
 cycle before the copy and keeps each synchronizer input short. A reset port
