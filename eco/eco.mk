@@ -1,0 +1,89 @@
+# ============================================================================
+# eco.mk : Release 1.1 sources, ECO stage and sign-off
+# ============================================================================
+
+.PHONY: eco_src eco_synth eco_layout eco_frozen eco_equiv eco_signoff
+
+ECO_BUILD   ?= build/$(DESIGN)_eco
+ECO_SRC      = $(ECO_BUILD)/src
+ECO_PATCHES  = $(sort $(wildcard eco/patches/*.patch))
+ECO_DESIGN   = $(ECO_SRC)/design.json
+ECO_RTL_LIST = $(ECO_SRC)/rtl/files.f
+
+eco_src: $(ECO_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Patched copy of the released sources
+# ----------------------------------------------------------------------------
+# The released rtl/, tb/ and model/ stay untouched. The copy takes the patch
+# series in order, and its file lists and design description point into the
+# copy, relative to the project's root.
+ECO_SOURCES = design.json $(shell find rtl tb model -type f | sort) $(ECO_PATCHES) eco/eco.mk
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call content_stamp,$(ECO_SOURCES),$(ECO_SRC))
+
+$(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -N --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed -i -e 's%^\(rtl\|tb\|model\)/%$(ECO_SRC)/\1/%' $(ECO_SRC)/rtl/files.f $(ECO_SRC)/tb/files.f
+	sed -e 's%"\(rtl\|tb\|model\)/%"$(ECO_SRC)/\1/%g' design.json > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the copy
+# ----------------------------------------------------------------------------
+-include tools/eco.mk
+
+eco_synth: $(ECO_SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Patch of the routed block
+# ----------------------------------------------------------------------------
+# The difference of the two netlists, as cells to add and pins to reconnect
+# on the released layout, with a report of the changed endpoints
+ECO_EDITS     = $(ECO_BUILD)/eco_edits.tcl
+ECO_DIFF      = $(ECO_BUILD)/eco_diff.txt
+ECO_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_DIFF_LIBS = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+                    $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+                $(ECO_LIB_DIR)/fakeregfile_128x64.lib
+
+$(ECO_EDITS) $(ECO_DIFF) &: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(BUILD)/6_final.def eco/netlist_diff.py
+	python3 eco/netlist_diff.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	    --layout-def $(BUILD)/6_final.def $(addprefix --lib ,$(ECO_DIFF_LIBS)) \
+	    --tcl $(ECO_EDITS) --report $(ECO_DIFF)
+
+# The patched block with its GDS, netlist, parasitics and scan chains
+ECO_LAYOUT_ODB    = $(ECO_BUILD)/6_final.odb
+ECO_LAYOUT_FILES  = $(addprefix $(ECO_BUILD)/6_final,.def .gds .v .lef .sdc _shift.sdc _slow.spef _fast.spef) \
+             $(ECO_BUILD)/scan_chains.tsv $(ECO_BUILD)/scan_order.tsv $(ECO_BUILD)/eco_changes.txt
+ECO_LAYOUT_INPUTS = $(ECO_EDITS) $(SDC) $(FLOW_COMMON) flow/merge_gds.py eco/functional_eco.tcl
+
+eco_layout: $(ECO_LAYOUT_ODB) $(ECO_BUILD)/3_place.odb
+
+$(ECO_BUILD)/layout.sha256: $(ECO_EDITS) FORCE
+	$(call content_stamp,$(ECO_LAYOUT_INPUTS),$(PNR_VERSION))
+
+$(ECO_LAYOUT_ODB) $(ECO_LAYOUT_FILES) &: $(ECO_BUILD)/layout.sha256 $(FINAL_ODB)
+	$(call run_stage,eco/functional_eco.tcl,$(ECO_BUILD)/eco.log,FLOW_ECO_BUILD=$(ECO_BUILD))
+	@grep -h "^ECO netlist\|^ECO fill\|^ECO routing\|^Router violations\|^Every net\|^ECO final, worst" $(ECO_BUILD)/eco.log
+
+# The ECO keeps the released placement, so the floorplan check of the
+# placed database reads the released one
+$(ECO_BUILD)/3_place.odb: $(PLACE_ODB)
+	ln -sfn $$(realpath --relative-to=$(@D) $(PLACE_ODB)) $@
+
+# ----------------------------------------------------------------------------
+# Frozen table
+# ----------------------------------------------------------------------------
+# Written from the ECO's list of changes; the sign-off compares the committed
+# copy in signoff/ with this one
+ECO_FROZEN = $(ECO_BUILD)/frozen.toml
+
+eco_frozen: $(ECO_FROZEN)
+
+$(ECO_FROZEN): $(ECO_BUILD)/eco_changes.txt eco/frozen_table.py
+	python3 eco/frozen_table.py --changes $< --start '$$build/6_final.def' --output $@
