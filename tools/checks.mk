@@ -32,14 +32,15 @@ endef
 # or clk_phase is unknown once its reset has acted. The resets run releases
 # each reset alone in mid-traffic, so every check is met more than once.
 XCHECK_RTL_LIST ?= $(RTL_LIST)
+XCHECK_TB_LIST  ?= tb/files.f
 XCHECK_TEST     ?= resets
 XCHECK_SEED     ?= 1
 XCHECK_LOG       = $(CHECKS_DIR)/xcheck.log
 
 xcheck:
-	$(call check_inputs,xcheck,$(XCHECK_RTL_LIST) tb/files.f $(ICG_MODEL))
+	$(call check_inputs,xcheck,$(XCHECK_RTL_LIST) $(XCHECK_TB_LIST) $(ICG_MODEL))
 	@echo "xcheck: +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) on $(XCHECK_RTL_LIST), log $(XCHECK_LOG)"
-	@timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(XCHECK_RTL_LIST) -f tb/files.f $(ICG_MODEL) \
+	@timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(XCHECK_RTL_LIST) -f $(XCHECK_TB_LIST) $(ICG_MODEL) \
 	    --top joigny_te_tb --timescale 1ns/1ps --seed $(XCHECK_SEED) $(SIM_THREADS) \
 	    +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) > $(XCHECK_LOG) 2>&1; \
 	status=$$?; \

@@ -38,10 +38,8 @@ $(ECO_EQUIV_REFERENCE): $(ECO_EQUIV_DIR)/reference/inputs.sha256
 $(ECO_EQUIV_DIR)/final/inputs.sha256: $(ECO_EQUIV_REFERENCE) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_FINAL) FORCE
 	$(call content_stamp,$(ECO_EQUIV_REFERENCE) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_FINAL) $(EQUIV_SCRIPTS) tools/eco.mk,$(EQUIV_SETTINGS))
 
-$(ECO_EQUIV_DIR)/final/pass: EQUIV_REFERENCE = $(ECO_EQUIV_REFERENCE)
-$(ECO_EQUIV_DIR)/final/pass: SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(ECO_EQUIV_DIR)/final/pass: $(ECO_EQUIV_DIR)/final/inputs.sha256
-	$(call equiv_run,$(ECO_EQUIV_FINAL))
+	$(call equiv_run,$(ECO_EQUIV_FINAL),$(ECO_EQUIV_REFERENCE),$(ECO_SYNTH_DIR)/stages)
 
 eco_equiv: $(ECO_EQUIV_DIR)/final/pass
 	@echo "eco_equiv: proved $$(head -1 $< | cut -d' ' -f1), $$(grep -h '^wall' $<)"

@@ -47,16 +47,18 @@ $(EQUIV_REFERENCE): $(EQUIV_DIR)/reference/inputs.sha256
 # ----------------------------------------------------------------------------
 # Proof of one netlist
 # ----------------------------------------------------------------------------
-# $(call equiv_run,NETLIST) proves NETLIST in the folder of the target. The
-# checker refuses a path through a symbolic link and inputs in its own
-# folder, so the inputs are copied to in/ and it runs in the resolved path.
+# $(call equiv_run,NETLIST[,REFERENCE,STAGES]) proves NETLIST in the folder of
+# the target against an RTL reference, with the stages of a synthesis as
+# hints, by default those of the released sources. The checker refuses a path
+# through a symbolic link and inputs in its own folder, so the inputs are
+# copied to in/ and it runs in the resolved path.
 # Only exit 0 is a proof: 1 is a difference, 2 no answer within the budget.
 define equiv_run
 	rm -rf $(@D)/in $(@D)/job.yaml $(@D)/report.json $(@D)/eqcheck.log $(@D)/run.log
 	mkdir -p $(@D)/in
 
-	cp $(EQUIV_REFERENCE) $(EQUIV_REFERENCE).boxes $(@D)/in/
-	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	cp $(or $(2),$(EQUIV_REFERENCE)) $(or $(2),$(EQUIV_REFERENCE)).boxes $(@D)/in/
+	cp -r $(or $(3),$(SYNTH_DIR)/stages) $(@D)/in/stages
 	python3 tools/equiv/remove_port.py $(1) $(@D)/in/netlist.v scan_out
 
 	{ sed -e 's/@DESIGN@/$(DESIGN)/' tools/equiv/job.yaml; \
