@@ -51,13 +51,23 @@ clean:
 # ----------------------------------------------------------------------------
 # Integration
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff
+.PHONY: ci signoff signoff_release_1_0
 ci:
 	bash scripts/ci.sh
 
-# Every stage from a clean build folder, the whole sign-off run and the own
-# checks; outside CI
+# Release 1.1: every stage of the released layout and the ECO from a clean
+# build folder, the whole sign-off run on the ECO configuration, and the
+# equivalence proof and own checks of the ECO layout; outside CI
 signoff:
+	rm -rf $(BUILD) $(ECO_BUILD) build/equiv build/checks
+	$(MAKE) final eco_layout eco_frozen THREADS=$(THREADS)
+	md5sum -c runs/release_1_0.md5
+	md5sum $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.def
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/$(DESIGN)_eco
+	$(MAKE) eco_equiv eco_own_checks THREADS=$(THREADS)
+
+# Release 1.0 alone, as it was signed off
+signoff_release_1_0:
 	rm -rf $(BUILD) build/equiv build/checks
 	$(MAKE) final THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)

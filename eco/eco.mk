@@ -2,7 +2,7 @@
 # eco.mk : Release 1.1 sources, ECO stage and sign-off
 # ============================================================================
 
-.PHONY: eco_src eco_synth eco_layout eco_frozen eco_equiv eco_signoff
+.PHONY: eco_src eco_synth eco_layout eco_frozen eco_equiv eco_own_checks
 
 ECO_BUILD   ?= build/$(DESIGN)_eco
 ECO_SRC      = $(ECO_BUILD)/src
@@ -87,3 +87,13 @@ eco_frozen: $(ECO_FROZEN)
 
 $(ECO_FROZEN): $(ECO_BUILD)/eco_changes.txt eco/frozen_table.py
 	python3 eco/frozen_table.py --changes $< --start '$$build/6_final.def' --output $@
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO layout
+# ----------------------------------------------------------------------------
+# The checks of the released layout, pointed at the ECO build and the patched
+# bench; the register file LEF and the placed database are the released ones
+eco_own_checks: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory own_checks BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) \
+	    CHECKS_DIR=build/checks/eco XCHECK_RTL_LIST=$(ECO_RTL_LIST) \
+	    XCHECK_TB_LIST=$(ECO_SRC)/tb/files.f THREADS=$(THREADS)

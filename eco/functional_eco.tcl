@@ -23,7 +23,7 @@ set db    [ord::get_db]
 # Netlist edits
 #==============================================================================
 set new_insts     {}
-set edit_pins     {}
+set repair_insts  {}
 set new_flops     {}
 set touched_nets  {}
 set endpoints     {}
@@ -36,6 +36,23 @@ proc touch {net} {
   }
 }
 
+# Bus indices in register names are escaped in the database, as the
+# released flip-flops have them
+proc db_name {name} {
+  if {[string first "\\" $name] < 0} {
+    return [string map {[ \\[ ] \\]} $name]
+  }
+  return $name
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [db_name $name]]
+  }
+  return $inst
+}
+
 # New cells keep the patched netlist's names. Flip-flops become their scan
 # twins at once, as the flow's swap does after the floorplan.
 proc eco_cell {name master_name} {
@@ -46,10 +63,10 @@ proc eco_cell {name master_name} {
   if {$master eq "NULL"} {
     flow_fail "no master $master_name for $name"
   }
-  if {[$::block findInst $name] ne "NULL"} {
+  if {[find_inst $name] ne "NULL"} {
     flow_fail "$name is already in the released block"
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master [db_name $name]]
   lappend ::new_insts $inst
   if {[string match SDFH* $master_name]} {
     lappend ::new_flops $inst
@@ -67,7 +84,7 @@ proc port_net {name} {
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return [output_net $inst Y]
     }
   }
@@ -78,7 +95,7 @@ proc reference_net {kind args} {
   switch $kind {
     pin {
       lassign $args name pin
-      set inst [$::block findInst $name]
+      set inst [find_inst $name]
       if {$inst eq "NULL"} {
         flow_fail "released cell $name is not in the block"
       }
@@ -86,7 +103,7 @@ proc reference_net {kind args} {
     }
     new {
       lassign $args name pin
-      set inst [$::block findInst $name]
+      set inst [find_inst $name]
       set iterm [$inst findITerm $pin]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
@@ -122,7 +139,7 @@ proc disconnect_pin {iterm} {
 }
 
 proc eco_input {name pin args} {
-  set inst [$::block findInst $name]
+  set inst [find_inst $name]
   set net [reference_net {*}$args]
   connect_pin [$inst findITerm $pin] $net
   touch $net
@@ -133,7 +150,7 @@ proc eco_input {name pin args} {
 proc endpoint_iterm {target} {
   lassign $target kind name pin
   if {$kind eq "cell"} {
-    set inst [$::block findInst $name]
+    set inst [find_inst $name]
     if {$inst eq "NULL"} {
       flow_fail "endpoint $name is not in the block"
     }
@@ -141,7 +158,7 @@ proc endpoint_iterm {target} {
   }
   set net [[$::block findBTerm $name] getNet]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       return [[$iterm getInst] findITerm A]
     }
   }
@@ -166,7 +183,7 @@ proc eco_endpoint {target args} {
 
 proc eco_patch {name target args} {
   set iterm [endpoint_iterm $target]
-  set inst [$::block findInst $name]
+  set inst [find_inst $name]
   connect_pin [$inst findITerm A] [$iterm getNet]
   connect_pin [$inst findITerm B] [reference_net {*}$args]
   touch [$iterm getNet]
@@ -289,6 +306,107 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# Each cell stands at its target first, so that the clock and scan hookup
+# and the repair see its wires
+foreach inst $new_insts {
+  set name [$inst getName]
+  if {![dict exists $targets $name]} {
+    flow_fail "no place found for $name"
+  }
+  lassign [dict get $targets $name] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+#==============================================================================
+# Clock and scan of the new flip-flops
+#==============================================================================
+
+# A new flip-flop takes the clock leaf of the nearest flip-flop on its tree
+# and is stitched into that flip-flop's chain right after it
+proc nearest_chain_flop {inst} {
+  set root [clock_root [$inst findITerm CLK]]
+  lassign [instance_center $inst] x0 y0
+  set candidates {}
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $::new_flops $other] >= 0} {
+      continue
+    }
+    lassign [instance_center $other] x y
+    lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $other]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set other [lindex $candidate 1]
+    if {[clock_root [$other findITerm CLK]] ne $root} {
+      continue
+    }
+    set next ""
+    foreach iterm [[output_net $other QN] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set next $iterm
+      }
+    }
+    if {$next ne ""} {
+      return [list $other $next]
+    }
+  }
+  flow_fail "no flip-flop on the tree of $root near [$inst getName]"
+}
+
+foreach inst $new_flops {
+  lassign [nearest_chain_flop $inst] previous next_si
+  set clock_net [[$previous findITerm CLK] getNet]
+  disconnect_pin [$inst findITerm CLK]
+  connect_pin [$inst findITerm CLK] $clock_net
+  connect_pin [$inst findITerm SE] [[$previous findITerm SE] getNet]
+  connect_pin [$inst findITerm SI] [output_net $previous QN]
+  disconnect_pin $next_si
+  connect_pin $next_si [reference_net new [$inst getName] QN]
+  touch $clock_net
+  touch [[$previous findITerm SE] getNet]
+  touch [output_net $previous QN]
+  touch [reference_net new [$inst getName] QN]
+  puts [format "  %s: clock %s and chain after %s" [$inst getName] [$clock_net getName] [$previous getName]]
+}
+
+#==============================================================================
+# Repair of the new nets
+#==============================================================================
+
+# Released cells are held, so that the repair sizes only new cells and
+# buffers only the nets that the change touched
+set released [dict create]
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] [$inst isDoNotTouch]
+  $inst setDoNotTouch 1
+}
+foreach inst $new_insts {
+  $inst setDoNotTouch 0
+}
+estimate_parasitics -placement
+repair_design
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $released $name]} {
+    $inst setDoNotTouch [dict get $released $name]
+  } elseif {[lsearch -exact $new_insts $inst] < 0} {
+    lappend new_insts $inst
+    lappend repair_insts $name
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+puts "ECO repair: [llength $repair_insts] buffers added"
+
+#==============================================================================
+# Legal places
+#==============================================================================
+
 # Fillers by row, in order along it
 set rows [dict create]
 foreach row [$block getRows] {
@@ -400,10 +518,8 @@ proc row_orient {y} {
 
 foreach inst $new_insts {
   set name [$inst getName]
-  if {![dict exists $targets $name]} {
-    flow_fail "no place found for $name"
-  }
-  lassign [dict get $targets $name] x_target y_target
+  lassign [instance_center $inst] x_target y_target
+  set y_target [expr {$y_target - [[$inst getMaster] getHeight] / 2}]
   set width [[$inst getMaster] getWidth]
   set slot [filler_slot $width $x_target $y_target]
   if {$slot eq ""} {
@@ -419,60 +535,6 @@ foreach inst $new_insts {
           [microns [expr {abs($x + $width / 2 - $x_target) + abs($y - $y_target)}]]]
 }
 puts "ECO fill: [llength $removed_fillers] fillers taken out, [llength $added_fillers] added in the gaps"
-
-#==============================================================================
-# Clock and scan of the new flip-flops
-#==============================================================================
-
-# A new flip-flop takes the clock leaf of the nearest flip-flop on its tree
-# and is stitched into that flip-flop's chain right after it
-proc nearest_chain_flop {inst} {
-  set root [clock_root [$inst findITerm CLK]]
-  lassign [instance_center $inst] x0 y0
-  set candidates {}
-  foreach other [$::block getInsts] {
-    if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} {
-      continue
-    }
-    if {[lsearch -exact $::new_flops $other] >= 0} {
-      continue
-    }
-    lassign [instance_center $other] x y
-    lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $other]
-  }
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    set other [lindex $candidate 1]
-    if {[clock_root [$other findITerm CLK]] ne $root} {
-      continue
-    }
-    set next ""
-    foreach iterm [[output_net $other QN] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        set next $iterm
-      }
-    }
-    if {$next ne ""} {
-      return [list $other $next]
-    }
-  }
-  flow_fail "no flip-flop on the tree of $root near [$inst getName]"
-}
-
-foreach inst $new_flops {
-  lassign [nearest_chain_flop $inst] previous next_si
-  set clock_net [[$previous findITerm CLK] getNet]
-  disconnect_pin [$inst findITerm CLK]
-  connect_pin [$inst findITerm CLK] $clock_net
-  connect_pin [$inst findITerm SE] [[$previous findITerm SE] getNet]
-  connect_pin [$inst findITerm SI] [output_net $previous QN]
-  disconnect_pin $next_si
-  connect_pin $next_si [reference_net new [$inst getName] QN]
-  touch $clock_net
-  touch [[$previous findITerm SE] getNet]
-  touch [output_net $previous QN]
-  touch [reference_net new [$inst getName] QN]
-  puts [format "  %s: clock %s and chain after %s" [$inst getName] [$clock_net getName] [$previous getName]]
-}
 
 global_connect
 check_placement

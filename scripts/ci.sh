@@ -9,7 +9,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
-CONFIG=signoff/joigny_te.toml
+RELEASED=signoff/joigny_te.toml
+CONFIG=signoff/joigny_te_eco.toml
 LOGS=build/ci
 mkdir -p "$LOGS"
 
@@ -38,9 +39,9 @@ step() {
 
 # A sign-off run passes when its verdict is not FAIL or ERROR.
 signoff_step() {
-  local log=$1
-  shift
-  signoff run "$CONFIG" "$@" | tee "$log"
+  local config=$1 log=$2
+  shift 2
+  signoff run "$config" "$@" | tee "$log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log"
 }
@@ -49,25 +50,36 @@ signoff_step() {
 # Steps
 # ----------------------------------------------------------------------------
 step tools       make --no-print-directory check_tools
-step function    signoff_step "$LOGS/function.verdict" --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
-step flow        make final THREADS="$THREADS"
 
-# The early checks read only the placed design, so they run beside the
-# equivalence proofs and the own checks. The step's line and counts are
-# taken from its own log once it ends.
-( step early signoff_step "$LOGS/early.verdict" --early build/joigny_te/3_place.def \
+# Release 1.1: the bench, coverage and mutants run on the patched copy of the
+# sources; the lock check still holds the released RTL and bench
+step sources     make --no-print-directory eco_src
+step function    signoff_step "$CONFIG" "$LOGS/function.verdict" --only lock,design,bench,coverage,mutants \
+                   -j "$THREADS" --out build/signoff/ci-function
+step flow        make final eco_layout eco_frozen THREADS="$THREADS"
+
+# The early checks read only the released placement, and the ECO's frozen
+# table only its layout, so both run beside the equivalence proof of the ECO
+# netlist and the own checks. Each line and count is taken from the step's
+# own log once it ends.
+( step early signoff_step "$RELEASED" "$LOGS/early.verdict" --early build/joigny_te/3_place.def \
     --out build/signoff/ci-early ) > "$LOGS/early.step" 2>&1 &
 early=$!
-step equivalence make equiv THREADS="$THREADS"
-step own_checks  make own_checks THREADS="$THREADS"
-wait "$early"
-cat "$LOGS/early.step"
-if grep -q "^PASS  early " "$LOGS/early.step"; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-  failures+=("early")
-fi
+( step frozen signoff_step "$CONFIG" "$LOGS/frozen.verdict" --only rebuilt,frozen \
+    --out build/signoff/ci-frozen ) > "$LOGS/frozen.step" 2>&1 &
+frozen=$!
+step equivalence make eco_equiv THREADS="$THREADS"
+step own_checks  make eco_own_checks THREADS="$THREADS"
+for background in early frozen; do
+  wait "${!background}"
+  cat "$LOGS/$background.step"
+  if grep -q "^PASS  $background " "$LOGS/$background.step"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$background")
+  fi
+done
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -9,7 +9,11 @@ OUT=${1:-build/drc_draws}
 BUILD=${BUILD:-build/joigny_te}
 PARALLEL=${PARALLEL:-2}
 JOBS=${JOBS:-2}
-CONFIG=signoff/joigny_te.toml
+CONFIG=${CONFIG:-signoff/joigny_te.toml}
+
+# The layout is named by a variable of the configuration: build for the
+# released one, eco for release 1.1
+DEFINE=${DEFINE:-build=$BUILD}
 
 # The seed "default" stands for the draw of a run without --seed
 SEEDS=${SEEDS:-"default 1 2 3 4"}
@@ -27,7 +31,7 @@ rm -f "$OUT"/summary.txt "$OUT"/windows.tsv
 run_draw() {
   local seed=$1 started=$SECONDS options=()
   [ "$seed" = default ] || options=(--seed "$seed")
-  signoff run "$CONFIG" --only drc -j "$JOBS" -D build="$BUILD" "${options[@]}" \
+  signoff run "$CONFIG" --only drc -j "$JOBS" -D "$DEFINE" "${options[@]}" \
     --out "$OUT/draw_$seed" > "$OUT/draw_$seed.log" 2>&1
   echo "$? $((SECONDS - started))" > "$OUT/draw_$seed.status"
 }
