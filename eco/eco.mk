@@ -2,7 +2,7 @@
 # eco.mk : Release 1.1 sources, ECO stage and sign-off
 # ============================================================================
 
-.PHONY: eco_src eco_synth eco_layout eco_frozen eco_equiv eco_own_checks
+.PHONY: eco_src eco_synth eco_layout eco_frozen eco_equiv eco_own_checks eco_views eco_handoff eco_handoff_reports
 
 ECO_BUILD   ?= build/$(DESIGN)_eco
 ECO_SRC      = $(ECO_BUILD)/src
@@ -97,3 +97,23 @@ eco_own_checks: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory own_checks BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) \
 	    CHECKS_DIR=build/checks/eco XCHECK_RTL_LIST=$(ECO_RTL_LIST) \
 	    XCHECK_TB_LIST=$(ECO_SRC)/tb/files.f THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 1.1
+# ----------------------------------------------------------------------------
+# Timing views of the ECO layout, one session a corner as for the released
+# one, then the hand-off folder, its checks and the two reports from the ECO
+# build; RUN names the sign-off run
+ECO_VIEWS = $(ECO_BUILD)/6_final_slow.lib $(ECO_BUILD)/6_final_fast.lib
+
+eco_views: $(ECO_VIEWS)
+
+$(ECO_BUILD)/6_final_%.lib: $(ECO_LAYOUT_ODB) $(VIEW_SDC) $(FLOW_COMMON) flow/$(DESIGN)/view.tcl
+	$(call run_stage,flow/$(DESIGN)/view.tcl,$(ECO_BUILD)/6_final_$*_view.log,\
+	    FLOW_BUILD=$(ECO_BUILD) FLOW_CORNER=$* FLOW_VIEW_SDC=$(BUILD)/views/$(DESIGN).sdc)
+
+eco_handoff: $(ECO_VIEWS)
+	$(MAKE) --no-print-directory handoff handoff_checks BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) RUN=$(RUN)
+
+eco_handoff_reports:
+	$(MAKE) --no-print-directory handoff_reports BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) LAYOUT=$(RUN)

@@ -377,22 +377,27 @@ foreach inst $new_flops {
 # Repair of the new nets
 #==============================================================================
 
-# Released cells are held, so that the repair sizes only new cells and
-# buffers only the nets that the change touched
+# Released cells are held and locked in place, so that the repair sizes only
+# new cells, buffers only the nets that the change touched and moves nothing
+# of the released block. Its buffers get legal places below.
 set released [dict create]
 foreach inst [$block getInsts] {
-  dict set released [$inst getName] [$inst isDoNotTouch]
+  dict set released [$inst getName] [list [$inst isDoNotTouch] [$inst getPlacementStatus]]
   $inst setDoNotTouch 1
+  $inst setPlacementStatus LOCKED
 }
 foreach inst $new_insts {
   $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 repair_design
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $released $name]} {
-    $inst setDoNotTouch [dict get $released $name]
+    lassign [dict get $released $name] held status
+    $inst setDoNotTouch $held
+    $inst setPlacementStatus $status
   } elseif {[lsearch -exact $new_insts $inst] < 0} {
     lappend new_insts $inst
     lappend repair_insts $name
