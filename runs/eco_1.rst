@@ -1,0 +1,161 @@
+.. ==========================================================================
+.. eco_1.rst : Release 1.1 overflow-clear ECO on the routed block
+.. ==========================================================================
+
+=====================================================
+ECO 1: STATUS.OVERFLOWED clear on the release 1.0 block
+=====================================================
+
+1 What ran
+==========
+
+Release 1.1 makes ``STATUS.OVERFLOWED`` write-one-to-clear and adds
+``ID.REVISION`` (block specification, section 9.2). The released RTL,
+bench and model stay as they are. The patch series in ``eco/patches``
+(0001 for the RTL, 0003 for the bench; the model needs no change) is
+applied by make to a copy of the released sources in
+``build/joigny_te_eco/src``, which is synthesized with the released script
+and settings.
+
+The ECO stage ``make eco_layout`` starts from the release 1.0 final
+database, which make rebuilds from the unchanged flow. That database was
+rebuilt byte for byte: the GDS and DEF checksums equal those of sign-off run
+s7 (``runs/release_1_0.md5``), here and in every later build of this
+session. The stage took about four minutes at eight threads.
+
+2 Difference of the netlists
+============================
+
+Synthesis does not keep the released structure around a change: the
+patched netlist differs from the released one textually almost everywhere,
+and a structural comparison found thousands of changed register inputs,
+because the AHB ready logic was mapped anew. ``eco/netlist_diff.py``
+therefore compares functions. Every net of both netlists gets the values of
+7,168 random patterns, in seven groups of different density, with every
+register output and input port drawn from its name. An endpoint (register
+input or output port) whose values differ is changed, and a net of the
+patched netlist whose values equal those of a net that the released layout
+still holds is reused. The difference found is listed below.
+
+==================================  ==================================================
+Endpoint                            Change
+==================================  ==================================================
+``u_packetizer.overflowed``, D      new next state (clear, refusal window, held-back
+                                    bundles)
+``u_packetizer.loss_age[2:0]``      three new registers
+``u_shadow.overflow_clear_q``       new register, clear taken with the copy
+``u_regs.overflow_clear_q``         new register, clear flag of the slave
+``ahb_rdata[8]``                    ID read adds bit 8 (``REVISION`` = 1)
+==================================  ==================================================
+
+The cones of these endpoints down to reused nets need 136 new cells: 5
+flip-flops and 131 gates, of which about 100 rebuild the read multiplexer of
+``ahb_rdata[8]``, whose patched structure shares no intermediate net with
+the released one. A single OR gate of the old bit and an ID select would
+serve, but no net of either netlist gives the ID select alone, and the
+search for it (section 7) stays open. 51 released cells are used only by
+the changed endpoints. The bounds of the frozen figures were set from these
+counts before the ECO was run (``eco_diff.txt`` of the ECO build), as listed
+below.
+
+==============  =====  ==========================================================
+Figure          Bound  Basis
+==============  =====  ==========================================================
+cells_added     408    three for each new cell (the cell and two gap fillers)
+cells_removed   782    twice the 51 released cone cells, five fillers a new cell
+cells_resized   0      the ECO sizes no released cell
+cells_moved     0      the ECO moves no released cell
+nets_rerouted   870    pins of new and removed cells, four for each new flip-flop,
+                       two for each changed endpoint
+==============  =====  ==========================================================
+
+3 The patch
+===========
+
+``eco/functional_eco.tcl`` reads the released ``6_final.odb`` and the
+generated edit list, and then:
+
+1. creates the new cells under the patched netlist's names (registers
+   keep theirs, gates take the prefix ``eco``), with the flip-flops as their
+   scan twins, and reconnects the changed endpoints;
+2. removes the 39 released cells that only the replaced cones used;
+3. puts each new cell at the mean of the pins that it connects to, hooks
+   each new flip-flop to the clock leaf of the nearest flip-flop of its tree
+   and stitches it into that flip-flop's chain right after it;
+4. repairs slew and load on the new nets with every released cell held
+   (dont_touch) and locked in place, which added 39 buffers;
+5. places every new cell and buffer in the nearest run of fillers wide
+   enough within 5 um, taking out only the fillers under it and filling the
+   rest of their width again (719 fillers out, 101 in);
+6. destroys the wires of the 361 nets that it touched and routes them again
+   by incremental global routing and detailed routing, and writes the
+   database, DEF, GDS, netlist, SPEF, SDC and chain files of release 1.1.
+
+The new flip-flops and their places in the chains are listed below.
+
+===================================  ========  =========================================
+Register                             Clock     Chain position
+===================================  ========  =========================================
+``u_packetizer.loss_age[0]``         core_clk  after ``u_filter.bundle_c7[117]``
+``u_packetizer.loss_age[1]``         core_clk  after ``u_packetizer.reference[24]``
+``u_packetizer.loss_age[2]``         core_clk  after ``u_packetizer.reference[29]``
+``u_shadow.overflow_clear_q``        core_clk  after ``u_shadow.config_q[1104]``
+``u_regs.overflow_clear_q``          hclk      after ``u_regs.registers_q[479]``
+===================================  ========  =========================================
+
+The chains are then 1802, 1802, 1806, 1802 and 1803 flip-flops on core_clk,
+337 on enc_clk, 453 on atb_clk and 2140 on hclk.
+
+4 Finding and fix
+=================
+
+The first ECO runs routed clean, but the layout part of the sign-off found
+three faults, each fixed in the script:
+
+* 13 nets had partial parasitics. The new registers had been created with
+  bus brackets unescaped, so the netlist written from the layout named them
+  as bus bits and the SPEF did not match. Registers are now created with the
+  escaped names of the released flip-flops.
+* Eight pins exceeded the 320 ps slew limit, on weak new gates that drive
+  long nets across the block, and ``ahb_wdata[1]`` met logic without a port
+  buffer, because that port's buffer is a hold cell, which the script did
+  not recognize. The repair of step 4 and a port buffer test that takes
+  either kind fixed both.
+* The repair first moved 39 released cells and a clock leaf buffer while
+  legalizing its buffers, which the frozen placement and clock tree checks
+  failed. Released cells are now locked in place around the repair.
+
+5 Results
+=========
+
+Timing before and after the ECO at the slow corner, from the script's own
+extraction, is listed below for the touched endpoints.
+
+==========================================  ==================  ==================
+Endpoint                                    Released (setup /   ECO (setup /
+                                            hold, ps)           hold, ps)
+==========================================  ==================  ==================
+``u_packetizer.overflowed``, D              298.9 / 34.3        77.2 / 68.9
+``ahb_rdata[8]`` port buffer input          1031.6 / 80.0       838.3 / 78.7
+``u_packetizer.loss_age[0..2]``, D          new                 107.4 / 56.6 worst
+``u_shadow.overflow_clear_q``, D            new                 149.0 / 60.2
+``u_regs.overflow_clear_q``, D              new                 1936.9 / 16.1
+Whole block, core_clk                       20.5 / 34.5         20.4 / 34.5
+==========================================  ==================  ==================
+
+The sign-off command's layout checks on the ECO layout (run eco-2, all
+layout and timing checks of the configuration but the function group and
+DRC) passed, with the figures below.
+
+=========================================  ===================  ==================
+Figure                                     Release 1.0 (s7)     Release 1.1 (eco-2)
+=========================================  ===================  ==================
+Setup slack, worst of all modes and        +23.6 ps             +23.5 ps
+corners
+Hold slack, worst                          +11.9 ps             +11.8 ps
+Power on the workload                      86.1 mW              86.14 mW
+Static drop VDD / VSS                      0.52% / 0.47%        0.52% / 0.47%
+Excepted endpoints, exceptions             12,796, 14           12,802, 14
+Frozen pins, pin order, outline,           start                0 changes each
+placement, clock tree
+=========================================  ===================  ==================
