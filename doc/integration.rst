@@ -23,6 +23,11 @@ The GDS and DEF of s7 are byte-identical to those of layout run r8, so the
 hand-off folder, its checks and the crossing skew and exception reports
 made on r8 describe s7 as well.
 
+Release 1.1 changes the function of ``STATUS.OVERFLOWED`` and adds
+``ID.REVISION`` by an ECO on this layout. Section 10 gives what that changes
+for the cluster; outline, pins, supply and clock trees stay as described
+here.
+
 The RTL is the frozen RTL with one later change in ``te_sync_sched``, after
 which the periodic sync is switched on by the registered period (Joigny-TE
 RTL freeze, section 1). Sign-off counts 73,897 cells in the synthesized
@@ -556,3 +561,41 @@ The items below are open at s7.
   not searched for crossings.
 * The block has not been timed inside a cluster. The ``atb_clk`` setting of
   section 5.3 was tried only in the timing view check.
+
+10 Release 1.1
+==============
+
+Release 1.1 makes ``STATUS.OVERFLOWED`` write-one-to-clear and adds
+``ID.REVISION``, which reads 1 (Joigny-TE block specification, sections 9
+and 9.2). It was made as an ECO on the routed release 1.0 block, and the
+sign-off command's frozen checks found no change of pins, pin order,
+outline, placement of released cells or clock tree apart from the five new
+flip-flops as sinks. The items that matter for integration are listed
+below.
+
+==============================  ==========================================================
+Item                            Release 1.1 against release 1.0
+==============================  ==========================================================
+Outline, pins, pin order        unchanged (frozen checks pass)
+Supply and grid                 unchanged; static drop @IR@
+Clock trees                     unchanged but for five new sinks on existing leaf nets,
+                                four on core_clk and one on hclk
+Port budgets and timing views   no port or constraint changed; the views are written
+                                again from the ECO layout, and ``ahb_rdata[8]`` now has
+                                its own read path for the ID register
+Worst slack of the block        setup @SETUP@, hold @HOLD@ (sign-off run @RUN@)
+Scan                            the five new flip-flops are scan flip-flops in the chain
+                                of their tree; chain lengths 1802, 1802, 1806, 1802,
+                                1803 on core_clk and 2140 on hclk
+GDS                             differs from release 1.0 in 136 of the 338 DRC windows
+Software                        ``STATUS`` bit 1 is write-one-to-clear; ``ID`` bits 11:8
+                                read 1; every STATUS write starts a shadow copy
+==============================  ==========================================================
+
+The hand-off folder of release 1.1 is made by ``make eco_handoff RUN=@RUN@``
+from the ECO build, with the same files, manifest and checks as section 1.1,
+and the two reports by ``make eco_handoff_reports RUN=@RUN@``. A cluster that
+integrated release 1.0 replaces every view, since the GDS, netlist, SPEF and
+timing models all change, while its floorplan, pin assignment and grid
+connection stay valid.
+

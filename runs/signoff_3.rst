@@ -157,8 +157,8 @@ two folders from two checkouts, are byte-identical in GDS and DEF.
 6 Integration trial
 ===================
 
-``.ci/run`` ran on a fresh clone of commit ``4712932`` with ``../shared``
-beside it and HOME pointing at an empty folder
+``.ci/run`` ran on a fresh clone of commit ``4712932``, as CI runs it,
+with HOME pointing at an empty folder
 (``env -i HOME=EMPTY PATH=/usr/local/bin:/usr/bin:/bin bash .ci/run``). It
 found every tool, rebuilt the layout of s7 byte for byte, and ended with
 6 passed and 0 failed in 27.9 minutes. The steps are listed below.
