@@ -2,7 +2,7 @@
 # eco.mk : Release 1.1 sources, ECO stage and sign-off
 # ============================================================================
 
-.PHONY: eco_src eco_synth eco_layout eco_frozen eco_equiv eco_own_checks eco_views eco_handoff eco_handoff_reports
+.PHONY: eco_src eco_synth eco_layout eco_frozen eco_equiv eco_own_checks eco_views eco_handoff eco_handoff_reports eco_picture
 
 ECO_BUILD   ?= build/$(DESIGN)_eco
 ECO_SRC      = $(ECO_BUILD)/src
@@ -117,3 +117,9 @@ eco_handoff: $(ECO_VIEWS)
 
 eco_handoff_reports:
 	$(MAKE) --no-print-directory handoff_reports BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) LAYOUT=$(RUN)
+
+# Picture of the release 1.1 layout for the README
+eco_picture: $(ECO_BUILD)/6_final.def flow/draw.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=runs/$(DESIGN)_layout.png \
+	    FLOW_IMAGE_WIDTH=640 FLOW_IMAGE_SIGNALS=false $(OPENROAD) -no_init -exit flow/draw.tcl \
+	    > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
