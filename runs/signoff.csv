@@ -15,3 +15,18 @@ joigny_te,setup_slack_ns,0.025564
 joigny_te,synth_cells,73842
 joigny_te,timed_endpoints,79124
 joigny_te,wire_length_um,871821
+joigny_te-eco,bench_atb_bytes_per_cycle,16
+joigny_te-eco,bench_retire_to_fifo_max_cycles,17
+joigny_te-eco,bench_retired_per_core_cycle,8
+joigny_te-eco,cell_area_um2,11921.7
+joigny_te-eco,core_area_um2,32895.5
+joigny_te-eco,die_area_um2,33732.4
+joigny_te-eco,excepted_endpoints,12802
+joigny_te-eco,exceptions,14
+joigny_te-eco,hold_slack_ns,0.011799
+joigny_te-eco,max_delays_ns,23.875
+joigny_te-eco,period_ns,0.625
+joigny_te-eco,power_mw,86.14
+joigny_te-eco,setup_slack_ns,0.023483
+joigny_te-eco,synth_cells,74142
+joigny_te-eco,wire_length_um,879753
