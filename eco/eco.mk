@@ -2,7 +2,7 @@
 # eco.mk : Release 1.1 sources, ECO stage and sign-off
 # ============================================================================
 
-.PHONY: eco_src eco_synth eco_layout eco_frozen eco_equiv eco_own_checks eco_views eco_handoff eco_handoff_reports eco_picture
+.PHONY: eco_src eco_synth eco_layout eco_frozen eco_equiv eco_own_checks eco_views eco_handoff eco_handoff_reports eco_picture eco_check_floorplan
 
 ECO_BUILD   ?= build/$(DESIGN)_eco
 ECO_SRC      = $(ECO_BUILD)/src
@@ -62,7 +62,12 @@ ECO_LAYOUT_FILES  = $(addprefix $(ECO_BUILD)/6_final,.def .gds .v .lef .sdc _shi
              $(ECO_BUILD)/scan_chains.tsv $(ECO_BUILD)/scan_order.tsv $(ECO_BUILD)/eco_changes.txt
 ECO_LAYOUT_INPUTS = $(ECO_EDITS) $(SDC) $(FLOW_COMMON) flow/merge_gds.py eco/functional_eco.tcl
 
-eco_layout: $(ECO_LAYOUT_ODB) $(ECO_BUILD)/3_place.odb
+eco_layout: $(ECO_LAYOUT_ODB)
+
+# The own checks run make again with BUILD set to the ECO build, where the
+# released flow's rules already name these files; the ECO rules stand only
+# in the outer run
+ifneq ($(BUILD),$(ECO_BUILD))
 
 $(ECO_BUILD)/layout.sha256: $(ECO_EDITS) FORCE
 	$(call content_stamp,$(ECO_LAYOUT_INPUTS),$(PNR_VERSION))
@@ -70,11 +75,7 @@ $(ECO_BUILD)/layout.sha256: $(ECO_EDITS) FORCE
 $(ECO_LAYOUT_ODB) $(ECO_LAYOUT_FILES) &: $(ECO_BUILD)/layout.sha256 $(FINAL_ODB)
 	$(call run_stage,eco/functional_eco.tcl,$(ECO_BUILD)/eco.log,FLOW_ECO_BUILD=$(ECO_BUILD))
 	@grep -h "^ECO netlist\|^ECO fill\|^ECO routing\|^Router violations\|^Every net\|^ECO final, worst" $(ECO_BUILD)/eco.log
-
-# The ECO keeps the released placement, so the floorplan check of the
-# placed database reads the released one
-$(ECO_BUILD)/3_place.odb: $(PLACE_ODB)
-	ln -sfn $$(realpath --relative-to=$(@D) $(PLACE_ODB)) $@
+endif
 
 # ----------------------------------------------------------------------------
 # Frozen table
@@ -92,11 +93,18 @@ $(ECO_FROZEN): $(ECO_BUILD)/eco_changes.txt eco/frozen_table.py
 # Own checks on the ECO layout
 # ----------------------------------------------------------------------------
 # The checks of the released layout, pointed at the ECO build and the patched
-# bench; the register file LEF and the placed database are the released ones
+# bench, with the released register file LEF. The ECO keeps the released
+# placement, whose own check stands at release 1.0, so the floorplan and scan
+# rules are checked on the ECO's routed database alone.
+ECO_OWN_CHECKS = xcheck scan_check vt_check eco_check_floorplan clock_report crossing_skew
+
 eco_own_checks: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory own_checks BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) \
 	    CHECKS_DIR=build/checks/eco XCHECK_RTL_LIST=$(ECO_RTL_LIST) \
-	    XCHECK_TB_LIST=$(ECO_SRC)/tb/files.f THREADS=$(THREADS)
+	    XCHECK_TB_LIST=$(ECO_SRC)/tb/files.f OWN_CHECKS="$(ECO_OWN_CHECKS)" THREADS=$(THREADS)
+
+eco_check_floorplan:
+	$(FLOW_ENV) FLOW_CHECK_DB=$(BUILD)/6_final.odb $(PNR) -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Hand-off of release 1.1
@@ -108,9 +116,11 @@ ECO_VIEWS = $(ECO_BUILD)/6_final_slow.lib $(ECO_BUILD)/6_final_fast.lib
 
 eco_views: $(ECO_VIEWS)
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/6_final_%.lib: $(ECO_LAYOUT_ODB) $(VIEW_SDC) $(FLOW_COMMON) flow/$(DESIGN)/view.tcl
 	$(call run_stage,flow/$(DESIGN)/view.tcl,$(ECO_BUILD)/6_final_$*_view.log,\
 	    FLOW_BUILD=$(ECO_BUILD) FLOW_CORNER=$* FLOW_VIEW_SDC=$(BUILD)/views/$(DESIGN).sdc)
+endif
 
 eco_handoff: $(ECO_VIEWS)
 	$(MAKE) --no-print-directory handoff handoff_checks BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) RUN=$(RUN)

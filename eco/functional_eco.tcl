@@ -324,7 +324,41 @@ foreach inst $new_insts {
 #==============================================================================
 
 # A new flip-flop takes the clock leaf of the nearest flip-flop on its tree
-# and is stitched into that flip-flop's chain right after it
+# and is stitched into that flip-flop's chain right after it. Only the
+# shortest chains of the tree are taken, so the chains of one tree stay
+# within one flip-flop of each other.
+set chain_of [dict create]
+set chain_length [dict create]
+set chain_root [dict create]
+for {set chain 0} {$chain <= $hclk_chain} {incr chain} {
+  lassign [trace_chain $chain] kind flops
+  if {$kind eq "error"} {
+    flow_fail "released chain $chain: $flops"
+  }
+  dict set chain_length $chain [llength $flops]
+  dict set chain_root $chain [clock_root [[lindex $flops 0] findITerm CLK]]
+  foreach flop $flops {
+    dict set chain_of [$flop getName] $chain
+  }
+}
+
+proc shortest_chains {root} {
+  set shortest ""
+  set chains {}
+  dict for {chain length} $::chain_length {
+    if {[dict get $::chain_root $chain] ne $root} {
+      continue
+    }
+    if {$shortest eq "" || $length < $shortest} {
+      set shortest $length
+      set chains [list $chain]
+    } elseif {$length == $shortest} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
 proc nearest_chain_flop {inst} {
   set root [clock_root [$inst findITerm CLK]]
   lassign [instance_center $inst] x0 y0
@@ -339,9 +373,11 @@ proc nearest_chain_flop {inst} {
     lassign [instance_center $other] x y
     lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $other]
   }
+  set chains [shortest_chains $root]
   foreach candidate [lsort -integer -index 0 $candidates] {
     set other [lindex $candidate 1]
-    if {[clock_root [$other findITerm CLK]] ne $root} {
+    set name [$other getName]
+    if {![dict exists $::chain_of $name] || [dict get $::chain_of $name] ni $chains} {
       continue
     }
     set next ""
@@ -359,6 +395,9 @@ proc nearest_chain_flop {inst} {
 
 foreach inst $new_flops {
   lassign [nearest_chain_flop $inst] previous next_si
+  set chain [dict get $chain_of [$previous getName]]
+  dict incr chain_length $chain
+  dict set chain_of [$inst getName] $chain
   set clock_net [[$previous findITerm CLK] getNet]
   disconnect_pin [$inst findITerm CLK]
   connect_pin [$inst findITerm CLK] $clock_net
@@ -370,7 +409,7 @@ foreach inst $new_flops {
   touch [[$previous findITerm SE] getNet]
   touch [output_net $previous QN]
   touch [reference_net new [$inst getName] QN]
-  puts [format "  %s: clock %s and chain after %s" [$inst getName] [$clock_net getName] [$previous getName]]
+  puts [format "  %s: clock %s, chain %d after %s" [$inst getName] [$clock_net getName] $chain [$previous getName]]
 }
 
 #==============================================================================
