@@ -81,13 +81,14 @@ generated edit list, and then:
 2. removes the 39 released cells that only the replaced cones used;
 3. puts each new cell at the mean of the pins that it connects to, hooks
    each new flip-flop to the clock leaf of the nearest flip-flop of its tree
-   and stitches it into that flip-flop's chain right after it;
+   and stitches it into a chain of that tree right after the nearest
+   flip-flop of the shortest chains;
 4. repairs slew and load on the new nets with every released cell held
    (dont_touch) and locked in place, which added 39 buffers;
 5. places every new cell and buffer in the nearest run of fillers wide
    enough within 5 um, taking out only the fillers under it and filling the
-   rest of their width again (719 fillers out, 101 in);
-6. destroys the wires of the 361 nets that it touched and routes them again
+   rest of their width again (719 fillers out, 100 in);
+6. destroys the wires of the 365 nets that it touched and routes them again
    by incremental global routing and detailed routing, and writes the
    database, DEF, GDS, netlist, SPEF, SDC and chain files of release 1.1.
 
@@ -96,15 +97,15 @@ The new flip-flops and their places in the chains are listed below.
 ===================================  ========  =========================================
 Register                             Clock     Chain position
 ===================================  ========  =========================================
-``u_packetizer.loss_age[0]``         core_clk  after ``u_filter.bundle_c7[117]``
-``u_packetizer.loss_age[1]``         core_clk  after ``u_packetizer.reference[24]``
-``u_packetizer.loss_age[2]``         core_clk  after ``u_packetizer.reference[29]``
-``u_shadow.overflow_clear_q``        core_clk  after ``u_shadow.config_q[1104]``
-``u_regs.overflow_clear_q``          hclk      after ``u_regs.registers_q[479]``
+``u_packetizer.loss_age[0]``         core_clk  chain 2, after ``u_filter.target1_c6[61]``
+``u_packetizer.loss_age[1]``         core_clk  chain 3, after ``u_packetizer.pkt_forced_sync``
+``u_packetizer.loss_age[2]``         core_clk  chain 1, after ``u_filter.bundle_c7[85]``
+``u_shadow.overflow_clear_q``        core_clk  chain 0, after ``u_shadow.config_q[1034]``
+``u_regs.overflow_clear_q``          hclk      chain 7, after ``u_regs.registers_q[478]``
 ===================================  ========  =========================================
 
-The chains are then 1802, 1802, 1806, 1802 and 1803 flip-flops on core_clk,
-337 on enc_clk, 453 on atb_clk and 2140 on hclk.
+The chains are then 1803 flip-flops each on core_clk, 337 on enc_clk, 453
+on atb_clk and 2140 on hclk.
 
 4 Finding and fix
 =================
@@ -124,6 +125,11 @@ three faults, each fixed in the script:
 * The repair first moved 39 released cells and a clock leaf buffer while
   legalizing its buffers, which the frozen placement and clock tree checks
   failed. Released cells are now locked in place around the repair.
+* The own floorplan and scan check then failed on chain balance (1802,
+  1802, 1806, 1802 and 1803 on core_clk), because three new flip-flops had
+  joined the chain of their nearest neighbour. A new flip-flop now joins the
+  nearest flip-flop of the shortest chains of its tree. This moved the
+  layout, so the DRC draws were made again on the final one.
 
 5 Results
 =========
