@@ -165,3 +165,52 @@ Excepted endpoints, exceptions             12,796, 14           12,802, 14
 Frozen pins, pin order, outline,           start                0 changes each
 placement, clock tree
 =========================================  ===================  ==================
+
+6 Bench
+=======
+
+The bench patch adds the directed cases of the change to existing runs,
+since the bench has twelve runs, the sign-off command's limit:
+``overflow`` (a clear with no loss, with the bit at 0, with ATB stalled and
+the FIFO full, a clear followed by an overflow, a sweep of 61 steps that
+puts the first lost bundle from 49 cycles before H0 to 11 after it, and 19
+steps with one bundle lost alone near C), ``resets`` (a clear during an ATB
+reset, a STATUS read, write and clear in the first hclk cycle after each
+reset, a clear in flight at a core reset from 8 cycles before H0 to 8
+after), ``shadow`` (a clear in flight at an AHB reset 1 to 4 hclk cycles
+after H0, and at core and AHB resets together) and ``errors`` (``ID`` with
+its revision). Every STATUS read of every run is judged at the end of the
+run against the events that the bench saw at the ports. The twelve runs
+take 19.8 s together, against 16.5 s before the change on the same machine
+load and the 40 s limit. The reference model works at packet level and
+needed no change.
+
+The sign-off draw of mutants put none of its 50 mutants in the new logic,
+so twelve mutants of it were made by hand (``scripts/eco_mutants.sh``).
+The first bench caught 8 of them. Four survived because its clear sweep
+accepted either value where the port behaviour document, section 7.3,
+requires 1 (a bundle lost with R from H0 - 11 on), and because no case had a
+loss at C alone. The bench was changed to the document's rule and given the
+lone-loss steps, and then caught all 12 (``runs/excerpts/eco_mutants.txt``).
+
+Where the bench is wider or stricter than the document:
+
+* it requires 0 when the overflow restart lies more than 22 cycles before
+  H0, a check kept from the first bench, where the document allows either
+  value down to H0 - 64;
+* it accepts either outcome for a clear whose write completed before an AHB
+  reset, where the document gives one;
+* whether a lone loss meets C exactly depends on the queue calibration of
+  the run, and no run clears while ``clk_align`` holds an edge.
+
+7 Open points of the ECO
+========================
+
+* The read multiplexer of ``ahb_rdata[8]`` was rebuilt whole (about 100
+  cells), because no net of either netlist gives the ID select alone. A
+  search over pairs of nets, or a patch written from the RTL difference,
+  would need one or two gates.
+* The router rerouted neighbours of the touched nets, 590 and more nets in
+  the sign-off command's count against the 365 that the script released.
+* The sign-off command's ``cells_removed`` does not count fillers. The ECO's
+  own list counts 719 fillers taken out and 100 put back in the gaps.
