@@ -210,7 +210,7 @@ Where the bench is wider or stricter than the document:
   cells), because no net of either netlist gives the ID select alone. A
   search over pairs of nets, or a patch written from the RTL difference,
   would need one or two gates.
-* The router rerouted neighbours of the touched nets, 590 and more nets in
-  the sign-off command's count against the 365 that the script released.
+* The router rerouted neighbours of the touched nets, 637 nets in
+  the sign-off command's count in s9 against the 365 that the script released.
 * The sign-off command's ``cells_removed`` does not count fillers. The ECO's
   own list counts 719 fillers taken out and 100 put back in the gaps.

@@ -29,4 +29,5 @@ joigny_te-eco,period_ns,0.625
 joigny_te-eco,power_mw,86.14
 joigny_te-eco,setup_slack_ns,0.023483
 joigny_te-eco,synth_cells,74142
+joigny_te-eco,timed_endpoints,79154
 joigny_te-eco,wire_length_um,879753
