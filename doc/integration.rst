@@ -577,13 +577,13 @@ below.
 Item                            Release 1.1 against release 1.0
 ==============================  ==========================================================
 Outline, pins, pin order        unchanged (frozen checks pass)
-Supply and grid                 unchanged; static drop @IR@
+Supply and grid                 unchanged; static drop 0.52% VDD and 0.47% VSS (estimate), as before
 Clock trees                     unchanged but for five new sinks on existing leaf nets,
                                 four on core_clk and one on hclk
 Port budgets and timing views   no port or constraint changed; the views are written
                                 again from the ECO layout, and ``ahb_rdata[8]`` now has
                                 its own read path for the ID register
-Worst slack of the block        setup @SETUP@, hold @HOLD@ (sign-off run @RUN@)
+Worst slack of the block        setup +23.5 ps, hold +11.9 ps (sign-off run s10)
 Scan                            the five new flip-flops are scan flip-flops in the chain
                                 of their tree; chain lengths 1802, 1802, 1806, 1802,
                                 1803 on core_clk and 2140 on hclk
@@ -592,9 +592,12 @@ Software                        ``STATUS`` bit 1 is write-one-to-clear; ``ID`` b
                                 read 1; every STATUS write starts a shadow copy
 ==============================  ==========================================================
 
-The hand-off folder of release 1.1 is made by ``make eco_handoff RUN=@RUN@``
+The hand-off folder of release 1.1 is made by ``make eco_handoff RUN=NAME``
 from the ECO build, with the same files, manifest and checks as section 1.1,
-and the two reports by ``make eco_handoff_reports RUN=@RUN@``. A cluster that
+and the two reports by ``make eco_handoff_reports RUN=NAME``. They were made
+as run s9, whose layout is the one of s10 byte for byte, and pass their
+checks (timing views within 2.9 ps of the flat block, crossing skew 8.4 ps
+at the worst register pair). A cluster that
 integrated release 1.0 replaces every view, since the GDS, netlist, SPEF and
 timing models all change, while its floorplan, pin assignment and grid
 connection stay valid.

@@ -2,9 +2,9 @@
 .. eco_1.rst : Release 1.1 overflow-clear ECO on the routed block
 .. ==========================================================================
 
-=====================================================
+=======================================================
 ECO 1: STATUS.OVERFLOWED clear on the release 1.0 block
-=====================================================
+=======================================================
 
 1 What ran
 ==========
@@ -214,3 +214,64 @@ Where the bench is wider or stricter than the document:
   the sign-off command's count in s9 against the 365 that the script released.
 * The sign-off command's ``cells_removed`` does not count fillers. The ECO's
   own list counts 719 fillers taken out and 100 put back in the gaps.
+
+8 Sign-off runs and integration trial
+=====================================
+
+Each run below is ``make signoff THREADS=8`` on a fresh clone. Every one
+rebuilt release 1.0 with the GDS and DEF checksums of s7, and every one after
+the chain balance fix built the ECO layout with GDS ``3bea8dc5452d`` and DEF
+``14c831780862``.
+
+=====  ========  =====================================================================
+Run    Commit    Outcome
+=====  ========  =====================================================================
+s8     1b49713   30 checks passed, record failed: the configuration had no row in the
+                 record yet; written from its layout (``--only ... --record``)
+s9     5d202cb   30 checks passed, record failed on one figure (timed endpoints) that
+                 the renewal had left out; written from the s9 layout
+s10    e9b5dc4   SIGNOFF PASS, 31 checks; ECO equivalence and six own checks pass (44.8 minutes)
+=====  ========  =====================================================================
+
+The figures of s9 and s10 are listed below.
+
+=========================================  ====================
+Figure                                     Value
+=========================================  ====================
+Setup slack, worst of every mode and       +23.5 ps
+corner
+Hold slack, worst                          +11.9 ps
+Power on the workload                      86.1 mW (estimate)
+Static drop VDD / VSS                      0.52% / 0.47%
+Synthesized cells (patched netlist)        74,142
+Wire length                                879,910 um
+cells_added, cells_removed                 175, 39 (goals 408, 782)
+cells_resized, cells_moved                 0, 0 (goals 0, 0)
+nets_rerouted                              637 (goal 870)
+Coverage                                   99.5% lines, 98.3% branches
+Mutants                                    27 of 30, 20 of 20 control
+=========================================  ====================
+
+``.ci/run`` ran on a fresh clone of commit ``7c97912``, as CI runs it, with
+HOME pointing at an empty folder. It ended with 8 passed and 0 failed in
+18.8 minutes (1,125 s), against 27.9 minutes for release 1.0, and rebuilt
+both layouts byte for byte. The steps are listed below; early and frozen
+ran beside the equivalence proof and the own checks.
+
+.. code-block:: text
+
+   step         result  seconds
+   tools        PASS       0
+   sources      PASS       0
+   function     PASS     321
+   flow         PASS     519
+   equivalence  PASS      23
+   own_checks   PASS      64
+   early        PASS     285
+   frozen       PASS     196
+
+The own checks of that trial on the ECO layout passed: four-state run, scan
+shift through every chain, SLVT share 8.49%, floorplan and scan rules on the
+routed database (61.8% over the L, chains of 1803 on core_clk), clock report
+(core_clk insertion 244.8 ps mean and 253.2 ps latest, skew 14.2 ps) and
+crossing skew.

@@ -40,7 +40,8 @@ eco-1    07cbce7  ECO        +19.1     0         +12.7      0         0 router  
 eco-2    01aa63b  sign-off   +23.5     0         +11.8      0         n/a           n/a          ECO 1
 s8       1b49713  sign-off   +23.5     0         +11.8      0         0 deck        11,922       ECO 1
 eco-3    aec287d  ECO        +20.4     0         +12.6      0         0 router      n/a          ECO 1
-s9       5d202cb  sign-off   @S9SETUP@     0         @S9HOLD@      0         0 deck        @S9AREA@       ECO 1
+s9       5d202cb  sign-off   +23.5     0         +11.9      0         0 deck        11,922       ECO 1
+s10      e9b5dc4  sign-off   +23.5     0         +11.9      0         0 deck        11,922       ECO 1
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -62,6 +63,7 @@ repair and locked released cells by the sign-off's layout and timing checks
 alone. s8 is the first whole ``make signoff`` of release 1.1 on a fresh
 clone, which passed every check but the record (no row for the ECO
 configuration yet, then written from its layout); its own checks were not
-reached. eco-3 added the chain balance rule, and s9 is the whole run on the
-release 1.1 commit. ECO rows give the ECO stage's own extracted slack.
+reached. eco-3 added the chain balance rule. s9 passed every check but the record,
+which lacked one figure, and s10 is the whole run on the release 1.1
+commit. ECO rows give the ECO stage's own extracted slack.
 
