@@ -108,6 +108,8 @@ module joigny_te
   logic        copy_acknowledge;
   logic        protocol_error;
   logic        overflowed;
+  logic        overflow_clear;
+  logic        overflow_clear_pulse;
   te_config_t  registers;
   te_config_t  shadow_config;
 
@@ -139,6 +141,7 @@ module joigny_te
     .write_data       (write_data),
     .read_data        (read_data),
     .copy_busy        (copy_busy),
+    .overflow_clear   (overflow_clear),
     .copy_request     (copy_request),
     .copy_acknowledge (copy_acknowledge),
     .protocol_error   (protocol_error),
@@ -147,12 +150,14 @@ module joigny_te
   );
 
   te_shadow u_shadow (
-    .core_clk         (core_clk),
-    .shadow_rst_n     (shadow_rst_n),
-    .copy_request     (copy_request),
-    .copy_acknowledge (copy_acknowledge),
-    .registers        (registers),
-    .shadow_config    (shadow_config)
+    .core_clk             (core_clk),
+    .shadow_rst_n         (shadow_rst_n),
+    .copy_request         (copy_request),
+    .copy_acknowledge     (copy_acknowledge),
+    .registers            (registers),
+    .overflow_clear       (overflow_clear),
+    .shadow_config        (shadow_config),
+    .overflow_clear_pulse (overflow_clear_pulse)
   );
 
   // ==========================================================================
@@ -397,6 +402,7 @@ module joigny_te
     .soft_sync_c10            (soft_sync_c10),
     .fill_bound               (fill_bound),
     .fifo_drop                (fifo_drop),
+    .overflow_clear           (overflow_clear_pulse),
     .overflowed               (overflowed),
     .pkt_valid                (pkt_valid),
     .pkt_forced_sync          (pkt_forced_sync),

@@ -23,6 +23,7 @@ module te_packetizer
   input  logic                     soft_sync_c10,
   input  logic [7:0]               fill_bound,
   input  logic                     fifo_drop,
+  input  logic                     overflow_clear,
   output logic                     overflowed,
 
   // Packet record, C9
@@ -132,6 +133,18 @@ module te_packetizer
   assign restart_sent = bundle_sent && overflow_pending;
   assign marked_sent  = restart_sent || (forced_taken && first_restart);
 
+  // A bundle that the overflow wait holds back is lost trace too, so it sets
+  // the status again after a clear. A clear is refused for 7 cycles after
+  // any loss, which covers a loss while the clear crosses from hclk.
+  logic       held_back;
+  logic       trace_lost;
+  logic [2:0] loss_age;
+  logic       clear_refused;
+
+  assign held_back     = reset_c7_n && emitted && overflow_pending && !restart_go;
+  assign trace_lost    = overflow_trigger || held_back;
+  assign clear_refused = loss_age != 3'd7;
+
   // The drop copy is cleared in reset, so that a drop that an ATB reset
   // starts before this stage leaves reset still counts as a rise. fifo_drop
   // never shows the drop of the core reset itself.
@@ -144,14 +157,26 @@ module te_packetizer
       restart_age      <= 5'd0;
       quiet            <= 3'd4;
       discontinuous    <= 1'b1;
+      loss_age         <= 3'd7;
     end else begin
       fifo_drop_last <= fifo_drop_seen;
 
       if (overflow_trigger) begin
         overflow_pending <= 1'b1;
-        overflowed       <= 1'b1;
       end else if (restart_sent) begin
         overflow_pending <= 1'b0;
+      end
+
+      if (trace_lost) begin
+        overflowed <= 1'b1;
+      end else if (overflow_clear && !clear_refused) begin
+        overflowed <= 1'b0;
+      end
+
+      if (trace_lost) begin
+        loss_age <= 3'd0;
+      end else if (loss_age != 3'd7) begin
+        loss_age <= loss_age + 3'd1;
       end
 
       if (forced_taken) begin

@@ -17,6 +17,9 @@ package te_pkg;
   localparam int FIFO_ROWS        = 128;
   localparam int BYTE_POINTER     = 15;
 
+  // Read in ID bits 11:8
+  localparam logic [3:0] REVISION = 4'd1;
+
   // --------------------------------------------------------------------------
   // Packet headers
   // --------------------------------------------------------------------------

@@ -14,6 +14,7 @@ module te_regs
   input  logic [31:0] write_data,
   output logic [31:0] read_data,
   output logic        copy_busy,
+  output logic        overflow_clear,
 
   // Shadow copy handshake
   output logic        copy_request,
@@ -98,12 +99,17 @@ module te_regs
   logic acknowledge_sync;
   logic error_sync;
   logic overflow_sync;
+  logic overflow_clear_q;
 
+  // Every write starts a copy, so the clear flag is rewritten by each one
+  // and travels with the copy of its own write.
   always_ff @(posedge hclk) begin
     if (!ahb_rst_n) begin
-      request_q <= 1'b0;
+      request_q        <= 1'b0;
+      overflow_clear_q <= 1'b0;
     end else if (write_enable) begin
-      request_q <= ~request_q;
+      request_q        <= ~request_q;
+      overflow_clear_q <= global_select && (access_addr[2:0] == 3'd1) && write_data[1];
     end
   end
 
@@ -128,7 +134,8 @@ module te_regs
     .q     (overflow_sync)
   );
 
-  assign copy_request = request_q;
+  assign copy_request   = request_q;
+  assign overflow_clear = overflow_clear_q;
   assign copy_busy    = request_q ^ acknowledge_sync;
 
   // ==========================================================================
@@ -144,7 +151,10 @@ module te_regs
         3'd3: read_data[15:0] = registers_q.sync_period;
         3'd4: read_data[6:0]  = registers_q.atb_id;
         3'd5: read_data[15:0] = registers_q.idle_timeout;
-        3'd6: read_data[4:0]  = 5'(ADDR_COMPARATORS);
+        3'd6: begin
+          read_data[4:0]  = 5'(ADDR_COMPARATORS);
+          read_data[11:8] = REVISION;
+        end
         default: ;
       endcase
     end

@@ -11,8 +11,10 @@ module te_shadow
   input  logic       copy_request,
   output logic       copy_acknowledge,
   input  te_config_t registers,
+  input  logic       overflow_clear,
 
-  output te_config_t shadow_config
+  output te_config_t shadow_config,
+  output logic       overflow_clear_pulse
 );
 
   localparam te_config_t CONFIG_RESET = '{
@@ -66,5 +68,22 @@ module te_shadow
   end
 
   assign shadow_config = config_q;
+
+  // ==========================================================================
+  // Overflow clear
+  // ==========================================================================
+  // The slave's clear flag is held like the registers, so it is taken in the
+  // copy cycle and applied by the packetizer at the next edge.
+  logic overflow_clear_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!shadow_rst_n) begin
+      overflow_clear_q <= 1'b0;
+    end else begin
+      overflow_clear_q <= copy && overflow_clear;
+    end
+  end
+
+  assign overflow_clear_pulse = overflow_clear_q;
 
 endmodule

@@ -124,6 +124,7 @@ module joigny_te_tb;
     core_program = new(rng);
     sb      = new(period);
     sb.verbose = verbose;
+    sb.hclk_period = hclk_period;
     te_sram_monitor_pkg::record_reads = 1'b1;
   end
 
@@ -205,7 +206,9 @@ module joigny_te_tb;
 
   // ATB bookkeeping
   te_trace_bundle atb_marker = null;
+  realtime      core_reset_start = 0.0;
   realtime      core_release_time = 0.0;
+  realtime      atb_release_time = 0.0;
   bit           waiting_valid = '0;
   logic [127:0] waiting_data = '0;
   logic [6:0]   waiting_id = '0;
@@ -325,6 +328,8 @@ module joigny_te_tb;
     bit beat;
 
     atb_cycle++;
+    if (!atb_rst_n)
+      sb.status_atb_low(last_rise, core_rst_n);
 
     // Timestamp and sync request sampled at this edge
     if (ts_pending)
@@ -431,6 +436,7 @@ module joigny_te_tb;
         written_base       = te_sram_monitor_pkg::byte_writes;
         received_base      = sb.bytes_received;
         flush_counts_valid = 1'b1;
+        atb_release_time = last_rise + 4 * period;
         if (verbose)
           $display("%0t ATB reset released at the next atb_clk edge", $realtime);
         if (atb_marker != null)
@@ -485,6 +491,7 @@ module joigny_te_tb;
       if (core_rst_n) begin
         if (verbose)
           $display("%0t core reset", $realtime);
+        core_reset_start = capture;
         sb.model.core_reset(capture);
         core_program.need_restart = 1'b1;
       end
@@ -497,6 +504,7 @@ module joigny_te_tb;
     release_cycle = core_rst_n && was_in_reset;
     if (release_cycle) begin
       core_release_time = capture;
+      sb.status_core_reset(core_reset_start, capture);
       if (atb_rst_n && flush_counts_valid)
         sb.restart_from = received_base + te_sram_monitor_pkg::byte_writes - written_base;
       if (verbose)
@@ -573,7 +581,7 @@ module joigny_te_tb;
       12'h00C: return 32'h0000_FFFF;
       12'h010: return 32'h0000_007F;
       12'h014: return 32'h0000_FFFF;
-      12'h018: return 32'h0000_001F;
+      12'h018: return 32'h0000_0F1F;
       default: ;
     endcase
     if (address < 12'h100)
@@ -596,7 +604,7 @@ module joigny_te_tb;
       12'h00C: return mirror_sync_period;
       12'h010: return mirror_atb_id;
       12'h014: return mirror_idle_timeout;
-      12'h018: return ADDR_COMPARATORS;
+      12'h018: return ADDR_COMPARATORS | (ID_REVISION << 8);
       default: ;
     endcase
     if (address < 12'h100)
@@ -661,11 +669,17 @@ module joigny_te_tb;
     return value;
   endfunction
 
-  // One transfer with an idle cycle after it
+  // One transfer with an idle cycle after it. With at_once set the caller
+  // is at a falling edge of hclk and the address phase starts there.
+  realtime address_time;
+  realtime written_time;
+
   task automatic ahb_access(input bit write, input bit [11:0] address, input bit [2:0] size,
-                            input bit [31:0] wdata, output bit [31:0] rdata, output bit error);
+                            input bit [31:0] wdata, output bit [31:0] rdata, output bit error,
+                            input bit at_once = 1'b0);
     int waits = 0;
-    @(negedge hclk);
+    if (!at_once)
+      @(negedge hclk);
     ahb_sel   = 1'b1;
     ahb_trans = 2'b10;
     ahb_addr  = address;
@@ -681,6 +695,7 @@ module joigny_te_tb;
         break;
       end
     end
+    address_time = $realtime;
     @(negedge hclk);
     ahb_sel   = rng.chance(200);
     ahb_trans = 2'b00;
@@ -704,8 +719,17 @@ module joigny_te_tb;
         break;
       end
     end
+    written_time = $realtime;
     if (waits > ahb_waits_max)
       ahb_waits_max = waits;
+
+    // STATUS reads and clears for the overflow status check
+    if (size == 3'd2 && !error && address[11:2] == 10'h001) begin
+      if (!write)
+        sb.status_read(address_time, rdata[2:0]);
+      else if (wdata[1])
+        sb.status_clear(written_time);
+    end
     if (!error && !write && $isunknown(rdata))
       fail($sformatf("ahb_rdata unknown at %h", address));
 
@@ -851,6 +875,7 @@ module joigny_te_tb;
       if (i == 0) begin
         if (verbose)
           $display("%0t AHB reset", $realtime);
+        sb.status_ahb_reset($realtime);
         sb.model.mark_optional_since($realtime - 16.01 * period);
         mirror_reset();
         sb.model.set_config(mirror_config());
@@ -957,6 +982,274 @@ module joigny_te_tb;
   endtask
 
   // ==========================================================================
+  // Overflow status
+  // ==========================================================================
+  localparam int ID_REVISION = 1;
+
+  task automatic expect_overflowed(bit value, string what);
+    check_status(3'b010, {1'b0, value, 1'b0}, what);
+  endtask
+
+  // A clear, then STATUS until COPY_BUSY reads 0
+  task automatic clear_and_expect(bit expected, string what);
+    bit [2:0] status;
+    reg_write(12'h004, 32'h0000_0002);
+    for (int i = 0; i < 3; i++) begin
+      status_read(status);
+      if (!status[2])
+        break;
+    end
+    if (status[2])
+      fail($sformatf("STATUS.COPY_BUSY still set at the third read after a clear (%s)", what));
+    else if (status[1] != expected)
+      fail($sformatf("OVERFLOWED %0d once the clear is copied, expected %0d (%s)", status[1], expected, what));
+  endtask
+
+  // Falling edge of hclk ahead of the first rising edge after a time
+  task automatic hclk_edge_after(realtime after);
+    do
+      @(negedge hclk);
+    while ($realtime + hclk_period / 2 <= after);
+  endtask
+
+  // Read, write with bit 1 at 0, or clear of STATUS, from this falling edge
+  // of hclk or the next
+  task automatic status_access(int kind, output bit [2:0] status, input bit at_once = 1'b1);
+    bit [31:0] value;
+    bit        error;
+    case (kind)
+      0:       ahb_access(1'b0, 12'h004, 3'd2, 32'h0, value, error, at_once);
+      1:       ahb_access(1'b1, 12'h004, 3'd2, 32'hFFFF_FFFD, value, error, at_once);
+      default: ahb_access(1'b1, 12'h004, 3'd2, 32'h0000_0002, value, error, at_once);
+    endcase
+    if (error)
+      fail($sformatf("ERROR response to a STATUS access of kind %0d", kind));
+    status = value[2:0];
+  endtask
+
+  // STATUS access in the first hclk cycle after a core reset
+  task automatic core_reset_then_status(int kind);
+    realtime  release_edge;
+    bit [2:0] status;
+    core_reset_cycles = 32;
+    while (core_reset_cycles > 8)
+      @(tick);
+    release_edge = $realtime + (core_reset_cycles + 1.5) * period;
+    hclk_edge_after(release_edge);
+    status_access(kind, status);
+    if (kind == 0 && status[1])
+      fail("OVERFLOWED read 1 in the first hclk cycle after a core reset");
+  endtask
+
+  // STATUS access in the first hclk cycle after an ATB reset
+  task automatic atb_reset_then_status(int kind);
+    realtime  release_edge;
+    bit [2:0] status;
+    atb_reset_cycles = 8;
+    while (atb_reset_cycles > 1)
+      @(tick);
+    release_edge = last_rise + 12 * period;
+    hclk_edge_after(release_edge);
+    status_access(kind, status);
+    if (kind == 0 && !status[1])
+      fail("OVERFLOWED read 0 in the first hclk cycle after an ATB reset");
+  endtask
+
+  // Bundles with two far targets, one a cycle, overflow the byte queue. A
+  // few single lanes after them carry the restart, after a gap of idle
+  // cycles when one is given.
+  task automatic far_burst(int length, int gap = 0);
+    program_mode_t mode = core_program.mode;
+    core_program.mode = PROGRAM_TWO_FAR;
+    for (int i = 0; i < length; i++)
+      scripted.push_back(core_program.next());
+    core_program.mode = mode;
+    repeat (gap)
+      scripted.push_back(core_program.idle_bundle());
+    for (int i = 0; i < 8; i++) begin
+      repeat (3)
+        scripted.push_back(core_program.idle_bundle());
+      scripted.push_back(single_lane_bundle());
+    end
+  endtask
+
+  // A few single lanes carry any overflow restart still pending, and the
+  // FIFO is then left to drain
+  task automatic settle_stream();
+    ready_mode = READY_ALWAYS;
+    for (int i = 0; i < 4; i++) begin
+      repeat (3)
+        scripted.push_back(core_program.idle_bundle());
+      scripted.push_back(single_lane_bundle());
+    end
+    while (scripted.size() > 0)
+      @(tick);
+    wait_cycles(60);
+    drain(10);
+  endtask
+
+  task automatic wait_overflow_seen(longint seen, string what);
+    for (int i = 0; i < 4000 && sb.overflows == seen; i++)
+      @(tick);
+    if (sb.overflows == seen)
+      fail($sformatf("no OVERFLOW after %s", what));
+    wait_cycles(80);
+  endtask
+
+  // A burst pushed at a falling edge of core_clk starts at the second
+  // rising edge after it
+  task automatic burst_at(realtime start, int length, int gap);
+    while (last_rise + 2 * period < start - 0.5 * period)
+      @(tick);
+    far_burst(length, gap);
+  endtask
+
+  // Clear sweep results
+  int sweep_must_one;
+  int sweep_must_zero;
+  int sweep_either;
+  int sweep_offset_min = 1000;
+  int sweep_offset_max = -1000;
+  bit sweep_offsets [96];
+  int sweep_alone;
+  localparam int ALONE_GAP = 40;
+  int sweep_alone_min = 1000;
+  int sweep_alone_max = -1000;
+
+  // Clear against an overflow whose first lost bundle lies offset cycles
+  // from the clear's H0. Lead is the number of burst bundles ahead of it.
+  task automatic clear_meets_overflow(int offset, int lead, int gap = 0);
+    realtime  planned;
+    realtime  written;
+    realtime  first_loss;
+    realtime  last_loss;
+    realtime  last_restart;
+    int       known = sb.loss_from.size();
+    bit [2:0] status;
+    int       measured;
+    @(negedge hclk);
+    planned = $realtime + 10.5 * hclk_period;
+
+    // A gap step counts from the first core_clk edge at or after H0, since
+    // the drift of hclk would otherwise skip some offsets from that edge
+    if (gap > 0)
+      planned = last_rise + $ceil((planned - last_rise) / period - 0.001) * period;
+    fork
+      burst_at(planned + (offset - lead) * period, lead + 1, gap);
+      begin
+        repeat (9)
+          @(negedge hclk);
+        status_access(2, status);
+        written = written_time;
+        for (int i = 0; i < 3 && status[2]; i++)
+          status_read(status);
+      end
+    join
+
+    // The decoder needs 13 bytes behind the restart, so the partial word
+    // is flushed
+    while (scripted.size() > 0)
+      @(tick);
+    wait_cycles(40);
+    flush();
+    drain(10);
+    status_read(status);
+    if (sb.loss_from.size() == known && gap > 0) begin
+      sweep_must_zero++;
+      if (status[1])
+        fail($sformatf("clear at %0t refused with no trace lost", written));
+      return;
+    end
+    if (sb.loss_from.size() == known) begin
+      fail($sformatf("no OVERFLOW from a burst against the clear at %0t", written));
+      return;
+    end
+
+    // Every overflow of the burst
+    first_loss   = sb.loss_from[known];
+    last_restart = sb.loss_restart[sb.loss_restart.size() - 1];
+    last_loss    = sb.loss_last[known];
+    for (int i = known + 1; i < sb.loss_last.size(); i++)
+      if (sb.loss_last[i] > last_loss)
+        last_loss = sb.loss_last[i];
+    measured = int'((first_loss - written) / period);
+    if (measured >= -64 && measured < 32)
+      sweep_offsets[measured + 64] = 1'b1;
+    if (measured < sweep_offset_min)
+      sweep_offset_min = measured;
+    if (measured > sweep_offset_max)
+      sweep_offset_max = measured;
+    if (verbose)
+      $display("%0t sweep step gap %0d: first lost %0.2f, last lost %0.2f, restart %0.2f cycles from H0, OVERFLOWED %0d",
+               $realtime, gap, (first_loss - written) / period, (last_loss - written) / period,
+               (last_restart - written) / period, status[1]);
+
+    // One lost bundle with the restart behind the gap
+    if (gap > 0 && last_loss == first_loss && last_restart > last_loss + gap * period) begin
+      measured = int'((last_loss - written) / period);
+      sweep_alone++;
+      if (measured < sweep_alone_min)
+        sweep_alone_min = measured;
+      if (measured > sweep_alone_max)
+        sweep_alone_max = measured;
+    end
+
+    // The restart bound follows from the latency bound, and is tighter than
+    // the 64 cycles of the port behaviour document
+    if (sb.at_or_after(last_loss, written, sb.SURE_WINDOW)) begin
+      sweep_must_one++;
+      if (!status[1])
+        fail($sformatf("clear at %0t hid an overflow from %0t with its last lost bundle at %0t",
+                       written, first_loss, last_loss));
+    end else if (!sb.at_or_after(last_loss, written, sb.DOUBT_WINDOW)
+                 || last_restart < written - (sb.RESTART_REACH + 1) * period) begin
+      sweep_must_zero++;
+      if (status[1])
+        fail($sformatf("clear at %0t refused after an overflow with its last lost bundle at %0t and its restart at %0t",
+                       written, last_loss, last_restart));
+    end else begin
+      sweep_either++;
+    end
+  endtask
+
+  // The burst length to the first lost bundle, then the sweep
+  task automatic clear_sweep();
+    longint  seen = sb.overflows;
+    realtime start;
+    int      lead;
+    pause_traffic();
+    ready_mode = READY_ALWAYS;
+    start = last_rise + 2 * period;
+    far_burst(32);
+    wait_overflow_seen(seen, "a calibration burst");
+    lead = int'((sb.loss_from[sb.loss_from.size() - 1] - start) / period + 0.5);
+    flush();
+    drain(10);
+    if (lead < 2 || lead > 28) begin
+      fail($sformatf("first lost bundle %0d cycles into a burst", lead));
+      lead = 14;
+    end
+    for (int offset = -48; offset <= 12; offset++)
+      clear_meets_overflow(offset, lead);
+
+    // The burst's last bundle is lost alone and the restart waits behind
+    // idle cycles, so that no later loss covers a clear that wins at C. The
+    // burst is one bundle shorter, because the queue then takes one bundle
+    // fewer than the calibration shows, and a step that loses nothing must
+    // read 0.
+    for (int offset = -16; offset <= 2; offset++)
+      clear_meets_overflow(offset, lead - 1, ALONE_GAP);
+    if (sweep_alone == 0)
+      fail("no step of the clear sweep lost one bundle alone");
+    $display("clear sweep: first lost bundle from %0d to %0d cycles after H0 (%0d offsets), burst lead %0d,",
+             sweep_offset_min, sweep_offset_max, sweep_offsets.sum() with (int'(item)), lead);
+    $display("  one bundle lost alone in %0d steps, from %0d to %0d cycles after H0,", sweep_alone,
+             sweep_alone_min, sweep_alone_max);
+    $display("  OVERFLOWED required 1 in %0d, 0 in %0d, either in %0d", sweep_must_one,
+             sweep_must_zero, sweep_either);
+  endtask
+
+  // ==========================================================================
   // Power-on
   // ==========================================================================
   // All three resets start asserted and clk_align loads the phase while the
@@ -1044,6 +1337,8 @@ module joigny_te_tb;
              sb.decoder.align_count, sb.decoder.loss_count);
     $display("beats %0d, PAD bytes %0d, clk_align pulses %0d, held edges %0d, restarts after core resets %0d",
              sb.beats, sb.decoder.pad_bytes, align_pulses, held_edges, sb.restarts_checked);
+    $display("STATUS reads checked for OVERFLOWED %0d, clears %0d, applied for certain %0d",
+             sb.status_reads_checked, sb.clear_written.size(), sb.clears_certain);
     if (sb.delivered_bundles == 0)
       fail("no bundle delivered");
     if (te_sram_monitor_pkg::same_row_collisions > 0)
@@ -1331,8 +1626,47 @@ module joigny_te_tb;
     pause_traffic();
     drain(10);
     check_status(3'b010, 3'b010, "OVERFLOWED after drops");
+
+    // A write with bit 1 at 0 changes nothing. A clear with no trace lost
+    // reads 0 once copied.
+    reg_write(12'h004, 32'hFFFF_FFFD);
+    expect_overflowed(1'b1, "write of STATUS with bit 1 at 0");
+    settle_stream();
+    clear_and_expect(0, "clear with the stream idle");
+    clear_and_expect(0, "clear with OVERFLOWED at 0");
     core_reset(32);
     check_status(3'b010, 3'b000, "OVERFLOWED after a core reset");
+
+    // Clear with ATB stalled, the FIFO full and bytes dropped: refused, and
+    // applied once the restart is out
+    core_program.mode         = PROGRAM_SIXTEEN;
+    core_program.need_restart = 1'b1;
+    ready_mode = READY_NEVER;
+    traffic_on = 1'b1;
+    wait_cycles(1300);
+    clear_and_expect(1, "clear with ATB stalled and the FIFO full");
+    wait_cycles(100);
+    expect_overflowed(1'b1, "ATB still stalled after a refused clear");
+    ready_mode = READY_ALWAYS;
+    wait_cycles(300);
+    pause_traffic();
+    drain(10);
+    settle_stream();
+    clear_and_expect(0, "clear after the restart");
+
+    // A clear, then a new overflow
+    clear_and_expect(0, "clear ahead of a new overflow");
+    begin
+      longint seen = sb.overflows;
+      far_burst(32);
+      wait_overflow_seen(seen, "a burst after a clear");
+      drain(10);
+      expect_overflowed(1'b1, "overflow after a clear");
+    end
+
+    // Clear against an overflow in each cycle around the crossing
+    core_program.mode = PROGRAM_RANDOM;
+    clear_sweep();
     allow_overflow(1'b0);
     core_program.far_permille   = 200;
     core_program.burst_permille = 0;
@@ -1413,6 +1747,12 @@ module joigny_te_tb;
     reg_check(12'h00D);
     reg_check(12'h00E);
     reg_check(12'h00F);
+
+    // ID reads the revision and the number of comparators
+    reg_read(12'h018, value);
+    if (value != (ID_REVISION << 8 | ADDR_COMPARATORS))
+      fail($sformatf("ID reads %h, expected revision %0d and %0d comparators", value,
+                     ID_REVISION, ADDR_COMPARATORS));
 
     // Unused addresses and read-only registers
     reg_write(12'h01C, 32'hFFFF_FFFF);
@@ -1735,6 +2075,62 @@ module joigny_te_tb;
     syncreq_request = 1'b1;
     wait_cycles(400);
 
+    // Clear during an ATB reset: refused
+    atb_reset_cycles = 24;
+    wait_atb_cycles(8);
+    clear_and_expect(1, "clear during an ATB reset");
+    while (atb_reset_cycles > 0 || !atb_rst_n)
+      @(tick);
+    wait_cycles(300);
+
+    // STATUS read, write with bit 1 at 0 and clear in the first hclk cycle
+    // after each reset
+    for (int kind = 0; kind < 3; kind++) begin
+      atb_reset_then_status(kind);
+      wait_cycles(300);
+      core_reset_then_status(kind);
+      wait_cycles(300);
+      atb_reset(8);
+      wait_cycles(300);
+      expect_overflowed(1'b1, "ATB reset ahead of an AHB reset");
+      ahb_reset(8);
+      begin
+        bit [2:0] status;
+        status_access(kind, status, 1'b0);
+        if (status[2])
+          fail("COPY_BUSY read 1 in the first cycle after an AHB reset");
+      end
+      restart_trace();
+      wait_cycles(300);
+    end
+
+    // Clear in flight at a core reset, which starts from eight cycles ahead
+    // of H0 to eight after it: OVERFLOWED reads 0 after the reset
+    for (int offset = -8; offset <= 8; offset += 2) begin
+      realtime  planned;
+      bit [2:0] status;
+      atb_reset(8);
+      wait_cycles(300);
+      @(negedge hclk);
+      planned = $realtime + 2.5 * hclk_period;
+      fork
+        begin
+          while (last_rise + 2 * period < planned + (offset - 0.5) * period)
+            @(tick);
+          core_reset_cycles = 32;
+        end
+        begin
+          @(negedge hclk);
+          status_access(2, status);
+        end
+      join
+      while (core_reset_cycles > 0 || !core_rst_n)
+        @(tick);
+      wait_cycles(4);
+      expect_overflowed(1'b0, $sformatf("core reset %0d cycles from the H0 of a clear", offset));
+      wait_cycles(200);
+    end
+
     // AHB reset alone, a write in the first cycle after it
     ahb_reset(8);
     reg_write(12'h008, 32'hE);
@@ -1930,6 +2326,39 @@ module joigny_te_tb;
       reg_check(12'h014);
       wait_copy();
     end
+
+    // Clear in flight at an AHB reset that starts one to four hclk cycles
+    // after H0, with OVERFLOWED set by an ATB reset and then at 0: applied or
+    // dropped, COPY_BUSY at 0 after the release, and a later clear applied
+    for (int offset = 0; offset < 5; offset++) begin
+      restart_trace();
+      if (offset < 4) begin
+        atb_reset(8);
+        wait_cycles(300);
+        expect_overflowed(1'b1, "ATB reset ahead of a clear and an AHB reset");
+      end
+      reg_write(12'h004, 32'h0000_0002);
+      repeat (offset % 4)
+        @(posedge hclk);
+      ahb_reset(8);
+      check_status(3'b100, 3'b000, "COPY_BUSY after an AHB reset during a clear");
+      restart_trace();
+      wait_cycles(200);
+      clear_and_expect(0, "clear after an AHB reset that met a clear");
+    end
+
+    // Clear in flight at core and AHB resets together: reads 0
+    atb_reset(8);
+    wait_cycles(300);
+    reg_write(12'h004, 32'h0000_0002);
+    core_reset_cycles = 32;
+    ahb_reset(8);
+    while (core_reset_cycles > 0 || !core_rst_n)
+      @(tick);
+    wait_cycles(4);
+    expect_overflowed(1'b0, "core and AHB resets during a clear");
+    restart_trace();
+    wait_cycles(200);
 
     // Reads and writes while tracing
     pause_traffic();

@@ -392,6 +392,31 @@ package te_tb_pkg;
   endclass
 
   // --------------------------------------------------------------------------
+  // Overflow status events
+  // --------------------------------------------------------------------------
+  // A set or a clear of STATUS.OVERFLOWED happens at some core_clk time from
+  // earliest to latest. A set that is not certain may not happen at all.
+  // Last_lost is R of the last bundle lost, or the last atb_clk edge that
+  // sampled atb_rst_n low for a set made by an ATB reset.
+  typedef struct {
+    realtime earliest;
+    realtime latest;
+    bit      certain;
+    realtime restart;
+    realtime last_lost;
+    bit      from_atb;
+  } status_set_t;
+
+  typedef struct {
+    realtime earliest;
+    realtime latest;
+    bit      certain;
+    bit      core_reset;
+    realtime done;
+    bit      seen;
+  } status_clear_t;
+
+  // --------------------------------------------------------------------------
   // Scoreboard
   // --------------------------------------------------------------------------
   class te_scoreboard;
@@ -442,10 +467,34 @@ package te_tb_pkg;
     realtime         window_from;
     realtime         window_to;
 
+    // Overflow status
+    realtime         hclk_period;
+    status_set_t     status_sets [$];
+    status_clear_t   status_clears [$];
+    realtime         refuse_from [$];
+    realtime         refuse_to [$];
+    realtime         core_reset_from [$];
+    realtime         core_reset_to [$];
+    realtime         atb_low_time [$];
+    bit              atb_low_core [$];
+    realtime         atb_restarts [$];
+    realtime         ahb_reset_time [$];
+    realtime         clear_written [$];
+    realtime         read_time [$];
+    bit [2:0]        read_value [$];
+    realtime         loss_from [$];
+    realtime         loss_restart [$];
+    realtime         loss_last [$];
+    realtime         skipped_from [$];
+    realtime         skipped_to [$];
+    longint          status_reads_checked;
+    longint          clears_certain;
+
     function new(realtime clock_period);
       model   = new();
       decoder = new();
       period  = clock_period;
+      hclk_period = 8 * clock_period;
     endfunction
 
     function void error(string text);
@@ -775,6 +824,8 @@ package te_tb_pkg;
         $display("%0t delivered %s%s%s", $realtime, e.describe(), d.has_overflow ? " with OVERFLOW" : "",
                  d.has_sync ? " with SYNC" : "");
 
+      note_loss(found, e, d.has_overflow, crossed_atb);
+
       // Consume
       for (int j = 0; j <= found; j++)
         void'(model.expected.pop_front());
@@ -810,11 +861,11 @@ package te_tb_pkg;
 
     // In flight at a core reset that follows it, or dropped by an overflow
     // whose restart the core reset replaced
-    function bit lost_to_reset(int position, int limit);
+    function bit lost_to_reset(int position, int limit, bit core_only = 1'b0);
       te_trace_bundle lost = model.expected[position];
       for (int k = position + 1; k < limit; k++) begin
         te_trace_bundle marker = model.expected[k];
-        if (marker.kind == ITEM_ATB_RESET)
+        if (marker.kind == ITEM_ATB_RESET && !core_only)
           return 1'b1;
         if (marker.kind != ITEM_CORE_RESET)
           continue;
@@ -913,6 +964,365 @@ package te_tb_pkg;
         error($sformatf("syncreq at %0t never answered", request_open[0]));
       if (unmatched_beats > 0 && need_write_times)
         error($sformatf("%0d ATB beats match no SRAM read", unmatched_beats));
+      check_status_reads();
+    endfunction
+
+    // ========================================================================
+    // STATUS.OVERFLOWED
+    // ========================================================================
+    // The bench records every STATUS read, every clear, every reset and every
+    // atb_clk edge that samples atb_rst_n low. The stream tells where trace
+    // was lost. At the end of the run each read is judged against every
+    // order of these events that the documents allow.
+    localparam realtime FOREVER = 1.0e15;
+
+    // A restart bundle leaves C8 by R + 8 and its bytes reach the packer by
+    // R + 20. A clear decided after that finds no trace being lost, and one
+    // cycle is kept for the edge of C.
+    localparam int RESTART_REACH = 21;
+
+    // Windows of the port behaviour document, section 7.3, in core_clk
+    // cycles before H0 with held edges counted once more. A bundle lost in
+    // the first keeps the bit at 1 through the clear. With no bundle lost in
+    // the second the clear is applied.
+    localparam int SURE_WINDOW  = 11;
+    localparam int DOUBT_WINDOW = 64;
+
+    function real counted_cycles(realtime from_time, realtime to_time);
+      return (to_time - from_time) / period + holds_between(from_time, to_time);
+    endfunction
+
+    function bit at_or_after(realtime at_time, realtime h0, int window);
+      return at_time >= h0 || counted_cycles(at_time, h0) <= window + 0.001;
+    endfunction
+
+    function void status_read(realtime at_time, bit [2:0] value);
+      read_time.push_back(at_time);
+      read_value.push_back(value);
+    endfunction
+
+    function void status_clear(realtime written);
+      clear_written.push_back(written);
+    endfunction
+
+    function void status_core_reset(realtime from_time, realtime to_time);
+      core_reset_from.push_back(from_time);
+      core_reset_to.push_back(to_time);
+    endfunction
+
+    function void status_atb_low(realtime at_time, bit core_high);
+      atb_low_time.push_back(at_time);
+      atb_low_core.push_back(core_high);
+    endfunction
+
+    function void status_ahb_reset(realtime at_time);
+      ahb_reset_time.push_back(at_time);
+    endfunction
+
+    function void add_set(realtime earliest, realtime latest, bit certain, realtime restart,
+                          realtime last_lost, bit from_atb = 1'b0);
+      status_set_t set;
+      set.earliest  = earliest;
+      set.latest    = latest;
+      set.certain   = certain;
+      set.restart   = restart;
+      set.last_lost = last_lost;
+      set.from_atb  = from_atb;
+      status_sets.push_back(set);
+    endfunction
+
+    function void add_refusal(realtime from_time, realtime to_time);
+      refuse_from.push_back(from_time);
+      refuse_to.push_back(to_time);
+    endfunction
+
+    // Trace lost ahead of a delivered bundle. With OVERFLOW and no marker
+    // between, the first bundle skipped after the last delivered one is the
+    // first that lost bytes, and the bit reads 1 from eight hclk cycles after
+    // its R. Otherwise only a window is known. A skipped bundle counts as
+    // lost unless it may be missing or a core reset excuses it.
+    function void note_loss(int found, te_trace_bundle e, bit overflow, bit crossed_atb);
+      int      marker = -1;
+      int      core_marker = -1;
+      int      first = -1;
+      int      lost = -1;
+      bit      clean = 1'b0;
+      realtime from_time = have_last ? last_retire_time : 0;
+      realtime last_lost = -FOREVER;
+      int      skipped = 0;
+      for (int j = 0; j < found; j++) begin
+        if (model.expected[j].kind == ITEM_CORE_RESET)
+          core_marker = j;
+        if (model.expected[j].kind != ITEM_BUNDLE)
+          marker = j;
+        else if (lost < 0 && !model.expected[j].optional)
+          lost = j;
+      end
+      for (int j = 0; j < found; j++) begin
+        te_trace_bundle s = model.expected[j];
+        if (s.kind != ITEM_BUNDLE)
+          continue;
+        if (skipped++ == 0) begin
+          skipped_from.push_back(s.retire_time);
+          skipped_to.push_back(s.retire_time);
+        end
+        skipped_to[$] = s.retire_time;
+        if (!s.optional && (j > core_marker || !lost_to_reset(j, found, 1'b1)))
+          last_lost = s.retire_time;
+      end
+      for (int j = marker + 1; j < found && first < 0; j++)
+        first = j;
+      if (marker >= 0 && model.expected[marker].retire_time > from_time)
+        from_time = model.expected[marker].retire_time;
+
+      // First restart after a core reset
+      for (int j = 0; j < found; j++)
+        if (model.expected[j].kind == ITEM_CORE_RESET)
+          add_refusal(model.expected[j].retire_time, e.retire_time + RESTART_REACH * period);
+
+      if (overflow) begin
+        if (crossed_atb)
+          atb_restarts.push_back(e.retire_time);
+        if (first >= 0 && !crossed_atb)
+          if (!model.expected[first].optional)
+            clean = 1'b1;
+        if (clean) begin
+          from_time = model.expected[first].retire_time;
+          add_set(from_time, from_time + 5 * hclk_period, 1'b1, e.retire_time, last_lost);
+        end else begin
+          add_set(from_time, e.retire_time + 5 * hclk_period, 1'b0, e.retire_time, last_lost);
+        end
+        add_refusal(from_time - period, e.retire_time + RESTART_REACH * period);
+        loss_from.push_back(from_time);
+        loss_restart.push_back(e.retire_time);
+        loss_last.push_back(last_lost);
+      end else if (lost >= 0) begin
+        add_set(model.expected[lost].retire_time, e.retire_time, 1'b0, e.retire_time, last_lost);
+        add_refusal(model.expected[lost].retire_time - period, e.retire_time + RESTART_REACH * period);
+      end
+    endfunction
+
+    // An atb_clk edge that samples atb_rst_n low outside a core reset sets
+    // the bit. Within four cycles of a core release either outcome is
+    // allowed. The restart that ends it is the next OVERFLOW after an ATB
+    // reset, or a core release.
+    function void atb_sets();
+      bit      last_class = 1'b0;
+      realtime last_time = -FOREVER;
+      int      group_set = -1;
+      foreach (atb_low_time[i]) begin
+        realtime at_time = atb_low_time[i];
+        realtime restart = FOREVER;
+        bit      near = 1'b0;
+        bit      same;
+        foreach (atb_restarts[k])
+          if (atb_restarts[k] > at_time && atb_restarts[k] < restart)
+            restart = atb_restarts[k];
+        foreach (core_reset_to[k]) begin
+          if (core_reset_to[k] > at_time && core_reset_to[k] < restart)
+            restart = core_reset_to[k];
+          if (core_reset_to[k] - at_time < 5 * period && at_time - core_reset_to[k] < 5 * period)
+            near = 1'b1;
+        end
+        // Later edges of one reset in the same state only move its last edge
+        same = at_time - last_time < 9 * period && last_class == (atb_low_core[i] && !near);
+        last_time  = at_time;
+        last_class = atb_low_core[i] && !near;
+        if (same) begin
+          if (group_set >= 0)
+            status_sets[group_set].last_lost = at_time;
+          continue;
+        end
+        group_set = -1;
+        if (atb_low_core[i] || near) begin
+          add_set(at_time, at_time + 5 * hclk_period, atb_low_core[i] && !near, restart, at_time, 1'b1);
+          group_set = status_sets.size() - 1;
+        end
+        add_refusal(at_time - period, restart + RESTART_REACH * period);
+      end
+    endfunction
+
+    // A set that may fall into a core reset may be lost to it, and one made
+    // before the reset is cleared by it
+    function void clip_sets();
+      foreach (status_sets[i])
+        foreach (core_reset_from[k])
+          if (status_sets[i].earliest < core_reset_from[k] && status_sets[i].latest > core_reset_from[k]) begin
+            status_sets[i].latest  = core_reset_from[k] - 0.5 * period;
+            status_sets[i].certain = 1'b0;
+          end
+    endfunction
+
+    // A clear is decided at an edge C from H0 to five core_clk cycles after
+    // it. It is applied for certain when no trace can be lost around C, or
+    // when no bundle was skipped and no atb_clk edge sampled atb_rst_n low
+    // from H0 - 64 on, and in either case when no AHB reset can drop it. It
+    // counts from the read that first returns COPY_BUSY 0, or four hclk
+    // cycles after H0.
+    function bit quiet_before(realtime h0);
+      realtime last_edge = h0 + 6 * period;
+      foreach (skipped_from[k])
+        if (skipped_from[k] <= last_edge && at_or_after(skipped_to[k], h0, DOUBT_WINDOW))
+          return 1'b0;
+      foreach (atb_low_time[k])
+        if (atb_low_time[k] <= last_edge && at_or_after(atb_low_time[k], h0, DOUBT_WINDOW))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void build_clears();
+      status_clear_t clear;
+      foreach (core_reset_from[k]) begin
+        clear.earliest   = core_reset_from[k];
+        clear.latest     = core_reset_from[k] + period;
+        clear.certain    = 1'b1;
+        clear.core_reset = 1'b1;
+        clear.done       = core_reset_from[k];
+        clear.seen       = 1'b0;
+        status_clears.push_back(clear);
+      end
+      foreach (clear_written[i]) begin
+        realtime written = clear_written[i];
+        clear.earliest   = written;
+        clear.latest     = written + 6 * period;
+        clear.core_reset = 1'b0;
+        clear.certain    = 1'b1;
+        foreach (refuse_from[k])
+          if (refuse_from[k] <= written + 6 * period && refuse_to[k] >= written - period)
+            clear.certain = 1'b0;
+        if (quiet_before(written))
+          clear.certain = 1'b1;
+        foreach (ahb_reset_time[k])
+          if (ahb_reset_time[k] > written && ahb_reset_time[k] <= written + 5 * hclk_period)
+            clear.certain = 1'b0;
+        clear.done = written + 4 * hclk_period + period;
+        clear.seen = 1'b0;
+        foreach (read_time[k])
+          if (read_time[k] > written && !read_value[k][2] && read_time[k] < clear.done) begin
+            clear.done = read_time[k];
+            clear.seen = 1'b1;
+            break;
+          end
+        if (clear.certain)
+          clears_certain++;
+        status_clears.push_back(clear);
+      end
+    endfunction
+
+    // A clear cannot hide a bundle lost with R at or after H0 - 11, nor an
+    // atb_clk edge at or after H0 that samples atb_rst_n low
+    function bit clears_set(status_clear_t clear, status_set_t set);
+      if (clear.core_reset)
+        return 1'b1;
+      if (set.from_atb)
+        return set.last_lost < clear.earliest;
+      return !at_or_after(set.last_lost, clear.earliest, SURE_WINDOW);
+    endfunction
+
+    function bit can_be_one(realtime at_time, realtime read_at);
+      foreach (status_sets[i]) begin
+        realtime last;
+        bit      hidden = 1'b0;
+        if (status_sets[i].earliest > at_time)
+          continue;
+        last = (status_sets[i].latest < at_time) ? status_sets[i].latest : at_time;
+        foreach (status_clears[k])
+          if (status_clears[k].certain && status_clears[k].done <= read_at
+              && status_clears[k].earliest > last && status_clears[k].latest <= at_time
+              && clears_set(status_clears[k], status_sets[i]))
+            hidden = 1'b1;
+        if (!hidden)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function bit can_be_zero(realtime at_time, realtime read_at);
+      bit any = 1'b0;
+      foreach (status_sets[i])
+        if (status_sets[i].certain && status_sets[i].latest <= at_time)
+          any = 1'b1;
+      if (!any)
+        return 1'b1;
+      foreach (status_clears[k]) begin
+        realtime last;
+        bit      covers = 1'b1;
+        if (status_clears[k].earliest > at_time || status_clears[k].done > read_at)
+          continue;
+        last = (status_clears[k].latest < at_time) ? status_clears[k].latest : at_time;
+        foreach (status_sets[i])
+          if (status_sets[i].certain && status_sets[i].latest <= at_time
+              && !(status_sets[i].earliest < last && clears_set(status_clears[k], status_sets[i])))
+            covers = 1'b0;
+        if (covers)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // A read returns a value that the core side held within the three hclk
+    // cycles before its data phase, and never one from before a core reset
+    // that ended ahead of it or from before a clear whose copy it sees done.
+    function void check_status_reads();
+      atb_sets();
+      clip_sets();
+      build_clears();
+      foreach (read_time[r]) begin
+        realtime at_time = read_time[r];
+        realtime low = at_time - 3 * hclk_period - period;
+        realtime points [$];
+        bit      zero_ok = 1'b0;
+        bit      one_ok = 1'b0;
+        foreach (core_reset_to[k])
+          if (core_reset_to[k] < at_time && core_reset_from[k] + period > low)
+            low = core_reset_from[k] + period;
+        foreach (status_clears[k])
+          if (status_clears[k].seen && status_clears[k].done <= at_time
+              && status_clears[k].latest > low)
+            low = (status_clears[k].latest < at_time) ? status_clears[k].latest : at_time;
+        points.push_back(low);
+        points.push_back(at_time);
+        foreach (status_sets[i]) begin
+          add_point(points, status_sets[i].earliest, low, at_time);
+          add_point(points, status_sets[i].latest, low, at_time);
+        end
+        foreach (status_clears[k]) begin
+          add_point(points, status_clears[k].earliest, low, at_time);
+          add_point(points, status_clears[k].latest, low, at_time);
+        end
+        foreach (points[p]) begin
+          if (points[p] < low || points[p] > at_time)
+            continue;
+          zero_ok |= can_be_zero(points[p], at_time);
+          one_ok  |= can_be_one(points[p], at_time);
+        end
+        status_reads_checked++;
+        if (read_value[r][1] ? !one_ok : !zero_ok) begin
+          error($sformatf("STATUS.OVERFLOWED read %0d at %0t (COPY_BUSY %0d), expected %0d",
+                          read_value[r][1], at_time, read_value[r][2], !read_value[r][1]));
+          if (printed < 30)
+            describe_events(low - 400 * hclk_period, at_time);
+        end
+      end
+    endfunction
+
+    function void add_point(ref realtime points [$], input realtime at_time, realtime low, realtime high);
+      if (at_time + 0.001 * period > low && at_time + 0.001 * period < high)
+        points.push_back(at_time + 0.001 * period);
+    endfunction
+
+    function void describe_events(realtime from_time, realtime to_time);
+      foreach (status_sets[i])
+        if (status_sets[i].latest >= from_time && status_sets[i].earliest <= to_time)
+          $display("      set %0t to %0t%s, last %s %0t, restart %0t", status_sets[i].earliest,
+                   status_sets[i].latest, status_sets[i].certain ? "" : " (may not happen)",
+                   status_sets[i].from_atb ? "ATB reset edge" : "lost bundle", status_sets[i].last_lost,
+                   status_sets[i].restart);
+      foreach (status_clears[k])
+        if (status_clears[k].latest >= from_time && status_clears[k].earliest <= to_time)
+          $display("      %s %0t to %0t%s, copied by %0t", status_clears[k].core_reset ? "core reset" : "clear",
+                   status_clears[k].earliest, status_clears[k].latest,
+                   status_clears[k].certain ? "" : " (may be refused)", status_clears[k].done);
     endfunction
   endclass
 
