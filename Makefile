@@ -51,7 +51,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Integration
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff_release_1_0
+.PHONY: ci signoff
 ci:
 	bash scripts/ci.sh
 
@@ -66,9 +66,21 @@ signoff:
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/$(DESIGN)_eco
 	$(MAKE) eco_equiv eco_own_checks THREADS=$(THREADS)
 
-# Release 1.0 alone, as it was signed off
-signoff_release_1_0:
-	rm -rf $(BUILD) build/equiv build/checks
-	$(MAKE) final THREADS=$(THREADS)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
-	$(MAKE) equiv own_checks THREADS=$(THREADS)
+# ----------------------------------------------------------------------------
+# Earlier releases
+# ----------------------------------------------------------------------------
+# Each release is rebuilt from its commit in a folder of its own and its
+# layout compared with the recorded checksums. The layouts were recorded at
+# eight threads, which the placer and router need to repeat them exactly.
+RELEASE_1_0_COMMIT = 089cdaaa60134a2d1af3f2a3933e5e5a67b8d261
+RELEASE_1_1_COMMIT = e9b5dc47e90c6acd0b2b43033c3dba0156c9bb66
+RELEASE_1_0_GOALS  = final
+RELEASE_1_1_GOALS  = final eco_layout
+
+.PHONY: release_1_0 release_1_1
+release_1_0 release_1_1: release_%:
+	rm -rf build/release_$*
+	mkdir -p build/release_$*
+	git archive $(RELEASE_$*_COMMIT) | tar -x -C build/release_$*
+	$(MAKE) -C build/release_$* $(RELEASE_$*_GOALS) THREADS=8
+	cd build/release_$* && md5sum -c $(CURDIR)/runs/release_$*.md5
