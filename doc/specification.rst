@@ -1098,3 +1098,161 @@ The retire inputs enter the C1 registers with no logic, which leaves about
 pins. ``clk_phase`` leaves its own registers and has about 240 ps of wire
 after clock to output and uncertainty, so those registers sit beside the
 pins at the notch.
+
+16 Register clock gates
+=======================
+
+Release 2.0 gates the clocks of the registers that hold most of the time.
+Every gate is a ``te_clock_gate`` with ``scan_en`` as its test enable, so
+every gated register shifts in ``shift`` and sits on the chains of its root
+tree. Gates are of two kinds.
+
+* A load-enable gate takes the place of the hold multiplexers of a group
+  that the RTL loads under one enable. Its enable is that load enable ORed
+  with the group's synchronous reset, so the next state of every register is
+  that of release 1.1, and the netlist equals release 1.1's with each such
+  gate read as a load enable.
+* An idle gate stops a pipeline stage whose registers are read only behind a
+  valid or trace-enabled flag of the same stage. Its enable is the flag that
+  the stage's input will carry, taken from a register of the stage behind
+  (or from the copy that sets the trace enable). A closed idle gate leaves
+  old data in the stage, which no reader takes, so every port sees what
+  release 1.1 gives, and the netlist equals release 1.1's with the idle
+  enables held at 1.
+
+16.1 Gates
+----------
+
+The gates are listed below with their groups and enables. Register counts
+are those of the RTL. ``copy`` is the shadow copy cycle of section 9.1
+(``request_sync`` XOR ``acknowledge_q``).
+
+===================================  ====  ========  ===============================  ======  ==========================================
+Gate                                 Kind  Clock     Registers                        Count   Enable
+===================================  ====  ========  ===============================  ======  ==========================================
+``u_shadow.u_global_gate``           load  core_clk  shadows of CTRL, EL_FILTER,      44      ``copy`` or shadow reset
+                                                     SYNC_PERIOD, ATB_ID,
+                                                     IDLE_TIMEOUT
+``u_shadow.g_group[g].u_gate``       load  core_clk  shadows of comparators 4g to     520     ``copy`` or shadow reset
+(g = 0 to 3)                                         4g + 3
+``u_regs.u_sync_period_gate``        load  hclk      SYNC_PERIOD                      16      write of 0x00C or ``ahb_rst_n`` low
+``u_regs.u_idle_timeout_gate``       load  hclk      IDLE_TIMEOUT                     16      write of 0x014 or ``ahb_rst_n`` low
+``u_regs.g_comparator[n]``           load  hclk      one bound word of comparator n   32      write of that word or ``ahb_rst_n`` low
+``.g_word[f].u_gate``
+(64 gates)
+``u_byte_queue.g_row[r].u_gate``     load  core_clk  queue row r                      128     ``s10_valid`` (a bundle in C10)
+(r = 0 to 4)
+``u_byte_queue.g_half[h].u_gate``    load  core_clk  transfer register half h         128     ``phase_advance`` and half h selected
+(h = 0, 1)
+``u_atb.u_head_gate``                load  atb_clk   ``atb_data``, ``atb_id``         135     head load (empty head or beat)
+``u_atb.u_tail_gate``                load  atb_clk   second buffer entry              128     tail load
+``u_lane_pc.g_copy[g].u_gate``       idle  core_clk  C5 lane address copy g           512     ``trace_window``
+(g = 0 to 3)
+``u_lane_pc.u_bundle_gate``          idle  core_clk  C5 bundle fields                 193     ``trace_window``
+``u_filter.g_group[g].u_gate``       idle  core_clk  hits of comparators 4g to 4g+3   32      shadow TRACE_EN
+(g = 0 to 3)
+``u_filter.u_fields_c6_gate``        idle  core_clk  C6 settings and bundle fields    274     shadow TRACE_EN
+``u_filter.u_fields_c7_gate``        idle  core_clk  C7 bundle fields                 258     ``enabled_c6``
+``u_packetizer.u_record_gate``       idle  core_clk  C9 packet record fields          about   a lane traced in C7
+                                                                                      590
+``u_byte_queue.u_fields_c10_gate``   idle  core_clk  C10 fields                       about   ``pkt_valid``
+                                                                                      500
+===================================  ====  ========  ===============================  ======  ==========================================
+
+``trace_window`` is the shadow TRACE_EN ORed with ``copy``. The comparator
+groups of the shadows, the lane address copies and the comparator hits use
+the same grouping, so each gate stands beside its group.
+
+The 1-bit to 7-bit fields of the register file (TRACE_EN, EL_FILTER,
+ATB_ID, ENABLE and EXCLUDE) are under 16 registers each and keep their load
+enables. The status synchronizers, the copy handshake and the overflow
+clear flag change on their own and stay ungated.
+
+16.2 What stays on the free trees
+---------------------------------
+
+The retire stage, the address recurrence and the lane addresses up to C4
+act on every bundle, traced or not, because the address of the next bundle
+depends on them (section 5.2). The first bundle traced after TRACE_EN is
+set is already in C4 when the copy cycle occurs, so no enable could open a
+C4 gate in time without reading the first stage of the request
+synchronizer. C1 to C4 therefore stay ungated.
+
+The control bits of C5 to C7 (valid, known, restart, enabled, stage
+resets) and the protocol error follow every bundle and stay ungated, since
+``STATUS.ERROR`` and the restart state of section 8 act on bundles that are
+not traced. The packetizer's restart, overflow and age state, the context
+tracker, the sync scheduler and the byte queue pointers take events that
+arrive with trace off (an overflow clear, a FIFO drop, an ATB reset, a core
+reset and the periodic sync count) and stay ungated. The packer and FIFO
+write side on enc_clk stay ungated too: the packer takes the read side's
+close request, the ATB reset and the core reset while trace is off, and an
+idle gate would need each of them in its enable.
+
+16.3 Trace-off state
+--------------------
+
+With TRACE_EN at 0 in the shadow and no traced bundle in C5 to C10, every
+idle gate is closed. The C5 copies and fields, the comparator hits, the C6
+and C7 fields, the packet record and the C10 fields hold the last values
+that trace left. The shadows and the register file hold outside their copy
+and write cycles, the queue rows hold, and the transfer halves load zeros
+at their phase steps. The ATB head entry keeps loading while it is empty,
+as in release 1.1, because ``atb_data`` shows the fetched word then.
+
+Trace restarts without loss. In the copy cycle that sets TRACE_EN,
+``trace_window`` opens the C5 gates for the edge that loads the first
+bundle that the new enable lets through into C5. At the next edge the
+shadow TRACE_EN opens the C6 gates as that bundle enters C6, and
+``enabled_c6``, the lane traced in C7 and ``pkt_valid`` open the following
+stages in step with it. When TRACE_EN is cleared, the gates close behind
+the last bundle traced.
+
+16.4 Enable timing
+------------------
+
+A gate stands at the root of its subtree, so its clock pin leads its
+registers by the insertion delay of that subtree, and the enable register
+is clocked at the sinks of the whole tree. The budget of an enable is the
+period less that lead, the launch register's clock to output, the
+uncertainty, the derates and the gate's setup. For a core_clk gate with
+about 500 registers the budget is derived below. The lead is taken from
+release 1.1, whose trees reach about 190 ps from a branch point to the
+sinks.
+
+============================================================  ==========
+Item                                                          ps
+============================================================  ==========
+Period                                                        625
+Lead of the gate's clock pin, its subtree and the gate        -190
+Clock to output of the launch register                        -85
+Setup uncertainty, 3% of the period                           -19
+5% derate on the data and clock paths                         -47
+Setup of the clock gate's enable latch                        -50
+Enable logic and wire                                         234
+============================================================  ==========
+
+At 35 to 42 ps an LVT gate with its wire, this allows five LVT levels. The
+idle enables are registers (``enabled_c6``, ``pkt_valid``, ``s10_valid``,
+the shadow TRACE_EN) driving the gate directly, or one OR gate behind the
+copy XOR (``trace_window``, two levels), or an eight-input OR of the C7
+traced mask (two levels). The shadow gates take the copy XOR and the reset
+OR (two levels), and the row and half gates take at most one level behind
+their registers. The hclk gates have the 5 ns period and the ATB gates
+2.5 ns, with ``atb_ready`` as an input at 1.0 ns. A group whose enable
+misses its budget keeps its hold multiplexers and is listed here with the
+slack that decided it; none is listed. The gating checks are timed by
+sign-off in every mode and at both corners.
+
+16.5 Clock trees and test
+-------------------------
+
+Each gate is placed at the centre of its registers before the trees are
+built, and the tree builder balances gated and free sinks of one root into
+the window of section 14.1 (insertion at most 380 ps on core_clk and 450 ps
+on the divided clocks, skew at most 60 ps within a domain and at every
+crossing register). In ``shift`` every gate is open through ``scan_en``,
+and in ``capture`` the gates follow their enables, as the functional
+registers that release 1.1 held by multiplexers did. Scan insertion walks
+through the gates to the root tree, so the chains of section 12.1 keep
+their trees.
