@@ -112,6 +112,7 @@ module joigny_te
   logic        overflow_clear_pulse;
   te_config_t  registers;
   te_config_t  shadow_config;
+  logic        trace_window;
 
   te_ahb u_ahb (
     .hclk         (hclk),
@@ -136,6 +137,7 @@ module joigny_te
   te_regs u_regs (
     .hclk             (hclk),
     .ahb_rst_n        (ahb_rst_n),
+    .scan_en          (scan_en),
     .write_enable     (write_enable),
     .access_addr      (access_addr),
     .write_data       (write_data),
@@ -152,11 +154,13 @@ module joigny_te
   te_shadow u_shadow (
     .core_clk             (core_clk),
     .shadow_rst_n         (shadow_rst_n),
+    .scan_en              (scan_en),
     .copy_request         (copy_request),
     .copy_acknowledge     (copy_acknowledge),
     .registers            (registers),
     .overflow_clear       (overflow_clear),
     .shadow_config        (shadow_config),
+    .trace_window         (trace_window),
     .overflow_clear_pulse (overflow_clear_pulse)
   );
 
@@ -240,6 +244,8 @@ module joigny_te
     .GROUPS (GROUPS)
   ) u_lane_pc (
     .core_clk          (core_clk),
+    .scan_en           (scan_en),
+    .trace_window      (trace_window),
     .reset_c2_n        (reset_c2_n),
     .restart_c2        (restart_c2),
     .live_c2           (live_c2),
@@ -282,6 +288,7 @@ module joigny_te
     .GROUPS (GROUPS)
   ) u_filter (
     .core_clk          (core_clk),
+    .scan_en           (scan_en),
     .configuration     (shadow_config),
     .reset_c5_n        (reset_c5_n),
     .lane_address_c5   (lane_address_c5),
@@ -389,6 +396,7 @@ module joigny_te
 
   te_packetizer u_packetizer (
     .core_clk                 (core_clk),
+    .scan_en                  (scan_en),
     .reset_c7_n               (reset_c7_n),
     .bundle_c7                (bundle_c7),
     .context_changed          (context_changed),
@@ -432,6 +440,7 @@ module joigny_te
 
   te_byte_queue u_byte_queue (
     .core_clk                 (core_clk),
+    .scan_en                  (scan_en),
     .reset_c7_n               (reset_c7_n),
     .phase_odd                (phase[0]),
     .phase_advance            (phase_advance),
@@ -547,6 +556,7 @@ module joigny_te
   te_atb u_atb (
     .atb_clk       (atb_clk),
     .atb_rst_n     (atb_rst_n),
+    .scan_en       (scan_en),
     .config_atb_id (shadow_config.atb_id),
     .fetch_valid   (fetch_valid),
     .fetch_data    (fetch_data),
@@ -564,5 +574,14 @@ module joigny_te
   // ==========================================================================
   // The chains are stitched in the layout, which connects scan_in there
   assign scan_out = '0;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+`ifndef SYNTHESIS
+  // A bundle that the closed C5 gates skip enters C6 with trace off
+  assert property (@(posedge core_clk) disable iff (shadow_rst_n !== 1'b1)
+                   !trace_window |=> !shadow_config.trace_en);
+`endif
 
 endmodule

@@ -5,6 +5,7 @@
 module te_atb (
   input  logic          atb_clk,
   input  logic          atb_rst_n,
+  input  logic          scan_en,
   input  logic [6:0]    config_atb_id,
 
   // FIFO read side
@@ -58,14 +59,30 @@ module te_atb (
     trace_id <= config_atb_id;
   end
 
-  always_ff @(posedge atb_clk) begin
-    if (head_load) begin
-      atb_data <= tail_valid ? tail_data : fetch_data;
-      atb_id   <= trace_id;
-    end
-    if (tail_load) begin
-      tail_data <= fetch_data;
-    end
+  logic head_clk;
+  logic tail_clk;
+
+  te_clock_gate u_head_gate (
+    .clk         (atb_clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  te_clock_gate u_tail_gate (
+    .clk         (atb_clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    atb_data <= tail_valid ? tail_data : fetch_data;
+    atb_id   <= trace_id;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= fetch_data;
   end
 
   assign atb_bytes = 4'd15;

@@ -6,6 +6,7 @@ module te_byte_queue
   import te_pkg::*;
 (
   input  logic                     core_clk,
+  input  logic                     scan_en,
   input  logic                     reset_c7_n,
   input  logic                     phase_odd,
   input  logic                     phase_advance,
@@ -327,7 +328,18 @@ module te_byte_queue
 
   assign soft_sync_c10 = s10_soft;
 
-  always_ff @(posedge core_clk) begin
+  // The C10 fields are read only with s10_valid, so they load only behind a
+  // valid packet record
+  logic fields_c10_clk;
+
+  te_clock_gate u_fields_c10_gate (
+    .clk         (core_clk),
+    .enable      (pkt_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fields_c10_clk)
+  );
+
+  always_ff @(posedge fields_c10_clk) begin
     s10_sync           <= sync;
     s10_overflow       <= pkt_overflow;
     s10_mark           <= pkt_mark;
@@ -424,8 +436,19 @@ module te_byte_queue
   assign sync_c10   = s10_sync;
   assign bytes_c10  = s10_total;
 
-  always_ff @(posedge core_clk) begin
-    for (int g = 0; g < ROWS; g++) begin
+  // Every ring row is written only on admission, which needs a bundle in
+  // C10, so each row's gate opens from s10_valid
+  for (genvar g = 0; g < ROWS; g++) begin : g_row
+    logic row_clk;
+
+    te_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (s10_valid),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       for (int j = 0; j < 16; j++) begin
         if (admit && placed_enable[{row_chunk[g], 4'(j)}]) begin
           ring[g][j] <= row_data[g][j];
@@ -543,9 +566,19 @@ module te_byte_queue
 
   assign half = !phase_odd;
 
-  always_ff @(posedge core_clk) begin
-    if (phase_advance) begin
-      transfer_data[half] <= release_data;
+  // Each half loads at every other phase step
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic half_clk;
+
+    te_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (phase_advance && (half == 1'(h))),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      transfer_data[h] <= release_data;
     end
   end
 
@@ -629,6 +662,13 @@ module te_byte_queue
   // Every bundle that is written starts at the write pointer
   assert property (@(posedge core_clk) disable iff (!reset_c9_n || !reset_acted)
                    admit |-> (s10_start_row == write_row) && (s10_start_col == write_col));
+
+  // Closed C10 and row gates never skip a valid bundle or an admission
+  assert property (@(posedge core_clk) disable iff (!reset_c9_n || !reset_acted)
+                   !pkt_valid |=> !s10_valid);
+
+  assert property (@(posedge core_clk) disable iff (!reset_c9_n || !reset_acted)
+                   !s10_valid |-> !admit);
 `endif
 
 endmodule

@@ -9,6 +9,7 @@ module te_filter
 )
 (
   input  logic                               core_clk,
+  input  logic                               scan_en,
   input  te_config_t                         configuration,
 
   // Lane addresses and bundle, end of C5
@@ -37,11 +38,25 @@ module te_filter
   // ==========================================================================
   // C6 comparators
   // ==========================================================================
+  // A bundle that enters C6 while trace is off is never traced, so the hits,
+  // the settings sampled with them and the C6 bundle fields load only while
+  // the shadow enable is set. Each comparator group has its own gate.
   logic [ADDR_COMPARATORS-1:0][LANES-1:0] hit_c6;
+  logic [GROUPS-1:0]                      comparator_clk;
+  logic                                   fields_c6_clk;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    te_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (configuration.trace_en),
+      .test_enable (scan_en),
+      .gated_clk   (comparator_clk[group])
+    );
+  end
 
   for (genvar index = 0; index < ADDR_COMPARATORS; index++) begin : g_comparator
     te_comparator u_comparator (
-      .core_clk (core_clk),
+      .core_clk (comparator_clk[index * GROUPS / ADDR_COMPARATORS]),
       .enable   (configuration.cmp_enable[index]),
       .low      (configuration.cmp_low[index]),
       .high     (configuration.cmp_high[index]),
@@ -49,6 +64,13 @@ module te_filter
       .hit      (hit_c6[index])
     );
   end
+
+  te_clock_gate u_fields_c6_gate (
+    .clk         (core_clk),
+    .enable      (configuration.trace_en),
+    .test_enable (scan_en),
+    .gated_clk   (fields_c6_clk)
+  );
 
   // ==========================================================================
   // C6 bundle and filter settings
@@ -93,7 +115,7 @@ module te_filter
   end
 
   // Context bits 4:3 hold the exception level
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge fields_c6_clk) begin
     level_pass_c6      <= configuration.el_filter[context_c5[4:3]];
     include_present_c6 <= |(configuration.cmp_enable & ~configuration.cmp_exclude);
     exclude_c6         <= configuration.cmp_exclude;
@@ -149,7 +171,17 @@ module te_filter
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Fields of a bundle that trace was off for are never read
+  logic fields_c7_clk;
+
+  te_clock_gate u_fields_c7_gate (
+    .clk         (core_clk),
+    .enable      (enabled_c6),
+    .test_enable (scan_en),
+    .gated_clk   (fields_c7_clk)
+  );
+
+  always_ff @(posedge fields_c7_clk) begin
     bundle_c7.last_lane     <= last_lane_c6;
     bundle_c7.discontinuity <= discontinuity_c6;
     bundle_c7.size          <= size_c6;
@@ -162,5 +194,17 @@ module te_filter
     bundle_c7.target0       <= target0_c6;
     bundle_c7.target1       <= target1_c6;
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+`ifndef SYNTHESIS
+  // A closed stage gate never skips a trace-enabled bundle
+  assert property (@(posedge core_clk) disable iff (reset_c5_n !== 1'b1)
+                   !configuration.trace_en |=> !enabled_c6);
+
+  assert property (@(posedge core_clk) disable iff (reset_c6_n !== 1'b1)
+                   !enabled_c6 |=> !bundle_c7.enabled);
+`endif
 
 endmodule

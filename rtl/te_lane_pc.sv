@@ -9,6 +9,8 @@ module te_lane_pc
 )
 (
   input  logic                               core_clk,
+  input  logic                               scan_en,
+  input  logic                               trace_window,
 
   // Decoded bundle, end of C2
   input  logic                               reset_c2_n,
@@ -310,9 +312,33 @@ module te_lane_pc
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int group = 0; group < GROUPS; group++)
+  // The copies and the bundle fields are read only by the filter, which
+  // traces nothing from a bundle that leaves C5 while trace is off. Their
+  // gates are open while trace is on or its enable is being copied.
+  logic [GROUPS-1:0] copy_clk;
+  logic              bundle_clk;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_copy
+    te_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (trace_window),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk[group])
+    );
+
+    always_ff @(posedge copy_clk[group]) begin
       lane_address_c5[group] <= lane_address_c4;
+    end
+  end
+
+  te_clock_gate u_bundle_gate (
+    .clk         (core_clk),
+    .enable      (trace_window),
+    .test_enable (scan_en),
+    .gated_clk   (bundle_clk)
+  );
+
+  always_ff @(posedge bundle_clk) begin
     discontinuity_c5 <= discontinuity_c4;
     size_c5          <= size_c4;
     disc_count_c5    <= disc_count_c4;

@@ -6,6 +6,7 @@ module te_packetizer
   import te_pkg::*;
 (
   input  logic                     core_clk,
+  input  logic                     scan_en,
   input  logic                     reset_c7_n,
   input  te_bundle_t               bundle_c7,
 
@@ -372,7 +373,18 @@ module te_packetizer
 
   assign sync_slack = 8'(9'(QUEUE_BYTES - ALIGN_BYTES - SYNC_BYTES) - {4'd0, tail_bound} - {1'b0, fill_bound});
 
-  always_ff @(posedge core_clk) begin
+  // The record's fields are read only with pkt_valid, which needs a lane
+  // traced in C7, so they load only behind one
+  logic record_clk;
+
+  te_clock_gate u_record_gate (
+    .clk         (core_clk),
+    .enable      (emitted),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     pkt_forced_sync          <= forced_taken;
     pkt_soft_allowed         <= bundle_sent && !forced_taken;
     pkt_overflow             <= restart_sent;
@@ -398,5 +410,14 @@ module te_packetizer
     pkt_block_target0        <= block_target0;
     pkt_target1_exception    <= target1_exception;
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // A record skipped by the closed gate is never valid
+  assert property (@(posedge core_clk) disable iff (reset_c7_n !== 1'b1)
+                   !emitted |=> !pkt_valid);
+`endif
 
 endmodule

@@ -7,6 +7,7 @@ module te_regs
 (
   input  logic        hclk,
   input  logic        ahb_rst_n,
+  input  logic        scan_en,
 
   // Register access
   input  logic        write_enable,
@@ -56,36 +57,100 @@ module te_regs
   // ==========================================================================
   // Registers
   // ==========================================================================
+  // Registers of 16 bits or more have a clock gate each, open on a write to
+  // their word and in reset. The narrow fields keep their load enables.
   te_config_t registers_q;
+  logic       global_write;
+  logic       sync_period_clk;
+  logic       idle_timeout_clk;
+
+  assign global_write = write_enable && global_select;
 
   always_ff @(posedge hclk) begin
     if (!ahb_rst_n) begin
-      registers_q <= CONFIG_RESET;
-    end else if (write_enable) begin
-      if (global_select) begin
-        case (access_addr[2:0])
-          3'd0: registers_q.trace_en     <= write_data[0];
-          3'd2: registers_q.el_filter    <= write_data[3:0];
-          3'd3: registers_q.sync_period  <= write_data[15:0];
-          3'd4: registers_q.atb_id       <= write_data[6:0];
-          3'd5: registers_q.idle_timeout <= write_data[15:0];
-          default: ;
-        endcase
-      end
-      for (int n = 0; n < ADDR_COMPARATORS; n++) begin
-        if (comparator_select && comparator_index == 4'(n)) begin
-          case (comparator_field)
-            3'd0: registers_q.cmp_low[n][31:0]   <= write_data;
-            3'd1: registers_q.cmp_low[n][63:32]  <= write_data;
-            3'd2: registers_q.cmp_high[n][31:0]  <= write_data;
-            3'd3: registers_q.cmp_high[n][63:32] <= write_data;
-            3'd4: begin
-              registers_q.cmp_enable[n]  <= write_data[0];
-              registers_q.cmp_exclude[n] <= write_data[1];
-            end
-            default: ;
-          endcase
-        end
+      registers_q.trace_en  <= CONFIG_RESET.trace_en;
+      registers_q.el_filter <= CONFIG_RESET.el_filter;
+      registers_q.atb_id    <= CONFIG_RESET.atb_id;
+    end else if (global_write) begin
+      case (access_addr[2:0])
+        3'd0: registers_q.trace_en  <= write_data[0];
+        3'd2: registers_q.el_filter <= write_data[3:0];
+        3'd4: registers_q.atb_id    <= write_data[6:0];
+        default: ;
+      endcase
+    end
+  end
+
+  te_clock_gate u_sync_period_gate (
+    .clk         (hclk),
+    .enable      ((global_write && access_addr[2:0] == 3'd3) || !ahb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sync_period_clk)
+  );
+
+  always_ff @(posedge sync_period_clk) begin
+    if (!ahb_rst_n) begin
+      registers_q.sync_period <= CONFIG_RESET.sync_period;
+    end else begin
+      registers_q.sync_period <= write_data[15:0];
+    end
+  end
+
+  te_clock_gate u_idle_timeout_gate (
+    .clk         (hclk),
+    .enable      ((global_write && access_addr[2:0] == 3'd5) || !ahb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (idle_timeout_clk)
+  );
+
+  always_ff @(posedge idle_timeout_clk) begin
+    if (!ahb_rst_n) begin
+      registers_q.idle_timeout <= CONFIG_RESET.idle_timeout;
+    end else begin
+      registers_q.idle_timeout <= write_data[15:0];
+    end
+  end
+
+  // Comparator words: low and high bounds in two halves each, then the
+  // enable and exclude bits
+  for (genvar index = 0; index < ADDR_COMPARATORS; index++) begin : g_comparator
+    logic       selected;
+    logic [3:0] word_clk;
+
+    assign selected = write_enable && comparator_select && comparator_index == 4'(index);
+
+    for (genvar field = 0; field < 4; field++) begin : g_word
+      te_clock_gate u_gate (
+        .clk         (hclk),
+        .enable      ((selected && comparator_field == 3'(field)) || !ahb_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk[field])
+      );
+    end
+
+    always_ff @(posedge word_clk[0]) begin
+      registers_q.cmp_low[index][31:0] <= ahb_rst_n ? write_data : '0;
+    end
+
+    always_ff @(posedge word_clk[1]) begin
+      registers_q.cmp_low[index][63:32] <= ahb_rst_n ? write_data : '0;
+    end
+
+    always_ff @(posedge word_clk[2]) begin
+      registers_q.cmp_high[index][31:0] <= ahb_rst_n ? write_data : '0;
+    end
+
+    always_ff @(posedge word_clk[3]) begin
+      registers_q.cmp_high[index][63:32] <= ahb_rst_n ? write_data : '0;
+    end
+
+    always_ff @(posedge hclk) begin
+      if (!ahb_rst_n) begin
+        registers_q.cmp_enable[index]  <= 1'b0;
+        registers_q.cmp_exclude[index] <= 1'b0;
+      end else if (selected && comparator_field == 3'd4) begin
+        registers_q.cmp_enable[index]  <= write_data[0];
+        registers_q.cmp_exclude[index] <= write_data[1];
       end
     end
   end
