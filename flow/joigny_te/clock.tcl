@@ -33,26 +33,48 @@ foreach clock $divided_clocks {
 }
 
 # Each bank clock gate stands in its pin channel, level with the clock pins
-# of its two macros, so that both wires are equally short
+# of its two macros, so that both wires are equally short. A register clock
+# gate stands at the centre of its registers, the root of their subtree.
+set register_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || $inst in $clock_cells} {
     continue
   }
   set macro_pins {}
+  set register_pins {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[[$iterm getInst] isBlock]} {
-      lappend macro_pins $iterm
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[[$iterm getInst] isBlock]} {
+        lappend macro_pins $iterm
+      } elseif {[$iterm getInst] ne $inst} {
+        lappend register_pins $iterm
+      }
     }
   }
-  if {[llength $macro_pins] != 2} {
-    flow_fail "[$inst getName] drives [llength $macro_pins] macro clock pins, not two"
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  if {[llength $macro_pins] == 2 && [llength $register_pins] == 0} {
+    lassign [lmap iterm $macro_pins {$iterm getBBox}] west east
+    set x [expr {([$west xMin] + [$east xMax] - $width) / 2}]
+    set y [expr {([$west yMin] + [$east yMax] - $height) / 2}]
+  } elseif {[llength $macro_pins] == 0 && [llength $register_pins] > 0} {
+    set x 0
+    set y 0
+    foreach iterm $register_pins {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set x [expr {$x / [llength $register_pins] - $width / 2}]
+    set y [expr {$y / [llength $register_pins] - $height / 2}]
+    incr register_gates
+  } else {
+    flow_fail "[$inst getName] drives [llength $macro_pins] macro clock pins and [llength $register_pins] registers"
   }
-  lassign [lmap iterm $macro_pins {$iterm getBBox}] west east
-  set x [expr {([$west xMin] + [$east xMax] - [[$inst getMaster] getWidth]) / 2}]
-  set y [expr {([$west yMin] + [$east yMax] - [[$inst getMaster] getHeight]) / 2}]
   $inst setLocation $x $y
   lappend clock_cells $inst
 }
+puts "Register clock gates placed at their registers: $register_gates"
 
 # The tree builder moves a tree's source cell towards its sinks. These cells
 # are firm instead, after legalizing, so that they stay where the plan puts

@@ -17,26 +17,21 @@ set block [ord::get_db_block]
 # Outline
 #==============================================================================
 
-# Size from the synthesized area
+# The outline was sized at RTL freeze and is kept, because the cluster's
+# slot and the debug block in the notch fix it. The area need of this
+# netlist is reported beside it. The notch edges round outward, into the
+# block, so the notch is never under its share.
 lassign [cell_and_macro_area] cell_area macro_area
 set routed_area [expr {$cell_area * $growth}]
 set core_need   [expr {($routed_area + $macro_area) / ($utilization / 100.0)}]
-set notch_share [expr {$notch_width * $notch_height}]
-set ring        [expr {2 * $core_margin * $aspect}]
-set width       [expr {$ring + [snap_up [expr {sqrt($core_need * $aspect / (1.0 - $notch_share)) - $ring}] $outline_step]}]
-
-# Grow until the L-shaped core holds the need. The notch edges round
-# outward, into the block, so the notch is never under its share.
-while {1} {
-  set height  [expr {$width / $aspect}]
-  set notch_x [snap_down [expr {$width * (1.0 - $notch_width)}] $notch_step_x]
-  set notch_y [snap_down [expr {$height * (1.0 - $notch_height)}] $notch_step_y]
-  set core_l  [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) \
-                     - ($width - $notch_x) * ($height - $notch_y)}]
-  if {$core_l >= $core_need} {
-    break
-  }
-  set width [expr {$width + $outline_step}]
+set width       $frozen_width
+set height      [expr {$width / $aspect}]
+set notch_x     [snap_down [expr {$width * (1.0 - $notch_width)}] $notch_step_x]
+set notch_y     [snap_down [expr {$height * (1.0 - $notch_height)}] $notch_step_y]
+set core_l      [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) \
+                       - ($width - $notch_x) * ($height - $notch_y)}]
+if {$core_l < $core_need} {
+  flow_fail [format "the frozen L-shaped core of %.1f um2 is under the %.1f um2 needed" $core_l $core_need]
 }
 
 puts "Outline derivation"

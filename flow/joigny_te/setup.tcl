@@ -61,8 +61,10 @@ set aspect       2.0
 set notch_width  0.40
 set notch_height 0.45
 set core_margin  1.08
-# The die width moves by 0.54 um, one row of height at 2:1, so that the core
-# holds whole rows and whole sites. The notch edges move by a site and a row.
+# Width frozen at RTL freeze (block specification, section 13.1), a whole
+# number of 0.54 um steps, one row of height at 2:1, so that the core holds
+# whole rows and whole sites. The notch edges move by a site and a row.
+set frozen_width 259.74
 set outline_step 0.54
 set notch_step_x 0.054
 set notch_step_y 0.27
