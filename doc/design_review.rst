@@ -229,3 +229,77 @@ the crossing, a loss that starts and ends inside it, a clear with
 ``atb_ready`` held low, clears during and in the first cycle after each
 reset, the ``ahb_rst_n`` and ``atb_rst_n`` minimum lengths, ``ID`` reading
 0x0000_0110 with 16 comparators, and the scan rule.
+
+5 Release 2.0 review
+====================
+
+The plan of release 2.0 (register clock gating) was reviewed before the
+specification was written, and the specification change (block
+specification, section 16) again before its RTL was used, from the
+requirements and the documents alone, by working concrete cases through
+them. K is the core_clk edge that loads a new value into the shadow
+TRACE_EN. The plan's findings (G) and the specification's (C2) are listed
+below with the fix taken and the test or run that covers each. The gate
+activity test, the trace-off test and the gate mutants are the project's
+own tests in ``tests/`` and ``scripts/``, outside the locked bench.
+
+=====  ==============================================  ========  ================================================  ======================  ==========
+ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
+=====  ==============================================  ========  ================================================  ======================  ==========
+G-1    Idle gates on C1 with trace off miss a taken    high      C1 to C4 stay on the free trees. The C5 gates     ``sync``, ``filter``,   fixed
+       branch of a stalled core, so the address after            open from ``trace_window`` in the copy cycle,     idle gate assertions
+       trace is turned on is wrong, and an enable                and the C6 gates from the shadow TRACE_EN at the
+       read from the shadow's output loses the first             edge that gives the bundle its enabled bit
+       bundle traced.                                            (section 16.2, 16.3).
+G-2    A gated packer never takes the close request    high      The packer and FIFO write side stay ungated, so   trace-off test,         fixed
+       or the ATB reset with trace off, so a partial             every event that release 1.1 acts on with trace   ``trickle``,
+       word never leaves and an owed OVERFLOW is                 off still reaches them (section 16.2).            ``resets``
+       lost.
+G-3    A gate that opens only on a copy misses the     high      Every load-enable gate ORs in its group's reset.  ``resets``,             fixed
+       shadow reset, one that holds the packetizer               Idle enables are stage flags that the carried     ``reset_lengths``,
+       misses ``reset_c7_n``, and an idle enable                 stage reset clears, so a reset closes the gates   four-state run
+       built from valid bits is unknown at power-on.             behind it, and the registers behind them have
+                                                                 no reset of their own (section 16.2).
+G-4    The sign-off workload's only trace-off time is  medium    The trace-off figure is taken in one window of a  power records of both   fixed
+       its power-on preamble, so it cannot give the              locked run, the same for both releases, by the    releases
+       trace-off figure.                                         sign-off power check (section 16.6).
+G-5    The plan's enable budget left out clock to      low       The budget is derived per gate from its subtree   sign-off gating         fixed
+       output and derates, and allowed six levels                and the window (section 16.4), at most four LVT   checks, SS and FF
+       where about five fit.                                     levels, and every enable has two at most.
+C2-1   With the C7 traced mask behind the C7 gate,     high      The traced mask stays a free C7 control bit,      ``sync``, ``filter``,   fixed
+       trace cleared in mid-traffic leaves the mask              loaded every edge and cleared by the stage        record gate assertion,
+       of the last traced bundle, so the record gate             reset, and is listed in section 16.2.             gate activity test
+       never closes and C8 could emit it again.
+C2-2   If a bundle took its enabled bit in C5, the C6  medium    The enabled bit is taken from the shadow at the   ``sync``, ``filter``,   fixed
+       gates, keyed to the shadow TRACE_EN, would                C6 entry edge, the value the C6 gates use         C6 gate assertion
+       skip the last bundle traced when trace is                 (section 16.1).
+       cleared.
+C2-3   The valid and reset bits of C8 to C10 were in   medium    Listed as free control registers, cleared by the  ``resets``,             fixed
+       no group, so a core reset could stop at C8 and            carried stage reset (section 16.2).               ``reset_lengths``
+       replay an old record into the queue.
+C2-4   A row gate on ``s10_valid`` without the byte    medium    The byte write enables stay behind the row        ``workload``,           fixed
+       enables would overwrite the bytes waiting in              gates, and section 16 says so. The second         ``overflow``, second
+       the queue.                                                equivalence proof reads the gate as an enable     equivalence proof
+                                                                 ANDed with them.
+C2-5   The budget left out the window of the launch    low       The window is a line of the budget: 184 ps, four  sign-off gating         fixed
+       register against the gated sinks and the wire             LVT levels, three with a wire across the block    checks, SS and FF
+       across the block: 184 ps, not 234.                        (section 16.4).
+C2-6   Port paths now end at gate enables              low       Port-driven enables are port endpoints timed at   sign-off port budgets   fixed
+       (``atb_ready``, ``ahb_rst_n``), and                       the gate clock pin, and the ATB port registers    and skew, own clock
+       ``atb_data`` leaves registers behind a gate,              behind the head gate are balanced with the        report
+       against the 30 ps port balance.                           others (section 16.5).
+C2-7   In capture an idle-gated register holds where   low       The port behaviour document, section 10, and      capture mode timing     fixed
+       release 1.1 loaded it, against the port                   section 16.5 say so: patterns are generated on
+       behaviour document, section 10.                           the release 2.0 netlist.
+C2-8   No claim had a figure or test: register         low       Exact counts (section 16.1), the gate states and  gate activity test,     fixed
+       counts were estimates, no open-cycle figures,             closing edges (section 16.3), the assertions,     power records
+       no trace-off window or limit, and no revision             the power targets (section 16.6) and
+       for release 2.0.                                          ``ID.REVISION`` (section 9).
+=====  ==============================================  ========  ================================================  ======================  ==========
+
+Twenty-four cases held without a fault, among them trace set and cleared
+at each cycle of the shadow copy against back-to-back bundles, the first
+bundle traced after an enable, an overflow wait and a clear with trace
+off, a core reset with trace off, the AHB reset in mid-traffic, shift with
+every gate open through ``scan_en``, and the chains walking through the
+gates to their root trees.

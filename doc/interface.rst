@@ -715,7 +715,9 @@ Mode       Behaviour
 func       ``scan_in`` is ignored, and ``scan_out`` has no defined value.
 shift      Every core_clk edge moves chains 0 to 6 by one flip-flop, and every hclk edge moves
            chain 7. ``scan_out[k]`` shows the last flip-flop of chain k after each edge.
-capture    One edge with ``scan_en`` low loads every scan flip-flop from its functional input.
+capture    One edge with ``scan_en`` low loads every scan flip-flop from its functional input. A
+           flip-flop behind a register clock gate (block specification, section 16.1) loads only
+           when the gate's enable is 1.
 =========  =====================================================================================
 
 ``scan_mode`` and ``scan_en`` change between edges, as inputs with the 2.0 ns

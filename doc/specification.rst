@@ -610,7 +610,8 @@ Each register write is copied on its own, so a comparator must be disabled
 while its bounds are rewritten.
 
 ``ID.REVISION`` reads 1 in release 1.1, in which ``STATUS.OVERFLOWED`` is
-write-one-to-clear. Release 1.0 reads 0 in those bits, and its
+write-one-to-clear, and in release 2.0, whose registers behave as in
+release 1.1. Release 1.0 reads 0 in those bits, and its
 ``STATUS.OVERFLOWED`` is cleared by ``core_rst_n`` alone.
 
 9.1 Shadow copy
@@ -1111,7 +1112,9 @@ tree. Gates are of two kinds.
   that the RTL loads under one enable. Its enable is that load enable ORed
   with the group's synchronous reset, so the next state of every register is
   that of release 1.1, and the netlist equals release 1.1's with each such
-  gate read as a load enable.
+  gate read as a load enable. The queue rows are the one exception: a row
+  gate opens on any bundle in C10 and the byte write enables of the row stay
+  behind it, so the gate is read as an enable ANDed with them.
 * An idle gate stops a pipeline stage whose registers are read only behind a
   valid or trace-enabled flag of the same stage. Its enable is the flag that
   the stage's input will carry, taken from a register of the stage behind
@@ -1124,7 +1127,8 @@ tree. Gates are of two kinds.
 ----------
 
 The gates are listed below with their groups and enables. Register counts
-are those of the RTL. ``copy`` is the shadow copy cycle of section 9.1
+are those of the synthesized netlist. The 93 gates hold 9,225 of its 11,957
+registers. ``copy`` is the shadow copy cycle of section 9.1
 (``request_sync`` XOR ``acknowledge_q``).
 
 ===================================  ====  ========  ===============================  ======  ==========================================
@@ -1151,15 +1155,16 @@ Gate                                 Kind  Clock     Registers                  
 ``u_lane_pc.u_bundle_gate``          idle  core_clk  C5 bundle fields                 193     ``trace_window``
 ``u_filter.g_group[g].u_gate``       idle  core_clk  hits of comparators 4g to 4g+3   32      shadow TRACE_EN
 (g = 0 to 3)
-``u_filter.u_fields_c6_gate``        idle  core_clk  C6 settings and bundle fields    274     shadow TRACE_EN
+``u_filter.u_fields_c6_gate``        idle  core_clk  C6 settings and bundle fields    275     shadow TRACE_EN
 ``u_filter.u_fields_c7_gate``        idle  core_clk  C7 bundle fields                 258     ``enabled_c6``
-``u_packetizer.u_record_gate``       idle  core_clk  C9 packet record fields          about   a lane traced in C7
-                                                                                      590
-``u_byte_queue.u_fields_c10_gate``   idle  core_clk  C10 fields                       about   ``pkt_valid``
-                                                                                      500
+``u_packetizer.u_record_gate``       idle  core_clk  C9 packet record fields          450     a lane traced in C7
+``u_byte_queue.u_fields_c10_gate``   idle  core_clk  C10 fields                       510     ``pkt_valid``
 ===================================  ====  ========  ===============================  ======  ==========================================
 
-``trace_window`` is the shadow TRACE_EN ORed with ``copy``. The comparator
+``trace_window`` is the shadow TRACE_EN ORed with ``copy``. A bundle takes
+its enabled bit from the shadow TRACE_EN at the edge that loads it into C6
+(section 6.1), so the C6 gate enable and the enabled bit of the bundle
+entering C6 are one value. The comparator
 groups of the shadows, the lane address copies and the comparator hits use
 the same grouping, so each gate stands beside its group.
 
@@ -1178,35 +1183,61 @@ set is already in C4 when the copy cycle occurs, so no enable could open a
 C4 gate in time without reading the first stage of the request
 synchronizer. C1 to C4 therefore stay ungated.
 
-The control bits of C5 to C7 (valid, known, restart, enabled, stage
-resets) and the protocol error follow every bundle and stay ungated, since
-``STATUS.ERROR`` and the restart state of section 8 act on bundles that are
-not traced. The packetizer's restart, overflow and age state, the context
-tracker, the sync scheduler and the byte queue pointers take events that
-arrive with trace off (an overflow clear, a FIFO drop, an ATB reset, a core
-reset and the periodic sync count) and stay ungated. The packer and FIFO
-write side on enc_clk stay ungated too: the packer takes the read side's
-close request, the ATB reset and the core reset while trace is off, and an
-idle gate would need each of them in its enable.
+The control registers of C5 to C10 follow every bundle and stay ungated,
+each loaded on every edge and cleared by the stage reset carried along the
+pipeline: the valid, known and restart bits, the enabled bit of C6 and C7,
+the traced mask of C7, the protocol error, ``pkt_valid``, ``s10_valid`` and
+the stage resets. ``STATUS.ERROR`` and the restart state of section 8 act
+on bundles that are not traced, and the traced mask is 0 in every bundle
+that trace was off for. Every idle enable is one of these registers, or
+logic of them, so a core reset closes every idle gate behind it, and the
+registers behind an idle gate have no reset of their own. The packetizer's
+restart, overflow and age state, the context tracker, the sync scheduler
+and the byte queue pointers take events that arrive with trace off (an
+overflow clear, a FIFO drop, an ATB reset, a core reset and the periodic
+sync count) and stay ungated. The packer and FIFO write side on enc_clk
+stay ungated too: the packer takes the read side's close request, the ATB
+reset and the core reset while trace is off, and an idle gate would need
+each of them in its enable.
 
 16.3 Trace-off state
 --------------------
 
-With TRACE_EN at 0 in the shadow and no traced bundle in C5 to C10, every
-idle gate is closed. The C5 copies and fields, the comparator hits, the C6
-and C7 fields, the packet record and the C10 fields hold the last values
-that trace left. The shadows and the register file hold outside their copy
-and write cycles, the queue rows hold, and the transfer halves load zeros
-at their phase steps. The ATB head entry keeps loading while it is empty,
-as in release 1.1, because ``atb_data`` shows the fetched word then.
+Trace is off when TRACE_EN is 0 in the shadow and no traced bundle is in C5
+to C10. The state of every gate then is listed below, with the edge at
+which it closes after TRACE_EN is cleared. Edge K is the one that loads 0
+into the shadow TRACE_EN.
+
+=============================  ==============================  ==============================================
+Gates                          Trace off                       Closes
+=============================  ==============================  ==============================================
+C5 copies and fields           closed                          from K + 1 (``copy`` ends at K)
+Comparator hits, C6 fields     closed                          from K + 1
+C7 fields                      closed                          from K + 2, behind the last enabled bundle
+Packet record                  closed                          one edge after the last traced lane leaves C7
+C10 fields                     closed                          one edge after the last ``pkt_valid``
+Queue rows                     closed                          one edge after the last bundle leaves C10
+Transfer halves                open at every other phase step  never, they load zeros
+Shadows                        open in copy cycles and reset   between copies
+Register file words            open on a write of the word     between writes
+ATB head entry                 open while empty or on a beat   never while empty
+ATB tail entry                 open on a tail load             when no fetch lands
+=============================  ==============================  ==============================================
+
+The closed stages hold the last values that trace left. The ATB head
+entry keeps loading while it is empty, as in release 1.1, because
+``atb_data`` shows the fetched word then.
 
 Trace restarts without loss. In the copy cycle that sets TRACE_EN,
 ``trace_window`` opens the C5 gates for the edge that loads the first
 bundle that the new enable lets through into C5. At the next edge the
 shadow TRACE_EN opens the C6 gates as that bundle enters C6, and
 ``enabled_c6``, the lane traced in C7 and ``pkt_valid`` open the following
-stages in step with it. When TRACE_EN is cleared, the gates close behind
-the last bundle traced.
+stages in step with it. Assertions in the RTL check at every edge that a
+closed C5, C6, C7, record, C10 or row gate skips no bundle that is
+trace-enabled, traced or valid, and no admission. A gate activity test
+counts the open edges of every gate on the workload, filter and sync runs
+and holds them to this table and section 16.1.
 
 16.4 Enable timing
 ------------------
@@ -1215,34 +1246,40 @@ A gate stands at the root of its subtree, so its clock pin leads its
 registers by the insertion delay of that subtree, and the enable register
 is clocked at the sinks of the whole tree. The budget of an enable is the
 period less that lead, the launch register's clock to output, the
-uncertainty, the derates and the gate's setup. For a core_clk gate with
-about 500 registers the budget is derived below. The lead is taken from
-release 1.1, whose trees reach about 190 ps from a branch point to the
-sinks.
+uncertainty, the derates and the gate's setup. Both the launch register and
+the gated sinks can lie anywhere in the 50 ps window of section 14.1, so
+the lead is taken as the subtree below the gate plus that window. For a
+core_clk gate with about 500 registers the budget is derived below. The
+subtree is taken from release 1.1, whose trees reach about 190 ps from a
+branch point to the sinks.
 
 ============================================================  ==========
 Item                                                          ps
 ============================================================  ==========
 Period                                                        625
-Lead of the gate's clock pin, its subtree and the gate        -190
+Subtree below the gate and the gate itself                    -190
+Window of the launch register against the gated sinks         -50
 Clock to output of the launch register                        -85
 Setup uncertainty, 3% of the period                           -19
 5% derate on the data and clock paths                         -47
 Setup of the clock gate's enable latch                        -50
-Enable logic and wire                                         234
+Enable logic and wire                                         184
 ============================================================  ==========
 
-At 35 to 42 ps an LVT gate with its wire, this allows five LVT levels. The
-idle enables are registers (``enabled_c6``, ``pkt_valid``, ``s10_valid``,
-the shadow TRACE_EN) driving the gate directly, or one OR gate behind the
-copy XOR (``trace_window``, two levels), or an eight-input OR of the C7
-traced mask (two levels). The shadow gates take the copy XOR and the reset
-OR (two levels), and the row and half gates take at most one level behind
-their registers. The hclk gates have the 5 ns period and the ATB gates
-2.5 ns, with ``atb_ready`` as an input at 1.0 ns. A group whose enable
-misses its budget keeps its hold multiplexers and is listed here with the
-slack that decided it; none is listed. The gating checks are timed by
-sign-off in every mode and at both corners.
+At 35 to 42 ps an LVT gate with its wire, this allows four LVT levels, or
+three with a wire across the block. The idle enables are registers
+(``enabled_c6``, ``pkt_valid``, ``s10_valid``, the shadow TRACE_EN)
+driving the gate directly, or one OR gate behind the copy XOR
+(``trace_window``, two levels), or an eight-input OR of the C7 traced mask
+(two levels). The shadow gates take the copy XOR and the reset OR (two
+levels), and the row and half gates take at most one level behind their
+registers. ``trace_window`` and the shadow TRACE_EN reach gates on both
+arms of the L, so they have the wire. The hclk gates have the 5 ns period
+and the ATB gates 2.5 ns, with ``atb_ready`` as an input at 1.0 ns. A group
+whose enable misses its budget keeps its hold multiplexers and is listed
+here with the slack that decided it. None is listed: the gating checks are
+timed by sign-off in every mode and at both corners, and the worst slack of
+each gate is given in the release 2.0 run record.
 
 16.5 Clock trees and test
 -------------------------
@@ -1251,8 +1288,34 @@ Each gate is placed at the centre of its registers before the trees are
 built, and the tree builder balances gated and free sinks of one root into
 the window of section 14.1 (insertion at most 380 ps on core_clk and 450 ps
 on the divided clocks, skew at most 60 ps within a domain and at every
-crossing register). In ``shift`` every gate is open through ``scan_en``,
-and in ``capture`` the gates follow their enables, as the functional
-registers that release 1.1 held by multiplexers did. Scan insertion walks
-through the gates to the root tree, so the chains of section 12.1 keep
-their trees.
+crossing register). ``atb_data`` and ``atb_id`` leave registers behind
+``u_head_gate`` and are balanced with the other ATB port registers within
+the 30 ps of section 14.2. A gate enable that a port drives (``atb_ready``
+into the head gate, ``ahb_rst_n`` into the register file gates) is a port
+endpoint timed at the gate's clock pin, within the port budgets of section
+15.2.
+
+In ``shift`` every gate is open through ``scan_en``. In ``capture`` the
+gates follow their enables, so a register behind a gate loads its
+functional input only when the gate's enable is 1. For a load-enable gate
+that is what release 1.1's hold multiplexer gave, while a register behind
+a closed idle gate holds where release 1.1 loaded it, so test patterns are
+generated on the release 2.0 netlist. Scan insertion walks through the
+gates to the root tree, so the chains of section 12.1 keep their trees.
+
+16.6 Power
+----------
+
+The gates are sized by the power of release 1.1 by group, measured on its
+routed layout. Two figures are targets of release 2.0, given below. Each
+SRAM is counted at its Liberty power plus 2 mW (section 13.5).
+
+==========================================================  ===============================
+Figure                                                      Target
+==========================================================  ===============================
+Power on the sign-off workload, TT                          at most 80.0 mW
+Logic power with trace off (power less 2 mW per SRAM) in    at most 40% of release 1.1's
+the trace-off window of the power runs, the same window     in the same window
+for both releases
+Routed standard cell area                                   at most release 1.1's 11,922 um2
+==========================================================  ===============================
