@@ -15,6 +15,23 @@ def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Release 2.0 against release 1.1
+# ----------------------------------------------------------------------------
+# The cluster takes release 2.0 in the place of release 1.1, so its pins, pin
+# order, outline and macro places are those of the release 1.1 layout. The
+# start is that layout cut to its outline, rows, macros and pins by
+# scripts/cut_def.py.
+[frozen]
+start  = "signoff/release_1_1_cut.def"
+keep   = ["pins", "pin_order", "outline", "placement"]
+reason = "release 2.0 is a drop-in revision of release 1.1 in the cluster"
+
+# Register clock gates cut the power on the sign-off workload
+[[goal]]
+figure = "power_mw"
+max    = 80.0
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
