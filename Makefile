@@ -35,7 +35,6 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/reports.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -55,16 +54,17 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# Release 1.1: every stage of the released layout and the ECO from a clean
-# build folder, the whole sign-off run on the ECO configuration, and the
-# equivalence proof and own checks of the ECO layout; outside CI
+# Release 2.0: every stage from a clean build folder, the whole sign-off
+# run, the trace-off power figure, both equivalence proofs and the own
+# checks; outside CI
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) build/equiv build/checks
-	$(MAKE) final eco_layout eco_frozen THREADS=$(THREADS)
-	md5sum -c runs/release_1_0.md5
-	md5sum $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.def
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/$(DESIGN)_eco
-	$(MAKE) eco_equiv eco_own_checks THREADS=$(THREADS)
+	rm -rf $(BUILD) build/equiv build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
+	$(MAKE) final THREADS=$(THREADS)
+	md5sum $(BUILD)/6_final.gds $(BUILD)/6_final.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN)_trace_off.toml --only power,goals -j $(THREADS) \
+	    --out build/signoff/$(DESIGN)_trace_off
+	$(MAKE) equiv equiv_release own_checks THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------------
 # Earlier releases

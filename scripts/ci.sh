@@ -9,8 +9,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
-RELEASED=signoff/joigny_te.toml
-CONFIG=signoff/joigny_te_eco.toml
+CONFIG=signoff/joigny_te.toml
 LOGS=build/ci
 mkdir -p "$LOGS"
 
@@ -51,25 +50,25 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 step tools       make --no-print-directory check_tools
 
-# Release 1.1: the bench, coverage and mutants run on the patched copy of the
-# sources; the lock check still holds the released RTL and bench
-step sources     make --no-print-directory eco_src
+# The locked bench, coverage and mutants on the release 2.0 RTL, then the
+# project's own gate tests
 step function    signoff_step "$CONFIG" "$LOGS/function.verdict" --only lock,design,bench,coverage,mutants \
                    -j "$THREADS" --out build/signoff/ci-function
-step flow        make final eco_layout eco_frozen THREADS="$THREADS"
+step gate_tests  make --no-print-directory gate_activity trace_off_test THREADS="$THREADS"
+step flow        make final THREADS="$THREADS"
 
-# The early checks read only the released placement, and the ECO's frozen
-# table only its layout, so both run beside the equivalence proof of the ECO
-# netlist and the own checks. Each line and count is taken from the step's
-# own log once it ends.
-( step early signoff_step "$RELEASED" "$LOGS/early.verdict" --early build/joigny_te/3_place.def \
+# The early checks read only the placement, and the frozen check of pins and
+# outline only the final DEF, so both run beside the equivalence proofs and
+# the own checks. Each line and count is taken from the step's own log once
+# it ends.
+( step early signoff_step "$CONFIG" "$LOGS/early.verdict" --early build/joigny_te/3_place.def \
     --out build/signoff/ci-early ) > "$LOGS/early.step" 2>&1 &
 early=$!
-( step frozen signoff_step "$CONFIG" "$LOGS/frozen.verdict" --only rebuilt,frozen \
+( step frozen signoff_step "$CONFIG" "$LOGS/frozen.verdict" --only frozen \
     --out build/signoff/ci-frozen ) > "$LOGS/frozen.step" 2>&1 &
 frozen=$!
-step equivalence make eco_equiv THREADS="$THREADS"
-step own_checks  make eco_own_checks THREADS="$THREADS"
+step equivalence make equiv equiv_release THREADS="$THREADS"
+step own_checks  make own_checks THREADS="$THREADS"
 for background in early frozen; do
   wait "${!background}"
   cat "$LOGS/$background.step"
