@@ -129,6 +129,12 @@ from   = ["u_regs.registers_q"]
 to     = ["u_shadow.config_q"]
 reason = "the registers hold still while a copy is in flight, and the copy enable follows from the request synchronizer"
 
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.overflow_clear_q"]
+to     = ["u_shadow.overflow_clear_q"]
+reason = "the overflow clear flag is written with its copy request and holds still until the acknowledge, and is taken only in the copy cycle"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
