@@ -139,6 +139,38 @@ vt_check:
 	@python3 scripts/check_vt.py $(VT_FILE) --limit $(VT_LIMIT)
 
 # ----------------------------------------------------------------------------
+# Flush, idle time-out and ATB reset with trace off
+# ----------------------------------------------------------------------------
+# Directed bench of tests/trace_off on the locked packages. TRACE_OFF_RTL_LIST
+# runs it on another RTL list, with its own log when TRACE_OFF_LOG is set.
+.PHONY: trace_off_test
+
+TRACE_OFF_DIR      = build/trace_off_test
+TRACE_OFF_RTL_LIST ?= $(RTL_LIST)
+TRACE_OFF_TB_LIST  ?= tests/trace_off/files.f
+TRACE_OFF_SEED     ?= 1
+TRACE_OFF_LOG      ?= $(TRACE_OFF_DIR)/trace_off_test.log
+
+trace_off_test:
+	@mkdir -p $(TRACE_OFF_DIR)
+	@for file in $(TRACE_OFF_RTL_LIST) $(TRACE_OFF_TB_LIST) $(ICG_MODEL); do \
+	    test -r $$file || { echo "trace_off_test: FAIL: cannot read $$file"; exit 1; }; \
+	done
+	@echo "trace_off_test: +seed=$(TRACE_OFF_SEED) on $(TRACE_OFF_RTL_LIST), log $(TRACE_OFF_LOG)"
+	@timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(TRACE_OFF_RTL_LIST) -f $(TRACE_OFF_TB_LIST) $(ICG_MODEL) \
+	    --top joigny_te_trace_off_tb --timescale 1ns/1ps --seed $(TRACE_OFF_SEED) $(SIM_THREADS) \
+	    +seed=$(TRACE_OFF_SEED) > $(TRACE_OFF_LOG) 2>&1; \
+	status=$$?; \
+	$(call check_status,trace_off_test,$(TRACE_OFF_LOG)); \
+	grep "^CASE \|^ERROR" $(TRACE_OFF_LOG); \
+	if ! grep -q "^run trace_off seed" $(TRACE_OFF_LOG); then \
+	    tail -5 $(TRACE_OFF_LOG); echo "trace_off_test: FAIL: the run did not start"; exit 1; fi; \
+	if [ $$status -ne 0 ] || grep -q "^CASE .*: FAIL" $(TRACE_OFF_LOG) || grep -q "BENCH FAIL" $(TRACE_OFF_LOG) \
+	    || [ "$$(tail -1 $(TRACE_OFF_LOG))" != "BENCH PASS" ]; then \
+	    tail -3 $(TRACE_OFF_LOG); echo "trace_off_test: FAIL: exit $$status, no BENCH PASS at the end"; exit 1; fi
+	@echo "trace_off_test: PASS: every case passed, BENCH PASS"
+
+# ----------------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------------
 # The layout checks read the databases as they stand: -o keeps make from
@@ -172,3 +204,54 @@ own_checks:
 	done; \
 	echo "$$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Register clock gate activity
+# ----------------------------------------------------------------------------
+# The bench runs with the activity monitor as a second top, which reaches
+# into the design. Every run must print the monitor's table of all gates
+# and break no bound. The tables of the runs are gathered in GATE_TABLE.
+.PHONY: gate_activity
+
+GATE_RTL_LIST ?= $(RTL_LIST)
+GATE_TB_LIST  ?= tb/files.f
+GATE_MONITOR   = tests/gating/te_gate_activity.sv
+GATE_TESTS    ?= workload filter sync
+GATE_COUNT     = 93
+GATE_DIR      ?= build/gate_activity
+GATE_TABLE     = $(GATE_DIR)/gate_activity.txt
+
+gate_activity:
+	$(call check_inputs,gate_activity,$(GATE_RTL_LIST) $(GATE_TB_LIST) $(ICG_MODEL) $(GATE_MONITOR))
+	@mkdir -p $(GATE_DIR)
+	@echo "# Gate activity: runs $(GATE_TESTS) at seed 1 on $(GATE_RTL_LIST), commit $$(git rev-parse --short HEAD)" > $(GATE_TABLE)
+	@failed=0; \
+	for test in $(GATE_TESTS); do \
+	    log=$(GATE_DIR)/$$test.log; \
+	    echo "gate_activity: +test=$$test on $(GATE_RTL_LIST), log $$log"; \
+	    timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(GATE_RTL_LIST) -f $(GATE_TB_LIST) $(ICG_MODEL) $(GATE_MONITOR) \
+	        --top joigny_te_tb --top te_gate_activity --timescale 1ns/1ps --seed 1 $(SIM_THREADS) \
+	        +test=$$test +seed=1 > $$log 2>&1; \
+	    status=$$?; \
+	    rows=$$(sed -n '/^gate activity: [0-9]* gates/,/^gate activity: [0-9]* bounds broken/p' $$log | grep -c '^u_'); \
+	    if [ $$status -eq 124 ]; then \
+	        echo "gate_activity: FAIL: +test=$$test time-out after $(CHECKS_TIMEOUT) s, see $$log"; failed=$$((failed + 1)); continue; fi; \
+	    if [ $$status -gt 128 ]; then \
+	        echo "gate_activity: FAIL: +test=$$test killed by signal $$((status - 128)), see $$log"; failed=$$((failed + 1)); continue; fi; \
+	    if ! grep -q "^run $$test seed" $$log; then \
+	        tail -5 $$log; echo "gate_activity: FAIL: +test=$$test did not start"; failed=$$((failed + 1)); continue; fi; \
+	    if ! grep -q "^gate activity: [0-9]* bounds broken" $$log || [ "$$rows" -ne $(GATE_COUNT) ]; then \
+	        tail -5 $$log; echo "gate_activity: FAIL: +test=$$test printed $$rows of $(GATE_COUNT) table rows"; \
+	        failed=$$((failed + 1)); continue; fi; \
+	    { echo; echo "## +test=$$test"; \
+	      sed -n '/^gate activity: [0-9]* gates/,/^gate activity: [0-9]* bounds broken/p' $$log; } >> $(GATE_TABLE); \
+	    if grep -q "GATE BOUND" $$log; then \
+	        grep -m 10 "GATE BOUND" $$log; \
+	        echo "gate_activity: FAIL: +test=$$test broke $$(grep -c 'GATE BOUND' $$log) bounds"; failed=$$((failed + 1)); continue; fi; \
+	    if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then \
+	        grep -m 5 "^ERROR\|BENCH FAIL" $$log; \
+	        echo "gate_activity: FAIL: +test=$$test exit $$status, no BENCH PASS"; failed=$$((failed + 1)); continue; fi; \
+	    grep "^gate activity: [0-9]* gates" $$log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "gate_activity: FAIL: $$failed of $(words $(GATE_TESTS)) runs, tables in $(GATE_TABLE)"; exit 1; fi
+	@echo "gate_activity: PASS: $(words $(GATE_TESTS)) runs printed all $(GATE_COUNT) gates and broke no bound, tables in $(GATE_TABLE)"
