@@ -1,0 +1,124 @@
+# ============================================================================
+# joigny_te_trace_off.toml : power with trace off, releases 1.1 and 2.0
+# ============================================================================
+
+include = "signoff/joigny_te.limits.toml"
+name    = "joigny_te-trace-off"
+design  = "$src/design.json"
+
+# Release 2.0 by default. Release 1.1 is judged from its rebuild with
+# -D layout=build/release_1_1/build/joigny_te_eco
+# -D src=build/release_1_1/build/joigny_te_eco/src
+# -D build=build/release_1_1/build/joigny_te
+[vars]
+build  = "build/joigny_te"
+layout = "build/joigny_te"
+src    = "."
+
+[files]
+synth = "$layout/synth/joigny_te.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# Logic power with trace off at most 40% of release 1.1's in the same window:
+# release 1.1 gave 73.799 mW, 41.799 mW without the 32 mW of the SRAMs, so
+# the bound is 32 + 0.4 x 41.799 mW
+[[goal]]
+figure = "power_mw"
+max    = 48.72
+
+# ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+# The filter run as sign-off runs it on the final netlist. CTRL is written 0
+# at 6160.2 ns and 1 at 6355.7 ns, the core retires bundles from 6193.4 ns to
+# 6317.8 ns, and the FIFO sends its last word before that at 6123.1 ns and
+# writes the next at 6397.8 ns, so the window has no SRAM access and no ATB
+# beat. The same run on RTL in the simulator reaches this step three hclk
+# cycles later, so the window is read off the netlist run.
+[power]
+workload = "+test=filter"
+from_ns  = 6193
+to_ns    = 6318
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/joigny_te.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/joigny_te_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/joigny_te_capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clocks and ports beyond the locked limits
+# ----------------------------------------------------------------------------
+[[timing.clock]]
+name           = "*"
+modes          = ["capture"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.15]
+
+[[timing.port]]
+name     = ["clk_align", "core_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.28]
+
+[[timing.port]]
+name      = ["clk_phase"]
+modes     = ["func"]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["rt_*", "clk_align", "core_rst_n", "clk_phase"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name      = ["atb_*", "ts_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The layout was made with the copy of the register file LEF whose supply
+# pins end 72 nm from the signal pins, and the kit's model has other pin names
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["$src/tb/models/fakeregfile_128x64.sv"]
+lef   = "$build/kit/fakeregfile_128x64.lef"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan"
