@@ -55,8 +55,8 @@ ci:
 	bash scripts/ci.sh
 
 # Release 2.0: every stage from a clean build folder, the whole sign-off
-# run, the trace-off power figure, both equivalence proofs and the own
-# checks; outside CI
+# run, the trace-off power figure, both equivalence proofs, the own checks
+# and the gate tests; outside CI
 signoff:
 	rm -rf $(BUILD) build/equiv build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
 	$(MAKE) final THREADS=$(THREADS)
@@ -64,7 +64,7 @@ signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
 	$(SIGNOFF) run signoff/$(DESIGN)_trace_off.toml --only power,goals -j $(THREADS) \
 	    --out build/signoff/$(DESIGN)_trace_off
-	$(MAKE) equiv equiv_release own_checks THREADS=$(THREADS)
+	$(MAKE) equiv equiv_release own_checks gate_activity trace_off_test THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------------
 # Earlier releases
