@@ -2,7 +2,10 @@
 # joigny_te_trace_off.toml : power with trace off, releases 1.1 and 2.0
 # ============================================================================
 
-include = "signoff/joigny_te.limits.toml"
+# Only the power check and this file's goal are run on this configuration, so
+# it does not take the limits file, whose goals need the other checks
+kind    = "block"
+kit     = "asap7"
 name    = "joigny_te-trace-off"
 design  = "$src/design.json"
 
@@ -37,6 +40,7 @@ max    = 48.72
 # beat. The same run on RTL in the simulator reaches this step three hclk
 # cycles later, so the window is read off the netlist run.
 [power]
+macro_mw.fakeregfile_128x64 = 2.0   # the limits' 2 mW a SRAM
 workload = "+test=filter"
 from_ns  = 6193
 to_ns    = 6318
