@@ -27,7 +27,7 @@ handoff_reports exceptions_report crossing_skew $(EXCEPTION_RUNS) $(SKEW_RUNS): 
 # One session at a time keeps the reports within their thread count
 .NOTPARALLEL: handoff_reports exceptions_report crossing_skew
 
-handoff_reports: exceptions_report crossing_skew
+handoff_reports: exceptions_report crossing_skew gate_slack
 
 # ----------------------------------------------------------------------------
 # Timing exceptions, one mode a session at the slow corner
@@ -54,3 +54,18 @@ $(SKEW_RUNS): crossing_skew_%:
 	@mkdir -p $(REPORTS_DIR)
 	$(call run_stage,scripts/crossing_skew.tcl,$(REPORTS_DIR)/crossing_skew_$*.log,\
 	    $(REPORT_ENV) FLOW_CORNER=$* FLOW_SKEW_BOUND=$(SKEW_BOUND))
+
+# ----------------------------------------------------------------------------
+# Enable slack of the register clock gates, one corner a session
+# ----------------------------------------------------------------------------
+GATE_SLACK_RUNS = $(addprefix gate_slack_,$(SKEW_CORNERS))
+
+.PHONY: gate_slack $(GATE_SLACK_RUNS)
+gate_slack $(GATE_SLACK_RUNS): override THREADS = $(REPORT_THREADS)
+
+gate_slack: $(GATE_SLACK_RUNS)
+
+$(GATE_SLACK_RUNS): gate_slack_%:
+	@mkdir -p $(REPORTS_DIR)
+	$(call run_stage,scripts/gate_slack.tcl,$(REPORTS_DIR)/gate_slack_$*.log,FLOW_CORNER=$*)
+	@grep -v "^\[\|^read \|^generated-by" $(REPORTS_DIR)/gate_slack_$*.log | tail -1
