@@ -602,3 +602,45 @@ integrated release 1.0 replaces every view, since the GDS, netlist, SPEF and
 timing models all change, while its floorplan, pin assignment and grid
 connection stay valid.
 
+
+11 Release 2.0
+==============
+
+Release 2.0 gates the clocks of 9,225 of the 11,957 registers with 93
+register clock gates (Joigny-TE block specification, section 16) and keeps
+the function of release 1.1, with ``ID.REVISION`` still reading 1. The
+sign-off command's frozen check found the pins, pin order, outline and
+macro places of the release 1.1 layout unchanged. The items that matter for
+integration are listed below, with the figures of sign-off run s11.
+
+==============================  ==========================================================
+Item                            Release 2.0 against release 1.1
+==============================  ==========================================================
+Outline, pins, pin order,       unchanged (frozen check against the release 1.1 DEF)
+macro places
+Supply and grid                 unchanged; static drop 0.56% VDD and 0.45% VSS (estimate)
+Power on the sign-off workload  78.3 mW against 86.1 mW (TT, 2 mW a SRAM added)
+Power with trace off            46.5 mW against 73.8 mW in the same window; logic power
+                                34.6% of release 1.1's
+Clock trees                     93 gates on new subtrees; insertion 252.7 to 282.2 ps on
+                                core_clk (limit 380), skew 29.4 ps (limit 60); crossing
+                                registers and SRAM pins within 14.5 ps
+Port budgets and timing views   no port or constraint changed; ``atb_ready`` and
+                                ``ahb_rst_n`` now also reach clock gate enables, and
+                                ``atb_data`` leaves registers behind a gate; the views are
+                                written again from the release 2.0 layout
+Worst slack of the block        setup +35.1 ps, hold +12.7 ps
+Scan                            every gate is open with ``scan_en``; chains unchanged in
+                                number and tree (5 x 1803 core_clk, 337, 453, 2140)
+Capture                         a register behind a gate loads only with the gate's enable
+                                at 1, so test patterns are generated on this netlist
+Software                        no change
+==============================  ==========================================================
+
+The hand-off folder and both reports of release 2.0 are made by
+``make handoff RUN=NAME`` and ``make handoff_reports`` from the release 2.0
+layout, as in section 1.1, and the reports now include the enable slack of
+every gate (``make gate_slack``). A cluster that integrated release 1.1
+replaces every view, while its floorplan, pin assignment and grid
+connection stay valid. The power figures rest on the typical-only SRAM view
+and are estimates.

@@ -42,6 +42,11 @@ s8       1b49713  sign-off   +23.5     0         +11.8      0         0 deck    
 eco-3    aec287d  ECO        +20.4     0         +12.6      0         0 router      n/a          ECO 1
 s9       5d202cb  sign-off   +23.5     0         +11.9      0         0 deck        11,922       ECO 1
 s10      e9b5dc4  sign-off   +23.5     0         +11.9      0         0 deck        11,922       ECO 1
+r20      d898300  final      +29.8     0         +8.3       0         0 router      11,878       Release 2.0
+s-r20    8824bfb  sign-off   +35.1     0         +12.7      0         0 deck        11,878       Release 2.0
+r21      d898300  final      +29.8     0         +8.3       0         0 router      11,878       Release 2.0
+s-r21    f7258ca  sign-off   +35.1     0         +12.7      0         0 deck        11,878       Release 2.0
+s11      85579be  sign-off   +35.1     0         +12.7      0         0 deck        11,878       Release 2.0
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -67,3 +72,9 @@ reached. eco-3 added the chain balance rule. s9 passed every check but the recor
 which lacked one figure, and s10 is the whole run on the release 1.1
 commit. ECO rows give the ECO stage's own extracted slack.
 
+r20 is the first layout of release 2.0, placed at six threads and routed at
+eight, and r21 the same flow at eight threads, which gave the GDS of r20
+byte for byte. s-r20 failed gatesim, crossings, frozen and the record,
+s-r21 wrote the record and was open only on the listed bench miss, and s11
+is ``make signoff`` on a fresh clone, which rebuilt the layout of r21 byte
+for byte and was open on that miss alone.
