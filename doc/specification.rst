@@ -1307,7 +1307,10 @@ gates to the root tree, so the chains of section 12.1 keep their trees.
 ----------
 
 The gates are sized by the power of release 1.1 by group, measured on its
-routed layout. Two figures are targets of release 2.0, given below. Each
+routed layout. The trace-off window is 6193 to 6318 ns of the filter run on
+the final netlist, where the shadow TRACE_EN is 0, the core retires bundles
+and no SRAM is accessed, the only such period with traffic in the locked
+runs. The targets of release 2.0 are given below. Each
 SRAM is counted at its Liberty power plus 2 mW (section 13.5).
 
 ==========================================================  ===============================
