@@ -195,6 +195,10 @@ starts at the write pointer can fire before the core reset reaches C9,
 because the carried stage resets start at random values. The sign-off runs
 start from reset and never met it.
 
+A trial of ``.ci/run`` on a fresh clone of commit 1d8691f with an empty HOME
+gave 8 passed and 0 failed in 913 s (15.2 minutes), with the layout of s11
+byte for byte.
+
 7 Not run or not checked
 ========================
 

@@ -12,140 +12,166 @@ encoder never stalls the core: trace that cannot be kept is dropped, and the
 stream restarts with an overflow packet and a full synchronization.
 
 The block is hardened as one level, `joigny_te`, in the ASAP7 kit. The
-specification is `doc/specification.rst`.
+specification is `doc/specification.rst`. Release 2.0 gates the clocks of
+9,225 of its 11,957 registers with 93 register clock gates and keeps the
+function, pins and outline of release 1.1.
 
-![Routed joigny_te, release 1.1: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
+![Routed joigny_te, release 2.0: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
 
 ## Targets and measured results
 
-The current release is 1.1, commit `e9b5dc4`. The targets of the
-requirements are listed below against its figures. Run s10 is
-`make signoff THREADS=8` on a fresh clone of that commit: it rebuilt release
-1.0 byte for byte, made the ECO of release 1.1, gave `SIGNOFF PASS` on the
-ECO configuration, and the ECO equivalence proof and the six own checks
-passed on the ECO layout.
+The current release is 2.0, commit `85579be`. Its targets are listed below
+against the figures of run s11, which is `make signoff THREADS=8` on a fresh
+clone of that commit with an empty HOME. The sign-off verdict of s11 is
+`SIGNOFF OPEN`: 29 checks passed and one, gate-level simulation, is open on
+a listed miss of the locked bench (below), so release 2.0 is **not signed
+off**. Both equivalence proofs, the six own checks and the gate tests
+passed.
 
-| Target                                     | Limit                        | Measured                                                                         | Run, commit              |
-|--------------------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------|
-| core_clk setup at SS, func, shift, capture | 0.625 ns, slack >= 0         | +23.5 ps                                                                         | s10, e9b5dc4             |
-| enc_clk, atb_clk, hclk setup               | 1.25, 2.5, 5.0 ns            | met (worst of all clocks above)                                                  | s10, e9b5dc4             |
-| Hold at SS and FF, every mode              | slack >= 0, 8 ps uncertainty | +11.9 ps                                                                         | s10, e9b5dc4             |
-| Port budgets, uncertainty, 5% OCV          | as specified                 | sdc and slack checks pass                                                        | s10, e9b5dc4             |
-| Die area at the frozen outline             | 33,750 um2                   | 33,732 um2 (259.74 x 129.87 um)                                                  | s10, e9b5dc4             |
-| Notch                                      | 0.40 W x 0.45 H, at least    | 0.400 W x 0.451 H                                                                | own floorplan check, s10 |
-| Utilization over the L                     | 62%                          | 61.8% routed                                                                     | own floorplan check, s10 |
-| Insertion delay, core_clk                  | 380 ps                       | 244.8 ps mean, 253.2 ps latest                                                   | own clock report, s10    |
-| Insertion delay, enc_clk / atb_clk         | 450 ps                       | 248.9 / 249.1 ps latest                                                          | own clock report, s10    |
-| Skew in each domain                        | 60 ps                        | 14.2 / 12.5 / 12.1 / 10.8 ps                                                     | own clock report, s10    |
-| Skew at crossing registers, each direction | 60 ps                        | 8.4 ps worst pair, SS and FF; 12.6 ps over all crossing and SRAM pins (estimate) | own crossing skew, s10   |
-| SLVT share of instances                    | 25%                          | 8.5%                                                                             | own SLVT check, s10      |
-| Signal layers                              | M1 to M7                     | M2 to M7, routing check passes                                                   | s10, e9b5dc4             |
-| Static IR drop                             | 3% a rail                    | 0.52% VDD, 0.47% VSS (estimate)                                                  | s10, e9b5dc4             |
-| Power on the workload                      | none                         | 86.1 mW (SRAMs estimated)                                                        | s10, e9b5dc4             |
-| Instances                                  | about 85,000                 | 74,142 synthesized                                                               | s10, e9b5dc4             |
-| SRAMs placed                               | 16                           | 16, R0 or MY                                                                     | s10, e9b5dc4             |
-| Retired instructions a core_clk cycle      | 8                            | 8                                                                                | bench workload, s10      |
-| ATB bytes an atb_clk cycle                 | 16                           | 16                                                                               | bench workload, s10      |
-| Retire to FIFO write                       | 20 cycles                    | 17 cycles                                                                        | bench workload, s10      |
-| Mutants caught                             | 85% all, 70% control         | 90% all (27 of 30), 100% control; 12 of 12 hand mutants of the new logic         | s10, e9b5dc4             |
-| Line and branch coverage                   | 90%                          | 99.5% lines, 98.3% branches                                                      | s10, e9b5dc4             |
-| DRC, LVS, routing, antennas                | clean                        | pass; DRC windows in release 1.1 below                                           | s10, e9b5dc4             |
-| Scan chains                                | 7 family + 1 hclk, no mixing | 5 x 1803 core, 337 enc, 453 atb, 2140 hclk; all shift                            | own scan check, s10      |
-| ECO: cells moved, resized                  | 0, 0 (ECO goals)             | 0, 0                                                                             | s10, e9b5dc4             |
-| ECO: cells added, removed, nets rerouted   | 408, 782, 870 (ECO goals)    | 175 (fillers not counted), 39, 637                                               | s10, e9b5dc4             |
+| Target                                      | Limit                          | Measured                                                             | Run, commit               |
+|---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
+| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF OPEN`, gatesim open on a listed bench miss                  | s11, 85579be              |
+| Power on the sign-off workload (TT)         | 80.0 mW                        | 78.3 mW (release 1.1: 86.1 mW; SRAMs estimated)                      | s11, 85579be              |
+| Logic power with trace off, same window     | 40% of release 1.1's           | 14.46 mW, 34.6% of 41.80 mW (46.46 against 73.80 mW in all)          | s11; 1.1: `power_r11.txt` |
+| Routed standard cell area                   | 11,922 um2 (release 1.1)       | 11,878 um2                                                           | s11, 85579be              |
+| Pins, pin order, outline, macro places      | those of release 1.1           | frozen check passes against the release 1.1 DEF                      | s11, 85579be              |
+| core_clk setup at SS, func, shift, capture  | 0.625 ns, slack >= 0           | +35.1 ps, gating checks included                                     | s11, 85579be              |
+| enc_clk, atb_clk, hclk setup                | 1.25, 2.5, 5.0 ns              | met (worst of all clocks above)                                      | s11, 85579be              |
+| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +12.7 ps                                                             | s11, 85579be              |
+| Clock gate enables                          | slack >= 0 at SS and FF        | worst +66.0 ps setup at SS, +74.5 ps hold at FF                      | own gate slack report, r21 |
+| Port budgets, uncertainty, 5% OCV           | as specified                   | sdc, slack and clocks checks pass                                    | s11, 85579be              |
+| Die area at the frozen outline              | 33,750 um2                     | 33,732 um2 (259.74 x 129.87 um)                                      | s11, 85579be              |
+| Utilization over the L                      | 62% (sized at RTL freeze)      | 61.6% routed                                                         | own floorplan check, s11  |
+| Insertion delay, core_clk                   | 380 ps                         | 263.4 ps mean, 282.2 ps latest, gated sinks included                 | own clock report, s11     |
+| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 270.7 / 265.6 ps latest                                              | own clock report, s11     |
+| Skew in each domain                         | 60 ps                          | 29.4 / 12.0 / 13.1 / 20.8 ps                                         | own clock report, s11     |
+| Skew at crossing registers, each direction  | 60 ps                          | 10.2 ps worst register pair at SS and FF; 14.5 ps over all crossing and SRAM pins (estimate) | own crossing skew, s11 |
+| SLVT share of instances                     | 25%                            | 10.8%                                                                | own SLVT check, s11       |
+| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s11, 85579be              |
+| Static IR drop                              | 3% a rail                      | 0.56% VDD, 0.45% VSS (estimate)                                      | s11, 85579be              |
+| Instances                                   | about 85,000                   | 69,198 synthesized                                                   | s11, 85579be              |
+| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s11       |
+| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s11       |
+| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s11       |
+| Mutants caught                              | 85% all, 70% control           | 90% (27 of 30), 100% (20 of 20); gate enables 50 of 53 by the benches, 53 of 53 with the second proof | s11; `runs/excerpts/gate_mutants.txt` |
+| Line and branch coverage                    | 90%                            | 99.6% lines, 98.6% branches                                          | s11, 85579be              |
+| Equivalence with the RTL and with release 1.1 | proved                       | both proved (scan_en and scan_mode at 0; idle gates held open against 1.1) | s11, 85579be         |
+| DRC, LVS, routing                           | clean                          | pass; DRC windows of release 2.0 below                               | s11, 85579be              |
+| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1803 core, 337 enc, 453 atb, 2140 hclk; all shift                | own scan check, s11       |
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 makes `STATUS.OVERFLOWED` write-one-to-clear and adds
-`ID.REVISION` (specification, section 9.2). It was made as an ECO on the
-routed release 1.0 block: the released RTL, bench and model are unchanged,
-the patch series in `eco/patches` is applied to a copy, and
-`eco/functional_eco.tcl` patches the release 1.0 database that make rebuilds.
-The change was reviewed from its specification before the RTL was used
-(design review, section 4). `runs/eco_1.rst` records the ECO, its frozen
-figures, timing before and after and the DRC windows; `runs/table.rst` lists
-the runs.
+Release 2.0 adds 93 register clock gates (specification, section 16):
+load-enable gates on the configuration shadows, the register file words,
+the byte queue rows and transfer halves and the ATB buffer, and idle gates
+on the pipeline stages from C5 to C10 that are read only behind a trace
+enable or valid flag. The plan and the specification were reviewed before
+the RTL was used (design review, section 5). The locked release 1.1 bench
+passes its twelve runs on the new RTL. `runs/release_2_0.rst` records the
+power by group before and after, the gate slacks, timing, trees and area;
+`runs/table.rst` lists the runs.
 
-DRC: the GDS of release 1.1 differs from that of release 1.0 in 135 of the
-338 windows. Ten draws on the release 1.1 layout reached 124 of
-them; with the release 1.0 draws counted in the windows that did not change,
-246 windows were reached and 92 were not, each listed with the hit
-rate of its row in `runs/drc_windows_r11.tsv`. No draw found a marker
-outside the rules that stock blocks also break.
+The one open item of sign-off is a miss of the locked bench, listed in
+`tb/pending`: from random start 1 of the synthesized netlist the bench
+judges `atb_afready` at the `clk_align` pulse edge in reset, which in that
+start is also the first atb_clk edge, so it sees the flip-flop's power-on
+value before the ATB reset has acted. The port behaviour document, section
+8.2, requires control outputs known only after the last release, and the
+logic involved is that of release 1.1.
+
+DRC: the layout is new, so it was drawn again. Twelve draws on the release
+2.0 layout (the default draw of s11's deck and seeds 1 to 11 at -j 3, the
+last four side by side, about 3.1 hours of draw time summed) reached 243 of
+the 338 windows. The 95 windows that no draw reached (50 in the notch, 7 on
+its edge, 34 on the register file macros, 4 of cells only) are listed with
+the hit rate of their row in `runs/drc_windows_r20.tsv`: the south rows are
+reached by 0.28 to 0.32 of the windows a draw, the north rows, where the
+macros and the notch stand, by 0.05 to 0.12. No draw found a marker outside
+the rules that stock blocks also break.
 
 | Step | Command | Record |
 |---|---|---|
-| Both releases, sign-off of 1.1, ECO equivalence, own checks | `make signoff THREADS=8` | `runs/eco_1.rst`, `runs/excerpts/signoff_s10.txt` |
-| Hand-off views of 1.1, manifest and checks | `make eco_handoff RUN=s9` | `runs/excerpts/handoff_s9.txt` |
-| Excepted paths and crossing skew of 1.1 | `make eco_handoff_reports RUN=s9` | `runs/excerpts/handoff_s9.txt` |
-| DRC draws on 1.1 and their union | `scripts/drc_draws.sh`, `scripts/drc_union.py` | `runs/drc_windows_r11.tsv` |
-| Hand mutants of the clear logic | `scripts/eco_mutants.sh` | `runs/excerpts/eco_mutants.txt` |
+| Layout, sign-off, trace-off figure, both proofs, own checks, gate tests | `make signoff THREADS=8` | `runs/release_2_0.rst`, `runs/excerpts/signoff_s11.txt` |
+| Power by group | `scripts/power_groups.py` on a power run | `runs/excerpts/power_r11.txt`, `runs/release_2_0.rst` |
+| Hand-off views, manifest and checks | `make handoff RUN=s11`, `make handoff_checks` | `runs/excerpts/handoff_s11.txt` |
+| Excepted paths, crossing skew and gate slacks | `make handoff_reports` | `runs/excerpts/handoff_s11.txt`, `runs/excerpts/gate_slack_r21.txt` |
+| Gate activity, trace-off test, gate mutants | `make gate_activity`, `make trace_off_test`, `scripts/gate_mutants.sh` | `runs/excerpts/gate_activity.txt`, `runs/excerpts/gate_mutants.txt` |
+| DRC draws and their union | `scripts/drc_draws.sh` | `runs/drc_windows_r20.tsv`, `runs/excerpts/drc_draws_r20.txt` |
+
+## Release 1.1
+
+Release 1.1, commit `e9b5dc4`, made `STATUS.OVERFLOWED` write-one-to-clear
+and added `ID.REVISION` as an ECO on the routed release 1.0 block, and was
+signed off by run s10 (`SIGNOFF PASS`, 31 checks, setup +23.5 ps, hold
++11.9 ps, 86.1 mW). `make release_1_1` rebuilds it from its commit in
+`build/release_1_1` and compares its GDS and DEF with `runs/release_1_1.md5`;
+run r11 did so byte for byte in 9 minutes. Its records are `runs/eco_1.rst`
+and `runs/excerpts/signoff_s10.txt`, and the integration notes, section 10.
 
 ## Release 1.0
 
-Release 1.0 is commit `089cdaa`, signed off by run s7 (`SIGNOFF PASS`, 29
-checks, setup +23.6 ps, hold +11.9 ps, 86.1 mW). Its RTL, bench and model
-are locked. `make signoff_release_1_0` repeats that run, and every
-`make signoff` rebuilds its layout and checks it against the checksums of s7
-(`runs/release_1_0.md5`). The records are `runs/signoff_3.rst`,
-`runs/freeze.rst` and `runs/handoff.rst`; the integration notes,
-`doc/integration.rst`, describe the block and section 10 gives what release
-1.1 changes for the cluster.
+Release 1.0, commit `089cdaa`, was signed off by run s7 (`SIGNOFF PASS`, 29
+checks, setup +23.6 ps, hold +11.9 ps, 86.1 mW). `make release_1_0`
+rebuilds it from its commit and compares it with `runs/release_1_0.md5`.
+Its records are `runs/signoff_3.rst`, `runs/freeze.rst` and
+`runs/handoff.rst`.
 
 ## Open items
 
-- DRC: 92 of 338 windows were reached by no draw (most in the notch and
-  on the register file macros).
-- Mutants: the sign-off draw keeps survivors 12, 19 and 22 of release 1.0;
-  twelve hand mutants of the new clear logic are all caught (`runs/excerpts/eco_mutants.txt`).
+- Sign-off is open on the bench miss above; release 2.0 is not signed off.
+- The trace-off window is 125 ns of the filter run, the only trace-off
+  period with traffic and no trace in flight that a locked run holds.
+- The idle gates are proved only with their enables held open; their closing
+  rests on the bench, the RTL assertions and the gate activity test.
+- Mutants: the sign-off draw keeps three survivors; the three bench survivors
+  of the gate mutants are caught only by the second equivalence proof.
 - The register file has a typical-only timing and power view and no layout;
   its figures are estimates and its corrected LEF is to be confirmed.
 - Equivalence compares with `scan_en` and `scan_mode` at 0; no ATPG was
   run. The static drop uses ideal supplies on the M9 pins, and the slow and
   fast SPEF are the same.
-- The bench checks the clear against windows of its own that are in part
-  wider than those of the port behaviour document, section 7.3
-  (`runs/eco_1.rst`).
+- The routed cell area is only 44 um2 under release 1.1's: the register
+  file words now take `ahb_wdata` straight from the port and need more hold
+  cells (`runs/release_2_0.rst`, section 4).
 
 ## Build and test
 
-The test command is `make ci`, which CI runs through `.ci/run`. It builds
-the patched sources, runs the sign-off command on the lock, the design, the
-bench, coverage and mutants of release 1.1, the flow at full size and the
-ECO, the early checks on the released placement beside the frozen checks of
-the ECO, the equivalence proof of the ECO netlist, and the own checks on the
-ECO layout, and ends with a line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit `7c97912` with an
-empty HOME gave 8 passed and 0 failed in 18.8 minutes and rebuilt both
-layouts byte for byte (`runs/eco_1.rst`, section 8). `make signoff` runs
-outside CI.
+The test command is `make ci`, which CI runs through `.ci/run`. It runs the
+sign-off command on the lock, the design, the bench, coverage and mutants of
+release 2.0, the gate activity and trace-off tests, the flow at full size,
+the early checks on the placement and the frozen check beside both
+equivalence proofs, and the own checks, and ends with a line
+`N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit
+`1d8691f` with an empty HOME gave 8 passed and 0 failed in 15.2 minutes and
+rebuilt the layout of s11 byte for byte. `make signoff` runs outside CI.
 
 | Target | Result |
 |---|---|
-| `make final` | release 1.0 layout, fill, GDS and views in `build/joigny_te/` |
-| `make eco_layout` | release 1.1 ECO on that layout, in `build/joigny_te_eco/` |
-| `make eco_equiv` | equivalence of the ECO netlist with the patched RTL |
-| `make eco_own_checks` | floorplan and scan rules, clock report, crossing skew, four-state run, scan shift, SLVT share on the ECO layout |
-| `make eco_handoff RUN=NAME` | hand-off views of release 1.1 with manifest and checks |
-| `make eco_picture` | `runs/joigny_te_layout.png` from the ECO DEF |
-| `make signoff` | both releases from a clean build folder, then the whole sign-off of 1.1 |
-| `make signoff_release_1_0` | the sign-off of release 1.0 alone |
+| `make final` | layout, fill, GDS and views in `build/joigny_te/` |
+| `make equiv`, `make equiv_release` | netlists against the RTL, and against release 1.1's netlist |
+| `make own_checks` | floorplan and scan rules, clock report, crossing skew, four-state run, scan shift, SLVT share |
+| `make gate_activity`, `make trace_off_test` | the gate tests of `tests/` |
+| `make handoff RUN=NAME`, `make handoff_reports` | hand-off views with manifest and checks, and the reports |
+| `make signoff` | every stage from a clean build folder, then the whole sign-off |
+| `make release_1_0`, `make release_1_1` | an earlier release from its commit, checked byte for byte |
 
 Required tools: the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, Verilator, OpenROAD and KLayout for
 pictures and the GDS merge, and the installed sign-off command `signoff`.
-Only a `SIGNOFF PASS` of that command counts as signed off. `signoff/pending`
-and `tb/pending` have no entry.
+Only a `SIGNOFF PASS` of that command counts as signed off. `tb/pending`
+lists the bench miss above; `signoff/pending` has no entry.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface behaviour, microarchitecture, review table, integration notes |
-| `rtl/`, `tb/`, `model/` | release 1.0 RTL, testbench and reference model, as locked |
-| `eco/` | release 1.1 patch series, netlist difference and ECO scripts |
+| `rtl/` | release 2.0 RTL |
+| `tb/`, `model/` | release 1.1 testbench and reference model, as locked |
+| `tests/` | gate activity monitor and the trace-off bench |
 | `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | floorplan, power grid, scan, placement, clock, routing and ECO scripts |
 | `tools/` | tool commands, synthesis script, hooks, versions |
-| `signoff/` | sign-off configurations of both releases, locked limits, frozen table |
-| `scripts/` | own checks, DRC draws and the integration steps |
+| `signoff/` | sign-off configurations, locked limits, the cut release 1.1 DEF |
+| `scripts/` | own checks and reports, DRC draws, power groups and the integration steps |
 | `runs/` | run table, run records, layout picture and report excerpts |
