@@ -645,16 +645,29 @@ module te_byte_queue
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
   // The registers hold any value until the core reset has acted, so the
-  // check waits for a register that only the reset sets.
+  // checks wait for a register that only the reset sets. The carried stage
+  // resets start at any value too, and a random start can hold reset_c9_n
+  // low for an edge before the core reset arrives, with C10 still holding
+  // its start state. So a low counts only as the tenth edge in a row: then
+  // core_rst_n and reset_c1_n to reset_c9_n were all low at one edge.
+  localparam int RESET_EDGES = 10;
+
   logic reset_acted;
+  int   reset_low_edges;
 
   initial begin
-    reset_acted = 1'b0;
+    reset_acted     = 1'b0;
+    reset_low_edges = 0;
   end
 
-  // A plain always block, as the initial block writes the same register
+  // A plain always block, as the initial block writes the same registers
   always @(posedge core_clk) begin
-    if (!reset_c9_n) begin
+    if (reset_c9_n) begin
+      reset_low_edges <= 0;
+    end else if (reset_low_edges < RESET_EDGES) begin
+      reset_low_edges <= reset_low_edges + 1;
+    end
+    if (!reset_c9_n && reset_low_edges >= RESET_EDGES - 1) begin
       reset_acted <= 1'b1;
     end
   end

@@ -384,16 +384,31 @@ module te_packer
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
   // The registers hold any value until the core reset has acted, so each
-  // check waits for a register that only the reset sets.
+  // check waits for a register that only the reset sets. The two reset
+  // registers start at any value too, and a random start can show
+  // enc_core_rst_n low for an edge before the core reset arrives. So a low
+  // counts only as the eighth enc_clk edge in a row: the first two may be
+  // start values, and the six after them span at least ten core_clk edges of
+  // core_rst_n low, which also clears the byte queue that feeds these
+  // registers.
+  localparam int RESET_EDGES = 8;
+
   logic reset_acted;
+  int   reset_low_edges;
 
   initial begin
-    reset_acted = 1'b0;
+    reset_acted     = 1'b0;
+    reset_low_edges = 0;
   end
 
-  // A plain always block, as the initial block writes the same register
+  // A plain always block, as the initial block writes the same registers
   always @(posedge enc_clk) begin
-    if (core_reset) begin
+    if (!core_reset) begin
+      reset_low_edges <= 0;
+    end else if (reset_low_edges < RESET_EDGES) begin
+      reset_low_edges <= reset_low_edges + 1;
+    end
+    if (core_reset && reset_low_edges >= RESET_EDGES - 1) begin
       reset_acted <= 1'b1;
     end
   end
