@@ -303,3 +303,32 @@ bundle traced after an enable, an overflow wait and a clear with trace
 off, a core reset with trace off, the AHB reset in mid-traffic, shift with
 every gate open through ``scan_en``, and the chains walking through the
 gates to their root trees.
+
+6 Release 2.0 sign-off findings
+===============================
+
+Sign-off of release 2.0 and random starts of the RTL found the two faults
+below, one in the locked bench and one in RTL assertions. Neither is a fault
+of the design. The bench correction is a patch for the lock,
+``tb/corrections/first_atb_edge.patch``; the record is the run record of
+bench correction 1.
+
+=====  ==============================================  ========  ================================================  ======================  ==========
+ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
+=====  ==============================================  ========  ================================================  ======================  ==========
+S2-1   From random start 1 of the synthesized          medium    The bench starts its ATB reset history in reset   gatesim on the          fixed in
+       netlist every run fails at the ``clk_align``              and judges ``atb_valid`` and ``atb_afready`` in   synthesized and final   the patch,
+       pulse edge: the bench takes that edge as an               reset only after an atb_clk edge that             netlists of s11 and     waits for
+       atb_clk edge after one out of reset and                   ``clk_phase`` shows to have sampled               release 1.1, 8,380      the lock
+       judges ``atb_afready``, which holds its                   ``atb_rst_n`` low (port behaviour, sections 2.3   further random starts,
+       power-on value where no atb_clk edge came                 and 8.1). The AHB side, the core side and the     ``make random_start``,
+       before (7.9% of starts; some also fail at the             scan bench were read and need no change.          four fail-once copies
+       next counted edge). Sign-off of release 2.0 is
+       open on it.
+S2-2   A random two-state start of the RTL fires the   low       The byte queue and packer assertions count a      ``make random_start``   fixed
+       byte queue's write pointer assertion and the              reset low only as the tenth C9 edge, or eighth    (96 runs), write
+       packer's three assertions: a carried stage                enc_clk edge, in a row, which only a reset that   pointer fault copy
+       reset that starts low for one edge marks the              held every stage at one edge gives. The
+       reset as having acted while later stages                  synthesized netlist is unchanged.
+       still hold their start state.
+=====  ==============================================  ========  ================================================  ======================  ==========

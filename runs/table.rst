@@ -78,3 +78,22 @@ byte for byte. s-r20 failed gatesim, crossings, frozen and the record,
 s-r21 wrote the record and was open only on the listed bench miss, and s11
 is ``make signoff`` on a fresh clone, which rebuilt the layout of r21 byte
 for byte and was open on that miss alone.
+
+2 Bench and gate-level runs
+===========================
+
+Runs that judged only the bench or gate-level simulation, on scratch copies
+with their own build folder and sign-off output, are listed below. The
+commit is that of the sources, with the bench patch named in the record
+applied to the copy.
+
+=========  =======  ================================================  ==========================================  ===================
+Run        Commit   What                                              Outcome                                     Record
+=========  =======  ================================================  ==========================================  ===================
+bc-bench   0886c67  bench, patched bench, release 2.0 RTL             16 of 16                                    Bench correction 1
+bc-gs20    0886c67  gatesim, patched bench, s11 netlists              24 of 24 runs pass from every start         Bench correction 1
+bc-gs11    e9b5dc4  gatesim, patched bench, release 1.1 netlists       24 of 24                                    Bench correction 1
+bc-starts  0886c67  align from random starts of the s11 synthesized   locked bench 637 of 8,063 fail; patched     Bench correction 1
+                    netlist, 15 minutes a bench                       bench 0 of 8,380
+rs-1       7438369  ``make random_start``, patched bench              96 of 96 (before 7438369: 30 of 96 fail)    Bench correction 1
+=========  =======  ================================================  ==========================================  ===================
