@@ -54,8 +54,11 @@ step tools       make --no-print-directory check_tools
 # project's own gate tests
 step function    signoff_step "$CONFIG" "$LOGS/function.verdict" --only lock,design,bench,coverage,mutants \
                    -j "$THREADS" --out build/signoff/ci-function
-step gate_tests  make --no-print-directory gate_activity trace_off_test THREADS="$THREADS"
+step gate_tests  make --no-print-directory gate_activity trace_off_test random_start THREADS="$THREADS"
 step flow        make final THREADS="$THREADS"
+
+# The release 2.0 layout of sign-off run s11, byte for byte
+step layout      md5sum -c runs/release_2_0.md5
 
 # The early checks read only the placement, and the frozen check of pins and
 # outline only the final DEF, so both run beside the equivalence proofs and
