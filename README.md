@@ -79,6 +79,18 @@ value before the ATB reset has acted. The port behaviour document, section
 8.2, requires control outputs known only after the last release, and the
 logic involved is that of release 1.1.
 
+The correction is `tb/corrections/first_atb_edge.patch`, a patch for the
+locked bench that waits for the lock; `tb/` stays as locked until then. With
+it the bench judges `atb_valid` and `atb_afready` in reset only after an
+atb_clk edge that `clk_phase` shows (design review, section 6, S2-1). On
+scratch copies it passed the bench on the release 2.0 RTL, gate-level
+simulation of s11's synthesized and final netlists and of release 1.1's from
+every sign-off start, and 8,380 further random starts of the synthesized
+netlist, where the locked bench failed 637 of 8,063 (`runs/bench_correction_1.rst`).
+The byte queue and packer assertions, which random two-state starts of the
+RTL fired, now wait for a reset that held every stage (S2-2); `make
+random_start` runs the bench from 32 such starts of each of three runs.
+
 DRC: the layout is new, so it was drawn again. Twelve draws on the release
 2.0 layout (the default draw of s11's deck and seeds 1 to 11 at -j 3, the
 last four side by side, about 3.1 hours of draw time summed) reached 243 of
@@ -97,6 +109,7 @@ the rules that stock blocks also break.
 | Excepted paths, crossing skew and gate slacks | `make handoff_reports` | `runs/excerpts/handoff_s11.txt`, `runs/excerpts/gate_slack_r21.txt` |
 | Gate activity, trace-off test, gate mutants | `make gate_activity`, `make trace_off_test`, `scripts/gate_mutants.sh` | `runs/excerpts/gate_activity.txt`, `runs/excerpts/gate_mutants.txt` |
 | DRC draws and their union | `scripts/drc_draws.sh` | `runs/drc_windows_r20.tsv`, `runs/excerpts/drc_draws_r20.txt` |
+| Bench correction: random starts of the RTL and the netlist | `make random_start`, `scripts/gatesim_starts.sh` | `runs/bench_correction_1.rst`, `runs/excerpts/bench_correction.txt` |
 
 ## Release 1.1
 
@@ -119,6 +132,11 @@ Its records are `runs/signoff_3.rst`, `runs/freeze.rst` and
 ## Open items
 
 - Sign-off is open on the bench miss above; release 2.0 is not signed off.
+  Its correction, `tb/corrections/first_atb_edge.patch`, waits for the lock,
+  and sign-off on the corrected bench follows once the lock holds it.
+- The corrected bench still counts a `clk_align` pulse edge in reset as an
+  atb_clk edge whatever the phase before it; the design raises atb_clk there
+  only from phase 3. This falls in reset, after the outputs are known.
 - The trace-off window is 125 ns of the filter run, the only trace-off
   period with traffic and no trace in flight that a locked run holds.
 - The idle gates are proved only with their enables held open; their closing
@@ -138,10 +156,11 @@ Its records are `runs/signoff_3.rst`, `runs/freeze.rst` and
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command on the lock, the design, the bench, coverage and mutants of
-release 2.0, the gate activity and trace-off tests, the flow at full size,
-the early checks on the placement and the frozen check beside both
-equivalence proofs, and the own checks, and ends with a line
-`N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit
+release 2.0, the gate activity and trace-off tests and the random-start
+runs, the flow at full size with a byte-for-byte check of the layout of s11
+(`runs/release_2_0.md5`), the early checks on the placement and the frozen
+check beside both equivalence proofs, and the own checks, and ends with a
+line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit
 `1d8691f` with an empty HOME gave 8 passed and 0 failed in 15.2 minutes and
 rebuilt the layout of s11 byte for byte. `make signoff` runs outside CI.
 
@@ -151,6 +170,7 @@ rebuilt the layout of s11 byte for byte. `make signoff` runs outside CI.
 | `make equiv`, `make equiv_release` | netlists against the RTL, and against release 1.1's netlist |
 | `make own_checks` | floorplan and scan rules, clock report, crossing skew, four-state run, scan shift, SLVT share |
 | `make gate_activity`, `make trace_off_test` | the gate tests of `tests/` |
+| `make random_start` | the bench from random two-state starts of the RTL, with the bench correction applied to a copy |
 | `make handoff RUN=NAME`, `make handoff_reports` | hand-off views with manifest and checks, and the reports |
 | `make signoff` | every stage from a clean build folder, then the whole sign-off |
 | `make release_1_0`, `make release_1_1` | an earlier release from its commit, checked byte for byte |
@@ -167,7 +187,7 @@ lists the bench miss above; `signoff/pending` has no entry.
 |---|---|
 | `doc/` | specification, interface behaviour, microarchitecture, review table, integration notes |
 | `rtl/` | release 2.0 RTL |
-| `tb/`, `model/` | release 1.1 testbench and reference model, as locked |
+| `tb/`, `model/` | release 1.1 testbench and reference model, as locked; `tb/corrections/` holds the patch that waits for the lock |
 | `tests/` | gate activity monitor and the trace-off bench |
 | `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | floorplan, power grid, scan, placement, clock, routing and ECO scripts |
