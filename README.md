@@ -161,8 +161,8 @@ runs, the flow at full size with a byte-for-byte check of the layout of s11
 (`runs/release_2_0.md5`), the early checks on the placement and the frozen
 check beside both equivalence proofs, and the own checks, and ends with a
 line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit
-`1d8691f` with an empty HOME gave 8 passed and 0 failed in 15.2 minutes and
-rebuilt the layout of s11 byte for byte. `make signoff` runs outside CI.
+`0a1acfa` with an empty HOME gave 9 passed and 0 failed in 15.1 minutes
+(903 s); its layout step found the GDS and DEF of s11 byte for byte. `make signoff` runs outside CI.
 
 | Target | Result |
 |---|---|
