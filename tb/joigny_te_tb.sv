@@ -181,7 +181,13 @@ module joigny_te_tb;
 
   // Values driven in the previous cycles
   bit           atb_ready_driven = '0;
-  bit           atb_rst_history [2] = '{default: 1'b0};
+  // atb_rst_n is low from the start, so the history starts in reset. The
+  // ATB outputs are judged in reset only after an atb_clk edge that is known
+  // from clk_phase to have sampled atb_rst_n low: before the pulse the phase
+  // is undefined, and the pulse edge raises atb_clk only if its enable was
+  // set (port behaviour, sections 2.3 and 8.1).
+  bit           atb_rst_history [2] = '{default: 1'b1};
+  bit           atb_reset_edge_known = '0;
   bit           atb_released = '0;
   bit [63:0]    ts_driven = '0;
   bit           ts_pending = '0;
@@ -189,10 +195,13 @@ module joigny_te_tb;
   // Phase of the dividers
   bit           phase_known = '0;
   bit [1:0]     phase_prev = '0;
+  logic [1:0]   phase_before_pulse = 'x;
+  int           edges_before_pulse = '0;
   int           hold_left = '0;
   int           atb_low_edges = '0;
   int           atb_high_edges = '0;
   bit           atb_edge = '0;
+  bit           atb_edge_loaded = '0;
   longint       atb_cycle = '0;
   longint       held_edges = '0;
   longint       align_pulses = '0;
@@ -274,8 +283,17 @@ module joigny_te_tb;
     bit         in_reset   = !core_rst_n && atb_low_edges >= 3;
     bit         out_reset  = core_rst_n || atb_high_edges >= 3;
 
-    atb_edge = 1'b0;
+    atb_edge        = 1'b0;
+    atb_edge_loaded = pulse;
     if (!phase_known) begin
+      // Before the pulse an advance from 3 to 0 is an atb_clk edge
+      if (last_rise > 0.0) begin
+        if (!pulse && edges_before_pulse > 0 && phase_before_pulse === 2'd3
+            && now_phase === 2'd0 && !atb_rst_n)
+          atb_reset_edge_known = 1'b1;
+        phase_before_pulse = now_phase;
+        edges_before_pulse++;
+      end
       if (pulse && !out_reset) begin
         if (now_phase !== 2'd0)
           fail($sformatf("clk_phase %b after clk_align in reset", now_phase));
@@ -348,11 +366,15 @@ module joigny_te_tb;
 
     // What the edge just passed transferred
     if (atb_rst_history[0] && atb_rst_history[1]) begin
-      if (sampled_valid !== 1'b0 || sampled_afready !== 1'b0)
+      if (atb_reset_edge_known && (sampled_valid !== 1'b0 || sampled_afready !== 1'b0))
         fail($sformatf("atb_valid %b atb_afready %b during ATB reset", sampled_valid, sampled_afready));
     end else if (atb_released && $isunknown({sampled_valid, sampled_afready})) begin
       fail("atb_valid or atb_afready unknown");
     end
+    // Once the phase is known, every counted edge but a pulse edge is an
+    // atb_clk edge
+    if (!atb_rst_n && !atb_edge_loaded)
+      atb_reset_edge_known = 1'b1;
     beat = sampled_valid === 1'b1 && atb_ready_driven;
     waiting_valid = sampled_valid === 1'b1 && !atb_ready_driven && atb_rst_n;
     waiting_data  = sampled_data;
