@@ -261,17 +261,15 @@ gate_activity:
 # ----------------------------------------------------------------------------
 # Every register of the design starts two-state at random, as a netlist does
 # in gate-level simulation, and each run must end in BENCH PASS with no
-# failed RTL assertion. The bench is a copy of tb/ with the correction of the
-# first atb_clk edge applied, for as long as the locked bench lacks it.
+# failed RTL assertion. The bench is tb/ as it stands.
 .PHONY: random_start
 
 START_RTL_LIST ?= $(RTL_LIST)
 START_TESTS    ?= align reset_lengths resets
 START_SEEDS    ?= 1-32
 START_DIR      ?= build/random_start
-START_PATCH     = tb/corrections/first_atb_edge.patch
 
 random_start:
-	$(call check_inputs,random_start,$(START_RTL_LIST) tb/files.f $(ICG_MODEL) $(START_PATCH))
-	@bash tools/random_start.sh --rtl $(START_RTL_LIST) --patch $(START_PATCH) --out $(START_DIR) \
+	$(call check_inputs,random_start,$(START_RTL_LIST) tb/files.f $(ICG_MODEL))
+	@bash tools/random_start.sh --rtl $(START_RTL_LIST) --out $(START_DIR) \
 	    --tests "$(START_TESTS)" --seeds $(START_SEEDS) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT)

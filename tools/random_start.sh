@@ -2,19 +2,18 @@
 # ============================================================================
 # random_start.sh : Bench runs from random two-state starts of the RTL
 # ============================================================================
-# Usage: random_start.sh --rtl FILES.f --patch P --out DIR --tests "T ..."
+# Usage: random_start.sh --rtl FILES.f --out DIR --tests "T ..."
 #                        --seeds A-B --jobs N --timeout S
 # Each test runs once for each seed S from A to B, with every register of
-# joigny_te drawn two-state from S. The bench is tb/ copied into DIR, with P
-# applied unless the copy already holds it. Prints one line for each failing
-# run and a count; exits 1 unless every run ends in BENCH PASS with exit 0.
+# joigny_te drawn two-state from S. The bench is tb/ as it stands. Prints one
+# line for each failing run and a count; exits 1 unless every run ends in
+# BENCH PASS with exit 0.
 
 set -u
-rtl=""; patch_file=""; out=""; tests=""; seeds=""; jobs=4; limit=600
+rtl=""; out=""; tests=""; seeds=""; jobs=4; limit=600
 while [ $# -gt 0 ]; do
     case "$1" in
         --rtl)     rtl=$2; shift 2 ;;
-        --patch)   patch_file=$2; shift 2 ;;
         --out)     out=$2; shift 2 ;;
         --tests)   tests=$2; shift 2 ;;
         --seeds)   seeds=$2; shift 2 ;;
@@ -23,31 +22,21 @@ while [ $# -gt 0 ]; do
         *) echo "random_start: FAIL: unknown argument $1"; exit 1 ;;
     esac
 done
-for value in "$rtl" "$patch_file" "$out" "$tests" "$seeds"; do
+for value in "$rtl" "$out" "$tests" "$seeds"; do
     [ -n "$value" ] || { echo "random_start: FAIL: missing argument"; exit 1; }
 done
 [[ "$seeds" =~ ^([0-9]+)-([0-9]+)$ ]] || { echo "random_start: FAIL: seeds $seeds, expected A-B"; exit 1; }
 first=${BASH_REMATCH[1]}; last=${BASH_REMATCH[2]}
 command -v poppy > /dev/null || { echo "random_start: FAIL: poppy not on PATH"; exit 1; }
 
-# Bench copy
+# Bench list
 root=$(pwd)
 rm -rf "$out"
 mkdir -p "$out/bench" "$out/runs"
-cp -r tb "$out/bench/tb"
-if (cd "$out/bench" && patch -p1 -R -s -f --dry-run < "$root/$patch_file" > /dev/null 2>&1); then
-    echo "random_start: the bench already holds $patch_file"
-elif (cd "$out/bench" && patch -p1 -s -f < "$root/$patch_file" > "$root/$out/patch.log" 2>&1); then
-    echo "random_start: bench copy with $patch_file"
-else
-    cat "$out/patch.log"; echo "random_start: FAIL: $patch_file does not apply to tb/"; exit 1
-fi
-{
-    echo "$root/model/te_model_pkg.sv"
-    echo "$root/$out/bench/tb/models/fakeregfile_128x64.sv"
-    echo "$root/$out/bench/tb/te_tb_pkg.sv"
-    echo "$root/$out/bench/tb/joigny_te_tb.sv"
-} > "$out/bench/files.f"
+for file in model/te_model_pkg.sv tb/models/fakeregfile_128x64.sv tb/te_tb_pkg.sv tb/joigny_te_tb.sv; do
+    [ -f "$file" ] || { echo "random_start: FAIL: no $file"; exit 1; }
+    echo "$root/$file"
+done > "$out/bench/files.f"
 
 # Runs
 for test in $tests; do
