@@ -2,7 +2,7 @@
 # flow.mk : Layout stages of the block
 # ============================================================================
 
-.PHONY: floorplan place clock route eco final views clock_report check_floorplan
+.PHONY: floorplan place spares clock route eco final views clock_report check_floorplan spare_check
 
 FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/$(DESIGN)/setup.tcl $(FLOW_TOOL_HOOKS)
 FLOW_SDC    = constraints/$(DESIGN).sdc
@@ -67,6 +67,22 @@ $(PLACE_IMAGE): $(PLACE_DEF) flow/draw.tcl
 	    > $(BUILD)/3_place_image.log 2>&1 || { tail -20 $(BUILD)/3_place_image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARES_ODB    = $(BUILD)/3_spares.odb
+SPARES_DEF    = $(BUILD)/3_spares.def
+SPARES_INPUTS = $(FLOW_COMMON) flow/$(DESIGN)/spares.tcl
+
+spares: $(SPARES_ODB)
+
+$(BUILD)/spares.sha256: FORCE
+	$(call content_stamp,$(SPARES_INPUTS),$(PNR_VERSION))
+
+$(SPARES_ODB) $(SPARES_DEF) &: $(BUILD)/spares.sha256 $(PLACE_ODB)
+	$(call run_stage,flow/$(DESIGN)/spares.tcl,$(BUILD)/3_spares.log)
+	@grep -h "^Spare clusters\|^Registers:\|^Regions with\|^Utilization" $(BUILD)/3_spares.log
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 CLOCK_ODB    = $(BUILD)/4_cts.odb
@@ -77,7 +93,7 @@ clock: $(CLOCK_ODB)
 $(BUILD)/clock.sha256: FORCE
 	$(call content_stamp,$(CLOCK_INPUTS),$(PNR_VERSION))
 
-$(CLOCK_ODB): $(BUILD)/clock.sha256 $(PLACE_ODB)
+$(CLOCK_ODB): $(BUILD)/clock.sha256 $(SPARES_ODB)
 	$(call run_stage,flow/$(DESIGN)/clock.tcl,$(BUILD)/4_cts.log)
 	@sed -n "/^Mean latency/,/^  hclk/p;/^Clock tree, worst/p" $(BUILD)/4_cts.log
 
@@ -158,9 +174,19 @@ clock_report: $(FINAL_ODB)
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-check_floorplan: $(PLACE_ODB) $(FINAL_ODB)
-	$(FLOW_ENV) $(PNR) -exit scripts/check_floorplan.tcl
+# The chains are stitched again by clock leaf in the clock stage, so the
+# first pass reads that stage's database
+check_floorplan: $(CLOCK_ODB) $(FINAL_ODB)
+	$(FLOW_ENV) FLOW_CHECK_DB=$(CLOCK_ODB) $(PNR) -exit scripts/check_floorplan.tcl
 	$(FLOW_ENV) FLOW_CHECK_DB=$(FINAL_ODB) $(PNR) -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cell check
+# ----------------------------------------------------------------------------
+SPARE_TABLE ?= $(BUILD)/spares.tsv
+
+spare_check: $(FINAL_ODB)
+	$(FLOW_ENV) FLOW_CHECK_DB=$(FINAL_ODB) FLOW_SPARE_TABLE=$(SPARE_TABLE) $(PNR) -exit scripts/check_spares.tcl
 
 # ----------------------------------------------------------------------------
 # Picture for the README

@@ -454,3 +454,133 @@ proc write_scan_chains {summary_file order_file} {
   close $summary
   close $order
 }
+
+#------------------------------------------------------------------------------
+# Order by clock leaf
+#------------------------------------------------------------------------------
+
+# Buffers and inverters of scan hops that no longer exist are taken out with
+# their nets, walking back from the given nets while a driver has no load
+proc remove_unloaded_buffers {nets} {
+  set removed 0
+  set destroyed [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $destroyed $net] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    dict set destroyed $net 1
+    incr removed
+    if {$upstream ne "NULL"} {
+      lappend nets $upstream
+    }
+  }
+  return $removed
+}
+
+# Flip-flops of one chain in groups by the leaf net of the clock tree, the
+# groups along a serpentine through their centres and each group along its
+# own. Chain neighbours on one leaf see almost no skew, so a shift hop needs
+# no hold delay.
+proc leaf_order {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {leaf members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [instance_center $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend centres [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set count [llength $centres]
+  set xs [lmap item $centres {lindex $item 1}]
+  set ys [lmap item $centres {lindex $item 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_min  [tcl::mathfunc::min {*}$ys]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - $y_min}]
+  set strip  [expr {max(1.0, 2.0 * sqrt(max(1.0, double($x_span) * $y_span) / max(1, $count)))}]
+  set ranked {}
+  foreach item $centres {
+    lassign $item leaf x y
+    set band [expr {int(($y - $y_min) / $strip)}]
+    lappend ranked [list $leaf $band [expr {$band % 2 ? -$x : $x}]]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 [lsort -real -index 2 $ranked]] {
+    lappend ordered {*}[serpentine_order [dict get $groups [lindex $item 0]]]
+  }
+  return [list $ordered $count]
+}
+
+# Stitch a chain again in leaf order. The scan input's buffer keeps driving
+# the first flip-flop and the path to the scan output moves to the new last.
+proc restitch_chain_by_leaf {chain} {
+  set trace [trace_chain $chain]
+  if {[lindex $trace 0] eq "error"} {
+    flow_fail [lindex $trace 1]
+  }
+  set flops [lindex $trace 1]
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set tail_net [[[lindex $flops end] findITerm QN] getNet]
+  set tail {}
+  foreach iterm [$tail_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach load [scan_loads [[$inst findITerm Y] getNet]] {
+      if {[lindex $load 0] eq "port" && [lindex $load 1] eq "scan_out\[$chain\]"} {
+        lappend tail $iterm
+        break
+      }
+    }
+  }
+  if {[llength $tail] != 1} {
+    flow_fail "chain $chain: [llength $tail] paths from its last flip-flop to scan_out\[$chain\]"
+  }
+
+  lassign [leaf_order $flops] ordered leaves
+  set old_nets {}
+  set net $head
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $head} {
+      lappend old_nets [$si getNet]
+    }
+    $si disconnect
+    $si connect $net
+    set net [output_net $inst QN]
+  }
+  set iterm [lindex $tail 0]
+  $iterm disconnect
+  $iterm connect $net
+  return [list $leaves [remove_unloaded_buffers $old_nets]]
+}
+
+proc restitch_scan_chains_by_leaf {} {
+  for {set chain 0} {$chain <= $::hclk_chain} {incr chain} {
+    lassign [restitch_chain_by_leaf $chain] leaves removed
+    puts "Chain $chain stitched again over $leaves clock leaves, $removed buffers of old hops removed"
+  }
+}

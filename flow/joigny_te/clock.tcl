@@ -3,10 +3,11 @@
 #==============================================================================
 source flow/common.tcl
 source flow/joigny_te/setup.tcl
+source flow/scan.tcl
 
 set_thread_count $threads
 read_timing_corners {slow fast}
-read_db $build_dir/3_place.odb
+read_db $build_dir/3_spares.odb
 read_sdc $sdc_file
 read_wire_parasitics
 set_wire_rc -clock -layer $clock_layer
@@ -37,7 +38,8 @@ foreach clock $divided_clocks {
 # gate stands at the centre of its registers, the root of their subtree.
 set register_gates 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $clock_cells} {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $clock_cells \
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set macro_pins {}
@@ -105,6 +107,16 @@ foreach clock [concat core_clk $divided_clocks hclk] {
 }
 
 #==============================================================================
+# Scan chains by clock leaf
+#==============================================================================
+
+# The chains were stitched by place before the trees existed, so many shift
+# hops join registers on different leaves or gated subtrees, with up to
+# 35 ps of skew at FF, and would each need a hold delay
+restitch_scan_chains_by_leaf
+estimate_parasitics -placement
+
+#==============================================================================
 # Repair against the built tree
 #==============================================================================
 
@@ -115,6 +127,94 @@ read_mode_constraints
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
+
+#==============================================================================
+# Hold delay at the input ports
+#==============================================================================
+
+# An input with a 0 ns minimum delay, such as ahb_wdata into the register
+# file words, needs the same hold delay at each of its registers. It gets
+# that delay once, after its port buffer, where hold repair would pad each
+# register. A port takes delay only where that spares cells, at enough
+# registers, and while its setup slack at SS stays above the room kept for a
+# metal-only fix.
+proc port_slack {port kind} {
+  set worst 1e30
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    if {$kind eq "min" || [string match *slow $name]} {
+      foreach path [find_timing_paths -from [get_ports $port] -path_delay $kind -scene $name \
+                      -group_path_count 1] {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc hold_endpoints {port} {
+  set ends [dict create]
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay min -scene [$scene name] \
+                    -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+      dict set ends [get_full_name [$path pin]] 1
+    }
+  }
+  return [dict size $ends]
+}
+
+proc port_buffer_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+unset_dont_use $hold_cells
+set delayed_ports 0
+set delay_cells 0
+foreach port [ports_matching $port_hold_ports] {
+  set inserted 0
+  if {[hold_endpoints $port] < $port_hold_ends} {
+    continue
+  }
+  while {$inserted < $port_hold_limit && [port_slack $port min] < $hold_margin \
+         && [port_slack $port max] > $port_setup_keep} {
+    set net [port_buffer_net $port]
+    if {$net eq "NULL"} {
+      flow_fail "$port has no port buffer"
+    }
+    set name [get_full_name [insert_buffer -buffer_cell $port_hold_cell -net [get_nets [$net getName]] \
+                               -buffer_name port_hold -net_name port_hold]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      flow_fail "no instance $name after inserting a hold delay on $port"
+    }
+
+    # Taken out again when it costs the fix room. remove_buffers with no
+    # matching name would strip every buffer, hence the check above.
+    if {[port_slack $port max] < $port_setup_keep} {
+      remove_buffers $name
+      break
+    }
+    $inst setDoNotTouch 1
+    incr inserted
+  }
+  if {$inserted > 0} {
+    incr delayed_ports
+    incr delay_cells $inserted
+  }
+}
+set_dont_use $hold_cells
+puts "Port hold delays: $delay_cells cells on $delayed_ports ports"
+
 repair_hold $hold_margin
 
 # Slew and load once more, on the nets that the hold cells lengthened
@@ -134,4 +234,5 @@ lassign [cell_and_macro_area] cell_area macro_area
 puts [format "Utilization over the L: %.1f %% (cells %.1f um2, macros %.1f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / [l_core_area]}] $cell_area $macro_area]
 
+write_scan_chains $build_dir/scan_chains.tsv $build_dir/scan_order.tsv
 write_db $build_dir/4_cts.odb

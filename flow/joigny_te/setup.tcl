@@ -133,6 +133,18 @@ set port_buffer      BUFx2_ASAP7_75t_L
 set setup_goal       {core_clk -31 enc_clk -62 atb_clk -125 hclk -250}
 
 #------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+set spare_pitch      15.0
+set spare_reach      5.0
+set spare_limit      20.0
+set spare_legal_room 2.5
+set spare_flavor     ASAP7_75t_L
+set spare_cells      {sdfh  SDFHx1   2  icg   ICGx1    1  nand  NAND2x1  2  nor   NOR2x1   2
+                      aoi22 AOI22xp5 1  oai22 OAI22xp5 1  xor   XOR2xp5  1  inv   INVx2    2
+                      buf   BUFx4    1  tielo TIELOx1  1  tiehi TIEHIx1  1}
+
+#------------------------------------------------------------------------------
 # Clock trees
 #------------------------------------------------------------------------------
 set divided_clocks    {enc_clk atb_clk}
@@ -144,6 +156,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set tree_skew         30
 set setup_margin      10
 set hold_margin       15
+set port_hold_ports   {ahb_wdata* ahb_addr* ahb_write ahb_sel ahb_trans* ahb_size* ts_value* rt_*}
+set port_hold_cell    HB1xp67_ASAP7_75t_L
+set port_hold_limit   6
+set port_hold_ends    4
+set port_setup_keep   70
 
 #------------------------------------------------------------------------------
 # Routing
