@@ -69,3 +69,14 @@ $(GATE_SLACK_RUNS): gate_slack_%:
 	@mkdir -p $(REPORTS_DIR)
 	$(call run_stage,scripts/gate_slack.tcl,$(REPORTS_DIR)/gate_slack_$*.log,FLOW_CORNER=$*)
 	@grep -v "^\[\|^read \|^generated-by" $(REPORTS_DIR)/gate_slack_$*.log | tail -1
+
+# ----------------------------------------------------------------------------
+# Setup slack by unit at the slow corner, func mode
+# ----------------------------------------------------------------------------
+.PHONY: slack_units
+slack_units: override THREADS = $(REPORT_THREADS)
+
+slack_units:
+	@mkdir -p $(REPORTS_DIR)
+	$(call run_stage,scripts/slack_units.tcl,$(REPORTS_DIR)/slack_units.log,$(REPORT_ENV))
+	@cat $(REPORTS_DIR)/slack_units.rpt

@@ -248,9 +248,12 @@ if {$inside == 0 && $wired == 0} {
 #==============================================================================
 # Utilization over the L
 #==============================================================================
-# Fillers of a routed database are not cells
+# Fillers of a routed database are not cells. The spare clusters are cells
+# and count toward the utilization.
 set cell_area 0.0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -258,6 +261,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / [l_core_area]}]
@@ -267,6 +274,12 @@ if {$placed_utilization > $max_utilization} {
   fail $message
 } else {
   pass $message
+}
+puts [format "      %d spare cells of %.1f um2 among the cells" $spare_count $spare_area]
+
+# The placed database comes before the spare stage
+if {$spare_count == 0 && [string match 6_final* [file tail $database]]} {
+  fail "no spare cell in the final layout"
 }
 
 #==============================================================================
@@ -397,9 +410,12 @@ if {$high_wires > 0} {
 # Scan chains
 #==============================================================================
 set scan_flops {}
+set spare_flops 0
 set stitched 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match SDFH* [[$inst getMaster] getName]]
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend scan_flops $inst
     if {[[$inst findITerm SI] getNet] ne "NULL"} {
       set stitched 1
@@ -448,7 +464,7 @@ if {!$stitched} {
   if {[dict size $on_chain] != [llength $scan_flops]} {
     fail "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flip-flops are on no chain"
   } else {
-    pass "[llength $scan_flops] scan flip-flops on $chain_count chains"
+    pass "[llength $scan_flops] scan flip-flops on $chain_count chains, $spare_flops spare flip-flops off them"
   }
   dict for {tree lengths} $lengths_by_tree {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
