@@ -60,15 +60,17 @@ xcheck:
 # Scan shift on the stitched netlist
 # ----------------------------------------------------------------------------
 # The final netlist when it is newer than the chain file, else one written
-# from the placed database: a layout that is being rebuilt has new chains
-# and an old final netlist.
+# from the clock tree database, where the chains are stitched again by clock
+# leaf: a layout that is being rebuilt has new chains and an old final
+# netlist.
 SCAN_CHAINS    ?= $(BUILD)/scan_chains.tsv
 SCAN_FINAL      = $(BUILD)/6_final.v
-SCAN_PLACED_DB  = $(BUILD)/3_place.odb
-SCAN_PLACED     = $(CHECKS_DIR)/3_place.v
+SCAN_PLACED_DB  = $(BUILD)/4_cts.odb
+SCAN_PLACED     = $(CHECKS_DIR)/4_cts.v
 SCAN_CELLS      = $(CHECKS_DIR)/cells.v
 SCAN_PLUSARGS   = $(CHECKS_DIR)/scan_plusargs.f
 SCAN_LOG        = $(CHECKS_DIR)/scan_check.log
+SCAN_SPARES     = $(CHECKS_DIR)/scan_spares.txt
 SCAN_CHAIN_COUNT = 8
 
 # Liberty of the flow: slow corner, LVT and SLVT
@@ -111,8 +113,8 @@ scan_check: $(SCAN_CELLS) $(SCAN_PLUSARGS)
 	elif [ -z "$$netlist" ] && [ -f $(SCAN_PLACED_DB) ] && [ $(SCAN_PLACED_DB) -nt $(SCAN_CHAINS) ]; then \
 	    echo "scan_check: $(SCAN_FINAL) is missing or older than $(SCAN_CHAINS), writing $(SCAN_PLACED)"; \
 	    PLACED_DB=$(SCAN_PLACED_DB) PLACED_NETLIST=$(SCAN_PLACED) $(PNR) -exit tb/scan/placed_netlist.tcl \
-	        > $(CHECKS_DIR)/3_place_netlist.log 2>&1 \
-	        || { tail -5 $(CHECKS_DIR)/3_place_netlist.log; echo "scan_check: FAIL: placed netlist"; exit 1; }; \
+	        > $(CHECKS_DIR)/4_cts_netlist.log 2>&1 \
+	        || { tail -5 $(CHECKS_DIR)/4_cts_netlist.log; echo "scan_check: FAIL: placed netlist"; exit 1; }; \
 	    netlist=$(SCAN_PLACED); \
 	elif [ -z "$$netlist" ]; then \
 	    echo "scan_check: FAIL: no netlist newer than $(SCAN_CHAINS) ($(SCAN_FINAL) or $(SCAN_PLACED_DB))"; exit 1; \
@@ -126,8 +128,9 @@ scan_check: $(SCAN_CELLS) $(SCAN_PLUSARGS)
 	$(call check_status,scan_check,$(SCAN_LOG)); \
 	grep "^chain \|^ERROR" $(SCAN_LOG); \
 	if [ $$status -ne 0 ] || [ "$$(tail -1 $(SCAN_LOG))" != "SCAN PASS" ]; then \
-	    tail -3 $(SCAN_LOG); echo "scan_check: FAIL: exit $$status, no SCAN PASS at the end"; exit 1; fi
-	@echo "scan_check: PASS: every chain shifts its pattern with its length and parity"
+	    tail -3 $(SCAN_LOG); echo "scan_check: FAIL: exit $$status, no SCAN PASS at the end"; exit 1; fi; \
+	python3 scripts/spare_flops.py $$netlist --list $(SCAN_SPARES)
+	@echo "scan_check: PASS: every chain shifts its pattern with its length and parity, spare flip-flops tied off"
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -175,8 +178,8 @@ trace_off_test:
 # ----------------------------------------------------------------------------
 # The layout checks read the databases as they stand: -o keeps make from
 # starting a layout stage, so run the flow first.
-OWN_CHECKS = xcheck scan_check vt_check check_floorplan clock_report crossing_skew
-OWN_CHECKS_KEEP = -o $(BUILD)/3_place.odb -o $(BUILD)/6_final.odb
+OWN_CHECKS = xcheck scan_check vt_check check_floorplan spare_check clock_report crossing_skew
+OWN_CHECKS_KEEP = -o $(BUILD)/3_place.odb -o $(BUILD)/4_cts.odb -o $(BUILD)/6_final.odb
 
 # A failing check whose name starts a row of the pending list is open, not
 # failed, and a passing check must not be listed; a time-out always fails
