@@ -74,11 +74,13 @@ signoff:
 # eight threads, which the placer and router need to repeat them exactly.
 RELEASE_1_0_COMMIT = 089cdaaa60134a2d1af3f2a3933e5e5a67b8d261
 RELEASE_1_1_COMMIT = e9b5dc47e90c6acd0b2b43033c3dba0156c9bb66
+RELEASE_2_0_COMMIT = b33e4c2ea0ffe1afeb544b189c0a74b792860612
 RELEASE_1_0_GOALS  = final
 RELEASE_1_1_GOALS  = final eco_layout
+RELEASE_2_0_GOALS  = final
 
-.PHONY: release_1_0 release_1_1
-release_1_0 release_1_1: release_%:
+.PHONY: release_1_0 release_1_1 release_2_0
+release_1_0 release_1_1 release_2_0: release_%:
 	rm -rf build/release_$*
 	mkdir -p build/release_$*
 	git archive $(RELEASE_$*_COMMIT) | tar -x -C build/release_$*

@@ -309,17 +309,17 @@ gates to their root trees.
 
 Sign-off of release 2.0 and random starts of the RTL found the two faults
 below, one in the locked bench and one in RTL assertions. Neither is a fault
-of the design. The bench correction is a patch for the lock,
-``tb/corrections/first_atb_edge.patch``; the record is the run record of
-bench correction 1.
+of the design. The bench correction was written as a patch for the lock,
+which the lock then took; the record is the run record of bench correction
+1, and sign-off run s12 judged release 2.0 on the corrected bench.
 
 =====  ==============================================  ========  ================================================  ======================  ==========
 ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
 =====  ==============================================  ========  ================================================  ======================  ==========
-S2-1   From random start 1 of the synthesized          medium    The bench starts its ATB reset history in reset   gatesim on the          fixed in
-       netlist every run fails at the ``clk_align``              and judges ``atb_valid`` and ``atb_afready`` in   synthesized and final   the patch,
-       pulse edge: the bench takes that edge as an               reset only after an atb_clk edge that             netlists of s11 and     waits for
-       atb_clk edge after one out of reset and                   ``clk_phase`` shows to have sampled               release 1.1, 8,380      the lock
+S2-1   From random start 1 of the synthesized          medium    The bench starts its ATB reset history in reset   gatesim on the          fixed, in
+       netlist every run fails at the ``clk_align``              and judges ``atb_valid`` and ``atb_afready`` in   synthesized and final   the lock;
+       pulse edge: the bench takes that edge as an               reset only after an atb_clk edge that             netlists of s11 and     s12 gatesim
+       atb_clk edge after one out of reset and                   ``clk_phase`` shows to have sampled               release 1.1, 8,380      24 of 24
        judges ``atb_afready``, which holds its                   ``atb_rst_n`` low (port behaviour, sections 2.3   further random starts,
        power-on value where no atb_clk edge came                 and 8.1). The AHB side, the core side and the     ``make random_start``,
        before (7.9% of starts; some also fail at the             scan bench were read and need no change.          four fail-once copies

@@ -113,9 +113,11 @@ s11 is rebuilt byte for byte (``runs/release_2_0.md5``).
 6 Open
 ======
 
-Release 2.0 stays open on the gate-level simulation until the lock takes the
-patch; ``tb/pending`` keeps its row, and sign-off on the corrected bench is
-a later step. The bench still counts a pulse edge in reset as an atb_clk
+At the time of this record release 2.0 stayed open on the gate-level
+simulation until the lock took the patch. The lock then took it as written:
+``tb/`` holds the corrected bench, the patch file and the ``tb/pending`` row
+are gone, and sign-off run s12 on a fresh clone of b33e4c2 gave ``SIGNOFF
+PASS`` with gatesim 24 of 24 (``runs/excerpts/signoff_s12.txt``). The bench still counts a pulse edge in reset as an atb_clk
 edge whatever the phase before it, where the design raises atb_clk there
 only from phase 3 (section 2.3); this falls in reset, after the outputs are
 known, and was left as it is.

@@ -47,6 +47,7 @@ s-r20    8824bfb  sign-off   +35.1     0         +12.7      0         0 deck    
 r21      d898300  final      +29.8     0         +8.3       0         0 router      11,878       Release 2.0
 s-r21    f7258ca  sign-off   +35.1     0         +12.7      0         0 deck        11,878       Release 2.0
 s11      85579be  sign-off   +35.1     0         +12.7      0         0 deck        11,878       Release 2.0
+s12      b33e4c2  sign-off   +35.1     0         +12.7      0         0 deck        11,878       Release 2.0
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -78,6 +79,12 @@ byte for byte. s-r20 failed gatesim, crossings, frozen and the record,
 s-r21 wrote the record and was open only on the listed bench miss, and s11
 is ``make signoff`` on a fresh clone, which rebuilt the layout of r21 byte
 for byte and was open on that miss alone.
+
+s12 is ``make signoff`` on a fresh clone of b33e4c2, where ``tb/`` holds
+the locked bench with the correction of the first atb_clk edge and
+``tb/pending`` is empty. It rebuilt the layout of s11 byte for byte and gave
+``SIGNOFF PASS`` with 30 checks, gatesim 24 of 24; release 2.0 is signed off
+by it (``runs/excerpts/signoff_s12.txt``).
 
 2 Bench and gate-level runs
 ===========================

@@ -20,44 +20,44 @@ function, pins and outline of release 1.1.
 
 ## Targets and measured results
 
-The current release is 2.0, commit `85579be`. Its targets are listed below
-against the figures of run s11, which is `make signoff THREADS=8` on a fresh
-clone of that commit with an empty HOME. The sign-off verdict of s11 is
-`SIGNOFF OPEN`: 29 checks passed and one, gate-level simulation, is open on
-a listed miss of the locked bench (below), so release 2.0 is **not signed
-off**. Both equivalence proofs, the six own checks and the gate tests
-passed.
+The current release is 2.0, commit `b33e4c2`. Its targets are listed below
+against the figures of run s12, which is `make signoff THREADS=8` on a fresh
+clone of that commit with an empty HOME. The sign-off verdict of s12 is
+`SIGNOFF PASS` with 30 checks, so release 2.0 is **signed off**. s12 rebuilt
+the layout of s11 (commit `85579be`) byte for byte and judged it on the
+corrected bench that the lock now holds; both equivalence proofs, the six
+own checks and the gate tests passed.
 
 | Target                                      | Limit                          | Measured                                                             | Run, commit               |
 |---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
-| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF OPEN`, gatesim open on a listed bench miss                  | s11, 85579be              |
-| Power on the sign-off workload (TT)         | 80.0 mW                        | 78.3 mW (release 1.1: 86.1 mW; SRAMs estimated)                      | s11, 85579be              |
-| Logic power with trace off, same window     | 40% of release 1.1's           | 14.46 mW, 34.6% of 41.80 mW (46.46 against 73.80 mW in all)          | s11; 1.1: `power_r11.txt` |
-| Routed standard cell area                   | 11,922 um2 (release 1.1)       | 11,878 um2                                                           | s11, 85579be              |
-| Pins, pin order, outline, macro places      | those of release 1.1           | frozen check passes against the release 1.1 DEF                      | s11, 85579be              |
-| core_clk setup at SS, func, shift, capture  | 0.625 ns, slack >= 0           | +35.1 ps, gating checks included                                     | s11, 85579be              |
-| enc_clk, atb_clk, hclk setup                | 1.25, 2.5, 5.0 ns              | met (worst of all clocks above)                                      | s11, 85579be              |
-| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +12.7 ps                                                             | s11, 85579be              |
+| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF PASS`, 30 checks, gatesim 24 of 24                          | s12, b33e4c2              |
+| Power on the sign-off workload (TT)         | 80.0 mW                        | 78.3 mW (release 1.1: 86.1 mW; SRAMs estimated)                      | s12, b33e4c2              |
+| Logic power with trace off, same window     | 40% of release 1.1's           | 14.46 mW, 34.6% of 41.80 mW (46.46 against 73.80 mW in all)          | s12; 1.1: `power_r11.txt` |
+| Routed standard cell area                   | 11,922 um2 (release 1.1)       | 11,878 um2                                                           | s12, b33e4c2              |
+| Pins, pin order, outline, macro places      | those of release 1.1           | frozen check passes against the release 1.1 DEF                      | s12, b33e4c2              |
+| core_clk setup at SS, func, shift, capture  | 0.625 ns, slack >= 0           | +35.1 ps, gating checks included                                     | s12, b33e4c2              |
+| enc_clk, atb_clk, hclk setup                | 1.25, 2.5, 5.0 ns              | met (worst of all clocks above)                                      | s12, b33e4c2              |
+| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +12.7 ps                                                             | s12, b33e4c2              |
 | Clock gate enables                          | slack >= 0 at SS and FF        | worst +66.0 ps setup at SS, +74.5 ps hold at FF                      | own gate slack report, r21 |
-| Port budgets, uncertainty, 5% OCV           | as specified                   | sdc, slack and clocks checks pass                                    | s11, 85579be              |
-| Die area at the frozen outline              | 33,750 um2                     | 33,732 um2 (259.74 x 129.87 um)                                      | s11, 85579be              |
-| Utilization over the L                      | 62% (sized at RTL freeze)      | 61.6% routed                                                         | own floorplan check, s11  |
-| Insertion delay, core_clk                   | 380 ps                         | 263.4 ps mean, 282.2 ps latest, gated sinks included                 | own clock report, s11     |
-| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 270.7 / 265.6 ps latest                                              | own clock report, s11     |
-| Skew in each domain                         | 60 ps                          | 29.4 / 12.0 / 13.1 / 20.8 ps                                         | own clock report, s11     |
-| Skew at crossing registers, each direction  | 60 ps                          | 10.2 ps worst register pair at SS and FF; 14.5 ps over all crossing and SRAM pins (estimate) | own crossing skew, s11 |
-| SLVT share of instances                     | 25%                            | 10.8%                                                                | own SLVT check, s11       |
-| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s11, 85579be              |
-| Static IR drop                              | 3% a rail                      | 0.56% VDD, 0.45% VSS (estimate)                                      | s11, 85579be              |
-| Instances                                   | about 85,000                   | 69,198 synthesized                                                   | s11, 85579be              |
-| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s11       |
-| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s11       |
-| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s11       |
-| Mutants caught                              | 85% all, 70% control           | 90% (27 of 30), 100% (20 of 20); gate enables 50 of 53 by the benches, 53 of 53 with the second proof | s11; `runs/excerpts/gate_mutants.txt` |
-| Line and branch coverage                    | 90%                            | 99.6% lines, 98.6% branches                                          | s11, 85579be              |
-| Equivalence with the RTL and with release 1.1 | proved                       | both proved (scan_en and scan_mode at 0; idle gates held open against 1.1) | s11, 85579be         |
-| DRC, LVS, routing                           | clean                          | pass; DRC windows of release 2.0 below                               | s11, 85579be              |
-| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1803 core, 337 enc, 453 atb, 2140 hclk; all shift                | own scan check, s11       |
+| Port budgets, uncertainty, 5% OCV           | as specified                   | sdc, slack and clocks checks pass                                    | s12, b33e4c2              |
+| Die area at the frozen outline              | 33,750 um2                     | 33,732 um2 (259.74 x 129.87 um)                                      | s12, b33e4c2              |
+| Utilization over the L                      | 62% (sized at RTL freeze)      | 61.6% routed                                                         | own floorplan check, s12  |
+| Insertion delay, core_clk                   | 380 ps                         | 263.4 ps mean, 282.2 ps latest, gated sinks included                 | own clock report, s12     |
+| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 270.7 / 265.6 ps latest                                              | own clock report, s12     |
+| Skew in each domain                         | 60 ps                          | 29.4 / 12.0 / 13.1 / 20.8 ps                                         | own clock report, s12     |
+| Skew at crossing registers, each direction  | 60 ps                          | 10.2 ps worst register pair at SS and FF; 14.5 ps over all crossing and SRAM pins (estimate) | own crossing skew, s12 |
+| SLVT share of instances                     | 25%                            | 10.8%                                                                | own SLVT check, s12       |
+| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s12, b33e4c2              |
+| Static IR drop                              | 3% a rail                      | 0.56% VDD, 0.45% VSS (estimate)                                      | s12, b33e4c2              |
+| Instances                                   | about 85,000                   | 69,198 synthesized                                                   | s12, b33e4c2              |
+| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s12       |
+| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s12       |
+| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s12       |
+| Mutants caught                              | 85% all, 70% control           | 90% (27 of 30), 100% (20 of 20); gate enables 50 of 53 by the benches, 53 of 53 with the second proof | s12; `runs/excerpts/gate_mutants.txt` |
+| Line and branch coverage                    | 90%                            | 99.6% lines, 98.6% branches                                          | s12, b33e4c2              |
+| Equivalence with the RTL and with release 1.1 | proved                       | both proved (scan_en and scan_mode at 0; idle gates held open against 1.1) | s12, b33e4c2         |
+| DRC, LVS, routing                           | clean                          | pass; DRC windows of release 2.0 below                               | s12, b33e4c2              |
+| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1803 core, 337 enc, 453 atb, 2140 hclk; all shift                | own scan check, s12       |
 
 ## Release 2.0
 
@@ -71,25 +71,20 @@ passes its twelve runs on the new RTL. `runs/release_2_0.rst` records the
 power by group before and after, the gate slacks, timing, trees and area;
 `runs/table.rst` lists the runs.
 
-The one open item of sign-off is a miss of the locked bench, listed in
-`tb/pending`: from random start 1 of the synthesized netlist the bench
-judges `atb_afready` at the `clk_align` pulse edge in reset, which in that
-start is also the first atb_clk edge, so it sees the flip-flop's power-on
-value before the ATB reset has acted. The port behaviour document, section
-8.2, requires control outputs known only after the last release, and the
-logic involved is that of release 1.1.
-
-The correction is `tb/corrections/first_atb_edge.patch`, a patch for the
-locked bench that waits for the lock; `tb/` stays as locked until then. With
-it the bench judges `atb_valid` and `atb_afready` in reset only after an
-atb_clk edge that `clk_phase` shows (design review, section 6, S2-1). On
-scratch copies it passed the bench on the release 2.0 RTL, gate-level
-simulation of s11's synthesized and final netlists and of release 1.1's from
-every sign-off start, and 8,380 further random starts of the synthesized
-netlist, where the locked bench failed 637 of 8,063 (`runs/bench_correction_1.rst`).
+Run s11 on commit `85579be` was open only on a miss of the locked bench:
+from random start 1 of the synthesized netlist the bench judged
+`atb_afready` at the `clk_align` pulse edge in reset, which in that start is
+also the first atb_clk edge, before the ATB reset had acted. The bench was
+corrected to judge `atb_valid` and `atb_afready` in reset only after an
+atb_clk edge that `clk_phase` shows (design review, section 6, S2-1;
+`runs/bench_correction_1.rst`), and the lock took the correction. Run s12
+on commit `b33e4c2`, with `tb/` equal to the lock and `tb/pending` empty,
+signed release 2.0 off with gatesim 24 of 24 (`runs/excerpts/signoff_s12.txt`).
 The byte queue and packer assertions, which random two-state starts of the
-RTL fired, now wait for a reset that held every stage (S2-2); `make
+RTL fired, wait for a reset that held every stage (S2-2); `make
 random_start` runs the bench from 32 such starts of each of three runs.
+`make release_2_0` rebuilds the release from its commit and compares its
+GDS and DEF with `runs/release_2_0.md5`.
 
 DRC: the layout is new, so it was drawn again. Twelve draws on the release
 2.0 layout (the default draw of s11's deck and seeds 1 to 11 at -j 3, the
@@ -103,7 +98,7 @@ the rules that stock blocks also break.
 
 | Step | Command | Record |
 |---|---|---|
-| Layout, sign-off, trace-off figure, both proofs, own checks, gate tests | `make signoff THREADS=8` | `runs/release_2_0.rst`, `runs/excerpts/signoff_s11.txt` |
+| Layout, sign-off, trace-off figure, both proofs, own checks, gate tests | `make signoff THREADS=8` | `runs/release_2_0.rst`, `runs/excerpts/signoff_s11.txt`, `runs/excerpts/signoff_s12.txt` |
 | Power by group | `scripts/power_groups.py` on a power run | `runs/excerpts/power_r11.txt`, `runs/release_2_0.rst` |
 | Hand-off views, manifest and checks | `make handoff RUN=s11`, `make handoff_checks` | `runs/excerpts/handoff_s11.txt` |
 | Excepted paths, crossing skew and gate slacks | `make handoff_reports` | `runs/excerpts/handoff_s11.txt`, `runs/excerpts/gate_slack_r21.txt` |
@@ -131,10 +126,7 @@ Its records are `runs/signoff_3.rst`, `runs/freeze.rst` and
 
 ## Open items
 
-- Sign-off is open on the bench miss above; release 2.0 is not signed off.
-  Its correction, `tb/corrections/first_atb_edge.patch`, waits for the lock,
-  and sign-off on the corrected bench follows once the lock holds it.
-- The corrected bench still counts a `clk_align` pulse edge in reset as an
+- The bench still counts a `clk_align` pulse edge in reset as an
   atb_clk edge whatever the phase before it; the design raises atb_clk there
   only from phase 3. This falls in reset, after the outputs are known.
 - The trace-off window is 125 ns of the filter run, the only trace-off
@@ -170,16 +162,16 @@ line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit
 | `make equiv`, `make equiv_release` | netlists against the RTL, and against release 1.1's netlist |
 | `make own_checks` | floorplan and scan rules, clock report, crossing skew, four-state run, scan shift, SLVT share |
 | `make gate_activity`, `make trace_off_test` | the gate tests of `tests/` |
-| `make random_start` | the bench from random two-state starts of the RTL, with the bench correction applied to a copy |
+| `make random_start` | the bench from random two-state starts of the RTL |
 | `make handoff RUN=NAME`, `make handoff_reports` | hand-off views with manifest and checks, and the reports |
 | `make signoff` | every stage from a clean build folder, then the whole sign-off |
-| `make release_1_0`, `make release_1_1` | an earlier release from its commit, checked byte for byte |
+| `make release_1_0`, `make release_1_1`, `make release_2_0` | a release from its commit, checked byte for byte |
 
 Required tools: the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, Verilator, OpenROAD and KLayout for
 pictures and the GDS merge, and the installed sign-off command `signoff`.
 Only a `SIGNOFF PASS` of that command counts as signed off. `tb/pending`
-lists the bench miss above; `signoff/pending` has no entry.
+and `signoff/pending` have no entry.
 
 ## Repository
 
@@ -187,7 +179,7 @@ lists the bench miss above; `signoff/pending` has no entry.
 |---|---|
 | `doc/` | specification, interface behaviour, microarchitecture, review table, integration notes |
 | `rtl/` | release 2.0 RTL |
-| `tb/`, `model/` | release 1.1 testbench and reference model, as locked; `tb/corrections/` holds the patch that waits for the lock |
+| `tb/`, `model/` | testbench (release 1.1's, with the correction of the first atb_clk edge) and reference model, as locked |
 | `tests/` | gate activity monitor and the trace-off bench |
 | `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | floorplan, power grid, scan, placement, clock, routing and ECO scripts |
