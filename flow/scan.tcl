@@ -534,34 +534,31 @@ proc leaf_order {flops} {
 }
 
 # Stitch a chain again in leaf order. The scan input's buffer keeps driving
-# the first flip-flop and the path to the scan output moves to the new last.
+# the first flip-flop, and the scan output's buffer moves to the new last.
+# Only that buffer moves: a repair buffer between the old last flip-flop and
+# it may also drive functional loads.
 proc restitch_chain_by_leaf {chain} {
+  set block [ord::get_db_block]
   set trace [trace_chain $chain]
   if {[lindex $trace 0] eq "error"} {
     flow_fail [lindex $trace 1]
   }
   set flops [lindex $trace 1]
   set head [[[lindex $flops 0] findITerm SI] getNet]
-  set tail_net [[[lindex $flops end] findITerm QN] getNet]
-  set tail {}
-  foreach iterm [$tail_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach load [scan_loads [[$inst findITerm Y] getNet]] {
-      if {[lindex $load 0] eq "port" && [lindex $load 1] eq "scan_out\[$chain\]"} {
-        lappend tail $iterm
-        break
-      }
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
     }
   }
-  if {[llength $tail] != 1} {
-    flow_fail "chain $chain: [llength $tail] paths from its last flip-flop to scan_out\[$chain\]"
+  if {$port_buffer eq "" || ![regexp {^BUF} [[$port_buffer getMaster] getName]]} {
+    flow_fail "scan_out\[$chain\] has no port buffer"
   }
+  set tail [$port_buffer findITerm A]
+  set old_nets [list [$tail getNet]]
 
   lassign [leaf_order $flops] ordered leaves
-  set old_nets {}
   set net $head
   foreach inst $ordered {
     set si [$inst findITerm SI]
@@ -572,9 +569,8 @@ proc restitch_chain_by_leaf {chain} {
     $si connect $net
     set net [output_net $inst QN]
   }
-  set iterm [lindex $tail 0]
-  $iterm disconnect
-  $iterm connect $net
+  $tail disconnect
+  $tail connect $net
   return [list $leaves [remove_unloaded_buffers $old_nets]]
 }
 
