@@ -84,7 +84,8 @@ The byte queue and packer assertions, which random two-state starts of the
 RTL fired, wait for a reset that held every stage (S2-2); `make
 random_start` runs the bench from 32 such starts of each of three runs.
 `make release_2_0` rebuilds the release from its commit and compares its
-GDS and DEF with `runs/release_2_0.md5`.
+GDS and DEF with `runs/release_2_0.md5`; its first run, on commit `9f91107`,
+found both byte for byte.
 
 DRC: the layout is new, so it was drawn again. Twelve draws on the release
 2.0 layout (the default draw of s11's deck and seeds 1 to 11 at -j 3, the
