@@ -494,8 +494,8 @@ proc remove_unloaded_buffers {nets} {
 }
 
 # Flip-flops of one chain in groups by the leaf net of the clock tree, the
-# groups along a serpentine through their centres and each group along its
-# own. Chain neighbours on one leaf see almost no skew, so a shift hop needs
+# groups along a serpentine through their centres and each group walked from
+# the flip-flop nearest the last one. Chain neighbours on one leaf see almost no skew, so a shift hop needs
 # no hold delay.
 proc leaf_order {flops} {
   set groups [dict create]
@@ -527,10 +527,45 @@ proc leaf_order {flops} {
     lappend ranked [list $leaf $band [expr {$band % 2 ? -$x : $x}]]
   }
   set ordered {}
+  set last ""
   foreach item [lsort -integer -index 1 [lsort -real -index 2 $ranked]] {
-    lappend ordered {*}[serpentine_order [dict get $groups [lindex $item 0]]]
+    set members [dict get $groups [lindex $item 0]]
+    if {$last eq ""} {
+      set last [instance_center [lindex [serpentine_order $members] 0]]
+    }
+    foreach inst [nearest_path $members $last] {
+      lappend ordered $inst
+    }
+    set last [instance_center [lindex $ordered end]]
   }
   return [list $ordered $count]
+}
+
+# Each next flip-flop the nearest of those left, from a start point
+proc nearest_path {insts start} {
+  set left {}
+  foreach inst $insts {
+    lappend left [list $inst {*}[instance_center $inst]]
+  }
+  lassign $start x y
+  set path {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend path $inst
+    set left [lreplace $left $best $best]
+  }
+  return $path
 }
 
 # Stitch a chain again in leaf order. The scan input's buffer keeps driving

@@ -155,7 +155,7 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set tree_skew         30
 set setup_margin      10
-set hold_margin       15
+set hold_margin       10
 set port_hold_ports   {ahb_wdata* ahb_addr* ahb_write ahb_sel ahb_trans* ahb_size* ts_value* rt_*}
 set port_hold_cell    HB1xp67_ASAP7_75t_L
 set port_hold_limit   6
@@ -167,8 +167,9 @@ set port_setup_keep   70
 #------------------------------------------------------------------------------
 set top_signal_layer   M7
 set route_setup_margin 5
-set route_hold_margin  10
+set route_hold_margin  5
 set eco_hold_margin    5
+set eco_setup_margin   25
 set rc_rules           $platform/rcx_patterns.rules
 
 #------------------------------------------------------------------------------
