@@ -50,21 +50,21 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 step tools       make --no-print-directory check_tools
 
-# The locked bench, coverage and mutants on the release 2.0 RTL, then the
-# project's own gate tests
+# The locked bench, coverage and mutants on the RTL, then the project's own
+# gate tests
 step function    signoff_step "$CONFIG" "$LOGS/function.verdict" --only lock,design,bench,coverage,mutants \
                    -j "$THREADS" --out build/signoff/ci-function
 step gate_tests  make --no-print-directory gate_activity trace_off_test random_start THREADS="$THREADS"
 step flow        make final THREADS="$THREADS"
 
-# The release 2.0 layout of sign-off run s11, byte for byte
-step layout      md5sum -c runs/release_2_0.md5
+# The release 2.1 layout of its sign-off run, byte for byte
+step layout      md5sum -c runs/release_2_1.md5
 
-# The early checks read only the placement, and the frozen check of pins and
-# outline only the final DEF, so both run beside the equivalence proofs and
-# the own checks. Each line and count is taken from the step's own log once
+# The early checks read only the placement with the spares, and the frozen
+# check of pins and outline only the final DEF, so both run beside the
+# equivalence proofs and the own checks. Each line and count is taken from the step's own log once
 # it ends.
-( step early signoff_step "$CONFIG" "$LOGS/early.verdict" --early build/joigny_te/3_place.def \
+( step early signoff_step "$CONFIG" "$LOGS/early.verdict" --early build/joigny_te/3_spares.def \
     --out build/signoff/ci-early ) > "$LOGS/early.step" 2>&1 &
 early=$!
 ( step frozen signoff_step "$CONFIG" "$LOGS/frozen.verdict" --only frozen \

@@ -15,21 +15,33 @@ def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Release 2.0 against release 1.1
+# Release 2.1 against release 2.0
 # ----------------------------------------------------------------------------
-# The cluster takes release 2.0 in the place of release 1.1, so its pins, pin
-# order, outline and macro places are those of the release 1.1 layout. The
+# Release 2.1 takes the place of release 2.0 in the cluster, so its pins, pin
+# order, outline and macro places are those of the release 2.0 layout. The
 # start is that layout cut to its outline, rows, macros and pins by
 # scripts/cut_def.py.
 [frozen]
-start  = "signoff/release_1_1_cut.def"
+start  = "signoff/release_2_0_cut.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "release 2.0 is a drop-in revision of release 1.1 in the cluster"
+reason = "release 2.1 is a drop-in revision of release 2.0 in the cluster"
 
-# Register clock gates cut the power on the sign-off workload
+# The spare clusters are paid for by area recovery: the routed cell area,
+# spares included, stays at release 2.0's 11,878 um2
+[[goal]]
+figure = "cell_area_um2"
+max    = 11878.0
+
+# Release 2.0 measured 78.342 mW. The allowance covers the spares' leakage;
+# their flip-flops have tied clock pins and add no clock power.
 [[goal]]
 figure = "power_mw"
-max    = 80.0
+max    = 78.5
+
+# Room for a metal-only fix through a spare at the worst endpoint
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
 
 # ----------------------------------------------------------------------------
 # Modes
