@@ -332,3 +332,39 @@ S2-2   A random two-state start of the RTL fires the   low       The byte queue 
        reset as having acted while later stages                  synthesized netlist is unchanged.
        still hold their start state.
 =====  ==============================================  ========  ================================================  ======================  ==========
+
+7 Release 2.1 plan review
+=========================
+
+The plan of release 2.1 (spare cell clusters for metal-only changes, block
+specification, section 17) was reviewed before the specification section
+was written. The findings (P) are listed below with the fix taken into the
+plan and the check or run that covers each. The results are those of
+sign-off run s13.
+
+=====  ==============================================  ========  ================================================  ======================  ======================================
+ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
+=====  ==============================================  ========  ================================================  ======================  ======================================
+P-1    Spare ``DFFHQNx1`` flops have no SI or SE, so   high      The spare flops are ``SDFHx1``, the register      ``make spare_check``    fixed in the plan, spare and
+       a register added by a metal-only fix stays off            cell of the layout, with SI and SE tied low       (masters and ties),     scan checks,
+       its chain and the scan check fails it.                    until a fix splices them into a chain (sections   ``make scan_check``     result in s13: 132 spare SDFHx1, none on a chain
+                                                                 17.1 and 17.2).                                   (lists the spare
+                                                                                                                   flops)
+P-2    A qualifier through a spare NAND2xp5 20 um      high      x1 spares, no cell sized down on a path to an     ``make slack_units``,   fixed in the plan, unit report
+       away costs about 63 to 70 ps at SS (driver 15             endpoint with less than 70 ps of setup slack, a   sign-off slack check    and slack check,
+       to 21 ps, spare 40 to 49 ps, the rest wire and            per-unit report of the share of endpoints with    with the release 2.1    result in s13: WNS +30.0 ps, 94.4% of endpoints at 70 ps or more
+       derate), and a rewire alone 16 to 22 ps. A                at least 70 ps, and a worst setup slack at SS     goal
+       metal-only fix cannot repair the path that it             of at least +20 ps (section 17.4).
+       slows.
+P-3    Clusters kept out of the channels leave an ATB  medium    Clusters stand in the ATB channel and between     reach check of the      fixed in the plan, reach and
+       master register at (150, 125) 54.8 um from a              the FIFO macro rows, on a pitch of about 15 um    spares stage,           spare checks,
+       cluster. On a 20 um grid every cluster moved              (section 17.3).                                   ``make spare_check``    result in s13: farthest register 17.98 um
+       off its region centre breaks the 20 um reach.
+P-4    A power goal of 78.34 mW fails release 2.0's    medium    The clock pins of the spare flops are tied low,   sign-off power goal     fixed in the plan, power goal,
+       own 78.342 mW, and spare flops behind tree                and the goal is 78.5 mW with the allowance        of 78.5 mW              result in s13: 77.966 mW
+       gates add about 0.16 mW.                                  stated (sections 17.2 and 17.7).
+P-5    NOR2xp5 is not in the kit, a cluster is 1.95    medium    NOR2x1, the area budget from the kit's areas,     kit LEF widths in the   fixed in the plan, area figure,
+       um2 and not 1.5, and clocking the register                and the hold delay given once per ``ahb_wdata``   specification, area     result in s13: 11,867 um2 with spares; 9 port delay cells (section 17.6)
+       file words earlier recovers only about 1 ps of            bit (sections 17.1, 17.5 and 17.6).               figure of the sign-off
+       hold.                                                                                                       run
+=====  ==============================================  ========  ================================================  ======================  ======================================

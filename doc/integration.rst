@@ -644,3 +644,96 @@ every gate (``make gate_slack``). A cluster that integrated release 1.1
 replaces every view, while its floorplan, pin assignment and grid
 connection stay valid. The power figures rest on the typical-only SRAM view
 and are estimates.
+
+
+12 Release 2.1
+==============
+
+Release 2.1 adds clusters of spare cells across the core for metal-only
+changes after tape-out (Joigny-TE block specification, section 17) and
+keeps the function of release 2.0, with ``ID.REVISION`` still reading 1. The
+RTL is that of release 2.0. The spares are netlist cells that the layout
+adds, and area recovery keeps the routed cell area within release 2.0's.
+Nothing changes at the pins. The sign-off command's frozen check compares
+the pins, pin order, outline and macro places with a cut of the release 2.0
+DEF of s11. The items that matter for integration are listed below, with
+the figures of sign-off run s13 and the own clock report of its layout.
+
+==============================  ==========================================================
+Item                            Release 2.1 against release 2.0
+==============================  ==========================================================
+Outline, pins, pin order,       unchanged, frozen check against the s11 DEF,
+macro places                    0 changes in each
+Spare cells                     clusters of 15 cells within 20 um of every register,
+                                66 clusters, 990 cells, 128.9 um2, farthest register
+                                17.98 um
+Supply and grid                 grid unchanged, static drop (estimate) 0.50% on VDD and
+                                on VSS
+Power on the sign-off workload  at most 78.5 mW against 78.342 mW (TT, 2 mW a SRAM added),
+                                77.966 mW
+Clock trees                     spare flops and spare ICG on no tree (clock pins tied low),
+                                latest sink 298.9 ps (core_clk), 284.9 (enc_clk),
+                                283.2 (atb_clk), 290.4 (hclk) at SS; skew 23.1, 10.5,
+                                14.0 and 13.7 ps
+Port budgets and timing views   no port or constraint changed, the views are written again
+                                from the release 2.1 layout
+Worst slack of the block        setup at least +20 ps at SS (release 2.0: +35.1 ps),
+                                +30.0 ps; hold +10.0 ps
+Scan                            chains unchanged in number, tree and length, stitched
+                                again by clock leaf, so the order of flip-flops in each
+                                chain changed; spare flops on no chain
+Netlist                         spare cells with open outputs and two tie nets a cluster
+Software                        no change
+==============================  ==========================================================
+
+The hand-off folder and both reports are made as in section 11. A cluster
+that integrated release 2.0 replaces every view, since the layout, netlist
+and parasitics change with the spares and the recovered area, while its
+floorplan, pin assignment and grid connection stay valid. Cluster checks
+that flag unconnected outputs must accept the ``spare_*`` instances.
+
+12.1 Metal-only change with the spares
+--------------------------------------
+
+A metal-only change moves no cell. Only the wiring from M1 up changes, and
+every spare stays where the layout placed it. A fix takes its cells from
+the nearest cluster. The block specification, section 17.7, holds every
+register within 20 um Manhattan distance of a cluster centre. The spares
+stage writes ``spares.tsv`` into the build folder of the layout, one row for
+each region that holds registers, with the cluster centre (a dash where the
+region's cluster was left out as covered), the cell and register counts and
+the distance of the region's farthest register from a cluster centre. In the
+DEF the cells of region R are named ``spare_R_`` followed by their kind
+(``sdfh``, ``icg``, ``nand``, ``nor``, ``aoi22``, ``oai22``, ``xor``,
+``inv``, ``buf``, ``tielo``, ``tiehi``) and an index from 0, for example
+``spare_r03c07_nand1``, and its tie nets are ``spare_R_lo`` and
+``spare_R_hi``.
+
+A qualifier through a spare fits without repair at an endpoint with at
+least 70 ps of setup slack at SS. The per-unit slack report
+(``make slack_units``) gives the share of such endpoints in each unit
+(block specification, section 17.4). The steps of a change are listed
+below.
+
+1. Tie removal. Each input that the fix uses is lifted off its tie net
+   before it takes its new connection. Unused inputs stay tied, those of
+   the used gates included, and the unused spares keep their outputs at
+   rest.
+2. Scan splice. A new register is made from a spare ``SDFHx1``. Its SI is
+   lifted from the tie net and connected to the QN of the chain neighbour
+   before it, and its QN to the SI of the neighbour after it, on a chain of
+   the register's own clock tree (block specification, section 12.1). Its
+   SE moves from the tie to the nearest ``scan_en`` net. The chain grows by
+   one and its parity changes, so the scan test patterns and the chain file
+   are made again.
+3. Clock leaf. The CLK of the new register moves from the tie to the
+   nearest leaf net of its domain, the output net of the nearest clock tree
+   leaf buffer. Sign-off then times the new sink and its skew.
+4. New gated group. The spare ``ICGx1`` gates a new group. Its CLK moves
+   to a leaf net of the domain as in step 3, its ENA to the enable of the
+   group and its SE to the nearest ``scan_en`` net, as for every register
+   clock gate (block specification, section 16). Its GCLK drives the clock
+   pins of the group, and sign-off times those sinks and their skew.
+
+After the change, sign-off is run on the new layout, and it times the new
+sinks, scan hops and paths in every mode.

@@ -1322,3 +1322,225 @@ the trace-off window of the power runs, the same window     in the same window
 for both releases
 Routed standard cell area                                   at most release 1.1's 11,922 um2
 ==========================================================  ===============================
+
+17 Spare cells
+==============
+
+Release 2.1 places clusters of spare cells across the core for changes of
+the metal layers alone after tape-out. It is a drop-in for release 2.0, with
+the same function, ports, outline, notch, pins, pin order and macro places,
+and with the RTL, the reference model and the testbench unchanged
+(``ID.REVISION`` reads 1). The spares are netlist cells that the layout flow
+adds, and area recovery pays for them (section 17.5).
+
+17.1 Cluster contents
+---------------------
+
+Every cluster holds the 15 LVT cells (``_ASAP7_75t_L``) listed below, with
+their widths from the kit's LEF on the 0.27 um row and the tie of each
+input (section 17.2).
+
+==========  =====  ==========  ==============  ====  ===========================
+Cell        Count  Width (um)  Inputs          Tied  Output at rest
+==========  =====  ==========  ==============  ====  ===========================
+SDFHx1      2      1.350       D, SI, SE, CLK  low   QN holds its power-on value
+ICGx1       1      0.972       CLK, ENA, SE    low   GCLK low
+NAND2x1     2      0.324       A, B            low   high
+NOR2x1      2      0.324       A, B            high  low
+AOI22xp5    1      0.324       A1, A2, B1, B2  low   high
+OAI22xp5    1      0.324       A1, A2, B1, B2  high  low
+XOR2xp5     1      0.486       A, B            low   low
+INVx2       2      0.216       A               low   high
+BUFx4       1      0.378       A               low   low
+TIELOx1     1      0.162                             drives ``spare_R_lo``
+TIEHIx1     1      0.162                             drives ``spare_R_hi``
+==========  =====  ==========  ==============  ====  ===========================
+
+A cluster takes 7.236 um of row, 1.954 um2. The spare flops are
+``SDFHx1``, the register cell of the layout, which lets a fix splice a new
+register into the nearest scan chain in metal. The NAND2 and NOR2 gates,
+the inverters and the buffer are x1 or stronger, because a spare drives a
+wire back to its fix (section 17.4). The kit has no NOR2xp5.
+
+17.2 Clocking and ties
+----------------------
+
+Each cluster has two tie nets of its own, ``spare_R_lo`` from its TIELO and
+``spare_R_hi`` from its TIEHI, R being its region (section 17.3). The NOR
+and OAI inputs are tied high and every other spare input low. Both tie
+cells thus carry loads (8 inputs high, 24 low), and every gate output rests
+at a known level. The outputs are open.
+
+With their clock pins tied low, the spare flops and the spare ICG draw no
+clock power and take no part in the clock trees. The spare flops are on no
+scan chain until a fix splices them in. A fix connects a clock pin to a leaf
+net of its domain (the output net of the nearest clock tree leaf buffer),
+and sign-off then times the new sink and its skew (section 14.1). The spare
+flops carry no ``dont_touch``, because a ``dont_touch`` flop stops the tree
+builder, and are held by the placement status FIRM. The gates, the ties and
+both tie nets carry ``dont_touch``.
+
+17.3 Placement
+--------------
+
+The spares are placed by a stage of their own with its own database,
+after global placement and port buffering (the placement stage), by the
+rule below.
+
+1. The core, 257.58 x 127.71 um inside the core margin, is cut into 17 x 9
+   regions of 15.15 x 14.19 um, the whole grid nearest to a 15 um pitch.
+   Region ``rRRcCC`` is row RR from the south and column CC from the west,
+   both counted from 0.
+2. Each region that holds registers gets a cluster target at its centre,
+   moved toward the centroid of its registers by 5 um at most. Where that
+   spot lies on a macro with its 0.5 um halo or in the notch, the cluster
+   goes beside the register of the region nearest the centre. The ATB
+   channel and the gap between the FIFO macro rows are rows like any other
+   and get clusters.
+3. Taking the regions with the fewest registers first, a cluster is left out
+   when every register that it would serve lies within 17.5 um of the
+   target of another cluster. The 17.5 um are the 20 um limit less 2.5 um
+   that legalizing may take. The stage fails if a register lies beyond
+   17.5 um of every target.
+4. The cells of each cluster are set in two strips in neighbouring rows at
+   its target, legalized with the other cells and then held FIRM.
+5. Every register must lie within 20 um Manhattan distance of a cluster
+   centre, the mean of the centres of its cells, or the stage fails.
+
+At a 20 um pitch the corner of a region lies 20 um from its centre, where
+any move of the cluster breaks the limit. At 15.15 x 14.19 um it lies
+14.7 um away, 2.8 um inside the 17.5 um reach. The figures of the release
+2.1 layout (sign-off run s13) are listed below.
+
+==============================================  ============
+Figure                                          Release 2.1
+==============================================  ============
+Regions that hold registers                     98
+Clusters left out as covered                    32
+Clusters                                        66
+Spare cells                                     990
+Spare cell area                                 128.9 um2
+Farthest register from a cluster centre         17.98 um
+==============================================  ============
+
+17.4 Timing room for a fix
+--------------------------
+
+A qualifier through a spare NAND2 20 um away adds the delay below at SS, as
+estimated for an xp5 spare. The rest of the qualifier's delay is wire and
+derate.
+
+==============================================  ==============
+Item                                            ps
+==============================================  ==============
+Driver of the new wire to the spare             15 to 21
+Spare gate driving the wire back to the fix     40 to 49
+Qualifier in all                                about 63 to 70
+Rewire alone, no spare                          16 to 22
+==============================================  ==============
+
+A metal-only change can neither move nor resize a cell, so a fix fits only
+where its endpoint has that room. The spare NAND2 and NOR2 gates are
+therefore x1, and no cell is sized down on a path to an endpoint with less
+than 70 ps of setup slack.
+The worst setup slack at SS in every mode must be at least +20 ps, about
+what a rewire costs. A per-unit report (``make slack_units``) gives the
+share of the endpoints of each unit with at least 70 ps of setup slack at
+SS, where a qualifier through a spare fits without repair.
+
+17.5 Area recovery
+------------------
+
+The area target (section 17.7) keeps the routed standard cell area of
+release 2.1, spares included, within release 2.0's. At least the area of the
+spares must therefore be recovered from the other cells. Release 2.0 grew in
+two classes of cells against release 1.1, listed below in um2.
+
+=====================  ===========  ===========  ==============================
+Cells                  Release 1.1  Release 2.0  Release 2.1
+=====================  ===========  ===========  ==============================
+Hold cells             169          432          259
+Clock buffers          115          226          230
+Spare cells                                      129
+Routed standard cells  11,922       11,878       11,867
+=====================  ===========  ===========  ==============================
+
+The hold cells grew most. Their need was measured on the clock tree stage of
+release 2.0 with the hold cells taken out, at the 15 ps hold margin of the
+flow. The need on the scan inputs (SI) comes from scan hops between
+registers on different clock tree leaves and gated subtrees, where chain
+neighbours see up to about 35 ps of skew at FF. The need on the data inputs
+(D) comes from short functional paths and from the input ports with a 0 ns
+minimum input delay (``ahb_wdata`` into the register file words, ``rt_*``
+and ``ts_value``). The plan of release 2.1 took ``ahb_wdata`` into the words
+as the main cause, but the measurement puts only a minor part of the need
+there.
+
+No bar of the requirements is eased. The port budgets (section 4), the
+uncertainty (section 2.3), the derates (section 15.1) and the 60 ps skew
+(section 14.1) stay. The need measured is listed below.
+
+======  =========  =======================  ==========================================
+Inputs  Endpoints  Hold need at 15 ps (ps)  Source
+======  =========  =======================  ==========================================
+SI      3,137      about 20,800             scan hops across leaves and gated subtrees
+D       1,713      about 26,600             short paths, inputs with 0 ns minimum delay
+======  =========  =======================  ==========================================
+
+The measures taken against this need follow in section 17.6.
+
+17.6 Area recovery measures
+---------------------------
+
+Each measure acts at a cause found in section 17.5. Their effect in the
+layout trials of release 2.1 is listed below.
+
+==============================================  ==============================================
+Measure                                         Effect
+==============================================  ==============================================
+The chains are stitched again after the clock   hold cells on scan inputs fall from 222 to
+trees, by leaf: the flip-flops of a chain go    39 um2, and the chains from 36.0 to 32.3 mm
+in groups by leaf net, the groups along a       of wire
+serpentine and each group walked from the
+flip-flop nearest the last one
+An input port bit that reaches four registers   9 cells on 9 ports; few port bits, those of
+or more that need hold gets one hold cell       ``ahb_wdata`` included, feed four registers
+after its port buffer, while its setup slack    that need hold
+at SS stays above 70 ps
+The hold margins of repair fall from 15 and     17 um2; the routed ECO still repairs hold to
+10 ps to 10 and 5 ps at the tree and at         5 ps
+global route
+The routed ECO repairs setup to 25 ps           5 to 18 ps more setup slack at the worst
+                                                endpoint, no area
+==============================================  ==============================================
+
+A clock slew aim of 45 ps, meant to let each leaf drive more registers,
+gave more clock buffers and about 100 um2 more cells, and was left out. No
+measure sizes a cell down.
+
+17.7 Targets of release 2.1
+---------------------------
+
+The targets of release 2.1 are given below against the figures of release
+2.0 (sign-off run s11). Each SRAM is counted at its Liberty power plus 2 mW
+(section 13.5).
+
+==========================================  ============================  ===========
+Figure                                      Target                        Release 2.0
+==========================================  ============================  ===========
+Routed standard cell area, spares included  at most 11,878 um2            11,878 um2
+Utilization over the L, spares included     at most 61.6%                 61.6%
+Power on the sign-off workload, TT          at most 78.5 mW               78.342 mW
+Logic power with trace off, in the window   at most 40% of release 1.1's  34.6%
+of section 16.6
+Worst setup slack at SS, every mode         at least +20 ps               +35.1 ps
+Register to the nearest spare cluster       at most 20 um Manhattan       no spares
+centre
+Pins, pin order, outline, macro places      those of release 2.0
+==========================================  ============================  ===========
+
+The power target leaves 0.158 mW over release 2.0 for the leakage of the
+spares, which add no clock power because the clock pins of the spare flops
+are tied. A target of 78.34 mW would fail release 2.0's own figure. The
+frozen check of sign-off compares pins, pin order, outline and macro places
+with a cut of the s11 DEF. The other targets of release 2.0 stand.
