@@ -23,11 +23,12 @@ read_spef $spef_file
 #------------------------------------------------------------------------------
 # Gates of the block specification, section 16.1
 #------------------------------------------------------------------------------
-# The divider gates of u_clkgen and the bank gates of u_fifo are left out
+# The divider gates of u_clkgen, the bank gates of u_fifo and the spare
+# gates, whose inputs are tied, are left out
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[string match ICG* [[$inst getMaster] getName]]
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* $name]
       && ![string match u_clkgen.* $name] && ![string match u_fifo.* $name]} {
     lappend gates $name
   }
