@@ -48,6 +48,19 @@ r21      d898300  final      +29.8     0         +8.3       0         0 router  
 s-r21    f7258ca  sign-off   +35.1     0         +12.7      0         0 deck        11,878       Release 2.0
 s11      85579be  sign-off   +35.1     0         +12.7      0         0 deck        11,878       Release 2.0
 s12      b33e4c2  sign-off   +35.1     0         +12.7      0         0 deck        11,878       Release 2.0
+t1       trial    final      +29.3     0         +13.1      0         0 router      12,060       Release 2.1
+t5       trial    final      +21.3     0         +13.6      0         0 router      11,844       Release 2.1
+r22      94ea133  final      +21.3     0         +13.6      0         0 router      11,844       Release 2.1
+r23      79c2605  final      +24.1     0         +13.1      0         0 router      11,892       Release 2.1
+t7       trial    final      +23.5     0         +10.8      0         0 router      11,882       Release 2.1
+t8       trial    final      +19.0     0         +10.9      0         0 router      11,874       Release 2.1
+t9       trial    final      +18.9     0         +11.8      0         0 router      11,974       Release 2.1
+t10      trial    final      +16.5     0         +11.8      0         0 router      11,969       Release 2.1
+t11      trial    final      +28.5     0         +13.1      0         0 router      11,903       Release 2.1
+t12      trial    final      +25.7     0         +10.2      0         0 router      11,867       Release 2.1
+r24      d1bfcb1  final      +25.7     0         +10.2      0         0 router      11,867       Release 2.1
+t21c     d1bfcb1  sign-off   +30.0     0         +10.0      0         0 deck        11,867       Release 2.1
+s13      5053372  sign-off   +30.0     0         +10.0      0         0 deck        11,867       Release 2.1
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -85,6 +98,14 @@ the locked bench with the correction of the first atb_clk edge and
 ``tb/pending`` is empty. It rebuilt the layout of s11 byte for byte and gave
 ``SIGNOFF PASS`` with 30 checks, gatesim 24 of 24; release 2.0 is signed off
 by it (``runs/excerpts/signoff_s12.txt``).
+
+The release 2.1 rows are listed with their changes in the run record of
+release 2.1, which also gives the trials that stopped at the clock tree
+stage (t2 to t4, t6). r22 was not proved equal to the RTL and is not a
+release candidate. t11 and t12 are given after their routed ECO to 25 ps.
+t21c is the whole sign-off on r24, and s13 ``make signoff`` on a fresh clone
+of 5053372, which rebuilt the layout of r24 byte for byte
+(``runs/release_2_1.md5``) and gave ``SIGNOFF PASS`` with 30 checks.
 
 2 Bench and gate-level runs
 ===========================

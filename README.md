@@ -13,99 +13,128 @@ stream restarts with an overflow packet and a full synchronization.
 
 The block is hardened as one level, `joigny_te`, in the ASAP7 kit. The
 specification is `doc/specification.rst`. Release 2.0 gates the clocks of
-9,225 of its 11,957 registers with 93 register clock gates and keeps the
-function, pins and outline of release 1.1.
+9,225 of its 11,957 registers with 93 register clock gates. Release 2.1 adds
+66 clusters of spare cells for metal-only changes after tape-out and pays
+for them by area recovery, with the RTL, function, pins and outline of
+release 2.0.
 
-![Routed joigny_te, release 2.0: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
+![Routed joigny_te, release 2.1: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
 
 ## Targets and measured results
 
-The current release is 2.0, commit `b33e4c2`. Its targets are listed below
-against the figures of run s12, which is `make signoff THREADS=8` on a fresh
-clone of that commit with an empty HOME. The sign-off verdict of s12 is
-`SIGNOFF PASS` with 30 checks, so release 2.0 is **signed off**. s12 rebuilt
-the layout of s11 (commit `85579be`) byte for byte and judged it on the
-corrected bench that the lock now holds; both equivalence proofs, the six
-own checks and the gate tests passed.
+The current release is 2.1, commit `5053372`. Its targets are listed below
+against the figures of run s13, which is `make signoff THREADS=8` on a fresh
+clone of that commit with an empty HOME. The sign-off verdict of s13 is
+`SIGNOFF PASS` with 30 checks, so release 2.1 is **signed off**. Both
+equivalence proofs, the seven own checks and the gate tests passed. Rows
+marked 2.1 are the targets that release 2.1 adds (specification, section
+17.7).
 
 | Target                                      | Limit                          | Measured                                                             | Run, commit               |
 |---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
-| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF PASS`, 30 checks, gatesim 24 of 24                          | s12, b33e4c2              |
-| Power on the sign-off workload (TT)         | 80.0 mW                        | 78.3 mW (release 1.1: 86.1 mW; SRAMs estimated)                      | s12, b33e4c2              |
-| Logic power with trace off, same window     | 40% of release 1.1's           | 14.46 mW, 34.6% of 41.80 mW (46.46 against 73.80 mW in all)          | s12; 1.1: `power_r11.txt` |
-| Routed standard cell area                   | 11,922 um2 (release 1.1)       | 11,878 um2                                                           | s12, b33e4c2              |
-| Pins, pin order, outline, macro places      | those of release 1.1           | frozen check passes against the release 1.1 DEF                      | s12, b33e4c2              |
-| core_clk setup at SS, func, shift, capture  | 0.625 ns, slack >= 0           | +35.1 ps, gating checks included                                     | s12, b33e4c2              |
-| enc_clk, atb_clk, hclk setup                | 1.25, 2.5, 5.0 ns              | met (worst of all clocks above)                                      | s12, b33e4c2              |
-| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +12.7 ps                                                             | s12, b33e4c2              |
-| Clock gate enables                          | slack >= 0 at SS and FF        | worst +66.0 ps setup at SS, +74.5 ps hold at FF                      | own gate slack report, r21 |
-| Port budgets, uncertainty, 5% OCV           | as specified                   | sdc, slack and clocks checks pass                                    | s12, b33e4c2              |
-| Die area at the frozen outline              | 33,750 um2                     | 33,732 um2 (259.74 x 129.87 um)                                      | s12, b33e4c2              |
-| Utilization over the L                      | 62% (sized at RTL freeze)      | 61.6% routed                                                         | own floorplan check, s12  |
-| Insertion delay, core_clk                   | 380 ps                         | 263.4 ps mean, 282.2 ps latest, gated sinks included                 | own clock report, s12     |
-| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 270.7 / 265.6 ps latest                                              | own clock report, s12     |
-| Skew in each domain                         | 60 ps                          | 29.4 / 12.0 / 13.1 / 20.8 ps                                         | own clock report, s12     |
-| Skew at crossing registers, each direction  | 60 ps                          | 10.2 ps worst register pair at SS and FF; 14.5 ps over all crossing and SRAM pins (estimate) | own crossing skew, s12 |
-| SLVT share of instances                     | 25%                            | 10.8%                                                                | own SLVT check, s12       |
-| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s12, b33e4c2              |
-| Static IR drop                              | 3% a rail                      | 0.56% VDD, 0.45% VSS (estimate)                                      | s12, b33e4c2              |
-| Instances                                   | about 85,000                   | 69,198 synthesized                                                   | s12, b33e4c2              |
-| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s12       |
-| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s12       |
-| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s12       |
-| Mutants caught                              | 85% all, 70% control           | 90% (27 of 30), 100% (20 of 20); gate enables 50 of 53 by the benches, 53 of 53 with the second proof | s12; `runs/excerpts/gate_mutants.txt` |
-| Line and branch coverage                    | 90%                            | 99.6% lines, 98.6% branches                                          | s12, b33e4c2              |
-| Equivalence with the RTL and with release 1.1 | proved                       | both proved (scan_en and scan_mode at 0; idle gates held open against 1.1) | s12, b33e4c2         |
-| DRC, LVS, routing                           | clean                          | pass; DRC windows of release 2.0 below                               | s12, b33e4c2              |
-| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1803 core, 337 enc, 453 atb, 2140 hclk; all shift                | own scan check, s12       |
+| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF PASS`, 30 checks, gatesim 24 of 24                          | s13, 5053372              |
+| Power on the sign-off workload (TT)         | 80.0 mW; 2.1: 78.5 mW          | 77.97 mW (release 2.0: 78.34 mW; SRAMs estimated)                    | s13, 5053372              |
+| Logic power with trace off, same window     | 40% of release 1.1's           | 14.48 mW, 34.6% of 41.80 mW (46.48 against 73.80 mW in all)          | s13; 1.1: `power_r11.txt` |
+| Routed standard cell area, spares included  | 2.1: 11,878 um2 (release 2.0)  | 11,867 um2, of it 129 um2 of spares                                  | s13, 5053372              |
+| Utilization over the L, spares included     | 2.1: 61.6% (release 2.0)       | 61.6% routed (61.55%)                                                | own floorplan check, r24  |
+| Pins, pin order, outline, macro places      | 2.1: those of release 2.0      | frozen check passes against the release 2.0 DEF, 0 changes           | s13, 5053372              |
+| Registers within 20 um of a spare cluster   | 2.1: every one                 | every one of 11,957, farthest 17.98 um                               | own spare check, r24      |
+| core_clk setup at SS, func, shift, capture  | 0.625 ns, slack >= 0; 2.1: +20 ps | +30.0 ps, gating checks included                                  | s13, 5053372              |
+| enc_clk, atb_clk, hclk setup                | 1.25, 2.5, 5.0 ns              | met (worst of all clocks above)                                      | s13, 5053372              |
+| Endpoints with 70 ps of setup slack at SS   | reported                       | 94.4% (release 2.0: 95.1%); u_byte_queue lowest at 65.7%             | own slack report, r24     |
+| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +10.0 ps                                                             | s13, 5053372              |
+| Clock gate enables                          | slack >= 0 at SS and FF        | worst +112.3 ps setup at SS, +70.5 ps hold at FF (93 gates, spares left out) | own gate slack report, r24 |
+| Port budgets, uncertainty, 5% OCV           | as specified                   | sdc, slack and clocks checks pass                                    | s13, 5053372              |
+| Die area at the frozen outline              | 33,750 um2                     | 33,732 um2 (259.74 x 129.87 um)                                      | s13, 5053372              |
+| Insertion delay, core_clk                   | 380 ps                         | 284.9 ps mean, 298.9 ps latest, gated sinks included                 | own clock report, r24     |
+| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 284.9 / 283.2 ps latest                                              | own clock report, r24     |
+| Skew in each domain                         | 60 ps                          | 23.1 / 10.5 / 14.0 / 13.7 ps                                         | own clock report, r24     |
+| Skew at crossing registers, each direction  | 60 ps                          | 16.6 ps worst register pair at SS and FF; 17.7 ps over all crossing and SRAM pins (estimate) | own crossing skew, r24 |
+| SLVT share of instances                     | 25%                            | 5.6%                                                                 | own SLVT check, r24       |
+| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s13, 5053372              |
+| Static IR drop                              | 3% a rail                      | 0.50% VDD, 0.49% VSS (estimate)                                      | s13, 5053372              |
+| Instances                                   | about 85,000                   | 69,198 synthesized                                                   | s13, 5053372              |
+| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s13       |
+| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s13       |
+| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s13       |
+| Mutants caught                              | 85% all, 70% control           | 90% (27 of 30), 100% (20 of 20); gate enables 50 of 53 by the benches, 53 of 53 with the second proof | s13; `runs/excerpts/gate_mutants.txt` |
+| Line and branch coverage                    | 90%                            | 99.6% lines, 98.6% branches                                          | s13, 5053372              |
+| Equivalence with the RTL and with release 1.1 | proved                       | both proved (scan_en and scan_mode at 0; idle gates held open against 1.1); spares in the final netlist of the first | s13, 5053372 |
+| DRC, LVS, routing                           | clean                          | pass; DRC windows of release 2.1 below                               | s13, 5053372              |
+| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1803 core, 337 enc, 453 atb, 2140 hclk; all shift; 132 spare flip-flops off the chains | own scan check, r24 |
 
-## Release 2.0
+The own checks of the table ran on layout r24, the flow of commit `d1bfcb1`
+in the build folder, whose GDS and DEF s13 rebuilt byte for byte, and again
+inside s13.
 
-Release 2.0 adds 93 register clock gates (specification, section 16):
-load-enable gates on the configuration shadows, the register file words,
-the byte queue rows and transfer halves and the ATB buffer, and idle gates
-on the pipeline stages from C5 to C10 that are read only behind a trace
-enable or valid flag. The plan and the specification were reviewed before
-the RTL was used (design review, section 5). The locked release 1.1 bench
-passes its twelve runs on the new RTL. `runs/release_2_0.rst` records the
-power by group before and after, the gate slacks, timing, trees and area;
-`runs/table.rst` lists the runs.
+## Release 2.1
 
-Run s11 on commit `85579be` was open only on a miss of the locked bench:
-from random start 1 of the synthesized netlist the bench judged
-`atb_afready` at the `clk_align` pulse edge in reset, which in that start is
-also the first atb_clk edge, before the ATB reset had acted. The bench was
-corrected to judge `atb_valid` and `atb_afready` in reset only after an
-atb_clk edge that `clk_phase` shows (design review, section 6, S2-1;
-`runs/bench_correction_1.rst`), and the lock took the correction. Run s12
-on commit `b33e4c2`, with `tb/` equal to the lock and `tb/pending` empty,
-signed release 2.0 off with gatesim 24 of 24 (`runs/excerpts/signoff_s12.txt`).
-The byte queue and packer assertions, which random two-state starts of the
-RTL fired, wait for a reset that held every stage (S2-2); `make
-random_start` runs the bench from 32 such starts of each of three runs.
-`make release_2_0` rebuilds the release from its commit and compares its
-GDS and DEF with `runs/release_2_0.md5`; its first run, on commit `9f91107`,
-found both byte for byte.
+Release 2.1 (specification, section 17) places 66 clusters of 15 spare
+cells, each of two `SDFHx1` flip-flops, an `ICGx1`, nine gates and two tie
+cells, in a flow stage of its own after placement (`flow/joigny_te/spares.tcl`),
+so that every register lies within 20 um of one. Spare inputs are tied,
+outputs open, and the flip-flops' clock pins tied low, so they take no part
+in the clock trees. The plan was reviewed before the specification was
+written (design review, section 7, P-1 to P-5).
 
-DRC: the layout is new, so it was drawn again. Twelve draws on the release
-2.0 layout (the default draw of s11's deck and seeds 1 to 11 at -j 3, the
-last four side by side, about 3.1 hours of draw time summed) reached 243 of
-the 338 windows. The 95 windows that no draw reached (50 in the notch, 7 on
-its edge, 34 on the register file macros, 4 of cells only) are listed with
-the hit rate of their row in `runs/drc_windows_r20.tsv`: the south rows are
-reached by 0.28 to 0.32 of the windows a draw, the north rows, where the
-macros and the notch stand, by 0.05 to 0.12. No draw found a marker outside
-the rules that stock blocks also break.
+The spares cost 129 um2, and release 2.0 had 11,878 um2 against a target of
+at most that. Tracing release 2.0's 432 um2 of hold cells showed that two
+thirds of them padded scan shift hops between registers on different clock
+tree leaves, because the chains were stitched before the trees; `ahb_wdata`,
+which the plan named as the cause, accounted for under 2 um2. The chains are
+now stitched again by clock leaf after the trees are built, which cut the
+hold cells on scan inputs from 222 to 39 um2 and shortened the chains from
+36.0 to 32.3 mm. An input port bit that four or more registers need hold
+delay from gets it once after its port buffer (9 bits), the hold margins of
+the tree and global route stages are 10 and 5 ps, and the routed ECO now
+repairs setup to 25 ps, the room a metal-only fix needs. A 45 ps clock slew
+aim gave more clock buffers and was not kept. `runs/release_2_1.rst` gives
+the trials, the area by class before and after, and one fault found on the
+way: the first restitch moved a repair buffer with functional loads, which
+equivalence and the power workload caught before any sign-off.
+
+Own checks added: `make spare_check` (per region cells, ties, open outputs
+and register reach), the spare flip-flops listed by `make scan_check`, the
+spares counted in `make check_floorplan`, and `make slack_units` (share of
+endpoints with 70 ps of setup slack by unit). Each was seen to fail once
+(`runs/excerpts/spare_check_fail_once.txt`). `make release_2_1` rebuilds
+the release from its commit and compares it with `runs/release_2_1.md5`.
+
+DRC: the layout is new, so it was drawn again within a budget of eight
+seeded draws set beforehand. The default draw of s13's deck and seeds 1 to
+8 at -j 3 (two side by side, 4,152 s of wall time; 9,565 s of draw time
+summed) reached 226 of the 338 windows. The 112 windows that no draw
+reached (50 in the notch, 9 on its edge, 44 on the register file macros, 9
+of cells only) are listed with the hit rate of their row in
+`runs/drc_windows_r24.tsv`: the south rows are reached by 0.26 to 0.35 of
+the windows a draw, the north rows, where the macros and the notch stand,
+by 0.05 to 0.21. No draw found a marker outside the rules that stock blocks
+also break (`runs/excerpts/drc_draws_r24.txt`).
 
 | Step | Command | Record |
 |---|---|---|
-| Layout, sign-off, trace-off figure, both proofs, own checks, gate tests | `make signoff THREADS=8` | `runs/release_2_0.rst`, `runs/excerpts/signoff_s11.txt`, `runs/excerpts/signoff_s12.txt` |
-| Power by group | `scripts/power_groups.py` on a power run | `runs/excerpts/power_r11.txt`, `runs/release_2_0.rst` |
-| Hand-off views, manifest and checks | `make handoff RUN=s11`, `make handoff_checks` | `runs/excerpts/handoff_s11.txt` |
-| Excepted paths, crossing skew and gate slacks | `make handoff_reports` | `runs/excerpts/handoff_s11.txt`, `runs/excerpts/gate_slack_r21.txt` |
-| Gate activity, trace-off test, gate mutants | `make gate_activity`, `make trace_off_test`, `scripts/gate_mutants.sh` | `runs/excerpts/gate_activity.txt`, `runs/excerpts/gate_mutants.txt` |
-| DRC draws and their union | `scripts/drc_draws.sh` | `runs/drc_windows_r20.tsv`, `runs/excerpts/drc_draws_r20.txt` |
-| Bench correction: random starts of the RTL and the netlist | `make random_start`, `scripts/gatesim_starts.sh` | `runs/bench_correction_1.rst`, `runs/excerpts/bench_correction.txt` |
+| Layout, sign-off, trace-off figure, both proofs, own checks, gate tests | `make signoff THREADS=8` | `runs/release_2_1.rst`, `runs/excerpts/signoff_s13.txt` |
+| Spare check, its fail-once inputs, scan check listing | `make spare_check`, `make scan_check` | `runs/excerpts/spare_check_fail_once.txt` |
+| Setup slack room by unit | `make slack_units` | `runs/excerpts/slack_units_r24.txt` |
+| Hand-off views, manifest and checks | `make handoff RUN=s13`, `make handoff_checks` | `runs/excerpts/handoff_s13.txt` |
+| Excepted paths, crossing skew and gate slacks | `make handoff_reports` | `runs/excerpts/handoff_s13.txt` |
+| DRC draws and their union | `scripts/drc_draws.sh` | `runs/drc_windows_r24.tsv`, `runs/excerpts/drc_draws_r24.txt` |
+
+## Release 2.0
+
+Release 2.0, commit `b33e4c2`, adds 93 register clock gates (specification,
+section 16) and was signed off by run s12 (`SIGNOFF PASS`, 30 checks, setup
++35.1 ps, hold +12.7 ps, 78.3 mW, trace-off logic power 34.6% of release
+1.1's, 11,878 um2), which rebuilt the layout of s11 (commit `85579be`) byte
+for byte on the corrected bench that the lock now holds. s11 had been open
+only on a miss of the earlier bench at the `clk_align` pulse edge in reset
+(design review, section 6, S2-1; `runs/bench_correction_1.rst`).
+`make release_2_0` rebuilds the release from its commit and compares its
+GDS and DEF with `runs/release_2_0.md5`; its first run, on commit `9f91107`,
+found both byte for byte. Its records are `runs/release_2_0.rst`,
+`runs/excerpts/signoff_s11.txt`, `runs/excerpts/signoff_s12.txt`,
+`runs/excerpts/handoff_s11.txt` and `runs/drc_windows_r20.tsv` (243 of 338
+DRC windows reached by twelve draws), and the integration notes, section 11.
 
 ## Release 1.1
 
@@ -141,32 +170,46 @@ Its records are `runs/signoff_3.rst`, `runs/freeze.rst` and
 - Equivalence compares with `scan_en` and `scan_mode` at 0; no ATPG was
   run. The static drop uses ideal supplies on the M9 pins, and the slow and
   fast SPEF are the same.
-- The routed cell area is only 44 um2 under release 1.1's: the register
-  file words now take `ahb_wdata` straight from the port and need more hold
-  cells (`runs/release_2_0.rst`, section 4).
+- Release 2.1's routed cell area lies 11 um2 under its target. The clock
+  buffers (230 um2, twice release 1.1's) were not reduced: the one measure
+  tried, a wider clock slew aim, added buffers (`runs/release_2_1.rst`).
+- Hold at sign-off is +10.0 ps in release 2.1 against +12.7 ps in 2.0, since
+  the hold margins of the tree and global route stages were lowered.
+- In `u_byte_queue` only 65.7% of the endpoints have the 70 ps of setup
+  slack in which a fix through a spare fits without repair; a metal-only
+  change there may need more room than a spare gives.
+- The second equivalence proof (against release 1.1) reads the synthesized
+  netlist, which has no spares; the spares are in the final netlist, which
+  the first proof (against the RTL) covers. The script that turns the gates
+  into enables reads only the synthesis netlist's format, and a run of it on
+  the final netlist stopped there.
+- No metal-only change was made on the release 2.1 layout; the procedure in
+  the integration notes, section 12.1, has not been exercised.
+- The early sign-off run on the placement with the spares came after the
+  first routed trials, not before them.
 
 ## Build and test
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-sign-off command on the lock, the design, the bench, coverage and mutants of
-release 2.0, the gate activity and trace-off tests and the random-start
-runs, the flow at full size with a byte-for-byte check of the layout of s11
-(`runs/release_2_0.md5`), the early checks on the placement and the frozen
-check beside both equivalence proofs, and the own checks, and ends with a
-line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit
-`0a1acfa` with an empty HOME gave 9 passed and 0 failed in 15.1 minutes
-(903 s); its layout step found the GDS and DEF of s11 byte for byte. `make signoff` runs outside CI.
+sign-off command on the lock, the design, the bench, coverage and mutants,
+the gate activity and trace-off tests and the random-start runs, the flow
+at full size with a byte-for-byte check of the layout of release 2.1
+(`runs/release_2_1.md5`), the early checks on the placement with the spares
+and the frozen check beside both equivalence proofs, and the own checks,
+and ends with a line `N passed, M failed`. CITRIAL `make signoff` runs
+outside CI.
 
 | Target | Result |
 |---|---|
 | `make final` | layout, fill, GDS and views in `build/joigny_te/` |
 | `make equiv`, `make equiv_release` | netlists against the RTL, and against release 1.1's netlist |
-| `make own_checks` | floorplan and scan rules, clock report, crossing skew, four-state run, scan shift, SLVT share |
+| `make own_checks` | floorplan and scan rules, spare clusters, clock report, crossing skew, four-state run, scan shift, SLVT share |
+| `make spare_check`, `make slack_units` | spare clusters of the final layout; share of endpoints with 70 ps of setup slack by unit |
 | `make gate_activity`, `make trace_off_test` | the gate tests of `tests/` |
 | `make random_start` | the bench from random two-state starts of the RTL |
 | `make handoff RUN=NAME`, `make handoff_reports` | hand-off views with manifest and checks, and the reports |
 | `make signoff` | every stage from a clean build folder, then the whole sign-off |
-| `make release_1_0`, `make release_1_1`, `make release_2_0` | a release from its commit, checked byte for byte |
+| `make release_1_0`, `make release_1_1`, `make release_2_0`, `make release_2_1` | a release from its commit, checked byte for byte |
 
 Required tools: the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, Verilator, OpenROAD and KLayout for
@@ -179,12 +222,12 @@ and `signoff/pending` have no entry.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface behaviour, microarchitecture, review table, integration notes |
-| `rtl/` | release 2.0 RTL |
+| `rtl/` | release 2.0 RTL, also that of release 2.1 |
 | `tb/`, `model/` | testbench (release 1.1's, with the correction of the first atb_clk edge) and reference model, as locked |
 | `tests/` | gate activity monitor and the trace-off bench |
 | `constraints/` | SDC of the func, shift and capture modes |
-| `flow/` | floorplan, power grid, scan, placement, clock, routing and ECO scripts |
+| `flow/` | floorplan, power grid, scan, placement, spare cell, clock, routing and ECO scripts |
 | `tools/` | tool commands, synthesis script, hooks, versions |
-| `signoff/` | sign-off configurations, locked limits, the cut release 1.1 DEF |
+| `signoff/` | sign-off configurations, locked limits, the cut release 1.1 and 2.0 DEFs |
 | `scripts/` | own checks and reports, DRC draws, power groups and the integration steps |
 | `runs/` | run table, run records, layout picture and report excerpts |
