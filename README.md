@@ -98,7 +98,8 @@ and register reach), the spare flip-flops listed by `make scan_check`, the
 spares counted in `make check_floorplan`, and `make slack_units` (share of
 endpoints with 70 ps of setup slack by unit). Each was seen to fail once
 (`runs/excerpts/spare_check_fail_once.txt`). `make release_2_1` rebuilds
-the release from its commit and compares it with `runs/release_2_1.md5`.
+the release from its commit and compares it with `runs/release_2_1.md5`;
+its first run found the GDS and DEF of s13 byte for byte.
 
 DRC: the layout is new, so it was drawn again within a budget of eight
 seeded draws set beforehand. The default draw of s13's deck and seeds 1 to
@@ -196,8 +197,10 @@ the gate activity and trace-off tests and the random-start runs, the flow
 at full size with a byte-for-byte check of the layout of release 2.1
 (`runs/release_2_1.md5`), the early checks on the placement with the spares
 and the frozen check beside both equivalence proofs, and the own checks,
-and ends with a line `N passed, M failed`. CITRIAL `make signoff` runs
-outside CI.
+and ends with a line `N passed, M failed`. A trial of `.ci/run` on a fresh
+clone of commit `e518e2d` with an empty HOME gave 9 passed and 0 failed in
+15.4 minutes (923 s); its layout step found the GDS and DEF of s13 byte for
+byte. `make signoff` runs outside CI.
 
 | Target | Result |
 |---|---|
