@@ -154,8 +154,16 @@ repair.
 Run t21c judged the layout of r24 with every check and gave ``SIGNOFF
 PASS`` (30 checks): cell area 11,867 um2, power 77.966 mW (release 2.0:
 78.342), setup +30.0 ps and hold +10.0 ps, static drop 0.50% on VDD and VSS,
-frozen pins, pin order, outline and macro places 0 changes. The release
-sign-off is s13, below.
+frozen pins, pin order, outline and macro places 0 changes.
+
+The release sign-off is s13, ``make signoff THREADS=8`` on a fresh clone of
+5053372 with an empty HOME (49.6 minutes). It rebuilt the GDS and DEF of r24
+byte for byte (``runs/release_2_1.md5``) and gave ``SIGNOFF PASS`` with 30
+checks and the same figures as t21c. The trace-off run gave 46.482 mW, 14.48
+mW of logic or 34.6% of release 1.1's 41.80 mW. Both equivalence proofs, the
+seven own checks and the gate tests passed (``runs/excerpts/signoff_s13.txt``).
+The second proof, against release 1.1, reads the synthesized netlist, which
+has no spares; the first proof reads the final netlist with them.
 
 5 Fault found on the way
 ========================
@@ -172,6 +180,8 @@ the final netlists of r23 and r24 were proved too.
 6 Not done
 ==========
 
-The clock buffers were not reduced (section 3.2). The hand-off views and
-reports and the DRC draws of release 2.1 are recorded in the README with
-their runs.
+The clock buffers were not reduced (section 3.2). No metal-only change was
+tried on the layout. The hand-off views and reports are in
+``runs/excerpts/handoff_s13.txt``, and the DRC draws, which reached 226 of
+the 338 windows within the budget of eight seeded draws, in
+``runs/excerpts/drc_draws_r24.txt`` and ``runs/drc_windows_r24.tsv``.
