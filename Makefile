@@ -35,6 +35,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/reports.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 synth: $(SYNTH_NETLIST)
 
