@@ -51,14 +51,32 @@ clean:
 # ----------------------------------------------------------------------------
 # Integration
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff
+.PHONY: ci signoff signoff_2_1
 ci:
 	bash scripts/ci.sh
 
-# The release: every stage from a clean build folder, the whole sign-off
-# run, the trace-off power figure, both equivalence proofs, the own checks
-# and the gate tests; outside CI
+# The release: release 2.1 rebuilt from a clean build folder and checked
+# byte for byte, the change in metal on it, the whole sign-off run of
+# release 2.2, its trace-off power figure, the proofs, the own checks of both
+# layouts and the gate tests on the patched sources; outside CI
 signoff:
+	rm -rf $(BUILD) $(ECO_BUILD) build/equiv build/checks \
+	    build/signoff/$(DESIGN)_2_2 build/signoff/$(DESIGN)_2_2_trace_off
+	$(MAKE) final THREADS=$(THREADS)
+	md5sum -c runs/release_2_1.md5
+	$(MAKE) eco_layout THREADS=$(THREADS)
+	md5sum $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.def
+	$(SIGNOFF) run signoff/$(DESIGN)_2_2.toml -j $(THREADS) --out build/signoff/$(DESIGN)_2_2
+	$(SIGNOFF) run signoff/$(DESIGN)_trace_off.toml --only power,goals -j $(THREADS) \
+	    -D layout=$(ECO_BUILD) -D src=$(ECO_SRC) --out build/signoff/$(DESIGN)_2_2_trace_off
+	$(MAKE) equiv equiv_release eco_equiv_base own_checks eco_own_checks THREADS=$(THREADS)
+	$(MAKE) eco_bench_gates ECO_BENCH_NETLIST=$(ECO_BUILD)/6_final.v ECO_BENCH_EXPECT=pass THREADS=$(THREADS)
+	$(MAKE) eco_bench_gates ECO_BENCH_NETLIST=$(BUILD)/6_final.v ECO_BENCH_EXPECT=fail THREADS=$(THREADS)
+	$(MAKE) gate_activity trace_off_test random_start GATE_RTL_LIST=$(ECO_RTL_LIST) \
+	    TRACE_OFF_RTL_LIST=$(ECO_RTL_LIST) START_RTL_LIST=$(ECO_RTL_LIST) THREADS=$(THREADS)
+
+# Sign-off of release 2.1 on its own layout, as run s13 made it
+signoff_2_1:
 	rm -rf $(BUILD) build/equiv build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
 	$(MAKE) final THREADS=$(THREADS)
 	md5sum $(BUILD)/6_final.gds $(BUILD)/6_final.def

@@ -60,7 +60,7 @@ $(ECO_TERMS): $(BUILD)/6_final.v eco/find_terms.py
 	@mkdir -p $(@D)
 	python3 eco/find_terms.py --netlist $(BUILD)/6_final.v $(addprefix --lib ,$(ECO_TERM_LIBS)) \
 	    --output $@ > $(ECO_BUILD)/eco_terms.log || { cat $(ECO_BUILD)/eco_terms.log; exit 1; }
-	@grep "nets$$" $(ECO_BUILD)/eco_terms.log
+	@grep " nets, " $(ECO_BUILD)/eco_terms.log
 
 # ----------------------------------------------------------------------------
 # Metal-only stage
@@ -74,9 +74,37 @@ ECO_LAYOUT_INPUTS = $(ECO_TERMS) $(SDC) $(FLOW_COMMON) flow/merge_gds.py eco/met
 
 eco_layout: $(ECO_LAYOUT_ODB)
 
+# The own checks run make again with BUILD set to the ECO build, where the
+# released flow's rules already name these files; the ECO rules stand only
+# in the outer run
+ifneq ($(BUILD),$(ECO_BUILD))
+
 $(ECO_BUILD)/layout.sha256: $(ECO_TERMS) FORCE
 	$(call content_stamp,$(ECO_LAYOUT_INPUTS),$(PNR_VERSION))
 
 $(ECO_LAYOUT_ODB) $(ECO_LAYOUT_FILES) &: $(ECO_BUILD)/layout.sha256 $(FINAL_ODB)
 	$(call run_stage,eco/metal_eco.tcl,$(ECO_BUILD)/metal_eco.log,FLOW_ECO_BUILD=$(ECO_BUILD))
 	@grep -h "^New register\|^Metal ECO\|^Router violations\|^Every net\|^Wiring faults" $(ECO_BUILD)/metal_eco.log
+
+endif
+
+# ----------------------------------------------------------------------------
+# Own checks on the release 2.2 layout
+# ----------------------------------------------------------------------------
+# The checks of the released layout, pointed at the ECO build, the patched
+# sources and the released register file LEF and spare table. The spares in
+# use must be those of the edit list. The change keeps the released
+# placement, so the floorplan and scan rules are checked on the ECO's routed
+# database alone.
+.PHONY: eco_own_checks eco_check_floorplan
+
+ECO_OWN_CHECKS = xcheck scan_check vt_check eco_check_floorplan spare_check clock_report crossing_skew
+
+eco_own_checks: $(ECO_DESIGN) $(ECO_LAYOUT_ODB)
+	$(MAKE) --no-print-directory own_checks BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) \
+	    CHECKS_DIR=build/checks/eco XCHECK_RTL_LIST=$(ECO_RTL_LIST) XCHECK_TB_LIST=$(ECO_SRC)/tb/files.f \
+	    SPARE_TABLE=$(BUILD)/spares.tsv SPARE_EDITS=$(ECO_BUILD)/eco_edits.tsv \
+	    OWN_CHECKS="$(ECO_OWN_CHECKS)" THREADS=$(THREADS)
+
+eco_check_floorplan:
+	$(FLOW_ENV) FLOW_CHECK_DB=$(BUILD)/6_final.odb $(PNR) -exit scripts/check_floorplan.tcl

@@ -183,9 +183,11 @@ def specific(value):
 
 
 class Signatures:
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, leaf=leaf_value, mask=MASK):
         self.netlist = netlist
         self.functions = functions
+        self.leaf = leaf
+        self.mask = mask
         self.compiled = {}
         self.memo = {}
 
@@ -200,7 +202,7 @@ class Signatures:
             if names:
                 self.compiled[key] = (names, eval(f"lambda {', '.join(names)}: {expression}"))
             else:
-                constant = MASK if int(expression) else 0
+                constant = int(expression)
                 self.compiled[key] = ([], lambda: constant)
         return self.compiled[key]
 
@@ -224,17 +226,17 @@ class Signatures:
         if net == "1'b0":
             return 0, []
         if net == "1'b1":
-            return MASK, []
+            return self.mask, []
         driver = self.netlist.driver.get(net)
         if driver is None:
-            return leaf_value(f"UNDRIVEN {net}"), []
+            return self.leaf(f"UNDRIVEN {net}"), []
         name, pin = driver
         if name == "PORT":
-            return leaf_value(f"p:{pin}"), []
+            return self.leaf(f"p:{pin}"), []
         if self.netlist.is_sequential(name):
             # Register state by name; QN carries its complement
-            state = leaf_value(f"r:{register_key(name)}")
-            return (state ^ MASK if pin == "QN" else state), []
+            state = self.leaf(f"r:{register_key(name)}")
+            return (state ^ self.mask if pin == "QN" else state), []
         master, connections = self.netlist.cells[name]
         names, function = self.evaluator(master, pin)
         missing = [n for n in names if n not in connections]
@@ -244,17 +246,45 @@ class Signatures:
         pending = [n for n in inputs if n not in self.memo]
         if pending:
             return None, pending
-        return function(*[self.memo[n] for n in inputs]) & MASK, []
+        value = function(*[self.memo[n] for n in inputs])
+        return (value * self.mask if value in (0, 1) and not names else value) & self.mask, []
+
+    def support(self, net, limit):
+        """Leaves of a net's cone, or None past limit cells."""
+        leaves = set()
+        seen = set()
+        stack = [self.netlist.source(net)]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if len(seen) > limit:
+                return None
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                leaves.add(f"UNDRIVEN {current}")
+                continue
+            name, pin = driver
+            if name == "PORT":
+                leaves.add(f"p:{pin}")
+            elif self.netlist.is_sequential(name):
+                leaves.add(f"r:{register_key(name)}")
+            else:
+                master, connections = self.netlist.cells[name]
+                for input_net in self.evaluator(master, pin)[0]:
+                    stack.append(self.netlist.source(connections[input_net]))
+        return leaves
 
 
 # ----------------------------------------------------------------------------
 # Term values
 # ----------------------------------------------------------------------------
-def term_values(netlist):
+def term_values(netlist, leaf=leaf_value, mask=MASK, quiet=False):
     registers = {register_key(name) for name in netlist.cells if netlist.is_sequential(name)}
     values = {}
 
-    def leaf(match):
+    def leaf_text(match):
         kind, name = match.group(1), match.group(2)
         if kind == "r" and name not in registers:
             sys.exit(f"find_terms: no register {name} in the netlist")
@@ -263,15 +293,61 @@ def term_values(netlist):
         return f"L('{kind}:{name}')"
 
     for term, text in TERMS.items():
-        expression = re.sub(r"\b([rp]):([\w.]+(?:\[\d+\])?)", leaf, text)
+        expression = re.sub(r"\b([rp]):([\w.]+(?:\[\d+\])?)", leaf_text, text)
         expression = re.sub(r"T\((\w+)\)", r"values['\1']", expression)
-        value = eval(expression, {"L": leaf_value, "values": values}) & MASK
+        value = eval(expression, {"L": leaf, "values": values}) & mask
+        if quiet:
+            values[term] = value
+            continue
         if not specific(value):
             sys.exit(f"find_terms: term {term} is almost constant over the patterns "
                      f"({bin(value).count('1')} of {PATTERN_BITS})")
         values[term] = value
         print(f"find_terms: {term:14s} 1 in {bin(value).count('1'):5d} of {PATTERN_BITS} patterns")
     return values
+
+
+def term_leaves(term):
+    text = TERMS[term]
+    leaves = {f"{kind}:{name}" for kind, name in re.findall(r"\b([rp]):([\w.]+(?:\[\d+\])?)", text)}
+    for other in re.findall(r"T\((\w+)\)", text):
+        leaves |= term_leaves(other)
+    return leaves
+
+
+# ----------------------------------------------------------------------------
+# Exact check of a candidate
+# ----------------------------------------------------------------------------
+# Random patterns can miss a rare minterm, so a net that matched is taken
+# only when it equals its term for every value of the leaves of both cones,
+# at most EXACT_LEAVES of them.
+EXACT_LEAVES = 20
+CONE_LIMIT = 20000
+
+
+def exact(netlist, functions, net, term, polarity):
+    leaves = Signatures(netlist, functions).support(net, CONE_LIMIT)
+    if leaves is None:
+        return False, "cone too large"
+    leaves = sorted(leaves | term_leaves(term))
+    if len(leaves) > EXACT_LEAVES:
+        return False, f"{len(leaves)} leaves"
+    width = 1 << len(leaves)
+    mask = (1 << width) - 1
+    patterns = {}
+    for index, name in enumerate(leaves):
+        half = 1 << index
+        block = ((1 << half) - 1) << half
+        patterns[name] = mask // ((1 << (2 * half)) - 1) * block
+
+    def leaf(text):
+        return patterns.get(text, 0)
+
+    value = Signatures(netlist, functions, leaf, mask).of(net)
+    expected = term_values(netlist, leaf, mask, quiet=True)[term]
+    if polarity == "-":
+        expected ^= mask
+    return value == expected, f"{len(leaves)} leaves"
 
 
 def main():
@@ -291,10 +367,16 @@ def main():
         wanted[value ^ MASK] = (term, "-")
 
     found = collections.defaultdict(list)
+    refused = collections.Counter()
     for net in sorted(netlist.driver):
         value = signatures.of(net)
         if value in wanted:
             term, polarity = wanted[value]
+            equal, reason = exact(netlist, functions, net, term, polarity)
+            if not equal:
+                refused[term] += 1
+                print(f"find_terms: {net} matched {term} {polarity} on the patterns, refused ({reason})")
+                continue
             name, pin = netlist.driver[net]
             found[term].append((polarity, net, name, pin, len(netlist.loads.get(net, []))))
 
@@ -304,7 +386,7 @@ def main():
             for polarity, net, name, pin, loads in found[term]:
                 output.write(f"{term}\t{polarity}\t{net}\t{name}\t{pin}\t{loads}\n")
             count = len(found[term])
-            print(f"find_terms: {term:14s} {count:3d} nets")
+            print(f"find_terms: {term:14s} {count:3d} nets, {refused[term]} refused by the exact check")
 
 
 if __name__ == "__main__":

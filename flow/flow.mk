@@ -183,10 +183,14 @@ check_floorplan: $(CLOCK_ODB) $(FINAL_ODB)
 # ----------------------------------------------------------------------------
 # Spare cell check
 # ----------------------------------------------------------------------------
+# A change in metal names the spares it uses in its edit list; without one
+# no spare may be in use
 SPARE_TABLE ?= $(BUILD)/spares.tsv
+SPARE_EDITS ?=
 
 spare_check: $(FINAL_ODB)
-	$(FLOW_ENV) FLOW_CHECK_DB=$(FINAL_ODB) FLOW_SPARE_TABLE=$(SPARE_TABLE) $(PNR) -exit scripts/check_spares.tcl
+	$(FLOW_ENV) FLOW_CHECK_DB=$(FINAL_ODB) FLOW_SPARE_TABLE=$(SPARE_TABLE) FLOW_SPARE_EDITS=$(SPARE_EDITS) \
+	    $(PNR) -exit scripts/check_spares.tcl
 
 # ----------------------------------------------------------------------------
 # Picture for the README

@@ -409,11 +409,20 @@ if {$high_wires > 0} {
 #==============================================================================
 # Scan chains
 #==============================================================================
+# A spare flip-flop whose clock pin a change has taken off its tie is a
+# register of the change and belongs on a chain
 set scan_flops {}
 set spare_flops 0
+set spares_in_use 0
 set stitched 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  set spare_tied 0
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set spare_tied [expr {$clock_net ne "NULL" && [regexp {^spare_r\d+c\d+_lo$} [$clock_net getName]]}]
+    incr spares_in_use [expr {!$spare_tied}]
+  }
+  if {[string match spare_* [$inst getName]] && ($spare_tied || ![string match SDFH* [[$inst getMaster] getName]])} {
     incr spare_flops [string match SDFH* [[$inst getMaster] getName]]
   } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend scan_flops $inst
@@ -464,7 +473,8 @@ if {!$stitched} {
   if {[dict size $on_chain] != [llength $scan_flops]} {
     fail "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flip-flops are on no chain"
   } else {
-    pass "[llength $scan_flops] scan flip-flops on $chain_count chains, $spare_flops spare flip-flops off them"
+    pass "[llength $scan_flops] scan flip-flops on $chain_count chains ($spares_in_use spare in use),\
+          $spare_flops spare flip-flops off them"
   }
   dict for {tree lengths} $lengths_by_tree {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]

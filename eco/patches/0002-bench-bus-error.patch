@@ -9,12 +9,12 @@ the response, clears behind a copy, back-to-back responses, the resets and
 ID, with a pipelined master and a summary line for each case. It also runs
 at the end of errors, since sign-off takes at most twelve runs.
 ---
- tb/README.rst      |  77 ++++++-
- tb/joigny_te_tb.sv | 615 ++++++++++++++++++++++++++++++++++++++++++++++++++-
- 2 files changed, 688 insertions(+), 4 deletions(-)
+ tb/README.rst      |  79 ++++++-
+ tb/joigny_te_tb.sv | 629 ++++++++++++++++++++++++++++++++++++++++++++++++++-
+ 2 files changed, 704 insertions(+), 4 deletions(-)
 
 diff --git a/tb/README.rst b/tb/README.rst
-index 244a2c4..4666b09 100644
+index 244a2c4..ea191c5 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -98,9 +98,11 @@ checks the items below.
@@ -54,7 +54,7 @@ index 244a2c4..4666b09 100644
  The latency bound is asserted on every delivered bundle in every run [DR-11],
  and each run prints its worst case.
  
-@@ -284,6 +292,71 @@ to 28 below it on the others for ``HIGH``. For the lower bits each lane gets
+@@ -284,6 +292,73 @@ to 28 below it on the others for ``HIGH``. For the lower bits each lane gets
  a bundle with the address of its own. In the first setting every lane also
  sees each bound from 3 below to 3 above.
  
@@ -77,8 +77,10 @@ index 244a2c4..4666b09 100644
 +
 +Each check of the bus error status is counted under the case in which it
 +runs, or under ``model`` outside them. A run prints one ``CASE bus_error.NAME``
-+line for each case with its failed and judged checks and the STATUS reads
-+judged at 1 and at 0, then ``STATUS.BUS_ERROR checks N, failed M``. A case
++line for each case with its failed and judged checks, the STATUS reads
++judged at 1 and at 0 and the first failure, then ``STATUS.BUS_ERROR checks
++N, failed M`` with the failures by kind: reads of 1 that return 0 in bit 3
++and 0 above it, as in a design without the bit, ``ID`` reads, and other. A case
 +also fails when it has judged fewer reads at 1 or at 0 than planned, or
 +when its stimulus did not happen as described. The cases are listed below.
 +
@@ -119,18 +121,18 @@ index 244a2c4..4666b09 100644
 +id                      ``ID`` reads 0x200 + ``ADDR_COMPARATORS`` with the bit at 1 and 0
 +======================  ====================================================================
 +
++A design without the bit fails the reads of 1 and the ``ID`` reads alone.
 +When another check fails as well, ``BENCH FAIL`` counts more errors than
-+the summary, which tells a design without the bit from one with other
-+faults.
++the summary, or the summary counts other failures.
 +
  4 Figures
  =========
  
 diff --git a/tb/joigny_te_tb.sv b/tb/joigny_te_tb.sv
-index 495192c..e736c3d 100644
+index 495192c..3939c55 100644
 --- a/tb/joigny_te_tb.sv
 +++ b/tb/joigny_te_tb.sv
-@@ -580,6 +580,59 @@ module joigny_te_tb;
+@@ -580,6 +580,67 @@ module joigny_te_tb;
    bit [1:0]    mirror_cmp  [ADDR_COMPARATORS];
    int          ahb_waits_max = '0;
  
@@ -144,6 +146,8 @@ index 495192c..e736c3d 100644
 +  int          bus_error_failed [string];
 +  int          bus_error_ones [string];
 +  int          bus_error_zeros [string];
++  string       bus_error_first [string];
++  int          bus_error_kinds [string];
 +
 +  function void bus_error_label();
 +    if (!bus_error_judged.exists(bus_error_case)) begin
@@ -152,14 +156,19 @@ index 495192c..e736c3d 100644
 +      bus_error_failed[bus_error_case] = 0;
 +      bus_error_ones[bus_error_case]   = 0;
 +      bus_error_zeros[bus_error_case]  = 0;
++      bus_error_first[bus_error_case]  = "";
 +    end
 +  endfunction
 +
-+  function void bus_error_check(bit ok, string text);
++  // Failures are also counted by kind: a read of 1 that returns bit 3 at 0
++  // and nothing else wrong, an ID read, or other
++  function void bus_error_check(bit ok, string text, string kind = "other");
 +    bus_error_label();
 +    bus_error_judged[bus_error_case]++;
 +    if (!ok) begin
-+      bus_error_failed[bus_error_case]++;
++      if (bus_error_failed[bus_error_case]++ == 0)
++        bus_error_first[bus_error_case] = text;
++      bus_error_kinds[kind] = bus_error_kinds.exists(kind) ? bus_error_kinds[kind] + 1 : 1;
 +      fail($sformatf("bus_error.%s: %s", bus_error_case, text));
 +    end
 +  endfunction
@@ -171,7 +180,8 @@ index 495192c..e736c3d 100644
 +    if (!write && !error && address[11:2] == 10'h001) begin
 +      bus_error_check(rdata[31:3] == 29'(bus_error_expected),
 +                      $sformatf("STATUS at %h reads %h, expected bit 3 at %0d and bits 31:4 at 0",
-+                                address, rdata, bus_error_expected));
++                                address, rdata, bus_error_expected),
++                      (bus_error_expected && rdata[31:3] == '0) ? "missing" : "other");
 +      if (bus_error_expected)
 +        bus_error_ones[bus_error_case]++;
 +      else
@@ -190,7 +200,7 @@ index 495192c..e736c3d 100644
    function void mirror_reset();
      mirror_ctrl         = 0;
      mirror_el_filter    = EL_FILTER_RESET;
-@@ -754,6 +807,7 @@ module joigny_te_tb;
+@@ -754,6 +815,7 @@ module joigny_te_tb;
      end
      if (!error && !write && $isunknown(rdata))
        fail($sformatf("ahb_rdata unknown at %h", address));
@@ -198,7 +208,7 @@ index 495192c..e736c3d 100644
  
      // Reads are never held, writes wait for one copy at most, ERROR takes two cycles
      if (size != 3'd2 && !(error && waits == 1))
-@@ -898,6 +952,8 @@ module joigny_te_tb;
+@@ -898,6 +960,8 @@ module joigny_te_tb;
          if (verbose)
            $display("%0t AHB reset", $realtime);
          sb.status_ahb_reset($realtime);
@@ -207,7 +217,7 @@ index 495192c..e736c3d 100644
          sb.model.mark_optional_since($realtime - 16.01 * period);
          mirror_reset();
          sb.model.set_config(mirror_config());
-@@ -1006,7 +1062,7 @@ module joigny_te_tb;
+@@ -1006,7 +1070,7 @@ module joigny_te_tb;
    // ==========================================================================
    // Overflow status
    // ==========================================================================
@@ -216,7 +226,7 @@ index 495192c..e736c3d 100644
  
    task automatic expect_overflowed(bit value, string what);
      check_status(3'b010, {1'b0, value, 1'b0}, what);
-@@ -1271,6 +1327,196 @@ module joigny_te_tb;
+@@ -1271,6 +1335,196 @@ module joigny_te_tb;
               sweep_must_zero, sweep_either);
    endtask
  
@@ -413,7 +423,7 @@ index 495192c..e736c3d 100644
    // ==========================================================================
    // Power-on
    // ==========================================================================
-@@ -1361,6 +1607,7 @@ module joigny_te_tb;
+@@ -1361,6 +1615,7 @@ module joigny_te_tb;
               sb.beats, sb.decoder.pad_bytes, align_pulses, held_edges, sb.restarts_checked);
      $display("STATUS reads checked for OVERFLOWED %0d, clears %0d, applied for certain %0d",
               sb.status_reads_checked, sb.clear_written.size(), sb.clears_certain);
@@ -421,7 +431,7 @@ index 495192c..e736c3d 100644
      if (sb.delivered_bundles == 0)
        fail("no bundle delivered");
      if (te_sram_monitor_pkg::same_row_collisions > 0)
-@@ -1380,6 +1627,22 @@ module joigny_te_tb;
+@@ -1380,6 +1635,28 @@ module joigny_te_tb;
      $finish;
    endtask
  
@@ -429,22 +439,28 @@ index 495192c..e736c3d 100644
 +  task automatic report_bus_error();
 +    int judged = 0;
 +    int failed = 0;
++    int ones   = 0;
 +    foreach (bus_error_names[i]) begin
 +      string name = bus_error_names[i];
 +      judged += bus_error_judged[name];
 +      failed += bus_error_failed[name];
++      ones   += bus_error_ones[name];
 +      if (bus_error_names.size() > 1 || bus_error_failed[name] > 0)
-+        $display("CASE bus_error.%s: %s, %0d of %0d checks failed, STATUS judged %0d at 1 and %0d at 0",
++        $display("CASE bus_error.%s: %s, %0d of %0d checks failed, STATUS judged %0d at 1 and %0d at 0%s",
 +                 name, bus_error_failed[name] > 0 ? "FAIL" : "PASS", bus_error_failed[name],
-+                 bus_error_judged[name], bus_error_ones[name], bus_error_zeros[name]);
++                 bus_error_judged[name], bus_error_ones[name], bus_error_zeros[name],
++                 bus_error_failed[name] > 0 ? {", first: ", bus_error_first[name]} : "");
 +    end
-+    $display("STATUS.BUS_ERROR checks %0d, failed %0d", judged, failed);
++    $display("STATUS.BUS_ERROR checks %0d, failed %0d: %0d of %0d reads of 1 as 0, %0d ID, %0d other",
++             judged, failed, bus_error_kinds.exists("missing") ? bus_error_kinds["missing"] : 0, ones,
++             bus_error_kinds.exists("id") ? bus_error_kinds["id"] : 0,
++             bus_error_kinds.exists("other") ? bus_error_kinds["other"] : 0);
 +  endtask
 +
    // Stops a run that hangs
    initial begin
      #(4ms);
-@@ -2476,6 +2739,350 @@ module joigny_te_tb;
+@@ -2476,6 +2753,350 @@ module joigny_te_tb;
      wait_cycles(300);
    endtask
  
@@ -457,8 +473,8 @@ index 495192c..e736c3d 100644
 +  localparam bit [11:0] ERROR_ADDRESSES [7] = '{12'h000, 12'h004, 12'h018, 12'h01C, 12'h100,
 +                                                12'hFFC, 12'h007};
 +
-+  // Every register read, each followed by STATUS. ID is judged in its own
-+  // case.
++  // Global registers, two comparators and unused words read, each followed
++  // by STATUS. ID is judged in its own case.
 +  task automatic read_around_status();
 +    bit [31:0] value;
 +    bit [31:0] expected;
@@ -781,11 +797,11 @@ index 495192c..e736c3d 100644
 +    // with the bit at 1 and at 0
 +    case_begin("id");
 +    for (int pass = 0; pass < 2; pass++) begin
-+      bus_error_read(value);
 +      reg_read(12'h018, value);
 +      bus_error_check(value == (32'(ID_REVISION) << 8 | 32'(ADDR_COMPARATORS)),
 +                      $sformatf("ID reads %h, expected revision %0d and %0d comparators", value,
-+                                ID_REVISION, ADDR_COMPARATORS));
++                                ID_REVISION, ADDR_COMPARATORS), "id");
++      bus_error_read(value);
 +      bus_error_clear();
 +    end
 +    case_end(1, 1);
@@ -795,7 +811,7 @@ index 495192c..e736c3d 100644
    initial begin
      #2ps;
      $display("run %s seed %0d period %0t", test_name, seed, period);
-@@ -2485,7 +3092,11 @@ module joigny_te_tb;
+@@ -2485,7 +3106,11 @@ module joigny_te_tb;
        "trickle":       run_trickle();
        "sync":          run_sync();
        "overflow":      run_overflow();
