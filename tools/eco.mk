@@ -43,3 +43,9 @@ $(ECO_EQUIV_DIR)/final/pass: $(ECO_EQUIV_DIR)/final/inputs.sha256
 
 eco_equiv: $(ECO_EQUIV_DIR)/final/pass
 	@echo "eco_equiv: proved $$(head -1 $< | cut -d' ' -f1), $$(grep -h '^wall' $<)"
+
+# ----------------------------------------------------------------------------
+# Release 2.2 final netlist against release 2.1
+# ----------------------------------------------------------------------------
+-include tools/eco_equiv.mk
+-include tools/eco_bench.mk
