@@ -73,7 +73,8 @@ signoff:
 	$(MAKE) eco_bench_gates ECO_BENCH_NETLIST=$(ECO_BUILD)/6_final.v ECO_BENCH_EXPECT=pass THREADS=$(THREADS)
 	$(MAKE) eco_bench_gates ECO_BENCH_NETLIST=$(BUILD)/6_final.v ECO_BENCH_EXPECT=fail THREADS=$(THREADS)
 	$(MAKE) gate_activity trace_off_test random_start GATE_RTL_LIST=$(ECO_RTL_LIST) \
-	    TRACE_OFF_RTL_LIST=$(ECO_RTL_LIST) START_RTL_LIST=$(ECO_RTL_LIST) THREADS=$(THREADS)
+	    TRACE_OFF_RTL_LIST=$(ECO_RTL_LIST) START_RTL_LIST=$(ECO_RTL_LIST) START_SOURCES=$(ECO_SRC) \
+	    THREADS=$(THREADS)
 
 # Sign-off of release 2.1 on its own layout, as run s13 made it
 signoff_2_1:

@@ -716,9 +716,12 @@ least 70 ps of setup slack at SS. The per-unit slack report
 below.
 
 1. Tie removal. Each input that the fix uses is lifted off its tie net
-   before it takes its new connection. Unused inputs stay tied, those of
-   the used gates included, and the unused spares keep their outputs at
-   rest.
+   before it takes its new connection. An input that a used gate leaves
+   unused moves to the tie net of its non-controlling level
+   (``spare_R_hi`` for a NAND2, ``spare_R_lo`` for a NOR2) or joins a used
+   input of the same gate, and an AOI22 or OAI22 leaves only a whole pair
+   unused, on its own tie (block specification, section 17.2). The unused
+   spares keep their inputs tied and their outputs at rest.
 2. Scan splice. A new register is made from a spare ``SDFHx1``. Its SI is
    lifted from the tie net and connected to the QN of the chain neighbour
    before it, and its QN to the SI of the neighbour after it, on a chain of
@@ -727,13 +730,80 @@ below.
    one and its parity changes, so the scan test patterns and the chain file
    are made again.
 3. Clock leaf. The CLK of the new register moves from the tie to the
-   nearest leaf net of its domain, the output net of the nearest clock tree
-   leaf buffer. Sign-off then times the new sink and its skew.
+   nearest ungated leaf net of its domain, the output net of the nearest
+   leaf buffer with no register clock gate between it and the root. A leaf
+   behind a register clock gate is clocked only when its gate opens (for
+   the register file, on a write of its own word and in reset), so a
+   register on it misses the edges in between. Sign-off then times the new
+   sink and its skew.
 4. New gated group. The spare ``ICGx1`` gates a new group. Its CLK moves
-   to a leaf net of the domain as in step 3, its ENA to the enable of the
-   group and its SE to the nearest ``scan_en`` net, as for every register
-   clock gate (block specification, section 16). Its GCLK drives the clock
-   pins of the group, and sign-off times those sinks and their skew.
+   to an ungated leaf net of the domain as in step 3, its ENA to the
+   enable of the group and its SE to the nearest ``scan_en`` net, as for
+   every register clock gate (block specification, section 16). Its GCLK
+   drives the clock pins of the group, and sign-off times those sinks and
+   their skew.
 
 After the change, sign-off is run on the new layout, and it times the new
 sinks, scan hops and paths in every mode.
+
+
+13 Release 2.2
+==============
+
+Release 2.2 adds ``STATUS.BUS_ERROR`` and moves ``ID.REVISION`` to 2
+(Joigny-TE block specification, section 18). It is a change of metal and
+via layers alone on the release 2.1 layout, made by the steps of section
+12.1. It wires 19 spare gates and one spare flip-flop of six clusters near
+the west edge, and no cell is added, removed, moved or resized. The items
+that matter for integration are listed below.
+
+==============================  ==========================================================
+Item                            Release 2.2 against release 2.1
+==============================  ==========================================================
+Outline, pins, pin order,       unchanged, held by the frozen check of sign-off against
+macro places                    the release 2.1 layout
+Cells                           none added, removed, moved or resized. Wired from the
+                                spares are 6 NAND2, 5 NOR2, 6 INV, one AOI22, one OAI22
+                                and one SDFHx1.
+Masks                           M2 to M4 and V1 to V3 made again. The base layers, V0,
+                                M1 and every layer from V4 up are reused.
+Supply and grid                 unchanged
+Clock trees                     one new sink, ``spare_r03c03_sdfh0``, on the ungated hclk
+                                leaf ``clknet_leaf_19_hclk``
+Port budgets and timing views   no port or constraint changed. ``ahb_rdata[3]``, ``[8]``
+                                and ``[9]`` now pass spare gates after their port
+                                buffers.
+Scan                            chain 7 (hclk) 2,141 flip-flops with its parity changed,
+                                chains 0 to 6 unchanged
+Software                        ``STATUS`` bit 3 ``BUS_ERROR`` is write-one-to-clear, and
+                                ``ID`` bits 11:8 read 2
+==============================  ==========================================================
+
+Every ERROR response of the slave, given to an access of any size other
+than 2, sets ``STATUS.BUS_ERROR``. Software clears it by writing 1 to bit 3
+of ``STATUS``, and a write with bit 3 at 0 leaves it. Software that writes
+back a value read from ``STATUS``, for instance to clear ``OVERFLOWED``,
+therefore clears ``BUS_ERROR`` too when bit 3 was 1. A clear starts a
+shadow copy as every accepted write does. ``ahb_rst_n`` clears the bit, and
+``core_rst_n`` and ``atb_rst_n`` leave it. ``ID`` reads 0x0000_0210 with 16
+comparators, so a driver can tell from the revision whether the bit exists.
+The Joigny-TE port behaviour document, section 7.5, gives the bit cycle by
+cycle.
+
+The comparison of the release 2.1 and 2.2 GDS found changed shapes on M2,
+M3 and M4 and on V1, V2 and V3 (layers 20, 30, 40, 21, 25 and 35 of the
+kit's layer map) in 23 of the 338 DRC windows. Those six masks are made
+again. The base layers, V0, M1 and the layers from V4 up are those of
+release 2.1, and the frozen check holds V4 to V9 and M5 to M9 unchanged.
+
+A cluster that integrated release 2.1 replaces the GDS, the DEF, the
+netlist, the abstract, both Liberty models and both SPEF files, since the
+wiring and the netlist change. The constraints are unchanged, and the
+floorplan, pin assignment and grid connection of the cluster stay valid.
+The abstract is compared with that of release 2.1 before hand-off, and the
+run record of release 2.2 gives the outcome.
+
+The new register is spliced into chain 7 between two flip-flops of its
+clock leaf, so the chain grows from 2,140 to 2,141 flip-flops and its
+parity changes. The chain file and the test patterns are made again on the
+release 2.2 netlist. Chains 0 to 6 keep their lengths and order.

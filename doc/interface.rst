@@ -439,10 +439,12 @@ Read, ``ahb_size`` 2                           zero wait states, the hclk-side v
 Write, ``ahb_size`` 2, no copy in flight       zero wait states, register written at the edge that ends the data
                                                phase, copy started
 Write, ``ahb_size`` 2, copy in flight          wait states until the copy ends (section 7.2), then as above
-Any size other than 2                          two-cycle ERROR response, no register change, no copy
-Write to STATUS                                OKAY, copy started as for every write, and a clear of
-                                               ``OVERFLOWED`` requested when bit 1 is 1 (section 7.3); no
-                                               register bit changes
+Any size other than 2                          two-cycle ERROR response, ``STATUS.BUS_ERROR`` set (section
+                                               7.5), no other register change, no copy
+Write to STATUS                                OKAY, copy started as for every write, a clear of
+                                               ``OVERFLOWED`` requested when bit 1 is 1 (section 7.3), and
+                                               ``BUS_ERROR`` cleared when bit 3 is 1 (section 7.5). No other
+                                               register bit changes.
 Write to ID, an unused address or a            OKAY, no register change, copy started, since every accepted write
 comparator at or above ``ADDR_COMPARATORS``    starts one
 =============================================  ===================================================================
@@ -483,8 +485,8 @@ reads 1 from eight hclk cycles after R of the first bundle that lost bytes,
 or after an atb_clk edge that samples ``atb_rst_n`` low outside a core reset
 (section 8.4), until the next ``core_rst_n`` or an applied clear.
 ``core_rst_n`` clears ``ERROR`` as well as ``OVERFLOWED`` (project's choice).
-``ID`` reads ``ADDR_COMPARATORS`` in bits 4:0 and the revision, 1, in bits
-11:8.
+``ID`` reads ``ADDR_COMPARATORS`` in bits 4:0 and the revision in bits
+11:8, 2 from release 2.2 and 1 in releases 1.1 to 2.1 (section 7.5).
 
 A clear is written as 1 to ``STATUS`` bit 1 in a write whose data phase
 ends at H0, and travels with the copy of section 7.2 (specification, section
@@ -544,6 +546,67 @@ Clear while trace is being lost            With traced bundles held back (``atb_
 Clear during a core reset                  No effect beyond the reset, which clears ``OVERFLOWED`` and has
                                            priority. The copy completes.
 =========================================  ===================================================================
+
+7.5 Bus error status
+--------------------
+
+Release 2.2 adds ``STATUS.BUS_ERROR`` in bit 3 (specification, section
+18.1). It is held on hclk, and every word read of ``STATUS`` returns it in
+bit 3 with bits 31:4 at 0. Let A be the hclk edge that samples the address
+phase of an access of any size other than 2, read or write. The slave
+answers with ``ahb_resp`` at 1 in the two cycles after A, with
+``ahb_readyout`` low in the first of them and high in the second.
+``BUS_ERROR`` is 1 from A + 1, the edge that ends the first cycle. The next
+address phase is sampled at A + 2 at the earliest, and a word read of
+``STATUS`` sampled there returns bit 3 at 1.
+
+A clear is a word write to ``STATUS`` (byte address 0x004 to 0x007) with
+bit 3 at 1. As in section 7.2, H0 is the edge that ends its data phase.
+``BUS_ERROR`` is 0 from H0, so a word read of ``STATUS`` sampled at H0
+returns bit 3 at 0. The outcomes at the ports are listed below, where a
+read means a word read of ``STATUS`` and sampled refers to its address
+phase.
+
+=========================================  ====================================================================
+Case                                       Bit 3 of the read
+=========================================  ====================================================================
+ERROR response at A                        1 in every read sampled from A + 2 on, until a clear or
+                                           ``ahb_rst_n``
+ERROR responses back to back, sampled at   1 in a read sampled at A + 4. Each response sets the bit again.
+A and A + 2
+Clear sampled at A + 2, right behind an    1 in every read sampled before H0, 0 in a read sampled at H0,
+ERROR response at A                        which is A + 3 when no copy is in flight
+ERROR response sampled at H0, right        0 from H0 and 1 from H0 + 1, so a read sampled at H0 + 2 returns
+behind a clear                             1. The set is never lost to the clear.
+Clear, a read sampled at H0, then an       0 in the read at H0, and 1 in a read sampled at H0 + 3
+ERROR response sampled at H0 + 1
+Clear behind a copy in flight              The write waits with ``ahb_readyout`` low until the copy ends
+                                           (section 7.2), and H0 is the edge that ends the first cycle of
+                                           its data phase with ``ahb_readyout`` high. The bit reads 1 in
+                                           every read sampled before the write and 0 in a read sampled at
+                                           H0, so the clear takes effect when the write is accepted.
+Word write to ``STATUS`` with bit 3 at 0   unchanged, whatever the other bits and the byte address
+Word write with bit 3 at 1 to any other    unchanged. This includes the word addresses that differ from
+address                                    ``STATUS`` in one higher bit (0x024, 0x044, 0x084, 0x104, 0x204,
+                                           0x404 and 0x804).
+Word read of any register, IDLE or BUSY    unchanged
+of any size, transfer with ``ahb_sel``
+low
+``ahb_rst_n``                              0 from the first edge that samples it low. A read sampled at the
+                                           first edge after the release edge returns 0. An ERROR response
+                                           whose first cycle ends at an edge that samples the reset low sets
+                                           nothing, and one sampled at the first edge after the release edge
+                                           sets the bit as above.
+``core_rst_n`` or ``atb_rst_n``, alone     unchanged in every read during the resets and after them
+or together
+Shadow copy                                unchanged, with ``COPY_BUSY`` at 1 or 0. A clear starts a copy as
+                                           every accepted write does, so a read sampled at H0 returns
+                                           ``COPY_BUSY`` at 1 and bit 3 at 0.
+=========================================  ====================================================================
+
+``ID`` reads 0x0000_0200 plus ``ADDR_COMPARATORS``, 0x0000_0210 with 16
+comparators, whatever the value of ``BUS_ERROR``. Every other bit of every
+register reads as in release 2.1.
 
 8 Resets
 ========

@@ -582,8 +582,9 @@ and SYNC.
 
 Registers are 32 bits, at word addresses on the AHB-Lite slave. Only word
 accesses (``ahb_size`` = 2) are accepted; any other size gets an ERROR
-response. Unused addresses read 0 and ignore writes. Reads return the
-hclk-side values. The register map is given below.
+response, which sets ``STATUS.BUS_ERROR`` (section 18.1). Unused addresses
+read 0 and ignore writes. Reads return the hclk-side values. The register
+map is given below.
 
 ==========  ================  ======  =======  ===========================================
 Address     Register          Access  Reset    Fields
@@ -591,13 +592,15 @@ Address     Register          Access  Reset    Fields
 0x000       CTRL              RW      0        bit 0 TRACE_EN
 0x004       STATUS            RO/W1C  --       bit 0 ERROR, bit 1 OVERFLOWED (sticky,
                                                cleared by core_rst_n or by writing 1,
-                                               section 9.2), bit 2 COPY_BUSY
+                                               section 9.2), bit 2 COPY_BUSY, bit 3
+                                               BUS_ERROR (sticky, cleared by ahb_rst_n
+                                               or by writing 1, section 18.1)
 0x008       EL_FILTER         RW      0xF      bits 3:0, trace at exception level n
 0x00C       SYNC_PERIOD       RW      1024     bits 15:0, bytes between syncs, 0 off
 0x010       ATB_ID            RW      0x10     bits 6:0
 0x014       IDLE_TIMEOUT      RW      64       bits 15:0, atb_clk cycles, 0 off
 0x018       ID                RO      --       bits 4:0 ADDR_COMPARATORS, bits 11:8
-                                               REVISION (1)
+                                               REVISION (2)
 0x100+32n   ACMP_LOW_LO(n)    RW      0        low bound, bits 31:0
 0x104+32n   ACMP_LOW_HI(n)    RW      0        low bound, bits 63:32
 0x108+32n   ACMP_HIGH_LO(n)   RW      0        high bound, bits 31:0
@@ -609,9 +612,11 @@ Comparator registers above ``ADDR_COMPARATORS`` read 0 and ignore writes.
 Each register write is copied on its own, so a comparator must be disabled
 while its bounds are rewritten.
 
-``ID.REVISION`` reads 1 in release 1.1, in which ``STATUS.OVERFLOWED`` is
-write-one-to-clear, and in release 2.0, whose registers behave as in
-release 1.1. Release 1.0 reads 0 in those bits, and its
+``ID.REVISION`` reads 2 in release 2.2, which adds ``STATUS.BUS_ERROR``
+(section 18). It reads 1 in release 1.1, in which ``STATUS.OVERFLOWED`` is
+write-one-to-clear, and in releases 2.0 and 2.1, whose registers behave as
+in release 1.1. Before release 2.2, ``STATUS`` bit 3 reads 0 and ignores
+writes. Release 1.0 reads 0 in the revision bits, and its
 ``STATUS.OVERFLOWED`` is cleared by ``core_rst_n`` alone.
 
 9.1 Shadow copy
@@ -638,7 +643,8 @@ since the last applied clear or core reset.
 
 A write to STATUS with bit 1 set requests a clear. Like every accepted
 write, a STATUS write starts a shadow copy and sets ``COPY_BUSY`` (section
-9.1). It changes no register bit, and with bit 1 at 0 it requests nothing.
+9.1). It changes no register bit other than ``BUS_ERROR``, which a 1 in
+bit 3 clears (section 18.1), and with bit 1 at 0 it requests no clear.
 
 The clear travels with that copy. The slave holds a clear flag beside the
 registers, written by every accepted write (1 for a STATUS write with bit 1
@@ -1171,7 +1177,8 @@ the same grouping, so each gate stands beside its group.
 The 1-bit to 7-bit fields of the register file (TRACE_EN, EL_FILTER,
 ATB_ID, ENABLE and EXCLUDE) are under 16 registers each and keep their load
 enables. The status synchronizers, the copy handshake and the overflow
-clear flag change on their own and stay ungated.
+clear flag change on their own and stay ungated, as does the
+``BUS_ERROR`` register of release 2.2 (section 18.2).
 
 16.2 What stays on the free trees
 ---------------------------------
@@ -1373,12 +1380,28 @@ at a known level. The outputs are open.
 
 With their clock pins tied low, the spare flops and the spare ICG draw no
 clock power and take no part in the clock trees. The spare flops are on no
-scan chain until a fix splices them in. A fix connects a clock pin to a leaf
-net of its domain (the output net of the nearest clock tree leaf buffer),
-and sign-off then times the new sink and its skew (section 14.1). The spare
-flops carry no ``dont_touch``, because a ``dont_touch`` flop stops the tree
-builder, and are held by the placement status FIRM. The gates, the ties and
-both tie nets carry ``dont_touch``.
+scan chain until a fix splices them in. A fix connects a clock pin to an
+ungated leaf net of its domain, the output net of the nearest leaf buffer
+with no register clock gate between it and the root, and sign-off then
+times the new sink and its skew (section 14.1). A gated leaf must not be
+used, because its gate opens only on its own enable and in reset, for a
+register file word only on a write of that word (section 16.1), so a
+register on it misses every edge in between. In the hclk domain 66 gates hold 2,080
+of the 2,140 flip-flops of the chain. The spare flops carry no
+``dont_touch``, because a ``dont_touch`` flop stops the tree builder, and
+are held by the placement status FIRM. The gates, the ties and both tie
+nets carry ``dont_touch``.
+
+A fix lifts every input that it uses off its tie net. An input that a used
+gate leaves unused moves to the tie net of its non-controlling level or
+joins a used input of the same gate, because the tie of section 17.1 is the
+controlling level of a NAND2 (low) and of a NOR2 (high) and would hold the
+output. An unused NAND2 input therefore goes to ``spare_R_hi`` and an
+unused NOR2 input to ``spare_R_lo``. An AOI22 or OAI22 leaves only a whole
+pair unused, on its own tie, since one tied input of a used pair holds that
+pair. An XOR2 input left low passes the other input. The spare check
+(``make spare_check``) fails on an input of a used gate that is left on its
+controlling tie.
 
 17.3 Placement
 --------------
@@ -1544,3 +1567,215 @@ spares, which add no clock power because the clock pins of the spare flops
 are tied. A target of 78.34 mW would fail release 2.0's own figure. The
 frozen check of sign-off compares pins, pin order, outline and macro places
 with a cut of the s11 DEF. The other targets of release 2.0 stand.
+
+18 Release 2.2: bus error status in metal
+=========================================
+
+Release 2.2 adds a sticky bus error bit, ``STATUS.BUS_ERROR``, and moves
+``ID.REVISION`` to 2. It is a change of metal and via layers alone on the
+release 2.1 layout, built from the spare cells of section 17. No cell is
+added, removed, moved or resized, so the base layer masks of release 2.1
+are reused. Ports, outline, pins, pin order and every other function are
+those of release 2.1.
+
+The RTL, the reference model and the testbench stay those of release 2.1,
+so the layout flow still rebuilds the release 2.1 database byte for byte.
+The changes of release 2.2 to them are patches that the build applies to a
+copy. The patched RTL is synthesized only for the equivalence proofs, and
+the layout is not rebuilt from it.
+
+18.1 Function
+-------------
+
+``BUS_ERROR`` is ``STATUS`` bit 3. It is read/write-one-to-clear and held
+on hclk alone. The events that change it and those that leave it are
+listed below.
+
+=================================================  ================================  =========
+Event                                              Edge                              Bit after
+=================================================  ================================  =========
+ERROR response to an access of any size other      the edge that ends the first      1
+than 2, read or write                              cycle of the response
+Accepted word write to STATUS with bit 3 at 1      the edge that ends its data       0
+                                                   phase, after any wait states
+                                                   for a copy in flight
+``ahb_rst_n`` sampled low                          every edge of the reset           0
+Word write to STATUS with bit 3 at 0, word                                           unchanged
+write to any other address, word read, IDLE,
+BUSY, a transfer that is not selected
+``core_rst_n``, ``atb_rst_n``, shadow copy                                           unchanged
+=================================================  ================================  =========
+
+A read whose data phase follows an ERROR response therefore returns 1. A
+set and a clear never fall on one edge, because the cycle before an edge is
+either the first cycle of an ERROR response or the data phase of a word
+access, never both. The bit takes no part in the shadow copy, and the
+encoder does not read it. A ``STATUS`` write still starts a copy and sets
+``COPY_BUSY`` as every accepted write does (section 9.1), and a 1 in bit 1
+still requests a clear of ``OVERFLOWED`` (section 9.2). Bits 0 to 2 are
+unchanged, and bits 31:4 read 0.
+
+``ID.REVISION`` reads 2, so ``ID`` reads 0x0000_0210 with 16 comparators.
+Every other bit of every register reads as in release 2.1. The port
+behaviour document, section 7.5, gives the bit cycle by cycle at the ports.
+
+18.2 The change in metal
+------------------------
+
+The change is one register and 19 gates. Their logic is listed below with
+the spare gates of each signal and their clusters. a2, a1 and a0 are bits 2
+to 0 of the slave's data-phase word address register (byte address bits
+4:2). *read* is a read data phase and *write* the write enable of an
+accepted word write, each with the global select (word address bits 9:3 at
+0). *old* is the value that release 2.1 drives at the port.
+
+=================  ====================================================  ================================
+Signal             Function                                              Spare gates (cluster)
+=================  ====================================================  ================================
+STATUS offset      ~a2 & ~a1 & a0                                        NAND2 (r03c00), NOR2 (r03c01)
+ID offset          a2 & a1 & ~a0                                         NAND2, NOR2 (r03c00)
+``ahb_rdata[3]``   old | (read & STATUS offset & BUS_ERROR)              NAND2, NOR2 (r03c01), NOR2,
+                                                                         INV (r03c00)
+``ahb_rdata[8]``   old & ~ID offset                                      NAND2, 2 INV, NOR2 (r04c00)
+``ahb_rdata[9]``   old | (old ``ahb_rdata[8]`` & ID offset)              INV (r03c00), NAND2 (r04c00)
+Held value         BUS_ERROR & ~(write & STATUS offset & ahb_wdata[3])   NAND2 (r02c02), INV, AOI22,
+                                                                         INV (r03c03)
+Next state         ahb_rst_n & (first ERROR cycle | held value)          OAI22 (r04c02)
+=================  ====================================================  ================================
+
+The 19 gates are 6 NAND2, 5 NOR2, 6 INV, one AOI22 and one OAI22, and the
+NAND2 of old bit 8 and the ID offset serves both bits 8 and 9. The ID bits
+need no read or select term. Of the words whose address ends in 6 (a2 a1
+a0 = 110), release 2.1 reads bit 8 at 1 in ``ID`` alone, and
+``ahb_rdata`` is 0 outside a read data phase. Old bit 8 with the ID offset
+is therefore 1 exactly in the data phase of an ``ID`` read, and the gates
+move bit 8 to bit 9 there.
+
+Each input of the logic is taken from a net of the release 2.1 layout that
+already carries it. The nets were found on the release 2.1 final netlist by
+their values over 57,344 random patterns of register states and inputs, and
+a net that matched was taken only after an exact check over every value of
+the leaves of both cones, at most 20 leaves (a net with more is refused).
+The exact check refused 56
+nets that matched ``ahb_rst_n`` on the patterns but differ from it in rare
+cases. No net carries the ``STATUS`` or the ``ID`` select alone, so both
+are built from the address bits as above. A net is tapped only where its
+wiring stays on M1 to M4 (section 18.3).
+
+The register is ``spare_r03c03_sdfh0``, an ``SDFHx1``. Its CLK is on
+``clknet_leaf_19_hclk``, the output net of ``clkbuf_leaf_19_hclk``, a leaf
+buffer of the ungated hclk tree 4.70 um from the spare (section 17.2). A
+gated hclk leaf would give it no edge between ``ahb_rst_n`` and the first
+write of its own word, so an ERROR response in that time would be lost.
+The register is spliced into the hclk chain (chain 7) between
+``u_regs.registers_q[2123]`` and ``u_regs.registers_q[2097]``, both on the
+same leaf, and its SE is on ``net188``, a buffer output of the ``scan_en``
+tree. Chain 7 grows from 2,140 to 2,141 flip-flops. QN drives the read term
+of bit 3, both inputs of one AOI22 pair and the SI of the next flip-flop.
+
+No input of the 19 gates is left on a tie net. The AOI22 and the OAI22 use
+both pairs: B1 and B2 of the AOI22 are joined on the QN of the register,
+and A1 and B1 of the OAI22 on the reset term.
+
+The three output ports are changed at their port buffers. Each buffer keeps
+its input and now drives the spare gates that make the new value, and the
+last of them drives the port net. The long wires on the upper layers that
+reach the port buffers thus stay as they are.
+
+18.3 Layers
+-----------
+
+Only the 44 nets that the change touches are routed again, on M2 to M4,
+with every other net held, so every other wire keeps its release 2.1 shape.
+The sign-off configuration of release 2.2 holds the base layers (every cell
+in its place, fill included), the pins, the pin order, the outline and the
+layers V4 to V9 and M5 to M9 against the release 2.1 layout. This frozen
+table was written before its first run. A comparison of the release 2.1 and
+2.2 GDS, window by window, gives the layers that did change, which are the
+masks to be made again. They are listed below with their numbers in the
+kit's layer map.
+
+=====  =========
+Layer  GDS layer
+=====  =========
+V1     21/0
+M2     20/0
+V2     25/0
+M3     30/0
+V3     35/0
+M4     40/0
+=====  =========
+
+V0, M1 and every layer from V4 up are unchanged. The changed shapes lie in
+23 of the 338 DRC windows, all within 60 um of the west edge and between 30
+and 90 um from the south edge.
+
+18.4 Timing of the new paths
+----------------------------
+
+Every new path lies in hclk, with the 5.0 ns period and the 2.5 ns AHB
+budgets of section 4. The write data has about 2.3 ns to reach the new
+register at SS, the period less the input budget, the 150 ps of setup
+uncertainty and the setup of the flip-flop. The read outputs have less
+room, because the address decode and the read multiplexer of release 2.1
+stay on their paths. A spare hop costs about 70 ps (section 17.4), and the
+longest new path passes six spare gates, from the address register to
+``ahb_rdata[3]``. Hold on the new paths needs no delay cell. The slack of
+the new endpoints, as the metal-only stage times them on layout trial e3,
+is listed below.
+
+===============================  ==========  =========
+Endpoint                         Setup (ps)  Hold (ps)
+===============================  ==========  =========
+``spare_r03c03_sdfh0`` D         +1,923.6    +74.6
+``spare_r03c03_sdfh0`` SI        +4,748.3    +20.6
+``u_regs.registers_q[2097]`` SI  +4,694.4    +39.1
+``ahb_rdata[3]``                 +777.0      +82.7
+``ahb_rdata[8]``                 +872.0      +64.3
+``ahb_rdata[9]``                 +848.4      +62.7
+===============================  ==========  =========
+
+The worst endpoints of the block are those of release 2.1, with the slack
+that the flow's own timing gives its final layout, +25.7 ps of setup at SS
+on a core_clk path of the sync scheduler and +10.2 ps of hold at FF. The
+sign-off figures are given in the run record of release 2.2.
+
+18.5 Targets of release 2.2
+---------------------------
+
+Every target of the requirements and of release 2.1 holds on the release
+2.2 layout, in every mode and at both corners. The targets added by release
+2.2 are given below against the figures of release 2.1 (sign-off run s13).
+The results are given in the README and in the run record of release 2.2.
+
+=========================================  ===========  ============================================
+Figure                                     Release 2.1  Target of release 2.2
+=========================================  ===========  ============================================
+Cells added, removed, moved or resized                  0 (frozen base layers)
+against release 2.1
+Layers changed                                          at most V0 to V3 and M1 to M4, with V4 to V9
+                                                        and M5 to M9 unchanged
+New function                                            ``BUS_ERROR`` and ``ID.REVISION`` as in
+                                                        section 18.1, at the ports
+Other endpoints                                         every port but ``ahb_rdata[3]``, ``[8]`` and
+                                                        ``[9]``, and the next state of every
+                                                        register, equal to release 2.1
+Worst setup slack at SS, every mode        +30.0 ps     at least +20 ps
+Hold slack at SS and FF, every mode        +10.0 ps     at least 0
+hclk skew, new sink included               13.7 ps      at most 60 ps
+Power on the sign-off workload, TT         77.966 mW    at most 78.5 mW
+hclk scan chain                            2,140        2,141 flip-flops, shifting in ``shift``
+DRC windows whose GDS changed                           each reached by a draw, within a budget of
+                                                        24 draws set beforehand
+=========================================  ===========  ============================================
+
+Sign-off compares the release 2.2 final netlist with the synthesized
+patched RTL and with the patched RTL. The project's own proof compares the
+release 2.2 and 2.1 final netlists with the new register and the three
+``ahb_rdata`` bits left out. The bench cases of the new bit run at the end of the errors
+run of sign-off and alone as the ``bus_error`` run, which must fail on the
+release 2.1 final netlist and pass on the release 2.2 one. The scan check
+counts the new chain length, and the spare check lists the spares used. A
+DRC draw checks a random set of windows and cannot be aimed, so draws run
+until every window whose GDS changed is reached, and a changed window that
+no draw reached within the budget is listed with the hit rate of its row.

@@ -108,3 +108,38 @@ eco_own_checks: $(ECO_DESIGN) $(ECO_LAYOUT_ODB)
 
 eco_check_floorplan:
 	$(FLOW_ENV) FLOW_CHECK_DB=$(BUILD)/6_final.odb $(PNR) -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 2.2
+# ----------------------------------------------------------------------------
+# Timing views of the ECO layout, one session a corner as for the released
+# one, then the hand-off folder, its checks and the two reports from the ECO
+# build; RUN names the sign-off run. The abstract is compared with release
+# 2.1's, which the change must leave as it was.
+.PHONY: eco_views eco_handoff eco_handoff_reports eco_lef_compare
+
+ECO_VIEWS = $(ECO_BUILD)/6_final_slow.lib $(ECO_BUILD)/6_final_fast.lib
+
+eco_views: $(ECO_VIEWS)
+
+ifneq ($(BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/6_final_%.lib: $(ECO_LAYOUT_ODB) $(VIEW_SDC) $(FLOW_COMMON) flow/$(DESIGN)/view.tcl
+	$(call run_stage,flow/$(DESIGN)/view.tcl,$(ECO_BUILD)/6_final_$*_view.log,\
+	    FLOW_BUILD=$(ECO_BUILD) FLOW_CORNER=$* FLOW_VIEW_SDC=$(BUILD)/views/$(DESIGN).sdc)
+endif
+
+eco_handoff: $(ECO_VIEWS)
+	$(MAKE) --no-print-directory handoff handoff_checks BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) RUN=$(RUN)
+
+eco_handoff_reports:
+	$(MAKE) --no-print-directory handoff_reports BUILD=$(ECO_BUILD) MACRO_LEF=$(MACRO_LEF) LAYOUT=$(RUN)
+
+eco_lef_compare:
+	@for file in $(BUILD)/6_final.lef $(ECO_BUILD)/6_final.lef; do \
+	    test -r $$file || { echo "eco_lef_compare: FAIL: cannot read $$file"; exit 1; }; done
+	@if cmp -s $(BUILD)/6_final.lef $(ECO_BUILD)/6_final.lef; then \
+	    echo "eco_lef_compare: the abstracts of release 2.1 and 2.2 are equal byte for byte"; \
+	else \
+	    diff $(BUILD)/6_final.lef $(ECO_BUILD)/6_final.lef | head -20; \
+	    echo "eco_lef_compare: FAIL: the abstract of release 2.2 differs from release 2.1's"; exit 1; \
+	fi
