@@ -271,8 +271,9 @@ START_RTL_LIST ?= $(RTL_LIST)
 START_TESTS    ?= align reset_lengths resets
 START_SEEDS    ?= 1-32
 START_DIR      ?= build/random_start
+START_SOURCES  ?= .
 
 random_start:
-	$(call check_inputs,random_start,$(START_RTL_LIST) tb/files.f $(ICG_MODEL))
-	@bash tools/random_start.sh --rtl $(START_RTL_LIST) --out $(START_DIR) \
+	$(call check_inputs,random_start,$(START_RTL_LIST) $(START_SOURCES)/tb/files.f $(ICG_MODEL))
+	@bash tools/random_start.sh --rtl $(START_RTL_LIST) --out $(START_DIR) --sources $(START_SOURCES) \
 	    --tests "$(START_TESTS)" --seeds $(START_SEEDS) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT)

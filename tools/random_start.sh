@@ -3,14 +3,15 @@
 # random_start.sh : Bench runs from random two-state starts of the RTL
 # ============================================================================
 # Usage: random_start.sh --rtl FILES.f --out DIR --tests "T ..."
-#                        --seeds A-B --jobs N --timeout S
+#                        --seeds A-B --jobs N --timeout S [--sources DIR]
 # Each test runs once for each seed S from A to B, with every register of
-# joigny_te drawn two-state from S. The bench is tb/ as it stands. Prints one
+# joigny_te drawn two-state from S. The bench and model are those of tb/ and
+# model/ in DIR, by default the project's own as they stand. Prints one
 # line for each failing run and a count; exits 1 unless every run ends in
 # BENCH PASS with exit 0.
 
 set -u
-rtl=""; out=""; tests=""; seeds=""; jobs=4; limit=600
+rtl=""; out=""; tests=""; seeds=""; jobs=4; limit=600; sources=.
 while [ $# -gt 0 ]; do
     case "$1" in
         --rtl)     rtl=$2; shift 2 ;;
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
         --seeds)   seeds=$2; shift 2 ;;
         --jobs)    jobs=$2; shift 2 ;;
         --timeout) limit=$2; shift 2 ;;
+        --sources) sources=$2; shift 2 ;;
         *) echo "random_start: FAIL: unknown argument $1"; exit 1 ;;
     esac
 done
@@ -34,8 +36,8 @@ root=$(pwd)
 rm -rf "$out"
 mkdir -p "$out/bench" "$out/runs"
 for file in model/te_model_pkg.sv tb/models/fakeregfile_128x64.sv tb/te_tb_pkg.sv tb/joigny_te_tb.sv; do
-    [ -f "$file" ] || { echo "random_start: FAIL: no $file"; exit 1; }
-    echo "$root/$file"
+    [ -f "$sources/$file" ] || { echo "random_start: FAIL: no $sources/$file"; exit 1; }
+    (cd "$sources" && echo "$(pwd)/$file")
 done > "$out/bench/files.f"
 
 # Runs
