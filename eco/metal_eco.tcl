@@ -29,7 +29,7 @@ set db    [ord::get_db]
 # term:NAME:POLARITY (a base net found by find_terms.py), gate:NAME (the
 # output of another line), port:PORT (the output port's present value) or
 # register:QN (the new register). An output is net (a new net), port:PORT
-# or register:D.
+# or register:D. A port is driven by an inverter, as a port buffer would.
 set recipe {
   status_low_n   nand  {A term:address_2:- B term:address_1:-}                          net
   status_offset  nor   {A gate:status_low_n B term:address_0:-}                          net
@@ -37,10 +37,10 @@ set recipe {
   id_offset      nor   {A gate:id_low_n B term:address_2:-}                              net
   id_read_n      nand  {A port:ahb_rdata[8] B gate:id_offset}                            net
   id_read        inv   {A gate:id_read_n}                                                net
-  data_8_n       inv   {A port:ahb_rdata[8]}                                             net
-  data_8         nor   {A gate:data_8_n B gate:id_read}                                  port:ahb_rdata[8]
-  data_9_n       inv   {A port:ahb_rdata[9]}                                             net
-  data_9         nand  {A gate:data_9_n B gate:id_read_n}                                port:ahb_rdata[9]
+  data_8_n       nand  {A port:ahb_rdata[8] B gate:id_read_n}                            net
+  data_8         inv   {A gate:data_8_n}                                                 port:ahb_rdata[8]
+  data_9_n       nor   {A port:ahb_rdata[9] B gate:id_read}                              net
+  data_9         inv   {A gate:data_9_n}                                                 port:ahb_rdata[9]
   status_read_n  nand  {A term:read_global:+ B gate:status_offset}                       net
   status_bit     nor   {A gate:status_read_n B register:QN}                              net
   data_3_n       nor   {A port:ahb_rdata[3] B gate:status_bit}                           net
@@ -50,6 +50,12 @@ set recipe {
   hold           aoi22 {A1 gate:status_write A2 term:write_data_3:+ B1 register:QN B2 register:QN} net
   hold_n         inv   {A gate:hold}                                                     net
   next_state     oai22 {A1 term:reset:- A2 term:error_first:- B1 term:reset:- B2 gate:hold_n} register:D
+}
+
+foreach {gate kind inputs output} $recipe {
+  if {[string match port:* $output] && $kind ni {inv buf}} {
+    flow_fail "$gate drives [string range $output 5 end] through a $kind, not an inverter or buffer"
+  }
 }
 
 #==============================================================================
@@ -156,7 +162,10 @@ while {[gets $file line] >= 0} {
   if {$net eq "NULL"} {
     flow_fail "$terms_file: no net $net_name in the block"
   }
-  if {[on_eco_layers $net]} {
+  if {[llength [$net getBTerms]]} {
+    # A port net would meet the new logic before its port buffer
+    dict incr dropped $term:$polarity
+  } elseif {[on_eco_layers $net]} {
     dict lappend candidates $term:$polarity $net
   } else {
     dict incr dropped $term:$polarity
@@ -169,13 +178,13 @@ foreach {gate kind inputs output} $recipe {
     if {[string match term:* $reference]} {
       set key [string range $reference 5 end]
       if {![dict exists $candidates $key]} {
-        flow_fail "no net on $eco_layers carries term $key ([expr {[dict exists $dropped $key] ? [dict get $dropped $key] : 0}] above)"
+        flow_fail "no net on $eco_layers carries term $key ([expr {[dict exists $dropped $key] ? [dict get $dropped $key] : 0}] above or on a port)"
       }
     }
   }
 }
 dict for {key nets} $candidates {
-  puts [format "Term %-18s %3d nets on %s, %d above" $key [llength $nets] $eco_layers \
+  puts [format "Term %-18s %3d nets on %s, %d above or on a port" $key [llength $nets] $eco_layers \
           [expr {[dict exists $dropped $key] ? [dict get $dropped $key] : 0}]]
 }
 

@@ -31,3 +31,19 @@ joigny_te-eco,setup_slack_ns,0.023483
 joigny_te-eco,synth_cells,74142
 joigny_te-eco,timed_endpoints,79154
 joigny_te-eco,wire_length_um,879753
+joigny_te_2_2,bench_atb_bytes_per_cycle,16
+joigny_te_2_2,bench_retire_to_fifo_max_cycles,17
+joigny_te_2_2,bench_retired_per_core_cycle,8
+joigny_te_2_2,cell_area_um2,11867.3
+joigny_te_2_2,core_area_um2,32895.5
+joigny_te_2_2,die_area_um2,33732.4
+joigny_te_2_2,excepted_endpoints,12802
+joigny_te_2_2,exceptions,14
+joigny_te_2_2,hold_slack_ns,0.009962
+joigny_te_2_2,max_delays_ns,23.875
+joigny_te_2_2,period_ns,0.625
+joigny_te_2_2,power_mw,77.9678
+joigny_te_2_2,setup_slack_ns,0.029964
+joigny_te_2_2,synth_cells,69568
+joigny_te_2_2,timed_endpoints,79439
+joigny_te_2_2,wire_length_um,880205
