@@ -64,7 +64,7 @@ signoff:
 	    build/signoff/$(DESIGN)_2_2 build/signoff/$(DESIGN)_2_2_trace_off
 	$(MAKE) final THREADS=$(THREADS)
 	md5sum -c runs/release_2_1.md5
-	$(MAKE) eco_layout THREADS=$(THREADS)
+	$(MAKE) eco_layout eco_synth THREADS=$(THREADS)
 	md5sum $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.def
 	$(SIGNOFF) run signoff/$(DESIGN)_2_2.toml -j $(THREADS) --out build/signoff/$(DESIGN)_2_2
 	$(SIGNOFF) run signoff/$(DESIGN)_trace_off.toml --only power,goals -j $(THREADS) \
