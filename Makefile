@@ -96,13 +96,15 @@ RELEASE_1_0_COMMIT = 089cdaaa60134a2d1af3f2a3933e5e5a67b8d261
 RELEASE_1_1_COMMIT = e9b5dc47e90c6acd0b2b43033c3dba0156c9bb66
 RELEASE_2_0_COMMIT = b33e4c2ea0ffe1afeb544b189c0a74b792860612
 RELEASE_2_1_COMMIT = 505337222f5576751bc7d98658714ec42b1116f2
+RELEASE_2_2_COMMIT = 7b9d81e4aced5438170ad115aa6e4c1c7e2169b4
 RELEASE_1_0_GOALS  = final
 RELEASE_1_1_GOALS  = final eco_layout
 RELEASE_2_0_GOALS  = final
 RELEASE_2_1_GOALS  = final
+RELEASE_2_2_GOALS  = final eco_layout
 
-.PHONY: release_1_0 release_1_1 release_2_0 release_2_1
-release_1_0 release_1_1 release_2_0 release_2_1: release_%:
+.PHONY: release_1_0 release_1_1 release_2_0 release_2_1 release_2_2
+release_1_0 release_1_1 release_2_0 release_2_1 release_2_2: release_%:
 	rm -rf build/release_$*
 	mkdir -p build/release_$*
 	git archive $(RELEASE_$*_COMMIT) | tar -x -C build/release_$*

@@ -375,60 +375,70 @@ P-5    NOR2xp5 is not in the kit, a cluster is 1.95    medium    NOR2x1, the are
 The plan of release 2.2 (bus error status in metal, block specification,
 section 18) was reviewed by working concrete cases through it. The findings
 (M) are listed below with the fix taken into the plan and the check or run
-that covers each. T-1 is a fault that the first layout trial of the
-metal-only stage showed. The results are those of layout trials e2 and e3,
-and the run record of release 2.2 gives the runs of record on the settled
-layout.
+that covers each. T-1 and T-2 are faults that layout trials of the
+metal-only stage showed. The trials e1 to e4 and the sign-off run s14 are
+those of the run record of release 2.2.
 
 =====  ==============================================  ========  ================================================  ======================  ======================================
 ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
 =====  ==============================================  ========  ================================================  ======================  ======================================
-M-1    66 hclk gates hold 2,080 of the 2,140           high      The CLK of the new register goes on an ungated    bench cases             fixed in the plan. In e3 the new
-       flip-flops of the hclk chain and open only on             hclk leaf, a spare within reach of it is used,    ``set_by_read`` and     register is on
-       a write of their own word and in reset. A new             and the register is spliced between flip-flops    ``set_by_write`` at     ``clknet_leaf_19_hclk``, an ungated
-       register on the nearest leaf, say that of                 of that leaf (section 18.2). Section 17.2 and     gate level,             leaf. Both cases, with no write since
-       ``g_comparator[3].g_word[1]``, gets no edge               the integration notes, section 12.1, say          equivalence             the AHB reset, pass at gate level on
-       when a byte read takes its ERROR response, so             "ungated leaf".                                                           the release 2.2 final netlist of the
-       the next ``STATUS`` read returns bit 3 at 0.                                                                                        trial before e3, run ahead of the run
-       Reset, the four-state run and scan shift all                                                                                        of record. They fail on the release
-       pass, because the gates are open then.                                                                                              2.1 final netlist and on a copy of the
-                                                                                                                                           synthesized release 2.2 netlist with
-                                                                                                                                           the register behind the
-                                                                                                                                           ``SYNC_PERIOD`` gate.
-M-2    Spare NAND2 inputs are tied low and NOR2        medium    An unused input of a used gate moves to the tie   ``make spare_check``,   fixed in the plan. The spare check
-       inputs high, both controlling. An OAI22 used              of its non-controlling level or joins a used      reset cases of the      flags an input of a used gate on its
-       for the next state with B2 left on the high               input, and an AOI22 or OAI22 leaves only whole    bench, equivalence      controlling tie and was seen to fail
-       tie never sees the reset, and a NAND2 used as             pairs unused (section 17.2, integration notes,                            once, on copies of the release 2.1
-       an inverter with B left low is a constant 1.              section 12.1). The metal-only stage stops on an                           database wired by hand (a NAND2 input
-                                                                 input of a used gate left on a tie.                                       left low, a NOR2 input and an OAI22
-                                                                                                                                           input left high, an AOI22 pair split).
-                                                                                                                                           In e3 no input of a used gate is on a
-                                                                                                                                           tie.
-M-3    The plan filled the frozen layer list from the  medium    V4 to V9 and M5 to M9 written into the frozen     frozen check of the     fixed in the plan. The frozen check on
-       GDS comparison, so the check could never fail.            table before its first run. Only the touched      release 2.2 sign-off    trial e2 found 0 changes in the base
-       In release 1.1 the router rerouted 637 nets               nets are routed again, on M2 to M4, with every                            layers, pins, pin order, outline, V4
-       where the change had released 365, so a long              other net held, and only nets whose wiring stays                          to V9 and M5 to M9, 0 cells added,
-       register-to-shadow wire on M5 could move and              on M1 to M4 are tapped (section 18.3).                                    removed, moved or resized, and 44 nets
-       sign-off would still pass.                                                                                                          rerouted, as many as the change
+M-1    66 hclk gates hold 2,080 of the 2,140 flip-     high      The CLK of the new register goes on an ungated    bench cases             fixed. Trial e1 showed the failing
+       flops of the hclk chain and open only on a                hclk leaf, a spare within reach of it is used,    ``set_by_read`` and     case: its leaf search passed through
+       write of their own word and in reset. A new               and the register is spliced between flip-flops    ``set_by_write`` at     clock gates and put the register on
+       register on the nearest leaf, say that of                 of that leaf (section 18.2). Section 17.2 and     gate level,             ``clknet_leaf_2__013014_``, a gated
+       ``g_comparator[3].g_word[1]``, gets no edge               the integration notes, section 12.1, say          equivalence             leaf 211 um away. From e2 on the
+       when a byte read takes its ERROR response, so             "ungated leaf".                                                           search follows a leaf to ``hclk``
+       the next ``STATUS`` read returns bit 3 at 0.                                                                                        through buffers and inverters only,
+       Reset, the four-state run and scan shift all                                                                                        and the register is on
+       pass, because the gates are open then.                                                                                              ``clknet_leaf_19_hclk``. Both cases,
+                                                                                                                                           with no write since the AHB reset,
+                                                                                                                                           pass at gate level on the e4 final
+                                                                                                                                           netlist and fail on the release 2.1
+                                                                                                                                           final netlist and on a copy with the
+                                                                                                                                           register behind the ``SYNC_PERIOD``
+                                                                                                                                           gate. s14 repeated both cases on its
+                                                                                                                                           own netlists.
+M-2    Spare NAND2 inputs are tied low and NOR2        medium    An unused input of a used gate moves to the tie   ``make spare_check``,   fixed. The spare check flags an input
+       inputs high, both controlling. An OAI22 used              of its non-controlling level or joins a used      reset cases of the      of a used gate on its controlling tie
+       for the next state with B2 left on the high               input, and an AOI22 or OAI22 leaves only whole    bench, equivalence      and was seen to fail once, on copies
+       tie never sees the reset, and a NAND2 used as             pairs unused (section 17.2, integration notes,                            of the release 2.1 database wired by
+       an inverter with B left low is a constant 1.              section 12.1). The metal-only stage stops on an                           hand (a NAND2 input left low, a NOR2
+                                                                 input of a used gate left on a tie.                                       input and an OAI22 input left high, an
+                                                                                                                                           AOI22 pair split). In e4 no input of a
+                                                                                                                                           used gate is on a tie: the AOI22 joins
+                                                                                                                                           B1 and B2 and the OAI22 A1 and B1.
+M-3    The plan filled the frozen layer list from the  medium    V4 to V9 and M5 to M9 written into the frozen     frozen check of the     fixed. The layers were in the table
+       GDS comparison, so the check could never fail.            table before its first run. Only the touched      release 2.2 sign-off    before its first run, on e2. The
+       In release 1.1 the router rerouted 637 nets               nets are routed again, on M2 to M4, with every                            frozen check of e2, e3, e4 and s14
+       where the change had released 365, so a long              other net held, and only nets whose wiring stays                          found 0 changes in the base layers,
+       register-to-shadow wire on M5 could move and              on M1 to M4 are tapped (section 18.3).                                    pins, pin order, outline, V4 to V9 and
+       sign-off would still pass.                                                                                                          M5 to M9, 0 cells added, removed,
+                                                                                                                                           moved or resized, and 44 nets
+                                                                                                                                           rerouted, as many as the change
                                                                                                                                            touches.
-M-4    A draw checks 68 of the 338 windows at random.  medium    Draws run until every window whose GDS changed    DRC draws of release    pending
-       Release 2.1's nine draws never reached window             is reached, within a budget of 24 draws set       2.2
-       x00y08 at the west edge, inside the AHB pin               beforehand. A changed window that no draw
-       stretch. At a hit rate of 0.11 to 0.18, nine              reached is listed with the hit rate of its row
-       draws miss a changed window with odds of 17%              (section 18.5).
-       to 35%, while the changed windows are the only
-       ones where a new marker can be.
-M-5    With the release 2.2 RTL in ``rtl/``,           medium    ``rtl/``, ``tb/`` and ``model/`` stay at release  CI with the release     fixed in the plan. ``rtl/``, ``tb/``
-       ``make final`` no longer rebuilds the release             2.1 and locked. The changes are patches in        2.1 checksums, release  and ``model/`` are unchanged since
-       2.1 layout, so the byte-for-byte check of CI              ``eco/`` that make applies to a copy, and the     2.2 sign-off            release 2.1 and locked, and the
-       fails, and pointing the flow at the 2.1 commit            metal-only stage is a make target on the                                  patches are in ``eco/``.
-       makes ``make equiv`` prove the 2.1 netlist                database that ``make final`` rebuilds, with a                             ``make final`` rebuilds release 2.1
-       against the 2.2 RTL.                                      sign-off configuration of its own (section 18).                           byte for byte, which CI checks.
-T-1    The first layout trial tapped, for              high      A net that matches a term on the patterns is      sign-off equivalence,   fixed. Sign-off equivalence found the
-       ``ahb_rst_n``, a net that matched it on all               taken only after an exact check over every value  exact check of the      next state of the new register
-       57,344 random patterns but was ``ahb_rst_n``              of the leaves of both cones, at most 20 leaves    term search             different in the first trial. The
-       ORed with a rare write decode, so a reset                 (section 18.2).                                                           exact check refuses 56 nets that match
-       would not clear the new register while that                                                                                         ``ahb_rst_n`` on the patterns. The
-       decode was true.                                                                                                                    equivalence of e3 is given in the run
-                                                                                                                                           record of release 2.2.
+M-4    A draw checks 68 of the 338 windows at random.  medium    Draws run until every window whose GDS changed    DRC draws of release    open. The default draw of s14 and
+       Release 2.1's nine draws never reached window             is reached, within a budget of 24 draws set       2.2                     seeds 1 to 14, 15 of the 24 draws set
+       x00y08 at the west edge, inside the AHB pin               beforehand. A changed window that no draw                                 beforehand, reached 21 of the 23
+       stretch. At a hit rate of 0.11 to 0.18, nine              reached is listed with the hit rate of its row                            windows whose GDS changed, with no
+       draws miss a changed window with odds of 17%              (section 18.5).                                                           marker outside the rules that stock
+       to 35%, while the changed windows are the only                                                                                      blocks also break. x05y05 (row hit
+       ones where a new marker can be.                                                                                                     rate 0.267) and x00y08 (0.110, M3
+                                                                                                                                           only) were reached by no draw; the
+                                                                                                                                           other 9 draws were not run.
+M-5    With the release 2.2 RTL in ``rtl/``, ``make    medium    ``rtl/``, ``tb/`` and ``model/`` stay at release  CI with the release     fixed. ``rtl/``, ``tb/`` and
+       final`` no longer rebuilds the release 2.1                2.1 and locked. The changes are patches in        2.1 checksums, release  ``model/`` are unchanged since release
+       layout, so the byte-for-byte check of CI                  ``eco/`` that make applies to a copy, and the     2.2 sign-off            2.1 and the lock passes. s14 rebuilt
+       fails, and pointing the flow at the 2.1 commit            metal-only stage is a make target on the                                  release 2.1 byte for byte before the
+       makes ``make equiv`` prove the 2.1 netlist                database that ``make final`` rebuilds, with a                             change, and CI checks both checksums.
+       against the 2.2 RTL.                                      sign-off configuration of its own (section 18).
+T-1    Trial e2 tapped, for ``ahb_rst_n``, a net that  high      A net that matches a term on the patterns is      sign-off equivalence,   fixed. Sign-off equivalence found the
+       matched it on all 57,344 random patterns but              taken only after an exact check over every value  exact check of the      next state of the new register
+       was ``ahb_rst_n`` ORed with a rare write                  of the leaves of both cones, at most 20 leaves    term search             different in e2. The exact check
+       decode, so a write to that address would have             (section 18.2).                                                           refuses 56 nets that match
+       cleared the new register.                                                                                                           ``ahb_rst_n`` on the patterns, and e3
+                                                                                                                                           and e4 pass equivalence.
+T-2    In trial e3 ``ahb_rdata[8]`` and ``[9]`` were   medium    Each changed port ends on a spare inverter, with  sign-off electrical     fixed. The electrical check passes on
+       driven by a spare NOR2 and NAND2, with no                 the same gate count, and the stage stops if a     check, the stage's own  e4 and s14. The stop was seen to fail
+       buffer between logic and port, which the sign-            port is driven by another kind (section 18.2).    stop                    on a copy of the script with a NAND2
+       off's port buffer item refuses.                                                                                                     at ``ahb_rdata[8]``.
 =====  ==============================================  ========  ================================================  ======================  ======================================

@@ -1636,15 +1636,16 @@ STATUS offset      ~a2 & ~a1 & a0                                        NAND2 (
 ID offset          a2 & a1 & ~a0                                         NAND2, NOR2 (r03c00)
 ``ahb_rdata[3]``   old | (read & STATUS offset & BUS_ERROR)              NAND2, NOR2 (r03c01), NOR2,
                                                                          INV (r03c00)
-``ahb_rdata[8]``   old & ~ID offset                                      NAND2, 2 INV, NOR2 (r04c00)
-``ahb_rdata[9]``   old | (old ``ahb_rdata[8]`` & ID offset)              INV (r03c00), NAND2 (r04c00)
+``ahb_rdata[8]``   old & ~ID offset                                      2 NAND2, 2 INV (r04c00)
+``ahb_rdata[9]``   old | (old ``ahb_rdata[8]`` & ID offset)              NOR2 (r04c00), INV (r03c00)
 Held value         BUS_ERROR & ~(write & STATUS offset & ahb_wdata[3])   NAND2 (r02c02), INV, AOI22,
                                                                          INV (r03c03)
 Next state         ahb_rst_n & (first ERROR cycle | held value)          OAI22 (r04c02)
 =================  ====================================================  ================================
 
 The 19 gates are 6 NAND2, 5 NOR2, 6 INV, one AOI22 and one OAI22, and the
-NAND2 of old bit 8 and the ID offset serves both bits 8 and 9. The ID bits
+NAND2 of old bit 8 and the ID offset serves both bits 8 and 9. Each changed
+port is driven by a spare inverter, as a port buffer would drive it. The ID bits
 need no read or select term. Of the words whose address ends in 6 (a2 a1
 a0 = 110), release 2.1 reads bit 8 at 1 in ``ID`` alone, and
 ``ahb_rdata`` is 0 outside a read data phase. Old bit 8 with the ID offset
@@ -1679,7 +1680,7 @@ and A1 and B1 of the OAI22 on the reset term.
 
 The three output ports are changed at their port buffers. Each buffer keeps
 its input and now drives the spare gates that make the new value, and the
-last of them drives the port net. The long wires on the upper layers that
+last of them, an inverter, drives the port net. The long wires on the upper layers that
 reach the port buffers thus stay as they are.
 
 18.3 Layers
@@ -1721,18 +1722,18 @@ room, because the address decode and the read multiplexer of release 2.1
 stay on their paths. A spare hop costs about 70 ps (section 17.4), and the
 longest new path passes six spare gates, from the address register to
 ``ahb_rdata[3]``. Hold on the new paths needs no delay cell. The slack of
-the new endpoints, as the metal-only stage times them on layout trial e3,
+the new endpoints, as the metal-only stage times them on layout trial e4,
 is listed below.
 
 ===============================  ==========  =========
 Endpoint                         Setup (ps)  Hold (ps)
 ===============================  ==========  =========
-``spare_r03c03_sdfh0`` D         +1,923.6    +74.6
+``spare_r03c03_sdfh0`` D         +1,925.0    +74.2
 ``spare_r03c03_sdfh0`` SI        +4,748.3    +20.6
-``u_regs.registers_q[2097]`` SI  +4,694.4    +39.1
-``ahb_rdata[3]``                 +777.0      +82.7
-``ahb_rdata[8]``                 +872.0      +64.3
-``ahb_rdata[9]``                 +848.4      +62.7
+``u_regs.registers_q[2097]`` SI  +4,694.6    +39.0
+``ahb_rdata[3]``                 +777.0      +82.9
+``ahb_rdata[8]``                 +883.3      +61.8
+``ahb_rdata[9]``                 +841.9      +76.8
 ===============================  ==========  =========
 
 The worst endpoints of the block are those of release 2.1, with the slack

@@ -61,6 +61,13 @@ t12      trial    final      +25.7     0         +10.2      0         0 router  
 r24      d1bfcb1  final      +25.7     0         +10.2      0         0 router      11,867       Release 2.1
 t21c     d1bfcb1  sign-off   +30.0     0         +10.0      0         0 deck        11,867       Release 2.1
 s13      5053372  sign-off   +30.0     0         +10.0      0         0 deck        11,867       Release 2.1
+e1       trial    ECO        +25.7     0         +10.2      0         0 router      11,867       Release 2.2
+e2       7ba6e2a  ECO        +25.7     0         +10.2      0         0 router      11,867       Release 2.2
+e3       1bc7fd3  ECO        +25.7     0         +10.2      0         0 router      11,867       Release 2.2
+s-e3     1bc7fd3  sign-off   +30.0     0         +10.0      0         0 deck        11,867       Release 2.2
+e4       a320b64  ECO        +25.7     0         +10.2      0         0 router      11,867       Release 2.2
+s14a     a320b64  ECO        +25.7     0         +10.2      0         n/a           11,867       Release 2.2
+s14      7b9d81e  sign-off   +30.0     0         +10.0      0         0 deck        11,867       Release 2.2
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -106,6 +113,16 @@ release candidate. t11 and t12 are given after their routed ECO to 25 ps.
 t21c is the whole sign-off on r24, and s13 ``make signoff`` on a fresh clone
 of 5053372, which rebuilt the layout of r24 byte for byte
 (``runs/release_2_1.md5``) and gave ``SIGNOFF PASS`` with 30 checks.
+
+The release 2.2 rows are the trials of the change in metal on the release
+2.1 database and are listed with their faults in the run record of release
+2.2. Their figures are the metal-only stage's own; the area is that of the
+release 2.1 cells, of which none was added or removed. s-e3 is the whole
+sign-off on e3 (28 of 29 checks, one port buffer item failed), s14a the
+first fresh-clone run, which stopped before the sign-off checks on a
+missing netlist, and s14 ``make signoff`` on a fresh clone of 7b9d81e,
+which rebuilt release 2.1 and e4 byte for byte (``runs/release_2_2.md5``)
+and gave ``SIGNOFF PASS`` with 30 checks.
 
 2 Bench and gate-level runs
 ===========================

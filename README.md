@@ -16,60 +16,127 @@ specification is `doc/specification.rst`. Release 2.0 gates the clocks of
 9,225 of its 11,957 registers with 93 register clock gates. Release 2.1 adds
 66 clusters of spare cells for metal-only changes after tape-out and pays
 for them by area recovery, with the RTL, function, pins and outline of
-release 2.0.
+release 2.0. Release 2.2 adds a sticky bus error status bit and moves
+`ID.REVISION` to 2 by a change in metal alone on the release 2.1 layout,
+with 20 of those spares.
 
-![Routed joigny_te, release 2.1: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
+![Routed joigny_te, release 2.1, whose base layers release 2.2 keeps: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
 
 ## Targets and measured results
 
-The current release is 2.1, commit `5053372`. Its targets are listed below
-against the figures of run s13, which is `make signoff THREADS=8` on a fresh
-clone of that commit with an empty HOME. The sign-off verdict of s13 is
-`SIGNOFF PASS` with 30 checks, so release 2.1 is **signed off**. Both
-equivalence proofs, the seven own checks and the gate tests passed. Rows
-marked 2.1 are the targets that release 2.1 adds (specification, section
-17.7).
+The current release is 2.2, commit `7b9d81e`. Its targets are listed below
+against the figures of run s14, which is `make signoff THREADS=8` on a fresh
+clone of that commit with an empty HOME. It rebuilt release 2.1 byte for
+byte, made the change in metal on it and judged the result with the release
+2.2 configuration, `signoff/joigny_te_2_2.toml`. The sign-off verdict of
+s14 is `SIGNOFF PASS` with 30 checks, so release 2.2 is **signed off**. The
+proofs, the seven own checks of each layout and the gate tests passed.
+Rows marked 2.1 and 2.2 are the targets that those releases add
+(specification, sections 17.7 and 18.5).
 
 | Target                                      | Limit                          | Measured                                                             | Run, commit               |
 |---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
-| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF PASS`, 30 checks, gatesim 24 of 24                          | s13, 5053372              |
-| Power on the sign-off workload (TT)         | 80.0 mW; 2.1: 78.5 mW          | 77.97 mW (release 2.0: 78.34 mW; SRAMs estimated)                    | s13, 5053372              |
-| Logic power with trace off, same window     | 40% of release 1.1's           | 14.48 mW, 34.6% of 41.80 mW (46.48 against 73.80 mW in all)          | s13; 1.1: `power_r11.txt` |
-| Routed standard cell area, spares included  | 2.1: 11,878 um2 (release 2.0)  | 11,867 um2, of it 129 um2 of spares                                  | s13, 5053372              |
-| Utilization over the L, spares included     | 2.1: 61.6% (release 2.0)       | 61.6% routed (61.55%)                                                | own floorplan check, r24  |
-| Pins, pin order, outline, macro places      | 2.1: those of release 2.0      | frozen check passes against the release 2.0 DEF, 0 changes           | s13, 5053372              |
-| Registers within 20 um of a spare cluster   | 2.1: every one                 | every one of 11,957, farthest 17.98 um                               | own spare check, r24      |
-| core_clk setup at SS, func, shift, capture  | 0.625 ns, slack >= 0; 2.1: +20 ps | +30.0 ps, gating checks included                                  | s13, 5053372              |
-| enc_clk, atb_clk, hclk setup                | 1.25, 2.5, 5.0 ns              | met (worst of all clocks above)                                      | s13, 5053372              |
-| Endpoints with 70 ps of setup slack at SS   | reported                       | 94.4% (release 2.0: 95.1%); u_byte_queue lowest at 65.7%             | own slack report, r24     |
-| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +10.0 ps                                                             | s13, 5053372              |
-| Clock gate enables                          | slack >= 0 at SS and FF        | worst +112.3 ps setup at SS, +70.5 ps hold at FF (93 gates, spares left out) | own gate slack report, r24 |
-| Port budgets, uncertainty, 5% OCV           | as specified                   | sdc, slack and clocks checks pass                                    | s13, 5053372              |
-| Die area at the frozen outline              | 33,750 um2                     | 33,732 um2 (259.74 x 129.87 um)                                      | s13, 5053372              |
-| Insertion delay, core_clk                   | 380 ps                         | 284.9 ps mean, 298.9 ps latest, gated sinks included                 | own clock report, r24     |
-| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 284.9 / 283.2 ps latest                                              | own clock report, r24     |
-| Skew in each domain                         | 60 ps                          | 23.1 / 10.5 / 14.0 / 13.7 ps                                         | own clock report, r24     |
-| Skew at crossing registers, each direction  | 60 ps                          | 16.6 ps worst register pair at SS and FF; 17.7 ps over all crossing and SRAM pins (estimate) | own crossing skew, r24 |
-| SLVT share of instances                     | 25%                            | 5.6%                                                                 | own SLVT check, r24       |
-| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s13, 5053372              |
-| Static IR drop                              | 3% a rail                      | 0.50% VDD, 0.49% VSS (estimate)                                      | s13, 5053372              |
-| Instances                                   | about 85,000                   | 69,198 synthesized                                                   | s13, 5053372              |
-| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s13       |
-| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s13       |
-| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s13       |
-| Mutants caught                              | 85% all, 70% control           | 90% (27 of 30), 100% (20 of 20); gate enables 50 of 53 by the benches, 53 of 53 with the second proof | s13; `runs/excerpts/gate_mutants.txt` |
-| Line and branch coverage                    | 90%                            | 99.6% lines, 98.6% branches                                          | s13, 5053372              |
-| Equivalence with the RTL and with release 1.1 | proved                       | both proved (scan_en and scan_mode at 0; idle gates held open against 1.1); spares in the final netlist of the first | s13, 5053372 |
-| DRC, LVS, routing                           | clean                          | pass; DRC windows of release 2.1 below                               | s13, 5053372              |
-| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1803 core, 337 enc, 453 atb, 2140 hclk; all shift; 132 spare flip-flops off the chains | own scan check, r24 |
+| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF PASS`, 30 checks, gatesim 24 of 24                          | s14, 7b9d81e              |
+| Power on the sign-off workload (TT)         | 80.0 mW; 2.1, 2.2: 78.5 mW     | 77.97 mW (release 2.1: 77.97 mW; SRAMs estimated)                    | s14, 7b9d81e              |
+| Logic power with trace off, same window     | 40% of release 1.1's           | 14.48 mW, 34.6% of 41.80 mW (46.48 against 73.80 mW in all)          | s14; 1.1: `power_r11.txt` |
+| Routed standard cell area, spares included  | 2.1: 11,878 um2 (release 2.0)  | 11,867 um2, of it 129 um2 of spares                                  | s14, 7b9d81e              |
+| Utilization over the L, spares included     | 2.1: 61.6% (release 2.0)       | 61.6% routed (61.55%)                                                | own floorplan check, s14  |
+| Pins, pin order, outline, base layers       | 2.2: those of release 2.1      | frozen check against the release 2.1 DEF, 0 changes                  | s14, 7b9d81e              |
+| Registers within 20 um of a spare cluster   | 2.1: every one                 | every one of 11,957, farthest 17.98 um                               | own spare check, s14      |
+| core_clk setup at SS, func, shift, capture  | 0.625 ns, slack >= 0; 2.1: +20 ps | +30.0 ps, gating checks included                                  | s14, 7b9d81e              |
+| enc_clk, atb_clk, hclk setup                | 1.25, 2.5, 5.0 ns              | met (worst of all clocks above)                                      | s14, 7b9d81e              |
+| Endpoints with 70 ps of setup slack at SS   | reported                       | 94.4% (release 2.0: 95.1%); u_byte_queue lowest at 65.7%             | own slack report, r24 (2.1) |
+| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +10.0 ps                                                             | s14, 7b9d81e              |
+| Clock gate enables                          | slack >= 0 at SS and FF        | worst +112.3 ps setup at SS, +70.5 ps hold at FF (93 gates, spares left out) | own gate slack report, s14 |
+| Port budgets, uncertainty, 5% OCV           | as specified                   | sdc, slack and clocks checks pass                                    | s14, 7b9d81e              |
+| Die area at the frozen outline              | 33,750 um2                     | 33,732 um2 (259.74 x 129.87 um)                                      | s14, 7b9d81e              |
+| Insertion delay, core_clk                   | 380 ps                         | 284.9 ps mean, 298.9 ps latest, gated sinks included                 | own clock report, s14     |
+| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 284.9 / 283.2 ps latest                                              | own clock report, s14     |
+| Skew in each domain                         | 60 ps                          | 23.1 / 10.5 / 14.0 / 13.7 ps                                         | own clock report, s14     |
+| Skew at crossing registers, each direction  | 60 ps                          | 16.6 ps worst register pair at SS and FF; 17.7 ps over all crossing and SRAM pins (estimate) | own crossing skew, s14 |
+| SLVT share of instances                     | 25%                            | 5.6%                                                                 | own SLVT check, s14       |
+| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s14, 7b9d81e              |
+| Static IR drop                              | 3% a rail                      | 0.50% VDD, 0.49% VSS (estimate)                                      | s14, 7b9d81e              |
+| Instances                                   | about 85,000                   | 69,568 synthesized (patched sources)                                                   | s14, 7b9d81e              |
+| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s14       |
+| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s14       |
+| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s14       |
+| Mutants caught                              | 85% all, 70% control           | 90% (27 of 30), 100% (20 of 20); gate enables 50 of 53 by the benches, 53 of 53 with the second proof | s14; `runs/excerpts/gate_mutants.txt` |
+| Line and branch coverage                    | 90%                            | 99.6% lines, 98.6% branches                                          | s14, 7b9d81e              |
+| Equivalence with the RTL and with release 1.1 | proved                       | 2.2 final netlist against the patched sources proved (scan_en, scan_mode at 0); both release 2.1 proofs pass on the rebuilt base | s14, 7b9d81e |
+| DRC, LVS, routing                           | clean                          | pass; changed DRC windows of release 2.2 below                               | s14, 7b9d81e              |
+| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1803 core, 337 enc, 453 atb, 2141 hclk; all shift; 131 spare flip-flops off the chains, 1 in use | own scan check, s14 |
+| Cells added, removed, moved, resized        | 2.2: 0                         | 0, 0, 0, 0; 44 nets routed again                                     | s14, 7b9d81e              |
+| Layers changed against release 2.1          | 2.2: M1 to M4 and vias below M4 | V1, M2, V2, M3, V3, M4 in 23 of 338 windows; V4 to V9, M5 to M9 0 changes | s14; GDS comparison, e4 |
+| Ports and registers but the new ones        | 2.2: equal to release 2.1      | proved equal, the new register and `ahb_rdata[3]`, `[8]`, `[9]` left out | own proof, s14       |
+| `BUS_ERROR`, `ID.REVISION` at the ports     | 2.2: as specified              | 17 bench cases pass on the 2.2 final netlist, fail on 2.1's (93 errors, new checks only) | s14, 7b9d81e |
+| hclk skew with the new sink                 | 2.2: 60 ps                     | 13.7 ps, 2,147 sinks                                                 | own clock report, s14     |
 
-The own checks of the table ran on layout r24, the flow of commit `d1bfcb1`
-in the build folder, whose GDS and DEF s13 rebuilt byte for byte, and again
-inside s13.
+The own checks of the table ran on the release 2.2 layout inside s14, and
+before it on trial e4 in the build folder, whose GDS and DEF s14 rebuilt
+byte for byte. The slack report by unit was not run again on release 2.2;
+its figure is release 2.1's, and the change touches no unit but the
+register file's hclk logic.
+
+## Release 2.2
+
+Release 2.2 (specification, section 18) adds `STATUS.BUS_ERROR`, set by
+every ERROR response of the slave and cleared by writing 1, and reads
+`ID.REVISION` as 2. It is the first change in metal alone: the release 2.1
+database, which `make final` still rebuilds byte for byte, gets one spare
+flip-flop and 19 spare gates of six clusters wired in by
+`eco/metal_eco.tcl` (`make eco_layout`), with no cell added, removed,
+moved or resized. `rtl/`, `tb/` and `model/` stay at release 2.1; the RTL
+and bench changes are the patches of `eco/patches/`, which make applies to
+a copy, and the copy is synthesized only for the proofs.
+
+The nets that carry each term of the change were found on the release 2.1
+netlist by value signatures over random patterns and then checked exactly
+over every value of their cones' leaves (`eco/find_terms.py`). The new
+register sits on leaf 19 of the ungated hclk tree, 4.7 um from its buffer,
+and is spliced into the hclk chain, which grows to 2,141. Only the 44 nets
+that the change touches were routed again, on M2 to M4, with every other
+net held, so the masks to be made again are V1 to V3 and M2 to M4
+(integration notes, section 13). Four trials led to the release; e1 put the
+register on a gated leaf, e2 tapped a net that matched the reset only on
+the random patterns, and e3 drove two ports with logic gates. Each fault,
+its check and its fix are in `runs/release_2_2.rst`.
+
+Release 2.2 keeps the function of every other register bit and port,
+which an own proof of the two final netlists shows (`make eco_equiv_base`),
+and its abstract LEF equals release 2.1's byte for byte. The sign-off
+configuration holds the base layers, pins, pin order and outline, and the
+layers from V4 up, against the release 2.1 layout; the layer list was
+written before its first run. `make release_2_2` rebuilt the release from
+`7b9d81e` and found the GDS and DEF of s14 byte for byte
+(`runs/release_2_2.md5`). The patched bench adds 17 bus error cases,
+which fail on the release 2.1 netlists and pass on release 2.2's
+(`make eco_bench_gates`). The spare check now requires the spares in use to
+be exactly those of the change's edit list, and the scan check accepts the
+one spare flip-flop that the list names as a register.
+
+DRC: the changed layers lie in 23 of the 338 windows, on the west side. The
+default draw of s14 and seeded draws 1 to 14, 15 of a budget of 24 draws set
+beforehand, reached 21 of them and 254 windows in all, and found no marker
+outside the rules that stock blocks also break. Windows x05y05 (row hit
+rate 0.27) and x00y08 (0.11, M3 only) were reached by no draw; the last
+nine draws of the budget were not run (`runs/excerpts/drc_draws_e4.txt`,
+`runs/drc_windows_e4.tsv`).
+
+| Step | Command | Record |
+|---|---|---|
+| Release 2.1 rebuilt, change in metal, sign-off, trace-off figure, proofs, own checks, gate tests | `make signoff THREADS=8` | `runs/release_2_2.rst`, `runs/excerpts/signoff_s14.txt` |
+| Change in metal alone, on `make final`'s database | `make eco_layout` | `build/joigny_te_eco/metal_eco.log`, `eco_edits.tsv` |
+| Own proof against release 2.1, bus error run on a netlist | `make eco_equiv_base`, `make eco_bench_gates` | `runs/excerpts/eco_equiv_base_fail_once.txt`, `runs/excerpts/eco_bench_2_2.txt` |
+| Own checks of the release 2.2 layout | `make eco_own_checks` | `runs/excerpts/spare_check_fail_once_2_2.txt` |
+| Hand-off views, checks, reports, LEF against release 2.1 | `make eco_handoff RUN=s14`, `make eco_handoff_reports`, `make eco_lef_compare` | `runs/excerpts/handoff_s14.txt` |
+| DRC draws and the changed windows | `scripts/drc_draws.sh`, `scripts/gds_window_diff.py` | `runs/drc_windows_e4.tsv`, `runs/excerpts/drc_draws_e4.txt` |
+
 
 ## Release 2.1
 
-Release 2.1 (specification, section 17) places 66 clusters of 15 spare
+Release 2.1, commit `5053372`, was signed off by run s13 (`SIGNOFF PASS`,
+30 checks). Release 2.1 (specification, section 17) places 66 clusters of 15 spare
 cells, each of two `SDFHx1` flip-flops, an `ICGx1`, nine gates and two tie
 cells, in a flow stage of its own after placement (`flow/joigny_te/spares.tcl`),
 so that every register lies within 20 um of one. Spare inputs are tied,
@@ -184,8 +251,17 @@ Its records are `runs/signoff_3.rst`, `runs/freeze.rst` and
   the first proof (against the RTL) covers. The script that turns the gates
   into enables reads only the synthesis netlist's format, and a run of it on
   the final netlist stopped there.
-- No metal-only change was made on the release 2.1 layout; the procedure in
-  the integration notes, section 12.1, has not been exercised.
+- Release 2.2 has used 20 of the 990 spares. With r03c00 and r04c00 spent,
+  the farthest register from an unused NAND2 is now 34.5 um, from an unused
+  inverter 33.2 um and from an unused OAI22 28.4 um (own spare check, s14),
+  so a further change near those clusters needs longer wires.
+- The set and clear timing of `BUS_ERROR` cannot be told from one edge
+  later at the ports, and `ahb_ready` is tied to `ahb_readyout` in the
+  bench, so a wait state held by another slave is not exercised. Four hand
+  faults of this kind pass the bench (`runs/excerpts/eco_bench_2_2.txt`).
+- The slack report by unit was not run again on release 2.2.
+- Two changed DRC windows of release 2.2, x05y05 and x00y08, were reached by
+  none of the 15 draws run; nine draws of the budget of 24 are left.
 - The early sign-off run on the placement with the spares came after the
   first routed trials, not before them.
 
@@ -193,14 +269,19 @@ Its records are `runs/signoff_3.rst`, `runs/freeze.rst` and
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command on the lock, the design, the bench, coverage and mutants,
-the gate activity and trace-off tests and the random-start runs, the flow
-at full size with a byte-for-byte check of the layout of release 2.1
-(`runs/release_2_1.md5`), the early checks on the placement with the spares
-and the frozen check beside both equivalence proofs, and the own checks,
-and ends with a line `N passed, M failed`. A trial of `.ci/run` on a fresh
-clone of commit `e518e2d` with an empty HOME gave 9 passed and 0 failed in
-15.4 minutes (923 s); its layout step found the GDS and DEF of s13 byte for
-byte. `make signoff` runs outside CI.
+the gate activity and trace-off tests and the random-start runs, the design
+and bench checks of the patched release 2.2 sources, the flow at full size
+with a byte-for-byte check of the layout of release 2.1
+(`runs/release_2_1.md5`), the change in metal with a byte-for-byte check of
+release 2.2 (`runs/release_2_2.md5`), the early checks on the placement with
+the spares and on the release 2.2 DEF, the frozen checks of both releases and
+the equivalence of release 2.2 beside both proofs of release 2.1, the own
+checks, the own proof against release 2.1 and the own checks of the release
+2.2 layout, and the bus error run on its final netlist, and ends with a line
+`N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit
+`7b9d81e` with an empty HOME gave 17 passed and 0 failed in 21.6 minutes
+(1,293 s); its layout steps found the GDS and DEF of s14 byte for byte.
+`make signoff` runs outside CI.
 
 | Target | Result |
 |---|---|
@@ -211,8 +292,11 @@ byte. `make signoff` runs outside CI.
 | `make gate_activity`, `make trace_off_test` | the gate tests of `tests/` |
 | `make random_start` | the bench from random two-state starts of the RTL |
 | `make handoff RUN=NAME`, `make handoff_reports` | hand-off views with manifest and checks, and the reports |
-| `make signoff` | every stage from a clean build folder, then the whole sign-off |
-| `make release_1_0`, `make release_1_1`, `make release_2_0`, `make release_2_1` | a release from its commit, checked byte for byte |
+| `make eco_layout`, `make eco_own_checks` | the release 2.2 change in metal in `build/joigny_te_eco/`, and its own checks |
+| `make eco_equiv_base`, `make eco_bench_gates` | release 2.2 against release 2.1, and the bus error run on a netlist |
+| `make signoff` | release 2.1 from a clean build folder, the change in metal, then the whole sign-off of release 2.2 |
+| `make signoff_2_1` | the sign-off of release 2.1 on its own layout |
+| `make release_1_0` to `make release_2_2` | a release from its commit, checked byte for byte |
 
 Required tools: the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, Verilator, OpenROAD and KLayout for
@@ -225,12 +309,13 @@ and `signoff/pending` have no entry.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface behaviour, microarchitecture, review table, integration notes |
-| `rtl/` | release 2.0 RTL, also that of release 2.1 |
+| `rtl/` | release 2.0 RTL, also that of release 2.1; release 2.2 is a patch of it |
+| `eco/` | release 2.2 patches, term search and the change in metal |
 | `tb/`, `model/` | testbench (release 1.1's, with the correction of the first atb_clk edge) and reference model, as locked |
 | `tests/` | gate activity monitor and the trace-off bench |
 | `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | floorplan, power grid, scan, placement, spare cell, clock, routing and ECO scripts |
 | `tools/` | tool commands, synthesis script, hooks, versions |
-| `signoff/` | sign-off configurations, locked limits, the cut release 1.1 and 2.0 DEFs |
+| `signoff/` | sign-off configurations of releases 2.1 and 2.2, locked limits, the cut release 1.1 and 2.0 DEFs |
 | `scripts/` | own checks and reports, DRC draws, power groups and the integration steps |
 | `runs/` | run table, run records, layout picture and report excerpts |
