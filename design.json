@@ -25,7 +25,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.625, "target_ns": 0.625},
+    {"port": "core_clk", "period_ns": 0.5333, "target_ns": 0.5333},
     {"port": "hclk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
@@ -45,6 +45,7 @@
       "+test=sync",
       "+test=overflow",
       "+test=errors",
+      "+test=bus_error",
       "+test=filter",
       "+test=resets",
       "+test=reset_lengths",

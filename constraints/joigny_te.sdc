@@ -5,10 +5,17 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set core_period 625
-set enc_period  1250
-set atb_period  2500
+# 1/1.875 GHz rounded down; setup uncertainty is 3% of each period rounded
+# up to the picosecond
+set core_period 533.3
+set enc_period  [expr {2 * $core_period}]
+set atb_period  [expr {4 * $core_period}]
 set hclk_period 5000
+
+set core_setup_margin 16
+set enc_setup_margin  32
+set atb_setup_margin  64
+set hclk_setup_margin 150
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 

@@ -5,11 +5,11 @@
 # ----------------------------------------------------------------------------
 # Uncertainty and derates
 # ----------------------------------------------------------------------------
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $enc_period}]  [get_clocks enc_clk]
-set_clock_uncertainty -setup [expr {0.03 * $atb_period}]  [get_clocks atb_clk]
-set_clock_uncertainty -setup [expr {0.03 * $hclk_period}] [get_clocks hclk]
-set_clock_uncertainty -hold  8                            [all_clocks]
+set_clock_uncertainty -setup $core_setup_margin [get_clocks core_clk]
+set_clock_uncertainty -setup $enc_setup_margin  [get_clocks enc_clk]
+set_clock_uncertainty -setup $atb_setup_margin  [get_clocks atb_clk]
+set_clock_uncertainty -setup $hclk_setup_margin [get_clocks hclk]
+set_clock_uncertainty -hold  8                  [all_clocks]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay  0.95

@@ -12,6 +12,11 @@ set enc_period   $shift_period
 set atb_period   $shift_period
 set hclk_period  $shift_period
 
+set core_setup_margin 150
+set enc_setup_margin  150
+set atb_setup_margin  150
+set hclk_setup_margin 150
+
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # scan_mode holds both clock gates open, so the divided trees carry core_clk

@@ -104,6 +104,7 @@ module joigny_te
   logic [31:0] write_data;
   logic [31:0] read_data;
   logic        copy_busy;
+  logic        bus_error_set;
   logic        copy_request;
   logic        copy_acknowledge;
   logic        protocol_error;
@@ -131,7 +132,8 @@ module joigny_te
     .access_addr  (access_addr),
     .write_data   (write_data),
     .read_data    (read_data),
-    .copy_busy    (copy_busy)
+    .copy_busy    (copy_busy),
+    .error_first  (bus_error_set)
   );
 
   te_regs u_regs (
@@ -148,6 +150,7 @@ module joigny_te
     .copy_acknowledge (copy_acknowledge),
     .protocol_error   (protocol_error),
     .overflowed       (overflowed),
+    .bus_error_set    (bus_error_set),
     .registers        (registers)
   );
 

@@ -23,7 +23,8 @@ module te_ahb (
   output logic [9:0]  access_addr,
   output logic [31:0] write_data,
   input  logic [31:0] read_data,
-  input  logic        copy_busy
+  input  logic        copy_busy,
+  output logic        error_first
 );
 
   // ==========================================================================
@@ -82,5 +83,8 @@ module te_ahb (
   assign write_enable = write_phase & ~copy_busy;
   assign access_addr  = addr_q;
   assign write_data   = ahb_wdata;
+
+  // First cycle of an ERROR response
+  assign error_first  = error_first_q;
 
 endmodule

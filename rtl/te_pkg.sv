@@ -18,7 +18,7 @@ package te_pkg;
   localparam int BYTE_POINTER     = 15;
 
   // Read in ID bits 11:8
-  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [3:0] REVISION = 4'd2;
 
   // --------------------------------------------------------------------------
   // Packet headers

@@ -25,6 +25,9 @@ module te_regs
   input  logic        protocol_error,
   input  logic        overflowed,
 
+  // Bus error from the AHB-Lite slave
+  input  logic        bus_error_set,
+
   output te_config_t  registers
 );
 
@@ -199,6 +202,21 @@ module te_regs
     .q     (overflow_sync)
   );
 
+  // Bus error status, held on hclk outside the shadow copy. A set comes in
+  // the first cycle of an ERROR response and a clear with an accepted write,
+  // so the two never meet in one cycle.
+  logic bus_error_q;
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_rst_n) begin
+      bus_error_q <= 1'b0;
+    end else if (bus_error_set) begin
+      bus_error_q <= 1'b1;
+    end else if (write_enable && global_select && access_addr[2:0] == 3'd1 && write_data[3]) begin
+      bus_error_q <= 1'b0;
+    end
+  end
+
   assign copy_request   = request_q;
   assign overflow_clear = overflow_clear_q;
   assign copy_busy    = request_q ^ acknowledge_sync;
@@ -211,7 +229,7 @@ module te_regs
     if (global_select) begin
       case (access_addr[2:0])
         3'd0: read_data[0]    = registers_q.trace_en;
-        3'd1: read_data[2:0]  = {copy_busy, overflow_sync, error_sync};
+        3'd1: read_data[3:0]  = {bus_error_q, copy_busy, overflow_sync, error_sync};
         3'd2: read_data[3:0]  = registers_q.el_filter;
         3'd3: read_data[15:0] = registers_q.sync_period;
         3'd4: read_data[6:0]  = registers_q.atb_id;

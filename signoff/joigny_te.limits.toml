@@ -1,4 +1,5 @@
-# Joigny-TE limits from the specification (ASAP7, one hardened level)
+# Joigny-TE limits from the specification (ASAP7, one hardened level),
+# speed grade 1.875 GHz
 
 kind = "block"
 kit = "asap7"
@@ -15,24 +16,25 @@ top_layer = "M7"
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 
-# Functional clocks: setup uncertainty is 3% of each period, hold 8 ps
+# Functional clocks: core_clk 1.875 GHz, enc_clk and atb_clk divided by 2
+# and 4; setup uncertainty is 3% of each period, hold 8 ps
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.625
-uncertainty_ns = [0.008, 0.01875]
+period_ns = 0.5333
+uncertainty_ns = [0.008, 0.016]
 
 [[timing.clock]]
 name = "enc_clk"
 modes = ["func"]
-period_ns = 1.25
-uncertainty_ns = [0.008, 0.0375]
+period_ns = 1.0667
+uncertainty_ns = [0.008, 0.032]
 
 [[timing.clock]]
 name = "atb_clk"
 modes = ["func"]
-period_ns = 2.5
-uncertainty_ns = [0.008, 0.075]
+period_ns = 2.1333
+uncertainty_ns = [0.008, 0.064]
 
 [[timing.clock]]
 name = "hclk"
@@ -84,9 +86,10 @@ min = 16.0
 figure = "bench_retire_to_fifo_max_cycles"
 max = 20.0
 
-# Outline at RTL freeze: 62% utilization over the L of the frozen design's
-# routed cells and SRAMs (16,574 um2) needs an L-shaped core of 26,732 um2,
-# which on a 2:1 die with a 0.40 W x 0.45 H notch is about 259.7 x 129.9 um
+# Outline at RTL freeze, kept by this speed grade: 62% utilization over the
+# L of the frozen design's routed cells and SRAMs (16,574 um2) needs an
+# L-shaped core of 26,732 um2, which on a 2:1 die with a 0.40 W x 0.45 H
+# notch is about 259.7 x 129.9 um
 [[goal]]
 figure = "die_area_um2"
 max = 33750.0
