@@ -42,7 +42,7 @@ xcheck:
 	@echo "xcheck: +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) on $(XCHECK_RTL_LIST), log $(XCHECK_LOG)"
 	@timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(XCHECK_RTL_LIST) -f $(XCHECK_TB_LIST) $(ICG_MODEL) \
 	    --top joigny_te_tb --timescale 1ns/1ps --seed $(XCHECK_SEED) $(SIM_THREADS) \
-	    +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) > $(XCHECK_LOG) 2>&1; \
+	    +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) +period_ns=$(BENCH_PERIOD) > $(XCHECK_LOG) 2>&1; \
 	status=$$?; \
 	$(call check_status,xcheck,$(XCHECK_LOG)); \
 	grep -m 10 "^ERROR.*unknown" $(XCHECK_LOG); \
@@ -162,7 +162,7 @@ trace_off_test:
 	@echo "trace_off_test: +seed=$(TRACE_OFF_SEED) on $(TRACE_OFF_RTL_LIST), log $(TRACE_OFF_LOG)"
 	@timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(TRACE_OFF_RTL_LIST) -f $(TRACE_OFF_TB_LIST) $(ICG_MODEL) \
 	    --top joigny_te_trace_off_tb --timescale 1ns/1ps --seed $(TRACE_OFF_SEED) $(SIM_THREADS) \
-	    +seed=$(TRACE_OFF_SEED) > $(TRACE_OFF_LOG) 2>&1; \
+	    +seed=$(TRACE_OFF_SEED) +period_ns=$(BENCH_PERIOD) > $(TRACE_OFF_LOG) 2>&1; \
 	status=$$?; \
 	$(call check_status,trace_off_test,$(TRACE_OFF_LOG)); \
 	grep "^CASE \|^ERROR" $(TRACE_OFF_LOG); \
@@ -234,7 +234,7 @@ gate_activity:
 	    echo "gate_activity: +test=$$test on $(GATE_RTL_LIST), log $$log"; \
 	    timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(GATE_RTL_LIST) -f $(GATE_TB_LIST) $(ICG_MODEL) $(GATE_MONITOR) \
 	        --top joigny_te_tb --top te_gate_activity --timescale 1ns/1ps --seed 1 $(SIM_THREADS) \
-	        +test=$$test +seed=1 > $$log 2>&1; \
+	        +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    status=$$?; \
 	    rows=$$(sed -n '/^gate activity: [0-9]* gates/,/^gate activity: [0-9]* bounds broken/p' $$log | grep -c '^u_'); \
 	    if [ $$status -eq 124 ]; then \
@@ -276,4 +276,4 @@ START_SOURCES  ?= .
 random_start:
 	$(call check_inputs,random_start,$(START_RTL_LIST) $(START_SOURCES)/tb/files.f $(ICG_MODEL))
 	@bash tools/random_start.sh --rtl $(START_RTL_LIST) --out $(START_DIR) --sources $(START_SOURCES) \
-	    --tests "$(START_TESTS)" --seeds $(START_SEEDS) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT)
+	    --tests "$(START_TESTS)" --seeds $(START_SEEDS) --period $(BENCH_PERIOD) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT)

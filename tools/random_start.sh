@@ -4,6 +4,7 @@
 # ============================================================================
 # Usage: random_start.sh --rtl FILES.f --out DIR --tests "T ..."
 #                        --seeds A-B --jobs N --timeout S [--sources DIR]
+#                        [--period NS]
 # Each test runs once for each seed S from A to B, with every register of
 # joigny_te drawn two-state from S. The bench and model are those of tb/ and
 # model/ in DIR, by default the project's own as they stand. Prints one
@@ -11,7 +12,7 @@
 # BENCH PASS with exit 0.
 
 set -u
-rtl=""; out=""; tests=""; seeds=""; jobs=4; limit=600; sources=.
+rtl=""; out=""; tests=""; seeds=""; jobs=4; limit=600; sources=.; period=0.5333
 while [ $# -gt 0 ]; do
     case "$1" in
         --rtl)     rtl=$2; shift 2 ;;
@@ -21,6 +22,7 @@ while [ $# -gt 0 ]; do
         --jobs)    jobs=$2; shift 2 ;;
         --timeout) limit=$2; shift 2 ;;
         --sources) sources=$2; shift 2 ;;
+        --period)  period=$2; shift 2 ;;
         *) echo "random_start: FAIL: unknown argument $1"; exit 1 ;;
     esac
 done
@@ -52,7 +54,7 @@ xargs -P "$jobs" -L 1 bash -c '
     log="'"$out"'/runs/$0.$1.log"
     timeout '"$limit"' poppy sim -f '"$rtl"' -f '"$out"'/bench/files.f tb/models/ICGx1_ASAP7_75t_L.sv \
         --top joigny_te_tb --timescale 1ns/1ps --seed $1 --threads 1 \
-        --two-state=random:$1 --two-state-module joigny_te +test=$0 +seed=1 > "$log" 2>&1
+        --two-state=random:$1 --two-state-module joigny_te +test=$0 +seed=1 +period_ns='"$period"' > "$log" 2>&1
     echo "$0 $1 $?"' < "$out/runs.txt" > "$out/status.txt"
 
 # Verdict

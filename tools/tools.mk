@@ -19,6 +19,9 @@ FLOW_TOOL_HOOKS = tools/hooks/flow.tcl
 SYNTH_VERSION = $(shell $(SYNTH) --version)
 PNR_VERSION   = $(shell laypnr --version)
 
+# The bench runs at the first clock's period, as sign-off runs it
+BENCH_PERIOD = 0.5333
+
 # Thread options: the simulator takes a flag, the equivalence job a key
 SIM_THREADS   = --threads $(THREADS)
 EQUIV_THREADS = threads: $(THREADS)

@@ -7,3 +7,10 @@
 proc repair_port_nets {} {
   repair_design -case_ports
 }
+
+# Setup repair on routes changes only the cells of the failing paths. The
+# plain repair sizes every cell again, which adds area and SLVT cells on
+# paths that meet.
+proc repair_setup_paths {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells
+}
