@@ -85,6 +85,132 @@ proc repair_hold {margin} {
 }
 
 #------------------------------------------------------------------------------
+# Recovery by slack
+#------------------------------------------------------------------------------
+
+# Smaller sizes of each cell family and flavour, by area, without the
+# cells kept out of repair
+proc cell_families {} {
+  set families [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^([A-Z0-9]+?)x(\d+)(f?)_ASAP7_75t_(L|SL)$} $name -> base drive fast flavour]} {
+        continue
+      }
+      if {[llength [get_lib_cells -quiet */$name]] == 0 || [regexp {^(SDF|DFF|ICG|HB|TIE|DHL|DLL)} $name]} {
+        continue
+      }
+      dict lappend families $base$fast/$flavour [list $name [expr {[$master getWidth] * [$master getHeight]}]]
+    }
+  }
+  dict for {key members} $families {
+    dict set families $key [lmap member [lsort -integer -index 1 $members] {lindex $member 0}]
+  }
+  return $families
+}
+
+# Worst setup slack at the outputs of an instance, in ps
+proc output_room {name} {
+  set room 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set room [expr {min($room, $slack)}]
+    }
+  }
+  return $room
+}
+
+# The cheaper cell for a recovery: the LVT twin of an SLVT cell (vt), or the
+# next smaller size of the same family and flavour (size)
+proc cheaper_cell {kind master families} {
+  if {$kind eq "vt"} {
+    if {![string match *_ASAP7_75t_SL $master]} {
+      return ""
+    }
+    set twin [regsub {_SL$} $master _L]
+    return [expr {[llength [get_lib_cells -quiet */$twin]] ? $twin : ""}]
+  }
+  if {![regexp {^([A-Z0-9]+?)x(\d+)(f?)_ASAP7_75t_(L|SL)$} $master -> base drive fast flavour]} {
+    return ""
+  }
+  set key $base$fast/$flavour
+  if {![dict exists $families $key]} {
+    return ""
+  }
+  set sizes [dict get $families $key]
+  set index [lsearch -exact $sizes $master]
+  return [expr {$index > 0 ? [lindex $sizes [expr {$index - 1}]] : ""}]
+}
+
+# Cells on paths with room go to LVT or a smaller size, round by round from
+# the most room down. A cell whose outputs then keep less than keep_slack
+# goes back. Clock tree cells, spares and cells under dont_touch stay. A
+# round that takes the worst setup slack under the floor, or 1 ps under the
+# worst slack before it, is undone and ends the recovery.
+proc recover_cells {kind thresholds keep_slack floor} {
+  set block [ord::get_db_block]
+  set families [cell_families]
+  set floor [expr {min($floor, [worst_slack -max] - 1.0)}]
+  set total 0
+  foreach threshold $thresholds {
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst isDoNotTouch] || [string match clk* $name] || [string match spare_* $name]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set cheaper [cheaper_cell $kind $master $families]
+      if {$cheaper eq ""} {
+        continue
+      }
+      set room [output_room $name]
+      if {$room > $threshold && $room < 1e29} {
+        dict set changed $name [list $master $cheaper]
+      }
+    }
+    dict for {name masters} $changed {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 1]] 0]
+    }
+
+    # Cells that took their paths under keep_slack go back
+    set restored 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set back {}
+      dict for {name masters} $changed {
+        if {[output_room $name] < $keep_slack} {
+          lappend back $name
+        }
+      }
+      if {[llength $back] == 0} {
+        break
+      }
+      foreach name $back {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex [dict get $changed $name] 0]] 0]
+        dict unset changed $name
+      }
+      incr restored [llength $back]
+    }
+
+    set worst [worst_slack -max]
+    if {$worst < $floor} {
+      dict for {name masters} $changed {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 0]] 0]
+      }
+      puts [format "Recovery (%s) above %s ps: %d cells, worst slack %.1f ps under %.1f ps, undone" \
+              $kind $threshold [dict size $changed] $worst $floor]
+      break
+    }
+    incr total [dict size $changed]
+    puts [format "Recovery (%s) above %s ps: %d cells changed, %d put back, worst slack %.1f ps" \
+            $kind $threshold [dict size $changed] $restored $worst]
+  }
+  return $total
+}
+
+#------------------------------------------------------------------------------
 # Geometry
 #------------------------------------------------------------------------------
 

@@ -128,6 +128,14 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 
+# The repair sizes every cell again and puts SLVT cells on paths with room
+# too. Cells with more room than a metal-only fix needs go back to smaller
+# sizes and to LVT, keeping that room. SLVT cells on paths with less room
+# then go back to LVT where their paths keep a margin for the wires.
+recover_cells size $size_recovery_steps $recover_keep $setup_margin
+recover_cells vt $vt_recovery_steps $recover_keep $setup_margin
+recover_cells vt $vt_recovery_low_steps $recover_keep_low $setup_margin
+
 #==============================================================================
 # Hold delay at the input ports
 #==============================================================================

@@ -19,10 +19,8 @@ report_scene_slack "Routed"
 
 # Cells that the repair adds or resizes lose their wires. The global routes
 # are brought up to date around them, and the router then connects them.
-# Setup is repaired up to the room that a metal-only fix needs at the worst
-# endpoint, which only a few endpoints lack after routing.
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup_paths $eco_setup_margin
 repair_hold $eco_hold_margin
 
 # Slew and load once more, on the nets that the hold cells lengthened

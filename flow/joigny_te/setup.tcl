@@ -161,6 +161,13 @@ set port_hold_cell    HB1xp67_ASAP7_75t_L
 set port_hold_limit   6
 set port_hold_ends    4
 set port_setup_keep   70
+# Recovery after the setup repair: the room to keep, in ps, and the rounds,
+# each the least room of a cell that it changes
+set recover_keep          70
+set recover_keep_low      25
+set size_recovery_steps   {300 200 150 100}
+set vt_recovery_steps     {300 200 150 100}
+set vt_recovery_low_steps {70 50 35}
 
 #------------------------------------------------------------------------------
 # Routing
@@ -169,7 +176,7 @@ set top_signal_layer   M7
 set route_setup_margin 5
 set route_hold_margin  5
 set eco_hold_margin    5
-set eco_setup_margin   25
+set eco_setup_margin   10
 set rc_rules           $platform/rcx_patterns.rules
 
 #------------------------------------------------------------------------------
