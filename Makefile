@@ -35,7 +35,6 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/reports.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -51,40 +50,22 @@ clean:
 # ----------------------------------------------------------------------------
 # Integration
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff_2_1
+.PHONY: ci signoff
 ci:
 	bash scripts/ci.sh
 
-# The release: release 2.1 rebuilt from a clean build folder and checked
-# byte for byte, the change in metal on it, the whole sign-off run of
-# release 2.2, its trace-off power figure, the proofs, the own checks of both
-# layouts and the gate tests on the patched sources; outside CI
+# The release: the layout from a clean build folder, the whole sign-off run
+# and its trace-off power figure, the proofs, the own checks, the slack
+# report by unit and the gate tests; outside CI
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) build/equiv build/checks \
-	    build/signoff/$(DESIGN)_2_2 build/signoff/$(DESIGN)_2_2_trace_off
-	$(MAKE) final THREADS=$(THREADS)
-	md5sum -c runs/release_2_1.md5
-	$(MAKE) eco_layout eco_synth THREADS=$(THREADS)
-	md5sum $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.def
-	$(SIGNOFF) run signoff/$(DESIGN)_2_2.toml -j $(THREADS) --out build/signoff/$(DESIGN)_2_2
-	$(SIGNOFF) run signoff/$(DESIGN)_trace_off.toml --only power,goals -j $(THREADS) \
-	    -D layout=$(ECO_BUILD) -D src=$(ECO_SRC) --out build/signoff/$(DESIGN)_2_2_trace_off
-	$(MAKE) equiv equiv_release eco_equiv_base own_checks eco_own_checks THREADS=$(THREADS)
-	$(MAKE) eco_bench_gates ECO_BENCH_NETLIST=$(ECO_BUILD)/6_final.v ECO_BENCH_EXPECT=pass THREADS=$(THREADS)
-	$(MAKE) eco_bench_gates ECO_BENCH_NETLIST=$(BUILD)/6_final.v ECO_BENCH_EXPECT=fail THREADS=$(THREADS)
-	$(MAKE) gate_activity trace_off_test random_start GATE_RTL_LIST=$(ECO_RTL_LIST) \
-	    TRACE_OFF_RTL_LIST=$(ECO_RTL_LIST) START_RTL_LIST=$(ECO_RTL_LIST) START_SOURCES=$(ECO_SRC) \
-	    THREADS=$(THREADS)
-
-# Sign-off of release 2.1 on its own layout, as run s13 made it
-signoff_2_1:
 	rm -rf $(BUILD) build/equiv build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
 	$(MAKE) final THREADS=$(THREADS)
 	md5sum $(BUILD)/6_final.gds $(BUILD)/6_final.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
 	$(SIGNOFF) run signoff/$(DESIGN)_trace_off.toml --only power,goals -j $(THREADS) \
 	    --out build/signoff/$(DESIGN)_trace_off
-	$(MAKE) equiv equiv_release own_checks gate_activity trace_off_test THREADS=$(THREADS)
+	$(MAKE) equiv own_checks gate_slack slack_units THREADS=$(THREADS)
+	$(MAKE) gate_activity trace_off_test random_start THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------------
 # Earlier releases

@@ -15,33 +15,30 @@ def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Release 2.1 against release 2.0
+# Release 3.0 against release 2.2
 # ----------------------------------------------------------------------------
-# Release 2.1 takes the place of release 2.0 in the cluster, so its pins, pin
-# order, outline and macro places are those of the release 2.0 layout. The
-# start is that layout cut to its outline, rows, macros and pins by
-# scripts/cut_def.py.
+# Release 3.0 is the 1.875 GHz grade of release 2.2 and takes its place in
+# the cluster, so its pins, pin order and outline are those of the release
+# 2.2 layout. The start is that layout cut to its outline, rows, macros and
+# pins by scripts/cut_def.py.
 [frozen]
-start  = "signoff/release_2_0_cut.def"
-keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "release 2.1 is a drop-in revision of release 2.0 in the cluster"
+start  = "signoff/release_2_2_cut.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 3.0 is a drop-in speed grade of release 2.2 in the cluster"
 
-# The spare clusters are paid for by area recovery: the routed cell area,
-# spares included, stays at release 2.0's 11,878 um2
-[[goal]]
-figure = "cell_area_um2"
-max    = 11878.0
-
-# Release 2.0 measured 78.342 mW. The allowance covers the spares' leakage;
-# their flip-flops have tied clock pins and add no clock power.
+# Logic energy per core_clk cycle at most 5% above release 2.2's 77.968 mW
+# at 1.6 GHz: (77.968 - 32) x 1.875 / 1.6 x 1.05 + 32 mW
 [[goal]]
 figure = "power_mw"
-max    = 78.5
+max    = 88.6
 
-# Room for a metal-only fix through a spare at the worst endpoint
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.020
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0
 
 # ----------------------------------------------------------------------------
 # Modes
