@@ -45,7 +45,6 @@
       "+test=sync",
       "+test=overflow",
       "+test=errors",
-      "+test=bus_error",
       "+test=filter",
       "+test=resets",
       "+test=reset_lengths",

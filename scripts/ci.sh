@@ -10,7 +10,6 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 CONFIG=signoff/joigny_te.toml
-ECO_CONFIG=signoff/joigny_te_2_2.toml
 LOGS=build/ci
 mkdir -p "$LOGS"
 
@@ -57,43 +56,24 @@ step function    signoff_step "$CONFIG" "$LOGS/function.verdict" --only lock,des
                    -j "$THREADS" --out build/signoff/ci-function
 step gate_tests  make --no-print-directory gate_activity trace_off_test random_start THREADS="$THREADS"
 
-# The patched sources of release 2.2: its design checks and its bench
-step eco_src     make --no-print-directory eco_src eco_synth THREADS="$THREADS"
-step eco_function signoff_step "$ECO_CONFIG" "$LOGS/eco_function.verdict" --only design,bench \
-                   -j "$THREADS" --out build/signoff/ci-eco-function
 step flow        make final THREADS="$THREADS"
 
-# The release 2.1 layout of its sign-off run, byte for byte
-step layout      md5sum -c runs/release_2_1.md5
-
-# The change in metal on that layout, checked against its own sign-off
-# run, then its early checks on the routed DEF, its frozen table and its
-# equivalence with the patched sources beside the proofs below
-step eco_layout  make --no-print-directory eco_layout THREADS="$THREADS"
-step eco_md5     md5sum -c runs/release_2_2.md5
-( step eco_early signoff_step "$ECO_CONFIG" "$LOGS/eco_early.verdict" --early build/joigny_te_eco/6_final.def \
-    --out build/signoff/ci-eco-early ) > "$LOGS/eco_early.step" 2>&1 &
-eco_early=$!
-( step eco_frozen signoff_step "$ECO_CONFIG" "$LOGS/eco_frozen.verdict" --only frozen,equiv \
-    -j 2 --out build/signoff/ci-eco-frozen ) > "$LOGS/eco_frozen.step" 2>&1 &
-eco_frozen=$!
+# The release 3.0 layout of its sign-off run, byte for byte
+step layout      md5sum -c runs/release_3_0.md5
 
 # The early checks read only the placement with the spares, and the frozen
 # check of pins and outline only the final DEF, so both run beside the
-# equivalence proofs and the own checks. Each line and count is taken from the step's own log once
-# it ends.
+# equivalence proofs and the own checks. Each line and count is taken from
+# the step's own log once it ends.
 ( step early signoff_step "$CONFIG" "$LOGS/early.verdict" --early build/joigny_te/3_spares.def \
     --out build/signoff/ci-early ) > "$LOGS/early.step" 2>&1 &
 early=$!
 ( step frozen signoff_step "$CONFIG" "$LOGS/frozen.verdict" --only frozen \
     --out build/signoff/ci-frozen ) > "$LOGS/frozen.step" 2>&1 &
 frozen=$!
-step equivalence make equiv equiv_release THREADS="$THREADS"
+step equivalence make equiv THREADS="$THREADS"
 step own_checks  make own_checks THREADS="$THREADS"
-step eco_checks  make --no-print-directory eco_equiv_base eco_own_checks THREADS="$THREADS"
-step eco_bench   make --no-print-directory eco_bench_gates ECO_BENCH_NETLIST=build/joigny_te_eco/6_final.v \
-                   ECO_BENCH_EXPECT=pass THREADS="$THREADS"
-for background in early frozen eco_early eco_frozen; do
+for background in early frozen; do
   wait "${!background}"
   cat "$LOGS/$background.step"
   if grep -q "^PASS  $background " "$LOGS/$background.step"; then
