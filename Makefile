@@ -56,12 +56,15 @@ ci:
 
 # The release: the layout from a clean build folder, the whole sign-off run
 # and its trace-off power figure, the proofs, the own checks, the slack
-# report by unit and the gate tests; outside CI
+# report by unit and the gate tests; outside CI. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(BUILD) build/equiv build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
 	$(MAKE) final THREADS=$(THREADS)
 	md5sum $(BUILD)/6_final.gds $(BUILD)/6_final.def
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(SIGNOFF) run signoff/$(DESIGN)_trace_off.toml --only power,goals -j $(THREADS) \
 	    --out build/signoff/$(DESIGN)_trace_off
 	$(MAKE) equiv own_checks gate_slack slack_units THREADS=$(THREADS)

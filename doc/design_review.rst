@@ -442,3 +442,54 @@ T-2    In trial e3 ``ahb_rdata[8]`` and ``[9]`` were   medium    Each changed po
        buffer between logic and port, which the sign-            port is driven by another kind (section 18.2).    stop                    on a copy of the script with a NAND2
        off's port buffer item refuses.                                                                                                     at ``ahb_rdata[8]``.
 =====  ==============================================  ========  ================================================  ======================  ======================================
+
+9 Release 3.0 plan review
+=========================
+
+The plan of release 3.0 (the 1.875 GHz grade, block specification, section
+19) was reviewed by working concrete cases through it. The findings (S) are
+listed below with the fix taken into the plan and the check or run that
+covers each. B-1 and B-2 are misses of the locked bench at the new period
+that the sign-off run of trial t30e showed. The trials t30a to t30e are
+those of the run record of release 3.0.
+
+=====  ==============================================  ========  ================================================  ======================  ======================================
+ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
+=====  ==============================================  ========  ================================================  ======================  ======================================
+S-1    The limits allow a core_clk period of at most   medium    The SDC writes the period as 533.3 ps and the     sdc check of the        fixed. The sdc check passed 30 of 30
+       0.5333 ns and an uncertainty of at least                  uncertainty as 16, 32 and 64 ps, each a value     release 3.0 sign-off    items on t30e, period_ns 0.5333.
+       16 ps. 1/1.875 GHz (0.533333 ns) fails the                of its own, with 150 ps in shift and capture
+       period, and 3% of 0.5333 ns (15.999 ps) the               (specification, section 2.1).
+       uncertainty, and likewise on the divided
+       clocks.
+S-2    Six units end between -38 and -63 ps at         high      A closure table per unit from the first trial     first trial t30a,       fixed without a stage. t30a failed 568
+       0.5333 ns, all between the retire pins and                before any change; the loops named stay one       slack report by unit    endpoints at placement (-47.2 ps) and
+       the SRAM write, where only one stage fits                 cycle; sizing and SLVT first, a stage only for                            none after the clock stage's repair
+       under the 20-cycle bound.                                 what they cannot close (section 19.2).                                    (+9.7 ps); no RTL changed, 17 cycles
+                                                                                                                                           measured.
+S-3    The SRAM write inputs on enc_clk: about         high      SRAM inputs and gate enables in the first         first trial, slack      fixed. In t30a the worst SRAM input
+       -118 ps at 1.0667 ns, left out of the slack               trial's grouping; masks computed earlier and      report by unit          was -47.2 ps at placement and +94.3 ps
+       report by unit.                                           drivers sized for the pins.                                               routed; in t30e +46.8 ps. The
+                                                                                                                                           ``wmask_in`` pins already come from
+                                                                                                                                           registers, so no RTL change.
+S-4    Room to 62% is about 120 um2 at the frozen      high      An area table per lever before any stage is       own floorplan check     fixed. t30a reached 62.1% (+136 um2
+       outline, and a stage of 450 to 510 flip-flops             chosen; recovery on paths with room.              of the trials and of    against release 2.1); t30e 61.6%
+       costs 164 to 186 um2.                                                                                       the release             after the routed repair was limited to
+                                                                                                                                           failing paths and sizes were taken
+                                                                                                                                           back by slack (90 um2).
+S-5    A fix through a spare costs 63 to 70 ps at      medium    The worst setup target is 0; the share of         slack report by unit    reported. 90.7% of the endpoints keep
+       SS, so an endpoint with 70 ps at 1.6 GHz has              endpoints with 70 ps is reported by unit and                              70 ps in t30e (u_byte_queue 56.5%);
+       about -19 ps at 1.875 GHz.                                clock, and every hclk and atb_clk endpoint                                every hclk and atb_clk endpoint keeps
+                                                                 keeps 70 ps.                                                              more than 250 ps. The recovery keeps
+                                                                                                                                           70 ps on every cell it changes above
+                                                                                                                                           100 ps.
+B-1    The overflow run's clear sweep bursts lead + 1  medium    None in the design: the DUT stream equals the     sign-off bench,         open, listed in ``tb/pending``. The
+       bundles, with lead from one calibration.                  model. A correction of the locked bench is        gatesim, coverage and   RTL and both netlists fail at the same
+       At 0.5333 ns a bundle of one burst takes 20               needed.                                           mutants                 times; coverage and mutants cannot
+       bytes, not 21, and the 80-byte queue fills                                                                                          run while the run fails.
+       exactly without a loss, at 5 of 61 offsets.
+B-2    Random seed 9 reads ``STATUS.OVERFLOWED`` 1     medium    None in the design: trace was lost after the      sign-off bench and      open, listed in ``tb/pending``. The
+       at 4.229 us. The scoreboard counts the loss               core reset (specification, section 9.2). A        gatesim                 packer dropped at 3.364 us with 0 free
+       of 3.364 us as lost to the core reset of                  correction of the locked bench is needed.                                 bytes and ``atb_ready`` low.
+       4.471 us, also for reads before that reset.
+=====  ==============================================  ========  ================================================  ======================  ======================================

@@ -10,7 +10,8 @@ Joigny-TE integration notes
 =================
 
 ``joigny_te`` is the instruction trace encoder of one core of the server
-SoC. In each 1.6 GHz core_clk cycle it takes a retire bundle of up to eight
+SoC. In each 1.875 GHz core_clk cycle of release 3.0 (1.6 GHz in release
+2.2) it takes a retire bundle of up to eight
 instructions, encodes the traced lanes into a packet stream held in sixteen
 ``fakeregfile_128x64`` register files, and drains the stream to the trace
 funnel as an ATB master, with an AHB-Lite slave for its configuration.
@@ -281,18 +282,22 @@ VDD and 0.46% on VSS on the older outline.
 5 Clocks
 ========
 
-The clocks of the block are listed below. Setup uncertainty is 3% of each
-period and hold uncertainty is 8 ps. Cells and wires are derated by 5% each
+The clocks of the block are listed below, with the func periods of release
+3.0 (release 2.2: 0.625, 1.25 and 2.5 ns). Setup uncertainty is 3% of each
+period, rounded up to 16, 32 and 64 ps, and hold uncertainty is 8 ps. Cells and wires are derated by 5% each
 way, and the register files by 10%.
 
 ==========  ========================================  ========  ============  ============
 Clock       Source                                    func      shift and     Pin
                                                                 capture
 ==========  ========================================  ========  ============  ============
-core_clk    port                                      0.625 ns  5.0 ns        south edge
-enc_clk     core_clk through the gate                 1.25 ns   5.0 ns        none
+core_clk    port                                      0.5333    5.0 ns        south edge
+                                                      ns
+enc_clk     core_clk through the gate                 1.0667    5.0 ns        none
+                                                      ns
             ``u_clkgen.u_enc_gate.u_cell/GCLK``
-atb_clk     core_clk through the gate                 2.5 ns    5.0 ns        none
+atb_clk     core_clk through the gate                 2.1333    5.0 ns        none
+                                                      ns
             ``u_clkgen.u_atb_gate.u_cell/GCLK``
 hclk        port, asynchronous to the others          5.0 ns    5.0 ns        west edge
 ==========  ========================================  ========  ============  ============
@@ -480,17 +485,18 @@ The exceptions that touch the ports are listed below.
 ===========================================  ==============================================================
 Paths                                        Constraint
 ===========================================  ==============================================================
-``atb_rst_n`` to its core_clk ``te_sync``    maximum delay of 1.625 ns (the ATB budget and one core_clk
+``atb_rst_n`` to its core_clk ``te_sync``    maximum delay of 1.5333 ns (the ATB budget and one core_clk
                                              period), clock latency ignored
-``ahb_rst_n`` to its core_clk ``te_sync``    maximum delay of 3.125 ns (the AHB budget and one core_clk
+``ahb_rst_n`` to its core_clk ``te_sync``    maximum delay of 3.0333 ns (the AHB budget and one core_clk
                                              period), clock latency ignored
-hclk to core_clk and core_clk to hclk        maximum delay of 0.625 ns, no hold check
+hclk to core_clk and core_clk to hclk        maximum delay of 0.5333 ns, no hold check
 ``scan_in``, ``scan_out`` in func            false paths
 ===========================================  ==============================================================
 
-In func at SS the exception report of the layout gives the worst slack
-under each bound as 175.4 ps on ``atb_rst_n``, 162.5 ps on ``ahb_rst_n``,
-307.3 ps from hclk to core_clk and 508.3 ps from core_clk to hclk.
+In func at SS the exception report of the release 3.0 layout gives the
+worst slack under each bound as 50.3 ps on ``atb_rst_n``, 114.8 ps on
+``ahb_rst_n``, 260.2 ps from hclk to core_clk and 411.1 ps from core_clk to
+hclk (release 2.2: 175.4, 162.5, 307.3 and 508.3 ps).
 
 In shift and capture chain k runs from ``scan_in[k]`` to ``scan_out[k]`` on
 one tree, chains 0 to 4 on core_clk, chain 5 on enc_clk, chain 6 on
@@ -807,3 +813,44 @@ The new register is spliced into chain 7 between two flip-flops of its
 clock leaf, so the chain grows from 2,140 to 2,141 flip-flops and its
 parity changes. The chain file and the test patterns are made again on the
 release 2.2 netlist. Chains 0 to 6 keep their lengths and order.
+
+14 Release 3.0
+==============
+
+Release 3.0 is the 1.875 GHz grade of release 2.2 (Joigny-TE block
+specification, section 19). It has the function, pins, pin order and
+outline of release 2.2 and drops into its place in the cluster. It is a new
+layout, not a change in metal, so every view is replaced. Release 2.2 stays
+the 1.6 GHz grade. The items that matter for integration are listed below.
+
+==============================  ==========================================================
+Item                            Release 3.0 against release 2.2
+==============================  ==========================================================
+Clocks the cluster supplies     core_clk 1.875 GHz (0.5333 ns) at the south edge, hclk
+                                200 MHz as before. enc_clk 937.5 MHz and atb_clk
+                                468.75 MHz are made inside from core_clk.
+Debug block                     ATB and timestamp on atb_clk at 468.75 MHz, with the
+                                1.0 ns budgets in and out as before
+Outline, pins, pin order        unchanged, held by the frozen check of sign-off against
+                                the release 2.2 layout. The abstract LEF equals release
+                                2.2's byte for byte.
+Macro places, supply and grid   unchanged grid; macro places as in release 2.2
+Port budgets                    unchanged in ns; the core_clk ports keep 253 ps inside
+                                the block instead of 345 ps
+Timing model                    new Liberty views at SS and FF, each written in a
+                                session of its own
+Power                           84.7 mW on the sign-off workload at TT (77.97 mW in
+                                release 2.2), of it 32 mW assumed for the SRAMs
+Static drop                     0.60% of the supply (estimate, 2 mW for each SRAM)
+Scan                            chains of 1,803 (five), 337, 453 and 2,141 flip-flops, as
+                                in release 2.2; the chain order is new, so the chain file
+                                and the test patterns are made again
+Software                        as release 2.2: ``STATUS.BUS_ERROR``, ``ID`` 0x0000_0210
+==============================  ==========================================================
+
+A change in metal has less room at this grade. 90.7% of the endpoints keep
+70 ps of setup slack at SS, which a fix through a spare 20 um away needs,
+and ``u_byte_queue`` only 56.5%. Every hclk and atb_clk endpoint, where the
+register file's and the ATB master's fixes land, keeps more than 250 ps.
+A fix on a core_clk path of the encoder pipeline may need a repair of its
+own path besides the spares.

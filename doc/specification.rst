@@ -50,11 +50,17 @@ two-bit phase counter ``phase``. ``hclk`` is asynchronous to all of them.
 ==========  ==================================  =========  ==========
 Clock       Source                              func       shift
 ==========  ==================================  =========  ==========
-core_clk    port ``core_clk``                   0.625 ns   5.0 ns
-enc_clk     ``core_clk`` divided by 2           1.25 ns    core_clk
-atb_clk     ``core_clk`` divided by 4           2.5 ns     core_clk
+core_clk    port ``core_clk``                   0.5333 ns  5.0 ns
+enc_clk     ``core_clk`` divided by 2           1.0667 ns  core_clk
+atb_clk     ``core_clk`` divided by 4           2.1333 ns  core_clk
 hclk        port ``hclk``                       5.0 ns     5.0 ns
 ==========  ==================================  =========  ==========
+
+The func periods are those of release 3.0, the 1.875 GHz grade (section
+19). Release 2.2, the 1.6 GHz grade, runs the same RTL function at 0.625,
+1.25 and 2.5 ns. The constraints write the core_clk period as 533.3 ps
+(1/1.875 GHz rounded down) and the setup uncertainty as 16, 32 and 64 ps
+(3% of each period rounded up).
 
 ``phase`` advances by one on every ``core_clk`` rising edge. enc_clk rises
 on the edges that load phase 0 or 2, and atb_clk rises on the edges that load
@@ -68,7 +74,7 @@ Each divided clock is ``core_clk`` through a clock gate wrapper
 (``te_clock_gate``) in ``te_clkgen``. The gate's enable is a core_clk register
 that is 1 in the cycle before each edge on which its clock rises. A divided
 clock is therefore high for the first half of the core_clk cycle after its
-rising edge, about 312 ps, and low for the rest of its period. Its rising edge
+rising edge, about 267 ps, and low for the rest of its period. Its rising edge
 is the core_clk edge itself, delayed only by the gate, and no divided clock
 is the output of a flip-flop.
 
@@ -111,7 +117,7 @@ The block has the three modes below.
 ==========  ==============  ============  ==========================================
 Mode        ``scan_mode``   ``scan_en``   Clocking
 ==========  ==============  ============  ==========================================
-func        0               0             core_clk 1.6 GHz, dividers active
+func        0               0             core_clk 1.875 GHz, dividers active
 shift       1               1             family on core_clk at 200 MHz, hclk 200 MHz
 capture     1               0             as shift, one capture edge (test only)
 ==========  ==============  ============  ==========================================
@@ -238,7 +244,7 @@ Minimum length                                                     8
 =================================================================  ============
 
 The core end takes the reset after two synchronizer stages, one cycle for
-the unknown phase and one edge to clear, four core_clk cycles or 2.5 ns,
+the unknown phase and one edge to clear, four core_clk cycles or 2.1 ns,
 which is within one hclk cycle. An acknowledge toggle can be in flight when
 the reset starts, so the two-stage acknowledge synchronizer on hclk must
 then sample the cleared core end for two cycles plus one for the unknown
@@ -274,7 +280,7 @@ Every port of ``joigny_te`` is listed below.
 ==================  =====  =====  =========================================================
 Port                Dir    Width  Function
 ==================  =====  =====  =========================================================
-core_clk            in     1      Core clock, 1.6 GHz
+core_clk            in     1      Core clock, 1.875 GHz
 core_rst_n          in     1      Core-side reset, active low, synchronous to core_clk
 clk_align           in     1      Divider alignment pulse (section 2.2)
 clk_phase           out    2      Divider phase (section 2.1)
@@ -710,6 +716,10 @@ E1, E2     Transfer capture, rotation, masked SRAM write                  at mos
 Total                                                                     at most 19
 =========  =============================================================  ==========
 
+Release 3.0 keeps these stages at 0.5333 ns: no stage was added, because
+the clock tree stage's repair and the recovery after it closed every path
+inside its stage (section 19). The bench measures at most 17 cycles.
+
 The bound of 20 core_clk cycles holds with the phase counter running. A
 phase hold from ``clk_align`` outside reset stops the queue for up to three
 cycles and adds them to the bytes then in flight.
@@ -727,7 +737,8 @@ the request synchronizer. No multicycle path is used.
 
 Every crossing among core_clk, enc_clk and atb_clk leaves a register and
 enters a register with no logic between them. The setup check of such a path
-falls between the nearest pair of edges, one core_clk period, and the hold
+falls between the nearest pair of edges, one core_clk period (533.3 ps),
+and the hold
 check falls on the common edge, so every crossing closes like a core_clk
 stage and needs no exception. A value that one domain uses in logic is first
 captured by a register of that domain. The crossings are listed below.
@@ -781,7 +792,7 @@ acknowledge returns, and the core side samples them at least two core_clk
 edges after the toggle. The paths into the first synchronizer stages,
 into the shadows and into the core_clk register of the overflow clear flag
 are constrained by a data-path maximum delay of one
-core_clk period (625 ps) instead of a false path, and hold is not checked
+core_clk period (533.3 ps) instead of a false path, and hold is not checked
 between the unrelated edges. This bound keeps the qualified data settled one
 cycle before the copy and keeps each synchronizer input short. A reset port
 that feeds a ``te_sync`` on core_clk has its port budget added to the bound,
@@ -1059,29 +1070,33 @@ closed as section 11.3 states.
 15.1 core_clk stage
 -------------------
 
-A core_clk stage has 625 ps at SS with 5% on-chip variation. The budget of
-one stage is derived below.
+A core_clk stage has 533 ps at SS with 5% on-chip variation. The budget of
+one stage is derived below, with the 625 ps of release 2.2 beside it.
 
-============================================================  ==========
-Item                                                          ps
-============================================================  ==========
-Period                                                        625
-Scan flip-flop clock to output (``SDFHx1``)                   -85
-Setup of the capturing flip-flop                              -25
-Setup uncertainty, 3% of the period                           -19
-Skew between launch and capture                               -60
-5% derate on the data path (about 475 ps)                     -24
-5% derate on both clock paths below their common point        -23
+============================================================  ==========  ==========
+Item                                                          3.0 (ps)    2.2 (ps)
+============================================================  ==========  ==========
+Period                                                        533         625
+Scan flip-flop clock to output (``SDFHx1``)                   -85         -85
+Setup of the capturing flip-flop                              -25         -25
+Setup uncertainty, 3% of the period                           -16         -19
+Skew between launch and capture                               -60         -60
+5% derate on the data path                                    -20         -24
+5% derate on both clock paths below their common point        -23         -23
 (about 230 ps each)
-Logic and wire                                                390
-============================================================  ==========
+Logic and wire                                                304         390
+============================================================  ==========  ==========
 
 At 35 to 42 ps an LVT gate with its wire, the RTL is written for at most ten
-LVT gate levels a stage. SLVT cells are used for at most 25% of the
-instances. Each lane address fans out to 2 x ``ADDR_COMPARATORS`` compare
-inputs, so C5 carries it to four copies, each beside its comparator group
-and driving eight inputs. The block-wide wire of about 190 um then lies in a
-stage with no other logic.
+LVT gate levels a stage, which fits 390 ps. At 304 ps that is eight LVT
+levels, so the deeper stages of release 2.2 close at 1.875 GHz with SLVT
+cells and larger sizes on their critical cells. The skew of the built trees
+is 9 to 16 ps, not the 60 ps of the budget, which gives most of the rest.
+SLVT cells are used for at most 25% of the instances, and the plan keeps
+them to about 15%. Each lane address fans out to 2 x ``ADDR_COMPARATORS``
+compare inputs, so C5 carries it to four copies, each beside its comparator
+group and driving eight inputs. The block-wide wire of about 190 um then
+lies in a stage with no other logic.
 
 15.2 Port budgets
 -----------------
@@ -1092,17 +1107,17 @@ the mean clock arrival at the port registers.
 ==========================  ==========  ========  ========  ========
 Interface                   Clock       Period    Outside   Inside
 ==========================  ==========  ========  ========  ========
-Retire bundle, clock        core_clk    625 ps    280 ps    345 ps
+Retire bundle, clock        core_clk    533 ps    280 ps    253 ps
 control
-Divider phase               core_clk    625 ps    280 ps    345 ps
-ATB master, timestamp       atb_clk     2.5 ns    1.0 ns    1.5 ns
+Divider phase               core_clk    533 ps    280 ps    253 ps
+ATB master, timestamp       atb_clk     2.133 ns  1.0 ns    1.133 ns
 AHB-Lite slave              hclk        5.0 ns    2.5 ns    2.5 ns
 Test                        shift       5.0 ns    2.0 ns    3.0 ns
 ==========================  ==========  ========  ========  ========
 
 The retire inputs enter the C1 registers with no logic, which leaves about
-280 ps of wire after setup and uncertainty, so the input band lies under the
-pins. ``clk_phase`` leaves its own registers and has about 240 ps of wire
+210 ps of wire after setup and uncertainty, so the input band lies under the
+pins. ``clk_phase`` leaves its own registers and has about 150 ps of wire
 after clock to output and uncertainty, so those registers sit beside the
 pins at the notch.
 
@@ -1780,3 +1795,98 @@ counts the new chain length, and the spare check lists the spares used. A
 DRC draw checks a random set of windows and cannot be aimed, so draws run
 until every window whose GDS changed is reached, and a changed window that
 no draw reached within the budget is listed with the hit rate of its row.
+
+19 Release 3.0: the 1.875 GHz speed grade
+=========================================
+
+Release 3.0 runs the function of release 2.2 at core_clk 1.875 GHz
+(0.5333 ns), enc_clk 937.5 MHz and atb_clk 468.75 MHz, for the SoC's bin
+with LPDDR5X-7500 memory, whose CK is 937.5 MHz. hclk and scan shift stay
+at 5.0 ns. The pins, their order and the outline are those of release 2.2,
+so the block replaces release 2.2 in the cluster unchanged. Release 2.2
+remains the 1.6 GHz grade and is rebuilt from its commit.
+
+19.1 Function and sources
+-------------------------
+
+The RTL is that of release 2.2: ``STATUS.BUS_ERROR`` and ``ID.REVISION`` =
+2 (section 18.1) are now written in ``rtl/`` and no longer made in metal.
+No RTL was changed for timing, so the function at the ports, the pipeline
+of section 10 and the latency are those of release 2.2. The bench measures
+17 core_clk cycles from retire to FIFO write, against the bound of 20.
+
+19.2 Closure
+------------
+
+The first trial ran the release 2.2 RTL with the release 2.2 flow settings
+at the new clocks. At placement, with ideal clocks, 568 endpoints missed by
+up to 47.2 ps: the byte queue's transfer steering (``read_row`` and
+``read_col`` to ``transfer_data``, 15 levels), the comparators, the sync
+scheduler's gap count, ``clk_align`` into the divider enables, and the byte
+rotation into the SRAM ``wdata_in`` pins on enc_clk (19 levels). No clock
+gate enable failed. The clock stage's repair, which sizes every cell with
+SLVT among the choices, closed every endpoint (+9.7 ps), and the routed
+block kept +12.3 ps. No stage was added and no RTL changed.
+
+That trial broke two limits instead: the SLVT share was 26.45% and the
+utilization over the L 62.1%. The repair sizes the whole block, and the
+repair on the routes did so again for 22 failing endpoints. The flow of
+release 3.0 therefore:
+
+1. repairs setup on the global and detailed routes only on the cells of
+   the failing paths,
+2. after the clock stage's repair, takes cells back by their slack in
+   rounds from the most room down: a smaller size or LVT where a cell's
+   outputs keep 70 ps, then LVT for SLVT cells with 35 to 70 ps where they
+   keep 25 ps. A cell whose outputs fall under the margin goes back, and a
+   round that lowers the worst slack by more than 1 ps is undone.
+
+The trees of release 2.2 are kept. Their insertion is about 253 ps on
+every clock of the family and their skew 9 to 16 ps, well inside 380, 450
+and 60 ps, and the closure needed no skew used on purpose.
+
+19.3 Area and power
+-------------------
+
+Utilization counts the cells and the SRAMs over the L-shaped core of
+26,808 um2, so the frozen outline leaves 120 um2 of room from release
+2.2's 61.55% to 62%. The recovery after the clock stage took 90 um2 of
+sizes back, and the restricted repair on the routes avoided the 26 um2 of
+sizing and the 3,100 SLVT cells that the whole-block repair added there.
+Dynamic power grows with the clock, and the 32 mW of the sixteen SRAMs (2 mW
+each) does not, so the power goal is (77.968 - 32) x 1.875 / 1.6 x 1.05 +
+32 = 88.6 mW. With trace off, logic power stays within 40% of release
+1.1's at the new clock: 32 + 0.40 x 41.80 x 1.875 / 1.6 = 51.6 mW.
+
+19.4 Targets
+------------
+
+Every target of the requirements holds at the 1.875 GHz clocks, in every
+mode and at both corners. The targets of release 3.0 are given below
+against the figures of release 2.2 (sign-off run s14). The results are in
+the README and in the run record of release 3.0.
+
+===========================================  ===================  ============================================
+Figure                                       Release 2.2          Target of release 3.0
+===========================================  ===================  ============================================
+core_clk, enc_clk, atb_clk in func           0.625, 1.25, 2.5 ns  0.5333, 1.0667, 2.1333 ns
+Worst setup slack at SS, every mode          +30.0 ps             at least 0
+Hold slack at SS and FF, every mode          +10.0 ps             at least 0
+Endpoints with 70 ps of setup room           94.4%                reported by unit and clock, SRAM inputs and
+                                                                  gate enables included; every hclk and
+                                                                  atb_clk endpoint keeps 70 ps
+Pins, pin order, outline                                          those of release 2.2 (frozen check)
+Utilization over the L, spares included      61.55%               at most 62.0%
+SLVT share of instances                      5.6%                 at most 25%, planned 15%
+Power on the sign-off workload, TT           77.968 mW            at most 88.6 mW
+Power with trace off, TT                     46.483 mW            at most 51.6 mW
+Retire to FIFO write                         17 cycles            at most 20 cycles
+Registers within 20 um of a spare cluster    every one            every one
+Insertion, skew, crossing skew               298.9, 23.1, 16.6    at most 380 and 450 ps, 60 ps, 60 ps
+                                             ps
+===========================================  ===================  ============================================
+
+The spare clusters are placed again on the new placement by the rule of
+section 17.3. A change in metal at this grade has less room than at 1.6
+GHz: the endpoints with less than 70 ps of setup room, most of them in
+``u_byte_queue``, cannot take a fix through a spare without a repair.

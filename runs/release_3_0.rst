@@ -151,3 +151,89 @@ timing: the clock tree, SLVT and sizing close every path. Retire to FIFO
 write stays at 17 cycles. The clock tree of release 2.2 already has
 insertion of about 253 ps and skew of 9 to 16 ps, so it is kept; the
 trees' derate on the paths below their split is paid within the +10 ps.
+
+3 Trials after the table
+========================
+
+Each trial ran ``make final THREADS=8`` in a scratch build folder from the
+placement of t30a, which every trial rebuilt byte for byte. The figures are
+the flow's own (setup at SS, hold at FF, func mode), utilization over the L
+before fill with taps, SLVT share of the final netlist
+(``scripts/check_vt.py``).
+
+=====  ============================================  ========  =========  ===========  ========
+Trial  Change against the trial before               WNS (ps)  Hold (ps)  Utilization  SLVT
+=====  ============================================  ========  =========  ===========  ========
+t30a   release 2.2 settings at the new clocks        +12.3     +10.3      62.1%        26.45%
+t30b   power recovery by the router's repair         +5.6      +9.5       n/a          n/a
+       keeping 70 ps, ECO aims at 10 ps (stopped
+       after routing)
+t30c   repair on routes changes only the failing     +10.5     +10.8      61.9%        22.18%
+       paths' cells; SLVT cells with more than
+       300 ps go back to LVT
+t30d   the same restricted repair at the clock       -106.6    n/a        60.9%        n/a
+       stage (stopped after the clock stage)         (tree)
+t30e   t30c, with recovery by slack after the        +9.9      +10.2      61.6%        15.31%
+       clock stage's repair: sizes and LVT above
+       100 ps keeping 70 ps, LVT from 35 to 70 ps
+       keeping 25 ps
+=====  ============================================  ========  =========  ===========  ========
+
+3.1 Where the area and the SLVT cells came from
+-----------------------------------------------
+
+The cell area and SLVT share of t30a by stage are listed below (cells
+without taps and fill).
+
+==============  ==========  ==========  ======================================
+Database        Cells       SLVT        Growth
+==============  ==========  ==========  ======================================
+Spares          11,397.1    14.48%      placement repair, spares
+Clock tree      11,861.8    23.26%      +182 tree, +126 hold, +157 sizing
+Routed          11,991.0    26.54%      +103 hold, +26 sizing of 12,294 cells
+After the ECO   12,003.1    26.45%      +12 hold
+==============  ==========  ==========  ======================================
+
+The repair of the clock stage and of the routed stage sizes every cell of
+the block together ("Resized 12294 instances: 2856 up, 1551 down, 7887 VT"
+in the route log of t30a, for 22 failing endpoints). Power recovery by the
+router's own repair, asked to keep 70 ps (t30b), changed nothing: with the
+worst slack under the margin it counts every path under 70 ps as failing
+and took its pass back ("The repair is taken back (WNS 9.726, TNS -65474.5,
+area +0.0%)"). Without a margin it would give the 70 ps of the hclk and
+atb_clk paths away, which the plan keeps for fixes in metal.
+
+The repair restricted to the failing paths' cells on the routes (t30c)
+removed the growth at routing. At the clock stage (t30d) the same
+restriction left -106.6 ps, so that stage keeps the repair of every cell.
+
+3.2 Recovery by slack
+---------------------
+
+``recover_cells`` (``flow/common.tcl``) takes the cells of the clock stage's
+repair back by their slack, in rounds from the most room down: a smaller
+size of the same family, then the LVT twin. After each round a cell whose
+outputs keep less than the round's margin goes back, and a round that
+lowers the worst slack by more than 1 ps is undone. Clock cells, spares and
+cells under dont_touch stay. In t30e:
+
+==================  ========  =======  ========  ========================
+Round               Changed   Back     Margin    Worst slack after (ps)
+==================  ========  =======  ========  ========================
+size above 300 ps   690       0        70 ps     9.7
+size above 200 ps   1,206     0        70 ps     9.7
+size above 150 ps   1,468     111      70 ps     9.6
+size above 100 ps   734       304      70 ps     9.6
+LVT above 300 ps    200       0        70 ps     9.6
+LVT above 200 ps    39        0        70 ps     9.6
+LVT above 150 ps    131       0        70 ps     9.6
+LVT above 100 ps    430       204      70 ps     9.3
+LVT above 70 ps     1,555     403      25 ps     9.3
+LVT above 50 ps     3,337     1,356    25 ps     9.2
+LVT above 35 ps     973       6,026    25 ps     9.1
+==================  ========  =======  ========  ========================
+
+Sizes took 90 um2 off the clock stage (12,002 to 11,912 um2 with taps), and
+the SLVT share of the final netlist fell from 22.18% to 15.31%. The share of
+endpoints with 70 ps of room fell from 92.2% (t30a) to 90.7%, and every
+hclk and atb_clk endpoint keeps more than 250 ps.

@@ -68,6 +68,11 @@ s-e3     1bc7fd3  sign-off   +30.0     0         +10.0      0         0 deck    
 e4       a320b64  ECO        +25.7     0         +10.2      0         0 router      11,867       Release 2.2
 s14a     a320b64  ECO        +25.7     0         +10.2      0         n/a           11,867       Release 2.2
 s14      7b9d81e  sign-off   +30.0     0         +10.0      0         0 deck        11,867       Release 2.2
+t30a     bb4a6e6  final      +12.3     0         +10.3      0         0 router      12,003       Release 3.0
+t30b     trial    route      +5.6      0         +9.5       0         0 router      n/a          Release 3.0
+t30c     trial    final      +10.5     0         +10.8      0         0 router      11,962       Release 3.0
+t30d     trial    tree       -106.6    n/a       +10.0      n/a       n/a           n/a          Release 3.0
+t30e     b173f2d  final      +9.9      0         +10.2      0         0 router      11,886       Release 3.0
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -123,6 +128,13 @@ first fresh-clone run, which stopped before the sign-off checks on a
 missing netlist, and s14 ``make signoff`` on a fresh clone of 7b9d81e,
 which rebuilt release 2.1 and e4 byte for byte (``runs/release_2_2.md5``)
 and gave ``SIGNOFF PASS`` with 30 checks.
+
+The release 3.0 rows are the trials at the 1.875 GHz clocks in scratch
+build folders, listed with their changes in the run record of release 3.0.
+t30a ran the release 2.2 RTL with the release 2.2 flow settings; t30b and
+t30d were stopped after routing and after the clock stage. t30c and t30e
+flow from uncommitted scripts that their commits then took in (t30e is
+b173f2d).
 
 2 Bench and gate-level runs
 ===========================

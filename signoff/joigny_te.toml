@@ -18,12 +18,12 @@ gds   = "$build/6_final.gds"
 # Release 3.0 against release 2.2
 # ----------------------------------------------------------------------------
 # Release 3.0 is the 1.875 GHz grade of release 2.2 and takes its place in
-# the cluster, so its pins, pin order and outline are those of the release
-# 2.2 layout. The start is that layout cut to its outline, rows, macros and
-# pins by scripts/cut_def.py.
+# the cluster, so its pins, pin order, outline and macro places are those of
+# the release 2.2 layout. The start is that layout cut to its outline, rows,
+# macros and pins by scripts/cut_def.py.
 [frozen]
 start  = "signoff/release_2_2_cut.def"
-keep   = ["pins", "pin_order", "outline"]
+keep   = ["pins", "pin_order", "outline", "placement"]
 reason = "release 3.0 is a drop-in speed grade of release 2.2 in the cluster"
 
 # Logic energy per core_clk cycle at most 5% above release 2.2's 77.968 mW
