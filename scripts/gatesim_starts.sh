@@ -20,7 +20,7 @@ mkdir -p "$out/runs"
 run_one() {
     local seed=$1 log="$out/runs/$seed.log" status verdict
     timeout 300 prlimit --fsize=50000000 --core=0 --stack=1000000000 "$bench" \
-        +verilator+seed+$seed +test=$test +period_ns=0.625 +verilator+rand+reset+2 \
+        +verilator+seed+$seed +test=$test +period_ns=0.5333 +verilator+rand+reset+2 \
         +verilator+seed+$seed > "$log" 2>&1
     status=$?
     if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|^ERROR\|%Error" "$log"; then

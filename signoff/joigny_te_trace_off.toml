@@ -1,5 +1,5 @@
 # ============================================================================
-# joigny_te_trace_off.toml : power with trace off, releases 1.1 and 2.0
+# joigny_te_trace_off.toml : power with trace off
 # ============================================================================
 
 # Only the power check and this file's goal are run on this configuration, so
@@ -9,10 +9,7 @@ kit     = "asap7"
 name    = "joigny_te-trace-off"
 design  = "$src/design.json"
 
-# Release 2.0 by default. Release 1.1 is judged from its rebuild with
-# -D layout=build/release_1_1/build/joigny_te_eco
-# -D src=build/release_1_1/build/joigny_te_eco/src
-# -D build=build/release_1_1/build/joigny_te
+# The release 3.0 layout by default; another layout with -D layout=FOLDER
 [vars]
 build  = "build/joigny_te"
 layout = "build/joigny_te"
@@ -23,27 +20,30 @@ synth = "$layout/synth/joigny_te.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
-# Logic power with trace off at most 40% of release 1.1's in the same window:
-# release 1.1 gave 73.799 mW, 41.799 mW without the 32 mW of the SRAMs, so
-# the bound is 32 + 0.4 x 41.799 mW
+# Logic power with trace off at most 40% of release 1.1's in the same window,
+# scaled to the 1.875 GHz clock: release 1.1 gave 73.799 mW at 1.6 GHz,
+# 41.799 mW without the 32 mW of the SRAMs, so the bound is
+# 32 + 0.4 x 41.799 x 1.875 / 1.6 mW
 [[goal]]
 figure = "power_mw"
-max    = 48.72
+max    = 51.6
 
 # ----------------------------------------------------------------------------
 # Power window
 # ----------------------------------------------------------------------------
-# The filter run as sign-off runs it on the final netlist. CTRL is written 0
-# at 6160.2 ns and 1 at 6355.7 ns, the core retires bundles from 6193.4 ns to
-# 6317.8 ns, and the FIFO sends its last word before that at 6123.1 ns and
-# writes the next at 6397.8 ns, so the window has no SRAM access and no ATB
-# beat. The same run on RTL in the simulator reaches this step three hclk
-# cycles later, so the window is read off the netlist run.
+# The filter run at 0.5333 ns as sign-off runs it on the final netlist. CTRL
+# is written 0 at 5668.7 ns and 1 at 5844.2 ns, the core retires bundles from
+# 5700.7 ns to 5806.2 ns, and the FIFO sends its last word before that at
+# 5641.5 ns and writes the next at 5882.5 ns, so the window has no SRAM access
+# and no ATB beat. Sign-off's own build of the bench gives these times on the
+# RTL and on the netlist alike; the simulator of the project's checks reaches
+# this step three hclk cycles later, so the window is read off sign-off's
+# build.
 [power]
 macro_mw.fakeregfile_128x64 = 2.0   # the limits' 2 mW a SRAM
 workload = "+test=filter"
-from_ns  = 6193
-to_ns    = 6318
+from_ns  = 5700
+to_ns    = 5807
 
 # ----------------------------------------------------------------------------
 # Modes

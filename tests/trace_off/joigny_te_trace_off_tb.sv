@@ -112,15 +112,24 @@ module joigny_te_trace_off_tb;
 
   int           seed = 1;
   bit           verbose;
-  realtime      period      = 625ps;
+  real          period_ns   = 0.5333;
+  int           core_high_ps;
+  int           core_low_ps;
+  realtime      period;
   realtime      hclk_period = 5015ps;
   te_random     rng;
   te_program    core_program;
   te_scoreboard sb;
 
   initial begin
+    int period_ps;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
     verbose      = $test$plusargs("verbose");
+    period_ps    = $rtoi(period_ns * 1000.0 + 0.5);
+    core_high_ps = period_ps / 2;
+    core_low_ps  = period_ps - core_high_ps;
+    period       = period_ps * 1ps;
     rng          = new(longint'(seed) * 1000 + 9);
     core_program = new(rng);
     sb           = new(period);
@@ -135,9 +144,9 @@ module joigny_te_trace_off_tb;
   initial begin
     #1ps;
     forever begin
-      #313ps;
+      #(core_low_ps * 1ps);
       core_clk = 1'b1;
-      #312ps;
+      #(core_high_ps * 1ps);
       core_clk = 1'b0;
     end
   end
