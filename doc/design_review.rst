@@ -489,7 +489,9 @@ B-1    The overflow run's clear sweep bursts lead + 1  medium    None in the des
        bytes, not 21, and the 80-byte queue fills                                                                                          run while the run fails.
        exactly without a loss, at 5 of 61 offsets.
 B-2    Random seed 9 reads ``STATUS.OVERFLOWED`` 1     medium    None in the design: trace was lost after the      sign-off bench and      open, listed in ``tb/pending``. The
-       at 4.229 us. The scoreboard counts the loss               core reset (specification, section 9.2). A        gatesim                 packer dropped at 3.364 us with 0 free
-       of 3.364 us as lost to the core reset of                  correction of the locked bench is needed.                                 bytes and ``atb_ready`` low.
-       4.471 us, also for reads before that reset.
+       at 4.229 us after a loss at 3.364 us with the             core reset (specification, section 9.2). A        gatesim                 packer dropped at 3.364 us with 0 free
+       ATB stalled. The ATB reset at 5.013 us empties            correction of the locked bench is needed.                                 bytes and ``atb_ready`` low; the
+       the FIFO before that loss's OVERFLOW is sent,                                                                                       scoreboard's one loss runs from 2.608
+       and the scoreboard counts every bundle lost                                                                                         to 5.034 us.
+       before it as lost to that reset.
 =====  ==============================================  ========  ================================================  ======================  ======================================

@@ -237,3 +237,51 @@ Sizes took 90 um2 off the clock stage (12,002 to 11,912 um2 with taps), and
 the SLVT share of the final netlist fell from 22.18% to 15.31%. The share of
 endpoints with 70 ps of room fell from 92.2% (t30a) to 90.7%, and every
 hclk and atb_clk endpoint keeps more than 250 ps.
+
+4 Sign-off of t30e and the bench at the new period
+==================================================
+
+The whole sign-off run of the t30e layout (``signoff run
+signoff/joigny_te.toml -D build=build/t30e -j 8``, 29 min) passed 24
+checks: timing at every corner and mode (setup +11.2 ps, hold +10.5 ps),
+sdc, clocks, electrical, frozen, equiv, rtl, crossings, power (84.727 mW),
+ir (0.60%), drc, lvs and routing. It failed six:
+
+* ``design``: the list of bench runs had thirteen entries, one over the
+  limit of twelve, since ``+test=bus_error`` had been added. The errors run
+  already ends with the bus error cases, so the entry was taken out.
+* ``record``: the figures of release 2.2 were still in
+  ``runs/signoff.csv``. The release run writes them again with
+  ``--record``.
+* ``bench``, ``gatesim``, ``coverage`` and ``mutants``: two runs of the
+  locked bench fail at 0.5333 ns, on the RTL, the synthesized and the final
+  netlist alike, at the same simulation times. Coverage and mutants need
+  every run to pass and stop on the first.
+
+The overflow run fails five steps of its clear sweep with "no OVERFLOW from
+a burst against the clear" and then "no step of the clear sweep lost one
+bundle alone". A monitor of the byte queue in the simulator showed the
+cause: in a passing step the burst of lead + 1 bundles (21 bytes each) takes
+the queue to 76 bytes and the next bundle overflows it; in the failing step
+at 9.79 us one bundle of the random burst takes 20 bytes, the queue reaches
+exactly its 80 bytes, and nothing is lost. Every other check of the run,
+the comparison of the stream with the model included, passes.
+
+The random run with seed 9 reads ``STATUS.OVERFLOWED`` as 1 at 4.229 and
+4.239 us, where the scoreboard expects 0. The ATB is stalled
+(``atb_ready`` low) from before the core reset of 3.335 to 3.354 us until
+4.676 us. After the reset the restart fits, the FIFO then fills, the packer
+drops at 3.364 us with 0 free bytes, ``fifo_drop`` rises and the packetizer
+sets the bit: trace retired after the reset was lost, which the
+specification (section 9.2) reports as 1. The ATB reset at 5.013 us empties
+the FIFO before that loss's OVERFLOW restart can be sent, so the delivered
+stream jumps from a bundle retired at 2.608 us to one at 5.034 us. A copy of
+the scoreboard with prints in its loss bookkeeping showed one loss over
+3,969 expected items, whose start it takes from the last marker, the ATB
+reset. Every bundle lost before that reset is thus counted as lost to it,
+and no set of the bit precedes the reads.
+
+Both misses are faults of the locked bench's expectations at this period,
+not of the design, and are listed in ``tb/pending``. They need a correction
+of the locked bench; until then release 3.0 cannot reach ``SIGNOFF PASS``,
+and its coverage and mutants are not measured.

@@ -131,9 +131,10 @@ Each release is rebuilt from its commit by `make release_1_0` to
   the model in both (design review, section 9, B-1 and B-2; `tb/pending`).
   In the overflow run's clear sweep a burst of lead + 1 bundles fills the
   80-byte queue exactly when one random bundle takes 20 bytes instead of 21,
-  so 5 of 61 steps lose nothing. In random seed 9 the scoreboard counts
-  trace lost after a core reset, with the ATB stalled, as lost to the next
-  core reset also for reads before that reset. Both need a correction of
+  so 5 of 61 steps lose nothing. In random seed 9 trace is lost after a
+  core reset with the ATB stalled, and an ATB reset then empties the FIFO
+  before the OVERFLOW restart is sent, so the scoreboard counts the loss as
+  lost to that ATB reset and expects `OVERFLOWED` 0 at reads before it. Both need a correction of
   the locked bench. Coverage and mutants cannot run until the overflow run
   passes, so neither was measured on release 3.0.
 - The SLVT share is 15.31%, just over the planned 15% (limit 25%).
