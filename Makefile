@@ -71,7 +71,7 @@ signoff:
 	$(MAKE) gate_activity trace_off_test random_start THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------------
-# Earlier releases
+# Releases
 # ----------------------------------------------------------------------------
 # Each release is rebuilt from its commit in a folder of its own and its
 # layout compared with the recorded checksums. The layouts were recorded at
@@ -81,14 +81,16 @@ RELEASE_1_1_COMMIT = e9b5dc47e90c6acd0b2b43033c3dba0156c9bb66
 RELEASE_2_0_COMMIT = b33e4c2ea0ffe1afeb544b189c0a74b792860612
 RELEASE_2_1_COMMIT = 505337222f5576751bc7d98658714ec42b1116f2
 RELEASE_2_2_COMMIT = 7b9d81e4aced5438170ad115aa6e4c1c7e2169b4
+RELEASE_3_0_COMMIT = 399374650752f1930504e8bd73b63b638391fe76
 RELEASE_1_0_GOALS  = final
 RELEASE_1_1_GOALS  = final eco_layout
 RELEASE_2_0_GOALS  = final
 RELEASE_2_1_GOALS  = final
 RELEASE_2_2_GOALS  = final eco_layout
+RELEASE_3_0_GOALS  = final
 
-.PHONY: release_1_0 release_1_1 release_2_0 release_2_1 release_2_2
-release_1_0 release_1_1 release_2_0 release_2_1 release_2_2: release_%:
+.PHONY: release_1_0 release_1_1 release_2_0 release_2_1 release_2_2 release_3_0
+release_1_0 release_1_1 release_2_0 release_2_1 release_2_2 release_3_0: release_%:
 	rm -rf build/release_$*
 	mkdir -p build/release_$*
 	git archive $(RELEASE_$*_COMMIT) | tar -x -C build/release_$*

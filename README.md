@@ -177,7 +177,7 @@ with a line `N passed, M failed`. `make signoff` runs outside CI.
 | `make random_start` | the bench from random two-state starts of the RTL |
 | `make handoff RUN=NAME`, `make handoff_reports` | hand-off views with manifest and checks, and the reports |
 | `make signoff` | the layout from a clean build folder, the whole sign-off, the trace-off figure, proofs, own checks, reports and gate tests |
-| `make release_1_0` to `make release_2_2` | a release from its commit, checked byte for byte |
+| `make release_1_0` to `make release_3_0` | a release from its commit, checked byte for byte |
 
 Required tools: the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, Verilator, OpenROAD and KLayout for
