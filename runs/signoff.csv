@@ -2,19 +2,19 @@ name,figure,value
 joigny_te,bench_atb_bytes_per_cycle,16
 joigny_te,bench_retire_to_fifo_max_cycles,17
 joigny_te,bench_retired_per_core_cycle,8
-joigny_te,cell_area_um2,11867.3
+joigny_te,cell_area_um2,11886.4
 joigny_te,core_area_um2,32895.5
 joigny_te,die_area_um2,33732.4
 joigny_te,excepted_endpoints,12802
 joigny_te,exceptions,14
-joigny_te,hold_slack_ns,0.009962
-joigny_te,max_delays_ns,23.875
-joigny_te,period_ns,0.625
-joigny_te,power_mw,77.9665
-joigny_te,setup_slack_ns,0.029964
-joigny_te,synth_cells,69198
-joigny_te,timed_endpoints,79433
-joigny_te,wire_length_um,879708
+joigny_te,hold_slack_ns,0.010485
+joigny_te,max_delays_ns,23.5999
+joigny_te,period_ns,0.5333
+joigny_te,power_mw,84.7271
+joigny_te,setup_slack_ns,0.011155
+joigny_te,synth_cells,69497
+joigny_te,timed_endpoints,79439
+joigny_te,wire_length_um,860613
 joigny_te-eco,bench_atb_bytes_per_cycle,16
 joigny_te-eco,bench_retire_to_fifo_max_cycles,17
 joigny_te-eco,bench_retired_per_core_cycle,8
