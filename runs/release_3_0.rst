@@ -285,3 +285,77 @@ Both misses are faults of the locked bench's expectations at this period,
 not of the design, and are listed in ``tb/pending``. They need a correction
 of the locked bench; until then release 3.0 cannot reach ``SIGNOFF PASS``,
 and its coverage and mutants are not measured.
+
+5 Release run s15
+=================
+
+s15 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of
+3993746 in /work, with an empty HOME and the build folder a link under
+/var/cache (49.5 min to the stop below). It rebuilt the layout of t30e byte
+for byte (GDS 7627e428c16f, DEF fd1a91582a11, ``runs/release_3_0.md5``) and
+gave::
+
+    SIGNOFF OPEN joigny_te (not signed off): 25 passed; open: bench, coverage,
+    mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+with the figures of t30e (setup +11.2 ps, hold +10.5 ps, 84.727 mW), which
+``--record`` wrote to ``runs/signoff.csv``. The trace-off step then read the
+configuration of that commit, whose window (6193 to 6318 ns) belongs to the
+1.6 GHz run and at 0.5333 ns holds traffic: 83.7 mW against the goal, and
+``make signoff`` stopped. The window was found again at the new period
+(5700 to 5807 ns, commit 35c5aa6) from sign-off's own build of the bench,
+and the rest of the release steps ran in the same clone after a pull to
+e7705bc, whose layout inputs equal 3993746's (md5 check passed first):
+trace-off power 47.405 mW against 51.6 mW, both own proofs (synthesized
+netlist 11 s, final netlist 12 s), the seven own checks, the gate enable
+slack (+47.7 ps setup at SS, +65.3 ps hold at FF), the slack report by unit
+(90.7% with 70 ps), gate activity, the trace-off bench and 96 of 96 random
+starts.
+
+The draws of the release 3.0 GDS ran within a budget of eight draws set
+before the first: the default draw of s15 and seeds 1 to 7. They reached
+218 of the 338 windows and found no marker outside the rules that stock
+blocks also break. The 120 windows that no draw reached are 50 in the notch,
+10 on its edge, 50 on the register file macros and 10 of cells only, listed
+with the hit rate of their row in ``runs/drc_windows_t30e.tsv``.
+
+After release 3.0, ``make release_2_2`` rebuilt release 2.2 from 7b9d81e in
+6 min 49 s and found its GDS and DEF byte for byte (``runs/release_2_2.md5``).
+Its abstract LEF, that of the change in metal, equals the release 3.0 LEF of
+s15 byte for byte. A trial of ``.ci/run`` on a fresh clone of e7705bc with an
+empty HOME gave "9 passed, 0 failed" in 14.7 minutes.
+
+The figures before and after are listed below.
+
+=======================================  ============  ============  ============
+Figure                                   Release 2.2   t30a          Release 3.0
+=======================================  ============  ============  ============
+core_clk period                          0.625 ns      0.5333 ns     0.5333 ns
+Worst setup at SS (sign-off)             +30.0 ps      +12.3 (flow)  +11.2 ps
+Hold at FF (sign-off)                    +10.0 ps      +10.3 (flow)  +10.5 ps
+Utilization over the L                   61.55%        62.1%         61.6%
+SLVT share                               5.6%          26.45%        15.31%
+Endpoints with 70 ps                     94.4% (2.1)   92.2%         90.7%
+Power, sign-off workload                 77.968 mW     n/a           84.727 mW
+Power with trace off                     46.483 mW     n/a           47.405 mW
+Insertion, core_clk latest               298.9 ps      260.8 ps      260.6 ps
+Skew, core_clk                           23.1 ps       15.6 ps       16.1 ps
+Retire to FIFO write                     17 cycles     n/a           17 cycles
+=======================================  ============  ============  ============
+
+6 What failed or was not checked
+================================
+
+* The clock stage with the repair restricted to failing paths (t30d) left
+  -106.6 ps and was stopped.
+* The router's own power recovery (t30b) could not keep 70 ps and changed
+  nothing.
+* The sign-off run of t30e failed ``design`` on a thirteenth bench run,
+  taken out again.
+* s15's trace-off step used the 1.6 GHz window and stopped ``make signoff``
+  (above).
+* Coverage and mutants were not measured on release 3.0: both need every
+  bench run to pass.
+* No correction of the locked bench was written; the two misses are
+  described in ``tb/pending`` and in the design review, section 9.
+* The clock trees were not changed, so no skew used on purpose was tried.

@@ -73,6 +73,7 @@ t30b     trial    route      +5.6      0         +9.5       0         0 router  
 t30c     trial    final      +10.5     0         +10.8      0         0 router      11,962       Release 3.0
 t30d     trial    tree       -106.6    n/a       +10.0      n/a       n/a           n/a          Release 3.0
 t30e     b173f2d  final      +9.9      0         +10.2      0         0 router      11,886       Release 3.0
+s15      3993746  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 3.0
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -134,7 +135,9 @@ build folders, listed with their changes in the run record of release 3.0.
 t30a ran the release 2.2 RTL with the release 2.2 flow settings; t30b and
 t30d were stopped after routing and after the clock stage. t30c and t30e
 flow from uncommitted scripts that their commits then took in (t30e is
-b173f2d).
+b173f2d). s15 is ``make signoff`` on a fresh clone of 3993746, which rebuilt
+t30e byte for byte and gave ``SIGNOFF OPEN`` with 25 checks and the bench
+misses of ``tb/pending``.
 
 2 Bench and gate-level runs
 ===========================

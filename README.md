@@ -22,46 +22,50 @@ tools of each step are named in `tools/README.rst`.
 
 ## Targets and measured results
 
-The current release is 3.0. Its targets are listed below against the figures
-of sign-off run t30e, the whole sign-off of the release 3.0 layout (commit
-`b173f2d`). The verdict is `SIGNOFF FAIL`, so release 3.0 is **not signed
-off**: every check of timing, power, layout and equivalence passes, and the
-locked bench misses two runs at the new period (overflow and random seed 9,
-section "Open items"), which also stops coverage and mutants. Those items
-stand in `tb/pending`; `design` and `record` failed on t30e for reasons
-fixed since (thirteen bench runs, figures of release 2.2 in the record).
+The current release is 3.0, commit `3993746`. Its targets are listed below
+against the figures of run s15, which is `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a fresh clone of that commit with an empty HOME.
+Its layout is byte for byte that of trial t30e (`runs/release_3_0.md5`).
+The verdict of s15 is `SIGNOFF OPEN` with 25 checks passed, so release 3.0
+is **not signed off**: every check of timing, power, layout and equivalence
+passes, and the locked bench misses two runs at the new period (overflow and
+random seed 9, section "Open items"), which also stops coverage and
+mutants. Those items stand in `tb/pending`. The trace-off step of s15 read
+the window of the 1.6 GHz bench and stopped `make signoff`; the trace-off
+figure, the proofs, the own checks and the gate tests were then run in the
+same clone at commit `e7705bc`, whose layout files are those of `3993746`.
 Rows marked 3.0 are the targets that release 3.0 adds (specification,
 section 19.4).
 
 | Target                                      | Limit                          | Measured                                                             | Run                       |
 |---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
-| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF FAIL`: 24 passed; bench, gatesim, coverage, mutants pending (bench misses), design and record fixed since | t30e |
-| core_clk, enc_clk, atb_clk periods (func)   | 3.0: 0.5333, 1.0667, 2.1333 ns | 0.5333 ns core_clk; uncertainty 16, 32, 64 ps; sdc check passes      | t30e                      |
-| Setup at SS, func, shift, capture           | slack >= 0                     | +11.2 ps, gating checks included                                     | t30e                      |
-| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +10.5 ps                                                             | t30e                      |
-| Endpoints with 70 ps of setup room          | 3.0: reported; hclk, atb_clk all | 90.7% of 26,469 (u_byte_queue 56.5%, u_clkgen 46.2%, u_retire 72.9%); every hclk and atb_clk endpoint above 250 ps; SRAM inputs +46.8 ps, gate enables +47.7 ps | own slack report, t30e |
-| Clock gate enables                          | slack >= 0 at SS and FF        | worst +47.7 ps setup at SS, +65.3 ps hold at FF (93 gates)          | own gate slack report, t30e |
-| Pins, pin order, outline, macro places      | 3.0: those of release 2.2      | frozen check against the release 2.2 DEF, 4 of 4 items              | t30e                      |
-| Utilization over the L, spares included     | 62.0%                          | 61.6% routed (cells 12,026.9 um2 with taps, SRAMs 4,494.3 um2)       | own floorplan check, t30e |
-| SLVT share of instances                     | 25%, planned 15%               | 15.31% (12,765 of 83,393)                                            | own SLVT check, t30e      |
-| Power on the sign-off workload (TT)         | 3.0: 88.6 mW                   | 84.73 mW (SRAMs estimated)                                           | t30e                      |
-| Power with trace off, same window           | 3.0: 51.6 mW                   | see the run record of release 3.0                                    | t30e                      |
-| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, t30e      |
-| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, t30e      |
-| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, t30e      |
-| Insertion delay, core_clk                   | 380 ps                         | 252.8 ps mean, 260.6 ps latest                                       | own clock report, t30e    |
-| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 259.6 / 257.1 ps latest                                              | own clock report, t30e    |
-| Skew in each domain                         | 60 ps                          | 16.1 / 10.9 / 8.9 / 12.6 ps (core, enc, atb, hclk)                   | own clock report, t30e    |
-| Skew at crossing registers, each direction  | 60 ps                          | 9.0 ps worst register pair at SS and FF; 12.9 ps over all crossing and SRAM pins (estimate) | own crossing skew, t30e |
-| Registers within 20 um of a spare cluster   | every one                      | every one of 11,958, farthest 17.96 um; 69 clusters                  | own spare check, t30e     |
-| Port budgets, 5% OCV                        | as specified                   | sdc, slack and clocks checks pass                                    | t30e                      |
-| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | t30e                      |
-| Static IR drop                              | 3% a rail                      | 0.60% (estimate)                                                     | t30e                      |
-| Instances                                   | 170,000                        | 69,497 synthesized, 83,393 placed                                    | t30e                      |
-| Equivalence with the RTL                    | proved                         | sign-off equiv and rtl pass; own proofs of both netlists             | t30e                      |
-| DRC, LVS, routing                           | clean                          | pass; draws of the release 3.0 layout below                          | t30e                      |
-| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1,803 core, 337 enc, 453 atb, 2,141 hclk; all shift              | own scan check, t30e      |
-| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | not measured: both stop on the bench miss of the overflow run        | t30e                      |
+| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF OPEN`: 25 passed; open bench, gatesim, coverage, mutants (bench misses in `tb/pending`) | s15 |
+| core_clk, enc_clk, atb_clk periods (func)   | 3.0: 0.5333, 1.0667, 2.1333 ns | 0.5333 ns core_clk; uncertainty 16, 32, 64 ps; sdc check passes      | s15                      |
+| Setup at SS, func, shift, capture           | slack >= 0                     | +11.2 ps, gating checks included                                     | s15                      |
+| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +10.5 ps                                                             | s15                      |
+| Endpoints with 70 ps of setup room          | 3.0: reported; hclk, atb_clk all | 90.7% of 26,469 (u_byte_queue 56.5%, u_clkgen 46.2%, u_retire 72.9%); every hclk and atb_clk endpoint above 250 ps; SRAM inputs +46.8 ps, gate enables +47.7 ps | own slack report, s15 |
+| Clock gate enables                          | slack >= 0 at SS and FF        | worst +47.7 ps setup at SS, +65.3 ps hold at FF (93 gates)          | own gate slack report, s15 |
+| Pins, pin order, outline, macro places      | 3.0: those of release 2.2      | frozen check against the release 2.2 DEF, 4 of 4 items              | s15                      |
+| Utilization over the L, spares included     | 62.0%                          | 61.6% routed (cells 12,026.9 um2 with taps, SRAMs 4,494.3 um2)       | own floorplan check, s15 |
+| SLVT share of instances                     | 25%, planned 15%               | 15.31% (12,765 of 83,393)                                            | own SLVT check, s15      |
+| Power on the sign-off workload (TT)         | 3.0: 88.6 mW                   | 84.73 mW (SRAMs estimated)                                           | s15                      |
+| Power with trace off, same window           | 3.0: 51.6 mW                   | 47.41 mW: logic 15.41 mW, 31.4% of release 1.1's 41.80 mW scaled to 1.875 GHz | s15, commit `e7705bc` |
+| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s15      |
+| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s15      |
+| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s15      |
+| Insertion delay, core_clk                   | 380 ps                         | 252.8 ps mean, 260.6 ps latest                                       | own clock report, s15    |
+| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 259.6 / 257.1 ps latest                                              | own clock report, s15    |
+| Skew in each domain                         | 60 ps                          | 16.1 / 10.9 / 8.9 / 12.6 ps (core, enc, atb, hclk)                   | own clock report, s15    |
+| Skew at crossing registers, each direction  | 60 ps                          | 9.0 ps worst register pair at SS and FF; 12.9 ps over all crossing and SRAM pins (estimate) | own crossing skew, s15 |
+| Registers within 20 um of a spare cluster   | every one                      | every one of 11,958, farthest 17.96 um; 69 clusters                  | own spare check, s15     |
+| Port budgets, 5% OCV                        | as specified                   | sdc, slack and clocks checks pass                                    | s15                      |
+| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s15                      |
+| Static IR drop                              | 3% a rail                      | 0.60% (estimate)                                                     | s15                      |
+| Instances                                   | 170,000                        | 69,497 synthesized, 83,393 placed                                    | s15                      |
+| Equivalence with the RTL                    | proved                         | sign-off equiv and rtl pass; own proofs of both netlists             | s15                      |
+| DRC, LVS, routing                           | clean                          | pass; 8 draws reached 218 of 338 windows, no marker outside the stock rules | s15; draws on the same GDS |
+| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1,803 core, 337 enc, 453 atb, 2,141 hclk; all shift              | own scan check, s15      |
+| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | not measured: both stop on the bench miss of the overflow run        | s15                       |
 
 ## Release 3.0
 
@@ -87,7 +91,7 @@ LEF equals release 2.2's byte for byte.
 
 | Step | Command | Record |
 |---|---|---|
-| Layout, sign-off, trace-off figure, proofs, own checks, slack report by unit, gate tests | `make signoff THREADS=8` | `runs/release_3_0.rst`, `runs/excerpts/signoff_t30e.txt` |
+| Layout, sign-off, trace-off figure, proofs, own checks, slack report by unit, gate tests | `make signoff THREADS=8` | `runs/release_3_0.rst`, `runs/excerpts/signoff_s15.txt` |
 | Slack report by unit and clock, with causes | `make slack_units` | `runs/excerpts/slack_units_t30.txt` |
 | Hand-off views and checks, excepted paths, crossing skew, gate slacks | `make handoff RUN=NAME`, `make handoff_reports` | `runs/excerpts/handoff_t30e.txt` |
 | DRC draws and their union | `scripts/drc_draws.sh` | `runs/drc_windows_t30e.tsv`, `runs/excerpts/drc_draws_t30e.txt` |
@@ -97,7 +101,9 @@ LEF equals release 2.2's byte for byte.
 Release 2.2, commit `7b9d81e`, added `STATUS.BUS_ERROR` and `ID.REVISION` 2
 by a change in metal alone on the release 2.1 layout, and was signed off by
 run s14 (`SIGNOFF PASS`, 30 checks). It stays the 1.6 GHz grade and is
-rebuilt from its commit by `make release_2_2` (`runs/release_2_2.md5`). Its
+rebuilt from its commit by `make release_2_2` (`runs/release_2_2.md5`),
+which was run again after release 3.0 and found its GDS and DEF byte for byte
+in 6.8 minutes; its abstract LEF equals release 3.0's byte for byte. Its
 figures at 0.625 ns are listed below.
 
 | Figure | Release 2.2 (s14) |
@@ -138,6 +144,9 @@ Each release is rebuilt from its commit by `make release_1_0` to
   the locked bench. Coverage and mutants cannot run until the overflow run
   passes, so neither was measured on release 3.0.
 - The SLVT share is 15.31%, just over the planned 15% (limit 25%).
+- DRC: 120 of the 338 windows were reached by none of the eight draws of the
+  budget (50 in the notch, 10 on its edge, 50 on the register files, 10 of
+  cells only; `runs/drc_windows_t30e.tsv`).
 - Only 56.5% of `u_byte_queue`'s endpoints keep 70 ps of setup room, so a
   metal-only fix there needs more than a spare gives.
 - The bench still counts a `clk_align` pulse edge in reset as an atb_clk
@@ -165,7 +174,11 @@ the gate activity and trace-off tests and the random-start runs, the flow at
 full size with a byte-for-byte check of the release 3.0 layout
 (`runs/release_3_0.md5`), the early checks on the placement with the spares,
 the frozen check, both proofs against the RTL and the own checks, and ends
-with a line `N passed, M failed`. `make signoff` runs outside CI.
+with a line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of
+commit `e7705bc` with an empty HOME gave 9 passed and 0 failed in 14.7
+minutes; its layout step found the GDS and DEF of s15 byte for byte, and its
+function step was open only on the bench misses of `tb/pending`.
+`make signoff` runs outside CI.
 
 | Target | Result |
 |---|---|
