@@ -484,14 +484,14 @@ S-5    A fix through a spare costs 63 to 70 ps at      medium    The worst setup
                                                                                                                                            70 ps on every cell it changes above
                                                                                                                                            100 ps.
 B-1    The overflow run's clear sweep bursts lead + 1  medium    None in the design: the DUT stream equals the     sign-off bench,         open, listed in ``tb/pending``. The
-       bundles, with lead from one calibration.                  model. A correction of the locked bench is        gatesim, coverage and   RTL and both netlists fail at the same
-       At 0.5333 ns a bundle of one burst takes 20               needed.                                           mutants                 times; coverage and mutants cannot
-       bytes, not 21, and the 80-byte queue fills                                                                                          run while the run fails.
-       exactly without a loss, at 5 of 61 offsets.
+       bundles, with lead from one calibration.                  model. Correction proposed for the lock (bench    gatesim, coverage and   RTL and both netlists fail at the same
+       At 0.5333 ns a bundle of one burst takes 20               correction 2): bursts one bundle longer, and      mutants                 times. With the correction every run
+       bytes, not 21, and the 80-byte queue fills                both lengths in the second pass.                                          passes, coverage 99.63% and 98.60%,
+       exactly without a loss, at 5 of 61 offsets.                                                                                         mutants 90%.
 B-2    Random seed 9 reads ``STATUS.OVERFLOWED`` 1     medium    None in the design: trace was lost after the      sign-off bench and      open, listed in ``tb/pending``. The
-       at 4.229 us after a loss at 3.364 us with the             core reset (specification, section 9.2). A        gatesim                 packer dropped at 3.364 us with 0 free
-       ATB stalled. The ATB reset at 5.013 us empties            correction of the locked bench is needed.                                 bytes and ``atb_ready`` low; the
-       the FIFO before that loss's OVERFLOW is sent,                                                                                       scoreboard's one loss runs from 2.608
-       and the scoreboard counts every bundle lost                                                                                         to 5.034 us.
-       before it as lost to that reset.
+       at 4.229 us after a loss at 3.364 us with the             core reset (specification, section 9.2).          gatesim                 packer dropped at 3.364 us with 0 free
+       ATB stalled. The ATB reset at 5.013 us empties            Correction proposed for the lock (bench                                   bytes and ``atb_ready`` low. With the
+       the FIFO before that loss's OVERFLOW is sent,             correction 2): a loss across an ATB reset may                             correction the run passes, and two
+       and the scoreboard counts every bundle lost               set the bit from the first bundle lost after                              faulty RTL copies of the bit still
+       before it as lost to that reset.                          each core reset.                                                          fail.
 =====  ==============================================  ========  ================================================  ======================  ======================================

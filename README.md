@@ -65,7 +65,7 @@ section 19.4).
 | Equivalence with the RTL                    | proved                         | sign-off equiv and rtl pass; own proofs of both netlists             | s15                      |
 | DRC, LVS, routing                           | clean                          | pass; 8 draws reached 218 of 338 windows, no marker outside the stock rules | s15; draws on the same GDS |
 | Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1,803 core, 337 enc, 453 atb, 2,141 hclk; all shift              | own scan check, s15      |
-| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | not measured: both stop on the bench miss of the overflow run        | s15                       |
+| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | locked bench: not measured, both stop on the overflow run; with the proposed correction 99.63% lines, 98.60% branches, 90% mutants (27 of 30), 100% control | s15; correction: `bench_correction_2.rst` |
 
 ## Release 3.0
 
@@ -141,8 +141,12 @@ Each release is rebuilt from its commit by `make release_1_0` to
   core reset with the ATB stalled, and an ATB reset then empties the FIFO
   before the OVERFLOW restart is sent, so the scoreboard counts the loss as
   lost to that ATB reset and expects `OVERFLOWED` 0 at reads before it. Both need a correction of
-  the locked bench. Coverage and mutants cannot run until the overflow run
-  passes, so neither was measured on release 3.0.
+  the locked bench, which `tb/corrections/clear_sweep_and_atb_loss.patch`
+  proposes (`runs/bench_correction_2.rst`). With it applied to a copy, every
+  bench and gate-level run passes on the release 3.0 layout, with 99.63%
+  line and 98.60% branch coverage and 90% of the mutants (100% of the
+  control ones) caught. Until the lock takes it, coverage and mutants of the
+  locked bench stop on the overflow run.
 - The SLVT share is 15.31%, just over the planned 15% (limit 25%).
 - DRC: 120 of the 338 windows were reached by none of the eight draws of the
   budget (50 in the notch, 10 on its edge, 50 on the register files, 10 of
@@ -178,7 +182,9 @@ with a line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of
 commit `e7705bc` with an empty HOME gave 9 passed and 0 failed in 14.7
 minutes; its layout step found the GDS and DEF of s15 byte for byte, and its
 function step was open only on the bench misses of `tb/pending`.
-`make signoff` runs outside CI.
+After the proposed bench correction and the release records, a second trial
+on a fresh clone is listed in `runs/release_3_0.rst`. `make signoff` runs
+outside CI.
 
 | Target | Result |
 |---|---|
