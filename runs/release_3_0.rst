@@ -319,7 +319,9 @@ blocks also break. The 120 windows that no draw reached are 50 in the notch,
 10 on its edge, 50 on the register file macros and 10 of cells only, listed
 with the hit rate of their row in ``runs/drc_windows_t30e.tsv``.
 
-After release 3.0, ``make release_2_2`` rebuilt release 2.2 from 7b9d81e in
+``make release_3_0`` rebuilt release 3.0 from 3993746 in its own folder in
+6 min 34 s and found the GDS and DEF of ``runs/release_3_0.md5`` byte for
+byte. After release 3.0, ``make release_2_2`` rebuilt release 2.2 from 7b9d81e in
 6 min 49 s and found its GDS and DEF byte for byte (``runs/release_2_2.md5``).
 Its abstract LEF, that of the change in metal, equals the release 3.0 LEF of
 s15 byte for byte. A trial of ``.ci/run`` on a fresh clone of e7705bc with an

@@ -87,7 +87,8 @@ the clock stage's repair it takes sizes and SLVT cells back by slack,
 keeping 70 ps on the paths with room and 25 ps on the others (t30e: 61.6%,
 15.3% SLVT, +9.9 ps in the flow, +11.2 ps at sign-off). The trees of release
 2.2 are kept, at 253 ps of insertion and 9 to 16 ps of skew. The abstract
-LEF equals release 2.2's byte for byte.
+LEF equals release 2.2's byte for byte, and `make release_3_0` rebuilt the
+release from `3993746` byte for byte (`runs/release_3_0.md5`).
 
 | Step | Command | Record |
 |---|---|---|
@@ -182,9 +183,7 @@ with a line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of
 commit `e7705bc` with an empty HOME gave 9 passed and 0 failed in 14.7
 minutes; its layout step found the GDS and DEF of s15 byte for byte, and its
 function step was open only on the bench misses of `tb/pending`.
-After the proposed bench correction and the release records, a second trial
-on a fresh clone is listed in `runs/release_3_0.rst`. `make signoff` runs
-outside CI.
+`make signoff` runs outside CI.
 
 | Target | Result |
 |---|---|
