@@ -77,7 +77,10 @@ clocks. Its placement missed 568 endpoints by up to 47.2 ps (byte queue,
 comparators, sync scheduler, `clk_align`, and the byte rotation into the
 SRAM data pins on enc_clk), and the clock stage's repair closed them all, so
 no stage was added and no RTL was changed (17 cycles from retire to FIFO
-write). t30a broke two other limits instead: 26.45% SLVT and 62.1%
+write). `rtl/` equals the release 2.2 patched sources file for file, so no
+unit proof against release 2.2 applies; sign-off's equiv and rtl checks and
+the own proofs of both netlists against the RTL stand. t30a broke two other
+limits instead: 26.45% SLVT and 62.1%
 utilization, because the repair sizes the whole block, at the clock stage
 and again on the routes. The closure and area tables were committed before
 any change (`runs/release_3_0.rst`).
