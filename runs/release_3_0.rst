@@ -325,7 +325,9 @@ byte. After release 3.0, ``make release_2_2`` rebuilt release 2.2 from 7b9d81e i
 6 min 49 s and found its GDS and DEF byte for byte (``runs/release_2_2.md5``).
 Its abstract LEF, that of the change in metal, equals the release 3.0 LEF of
 s15 byte for byte. A trial of ``.ci/run`` on a fresh clone of e7705bc with an
-empty HOME gave "9 passed, 0 failed" in 14.7 minutes.
+empty HOME gave "9 passed, 0 failed" in 14.7 minutes, and a second on
+010ea38, after the bench correction and the records, the same in 13.3
+minutes.
 
 The figures before and after are listed below.
 

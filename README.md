@@ -183,8 +183,8 @@ full size with a byte-for-byte check of the release 3.0 layout
 (`runs/release_3_0.md5`), the early checks on the placement with the spares,
 the frozen check, both proofs against the RTL and the own checks, and ends
 with a line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of
-commit `e7705bc` with an empty HOME gave 9 passed and 0 failed in 14.7
-minutes; its layout step found the GDS and DEF of s15 byte for byte, and its
+commit `010ea38` with an empty HOME gave 9 passed and 0 failed in 13.3
+minutes (the first, on `e7705bc`, the same in 14.7); its layout step found the GDS and DEF of s15 byte for byte, and its
 function step was open only on the bench misses of `tb/pending`.
 `make signoff` runs outside CI.
 
