@@ -80,9 +80,8 @@ no stage was added and no RTL was changed (17 cycles from retire to FIFO
 write). `rtl/` equals the release 2.2 patched sources file for file, so no
 unit proof against release 2.2 applies; sign-off's equiv and rtl checks and
 the own proofs of both netlists against the RTL stand. t30a broke two other
-limits instead: 26.45% SLVT and 62.1%
-utilization, because the repair sizes the whole block, at the clock stage
-and again on the routes. The closure and area tables were committed before
+limits instead, 26.45% SLVT and 62.1% utilization, because the repair sizes
+the whole block, at the clock stage and again on the routes. The closure and area tables were committed before
 any change (`runs/release_3_0.rst`).
 
 The flow now repairs the routes only on the failing paths' cells, and after
@@ -125,7 +124,7 @@ Its records are `runs/release_2_2.rst`, `runs/excerpts/signoff_s14.txt`,
 ## Earlier releases
 
 Each release is rebuilt from its commit by `make release_1_0` to
-`make release_2_2` and compared byte for byte with `runs/release_*.md5`.
+`make release_3_0` and compared byte for byte with `runs/release_*.md5`.
 
 | Release | Commit | Sign-off | Change | Records |
 |---|---|---|---|---|
@@ -144,8 +143,8 @@ Each release is rebuilt from its commit by `make release_1_0` to
   so 5 of 61 steps lose nothing. In random seed 9 trace is lost after a
   core reset with the ATB stalled, and an ATB reset then empties the FIFO
   before the OVERFLOW restart is sent, so the scoreboard counts the loss as
-  lost to that ATB reset and expects `OVERFLOWED` 0 at reads before it. Both need a correction of
-  the locked bench, which `tb/corrections/clear_sweep_and_atb_loss.patch`
+  lost to that ATB reset and expects `OVERFLOWED` 0 at reads before it.
+  Both need a correction of the locked bench, which `tb/corrections/clear_sweep_and_atb_loss.patch`
   proposes (`runs/bench_correction_2.rst`). With it applied to a copy, every
   bench and gate-level run passes on the release 3.0 layout, with 99.63%
   line and 98.60% branch coverage and 90% of the mutants (100% of the
