@@ -111,10 +111,115 @@ core reset without ALIGN room, and one bit of the byte queue's occupancy
 compare. The lines of these runs are in
 ``runs/excerpts/bench_correction_2.txt``.
 
-5 Until the lock takes it
-=========================
+5 Taken by the lock
+===================
 
-``tb/`` equals the lock, and ``tb/pending`` keeps the rows of the two runs
-and of gatesim, coverage and mutants, so release 3.0 stays open. Once the
-lock takes the patch, the rows go and ``make signoff`` is run again on a
-fresh clone.
+The lock took the patch unchanged: ``tb/`` equals the lock with it applied,
+the patch file left ``tb/``, and the ``tb/pending`` rows of the two runs and
+of gatesim, coverage and mutants went. The release run on the corrected bench
+is recorded in the release 3.0 run record, section 7.
+
+6 Patch text
+============
+
+The patch as proposed, applied with ``patch -p1`` from the project root; the
+lock's ``tb/`` is the result.
+
+::
+
+   --- a/tb/README.rst
+   +++ b/tb/README.rst
+   @@ -144,6 +144,9 @@
+                                   the set may not happen.
+    Bundles lost without OVERFLOW  Set may happen from the first lost bundle to the next delivered
+                                   one.
+   +Bundles lost ahead of an ATB   Set may happen from the first lost bundle after each core reset,
+   +reset                          or after the last delivered one, to the next reset. The ATB reset
+   +                               empties the FIFO before the OVERFLOW of a full FIFO is sent.
+    atb_clk edge with              Set from that edge, certain by five hclk cycles later unless
+    ``atb_rst_n`` low              ``core_rst_n`` is low at it or was released within four cycles.
+    ``core_rst_n``                 Clear at the first edge in reset. Sets that may fall into the
+   @@ -249,13 +252,16 @@
+
+    The clear sweep of the overflow run first measures how many bundles of
+    PROGRAM_TWO_FAR, two far targets each and one a cycle, fill the byte queue
+   -(13 with seed 1). Each step then writes a clear and starts such a burst so
+   -that its first lost bundle lies from 48 cycles before the clear's H0 to 12
+   -after it, one cycle further each step. Eight single lanes carry the restart
+   +(13 with seed 1 at 0.625 ns, 12 at 0.5333 ns). Each step then writes a clear
+   +and starts a burst one bundle longer, since a random bundle can be a byte
+   +shorter and fill the queue exactly, so that its first lost bundle lies from
+   +48 cycles before the clear's H0 to 12 after it, one cycle further each
+   +step. Eight single lanes carry the restart
+    and a flush sends it, so the decoder sees the loss before the step ends. A
+   -second pass of 19 steps places a burst one bundle shorter, with 40 idle
+   -cycles ahead of the single lanes, so that its last bundle is lost alone and
+   -the restart finds room. That bundle lies from 16 cycles before the first
+   +second pass of 19 steps places a burst one bundle shorter and one of the
+   +measured length, each with 40 idle cycles ahead of the single lanes, so that
+   +the last bundle of one of them is lost alone and the restart finds room.
+   +Which of the two loses one bundle depends on the clock period. That bundle lies from 16 cycles before the first
+    core_clk edge at or after H0 to 2 after it, which reaches every cycle in
+    which a loss can meet C with no other loss near it.
+
+   --- a/tb/joigny_te_tb.sv
+   +++ b/tb/joigny_te_tb.sv
+   @@ -1315,16 +1315,21 @@
+          fail($sformatf("first lost bundle %0d cycles into a burst", lead));
+          lead = 14;
+        end
+   +    // One bundle more than the calibration, since a random bundle of the
+   +    // burst can be a byte shorter and fill the queue exactly
+        for (int offset = -48; offset <= 12; offset++)
+   -      clear_meets_overflow(offset, lead);
+   +      clear_meets_overflow(offset, lead + 1);
+
+        // The burst's last bundle is lost alone and the restart waits behind
+   -    // idle cycles, so that no later loss covers a clear that wins at C. The
+   -    // burst is one bundle shorter, because the queue then takes one bundle
+   -    // fewer than the calibration shows, and a step that loses nothing must
+   -    // read 0.
+   -    for (int offset = -16; offset <= 2; offset++)
+   +    // idle cycles, so that no later loss covers a clear that wins at C.
+   +    // Whether the queue then takes one bundle fewer than the calibration
+   +    // shows depends on the clock period and the random packet sizes, so a
+   +    // burst one bundle shorter and one of the measured length are both
+   +    // placed, and a step that loses nothing must read 0.
+   +    for (int offset = -16; offset <= 2; offset++) begin
+          clear_meets_overflow(offset, lead - 1, ALONE_GAP);
+   +      clear_meets_overflow(offset, lead, ALONE_GAP);
+   +    end
+        if (sweep_alone == 0)
+          fail("no step of the clear sweep lost one bundle alone");
+        $display("clear sweep: first lost bundle from %0d to %0d cycles after H0 (%0d offsets), burst lead %0d,",
+   --- a/tb/te_tb_pkg.sv
+   +++ b/tb/te_tb_pkg.sv
+   @@ -1080,6 +1080,28 @@
+            if (model.expected[j].kind == ITEM_CORE_RESET)
+              add_refusal(model.expected[j].retire_time, e.retire_time + RESTART_REACH * period);
+
+   +      // An ATB reset empties the FIFO before the OVERFLOW restart of an
+   +      // earlier loss can be sent, so a bundle lost ahead of it may also have
+   +      // been lost to a full FIFO. Each stretch between core resets ahead of
+   +      // the last ATB reset may therefore have set the bit.
+   +      if (crossed_atb) begin
+   +        int atb_marker = -1;
+   +        int first_kept = -1;
+   +        for (int j = 0; j < found; j++)
+   +          if (model.expected[j].kind == ITEM_ATB_RESET)
+   +            atb_marker = j;
+   +        for (int j = 0; j <= atb_marker; j++) begin
+   +          te_trace_bundle s = model.expected[j];
+   +          if (s.kind == ITEM_BUNDLE && !s.optional && first_kept < 0)
+   +            first_kept = j;
+   +          if (s.kind != ITEM_BUNDLE && first_kept >= 0) begin
+   +            add_set(model.expected[first_kept].retire_time, s.retire_time, 1'b0, e.retire_time,
+   +                    model.expected[first_kept].retire_time);
+   +            first_kept = -1;
+   +          end
+   +        end
+   +      end
+   +
+          if (overflow) begin
+            if (crossed_atb)
+              atb_restarts.push_back(e.retire_time);

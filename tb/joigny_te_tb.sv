@@ -1315,16 +1315,21 @@ module joigny_te_tb;
       fail($sformatf("first lost bundle %0d cycles into a burst", lead));
       lead = 14;
     end
+    // One bundle more than the calibration, since a random bundle of the
+    // burst can be a byte shorter and fill the queue exactly
     for (int offset = -48; offset <= 12; offset++)
-      clear_meets_overflow(offset, lead);
+      clear_meets_overflow(offset, lead + 1);
 
     // The burst's last bundle is lost alone and the restart waits behind
-    // idle cycles, so that no later loss covers a clear that wins at C. The
-    // burst is one bundle shorter, because the queue then takes one bundle
-    // fewer than the calibration shows, and a step that loses nothing must
-    // read 0.
-    for (int offset = -16; offset <= 2; offset++)
+    // idle cycles, so that no later loss covers a clear that wins at C.
+    // Whether the queue then takes one bundle fewer than the calibration
+    // shows depends on the clock period and the random packet sizes, so a
+    // burst one bundle shorter and one of the measured length are both
+    // placed, and a step that loses nothing must read 0.
+    for (int offset = -16; offset <= 2; offset++) begin
       clear_meets_overflow(offset, lead - 1, ALONE_GAP);
+      clear_meets_overflow(offset, lead, ALONE_GAP);
+    end
     if (sweep_alone == 0)
       fail("no step of the clear sweep lost one bundle alone");
     $display("clear sweep: first lost bundle from %0d to %0d cycles after H0 (%0d offsets), burst lead %0d,",

@@ -1080,6 +1080,28 @@ package te_tb_pkg;
         if (model.expected[j].kind == ITEM_CORE_RESET)
           add_refusal(model.expected[j].retire_time, e.retire_time + RESTART_REACH * period);
 
+      // An ATB reset empties the FIFO before the OVERFLOW restart of an
+      // earlier loss can be sent, so a bundle lost ahead of it may also have
+      // been lost to a full FIFO. Each stretch between core resets ahead of
+      // the last ATB reset may therefore have set the bit.
+      if (crossed_atb) begin
+        int atb_marker = -1;
+        int first_kept = -1;
+        for (int j = 0; j < found; j++)
+          if (model.expected[j].kind == ITEM_ATB_RESET)
+            atb_marker = j;
+        for (int j = 0; j <= atb_marker; j++) begin
+          te_trace_bundle s = model.expected[j];
+          if (s.kind == ITEM_BUNDLE && !s.optional && first_kept < 0)
+            first_kept = j;
+          if (s.kind != ITEM_BUNDLE && first_kept >= 0) begin
+            add_set(model.expected[first_kept].retire_time, s.retire_time, 1'b0, e.retire_time,
+                    model.expected[first_kept].retire_time);
+            first_kept = -1;
+          end
+        end
+      end
+
       if (overflow) begin
         if (crossed_atb)
           atb_restarts.push_back(e.retire_time);
