@@ -277,3 +277,95 @@ random_start:
 	$(call check_inputs,random_start,$(START_RTL_LIST) $(START_SOURCES)/tb/files.f $(ICG_MODEL))
 	@bash tools/random_start.sh --rtl $(START_RTL_LIST) --out $(START_DIR) --sources $(START_SOURCES) \
 	    --tests "$(START_TESTS)" --seeds $(START_SEEDS) --period $(BENCH_PERIOD) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT)
+
+# ----------------------------------------------------------------------------
+# Trace lost behind a stalled ATB
+# ----------------------------------------------------------------------------
+# Directed bench of tests/atb_loss, one run a case file of tests/cases, on
+# the RTL and on the final netlist. The bench requires OVERFLOWED 1 ahead of
+# the ATB reset that the locked bench lets hide a loss.
+.PHONY: atb_loss_test atb_loss_gates atb_loss_fail_once
+
+ATB_LOSS_DIR      = build/atb_loss
+ATB_LOSS_TB_LIST  = tests/atb_loss/files.f
+ATB_LOSS_CASES    = $(sort $(wildcard tests/cases/atb_loss_*.f))
+ATB_LOSS_NETLIST ?= $(BUILD)/6_final.v
+
+# $(call atb_loss_runs,LABEL,SOURCES,EXTRA) runs every case on SOURCES in
+# parallel and fails unless each ends in its CASE PASS lines and BENCH PASS
+define atb_loss_runs
+	@test -n "$(ATB_LOSS_CASES)" || { echo "$(1): FAIL: no case file tests/cases/atb_loss_*.f"; exit 1; }
+	@mkdir -p $(ATB_LOSS_DIR)/$(1)
+	@for case in $(ATB_LOSS_CASES); do \
+	    name=$$(basename $$case .f); \
+	    { timeout $(CHECKS_TIMEOUT) $(SIM) sim $(2) -f $(ATB_LOSS_TB_LIST) --top joigny_te_atb_loss_tb \
+	          --timescale 1ns/1ps $(3) --seed 1 --threads 2 -f $$case +seed=1 +period_ns=$(BENCH_PERIOD) \
+	          > $(ATB_LOSS_DIR)/$(1)/$$name.log 2>&1; \
+	      echo $$? > $(ATB_LOSS_DIR)/$(1)/$$name.status; } & \
+	done; \
+	wait; failed=0; \
+	for case in $(ATB_LOSS_CASES); do \
+	    name=$$(basename $$case .f); log=$(ATB_LOSS_DIR)/$(1)/$$name.log; \
+	    status=$$(cat $(ATB_LOSS_DIR)/$(1)/$$name.status 2>/dev/null || echo none); \
+	    label=$$(sed -n 's/^+case=//p' $$case); \
+	    if [ -z "$$label" ]; then echo "$(1): FAIL: $$case names no +case="; failed=$$((failed + 1)); continue; fi; \
+	    grep -h "^CASE \|^ERROR" $$log | cut -c1-400; \
+	    if [ "$$status" = 124 ]; then \
+	        echo "$(1): FAIL: $$name time-out after $(CHECKS_TIMEOUT) s"; failed=$$((failed + 1)); \
+	    elif [ "$$status" != 0 ]; then \
+	        tail -3 $$log; echo "$(1): FAIL: $$name exit $$status"; failed=$$((failed + 1)); \
+	    elif ! grep -q "^run atb_loss $$label seed" $$log; then \
+	        tail -3 $$log; echo "$(1): FAIL: $$name did not start"; failed=$$((failed + 1)); \
+	    elif ! grep -q "^CASE $$label: PASS" $$log || ! grep -q "^CASE stream: PASS" $$log \
+	        || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	        echo "$(1): FAIL: $$name, no CASE PASS or BENCH PASS, see $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0 || { echo "$(1): FAIL: $$failed of $(words $(ATB_LOSS_CASES)) cases"; exit 1; }
+	@echo "$(1): PASS: $(words $(ATB_LOSS_CASES)) cases, CASE PASS and BENCH PASS in each"
+endef
+
+atb_loss_test:
+	$(call check_inputs,atb_loss_test,$(RTL_LIST) $(RTL) $(ATB_LOSS_TB_LIST) $(ICG_MODEL))
+	$(call atb_loss_runs,atb_loss_test,-f $(RTL_LIST) $(ICG_MODEL))
+
+atb_loss_gates: $(SCAN_CELLS)
+	$(call check_inputs,atb_loss_gates,$(ATB_LOSS_NETLIST) $(ATB_LOSS_TB_LIST) $(ICG_MODEL) rtl/te_pkg.sv)
+	@echo "atb_loss_gates: $(ATB_LOSS_NETLIST)"
+	$(call atb_loss_runs,atb_loss_gates,rtl/te_pkg.sv $(SCAN_CELLS) $(ICG_MODEL) $(ATB_LOSS_NETLIST),-nospecify)
+
+# The faulty copy takes the packer's drop out of the losses that set
+# OVERFLOWED. Each case named must fail at its read ahead of the ATB reset
+# or the core reset, and the run ends in BENCH FAIL.
+ATB_LOSS_FAULT_DIR   = $(ATB_LOSS_DIR)/fault
+ATB_LOSS_FAULT_CASES = after_reset full_at_reset
+ATB_LOSS_FAULT_OLD   = assign trace_lost    = overflow_trigger || held_back;
+ATB_LOSS_FAULT_NEW   = assign trace_lost    = queue_drop || held_back;
+
+atb_loss_fail_once:
+	$(call check_inputs,atb_loss_fail_once,$(RTL_LIST) $(RTL) $(ATB_LOSS_TB_LIST) $(ICG_MODEL) scripts/rtl_fault.py)
+	@rm -rf $(ATB_LOSS_FAULT_DIR) && mkdir -p $(ATB_LOSS_FAULT_DIR)
+	@python3 scripts/rtl_fault.py rtl/te_packetizer.sv "$(ATB_LOSS_FAULT_OLD)" "$(ATB_LOSS_FAULT_NEW)" \
+	    $(ATB_LOSS_FAULT_DIR)/te_packetizer.sv --list $(RTL_LIST) --list-out $(ATB_LOSS_FAULT_DIR)/files.f
+	@failed=0; \
+	for label in $(ATB_LOSS_FAULT_CASES); do \
+	    case=tests/cases/atb_loss_$$label.f; log=$(ATB_LOSS_FAULT_DIR)/$$label.log; \
+	    test -r $$case || { echo "atb_loss_fail_once: FAIL: cannot read $$case"; failed=$$((failed + 1)); continue; }; \
+	    timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(ATB_LOSS_FAULT_DIR)/files.f $(ICG_MODEL) -f $(ATB_LOSS_TB_LIST) \
+	        --top joigny_te_atb_loss_tb --timescale 1ns/1ps --seed 1 $(SIM_THREADS) -f $$case \
+	        +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    grep -h -m 2 "^ERROR.*OVERFLOWED read 0" $$log | cut -c1-200; \
+	    if [ $$status -eq 124 ] || [ $$status -gt 128 ]; then \
+	        echo "atb_loss_fail_once: FAIL: $$label exit $$status, see $$log"; failed=$$((failed + 1)); \
+	    elif ! grep -q "^run atb_loss $$label seed" $$log; then \
+	        tail -3 $$log; echo "atb_loss_fail_once: FAIL: $$label did not start"; failed=$$((failed + 1)); \
+	    elif ! grep -q "^CASE $$label: FAIL" $$log || ! grep -q "^ERROR.*OVERFLOWED read 0.*ahead of the" $$log \
+	        || ! grep -q "^BENCH FAIL" $$log; then \
+	        echo "atb_loss_fail_once: FAIL: $$label passed on the faulty copy, see $$log"; failed=$$((failed + 1)); \
+	    else \
+	        echo "atb_loss_fail_once: $$label failed on the faulty copy, as it must"; \
+	    fi; \
+	done; \
+	test $$failed -eq 0 || exit 1
+	@echo "atb_loss_fail_once: PASS: $(words $(ATB_LOSS_FAULT_CASES)) cases fail where a packer drop does not set OVERFLOWED"
