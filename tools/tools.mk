@@ -46,6 +46,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 -include tools/equiv.mk
 -include tools/checks.mk
+-include tools/units.mk
 
 # ----------------------------------------------------------------------------
 # Tool check
