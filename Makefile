@@ -56,7 +56,9 @@ ci:
 
 # The release: the layout from a clean build folder, the whole sign-off run
 # and its trace-off power figure, the proofs, the own checks, the slack
-# report by unit and the gate tests; outside CI. SIGNOFF_FLAGS=--record
+# report by unit, the gate tests, the stalled-ATB loss bench on the RTL and
+# the final netlist, and the unit tests and proof of the surviving mutants;
+# outside CI. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -69,6 +71,7 @@ signoff:
 	    --out build/signoff/$(DESIGN)_trace_off
 	$(MAKE) equiv own_checks gate_slack slack_units THREADS=$(THREADS)
 	$(MAKE) gate_activity trace_off_test random_start THREADS=$(THREADS)
+	$(MAKE) atb_loss_test atb_loss_gates unit_tests mutant_proof THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------------
 # Releases

@@ -56,6 +56,12 @@ step function    signoff_step "$CONFIG" "$LOGS/function.verdict" --only lock,des
                    -j "$THREADS" --out build/signoff/ci-function
 step gate_tests  make --no-print-directory gate_activity trace_off_test random_start THREADS="$THREADS"
 
+# Directed tests of the bench's weaknesses and the surviving mutants, each
+# also run once on the faulty copy that it must fail
+step directed    make --no-print-directory atb_loss_test unit_tests mutant_proof THREADS="$THREADS"
+step fail_once   make --no-print-directory atb_loss_fail_once unit_tests_fail_once mutant_proof_fail_once \
+                   THREADS="$THREADS"
+
 step flow        make final THREADS="$THREADS"
 
 # The release 3.0 layout of its sign-off run, byte for byte
@@ -72,6 +78,7 @@ early=$!
     --out build/signoff/ci-frozen ) > "$LOGS/frozen.step" 2>&1 &
 frozen=$!
 step equivalence make equiv THREADS="$THREADS"
+step atb_loss_gates make --no-print-directory atb_loss_gates THREADS="$THREADS"
 step own_checks  make own_checks THREADS="$THREADS"
 for background in early frozen; do
   wait "${!background}"
