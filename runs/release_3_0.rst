@@ -290,8 +290,8 @@ and its coverage and mutants are not measured.
 =================
 
 s15 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of
-3993746 in /work, with an empty HOME and the build folder a link under
-/var/cache (49.5 min to the stop below). It rebuilt the layout of t30e byte
+3993746, with an empty HOME and a build folder outside the checkout (49.5
+min to the stop below). It rebuilt the layout of t30e byte
 for byte (GDS 7627e428c16f, DEF fd1a91582a11, ``runs/release_3_0.md5``) and
 gave::
 
