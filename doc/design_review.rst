@@ -450,7 +450,7 @@ The plan of release 3.0 (the 1.875 GHz grade, block specification, section
 19) was reviewed by working concrete cases through it. The findings (S) are
 listed below with the fix taken into the plan and the check or run that
 covers each. B-1 and B-2 are misses of the locked bench at the new period
-that the sign-off run of trial t30e showed. The trials t30a to t30e are
+that the sign-off run of trial t30e showed, closed by bench correction 2. The trials t30a to t30e are
 those of the run record of release 3.0.
 
 =====  ==============================================  ========  ================================================  ======================  ======================================
@@ -483,15 +483,67 @@ S-5    A fix through a spare costs 63 to 70 ps at      medium    The worst setup
                                                                  keeps 70 ps.                                                              more than 250 ps. The recovery keeps
                                                                                                                                            70 ps on every cell it changes above
                                                                                                                                            100 ps.
-B-1    The overflow run's clear sweep bursts lead + 1  medium    None in the design: the DUT stream equals the     sign-off bench,         open, listed in ``tb/pending``. The
-       bundles, with lead from one calibration.                  model. Correction proposed for the lock (bench    gatesim, coverage and   RTL and both netlists fail at the same
-       At 0.5333 ns a bundle of one burst takes 20               correction 2): bursts one bundle longer, and      mutants                 times. With the correction every run
-       bytes, not 21, and the 80-byte queue fills                both lengths in the second pass.                                          passes, coverage 99.63% and 98.60%,
-       exactly without a loss, at 5 of 61 offsets.                                                                                         mutants 90%.
-B-2    Random seed 9 reads ``STATUS.OVERFLOWED`` 1     medium    None in the design: trace was lost after the      sign-off bench and      open, listed in ``tb/pending``. The
-       at 4.229 us after a loss at 3.364 us with the             core reset (specification, section 9.2).          gatesim                 packer dropped at 3.364 us with 0 free
-       ATB stalled. The ATB reset at 5.013 us empties            Correction proposed for the lock (bench                                   bytes and ``atb_ready`` low. With the
-       the FIFO before that loss's OVERFLOW is sent,             correction 2): a loss across an ATB reset may                             correction the run passes, and two
-       and the scoreboard counts every bundle lost               set the bit from the first bundle lost after                              faulty RTL copies of the bit still
-       before it as lost to that reset.                          each core reset.                                                          fail.
+B-1    The overflow run's clear sweep bursts lead + 1  medium    None in the design: the DUT stream equals the     sign-off bench,         fixed, in the lock. Release run s16
+       bundles, with lead from one calibration. At               model. Bench correction 2, taken by the lock:     gatesim, coverage and   passes 16 of 16 bench runs and 24 of
+       0.5333 ns a bundle of one burst takes 20                  bursts one bundle longer, and both lengths in     mutants                 24 gate-level runs, with coverage
+       bytes, not 21, and the 80-byte queue fills                the second pass.                                                          99.63% and 98.60% and mutants 90%.
+       exactly without a loss, at 5 of 61 offsets.
+B-2    Random seed 9 reads ``STATUS.OVERFLOWED`` 1 at  medium    None in the design: trace was lost after the      sign-off bench and      fixed, in the lock. Random seed 9
+       4.229 us after a loss at 3.364 us with the ATB            core reset (specification, section 9.2). Bench    gatesim; W-1 of         passes on the RTL and both netlists in
+       stalled. The ATB reset at 5.013 us empties the            correction 2, taken by the lock: a loss across    section 10              s16. The weakness that the correction
+       FIFO before that loss's OVERFLOW is sent, and             an ATB reset may set the bit from the first                               leaves is W-1.
+       the scoreboard counts every bundle lost before            bundle lost after each core reset.
+       it as lost to that reset.
 =====  ==============================================  ========  ================================================  ======================  ======================================
+
+10 Release 3.0 sign-off review
+==============================
+
+Release 3.0 was judged on the locked bench once the lock took bench
+correction 2. The correction closes B-1 and B-2 of section 9 and leaves one
+weakness, W-1, which a directed bench outside the locked bench now covers.
+Each of the three mutants that survive the locked bench was answered by a
+unit bench or a proof. The findings are listed below with their runs. s16 is
+the release run of the run record of release 3.0, section 7.
+
+=====  ==============================================  ========  ================================================  ======================  ======================================
+ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
+=====  ==============================================  ========  ================================================  ======================  ======================================
+W-1    With bench correction 2 the locked bench        medium    None in the design. A directed bench outside the  make targets            fixed. The three cases pass on the RTL
+       accepts either value of ``OVERFLOWED`` for a              locked bench (``tests/atb_loss``) fills the FIFO  atb_loss_test,          and the final netlist in s16. On a
+       full-FIFO loss ahead of a later ATB reset, so             with the ATB stalled across a core reset and      atb_loss_gates and      copy in which a packer drop sets no
+       a design that never sets the bit there passes             requires 1 at R + 8 hclk of the first lost        atb_loss_fail_once      bit, the after-reset and full-at-reset
+       it.                                                       bundle, before the ATB reset, then 1 after it                             cases fail at that read.
+                                                                 and the OVERFLOW restart.
+M-1    Survivor 11: the acknowledge synchronizer of    low       None in the design. The 8-cycle AHB reset         make targets            fixed. ``te_regs_reset_tb`` passes on
+       ``te_regs`` without its reset. The block's                refills the synchronizer from the cleared core    unit_tests and          the RTL in s16 and fails on the copy,
+       ports do not show it.                                     end, and the slave gates its outputs in reset. A  unit_tests_fail_once    with ``copy_busy`` 1 after the first
+                                                                 unit bench of ``te_regs`` requires ``copy_busy``                          edge of the reset.
+                                                                 0 from the first edge in reset.
+M-2    Survivor 19: no drop state at a core reset      low       None in the design. After a core reset only a     make targets            fixed. ``te_packer_reset_drop_tb``
+       with fewer than 13 bytes free. The block's                restart bundle with its mark at byte 0 reaches    unit_tests and          passes on the RTL in s16. Its three
+       ports do not show it.                                     the packer. A unit bench of ``te_packer``         unit_tests_fail_once    drop cases fail on the copy, which
+                                                                 requires no byte before the first RESTART mark                            writes bytes before the mark.
+                                                                 after the release.
+M-3    Survivor 21: bit 0 of the byte queue's          low       None. 16 is even, so the compare cannot change.   make targets            proved in s16 (exit 0). A copy that
+       occupancy held at 1 in the compare with 16.               A proof of ``te_byte_queue`` with the change      mutant_proof and        releases a row at 15 bytes fails the
+                                                                 against the unchanged unit.                       mutant_proof_fail_once  proof (exit 1).
+R-1    Run s15 was not one whole ``make signoff``:     low       The trace-off configuration holds the window of   release run s16         fixed. s16 ran every step of ``make
+       its trace-off step read the window of the 1.6             the 1.875 GHz run since 35c5aa6.                                          signoff`` in one run, make exit 0.
+       GHz run.
+U-1    ``u_byte_queue`` keeps 56.5% of its endpoints   low       None in release 3.0. A later release can          slack report by unit    listed, 90.7% of all endpoints in s16.
+       with 70 ps, ``u_clkgen`` 46.2%, so a                      duplicate the steering select registers by
+       metal-only fix there needs more than a spare.             fanout group.
+D-1    Block specification, section 7.4 ended the      low       Section 7.4 now names the RESTART mark of the     reading                 fixed in the specification.
+       drop after a core reset without room at the               first restart after the release, as the port
+       next RESTART mark, and the RTL ignores marks              behaviour document, section 4.5, does.
+       in reset.
+=====  ==============================================  ========  ================================================  ======================  ======================================
+
+Also listed: the SLVT share of 15.31% against the planned 15% (limit 25%),
+and 120 of the 338 DRC windows unreached in 8 draws. The term "acknowledge
+synchronizer refilled from the cleared core end" of the block specification,
+section 3.2, holds without that synchronizer's own reset, which is why
+survivor 11 cannot be seen at the ports. The top-level testbench reports a
+failed run in its last line and exits 0, so every own target judges a run by
+its lines as well as its exit.

@@ -556,8 +556,8 @@ makes it complete. The write side closes a partial word in these cases:
   of the word in which ALIGN ends with PAD, so that a packet cut by the reset
   is dropped by the decoder. ALIGN is written on a word boundary too, and from
   byte 4 of a word on it runs into the next word. If fewer than 13 bytes are
-  free it writes nothing and drops bytes until the next RESTART mark, whose
-  ALIGN then follows the cut packet. With ``atb_rst_n`` also low it writes
+  free it writes nothing and drops bytes until the RESTART mark of the
+  first restart after the release, whose ALIGN then follows the cut packet. With ``atb_rst_n`` also low it writes
   nothing.
 
 The read side asks for a close when the FIFO holds no complete word and a

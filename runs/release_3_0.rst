@@ -360,6 +360,91 @@ Retire to FIFO write                     17 cycles     n/a           17 cycles
   (above).
 * Coverage and mutants were not measured on release 3.0: both need every
   bench run to pass.
-* No correction of the locked bench was written; the two misses are
-  described in ``tb/pending`` and in the design review, section 9.
+* Release 3.0 was not signed off by s15. The two misses needed a
+  correction of the locked bench, bench correction 2, which the lock took
+  after s15; section 7 gives the release run on it.
 * The clock trees were not changed, so no skew used on purpose was tried.
+
+7 Release run s16 on the corrected bench
+========================================
+
+The lock took bench correction 2 unchanged, so ``tb/`` equals the lock, the
+patch file left ``tb/`` (its text is in the run record of bench correction
+2) and every row of ``tb/pending`` went. ``rtl/``, ``constraints/`` and
+``flow/`` are those of 3993746, so only the bench changed since s15. The
+correction leaves one weakness, and three mutants of the draw of 30 still
+survive, so four own tests came with it (design review, section 10).
+
+* ``tests/atb_loss`` fills the FIFO with the ATB stalled across a core reset
+  until a bundle loses bytes and requires ``OVERFLOWED`` 1 at R + 8 hclk
+  of that bundle, before the ATB reset, where the corrected bench accepts
+  either value. Its three cases (``tests/cases``) then require 1 after the
+  ATB reset, ALIGN, OVERFLOW and SYNC at the restart and an applied clear.
+* ``te_regs_reset_tb`` requires ``copy_busy`` 0 from the first hclk edge of
+  an AHB reset (survivor 11, the acknowledge synchronizer without reset).
+* ``te_packer_reset_drop_tb`` requires no byte before the first RESTART mark
+  after a core reset with fewer than 13 bytes free (survivor 19).
+* A proof shows ``te_byte_queue`` with survivor 21 (bit 0 of the occupancy
+  held at 1 in the compare with 16) equal to the unchanged unit.
+
+Each was seen to fail once. The stalled-ATB bench fails its after-reset and
+full-at-reset cases on a copy in which a packer drop sets no bit, at the
+read ahead of the ATB reset (``ERROR 6636578: OVERFLOWED read 0 8 hclk
+cycles after R of the first lost bundle``), and its held-back case passes
+there, as a held-back bundle sets the bit too. Each unit bench fails on its
+mutant copy, and the proof fails (exit 1) on a copy that releases a row at
+15 bytes. The lines are in ``runs/excerpts/directed_tests_s16.txt``.
+
+s16 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of
+262060d, with an empty HOME and a build folder outside the checkout. It ran
+every step in one run in 42.6 minutes and ended with make exit 0. The
+layout is that of s15 byte for byte (GDS 7627e428c16f, DEF fd1a91582a11,
+``runs/release_3_0.md5``), and the verdict is::
+
+    SIGNOFF PASS joigny_te: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+
+In the same run the trace-off configuration met its goal (47.405 mW against
+51.6 mW), both own proofs passed (12 s each), the seven own checks, the gate
+enable slack (+47.7 ps setup at SS, +65.3 ps hold at FF), the slack report
+by unit (90.7% with 70 ps), gate activity, the trace-off bench, 96 of 96
+random starts, the three stalled-ATB cases on the RTL and on the final
+netlist, both unit benches and the survivor 21 proof. ``--record`` wrote
+``runs/signoff.csv``, whose figures equal s15's. The lines are in
+``runs/excerpts/signoff_s16.txt``.
+
+The figures that the corrected bench adds are listed below. The timing,
+power and layout figures are those of section 5.
+
+=========================================  ====================  ============
+Figure                                     Limit                 s16
+=========================================  ====================  ============
+Bench runs, RTL                            every run passes      16 of 16
+Gate-level runs, both netlists             every run passes      24 of 24
+Line coverage                              at least 90%          99.63%
+Branch coverage                            at least 90%          98.60%
+Mutants caught, draw of 30                 at least 85%          90%
+Control mutants caught                     at least 70%          100%
+=========================================  ====================  ============
+
+The uncovered lines and branches are those of the run record of bench
+correction 2: the restart mark's distance taken without a phase advance and
+counted down by a row (``te_byte_queue.sv`` 551 to 556), the idle count at its end
+(``te_fifo.sv`` 218), the sync gap below its floor and a short period
+between 1 and 63 bytes (``te_sync_sched.sv`` 112 and 147 to 148). The mutant
+survivors 11, 19 and 21 are those of that record, now answered by the tests
+above.
+
+8 What failed or was not checked at s16
+=======================================
+
+* The held-back case of the stalled-ATB bench does not judge a packer drop,
+  and the restart bundle of its full-at-reset case is held back rather than
+  dropped by the packer, so that case judges the drop only at its read ahead
+  of the core reset.
+* Survivors 11 and 19 are caught only by unit benches: at the block's ports
+  neither can be seen, under the 8-cycle AHB reset and with the restart
+  bundle first after a core reset.
+* The survivor 21 proof is of the functional mode, with ``scan_en`` at 0.
+* DRC was drawn only on the 68 windows of the default draw in s16; the 8
+  draws of section 5 on the same GDS reached 218 of 338.

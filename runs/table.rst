@@ -74,6 +74,7 @@ t30c     trial    final      +10.5     0         +10.8      0         0 router  
 t30d     trial    tree       -106.6    n/a       +10.0      n/a       n/a           n/a          Release 3.0
 t30e     b173f2d  final      +9.9      0         +10.2      0         0 router      11,886       Release 3.0
 s15      3993746  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 3.0
+s16      262060d  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 3.0
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -137,7 +138,9 @@ t30d were stopped after routing and after the clock stage. t30c and t30e
 flow from uncommitted scripts that their commits then took in (t30e is
 b173f2d). s15 is ``make signoff`` on a fresh clone of 3993746, which rebuilt
 t30e byte for byte and gave ``SIGNOFF OPEN`` with 25 checks and the bench
-misses of ``tb/pending``.
+misses of ``tb/pending``. s16 is ``make signoff`` on a fresh clone of 262060d, with
+the bench correction that the lock took, which rebuilt the same layout byte
+for byte and gave ``SIGNOFF PASS`` with 29 checks.
 
 2 Bench and gate-level runs
 ===========================
@@ -156,4 +159,8 @@ bc-gs11    e9b5dc4  gatesim, patched bench, release 1.1 netlists       24 of 24 
 bc-starts  0886c67  align from random starts of the s11 synthesized   locked bench 637 of 8,063 fail; patched     Bench correction 1
                     netlist, 15 minutes a bench                       bench 0 of 8,380
 rs-1       7438369  ``make random_start``, patched bench              96 of 96 (before 7438369: 30 of 96 fail)    Bench correction 1
+atb-1      262060d  stalled-ATB bench, RTL and s16 final netlist,     3 of 3 cases pass on each; after-reset and  Release 3.0
+                    and a copy where a packer drop sets no bit        full-at-reset fail on the copy
+unit-1     262060d  unit benches of te_regs and te_packer, and the    both pass; each fails on its survivor;      Release 3.0
+                    survivor 21 proof of te_byte_queue                proof exit 0, exit 1 on a copy at 15 bytes
 =========  =======  ================================================  ==========================================  ===================
