@@ -411,7 +411,9 @@ by unit (90.7% with 70 ps), gate activity, the trace-off bench, 96 of 96
 random starts, the three stalled-ATB cases on the RTL and on the final
 netlist, both unit benches and the survivor 21 proof. ``--record`` wrote
 ``runs/signoff.csv``, whose figures equal s15's. The lines are in
-``runs/excerpts/signoff_s16.txt``.
+``runs/excerpts/signoff_s16.txt``. ``make release_3_0`` now points at
+262060d and rebuilt it in its own folder in 6 min 16 s, with the GDS and
+DEF of ``runs/release_3_0.md5`` byte for byte.
 
 The figures that the corrected bench adds are listed below. The timing,
 power and layout figures are those of section 5.

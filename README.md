@@ -22,50 +22,50 @@ tools of each step are named in `tools/README.rst`.
 
 ## Targets and measured results
 
-The current release is 3.0, commit `3993746`. Its targets are listed below
-against the figures of run s15, which is `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a fresh clone of that commit with an empty HOME.
-Its layout is byte for byte that of trial t30e (`runs/release_3_0.md5`).
-The verdict of s15 is `SIGNOFF OPEN` with 25 checks passed, so release 3.0
-is **not signed off**: every check of timing, power, layout and equivalence
-passes, and the locked bench misses two runs at the new period (overflow and
-random seed 9, section "Open items"), which also stops coverage and
-mutants. Those items stand in `tb/pending`. The trace-off step of s15 read
-the window of the 1.6 GHz bench and stopped `make signoff`; the trace-off
-figure, the proofs, the own checks and the gate tests were then run in the
-same clone at commit `e7705bc`, whose layout files are those of `3993746`.
-Rows marked 3.0 are the targets that release 3.0 adds (specification,
-section 19.4).
+The current release is 3.0, commit `262060d`, and it is **signed off**. Its
+targets are listed below against the figures of run s16, which is `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of that commit
+with an empty HOME and a build folder outside the checkout. s16 ran every
+step of `make signoff` in one run (42.6 minutes, make exit 0) and gave
+`SIGNOFF PASS` with 29 checks on the locked bench, which now holds bench
+correction 2. The trace-off configuration, the proofs, the own checks, the
+gate tests and the directed tests of the bench's weakness and of the
+surviving mutants passed in the same run. The layout is byte for byte that
+of the earlier run s15 and trial t30e (`runs/release_3_0.md5`), so the
+timing, power and layout figures are those of s15 as well. Rows marked 3.0
+are the targets that release 3.0 adds (specification, section 19.4).
 
 | Target                                      | Limit                          | Measured                                                             | Run                       |
 |---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
-| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF OPEN`: 25 passed; open bench, gatesim, coverage, mutants (bench misses in `tb/pending`) | s15 |
-| core_clk, enc_clk, atb_clk periods (func)   | 3.0: 0.5333, 1.0667, 2.1333 ns | 0.5333 ns core_clk; uncertainty 16, 32, 64 ps; sdc check passes      | s15                      |
-| Setup at SS, func, shift, capture           | slack >= 0                     | +11.2 ps, gating checks included                                     | s15                      |
-| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +10.5 ps                                                             | s15                      |
-| Endpoints with 70 ps of setup room          | 3.0: reported; hclk, atb_clk all | 90.7% of 26,469 (u_byte_queue 56.5%, u_clkgen 46.2%, u_retire 72.9%); every hclk and atb_clk endpoint above 250 ps; SRAM inputs +46.8 ps, gate enables +47.7 ps | own slack report, s15 |
-| Clock gate enables                          | slack >= 0 at SS and FF        | worst +47.7 ps setup at SS, +65.3 ps hold at FF (93 gates)          | own gate slack report, s15 |
-| Pins, pin order, outline, macro places      | 3.0: those of release 2.2      | frozen check against the release 2.2 DEF, 4 of 4 items              | s15                      |
-| Utilization over the L, spares included     | 62.0%                          | 61.6% routed (cells 12,026.9 um2 with taps, SRAMs 4,494.3 um2)       | own floorplan check, s15 |
-| SLVT share of instances                     | 25%, planned 15%               | 15.31% (12,765 of 83,393)                                            | own SLVT check, s15      |
-| Power on the sign-off workload (TT)         | 3.0: 88.6 mW                   | 84.73 mW (SRAMs estimated)                                           | s15                      |
-| Power with trace off, same window           | 3.0: 51.6 mW                   | 47.41 mW: logic 15.41 mW, 31.4% of release 1.1's 41.80 mW scaled to 1.875 GHz | s15, commit `e7705bc` |
-| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s15      |
-| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s15      |
-| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s15      |
-| Insertion delay, core_clk                   | 380 ps                         | 252.8 ps mean, 260.6 ps latest                                       | own clock report, s15    |
-| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 259.6 / 257.1 ps latest                                              | own clock report, s15    |
-| Skew in each domain                         | 60 ps                          | 16.1 / 10.9 / 8.9 / 12.6 ps (core, enc, atb, hclk)                   | own clock report, s15    |
-| Skew at crossing registers, each direction  | 60 ps                          | 9.0 ps worst register pair at SS and FF; 12.9 ps over all crossing and SRAM pins (estimate) | own crossing skew, s15 |
-| Registers within 20 um of a spare cluster   | every one                      | every one of 11,958, farthest 17.96 um; 69 clusters                  | own spare check, s15     |
-| Port budgets, 5% OCV                        | as specified                   | sdc, slack and clocks checks pass                                    | s15                      |
-| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s15                      |
-| Static IR drop                              | 3% a rail                      | 0.60% (estimate)                                                     | s15                      |
-| Instances                                   | 170,000                        | 69,497 synthesized, 83,393 placed                                    | s15                      |
-| Equivalence with the RTL                    | proved                         | sign-off equiv and rtl pass; own proofs of both netlists             | s15                      |
-| DRC, LVS, routing                           | clean                          | pass; 8 draws reached 218 of 338 windows, no marker outside the stock rules | s15; draws on the same GDS |
-| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1,803 core, 337 enc, 453 atb, 2,141 hclk; all shift              | own scan check, s15      |
-| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | locked bench: not measured, both stop on the overflow run; with the proposed correction 99.63% lines, 98.60% branches, 90% mutants (27 of 30), 100% control | s15; correction: `bench_correction_2.rst` |
+| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF PASS`: 29 passed; antenna, rebuilt, levels, faults and record not applicable | s16 |
+| core_clk, enc_clk, atb_clk periods (func)   | 3.0: 0.5333, 1.0667, 2.1333 ns | 0.5333 ns core_clk; uncertainty 16, 32, 64 ps; sdc check passes      | s16                      |
+| Setup at SS, func, shift, capture           | slack >= 0                     | +11.2 ps, gating checks included                                     | s16                      |
+| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +10.5 ps                                                             | s16                      |
+| Endpoints with 70 ps of setup room          | 3.0: reported; hclk, atb_clk all | 90.7% of 26,469 (u_byte_queue 56.5%, u_clkgen 46.2%, u_retire 72.9%); every hclk and atb_clk endpoint above 250 ps; SRAM inputs +46.8 ps, gate enables +47.7 ps | own slack report, s16 |
+| Clock gate enables                          | slack >= 0 at SS and FF        | worst +47.7 ps setup at SS, +65.3 ps hold at FF (93 gates)          | own gate slack report, s16 |
+| Pins, pin order, outline, macro places      | 3.0: those of release 2.2      | frozen check against the release 2.2 DEF, 4 of 4 items              | s16                      |
+| Utilization over the L, spares included     | 62.0%                          | 61.6% routed (cells 12,026.9 um2 with taps, SRAMs 4,494.3 um2)       | own floorplan check, s16 |
+| SLVT share of instances                     | 25%, planned 15%               | 15.31% (12,765 of 83,393)                                            | own SLVT check, s16      |
+| Power on the sign-off workload (TT)         | 3.0: 88.6 mW                   | 84.73 mW (SRAMs estimated)                                           | s16                      |
+| Power with trace off, same window           | 3.0: 51.6 mW                   | 47.41 mW: logic 15.41 mW, 31.4% of release 1.1's 41.80 mW scaled to 1.875 GHz | s16; split by group on s15's run |
+| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s16      |
+| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s16      |
+| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s16      |
+| Insertion delay, core_clk                   | 380 ps                         | 252.8 ps mean, 260.6 ps latest                                       | own clock report, s16    |
+| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 259.6 / 257.1 ps latest                                              | own clock report, s16    |
+| Skew in each domain                         | 60 ps                          | 16.1 / 10.9 / 8.9 / 12.6 ps (core, enc, atb, hclk)                   | own clock report, s16    |
+| Skew at crossing registers, each direction  | 60 ps                          | 9.0 ps worst register pair at SS and FF; 12.9 ps over all crossing and SRAM pins (estimate) | own crossing skew, s16 |
+| Registers within 20 um of a spare cluster   | every one                      | every one of 11,958, farthest 17.96 um; 69 clusters                  | own spare check, s16     |
+| Port budgets, 5% OCV                        | as specified                   | sdc, slack and clocks checks pass                                    | s16                      |
+| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s16                      |
+| Static IR drop                              | 3% a rail                      | 0.60% (estimate)                                                     | s16                      |
+| Instances                                   | 170,000                        | 69,497 synthesized, 83,393 placed                                    | s16                      |
+| Equivalence with the RTL                    | proved                         | sign-off equiv and rtl pass; own proofs of both netlists             | s16                      |
+| DRC, LVS, routing                           | clean                          | pass; 8 draws reached 218 of 338 windows, no marker outside the stock rules | s16; 8 draws on the same GDS |
+| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1,803 core, 337 enc, 453 atb, 2,141 hclk; all shift              | own scan check, s16      |
+| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | 90% of the draw of 30 (27 caught), 100% of 20 control mutants; 99.63% lines, 98.60% branches | s16                      |
+| Bench runs on the RTL and both netlists     | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                        | s16                      |
+| Bench weakness W-1, surviving mutants       | a test or a proof each         | stalled-ATB bench 3 of 3 cases on the RTL and the final netlist; unit benches of survivors 11 and 19 pass; survivor 21 proved equal; each seen to fail on its faulty copy | s16; `directed_tests_s16.txt` |
 
 ## Release 3.0
 
@@ -89,12 +89,28 @@ the clock stage's repair it takes sizes and SLVT cells back by slack,
 keeping 70 ps on the paths with room and 25 ps on the others (t30e: 61.6%,
 15.3% SLVT, +9.9 ps in the flow, +11.2 ps at sign-off). The trees of release
 2.2 are kept, at 253 ps of insertion and 9 to 16 ps of skew. The abstract
-LEF equals release 2.2's byte for byte, and `make release_3_0` rebuilt the
-release from `3993746` byte for byte (`runs/release_3_0.md5`).
+LEF equals release 2.2's byte for byte.
+
+Run s15 on `3993746` was open only on two runs of the locked bench at the
+new period. Both were faults of the bench's expectations, and the lock took
+the correction that the project proposed (bench correction 2). The
+correction leaves one weakness: a loss with a full FIFO ahead of a later ATB
+reset may read `OVERFLOWED` 0 in the locked bench. A directed bench of its
+own, `tests/atb_loss`, now requires 1 there, on the RTL and on the final
+netlist. Three mutants of the draw of 30 still survive the locked bench,
+because the block's ports cannot show them; unit benches of `te_regs` and
+`te_packer` catch two, and a proof shows the third equal to the unchanged
+byte queue. Each of these tests was seen to fail on its faulty copy (design
+review, section 10). The release run s16 on `262060d` then gave `SIGNOFF
+PASS` with the layout of s15 byte for byte, and `make release_3_0`, which
+now points at `262060d`, rebuilt that commit byte for byte in 6.3 minutes
+(`runs/release_3_0.md5`).
 
 | Step | Command | Record |
 |---|---|---|
-| Layout, sign-off, trace-off figure, proofs, own checks, slack report by unit, gate tests | `make signoff THREADS=8` | `runs/release_3_0.rst`, `runs/excerpts/signoff_s15.txt` |
+| Layout, sign-off, trace-off figure, proofs, own checks, slack report by unit, gate and directed tests | `make signoff THREADS=8` | `runs/release_3_0.rst`, `runs/excerpts/signoff_s16.txt` (s15: `signoff_s15.txt`) |
+| Stalled-ATB bench on the RTL and the final netlist, and on its faulty copy | `make atb_loss_test atb_loss_gates atb_loss_fail_once` | `tests/atb_loss/README.rst`, `runs/excerpts/directed_tests_s16.txt` |
+| Unit benches and proof of the surviving mutants, and their fail-once runs | `make unit_tests mutant_proof unit_tests_fail_once mutant_proof_fail_once` | `tests/units/README.rst`, `runs/excerpts/directed_tests_s16.txt` |
 | Slack report by unit and clock, with causes | `make slack_units` | `runs/excerpts/slack_units_t30.txt` |
 | Hand-off views and checks, excepted paths, crossing skew, gate slacks | `make handoff RUN=NAME`, `make handoff_reports` | `runs/excerpts/handoff_t30e.txt` |
 | DRC draws and their union | `scripts/drc_draws.sh` | `runs/drc_windows_t30e.tsv`, `runs/excerpts/drc_draws_t30e.txt` |
@@ -135,21 +151,13 @@ Each release is rebuilt from its commit by `make release_1_0` to
 
 ## Open items
 
-- Release 3.0 is not signed off. The locked bench misses two runs at
-  0.5333 ns, on the RTL and on both netlists alike, and the DUT stream equals
-  the model in both (design review, section 9, B-1 and B-2; `tb/pending`).
-  In the overflow run's clear sweep a burst of lead + 1 bundles fills the
-  80-byte queue exactly when one random bundle takes 20 bytes instead of 21,
-  so 5 of 61 steps lose nothing. In random seed 9 trace is lost after a
-  core reset with the ATB stalled, and an ATB reset then empties the FIFO
-  before the OVERFLOW restart is sent, so the scoreboard counts the loss as
-  lost to that ATB reset and expects `OVERFLOWED` 0 at reads before it.
-  Both need a correction of the locked bench, which `tb/corrections/clear_sweep_and_atb_loss.patch`
-  proposes (`runs/bench_correction_2.rst`). With it applied to a copy, every
-  bench and gate-level run passes on the release 3.0 layout, with 99.63%
-  line and 98.60% branch coverage and 90% of the mutants (100% of the
-  control ones) caught. Until the lock takes it, coverage and mutants of the
-  locked bench stop on the overflow run.
+- Survivors 11 and 19 of the mutant draw are caught only by unit benches,
+  since the block's ports cannot show them under the specified reset
+  lengths; survivor 21 is proved equal to the unchanged unit in the
+  functional mode only (design review, section 10).
+- The stalled-ATB bench judges a packer drop in two of its three cases; in
+  the third a held-back bundle also sets the bit. It runs one seed and one
+  period.
 - The SLVT share is 15.31%, just over the planned 15% (limit 25%).
 - DRC: 120 of the 338 windows were reached by none of the eight draws of the
   budget (50 in the notch, 10 on its edge, 50 on the register files, 10 of
@@ -194,16 +202,19 @@ function step was open only on the bench misses of `tb/pending`.
 | `make own_checks` | floorplan and scan rules, spare clusters, clock report, crossing skew, four-state run, scan shift, SLVT share |
 | `make slack_units`, `make gate_slack` | setup room by unit, clock, endpoint kind and cause; enable slack of the clock gates |
 | `make gate_activity`, `make trace_off_test` | the gate tests of `tests/` |
+| `make atb_loss_test`, `make atb_loss_gates` | the stalled-ATB bench on the RTL and on the final netlist |
+| `make unit_tests`, `make mutant_proof` | the unit benches and the proof of the surviving mutants |
+| `make atb_loss_fail_once`, `make unit_tests_fail_once`, `make mutant_proof_fail_once` | the same tests on their faulty copies, which they must fail |
 | `make random_start` | the bench from random two-state starts of the RTL |
 | `make handoff RUN=NAME`, `make handoff_reports` | hand-off views with manifest and checks, and the reports |
-| `make signoff` | the layout from a clean build folder, the whole sign-off, the trace-off figure, proofs, own checks, reports and gate tests |
+| `make signoff` | the layout from a clean build folder, the whole sign-off, the trace-off figure, proofs, own checks, reports, gate tests and directed tests |
 | `make release_1_0` to `make release_3_0` | a release from its commit, checked byte for byte |
 
 Required tools: the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, Verilator, OpenROAD and KLayout for
 pictures and the GDS merge, and the installed sign-off command `signoff`.
 Only a `SIGNOFF PASS` of that command counts as signed off. `tb/pending`
-lists the bench misses above; `signoff/pending` has no entry.
+and `signoff/pending` have no entry.
 
 ## Repository
 
@@ -211,11 +222,11 @@ lists the bench misses above; `signoff/pending` has no entry.
 |---|---|
 | `doc/` | specification, interface behaviour, microarchitecture, review table, integration notes |
 | `rtl/` | RTL of releases 2.2 and 3.0 |
-| `tb/`, `model/` | testbench (release 2.2's) and reference model, as locked |
-| `tests/` | gate activity monitor and the trace-off bench |
+| `tb/`, `model/` | testbench (release 3.0's, with bench correction 2) and reference model, as locked |
+| `tests/` | gate activity monitor, trace-off and stalled-ATB benches with the cases in `tests/cases/`, unit benches |
 | `constraints/` | SDC of the func, shift and capture modes |
 | `flow/` | floorplan, power grid, scan, placement, spare cell, clock, routing and ECO scripts |
 | `tools/` | tool commands, synthesis script, hooks, versions |
 | `signoff/` | sign-off configurations, locked limits, the cut DEFs of releases 1.1, 2.0 and 2.2 |
-| `scripts/` | own checks and reports, DRC draws, power groups and the integration steps |
+| `scripts/` | own checks and reports, DRC draws, power groups, faulty RTL copies and the integration steps |
 | `runs/` | run table, run records, layout picture and report excerpts |
