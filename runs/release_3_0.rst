@@ -414,6 +414,10 @@ netlist, both unit benches and the survivor 21 proof. ``--record`` wrote
 ``runs/excerpts/signoff_s16.txt``. ``make release_3_0`` now points at
 262060d and rebuilt it in its own folder in 6 min 16 s, with the GDS and
 DEF of ``runs/release_3_0.md5`` byte for byte.
+A trial of ``.ci/run`` on a fresh clone of 49e695a with an empty HOME gave
+"12 passed, 0 failed" in 16.3 minutes, with the directed tests, their
+fail-once runs and the stalled-ATB bench on the final netlist among its
+steps.
 
 The figures that the corrected bench adds are listed below. The timing,
 power and layout figures are those of section 5.

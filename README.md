@@ -185,14 +185,16 @@ Each release is rebuilt from its commit by `make release_1_0` to
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command on the lock, the design, the bench, coverage and mutants,
-the gate activity and trace-off tests and the random-start runs, the flow at
-full size with a byte-for-byte check of the release 3.0 layout
-(`runs/release_3_0.md5`), the early checks on the placement with the spares,
-the frozen check, both proofs against the RTL and the own checks, and ends
-with a line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of
-commit `010ea38` with an empty HOME gave 9 passed and 0 failed in 13.3
-minutes (the first, on `e7705bc`, the same in 14.7); its layout step found the GDS and DEF of s15 byte for byte, and its
-function step was open only on the bench misses of `tb/pending`.
+the gate activity and trace-off tests and the random-start runs, the
+stalled-ATB bench, the unit benches and the survivor 21 proof with their
+fail-once runs, the flow at full size with a byte-for-byte check of the
+release 3.0 layout (`runs/release_3_0.md5`), the early checks on the
+placement with the spares, the frozen check, both proofs against the RTL,
+the stalled-ATB bench on the final netlist and the own checks, and ends with
+a line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit
+`49e695a` with an empty HOME gave 12 passed and 0 failed in 16.3 minutes;
+its layout step found the GDS and DEF of s16 byte for byte, and its function
+step passed every check it ran (5 of 5).
 `make signoff` runs outside CI.
 
 | Target | Result |
