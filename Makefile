@@ -5,6 +5,13 @@
 DESIGN = joigny_te
 BUILD  = build/$(DESIGN)
 
+# Both levels synthesize the top module joigny_te. The derivative's design
+# file sets the sizing defines and the bench period.
+TOP          = joigny_te
+DESIGN_FILE  = $(firstword $(wildcard designs/$(DESIGN).json) design.json)
+RTL_DEFINES  := $(shell python3 scripts/level_settings.py $(DESIGN_FILE) defines)
+BENCH_PERIOD := $(shell python3 scripts/level_settings.py $(DESIGN_FILE) period)
+
 RTL_LIST = rtl/files.f
 RTL      = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+incdir+/d' $(RTL_LIST) 2>/dev/null)
 SDC      = $(sort $(wildcard constraints/*.sdc))

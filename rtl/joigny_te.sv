@@ -170,7 +170,7 @@ module joigny_te
   // ==========================================================================
   // Front end, C1 to C7
   // ==========================================================================
-  localparam int GROUPS = 4;
+  localparam int GROUPS = COMPARATOR_GROUPS;
 
   logic                               reset_c2_n;
   logic                               restart_c2;
@@ -501,7 +501,7 @@ module joigny_te
   logic [BYTE_POINTER-5:0]       close_word_enc;
   logic [5:0]                    write_end;
   logic [FIFO_BANKS-1:0]         bank_write;
-  logic [FIFO_BANKS-1:0][6:0]    bank_row;
+  logic [FIFO_BANKS-1:0][ROW_BITS-1:0] bank_row;
   logic [FIFO_BANKS-1:0][15:0]   bank_mask;
   logic [FIFO_BANKS-1:0][127:0]  bank_data;
   logic                          fetch_ready;

@@ -10,7 +10,7 @@ module te_byte_queue
   input  logic                     reset_c7_n,
   input  logic                     phase_odd,
   input  logic                     phase_advance,
-  input  logic [14:0]              fifo_free_bytes,
+  input  logic [BYTE_POINTER-1:0]  fifo_free_bytes,
 
   // Packetizer
   input  logic                     bundle_sent,
@@ -612,7 +612,7 @@ module te_byte_queue
   // check itself is two cycles old.
   logic [WINDOW-1:0][4:0] release_history;
   logic [8:0]             window_bytes;
-  logic [14:0]            free_bytes;
+  logic [BYTE_POINTER-1:0] free_bytes;
   logic [9:0]             in_flight;
   logic [8:0]             window_aged;
   logic                   queue_small;
@@ -636,7 +636,7 @@ module te_byte_queue
       window_bytes    <= phase_advance ? window_aged + {4'd0, release_bytes} : window_aged;
       in_flight       <= {3'd0, occupancy} + {1'b0, window_bytes};
       queue_small     <= occupancy <= 7'(QUEUE_BYTES - RESTART_BUNDLE);
-      restart_room    <= queue_small && ({1'b0, free_bytes} >= {6'd0, in_flight} + 16'(RESTART_BUNDLE));
+      restart_room    <= queue_small && ({(16 - BYTE_POINTER)'(0), free_bytes} >= {6'd0, in_flight} + 16'(RESTART_BUNDLE));
     end
   end
 

@@ -15,7 +15,7 @@ module te_fifo
   // Packer
   input  logic [5:0]                    write_end,
   input  logic [FIFO_BANKS-1:0]         bank_write,
-  input  logic [FIFO_BANKS-1:0][6:0]    bank_row,
+  input  logic [FIFO_BANKS-1:0][ROW_BITS-1:0] bank_row,
   input  logic [FIFO_BANKS-1:0][15:0]   bank_mask,
   input  logic [FIFO_BANKS-1:0][127:0]  bank_data,
   output logic [BYTE_POINTER-1:0]       write_pointer,
@@ -123,7 +123,7 @@ module te_fifo
   // --------------------------------------------------------------------------
   logic                     words_ready;
   logic                     fetch;
-  logic [2:0]               fetch_bank;
+  logic [BANK_BITS-1:0]     fetch_bank;
   logic [WORD_POINTER-1:0]  sent_pointer;
 
   assign words_ready = complete_words != read_pointer;
@@ -154,7 +154,7 @@ module te_fifo
   end
 
   always_ff @(posedge atb_clk) begin
-    fetch_bank <= read_pointer[2:0];
+    fetch_bank <= read_pointer[BANK_BITS-1:0];
   end
 
   // --------------------------------------------------------------------------
@@ -244,7 +244,7 @@ module te_fifo
     logic  write_clk;
     logic  read_clk;
 
-    assign bank_read[bank] = fetch && (read_pointer[2:0] == 3'(bank));
+    assign bank_read[bank] = fetch && (read_pointer[BANK_BITS-1:0] == BANK_BITS'(bank));
 
     te_clock_gate u_write_gate (
       .clk         (enc_clk),
@@ -269,7 +269,7 @@ module te_fifo
       .write_data   (bank_data[bank][63:0]),
       .read_clk     (read_clk),
       .read_enable  (bank_read[bank]),
-      .read_row     (read_pointer[WORD_POINTER-2:3]),
+      .read_row     (read_pointer[WORD_POINTER-2:BANK_BITS]),
       .read_data    (read_data[bank][63:0])
     );
 
@@ -282,7 +282,7 @@ module te_fifo
       .write_data   (bank_data[bank][127:64]),
       .read_clk     (read_clk),
       .read_enable  (bank_read[bank]),
-      .read_row     (read_pointer[WORD_POINTER-2:3]),
+      .read_row     (read_pointer[WORD_POINTER-2:BANK_BITS]),
       .read_data    (read_data[bank][127:64])
     );
   end

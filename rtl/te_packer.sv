@@ -23,7 +23,7 @@ module te_packer
   input  logic [BYTE_POINTER-5:0]       close_word_enc,
   output logic [5:0]                    write_end,
   output logic [FIFO_BANKS-1:0]         bank_write,
-  output logic [FIFO_BANKS-1:0][6:0]    bank_row,
+  output logic [FIFO_BANKS-1:0][ROW_BITS-1:0] bank_row,
   output logic [FIFO_BANKS-1:0][15:0]   bank_mask,
   output logic [FIFO_BANKS-1:0][127:0]  bank_data,
 
@@ -327,39 +327,39 @@ module te_packer
   // --------------------------------------------------------------------------
   // Bank steering
   // --------------------------------------------------------------------------
-  logic [2:0]  first_bank;
-  logic [6:0]  first_row;
-  logic [6:0]  next_row;
+  logic [BANK_BITS-1:0]  first_bank;
+  logic [ROW_BITS-1:0]   first_row;
+  logic [ROW_BITS-1:0]   next_row;
 
-  assign first_bank = write_pointer[6:4];
-  assign first_row  = write_pointer[BYTE_POINTER-2:7];
-  assign next_row   = first_row + 7'd1;
+  assign first_bank = write_pointer[BANK_BITS+3:4];
+  assign first_row  = write_pointer[BYTE_POINTER-2:BANK_BITS+4];
+  assign next_row   = first_row + ROW_BITS'(1);
 
   for (genvar bank = 0; bank < FIFO_BANKS; bank++) begin : g_bank
-    logic [2:0]        word;
-    logic              wrapped;
-    logic [15:0]       upper;
-    logic [15:0][7:0]  fill;
+    logic [BANK_BITS-1:0]  word;
+    logic                  wrapped;
+    logic [15:0]           upper;
+    logic [15:0][7:0]      fill;
 
-    assign word           = 3'(bank) - first_bank;
-    assign wrapped        = ({1'b0, first_bank} + {1'b0, word}) > 4'd7;
+    assign word           = BANK_BITS'(bank) - first_bank;
+    assign wrapped        = ({1'b0, first_bank} + {1'b0, word}) > (BANK_BITS + 1)'(FIFO_BANKS - 1);
     assign bank_row[bank] = wrapped ? next_row : first_row;
 
     always_comb begin
       case (word)
-        3'd0: begin
+        BANK_BITS'(0): begin
           bank_write[bank] = word_used[0];
           bank_mask[bank]  = word_mask[0];
           upper            = word_upper[0];
           fill             = close_fill[0];
         end
-        3'd1: begin
+        BANK_BITS'(1): begin
           bank_write[bank] = word_used[1];
           bank_mask[bank]  = word_mask[1];
           upper            = word_upper[1];
           fill             = close_fill[1];
         end
-        3'd2: begin
+        BANK_BITS'(2): begin
           bank_write[bank] = word_used[2];
           bank_mask[bank]  = word_mask[2];
           upper            = word_upper[2];

@@ -7,15 +7,35 @@ package te_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
+  // The derivatives set the comparator count and the FIFO depth in words
+`ifdef TE_ADDR_COMPARATORS
+  localparam int ADDR_COMPARATORS = `TE_ADDR_COMPARATORS;
+`else
   localparam int ADDR_COMPARATORS = 16;
+`endif
+`ifdef TE_FIFO_WORDS
+  localparam int FIFO_WORDS       = `TE_FIFO_WORDS;
+`else
+  localparam int FIFO_WORDS       = 1024;
+`endif
+
   localparam int LANES            = 8;
   localparam int CONTEXT_BITS     = 37;
   localparam int QUEUE_BYTES      = 80;
   localparam int BUNDLE_BYTES     = 64;
-  localparam int FIFO_WORDS       = 1024;
-  localparam int FIFO_BANKS       = 8;
+
+  // One address copy, shadow gate and filter gate for every four comparators
+  localparam int COMPARATOR_GROUPS = (ADDR_COMPARATORS + 3) / 4;
+
+  // Two 128x64 macros to a 128-bit bank, word w in bank w mod FIFO_BANKS
   localparam int FIFO_ROWS        = 128;
-  localparam int BYTE_POINTER     = 15;
+  localparam int FIFO_BANKS       = FIFO_WORDS / FIFO_ROWS;
+  localparam int BANK_BITS        = $clog2(FIFO_BANKS);
+  localparam int ROW_BITS         = $clog2(FIFO_ROWS);
+
+  // Byte pointer: byte in word, word, wrap bit
+  localparam int BYTE_POINTER     = $clog2(FIFO_WORDS) + 5;
+  localparam int FIFO_BYTES       = 16 * FIFO_WORDS;
 
   // Read in ID bits 11:8
   localparam logic [3:0] REVISION = 4'd2;

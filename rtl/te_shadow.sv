@@ -61,8 +61,7 @@ module te_shadow
   // the synchronized request arrives, so every bit is copied at once. Each
   // comparator group and the global settings have a clock gate of their own,
   // open only in the copy cycle and in reset.
-  localparam int COMPARATOR_GROUPS = 4;
-  localparam int GROUP_SIZE        = ADDR_COMPARATORS / COMPARATOR_GROUPS;
+  localparam int GROUP_SIZE = ADDR_COMPARATORS / COMPARATOR_GROUPS;
 
   te_config_t config_q;
   logic       load_enable;
