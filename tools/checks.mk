@@ -40,7 +40,7 @@ XCHECK_LOG       = $(CHECKS_DIR)/xcheck.log
 xcheck:
 	$(call check_inputs,xcheck,$(XCHECK_RTL_LIST) $(XCHECK_TB_LIST) $(ICG_MODEL))
 	@echo "xcheck: +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) on $(XCHECK_RTL_LIST), log $(XCHECK_LOG)"
-	@timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(XCHECK_RTL_LIST) -f $(XCHECK_TB_LIST) $(ICG_MODEL) \
+	@timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SIM_DEFINES) -f $(XCHECK_RTL_LIST) -f $(XCHECK_TB_LIST) $(ICG_MODEL) \
 	    --top joigny_te_tb --timescale 1ns/1ps --seed $(XCHECK_SEED) $(SIM_THREADS) \
 	    +test=$(XCHECK_TEST) +seed=$(XCHECK_SEED) +period_ns=$(BENCH_PERIOD) > $(XCHECK_LOG) 2>&1; \
 	status=$$?; \
@@ -121,7 +121,7 @@ scan_check: $(SCAN_CELLS) $(SCAN_PLUSARGS)
 	fi; \
 	test -r $$netlist || { echo "scan_check: FAIL: cannot read $$netlist"; exit 1; }; \
 	echo "scan_check: $$netlist with $(SCAN_CHAINS), log $(SCAN_LOG)"; \
-	timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SCAN_CELLS) $(ICG_MODEL) $(MACRO_MODEL) $$netlist \
+	timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SIM_DEFINES) $(SCAN_CELLS) $(ICG_MODEL) $(MACRO_MODEL) $$netlist \
 	    tb/scan/joigny_te_scan_tb.sv -f $(SCAN_PLUSARGS) --top joigny_te_scan_tb \
 	    --timescale 1ns/1ps -nospecify --seed 1 $(SIM_THREADS) > $(SCAN_LOG) 2>&1; \
 	status=$$?; \
@@ -160,7 +160,7 @@ trace_off_test:
 	    test -r $$file || { echo "trace_off_test: FAIL: cannot read $$file"; exit 1; }; \
 	done
 	@echo "trace_off_test: +seed=$(TRACE_OFF_SEED) on $(TRACE_OFF_RTL_LIST), log $(TRACE_OFF_LOG)"
-	@timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(TRACE_OFF_RTL_LIST) -f $(TRACE_OFF_TB_LIST) $(ICG_MODEL) \
+	@timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SIM_DEFINES) -f $(TRACE_OFF_RTL_LIST) -f $(TRACE_OFF_TB_LIST) $(ICG_MODEL) \
 	    --top joigny_te_trace_off_tb --timescale 1ns/1ps --seed $(TRACE_OFF_SEED) $(SIM_THREADS) \
 	    +seed=$(TRACE_OFF_SEED) +period_ns=$(BENCH_PERIOD) > $(TRACE_OFF_LOG) 2>&1; \
 	status=$$?; \
@@ -232,7 +232,7 @@ gate_activity:
 	for test in $(GATE_TESTS); do \
 	    log=$(GATE_DIR)/$$test.log; \
 	    echo "gate_activity: +test=$$test on $(GATE_RTL_LIST), log $$log"; \
-	    timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(GATE_RTL_LIST) -f $(GATE_TB_LIST) $(ICG_MODEL) $(GATE_MONITOR) \
+	    timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SIM_DEFINES) -f $(GATE_RTL_LIST) -f $(GATE_TB_LIST) $(ICG_MODEL) $(GATE_MONITOR) \
 	        --top joigny_te_tb --top te_gate_activity --timescale 1ns/1ps --seed 1 $(SIM_THREADS) \
 	        +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    status=$$?; \
@@ -298,7 +298,7 @@ define atb_loss_runs
 	@mkdir -p $(ATB_LOSS_DIR)/$(1)
 	@for case in $(ATB_LOSS_CASES); do \
 	    name=$$(basename $$case .f); \
-	    { timeout $(CHECKS_TIMEOUT) $(SIM) sim $(2) -f $(ATB_LOSS_TB_LIST) --top joigny_te_atb_loss_tb \
+	    { timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SIM_DEFINES) $(2) -f $(ATB_LOSS_TB_LIST) --top joigny_te_atb_loss_tb \
 	          --timescale 1ns/1ps $(3) --seed 1 --threads 2 -f $$case +seed=1 +period_ns=$(BENCH_PERIOD) \
 	          > $(ATB_LOSS_DIR)/$(1)/$$name.log 2>&1; \
 	      echo $$? > $(ATB_LOSS_DIR)/$(1)/$$name.status; } & \
@@ -351,7 +351,7 @@ atb_loss_fail_once:
 	for label in $(ATB_LOSS_FAULT_CASES); do \
 	    case=tests/cases/atb_loss_$$label.f; log=$(ATB_LOSS_FAULT_DIR)/$$label.log; \
 	    test -r $$case || { echo "atb_loss_fail_once: FAIL: cannot read $$case"; failed=$$((failed + 1)); continue; }; \
-	    timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(ATB_LOSS_FAULT_DIR)/files.f $(ICG_MODEL) -f $(ATB_LOSS_TB_LIST) \
+	    timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SIM_DEFINES) -f $(ATB_LOSS_FAULT_DIR)/files.f $(ICG_MODEL) -f $(ATB_LOSS_TB_LIST) \
 	        --top joigny_te_atb_loss_tb --timescale 1ns/1ps --seed 1 $(SIM_THREADS) -f $$case \
 	        +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    status=$$?; \

@@ -56,6 +56,11 @@ close $list_file
 
 set read_options {}
 foreach dir $include_dirs { lappend read_options -include $dir }
+
+# Sizing defines of a derivative, NAME=VALUE words
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend read_options -define $define }
+}
 read_rtl -top $top {*}$read_options {*}$sources
 
 # Registers keep the names, count and polarity of the RTL, for the rtl check

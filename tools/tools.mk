@@ -19,8 +19,10 @@ FLOW_TOOL_HOOKS = tools/hooks/flow.tcl
 SYNTH_VERSION = $(shell $(SYNTH) --version)
 PNR_VERSION   = $(shell laypnr --version)
 
-# The bench runs at the first clock's period, as sign-off runs it
-BENCH_PERIOD = 0.5333
+# The bench runs at the first clock's period, as sign-off runs it, and
+# with the level's sizing defines
+BENCH_PERIOD ?= 0.5333
+SIM_DEFINES   = $(addprefix -D,$(RTL_DEFINES))
 
 # Thread options: the simulator takes a flag, the equivalence job a key
 SIM_THREADS   = --threads $(THREADS)
@@ -30,14 +32,15 @@ EQUIV_THREADS = threads: $(THREADS)
 # Synthesis
 # ----------------------------------------------------------------------------
 SYNTH_DIR     = $(BUILD)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_INPUTS  = $(RTL_LIST) $(RTL) $(SDC) tools/synth.tcl
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS  = $(RTL_LIST) $(RTL) $(SDC) tools/synth.tcl $(DESIGN_FILE)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(RTL_DEFINES))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	RTL_DEFINES="$(RTL_DEFINES)" $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(THREADS) \
+	    $(TOP) constraints/$(DESIGN).sdc > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 

@@ -55,7 +55,7 @@ SURVIVOR_19_CASE   = ^CASE drop, 12 bytes free, mark in half 1: FAIL
 # leaves its exit in status. A time-out, a crash or a missing start line
 # stops the check.
 define unit_sim
-timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(2) $(ICG_MODEL) $(3) --top $(4) \
+timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SIM_DEFINES) -f $(2) $(ICG_MODEL) $(3) --top $(4) \
     --timescale 1ns/1ps --seed 1 $(SIM_THREADS) > $(5) 2>&1; \
 status=$$?; \
 $(call check_status,$(1),$(5)); \
