@@ -372,6 +372,33 @@ proc l_core_area {} {
   return [expr {[microns [$core dx]] * [microns [$core dy]] - [microns $overlap_x] * [microns $overlap_y]}]
 }
 
+# Core area of a rectangular outline, um2
+proc core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[microns [$core dx]] * [microns [$core dy]]}]
+}
+
+# Bounding box of every macro, in DBU: x_min y_min x_max y_max
+proc macro_bounds {} {
+  set bounds {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$bounds eq ""} {
+        set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $bounds x0 y0 x1 y1
+        set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+    }
+  }
+  if {$bounds eq ""} {
+    flow_fail "no macro placed"
+  }
+  return $bounds
+}
+
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------

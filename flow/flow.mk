@@ -60,7 +60,7 @@ $(BUILD)/place.sha256: FORCE
 
 $(PLACE_ODB) $(PLACE_DEF) &: $(BUILD)/place.sha256 $(FLOORPLAN_ODB)
 	$(call run_stage,flow/$(DESIGN)/place.tcl,$(BUILD)/3_place.log)
-	@sed -n "/^Setup at the slow corner/,/^Utilization over the L/p" $(BUILD)/3_place.log | grep -v "^wrote"
+	@sed -n "/^Setup at the slow corner/,/^Utilization over the /p" $(BUILD)/3_place.log | grep -v "^wrote"
 
 $(PLACE_IMAGE): $(PLACE_DEF) flow/draw.tcl
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -exit flow/draw.tcl \
