@@ -70,6 +70,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Unit borders kept only for the census by unit (make synth_units)
+set keep_units [expr {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)}]
+if {$keep_units} { set_keep_hierarchy -all }
+
 link_design
 
 # Cells that the RTL instantiates (clock gates and SRAMs) stay as placed,
@@ -102,7 +106,7 @@ write_register_record [file join $out_dir registers.tsv]
 write_reference [file join $out_dir reference.v]
 
 report_results                 > [file join $out_dir results.txt]
-report_cell_usage -flat        > [file join $out_dir cells.txt]
+report_cell_usage {*}[expr {$keep_units ? {} : {-flat}}] > [file join $out_dir cells.txt]
 report_design_area             > [file join $out_dir area.txt]
 report_estimate                > [file join $out_dir estimate.txt]
 report_checks -path_count 20   > [file join $out_dir timing.txt]

@@ -45,11 +45,32 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------
+# Census by unit
+# ----------------------------------------------------------------------------
+# Both levels synthesized with the unit borders kept, outside the flow, and
+# the table of instances, registers and area by unit from their reports
+CENSUS_DIR   = build/synth_units
+LITE_FILE  = designs/joigny_te_lite.json
+LITE_DEFINES = $(shell python3 scripts/level_settings.py $(LITE_FILE) defines)
+
+.PHONY: synth_units
+synth_units:
+	@mkdir -p $(CENSUS_DIR)/joigny_te_lite $(CENSUS_DIR)/joigny_te
+	SYNTH_KEEP_UNITS=1 RTL_DEFINES="$(LITE_DEFINES)" $(SYNTH) tools/synth.tcl $(CENSUS_DIR)/joigny_te_lite \
+	    $(RTL_LIST) $(THREADS) joigny_te constraints/joigny_te_lite.sdc > $(CENSUS_DIR)/joigny_te_lite/synth.log 2>&1
+	SYNTH_KEEP_UNITS=1 $(SYNTH) tools/synth.tcl $(CENSUS_DIR)/joigny_te \
+	    $(RTL_LIST) $(THREADS) joigny_te constraints/joigny_te.sdc > $(CENSUS_DIR)/joigny_te/synth.log 2>&1
+	python3 scripts/synth_units.py \
+	    $(CENSUS_DIR)/joigny_te_lite/cells.txt $(CENSUS_DIR)/joigny_te_lite/joigny_te.v $(CENSUS_DIR)/joigny_te_lite/registers.tsv \
+	    $(CENSUS_DIR)/joigny_te/cells.txt $(CENSUS_DIR)/joigny_te/joigny_te.v $(CENSUS_DIR)/joigny_te/registers.tsv
+
+# ----------------------------------------------------------------------------
 # Equivalence and own checks
 # ----------------------------------------------------------------------------
 -include tools/equiv.mk
 -include tools/checks.mk
 -include tools/units.mk
+-include tools/compare.mk
 
 # ----------------------------------------------------------------------------
 # Tool check
