@@ -9,7 +9,7 @@ FLOW_SDC    = constraints/$(DESIGN).sdc
 MACRO_LEF   = $(BUILD)/kit/fakeregfile_128x64.lef
 FLOW_ENV    = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) \
               FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(THREADS) FLOW_MACRO_LEF=$(MACRO_LEF) \
-              FLOW_HOOKS=$(FLOW_TOOL_HOOKS)
+              FLOW_HOOKS=$(FLOW_TOOL_HOOKS) FLOW_SETUP=flow/$(DESIGN)/setup.tcl
 OPENROAD   ?= openroad
 
 FLOORPLAN_ODB = $(BUILD)/2_floorplan.odb

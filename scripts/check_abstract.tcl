@@ -2,7 +2,7 @@
 # check_abstract.tcl : abstract LEF against the routed block
 #==============================================================================
 source flow/common.tcl
-source flow/joigny_te/setup.tcl
+source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 
 set lef_file     [flow_env CHECK_LEF     $build_dir/handoff/$design.lef]
 set db_file      [flow_env CHECK_ODB     $build_dir/handoff/$design.odb]

@@ -2,7 +2,7 @@
 # check_floorplan.tcl : floorplan and scan targets of a placed block
 #==============================================================================
 source flow/common.tcl
-source flow/joigny_te/setup.tcl
+source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 source flow/scan.tcl
 
 #------------------------------------------------------------------------------

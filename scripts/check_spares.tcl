@@ -2,7 +2,7 @@
 # check_spares.tcl : spare cell clusters of a routed block
 #==============================================================================
 source flow/common.tcl
-source flow/joigny_te/setup.tcl
+source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 source flow/scan.tcl
 
 set failures 0

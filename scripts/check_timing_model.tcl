@@ -2,7 +2,7 @@
 # check_timing_model.tcl : Liberty view against the flat routed block
 #==============================================================================
 source flow/common.tcl
-source flow/joigny_te/setup.tcl
+source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 
 set stage        [flow_env CHECK_STAGE     flat]
 set corner       [flow_env CHECK_CORNER    slow]

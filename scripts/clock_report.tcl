@@ -2,7 +2,7 @@
 # clock_report.tcl : routed clock insertion and skew against limits
 #==============================================================================
 source flow/common.tcl
-source flow/joigny_te/setup.tcl
+source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 
 set db_file   [flow_env FLOW_DB   $build_dir/6_final.odb]
 set spef_file [flow_env FLOW_SPEF $build_dir/6_final_slow.spef]

@@ -2,7 +2,7 @@
 # crossing_skew.tcl : clock skew at the crossings of the core_clk family
 #==============================================================================
 source flow/common.tcl
-source flow/joigny_te/setup.tcl
+source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 
 set corner      [flow_env FLOW_CORNER     slow]
 set bound       [flow_env FLOW_SKEW_BOUND 60]

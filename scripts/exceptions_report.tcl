@@ -2,7 +2,7 @@
 # exceptions_report.tcl : timing exceptions of the routed block by mode
 #==============================================================================
 source flow/common.tcl
-source flow/joigny_te/setup.tcl
+source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 
 set mode        [flow_env FLOW_MODE    func]
 set corner      [flow_env FLOW_CORNER  slow]

@@ -2,7 +2,7 @@
 # gate_slack.tcl : routed enable slack of every register clock gate
 #==============================================================================
 source flow/common.tcl
-source flow/joigny_te/setup.tcl
+source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 
 set corner    [flow_env FLOW_CORNER slow]
 set db_file   [flow_env FLOW_DB   $build_dir/6_final.odb]

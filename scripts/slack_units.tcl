@@ -2,7 +2,7 @@
 # slack_units.tcl : setup slack by unit, clock and endpoint kind
 #==============================================================================
 source flow/common.tcl
-source flow/joigny_te/setup.tcl
+source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 
 set reports_dir [flow_env FLOW_REPORTS $build_dir/reports]
 set layout_name [flow_env FLOW_LAYOUT  ""]
