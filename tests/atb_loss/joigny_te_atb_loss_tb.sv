@@ -99,7 +99,6 @@ module joigny_te_atb_loss_tb;
   localparam int CORE_RESET_MIN   = 32;
   localparam int ATB_RESET_MIN    = 8;
   localparam int FLUSH_LIMIT      = 400;
-  localparam int FIFO_BYTES       = 1024 * 16;
   localparam int BUFFER_BYTES     = 2 * 16;
   localparam int QUICK_MARGIN     = 64;
   localparam int LOSS_WAIT        = 40;

@@ -1,0 +1,2 @@
++case=full
++start_word=200
