@@ -70,6 +70,7 @@ synth_units:
 -include tools/equiv.mk
 -include tools/checks.mk
 -include tools/units.mk
+-include tools/lite_tests.mk
 -include tools/compare.mk
 
 # ----------------------------------------------------------------------------

@@ -125,7 +125,12 @@ unit_tests_fail_once:
 # core_clk alone and no scan_mode, so the control rule stays on. equiv_run
 # does not fit, as it takes scan_out off the netlist, which the unit lacks.
 QUEUE_TOP    = te_byte_queue
-QUEUE_PERIOD = 533.3
+QUEUE_PERIOD = $(shell awk 'BEGIN { print $(BENCH_PERIOD) * 1000 }')
+
+# The unit takes the sizing defines of the level, since its free-space port
+# is as wide as the byte pointer. The reference step has no define option, so
+# the defines reach it as a file of define lines ahead of the sources.
+QUEUE_DEFINES = $(foreach define,$(RTL_DEFINES),`define $(subst =, ,$(define))\n)
 
 # $(call unit_proof,CHECK,DIR,CHANGE) synthesizes the copy of the byte queue
 # with CHANGE in DIR and runs the proof there. The verdict and the exit of
@@ -136,14 +141,15 @@ define unit_proof
     || { echo "$(1): FAIL: no copy of $(UNIT_QUEUE_SOURCE)"; exit 1; }
 
 @mkdir -p $(2)/reference
-@echo "$(1): reference of $(QUEUE_TOP) from $(RTL_LIST), $(2)/reference"
+@printf '$(QUEUE_DEFINES)' > $(2)/reference/defines.sv
+@echo "$(1): reference of $(QUEUE_TOP) from $(RTL_LIST)$(if $(RTL_DEFINES), with $(RTL_DEFINES)), $(2)/reference"
 @$(SYNTH) ref --top $(QUEUE_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(2)/reference/reference.found \
-    -o $(2)/reference/reference.v $(RTL) > $(2)/reference/reference.log 2>&1 \
+    -o $(2)/reference/reference.v $(if $(RTL_DEFINES),$(2)/reference/defines.sv) $(RTL) > $(2)/reference/reference.log 2>&1 \
     || { tail -20 $(2)/reference/reference.log; echo "$(1): FAIL: no reference of $(QUEUE_TOP)"; exit 1; }
 
 @echo "create_clock -name core_clk -period $(QUEUE_PERIOD) [get_ports core_clk]" > $(2)/$(QUEUE_TOP).sdc
 @echo "$(1): synthesis of the copy, $(2)/synth"
-@$(SYNTH) tools/synth.tcl $(2)/synth $(2)/files.f $(THREADS) $(QUEUE_TOP) $(2)/$(QUEUE_TOP).sdc > $(2)/synth.log 2>&1 \
+@RTL_DEFINES="$(RTL_DEFINES)" $(SYNTH) tools/synth.tcl $(2)/synth $(2)/files.f $(THREADS) $(QUEUE_TOP) $(2)/$(QUEUE_TOP).sdc > $(2)/synth.log 2>&1 \
     || { tail -20 $(2)/synth.log; echo "$(1): FAIL: synthesis of the copy"; exit 1; }
 
 @mkdir -p $(2)/proof/in
