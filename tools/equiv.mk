@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-EQUIV_DIR      = build/equiv
+EQUIV_DIR      = build/equiv/$(DESIGN)
 EQUIV_BUDGET  ?= 300
 EQUIV_VERSION  = $(shell $(EQUIV) --version)
 
@@ -36,12 +36,17 @@ EQUIV_SCRIPTS  = tools/equiv.mk tools/equiv/job.yaml tools/equiv/remove_port.py
 # port leaves the reference here and the copies of the netlists below.
 EQUIV_REFERENCE = $(EQUIV_DIR)/reference/reference.v
 
+# The reference writer takes no defines, so a derivative's sizing defines
+# go in a first source file of their own.
+EQUIV_DEFINES = $(if $(RTL_DEFINES),$(EQUIV_DIR)/reference/defines.sv)
+
 $(EQUIV_DIR)/reference/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_LIST) $(RTL) tools/equiv.mk,$(SYNTH_VERSION) $(EQUIV_LIBS))
+	$(call content_stamp,$(RTL_LIST) $(RTL) tools/equiv.mk,$(SYNTH_VERSION) $(EQUIV_LIBS) $(RTL_DEFINES))
 
 $(EQUIV_REFERENCE): $(EQUIV_DIR)/reference/inputs.sha256
-	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    --findings $(@D)/reference.found -o $@ $(RTL) > $(@D)/reference.log 2>&1 \
+	$(if $(RTL_DEFINES),printf '`define %s %s\n' $(subst =, ,$(RTL_DEFINES)) > $(EQUIV_DEFINES))
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(@D)/reference.found -o $@ $(EQUIV_DEFINES) $(RTL) > $(@D)/reference.log 2>&1 \
 	    || { tail -20 $(@D)/reference.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -61,7 +66,7 @@ define equiv_run
 	cp -r $(or $(3),$(SYNTH_DIR)/stages) $(@D)/in/stages
 	python3 tools/equiv/remove_port.py $(1) $(@D)/in/netlist.v scan_out
 
-	{ sed -e 's/@DESIGN@/$(DESIGN)/' tools/equiv/job.yaml; \
+	{ sed -e 's/@DESIGN@/$(TOP)/' tools/equiv/job.yaml; \
 	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
 	  echo "$(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; } > $(@D)/job.yaml
