@@ -234,6 +234,12 @@ module joigny_te_tb;
   int           afready_count = '0;
   int           expected_atb_id = ATB_ID_RESET;
   int           alternate_atb_id = -1;
+  // Workload figures scaled from the 1024-word FIFO: the no-drop phase
+  // leaves it about two thirds full, and the drain rate is taken over 1000
+  // of its 1024 words
+  localparam int SIXTEEN_CYCLES = 900 * FIFO_WORDS / 1024;
+  localparam int DRAIN_BEATS    = 1000 * FIFO_WORDS / 1024;
+
   bit           measure_drain = '0;
   longint       drain_beats = '0;
   longint       drain_cycles = '0;
@@ -393,7 +399,7 @@ module joigny_te_tb;
       last_beat_cycle     = atb_cycle;
     end
 
-    // Drain rate from the first beat, over 1000 beats or until 8 idle cycles
+    // Drain rate from the first beat, over DRAIN_BEATS or until 8 idle cycles
     if (measure_drain) begin
       if (beat) begin
         drain_started = 1'b1;
@@ -404,7 +410,7 @@ module joigny_te_tb;
       end
       if (drain_started)
         drain_cycles++;
-      if (drain_beats >= 1000 || drain_idle >= 8) begin
+      if (drain_beats >= DRAIN_BEATS || drain_idle >= 8) begin
         drain_cycles -= drain_idle;
         measure_drain = 1'b0;
       end
@@ -1699,7 +1705,7 @@ module joigny_te_tb;
     core_program.mode         = PROGRAM_SIXTEEN;
     core_program.need_restart = 1'b1;
     traffic_on = 1'b1;
-    wait_cycles(900);
+    wait_cycles(SIXTEEN_CYCLES);
 
     // Fill the FIFO with ATB stalled, then a core reset with no room for ALIGN
     allow_overflow(1'b1);
@@ -1736,7 +1742,7 @@ module joigny_te_tb;
     $display("FIGURE retire_to_fifo_max_cycles %0d", sb.worst_latency);
     if (retired < 8.0)
       fail($sformatf("%0.2f instructions traced a cycle", retired));
-    if (drain_beats < 1000)
+    if (drain_beats < DRAIN_BEATS)
       fail($sformatf("drain of a full FIFO gave only %0d beats", drain_beats));
     if (drained < 16.0)
       fail($sformatf("drain of %0.2f bytes an atb_clk cycle", drained));
@@ -2023,6 +2029,15 @@ module joigny_te_tb;
     core_program.need_restart   = 1'b1;
     wait_cycles(100);
 
+    // The exception traffic sends more than ATB takes, and the rest of the
+    // run adds up to 5.6 KB to the backlog. With more than half the FIFO
+    // waiting, the traffic stops until the FIFO has drained.
+    if (fifo_backlog() > FIFO_BYTES / 2) begin
+      pause_traffic();
+      drain(10);
+      traffic_on = 1'b1;
+    end
+
     // Sizes other than a word
     for (int size = 0; size < 8; size++) begin
       if (size == 2)
@@ -2079,6 +2094,45 @@ module joigny_te_tb;
     reg_write(12'h008, 32'hF);
   endtask
 
+  // Ranges of one filter step, numbered for the 16-comparator block
+  typedef struct {
+    int        comparator;
+    bit [63:0] low;
+    bit [63:0] high;
+    bit        enable;
+    bit        exclude;
+  } filter_range_t;
+
+  filter_range_t filter_ranges [$];
+
+  task automatic filter_range(int comparator, bit [63:0] low, bit [63:0] high, bit enable,
+                              bit exclude);
+    filter_ranges.push_back('{comparator, low, high, enable, exclude});
+  endtask
+
+  // Each range goes to its comparator number modulo ADDR_COMPARATORS, or to
+  // the next free comparator above it. Ranges that find every comparator
+  // taken wait for a step of their own, with the same length.
+  task automatic filter_step(int cycles);
+    bit taken [ADDR_COMPARATORS];
+    int placed;
+    int n;
+    while (filter_ranges.size() > 0) begin
+      taken  = '{default: 1'b0};
+      placed = 0;
+      while (filter_ranges.size() > 0 && placed < ADDR_COMPARATORS) begin
+        filter_range_t range = filter_ranges.pop_front();
+        n = range.comparator % ADDR_COMPARATORS;
+        while (taken[n])
+          n = (n + 1) % ADDR_COMPARATORS;
+        taken[n] = 1'b1;
+        placed++;
+        set_comparator(n, range.low, range.high, range.enable, range.exclude);
+      end
+      filter_phase(cycles);
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Comparator sweep
   // --------------------------------------------------------------------------
@@ -2095,7 +2149,7 @@ module joigny_te_tb;
   // Eight sequential lanes from a restart address, one bundle a cycle
   task automatic sweep_send(bit [63:0] start);
     retire_t r;
-    while (fifo_backlog() > 8192)
+    while (fifo_backlog() > FIFO_BYTES / 2)
       @(tick);
     r = core_program.full_sequential();
     r.restart = 1'b1;
@@ -2197,29 +2251,29 @@ module joigny_te_tb;
     pause_traffic();
 
     // Include range on lane addresses, then on odd bounds
-    set_comparator(0, base + 64'h100, base + 64'h1FE, 1'b1, 1'b0);
-    filter_phase(500);
-    set_comparator(7, base + 64'h101, base + 64'h1FF, 1'b1, 1'b0);
-    filter_phase(500);
+    filter_range(0, base + 64'h100, base + 64'h1FE, 1'b1, 1'b0);
+    filter_step(500);
+    filter_range(7, base + 64'h101, base + 64'h1FF, 1'b1, 1'b0);
+    filter_step(500);
 
     // Exclude alone, and an exclude inside an include
-    set_comparator(15, base + 64'h200, base + 64'h2FF, 1'b1, 1'b1);
-    filter_phase(500);
-    set_comparator(3, base, base + 64'h3FF, 1'b1, 1'b0);
-    set_comparator(4, base + 64'h180, base + 64'h183, 1'b1, 1'b1);
-    filter_phase(500);
+    filter_range(15, base + 64'h200, base + 64'h2FF, 1'b1, 1'b1);
+    filter_step(500);
+    filter_range(3, base, base + 64'h3FF, 1'b1, 1'b0);
+    filter_range(4, base + 64'h180, base + 64'h183, 1'b1, 1'b1);
+    filter_step(500);
 
     // Two includes, a disabled range, a single address
-    set_comparator(1, base + 64'h000, base + 64'h07F, 1'b1, 1'b0);
-    set_comparator(2, base + 64'h300, base + 64'h37F, 1'b1, 1'b0);
-    set_comparator(5, base, base + 64'h3FF, 1'b0, 1'b1);
-    set_comparator(6, base + 64'h204, base + 64'h204, 1'b1, 1'b0);
-    filter_phase(500);
+    filter_range(1, base + 64'h000, base + 64'h07F, 1'b1, 1'b0);
+    filter_range(2, base + 64'h300, base + 64'h37F, 1'b1, 1'b0);
+    filter_range(5, base, base + 64'h3FF, 1'b0, 1'b1);
+    filter_range(6, base + 64'h204, base + 64'h204, 1'b1, 1'b0);
+    filter_step(500);
 
     // Inverted bounds never hit
-    set_comparator(8, base + 64'h300, base + 64'h100, 1'b1, 1'b0);
-    set_comparator(9, base + 64'h300, base + 64'h100, 1'b1, 1'b1);
-    filter_phase(300);
+    filter_range(8, base + 64'h300, base + 64'h100, 1'b1, 1'b0);
+    filter_range(9, base + 64'h300, base + 64'h100, 1'b1, 1'b1);
+    filter_step(300);
 
     // EL filter with the level changing
     core_program.context_permille = 300;
@@ -2233,9 +2287,9 @@ module joigny_te_tb;
     core_program.region_low  = 64'hFFFF_FFFF_FFFF_FE00;
     core_program.region_size = 64'h200;
     core_program.need_restart = 1'b1;
-    set_comparator(10, 64'hFFFF_FFFF_FFFF_FF00, 64'hFFFF_FFFF_FFFF_FFFF, 1'b1, 1'b0);
-    set_comparator(11, 64'h0, 64'h0000_0000_0000_00FF, 1'b1, 1'b0);
-    filter_phase(500);
+    filter_range(10, 64'hFFFF_FFFF_FFFF_FF00, 64'hFFFF_FFFF_FFFF_FFFF, 1'b1, 1'b0);
+    filter_range(11, 64'h0, 64'h0000_0000_0000_00FF, 1'b1, 1'b0);
+    filter_step(500);
 
     // Every comparator on random ranges
     core_program.region_low  = base;
@@ -2679,7 +2733,7 @@ module joigny_te_tb;
           wait_cycles(40);
           alternate_atb_id = -1;
         end
-        default: set_comparator(12, rng.next64(), rng.next64(), 1'b0, rng.below(2));
+        default: set_comparator(12 % ADDR_COMPARATORS, rng.next64(), rng.next64(), 1'b0, rng.below(2));
       endcase
       reg_check(12'h00C);
       reg_check(12'h118 + 12'(32 * rng.below(ADDR_COMPARATORS)) - 12'h18);

@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bench_compare.py : Bench logs of two benches compared run by run
+# ============================================================================
+"""usage: bench_compare.py runs DESIGN.json
+       bench_compare.py compare DESIGN.json REFERENCE_DIR LOG_DIR
+
+'runs' prints one line a run of the design file: a log name, then its
+plusargs. 'compare' reads NAME.log of every run in both folders and exits 0
+when every pair is equal and ends in BENCH PASS, 1 when every log is
+readable and passes but some differ, and 2 when a log is missing, empty, did
+not start or did not pass."""
+
+import json
+import sys
+from pathlib import Path
+
+CONTEXT = 3
+
+
+def bench_runs(design_file):
+    with open(design_file) as handle:
+        plusargs = json.load(handle)["bench"]["plusargs"]
+    runs = []
+    for entry in plusargs:
+        words = dict(word.lstrip("+").split("=", 1) for word in entry.split() if "=" in word)
+        name = words.get("test", "run")
+        if "seed" in words:
+            name += "_" + words["seed"]
+        runs.append((name, entry))
+    names = [name for name, _ in runs]
+    if len(set(names)) != len(names):
+        sys.exit(f"bench_compare: two runs of {design_file} share a log name")
+    return runs
+
+
+# The simulator's own messages ahead of the bench's first line name file
+# paths, so the comparison starts at the line that names the run
+def bench_lines(path):
+    if not path.is_file():
+        return None, "missing"
+    lines = path.read_text(errors="replace").splitlines()
+    if not lines:
+        return None, "empty"
+    for index, line in enumerate(lines):
+        if line.startswith("run "):
+            lines = lines[index:]
+            break
+    else:
+        return None, "the run did not start"
+    last = next((line for line in reversed(lines) if line.strip()), "")
+    if last.strip() != "BENCH PASS":
+        return lines, f"ends with '{last.strip()}', not BENCH PASS"
+    return lines, None
+
+
+def first_difference(reference, lines):
+    for index, (left, right) in enumerate(zip(reference, lines)):
+        if left != right:
+            return index
+    return min(len(reference), len(lines))
+
+
+def show_difference(name, reference, lines, index):
+    print(f"DIFFER {name}: first at bench line {index + 1} "
+          f"({len(reference)} reference lines, {len(lines)} lines)")
+    for label, text in (("reference", reference), ("new      ", lines)):
+        for number in range(index, min(index + CONTEXT, len(text))):
+            print(f"  {label} {number + 1:6d}: {text[number][:200]}")
+        if index >= len(text):
+            print(f"  {label}        : (log ends)")
+
+
+def compare(design_file, reference_dir, log_dir):
+    runs = bench_runs(design_file)
+    broken = 0
+    differ = 0
+    good = 0
+    for name, plusargs in runs:
+        reference, reference_fault = bench_lines(Path(reference_dir) / f"{name}.log")
+        lines, fault = bench_lines(Path(log_dir) / f"{name}.log")
+        faults = [f"{folder}/{name}.log: {text}"
+                  for folder, text in ((reference_dir, reference_fault), (log_dir, fault)) if text]
+        for text in faults:
+            print(f"FAIL   {name} ({plusargs}): {text}")
+        broken += bool(faults)
+        if reference is None or lines is None:
+            continue
+        index = first_difference(reference, lines)
+        if index < max(len(reference), len(lines)):
+            differ += 1
+            show_difference(name, reference, lines, index)
+        elif not faults:
+            good += 1
+            print(f"SAME   {name}: {len(lines)} bench lines, BENCH PASS")
+    print(f"bench_compare: {good} of {len(runs)} runs equal and passing, {differ} differ, "
+          f"{broken} with a missing or failing log")
+    return 2 if broken else 1 if differ else 0
+
+
+def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "runs":
+        for name, plusargs in bench_runs(sys.argv[2]):
+            print(name, plusargs)
+        return 0
+    if len(sys.argv) == 5 and sys.argv[1] == "compare":
+        return compare(*sys.argv[2:])
+    sys.exit(__doc__)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
