@@ -61,16 +61,25 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-# The release: the layout from a clean build folder, the whole sign-off run
-# and its trace-off power figure, the proofs, the own checks, the slack
-# report by unit, the gate tests, the stalled-ATB loss bench on the RTL and
-# the final netlist, and the unit tests and proof of the surviving mutants;
-# outside CI. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# The release: for each level, the layout from a clean build folder, the
+# whole sign-off run and its trace-off power figure, the proofs, the own
+# checks, the slack report by unit, the gate tests and the directed tests on
+# the RTL and the final netlist; outside CI. SIGNOFF_FLAGS=--record writes
+# the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+LEVELS         = joigny_te joigny_te_lite
 
+# Directed tests of each level beyond the gate tests
+LEVEL_TESTS_joigny_te      = atb_loss_test atb_loss_gates unit_tests mutant_proof bench_compare
+LEVEL_TESTS_joigny_te_lite = atb_loss_test atb_loss_gates unit_tests mutant_proof lite_tests lite_gates
+
+.PHONY: signoff signoff_level
 signoff:
-	rm -rf $(BUILD) build/equiv build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
+	$(foreach level,$(LEVELS),$(MAKE) signoff_level DESIGN=$(level) THREADS=$(THREADS) \
+	    SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || exit 1;)
+
+signoff_level:
+	rm -rf $(BUILD) build/equiv/$(DESIGN) build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
 	$(MAKE) final THREADS=$(THREADS)
 	md5sum $(BUILD)/6_final.gds $(BUILD)/6_final.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
@@ -78,7 +87,7 @@ signoff:
 	    --out build/signoff/$(DESIGN)_trace_off
 	$(MAKE) equiv own_checks gate_slack slack_units THREADS=$(THREADS)
 	$(MAKE) gate_activity trace_off_test random_start THREADS=$(THREADS)
-	$(MAKE) atb_loss_test atb_loss_gates unit_tests mutant_proof THREADS=$(THREADS)
+	$(MAKE) $(LEVEL_TESTS_$(DESIGN)) THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------------
 # Releases
