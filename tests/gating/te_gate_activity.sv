@@ -9,18 +9,22 @@ module te_gate_activity;
 
   import te_pkg::*;
 
-  localparam int GATES      = 93;
+  // Gate order of the table
+  localparam int GROUPS     = COMPARATOR_GROUPS;
+  localparam int SYNC_GATE  = 1 + GROUPS;
+  localparam int IDLE_GATE  = SYNC_GATE + 1;
+  localparam int FIRST_WORD = IDLE_GATE + 1;
   localparam int REG_GATES  = 4 * ADDR_COMPARATORS;
-  localparam int FIRST_WORD = 7;
   localparam int FIRST_C5   = FIRST_WORD + REG_GATES;
-  localparam int FIRST_C6   = FIRST_C5 + 5;
-  localparam int C7_GATE    = FIRST_C6 + 5;
+  localparam int FIRST_C6   = FIRST_C5 + GROUPS + 1;
+  localparam int C7_GATE    = FIRST_C6 + GROUPS + 1;
   localparam int RECORD     = C7_GATE + 1;
   localparam int C10_GATE   = RECORD + 1;
   localparam int FIRST_ROW  = C10_GATE + 1;
   localparam int FIRST_HALF = FIRST_ROW + 5;
   localparam int HEAD_GATE  = FIRST_HALF + 2;
   localparam int TAIL_GATE  = HEAD_GATE + 1;
+  localparam int GATES      = TAIL_GATE + 1;
 
   typedef enum int {SHADOW, REGISTER, ROW, HALF, HEAD, TAIL, C5, TRACE_EN, C7, TRACED, PACKET} bound_t;
 
@@ -43,19 +47,19 @@ module te_gate_activity;
   assign gate_enable[0] = `TE_DUT.u_shadow.u_global_gate.enable;
   assign gate_armed[0]  = core_armed;
 
-  for (genvar group = 0; group < 4; group++) begin : g_shadow
+  for (genvar group = 0; group < GROUPS; group++) begin : g_shadow
     assign gate_clock[1 + group]  = `TE_DUT.u_shadow.g_group[group].u_gate.clk;
     assign gate_enable[1 + group] = `TE_DUT.u_shadow.g_group[group].u_gate.enable;
     assign gate_armed[1 + group]  = core_armed;
   end
 
   // Register file
-  assign gate_clock[5]  = `TE_DUT.u_regs.u_sync_period_gate.clk;
-  assign gate_enable[5] = `TE_DUT.u_regs.u_sync_period_gate.enable;
-  assign gate_armed[5]  = ahb_armed;
-  assign gate_clock[6]  = `TE_DUT.u_regs.u_idle_timeout_gate.clk;
-  assign gate_enable[6] = `TE_DUT.u_regs.u_idle_timeout_gate.enable;
-  assign gate_armed[6]  = ahb_armed;
+  assign gate_clock[SYNC_GATE]  = `TE_DUT.u_regs.u_sync_period_gate.clk;
+  assign gate_enable[SYNC_GATE] = `TE_DUT.u_regs.u_sync_period_gate.enable;
+  assign gate_armed[SYNC_GATE]  = ahb_armed;
+  assign gate_clock[IDLE_GATE]  = `TE_DUT.u_regs.u_idle_timeout_gate.clk;
+  assign gate_enable[IDLE_GATE] = `TE_DUT.u_regs.u_idle_timeout_gate.enable;
+  assign gate_armed[IDLE_GATE]  = ahb_armed;
 
   for (genvar index = 0; index < ADDR_COMPARATORS; index++) begin : g_comparator
     for (genvar field = 0; field < 4; field++) begin : g_word
@@ -67,7 +71,7 @@ module te_gate_activity;
   end
 
   // C5 to C7
-  for (genvar group = 0; group < 4; group++) begin : g_stage
+  for (genvar group = 0; group < GROUPS; group++) begin : g_stage
     assign gate_clock[FIRST_C5 + group]  = `TE_DUT.u_lane_pc.g_copy[group].u_gate.clk;
     assign gate_enable[FIRST_C5 + group] = `TE_DUT.u_lane_pc.g_copy[group].u_gate.enable;
     assign gate_armed[FIRST_C5 + group]  = core_armed;
@@ -76,15 +80,15 @@ module te_gate_activity;
     assign gate_armed[FIRST_C6 + group]  = core_armed;
   end
 
-  assign gate_clock[FIRST_C5 + 4]  = `TE_DUT.u_lane_pc.u_bundle_gate.clk;
-  assign gate_enable[FIRST_C5 + 4] = `TE_DUT.u_lane_pc.u_bundle_gate.enable;
-  assign gate_armed[FIRST_C5 + 4]  = core_armed;
-  assign gate_clock[FIRST_C6 + 4]  = `TE_DUT.u_filter.u_fields_c6_gate.clk;
-  assign gate_enable[FIRST_C6 + 4] = `TE_DUT.u_filter.u_fields_c6_gate.enable;
-  assign gate_armed[FIRST_C6 + 4]  = core_armed;
-  assign gate_clock[C7_GATE]       = `TE_DUT.u_filter.u_fields_c7_gate.clk;
-  assign gate_enable[C7_GATE]      = `TE_DUT.u_filter.u_fields_c7_gate.enable;
-  assign gate_armed[C7_GATE]       = core_armed;
+  assign gate_clock[FIRST_C5 + GROUPS]  = `TE_DUT.u_lane_pc.u_bundle_gate.clk;
+  assign gate_enable[FIRST_C5 + GROUPS] = `TE_DUT.u_lane_pc.u_bundle_gate.enable;
+  assign gate_armed[FIRST_C5 + GROUPS]  = core_armed;
+  assign gate_clock[FIRST_C6 + GROUPS]  = `TE_DUT.u_filter.u_fields_c6_gate.clk;
+  assign gate_enable[FIRST_C6 + GROUPS] = `TE_DUT.u_filter.u_fields_c6_gate.enable;
+  assign gate_armed[FIRST_C6 + GROUPS]  = core_armed;
+  assign gate_clock[C7_GATE]            = `TE_DUT.u_filter.u_fields_c7_gate.clk;
+  assign gate_enable[C7_GATE]           = `TE_DUT.u_filter.u_fields_c7_gate.enable;
+  assign gate_armed[C7_GATE]            = core_armed;
 
   // C9, C10 and queue
   assign gate_clock[RECORD]    = `TE_DUT.u_packetizer.u_record_gate.clk;
@@ -118,7 +122,7 @@ module te_gate_activity;
   initial begin
     gate_name[0]  = "u_shadow.u_global_gate";
     gate_bound[0] = SHADOW;
-    for (int group = 0; group < 4; group++) begin
+    for (int group = 0; group < GROUPS; group++) begin
       gate_name[1 + group]  = $sformatf("u_shadow.g_group[%0d].u_gate", group);
       gate_bound[1 + group] = SHADOW;
       gate_name[FIRST_C5 + group]  = $sformatf("u_lane_pc.g_copy[%0d].u_gate", group);
@@ -126,12 +130,12 @@ module te_gate_activity;
       gate_name[FIRST_C6 + group]  = $sformatf("u_filter.g_group[%0d].u_gate", group);
       gate_bound[FIRST_C6 + group] = TRACE_EN;
     end
-    gate_name[5]  = "u_regs.u_sync_period_gate";
-    gate_bound[5] = REGISTER;
-    gate_word[5]  = 12'h00C >> 2;
-    gate_name[6]  = "u_regs.u_idle_timeout_gate";
-    gate_bound[6] = REGISTER;
-    gate_word[6]  = 12'h014 >> 2;
+    gate_name[SYNC_GATE]  = "u_regs.u_sync_period_gate";
+    gate_bound[SYNC_GATE] = REGISTER;
+    gate_word[SYNC_GATE]  = 12'h00C >> 2;
+    gate_name[IDLE_GATE]  = "u_regs.u_idle_timeout_gate";
+    gate_bound[IDLE_GATE] = REGISTER;
+    gate_word[IDLE_GATE]  = 12'h014 >> 2;
     for (int index = 0; index < ADDR_COMPARATORS; index++) begin
       for (int field = 0; field < 4; field++) begin
         gate_name[FIRST_WORD + 4 * index + field]  = $sformatf("u_regs.g_comparator[%0d].g_word[%0d].u_gate", index, field);
@@ -139,16 +143,16 @@ module te_gate_activity;
         gate_word[FIRST_WORD + 4 * index + field]  = (12'h100 + 32 * index + 4 * field) >> 2;
       end
     end
-    gate_name[FIRST_C5 + 4]  = "u_lane_pc.u_bundle_gate";
-    gate_bound[FIRST_C5 + 4] = C5;
-    gate_name[FIRST_C6 + 4]  = "u_filter.u_fields_c6_gate";
-    gate_bound[FIRST_C6 + 4] = TRACE_EN;
-    gate_name[C7_GATE]       = "u_filter.u_fields_c7_gate";
-    gate_bound[C7_GATE]      = C7;
-    gate_name[RECORD]        = "u_packetizer.u_record_gate";
-    gate_bound[RECORD]       = TRACED;
-    gate_name[C10_GATE]      = "u_byte_queue.u_fields_c10_gate";
-    gate_bound[C10_GATE]     = PACKET;
+    gate_name[FIRST_C5 + GROUPS]  = "u_lane_pc.u_bundle_gate";
+    gate_bound[FIRST_C5 + GROUPS] = C5;
+    gate_name[FIRST_C6 + GROUPS]  = "u_filter.u_fields_c6_gate";
+    gate_bound[FIRST_C6 + GROUPS] = TRACE_EN;
+    gate_name[C7_GATE]            = "u_filter.u_fields_c7_gate";
+    gate_bound[C7_GATE]           = C7;
+    gate_name[RECORD]             = "u_packetizer.u_record_gate";
+    gate_bound[RECORD]            = TRACED;
+    gate_name[C10_GATE]           = "u_byte_queue.u_fields_c10_gate";
+    gate_bound[C10_GATE]          = PACKET;
     for (int row = 0; row < 5; row++) begin
       gate_name[FIRST_ROW + row]  = $sformatf("u_byte_queue.g_row[%0d].u_gate", row);
       gate_bound[FIRST_ROW + row] = ROW;
