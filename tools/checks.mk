@@ -4,7 +4,8 @@
 
 .PHONY: xcheck scan_check vt_check own_checks
 
-CHECKS_DIR     = build/checks
+# joigny_te keeps its logs in build/checks, other levels in their build folder
+CHECKS_DIR     = $(if $(filter joigny_te,$(DESIGN)),build/checks,$(BUILD)/checks)
 CHECKS_TIMEOUT ?= 600
 ICG_MODEL      = tb/models/ICGx1_ASAP7_75t_L.sv
 MACRO_MODEL    = tb/models/fakeregfile_128x64.sv
@@ -138,8 +139,14 @@ scan_check: $(SCAN_CELLS) $(SCAN_PLUSARGS)
 VT_FILE  ?= $(BUILD)/6_final.v
 VT_LIMIT ?= 25
 
+# A level's planned share is reported as met or missed, and a miss fails
+# only with VT_PLAN_FAILS=1
+VT_PLANNED    ?= $(VT_PLANNED_$(DESIGN))
+VT_PLAN_FAILS ?=
+
 vt_check:
-	@python3 scripts/check_vt.py $(VT_FILE) --limit $(VT_LIMIT)
+	@python3 scripts/check_vt.py $(VT_FILE) --limit $(VT_LIMIT) $(if $(VT_PLANNED),--planned $(VT_PLANNED)) \
+	    $(if $(filter 1,$(VT_PLAN_FAILS)),--plan-fails)
 
 # ----------------------------------------------------------------------------
 # Flush, idle time-out and ATB reset with trace off
@@ -220,9 +227,15 @@ GATE_RTL_LIST ?= $(RTL_LIST)
 GATE_TB_LIST  ?= tb/files.f
 GATE_MONITOR   = tests/gating/te_gate_activity.sv
 GATE_TESTS    ?= workload filter sync
-GATE_COUNT     = 93
 GATE_DIR      ?= build/gate_activity
 GATE_TABLE     = $(GATE_DIR)/gate_activity.txt
+
+# Gates of the level, counted apart from the monitor so that a gate it
+# leaves out fails the rule: 17 single gates, four a comparator and three a
+# group of four comparators. Without the define, te_pkg holds 16 comparators.
+GATE_COMPARATORS = $(or $(patsubst TE_ADDR_COMPARATORS=%,%,$(filter TE_ADDR_COMPARATORS=%,$(RTL_DEFINES))),16)
+GATE_GROUPS      = $(shell echo $$(( ($(GATE_COMPARATORS) + 3) / 4 )))
+GATE_COUNT       = $(shell echo $$(( 17 + 4 * $(GATE_COMPARATORS) + 3 * $(GATE_GROUPS) )))
 
 gate_activity:
 	$(call check_inputs,gate_activity,$(GATE_RTL_LIST) $(GATE_TB_LIST) $(ICG_MODEL) $(GATE_MONITOR))
@@ -276,7 +289,8 @@ START_SOURCES  ?= .
 random_start:
 	$(call check_inputs,random_start,$(START_RTL_LIST) $(START_SOURCES)/tb/files.f $(ICG_MODEL))
 	@bash tools/random_start.sh --rtl $(START_RTL_LIST) --out $(START_DIR) --sources $(START_SOURCES) \
-	    --tests "$(START_TESTS)" --seeds $(START_SEEDS) --period $(BENCH_PERIOD) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT)
+	    --tests "$(START_TESTS)" --seeds $(START_SEEDS) --period $(BENCH_PERIOD) --defines "$(SIM_DEFINES)" \
+	    --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT)
 
 # ----------------------------------------------------------------------------
 # Trace lost behind a stalled ATB

@@ -4,15 +4,16 @@
 # ============================================================================
 # Usage: random_start.sh --rtl FILES.f --out DIR --tests "T ..."
 #                        --seeds A-B --jobs N --timeout S [--sources DIR]
-#                        [--period NS]
+#                        [--period NS] [--defines "-DNAME=VALUE ..."]
 # Each test runs once for each seed S from A to B, with every register of
 # joigny_te drawn two-state from S. The bench and model are those of tb/ and
-# model/ in DIR, by default the project's own as they stand. Prints one
-# line for each failing run and a count; exits 1 unless every run ends in
-# BENCH PASS with exit 0.
+# model/ in DIR, by default the project's own as they stand. The defines
+# size the level (none for joigny_te) and reach the RTL and the bench alike.
+# Prints one line for each failing run and a count; exits 1 unless every
+# run ends in BENCH PASS with exit 0.
 
 set -u
-rtl=""; out=""; tests=""; seeds=""; jobs=4; limit=600; sources=.; period=0.5333
+rtl=""; out=""; tests=""; seeds=""; jobs=4; limit=600; sources=.; period=0.5333; defines=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --rtl)     rtl=$2; shift 2 ;;
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
         --timeout) limit=$2; shift 2 ;;
         --sources) sources=$2; shift 2 ;;
         --period)  period=$2; shift 2 ;;
+        --defines) defines=$2; shift 2 ;;
         *) echo "random_start: FAIL: unknown argument $1"; exit 1 ;;
     esac
 done
@@ -31,6 +33,11 @@ for value in "$rtl" "$out" "$tests" "$seeds"; do
 done
 [[ "$seeds" =~ ^([0-9]+)-([0-9]+)$ ]] || { echo "random_start: FAIL: seeds $seeds, expected A-B"; exit 1; }
 first=${BASH_REMATCH[1]}; last=${BASH_REMATCH[2]}
+[[ "$period" =~ ^[0-9]+(\.[0-9]+)?$ ]] || { echo "random_start: FAIL: period $period, expected ns such as 0.5333"; exit 1; }
+for define in $defines; do
+    [[ "$define" =~ ^-D[A-Za-z_][A-Za-z0-9_]*(=[A-Za-z0-9_.]+)?$ ]] \
+        || { echo "random_start: FAIL: define $define, expected -DNAME or -DNAME=VALUE"; exit 1; }
+done
 command -v poppy > /dev/null || { echo "random_start: FAIL: poppy not on PATH"; exit 1; }
 
 # Bench list
@@ -49,10 +56,10 @@ for test in $tests; do
     done
 done > "$out/runs.txt"
 expected=$(wc -l < "$out/runs.txt")
-echo "random_start: $expected runs ($tests; seeds $first to $last) on $rtl, logs in $out/runs"
+echo "random_start: $expected runs ($tests; seeds $first to $last) on $rtl at $period ns${defines:+ with $defines}, logs in $out/runs"
 xargs -P "$jobs" -L 1 bash -c '
     log="'"$out"'/runs/$0.$1.log"
-    timeout '"$limit"' poppy sim -f '"$rtl"' -f '"$out"'/bench/files.f tb/models/ICGx1_ASAP7_75t_L.sv \
+    timeout '"$limit"' poppy sim '"$defines"' -f '"$rtl"' -f '"$out"'/bench/files.f tb/models/ICGx1_ASAP7_75t_L.sv \
         --top joigny_te_tb --timescale 1ns/1ps --seed $1 --threads 1 \
         --two-state=random:$1 --two-state-module joigny_te +test=$0 +seed=1 +period_ns='"$period"' > "$log" 2>&1
     echo "$0 $1 $?"' < "$out/runs.txt" > "$out/status.txt"
