@@ -547,3 +547,55 @@ section 3.2, holds without that synchronizer's own reset, which is why
 survivor 11 cannot be seen at the ports. The top-level testbench reports a
 failed run in its last line and exits 0, so every own target judges a run by
 its lines as well as its exit.
+
+11 Release 4.0 plan review
+==========================
+
+The plan of release 4.0 (the ``joigny_te_lite`` derivative, block
+specification, section 20) was reviewed by working concrete cases through
+it. The findings (L) are listed below with the fix taken into the plan and
+the test or run that covers each. Where a figure is not yet measured, the
+run that gives it is named, and the run record of release 4.0 will hold its
+result.
+
+=====  ==============================================  ========  ================================================  ======================  ======================================
+ID     Failing case                                    Severity  Fix in this design                                Covered by              Status
+=====  ==============================================  ========  ================================================  ======================  ======================================
+L-1    The locked bench holds figures of the 16 KiB,   high      None in the design. The bench is open in release  bench, gatesim,         At the sizes of ``joigny_te`` every
+       16-comparator block. The workload sends 16                4.0, and each such figure is derived from         coverage and mutants    run's log equals that of the release
+       bytes a core_clk cycle for 900 cycles against             ``te_pkg``: the workload's no-drop phase, the     of both levels in the   3.0 bench (``make bench_compare``),
+       a drain of 4 with no drop allowed, and an 8               drain beat count, the sweep's backlog bound and   release run, ``make     whose fail-once run requires a copy
+       KiB FIFO is full after about 683. The same run            the filter run's comparator numbers. At four      bench_compare``         with the trickle run one cycle longer
+       needs 1,000 drain beats, where a full 512-word            comparators every kind of filter range is tested                          to differ. At the sizes of
+       FIFO gives about 514, the sweep waits on an               in more steps. The bench is locked again at the                           ``joigny_te_lite`` the 12 runs pass on
+       8,192-byte backlog that cannot build before an            release.                                                                  the RTL. The release run gives the
+       overflow, and the filter run programs                                                                                               figures of both levels.
+       comparators 4 to 15, so its ranges test
+       nothing.
+L-2    The plan scaled the logic power of release 2.2  medium    Targets derived by group from the power records   power figures of the    Targets set. The release run gives
+       by 0.75 for 43% less logic area. With trace               of releases 1.1 and 2.0, 52.0 mW on the workload  sign-off and trace-off  both figures.
+       off the retire stage, the lane address                    and 30.0 mW with trace off, in the derivative's   configurations of
+       recurrence and the trees keep their power,                own trace-off window of its filter run (section   ``joigny_te_lite``
+       about 28 to 29 mW against 26.9, and on the                20.10).
+       workload twelve comparators and eight macros
+       save about 5 to 11 mW against the 11.5 needed.
+       The filter run makes at least 60 fewer
+       register writes at four comparators, so the
+       window of ``joigny_te`` (6193 to 6318 ns)
+       falls in traffic with trace on.
+L-3    The group count was fixed at four (``GROUPS``   medium    One group for every four comparators,             register census by      Fixed. The census gives ``u_lane_pc``
+       in the top, the C5 copies in ``te_lane_pc``,              ``COMPARATOR_GROUPS`` in ``te_pkg``, four at the  unit of the first       1,848 registers against 3,384. The
+       the shadow groups), so at four comparators                size of ``joigny_te`` (sections 15.1 and 20.1).   synthesis, layout of    synthesized netlist of ``joigny_te``
+       each 512-register copy feeds one comparator.                                                                ``joigny_te`` byte for  equals that of release 3.0 byte for
+       1,536 registers, about 550 um2 and 4.4 mW                                                                   byte                    byte, so its layout is unchanged.
+       serve no function.
+L-4    Sign-off lets the synthesized netlist hold 1.5  low       No change. The limit is twice the estimate of     instance count of the   Reported. The first synthesis gives
+       times ``cells``, so the limit of 114,000                  the level, as for ``joigny_te`` (170,000). It is  first synthesis and of  35,472 instances. The release run
+       admits 171,000 logic instances, three times               a ceiling against growth, and the count is        the release run         gives the count of the release.
+       the estimate of 57,000.                                   reported against the estimate.
+=====  ==============================================  ========  ================================================  ======================  ======================================
+
+The review also corrected the area estimate of the plan for one address
+copy, to about 14,000 um2 of core, 145 by 97 um. The floorplan derived
+13,915.5 um2 and a core of 145.26 x 96.12 um (block specification, section
+20.5).

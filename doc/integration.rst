@@ -27,7 +27,8 @@ made on r8 describe s7 as well.
 Release 1.1 changes the function of ``STATUS.OVERFLOWED`` and adds
 ``ID.REVISION`` by an ECO on this layout. Section 10 gives what that changes
 for the cluster; outline, pins, supply and clock trees stay as described
-here.
+here. Release 4.0 adds a second level, ``joigny_te_lite``, with views of its
+own (section 15).
 
 The RTL is the frozen RTL with one later change in ``te_sync_sched``, after
 which the periodic sync is switched on by the registered period (Joigny-TE
@@ -358,8 +359,9 @@ gates open, and both trees carry core_clk through the same cells as in func.
 Neither divided clock has a pin, and the arcs of the ATB and timestamp pins
 in the Liberty models are related to the ``core_clk`` pin. The cluster
 therefore declares atb_clk on the ``core_clk`` pin of the block, with a
-period of 2500 ps, high for 312.5 ps and rising with core_clk on the edge
-that loads phase 0 (section 5.2). The ``atb_*`` and ``ts_value`` pins are
+period of four core_clk periods (2133.2 ps, or 2500 ps at 1.6 GHz), high
+for half a core_clk period and rising with core_clk on the edge that loads
+phase 0 (section 5.2). The ``atb_*`` and ``ts_value`` pins are
 timed against this clock and the ``rt_*``, clock control and ``clk_phase``
 pins against core_clk, and the paths of each group to the other clocks on
 the pin are cut. The timing view check of section 1.2 timed the pins in
@@ -421,10 +423,10 @@ Reset         Clock     Minimum length         Use inside the block             
 core_rst_n    core_clk  32 core_clk cycles     used on core_clk, and by the packer through a       280 ps
                         (20 ns)                core_clk and an enc_clk register
 atb_rst_n     atb_clk   8 atb_clk cycles       used on atb_clk by the ATB master and the FIFO      1.0 ns, and
-                        (20 ns)                read side, and through a two-stage ``te_sync``      1.625 ns to the
+                        (20 ns)                read side, and through a two-stage ``te_sync``      1.5333 ns to the
                                                into core_clk for the divider alignment             synchronizer
 ahb_rst_n     hclk      8 hclk cycles          used on hclk by the slave and the registers, and    2.5 ns, and
-                        (40 ns)                through a two-stage ``te_sync`` into core_clk for   3.125 ns to the
+                        (40 ns)                through a two-stage ``te_sync`` into core_clk for   3.0333 ns to the
                                                the configuration shadows                           synchronizer
 ============  ========  =====================  ==================================================  ================
 
@@ -854,3 +856,128 @@ and ``u_byte_queue`` only 56.5%. Every hclk and atb_clk endpoint, where the
 register file's and the ATB master's fixes land, keeps more than 250 ps.
 A fix on a core_clk path of the encoder pipeline may need a repair of its
 own path besides the spares.
+
+15 Release 4.0: joigny_te_lite
+==============================
+
+Release 4.0 adds ``joigny_te_lite``, a second level of the block for the
+family's smaller SoC, whose cluster places the debug block beside the
+encoder (Joigny-TE block specification, section 20). It has four address
+comparators, an 8 KiB FIFO in eight ``fakeregfile_128x64`` register files
+and a rectangular outline, and it runs at core_clk 1.6 GHz. Its function,
+ports and port names are those of release 3.0. ``joigny_te`` stays release
+3.0, and its views do not change.
+
+15.1 Views
+----------
+
+The views of ``joigny_te_lite`` are made by ``make handoff
+DESIGN=joigny_te_lite RUN=NAME`` into ``build/joigny_te_lite/handoff``, with
+the manifest and the checks of section 1.1. They are listed below.
+
+======================  ==============================  ===================  =======  ===================================
+View                    File                            Corner               Mode     Content
+======================  ==============================  ===================  =======  ===================================
+Routed database         ``joigny_te_lite.odb``          all                  all      routed block with fill
+Layout                  ``joigny_te_lite.gds``          all                  all      register files as empty cells
+Abstract                ``joigny_te_lite.lef``          all                  all      pins, obstructions over the
+                                                                                      rectangle
+Liberty timing model    ``joigny_te_lite_slow.lib``     SS, 0.63 V, 100 C    func     arcs from core_clk and hclk
+Liberty timing model    ``joigny_te_lite_fast.lib``     FF, 0.77 V, 0 C      func     arcs from core_clk and hclk
+Gate netlist            ``joigny_te_lite.v``            all                  all      without fill and taps
+Parasitics              ``joigny_te_lite_slow.spef``    SS                   all      extracted routed nets
+Parasitics              ``joigny_te_lite_fast.spef``    FF                   all      extracted routed nets
+Constraints             ``joigny_te_lite_func.sdc``     SS and FF            func     clocks, budgets, exceptions
+Constraints             ``joigny_te_lite_shift.sdc``    SS and FF            shift    clocks at 200 MHz, scan budgets
+Constraints             ``joigny_te_lite_capture.sdc``  SS and FF            capture  clocks at 200 MHz, scan budgets
+======================  ==============================  ===================  =======  ===================================
+
+Each Liberty model is written in a session that loads its corner alone,
+as in section 1.2. The rectangle has no keep-out, so the abstract obstructs
+the whole rectangle, with openings at the pins. The scan chains are seven
+on the synchronous family and one on hclk, as in ``joigny_te``, and the
+chain file and test patterns are made on the netlist of the level.
+
+The file names and the folder carry the level name. The top cell of the
+GDS, the macro of the abstract, the cell of the Liberty models and the
+module of the netlist are ``joigny_te`` in both levels, so the views of the
+two levels must not be read into one library together. Software tells the
+levels apart by ``ID``, which reads 0x0000_0204 in ``joigny_te_lite`` and
+0x0000_0210 in ``joigny_te``. The registers of comparators 4 to 15 read 0
+and ignore writes in ``joigny_te_lite`` (Joigny-TE port behaviour, section
+7.1).
+
+15.2 Outline and pins
+---------------------
+
+The outline is a 3:2 rectangle of 147.42 x 98.28 um with a core margin of
+1.08 um, so the core is 145.26 x 96.12 um (block specification, section
+20.5). There is no notch, and the north edge carries no pin. The block has
+the 574 signal pins of section 3, spread over the stretches listed below.
+W and H are the die width and height.
+
+============================  ===================================  =====  =====  ==================
+Group                         Ports                                Edge   Layer  Stretch
+============================  ===================================  =====  =====  ==================
+Retire and clock control      ``rt_*``, ``core_clk``,              south  M5     0.15 W to 0.85 W
+                              ``clk_align``, ``core_rst_n``
+Divider phase and ATB         ``clk_phase``, ``atb_*``             east   M4     0.30 H to 0.97 H
+Timestamp                     ``ts_value``                         east   M4     0.03 H to 0.28 H
+AHB-Lite                      ``ahb_*``, ``hclk``                  west   M4     0.35 H to 0.90 H
+Test                          ``scan_*``                           west   M4     0.03 H to 0.22 H
+============================  ===================================  =====  =====  ==================
+
+``core_clk``, ``clk_align`` and ``core_rst_n`` stand in the middle of the
+retire pins. The debug block faces the east edge, where the ATB pins lie
+beside the FIFO and the timestamp pins at the south end.
+
+15.3 Supply and drop
+--------------------
+
+The supply pins are those of section 4: VDD and VSS on M8 and M9 only,
+formed by the top straps of the grid, 1.6 um wide at a pitch of 10.8 um.
+The grid is that of section 4.2 over the rectangle, and the cluster lands
+on every M9 strap of both nets as in section 4.3. The static drop analysis
+adds 2 mW to the Liberty power of each register file, 16 mW for the eight,
+and the limit is 3% of the supply on each rail. The power target on the
+sign-off workload at TT is 52.0 mW, and the same 16 mW is assumed in it for
+the register files.
+
+15.4 Clocks and budgets
+-----------------------
+
+The clocks of ``joigny_te_lite`` are those of release 2.2. They are listed
+below.
+
+==========  ========  ==================  ============  ============
+Clock       func      Setup uncertainty   shift and     Pin
+                                          capture
+==========  ========  ==================  ============  ============
+core_clk    0.625 ns  19 ps               5.0 ns        south edge
+enc_clk     1.25 ns   38 ps               5.0 ns        none
+atb_clk     2.5 ns    75 ps               5.0 ns        none
+hclk        5.0 ns    150 ps              5.0 ns        west edge
+==========  ========  ==================  ============  ============
+
+The cluster declares atb_clk on the ``core_clk`` pin as section 5.3 states,
+with a period of 2500 ps. The port budgets are those of section 7. The
+bounds on ``atb_rst_n`` and ``ahb_rst_n`` into their core_clk synchronizers
+are 1.625 and 3.125 ns, and the hclk crossings are bounded to 0.625 ns.
+
+The views carry the latency of the block's trees, as in section 5.1. The
+first full layout of the level measured the mean latencies at SS below.
+The figures of the released views are those of the clock report of the
+release run.
+
+==========  ==================
+Clock       Mean latency (ps)
+==========  ==================
+core_clk    251.6
+enc_clk     249.9
+atb_clk     252.7
+hclk        135.9
+==========  ==================
+
+The limits are those of ``joigny_te``: insertion at most 380 ps on core_clk
+and 450 ps on the divided clocks, and skew at most 60 ps in each domain and
+at the crossing registers.

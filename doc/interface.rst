@@ -9,18 +9,40 @@ Joigny-TE port behaviour
 1 Design
 ========
 
-This document gives what is seen at the ports and registers of
-``joigny_te``, cycle by cycle, and the outcome wherever two requests meet on
-one address or resource. The rules behind it are those of the block
-specification, cited by section. Where the specification leaves an outcome
-open, the project has settled it, and the rule is marked *(project's
-choice)*. Section 11 lists these rules.
+This document gives what is seen at the ports and registers of the block,
+cycle by cycle, and the outcome wherever two requests meet on one address or
+resource. It holds for both levels, ``joigny_te`` and ``joigny_te_lite``
+(block specification, sections 1 and 20), which have the same ports and
+function and differ in the sizes ``ADDR_COMPARATORS`` and ``FIFO_WORDS`` of
+``te_pkg``. The rules behind it are those of the block specification, cited
+by section. Where the specification leaves an outcome open, the project has
+settled it, and the rule is marked *(project's choice)*. Section 11 lists
+these rules.
 
 An edge is a rising edge of the clock named. A signal is sampled at an edge
 when a register clocked by that edge takes it, and the cycle after an edge
 runs from that edge to the next one of the same clock. R is the core_clk
 edge at which a bundle is sampled at the retire pins. The stream is the
 sequence of bytes that the encoder sends, in the order of ``atb_data``.
+
+The figures that depend on the sizes are listed below, as an expression and
+with the value of each level.
+
+===================================  ================================  ===========  ==============
+Figure                               Expression                        joigny_te    joigny_te_lite
+===================================  ================================  ===========  ==============
+Address comparators                  ``ADDR_COMPARATORS``              16           4
+FIFO words of 16 bytes               ``FIFO_WORDS``                    1,024        512
+FIFO bytes                           16 x ``FIFO_WORDS``               16,384       8,192
+Bytes written behind a stalled ATB   16 x ``FIFO_WORDS`` + 32          16,416       8,224
+before a drop
+``ID``                               0x0000_0200 +                     0x0000_0210  0x0000_0204
+                                     ``ADDR_COMPARATORS``
+===================================  ================================  ===========  ==============
+
+With ``atb_ready`` held low the FIFO fills, and the two-word output buffer
+of the ATB master (block specification, section 7.3) holds 32 bytes more.
+The next byte is dropped as an overflow (section 4.2).
 
 2 Clock control and divider phase
 =================================
@@ -447,10 +469,12 @@ Write to STATUS                                OKAY, copy started as for every w
                                                register bit changes.
 Write to ID, an unused address or a            OKAY, no register change, copy started, since every accepted write
 comparator at or above ``ADDR_COMPARATORS``    starts one
+(comparators 4 to 15 in ``joigny_te_lite``)
 =============================================  ===================================================================
 
 ``ahb_addr[1:0]`` is ignored, and register bits without a field read 0 and
-ignore writes (project's choice).
+ignore writes (project's choice). A read of a comparator register at or
+above ``ADDR_COMPARATORS`` returns 0.
 
 7.2 Shadow copy
 ---------------
@@ -485,8 +509,9 @@ reads 1 from eight hclk cycles after R of the first bundle that lost bytes,
 or after an atb_clk edge that samples ``atb_rst_n`` low outside a core reset
 (section 8.4), until the next ``core_rst_n`` or an applied clear.
 ``core_rst_n`` clears ``ERROR`` as well as ``OVERFLOWED`` (project's choice).
-``ID`` reads ``ADDR_COMPARATORS`` in bits 4:0 and the revision in bits
-11:8, 2 from release 2.2 and 1 in releases 1.1 to 2.1 (section 7.5).
+``ID`` reads ``ADDR_COMPARATORS`` in bits 4:0, 16 in ``joigny_te`` and 4 in
+``joigny_te_lite``, and the revision in bits 11:8, 2 from release 2.2 and 1
+in releases 1.1 to 2.1 (section 7.5).
 
 A clear is written as 1 to ``STATUS`` bit 1 in a write whose data phase
 ends at H0, and travels with the copy of section 7.2 (specification, section
@@ -604,8 +629,9 @@ Shadow copy                                unchanged, with ``COPY_BUSY`` at 1 or
                                            ``COPY_BUSY`` at 1 and bit 3 at 0.
 =========================================  ====================================================================
 
-``ID`` reads 0x0000_0200 plus ``ADDR_COMPARATORS``, 0x0000_0210 with 16
-comparators, whatever the value of ``BUS_ERROR``. Every other bit of every
+``ID`` reads 0x0000_0200 plus ``ADDR_COMPARATORS``, 0x0000_0210 in
+``joigny_te`` and 0x0000_0204 in ``joigny_te_lite``, whatever the value of
+``BUS_ERROR``. Every other bit of every
 register reads as in release 2.1.
 
 8 Resets
@@ -762,8 +788,9 @@ bytes arrive                               reset whatever is in flight. Bytes at
 Transfer register half during a hold       Written once per enc_clk capture, since the queue releases
                                            nothing at a held edge (section 2.2).
 Byte queue, SYNC and its bundle            Section 4.3.
-Three-word write and a read of another     Free. The banks and rows differ.
-bank at one edge
+Three-word write and a read of another     Free. The banks and rows differ. The three words fall in three
+bank at one edge                           banks, since ``FIFO_BANKS`` (``FIFO_WORDS`` / 128) is 8 in
+                                           ``joigny_te`` and 4 in ``joigny_te_lite``.
 =========================================  ===================================================================
 
 10 Test

@@ -13,17 +13,22 @@ Joigny-TE is the instruction trace encoder of one core of the server SoC.
 Every ``core_clk`` cycle it takes a retire bundle of up to eight lanes from
 the core, rebuilds the address of every lane, filters the lanes by address
 range and exception level, and turns the traced lanes into a stream of trace
-packets. The stream is packed into 16-byte words, buffered in a 16 KiB FIFO
-of sixteen SRAM macros, and drained by an AMBA ATB master to the cluster's
-trace funnel. A 32-bit AHB-Lite slave on the fabric clock holds the
+packets. The stream is packed into 16-byte words, buffered in a FIFO of
+SRAM macros, and drained by an AMBA ATB master to the cluster's trace
+funnel. A 32-bit AHB-Lite slave on the fabric clock holds the
 configuration.
 
 The encoder never stalls the core. When the stream cannot be kept, trace is
 dropped and the stream restarts with an overflow packet and a full
 synchronization.
 
-The block is hardened as one level, ``joigny_te``. The number of address
-comparators is set by ``ADDR_COMPARATORS`` in ``te_pkg`` (4 to 16).
+The block is hardened as two levels from one RTL. ``joigny_te`` has 16
+address comparators and a 16 KiB FIFO in sixteen macros. ``joigny_te_lite``,
+added in release 4.0, has four comparators and an 8 KiB FIFO in eight macros
+(section 20). The number of comparators is set by ``ADDR_COMPARATORS`` in
+``te_pkg`` (4 to 16) and the FIFO depth by ``FIFO_WORDS``. Figures in this
+specification are those of ``joigny_te`` unless a section names the other
+level.
 
 1.1 Throughput and latency
 --------------------------
@@ -60,7 +65,8 @@ The func periods are those of release 3.0, the 1.875 GHz grade (section
 19). Release 2.2, the 1.6 GHz grade, runs the same RTL function at 0.625,
 1.25 and 2.5 ns. The constraints write the core_clk period as 533.3 ps
 (1/1.875 GHz rounded down) and the setup uncertainty as 16, 32 and 64 ps
-(3% of each period rounded up).
+(3% of each period rounded up). ``joigny_te_lite`` runs at 0.625, 1.25 and
+2.5 ns with 19, 38 and 75 ps (section 20.3).
 
 ``phase`` advances by one on every ``core_clk`` rising edge. enc_clk rises
 on the edges that load phase 0 or 2, and atb_clk rises on the edges that load
@@ -272,15 +278,19 @@ Test            ``scan_mode``, ``scan_en``, ``scan_in``,           shift     2.0
                 ``scan_out``
 ==============  =================================================  ========  =================  =================
 
+The edges are those of the L-shaped outline of ``joigny_te``.
+``joigny_te_lite`` has the same ports on three edges of a rectangle
+(section 20.7).
+
 4.1 Port list
 -------------
 
-Every port of ``joigny_te`` is listed below.
+Both levels have the same ports. Every port is listed below.
 
 ==================  =====  =====  =========================================================
 Port                Dir    Width  Function
 ==================  =====  =====  =========================================================
-core_clk            in     1      Core clock, 1.875 GHz
+core_clk            in     1      Core clock, 1.875 GHz (1.6 GHz in ``joigny_te_lite``)
 core_rst_n          in     1      Core-side reset, active low, synchronous to core_clk
 clk_align           in     1      Divider alignment pulse (section 2.2)
 clk_phase           out    2      Divider phase (section 2.1)
@@ -521,11 +531,15 @@ not fit is dropped, and the stream restarts as after an overflow (section 8).
 7.1 Organization
 ----------------
 
-The FIFO holds 1,024 words of 16 bytes in sixteen ``fakeregfile_128x64``
+The FIFO holds ``FIFO_WORDS`` words of 16 bytes in ``fakeregfile_128x64``
 macros behind the ``te_fifo_ram`` wrapper. Two macros form one 128-bit bank
-(bytes 0 to 7 in the first, 8 to 15 in the second). Word w lies in bank
-w mod 8, row w / 8. The write pointer counts bytes in 15 bits, 14 address
-bits and a wrap bit.
+(bytes 0 to 7 in the first, 8 to 15 in the second), and each macro has 128
+rows, so there are ``FIFO_WORDS`` / 128 banks. Word w lies in bank w mod
+``FIFO_BANKS``, row w / ``FIFO_BANKS``. The write pointer counts bytes in
+log2(``FIFO_WORDS``) + 5 bits: 4 byte bits, the word bits and a wrap bit.
+In ``joigny_te`` the FIFO holds 1,024 words in sixteen macros, word w lies in
+bank w mod 8, row w / 8, and the pointer has 15 bits. The values of
+``joigny_te_lite`` are given in section 20.2.
 
 7.2 Write side
 --------------
@@ -614,9 +628,10 @@ Address     Register          Access  Reset    Fields
 0x110+32n   ACMP_CTRL(n)      RW      0        bit 0 ENABLE, bit 1 EXCLUDE
 ==========  ================  ======  =======  ===========================================
 
-Comparator registers above ``ADDR_COMPARATORS`` read 0 and ignore writes.
-Each register write is copied on its own, so a comparator must be disabled
-while its bounds are rewritten.
+Comparator registers at or above ``ADDR_COMPARATORS`` read 0 and ignore
+writes. ``ID`` reads 0x0000_0210 in ``joigny_te`` and 0x0000_0204 in
+``joigny_te_lite``. Each register write is copied on its own, so a
+comparator must be disabled while its bounds are rewritten.
 
 ``ID.REVISION`` reads 2 in release 2.2, which adds ``STATUS.BUS_ERROR``
 (section 18). It reads 1 in release 1.1, in which ``STATUS.OVERFLOWED`` is
@@ -707,7 +722,7 @@ C1         Input registers                                                1
 C2         Live mask, discontinuities, segment of each lane, size sums    1
 C3         Address recurrence and the three segment bases                 1
 C4         Lane addresses                                                 1
-C5         Address copies beside the four comparator groups               1
+C5         Address copies, one beside each comparator group               1
 C6, C7     Comparison, then the traced mask                               2
 C8         Packets and their lengths                                      1
 C9, C10    Slot offsets, then byte steering into the queue                2
@@ -863,13 +878,16 @@ hclk edge moves chain 7. Capture applies one edge with ``scan_en`` low. The
 test ports have 2.0 ns, 40% of the shift period, in and out.
 
 The two clock gates of ``te_clkgen`` take ``scan_mode`` as their test
-enable, so enc_clk and atb_clk follow core_clk in shift and capture. The 16
-bank clock gates of the FIFO take ``scan_en`` instead: they are open in
-shift, and in capture each bank clock follows its functional write or read
-enable, as in func.
+enable, so enc_clk and atb_clk follow core_clk in shift and capture. The
+bank clock gates of the FIFO, two a bank (16 in ``joigny_te``), take
+``scan_en`` instead: they are open in shift, and in capture each bank clock
+follows its functional write or read enable, as in func.
 
 13 Floorplan
 ============
+
+This section gives the floorplan of ``joigny_te``. The rectangle of
+``joigny_te_lite`` is given in section 20.
 
 13.1 Outline
 ------------
@@ -1094,9 +1112,10 @@ cells and larger sizes on their critical cells. The skew of the built trees
 is 9 to 16 ps, not the 60 ps of the budget, which gives most of the rest.
 SLVT cells are used for at most 25% of the instances, and the plan keeps
 them to about 15%. Each lane address fans out to 2 x ``ADDR_COMPARATORS``
-compare inputs, so C5 carries it to four copies, each beside its comparator
-group and driving eight inputs. The block-wide wire of about 190 um then
-lies in a stage with no other logic.
+compare inputs, so C5 carries it to one copy for every four comparators
+(``COMPARATOR_GROUPS``, four in ``joigny_te`` and one in ``joigny_te_lite``),
+each beside its comparator group and driving eight inputs. The block-wide
+wire of about 190 um then lies in a stage with no other logic.
 
 15.2 Port budgets
 -----------------
@@ -1147,10 +1166,10 @@ tree. Gates are of two kinds.
 16.1 Gates
 ----------
 
-The gates are listed below with their groups and enables. Register counts
-are those of the synthesized netlist. The 93 gates hold 9,225 of its 11,957
-registers. ``copy`` is the shadow copy cycle of section 9.1
-(``request_sync`` XOR ``acknowledge_q``).
+The gates of ``joigny_te`` are listed below with their groups and enables.
+Register counts are those of its synthesized netlist. The 93 gates hold
+9,225 of its 11,957 registers. ``copy`` is the shadow copy cycle of section
+9.1 (``request_sync`` XOR ``acknowledge_q``).
 
 ===================================  ====  ========  ===============================  ======  ==========================================
 Gate                                 Kind  Clock     Registers                        Count   Enable
@@ -1188,6 +1207,11 @@ its enabled bit from the shadow TRACE_EN at the edge that loads it into C6
 entering C6 are one value. The comparator
 groups of the shadows, the lane address copies and the comparator hits use
 the same grouping, so each gate stands beside its group.
+
+The group index g runs from 0 to ``COMPARATOR_GROUPS`` - 1, and the register
+file has four word gates for each comparator. ``joigny_te_lite`` therefore
+has one shadow group gate, one address copy gate, one comparator hit gate
+and 16 word gates, 36 gates in all.
 
 The 1-bit to 7-bit fields of the register file (TRACE_EN, EL_FILTER,
 ATB_ID, ENABLE and EXCLUDE) are under 16 registers each and keep their load
@@ -1425,8 +1449,9 @@ The spares are placed by a stage of their own with its own database,
 after global placement and port buffering (the placement stage), by the
 rule below.
 
-1. The core, 257.58 x 127.71 um inside the core margin, is cut into 17 x 9
-   regions of 15.15 x 14.19 um, the whole grid nearest to a 15 um pitch.
+1. The core of ``joigny_te``, 257.58 x 127.71 um inside the core margin, is
+   cut into 17 x 9 regions of 15.15 x 14.19 um, the whole grid nearest to a
+   15 um pitch.
    Region ``rRRcCC`` is row RR from the south and column CC from the west,
    both counted from 0.
 2. Each region that holds registers gets a cluster target at its centre,
@@ -1460,6 +1485,9 @@ Spare cells                                     990
 Spare cell area                                 128.9 um2
 Farthest register from a cluster centre         17.98 um
 ==============================================  ============
+
+``joigny_te_lite`` places its clusters by the same rule on its rectangle
+(section 20.9).
 
 17.4 Timing room for a fix
 --------------------------
@@ -1890,3 +1918,343 @@ The spare clusters are placed again on the new placement by the rule of
 section 17.3. A change in metal at this grade has less room than at 1.6
 GHz: the endpoints with less than 70 ps of setup room, most of them in
 ``u_byte_queue``, cannot take a fix through a spare without a repair.
+
+20 Release 4.0: the joigny_te_lite derivative
+=============================================
+
+Release 4.0 adds a second level, ``joigny_te_lite``, for the family's
+smaller SoC. Its cores trace fewer address ranges into a shallower buffer,
+and its cluster places the debug block beside the encoder, not in a notch.
+The level has four address comparators, the least that the requirements
+accept, an 8 KiB FIFO in eight ``fakeregfile_128x64`` macros and a
+rectangular outline, and it runs at the 1.6 GHz clocks of the requirements.
+Its function, ports, port names, clock gating, scan chains and spare cells
+are those of release 3.0, whose function is that of release 2.2
+(``STATUS.BUS_ERROR``, ``ID.REVISION`` = 2).
+
+``joigny_te`` stays release 3.0. Its synthesized netlist after the change
+of ``te_pkg`` is byte for byte that of release 3.0 (MD5 beginning
+66306ddc), so its layout is unchanged. The top module is ``joigny_te`` in
+both levels.
+
+20.1 Sizes
+----------
+
+``te_pkg`` takes ``ADDR_COMPARATORS`` and ``FIFO_WORDS`` from the defines
+``TE_ADDR_COMPARATORS`` and ``TE_FIFO_WORDS``, with the values of
+``joigny_te`` as defaults, and derives every other size from them. The
+design file of ``joigny_te_lite`` sets both defines and the 0.625 ns
+period. The sizes of the two levels are listed below.
+
+=====================  ================================  ===========  ==============
+Size                   Source                            joigny_te    joigny_te_lite
+=====================  ================================  ===========  ==============
+``ADDR_COMPARATORS``   define ``TE_ADDR_COMPARATORS``    16           4
+``FIFO_WORDS``         define ``TE_FIFO_WORDS``          1,024        512
+``FIFO_BYTES``         16 x ``FIFO_WORDS``               16,384       8,192
+``FIFO_BANKS``         ``FIFO_WORDS`` / 128              8            4
+``BANK_BITS``          log2(``FIFO_BANKS``)              3            2
+``ROW_BITS``           log2(128)                         7            7
+``BYTE_POINTER``       log2(``FIFO_WORDS``) + 5          15           14
+``COMPARATOR_GROUPS``  (``ADDR_COMPARATORS`` + 3) / 4    4            1
+SRAM macros            2 x ``FIFO_BANKS``                16           8
+``ID``                 0x200 + ``ADDR_COMPARATORS``      0x0000_0210  0x0000_0204
+=====================  ================================  ===========  ==============
+
+A comparator group is one C5 address copy, one shadow gate group and one
+filter gate group (sections 15.1 and 16.1). ``joigny_te_lite`` has one of
+each where ``joigny_te`` has four.
+
+The registers of comparators 4 to 15 read 0 and ignore writes, as every
+comparator register at or above ``ADDR_COMPARATORS`` does (section 9). A
+word access to them is answered OKAY, and a write starts a shadow copy like
+every accepted write (section 9.1). Software tells the two levels apart by
+``ID``.
+
+20.2 FIFO and pipeline
+----------------------
+
+The FIFO holds 512 words of 16 bytes in four 128-bit banks of two macros.
+Word w lies in bank w mod 4, row w / 4. The byte pointer has 14 bits, 9
+word bits and a wrap bit above the 4 byte bits. The packer writes at most
+three consecutive words an enc_clk cycle, which fall in three different
+banks, and the read side reads one word an atb_clk cycle, so no macro port
+takes two accesses at one edge.
+
+The overflow rule, the restart room and the idle flush are counted in bytes
+and do not change. With ``atb_ready`` held low the level writes 8,224 bytes,
+the 512 words and the two-word output buffer of the ATB master, before it
+drops a byte.
+
+The stage table of section 10 and the pipeline are unchanged, with one
+address copy in C5. The latency from retire to FIFO write at 0.625 ns is
+measured by the bench.
+
+20.3 Clocks
+-----------
+
+``joigny_te_lite`` runs at the clocks of the requirements, which are those
+of release 2.2. The functional constraints write the setup uncertainty as
+3% of each period rounded up to the picosecond, and hold uncertainty is
+8 ps. The shift and capture modes use the constraint files of
+``joigny_te``. The clocks are listed below.
+
+==========  ==========  ===================  =========  =========
+Clock       func        Setup uncertainty    shift      capture
+==========  ==========  ===================  =========  =========
+core_clk    0.625 ns    19 ps                5.0 ns     5.0 ns
+enc_clk     1.25 ns     38 ps                core_clk   core_clk
+atb_clk     2.5 ns      75 ps                core_clk   core_clk
+hclk        5.0 ns      150 ps               5.0 ns     5.0 ns
+==========  ==========  ===================  =========  =========
+
+The port budgets are those of section 4: 280 ps on the retire bundle, clock
+control and divider phase, 1.0 ns on the ATB master and the timestamp, and
+2.5 ns on the AHB-Lite slave.
+
+20.4 First synthesis
+--------------------
+
+The first synthesis of ``joigny_te_lite``, flat as the flow runs it, gave
+the figures below.
+
+===================================  ==========================================
+Figure                               First synthesis
+===================================  ==========================================
+Instances                            35,472, against the estimate of 57,000
+Registers                            7,182
+Area                                 7,317 um2, of it 2,247 um2 of macros
+SLVT share of instances              6.5%
+===================================  ==========================================
+
+A census by unit, synthesized with the unit borders kept
+(``make synth_units``), shows where the four comparators save. Its totals
+are not those of the flat netlist. It is listed below.
+
+===================================  ==========  ==============
+Figure                               joigny_te   joigny_te_lite
+===================================  ==========  ==============
+Logic instances                      74,627      37,040
+Logic area                           9,938 um2   5,158 um2
+Registers of ``u_lane_pc``           3,384       1,848
+Registers of ``u_regs``              2,133       573
+Registers of ``u_shadow``            2,128       568
+Instances of the filter              32,584      8,937
+===================================  ==========  ==============
+
+The 1,536 registers that ``u_lane_pc`` loses are three address copies of
+512.
+
+20.5 Outline
+------------
+
+The outline is a rectangle three wide to two high. The floorplan sizes it
+from the synthesized cell area, the growth to routed cells and the macros
+at 61.0% utilization over the core, the middle of the 60.0 to 62.0% band,
+so that the estimate may miss by a point either way. The growth is that of
+the release 3.0 layout of ``joigny_te``, 11,886 um2 of routed cells against
+9,760 um2 synthesized. Widths step by 0.81 um, so the height is a whole
+number of 0.54 um steps and the core holds whole rows. The derivation, as
+the floorplan log gives it, is listed below.
+
+=================================  =====================  ==========================================
+Quantity                           Value                  Basis
+=================================  =====================  ==========================================
+Synthesized cells                  5,115.8 um2            cell outlines of the synthesized netlist
+Growth to routed cells             1.22                   ``joigny_te`` release 3.0, 11,886 against
+                                                          9,760 um2
+Routed cells, estimate             6,241.3 um2
+SRAM macros                        2,247.2 um2            8 x 8.36 um x 33.6 um
+Planned utilization                61.0%
+Core needed                        13,915.5 um2
+Die W x H                          147.42 x 98.28 um      W = 1.5 H, W a multiple of 0.81 um
+Core                               145.26 x 96.12 um      core margin 1.08 um, 13,962.4 um2
+Utilization at the estimate        60.8%
+=================================  =====================  ==========================================
+
+The next smaller width, 146.61 um, gives a core of 13,806.5 um2, below the
+need. The first full layout measured 61.4% over the core before fill.
+
+20.6 Floorplan
+--------------
+
+The four banks stand as two rows of two in the northeast of the core, below
+the north edge and west of an 8.64 um channel along the east edge for the
+ATB master. Each bank is two macros facing one 8 um pin channel, the west
+macro in MY and the east one in R0, as in ``joigny_te`` (section 13.3). The
+channel holds the SRAM input hold buffers and the write and read clock
+gates of the bank. The rows are 8.64 um apart. The places of the west
+macros are listed below. Each east macro stands 16.36 um to the east of
+its west macro.
+
+======  ===========  ==========  ===============
+Bank    x (um)       y (um)      Words
+======  ===========  ==========  ===============
+0       87.210       63.600      w mod 4 = 0
+1       112.968      63.600      w mod 4 = 1
+2       87.210       21.360      w mod 4 = 2
+3       112.968      21.360      w mod 4 = 3
+======  ===========  ==========  ===============
+
+The banks could also stand in one row along the north edge. A wire
+estimate written before the placement trial, Manhattan from the packer to
+the banks and from the banks to the ATB master, favoured the row by 7%. A
+placement trial of each arrangement found the opposite. Its figures are
+listed below.
+
+========================================  ===============  ===============
+Figure                                    Two rows of two  One row
+========================================  ===============  ===============
+Wire estimate before the trial            62,704 bit-um    58,614 bit-um
+FIFO write nets, placed                   34,209 um        54,069 um
+FIFO read nets, placed                    12,725 um        10,163 um
+FIFO nets in all, placed                  46,934 um        64,231 um
+core_clk WNS after placement              -10.4 ps         -22.0 ps
+========================================  ===============  ===============
+
+The banks therefore stand as two rows of two, with 27% less FIFO wire. The
+estimate missed because the placer put the packer beside the southwest
+corner of the banks, not under the middle of a row.
+
+20.7 Pins
+---------
+
+The pins follow the floorplan of the smaller cluster. The retire bundle
+faces the core on the south edge, the ATB master and the timestamp face
+the debug block on the east edge, and the AHB-Lite slave faces the fabric
+on the west edge. The north edge has no pin. The groups are listed below.
+
+==================================  =====  =====  =====  ==================
+Group                               Pins   Edge   Layer  Stretch
+==================================  =====  =====  =====  ==================
+Retire bundle and clock control     257    south  M5     0.15 W to 0.85 W
+``clk_phase`` and ATB master        147    east   M4     0.30 H to 0.97 H
+Timestamp                           64     east   M4     0.03 H to 0.28 H
+AHB-Lite slave                      88     west   M4     0.35 H to 0.90 H
+Test                                18     west   M4     0.03 H to 0.22 H
+Total                               574
+==================================  =====  =====  =====  ==================
+
+Each group is spread evenly over its stretch, each pin on a track of its
+layer. ``core_clk``, ``clk_align`` and ``core_rst_n`` are placed in the
+middle of the retire pins. ``atb_rst_n`` is among the ATB pins and ``hclk``
+among the AHB-Lite pins.
+
+20.8 Regions
+------------
+
+The regions follow the data flow from the retire pins on the south edge to
+the ATB pins on the east edge. The cells are placed by timing, with no
+fences. The regions are listed below.
+
+=====================================  ============================================================
+Logic                                  Place
+=====================================  ============================================================
+Input registers and lane addresses     band along the south edge, under the retire pins
+(C1 to C4)
+Comparator group with its C5 address   above the input band
+copy (C5 to C7)
+Packetizer, context, sync scheduler    above the filter
+and byte queue (C8 to C10)
+Packer                                 between the byte queue and the FIFO
+FIFO macros and control                northeast of the core
+ATB master and timestamp capture       between the FIFO and the east edge
+Clock generation and crossing          at the southwest corner of the FIFO, between the packer
+registers of the three trees           and the banks
+AHB-Lite slave, registers, shadows     along the west edge
+=====================================  ============================================================
+
+The two clock gates of ``te_clkgen`` stand 4 um out from the southwest
+corner of the FIFO, so the divided trees start close to the packer, the
+banks and the ATB master, and the crossing registers share one small area.
+
+20.9 Grid, spares, scan and clock trees
+---------------------------------------
+
+The power grid, the taps, the spare cluster rule, the scan chains and the
+clock tree targets are those of ``joigny_te`` (sections 12, 13.5, 14 and
+17). The grid has the same layers, widths and pitches over the rectangle,
+with the supply pins on M8 and M9, and the static drop analysis adds 2 mW
+to each of the eight macros. Every register lies within 20 um of a spare
+cluster. The scan chains are seven on the synchronous family and one on
+hclk. The figures of the first full layout are listed below.
+
+=============================================  =====================
+Figure                                         First full layout
+=============================================  =====================
+Utilization over the core, before fill         61.4%
+Spare clusters                                 36, with 540 cells
+Farthest register from a cluster centre        17.77 um
+Mean insertion at SS, core_clk                 251.6 ps
+Mean insertion at SS, enc_clk                  249.9 ps
+Mean insertion at SS, atb_clk                  252.7 ps
+Mean insertion at SS, hclk                     135.9 ps
+=============================================  =====================
+
+20.10 Power targets
+-------------------
+
+Power is set against release 2.2, the 1.6 GHz grade of ``joigny_te``, less
+what the derivative removes, as the power records by group of releases 1.1
+and 2.0 measured it. Each SRAM is counted at its Liberty power plus 2 mW
+(section 13.5). The derivation is listed below in mW.
+
+=========================================================  ==========  ==========
+Item                                                       Workload    Trace off
+=========================================================  ==========  ==========
+Release 2.2, sign-off run s14                              77.968      46.483
+Eight macros, 2 mW each added by sign-off                  -16.00      -16.00
+Eight macros, idle Liberty power                           -1.03       -1.03
+Three quarters of the filter, 0.75 x (1.74 + 5.45)         -5.39
+Three of four address copies, 9.78 x 1,536 / 3,384         -4.44
+Three quarters of the comparators, gated                               -0.08
+Estimate                                                   51.1        29.4
+Target                                                     52.0        30.0
+=========================================================  ==========  ==========
+
+With trace off the comparators, the address copies and the shadows are
+already gated, and the retire stage, the lane address recurrence and the
+clock trees keep their power, so the macros make almost all of the
+saving. The trace-off figure is taken in the derivative's own trace-off window of its
+filter run, found as for ``joigny_te`` (section 16.6). The filter run of
+``joigny_te_lite`` makes fewer register writes before its trace-off step,
+so the window of ``joigny_te`` would fall in traffic with trace on.
+
+20.11 Targets
+-------------
+
+Every target of the requirements holds for ``joigny_te_lite`` at 1.6 GHz,
+in every mode (func, shift and capture) and at both corners. The limits are
+the locked limits of the level, and its sign-off configuration adds the
+power goal and the modes. The targets are given below against the figures
+of release 2.2 (sign-off run s14). The results will be given in the README
+and in the run record of release 4.0.
+
+==========================================  ====================  ==============================================
+Figure                                      Release 2.2           Target of ``joigny_te_lite``
+==========================================  ====================  ==============================================
+Sign-off verdict                            ``SIGNOFF PASS``      ``SIGNOFF PASS``
+core_clk, enc_clk, atb_clk in func          0.625, 1.25, 2.5 ns   0.625, 1.25, 2.5 ns
+Worst setup slack at SS, every mode         +30.0 ps              at least 0
+Hold slack at SS and FF, every mode         +10.0 ps              at least 0
+Endpoints with 70 ps of setup room          94.4% (release 2.1)   reported by unit and clock, and every hclk
+                                                                  and atb_clk endpoint keeps 70 ps
+Utilization, spares included                61.55% over the L     60.0% to 62.0% over the rectangle
+SLVT share of instances                     5.6%                  at most 25%, planned at most 10%
+Power on the sign-off workload, TT          77.968 mW             at most 52.0 mW
+Power with trace off, own window, TT        46.483 mW             at most 30.0 mW
+Retire to FIFO write                        17 cycles             at most 20 cycles
+Retired instructions a core_clk cycle       8                     8
+ATB bytes an atb_clk cycle                  16                    16
+Insertion, core_clk and divided clocks      298.9 / 284.9 ps      at most 380 / 450 ps
+Skew in each domain, at crossing registers  23.1 ps, 16.6 ps      at most 60 ps in each
+Static IR drop, 2 mW a macro                0.50%                 at most 3% a rail
+Signal layers                               M1 to M7              M1 to M7
+Instances                                   69,568 synthesized    reported against the estimate of 57,000,
+                                                                  limit 114,000
+Registers within 20 um of a spare cluster   every one             every one
+Scan chains                                 7 family, 1 hclk      7 family, 1 hclk, shifting at 200 MHz
+==========================================  ====================  ==============================================
+
+The instance limit is twice the estimate, as for ``joigny_te`` (170,000
+against 85,000), and is a ceiling against growth.
