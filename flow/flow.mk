@@ -175,10 +175,13 @@ clock_report: $(FINAL_ODB)
 # Floorplan check
 # ----------------------------------------------------------------------------
 # The chains are stitched again by clock leaf in the clock stage, so the
-# first pass reads that stage's database
+# first pass reads that stage's database. A level without notch settings is
+# a rectangle and has a check of its own.
+FLOORPLAN_CHECK = scripts/check_floorplan$(if $(shell grep -s "^set notch_width" flow/$(DESIGN)/setup.tcl),,_rect).tcl
+
 check_floorplan: $(CLOCK_ODB) $(FINAL_ODB)
-	$(FLOW_ENV) FLOW_CHECK_DB=$(CLOCK_ODB) $(PNR) -exit scripts/check_floorplan.tcl
-	$(FLOW_ENV) FLOW_CHECK_DB=$(FINAL_ODB) $(PNR) -exit scripts/check_floorplan.tcl
+	$(FLOW_ENV) FLOW_CHECK_DB=$(CLOCK_ODB) $(PNR) -exit $(FLOORPLAN_CHECK)
+	$(FLOW_ENV) FLOW_CHECK_DB=$(FINAL_ODB) $(PNR) -exit $(FLOORPLAN_CHECK)
 
 # ----------------------------------------------------------------------------
 # Spare cell check

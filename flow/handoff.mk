@@ -26,11 +26,15 @@ HANDOFF_CAPTURE  = $(HANDOFF_DIR)/$(DESIGN)_capture.sdc
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/manifest.tsv
 HANDOFF_INPUTS   = $(SDC) $(FLOW_COMMON) flow/$(DESIGN)/handoff.tcl
 
+# Outline that the abstract's OBS cover: a level without notch settings is
+# a rectangle
+OUTLINE_NAME = $(if $(shell grep -s "^set notch_width" flow/$(DESIGN)/setup.tcl),L,rectangle)
+
 # Manifest rows: file, content, corner and mode
 define HANDOFF_TABLE
 $(DESIGN).odb	routed database with fill	every corner and mode
 $(DESIGN).gds	layout, register files as empty cells	every corner and mode
-$(DESIGN).lef	abstract, OBS over the L	every corner and mode
+$(DESIGN).lef	abstract, OBS over the $(OUTLINE_NAME)	every corner and mode
 $(DESIGN).v	gate netlist without fill and taps	every corner and mode
 $(DESIGN)_slow.lib	Liberty timing model	slow (SS), func
 $(DESIGN)_fast.lib	Liberty timing model	fast (FF), func

@@ -9,7 +9,7 @@ REPORT_THREADS ?= 2
 REPORT_MODES   ?= func shift capture
 SKEW_CORNERS   ?= slow fast
 SKEW_BOUND     ?= 60
-SIGNOFF_RECORD ?= runs/signoff.csv
+SIGNOFF_RECORD ?= $(if $(filter joigny_te,$(DESIGN)),runs/signoff.csv,runs/signoff_$(DESIGN).csv)
 LAYOUT         ?=
 
 EXCEPTION_RUNS = $(addprefix exceptions_,$(REPORT_MODES))
@@ -60,6 +60,11 @@ $(SKEW_RUNS): crossing_skew_%:
 # ----------------------------------------------------------------------------
 GATE_SLACK_RUNS = $(addprefix gate_slack_,$(SKEW_CORNERS))
 
+# Register clock gates of each level, spares, divider and bank gates left out
+REGISTER_GATES_joigny_te      = 93
+REGISTER_GATES_joigny_te_lite = 36
+REGISTER_GATES               ?= $(REGISTER_GATES_$(DESIGN))
+
 .PHONY: gate_slack $(GATE_SLACK_RUNS)
 gate_slack $(GATE_SLACK_RUNS): override THREADS = $(REPORT_THREADS)
 
@@ -67,7 +72,7 @@ gate_slack: $(GATE_SLACK_RUNS)
 
 $(GATE_SLACK_RUNS): gate_slack_%:
 	@mkdir -p $(REPORTS_DIR)
-	$(call run_stage,scripts/gate_slack.tcl,$(REPORTS_DIR)/gate_slack_$*.log,FLOW_CORNER=$*)
+	$(call run_stage,scripts/gate_slack.tcl,$(REPORTS_DIR)/gate_slack_$*.log,FLOW_CORNER=$* FLOW_GATE_COUNT=$(REGISTER_GATES))
 	@grep -v "^\[\|^read \|^generated-by" $(REPORTS_DIR)/gate_slack_$*.log | tail -1
 
 # ----------------------------------------------------------------------------

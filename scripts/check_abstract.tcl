@@ -8,8 +8,13 @@ set lef_file     [flow_env CHECK_LEF     $build_dir/handoff/$design.lef]
 set db_file      [flow_env CHECK_ODB     $build_dir/handoff/$design.odb]
 set netlist_file [flow_env CHECK_NETLIST $build_dir/handoff/$design.v]
 
+# A level without notch settings has a rectangular outline
+set rectangle    [expr {![info exists notch_width]}]
+set outline_name [expr {$rectangle ? "rectangle" : "L"}]
+
 # A pin may stand this far inside its edge, as the pins at the notch do
-set edge_tolerance [expr {$notch_pin_gap + 0.001}]
+set pin_gap        [expr {$rectangle ? 0.0 : $notch_pin_gap}]
+set edge_tolerance [expr {$pin_gap + 0.001}]
 # Open area allowed on a layer for each pin, in pitches of the layer round it
 set opening_allowance 3
 # Metal of the block closer than this to the outline is checked for cover
@@ -58,12 +63,19 @@ set die_y [$die yMax]
 puts [format "Abstract %s against %s (%.3f x %.3f um)" $lef_file $db_file [microns $die_x] [microns $die_y]]
 
 # Notch of the floorplan: the routing obstructions that reach the die's
-# northeast corner
+# northeast corner. The rectangle has none, and its corner is the die's.
 set notch ""
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box xMax] == $die_x && [$box yMax] == $die_y} {
-    set notch [list [$box xMin] [$box yMin]]
+if {$rectangle} {
+  if {[llength [$block getObstructions]] > 0} {
+    fail "the routed database has [llength [$block getObstructions]] routing obstructions, the rectangle none"
+  }
+  set notch [list $die_x $die_y]
+} else {
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] == $die_x && [$box yMax] == $die_y} {
+      set notch [list [$box xMin] [$box yMin]]
+    }
   }
 }
 if {$notch eq ""} {
@@ -73,8 +85,10 @@ if {$notch eq ""} {
 lassign $notch notch_x notch_y
 
 # Corner that the specification keeps free for the debug block
-set corner_x [expr {min($notch_x, round($die_x * (1.0 - $notch_width)))}]
-set corner_y [expr {min($notch_y, round($die_y * (1.0 - $notch_height)))}]
+if {!$rectangle} {
+  set corner_x [expr {min($notch_x, round($die_x * (1.0 - $notch_width)))}]
+  set corner_y [expr {min($notch_y, round($die_y * (1.0 - $notch_height)))}]
+}
 
 set routing_layers {}
 foreach layer [$tech getLayers] {
@@ -211,22 +225,33 @@ proc corner_result {x y label} {
   }
 }
 
-set width_share  [expr {double($die_x - $notch_x) / $die_x}]
-set height_share [expr {double($die_y - $notch_y) / $die_y}]
-corner_result $notch_x $notch_y [format "floorplan notch from (%.3f, %.3f), %.3f W by %.3f H" \
-  [microns $notch_x] [microns $notch_y] $width_share $height_share]
+if {$rectangle} {
+  pass "no notch: the routed database has no routing obstruction"
+} else {
+  set width_share  [expr {double($die_x - $notch_x) / $die_x}]
+  set height_share [expr {double($die_y - $notch_y) / $die_y}]
+  corner_result $notch_x $notch_y [format "floorplan notch from (%.3f, %.3f), %.3f W by %.3f H" \
+    [microns $notch_x] [microns $notch_y] $width_share $height_share]
+}
 
-if {$corner_x < $notch_x || $corner_y < $notch_y} {
+if {!$rectangle && ($corner_x < $notch_x || $corner_y < $notch_y)} {
   fail [format "floorplan notch is under %.2f W by %.2f H, which reaches from (%.3f, %.3f)" \
           $notch_width $notch_height [microns $corner_x] [microns $corner_y]]
   corner_result $corner_x $corner_y [format "%.2f W by %.2f H corner" $notch_width $notch_height]
 }
 
 #------------------------------------------------------------------------------
-# Cover of the L
+# Cover of the outline
 #------------------------------------------------------------------------------
-set l_rects [list [list 0 0 $die_x $notch_y] [list 0 $notch_y $notch_x $die_y]]
-set l_area  [expr {[area [lindex $l_rects 0]] + [area [lindex $l_rects 1]]}]
+if {$rectangle} {
+  set l_rects [list [list 0 0 $die_x $die_y]]
+} else {
+  set l_rects [list [list 0 0 $die_x $notch_y] [list 0 $notch_y $notch_x $die_y]]
+}
+set l_area 0
+foreach rect $l_rects {
+  incr l_area [area $rect]
+}
 
 # Open area that a pin may claim on its layer and the layers next to it: the
 # pin grown by some pitches of the layer, and by its own length and the notch
@@ -252,7 +277,7 @@ proc pin_allowance {layer_name} {
       continue
     }
     lassign $rect x0 y0 x1 y1
-    set reach [expr {max($x1 - $x0, $y1 - $y0) + [dbu $::notch_pin_gap]}]
+    set reach [expr {max($x1 - $x0, $y1 - $y0) + [dbu $::pin_gap]}]
     incr total [expr {wide($x1 - $x0 + 2 * $margin + $reach) * ($y1 - $y0 + 2 * $margin + $reach)}]
   }
   return $total
@@ -305,14 +330,14 @@ dict for {layer rects} $obs {
     set allowed [pin_allowance $layer]
   }
   if {$open > $allowed} {
-    fail [format "OBS on %s leave %.2f um2 of the L open, the pins account for %.2f um2" \
-            $layer [expr {$open / 1e6}] [expr {$allowed / 1e6}]]
+    fail [format "OBS on %s leave %.2f um2 of the %s open, the pins account for %.2f um2" \
+            $layer [expr {$open / 1e6}] $outline_name [expr {$allowed / 1e6}]]
   } else {
     incr covered_layers
   }
 }
 if {$covered_layers == [dict size $obs] && [llength $missing] == 0} {
-  pass "OBS cover the L on [dict size $obs] layers, M1 to $top_signal_layer among them, but for openings at the pins"
+  pass "OBS cover the $outline_name on [dict size $obs] layers, M1 to $top_signal_layer among them, but for openings at the pins"
 }
 
 #------------------------------------------------------------------------------
@@ -460,11 +485,18 @@ if {[dict size $ports] == 0} {
 }
 
 # Side and layer of each group from the floorplan settings
-set sides [list \
-  south       [concat $south_pins $clock_pins] $pins_vertical \
-  notch_west  $notch_west_pins                  $pins_horizontal \
-  notch_south $notch_south_pins                 $pins_vertical \
-  west        [concat $west_pins $scan_pins]    $pins_horizontal]
+if {$rectangle} {
+  set sides [list \
+    south       [concat $south_pins $clock_pins]    $pins_vertical \
+    east        [concat $east_pins $timestamp_pins] $pins_horizontal \
+    west        [concat $west_pins $scan_pins]      $pins_horizontal]
+} else {
+  set sides [list \
+    south       [concat $south_pins $clock_pins] $pins_vertical \
+    notch_west  $notch_west_pins                  $pins_horizontal \
+    notch_south $notch_south_pins                 $pins_vertical \
+    west        [concat $west_pins $scan_pins]    $pins_horizontal]
+}
 
 proc expected_side {name} {
   foreach {side patterns layer} $::sides {

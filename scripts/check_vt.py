@@ -7,7 +7,8 @@ DEF's COMPONENTS, and the share of SLVT cells (names ending _ASAP7_75t_SL).
 
 Exits 0 when the share is at most the limit, and 1 when it is above it, when
 the file is missing or holds no standard cell, or when a statement cannot be
-read.
+read. A planned share, when given, is reported as met or not, and fails the
+check only with --plan-fails.
 """
 
 import argparse
@@ -170,6 +171,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("file", help="flat gate netlist (.v) or DEF (.def)")
     parser.add_argument("--limit", type=float, default=25.0, help="highest SLVT share in percent (25)")
+    parser.add_argument("--planned", type=float, help="planned SLVT share in percent, reported")
+    parser.add_argument("--plan-fails", action="store_true", help="a share above the plan fails")
     args = parser.parse_args()
 
     try:
@@ -210,6 +213,15 @@ def main():
     share = 100.0 * slvt / total
     print(f"slvt_pct      {share:.2f}")
     print(f"limit_pct     {args.limit:.2f}")
+    if args.planned is not None:
+        print(f"planned_pct   {args.planned:.2f}")
+        if share <= args.planned:
+            print(f"VT-CHECK: planned share met: {share:.2f}% within {args.planned:.2f}%")
+        elif args.plan_fails:
+            print(f"VT-CHECK: FAIL: SLVT share {share:.2f}% above the planned {args.planned:.2f}%")
+            return 1
+        else:
+            print(f"VT-CHECK: planned share missed: {share:.2f}% above {args.planned:.2f}%, reported only")
     if share > args.limit:
         print(f"VT-CHECK: FAIL: SLVT share {share:.2f}% above {args.limit:.2f}%")
         return 1

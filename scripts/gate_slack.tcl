@@ -4,9 +4,10 @@
 source flow/common.tcl
 source [flow_env FLOW_SETUP flow/joigny_te/setup.tcl]
 
-set corner    [flow_env FLOW_CORNER slow]
-set db_file   [flow_env FLOW_DB   $build_dir/6_final.odb]
-set spef_file [flow_env FLOW_SPEF $build_dir/6_final_$corner.spef]
+set corner     [flow_env FLOW_CORNER     slow]
+set gate_count [flow_env FLOW_GATE_COUNT 93]
+set db_file    [flow_env FLOW_DB         $build_dir/6_final.odb]
+set spef_file  [flow_env FLOW_SPEF       $build_dir/6_final_$corner.spef]
 
 foreach file [list $db_file $spef_file $sdc_file] {
   if {![file readable $file]} {
@@ -23,8 +24,9 @@ read_spef $spef_file
 #------------------------------------------------------------------------------
 # Gates of the block specification, section 16.1
 #------------------------------------------------------------------------------
-# The divider gates of u_clkgen, the bank gates of u_fifo and the spare
-# gates, whose inputs are tied, are left out
+# joigny_te has 93 and joigny_te_lite, with four comparators, 36. The divider
+# gates of u_clkgen, the bank gates of u_fifo and the spare gates, whose
+# inputs are tied, are left out
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -33,8 +35,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend gates $name
   }
 }
-if {[llength $gates] != 93} {
-  flow_fail "[llength $gates] register clock gates, section 16.1 lists 93"
+if {[llength $gates] != $gate_count} {
+  flow_fail "[llength $gates] register clock gates, the level has $gate_count"
 }
 
 # Worst setup and hold slack at the enable pin, in the SDC's ps
