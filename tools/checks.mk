@@ -4,7 +4,8 @@
 
 .PHONY: xcheck scan_check vt_check own_checks
 
-CHECKS_DIR     = build/checks
+# joigny_te keeps its logs in build/checks, other levels in their build folder
+CHECKS_DIR     = $(if $(filter joigny_te,$(DESIGN)),build/checks,$(BUILD)/checks)
 CHECKS_TIMEOUT ?= 600
 ICG_MODEL      = tb/models/ICGx1_ASAP7_75t_L.sv
 MACRO_MODEL    = tb/models/fakeregfile_128x64.sv
@@ -138,8 +139,14 @@ scan_check: $(SCAN_CELLS) $(SCAN_PLUSARGS)
 VT_FILE  ?= $(BUILD)/6_final.v
 VT_LIMIT ?= 25
 
+# A level's planned share is reported as met or missed, and a miss fails
+# only with VT_PLAN_FAILS=1
+VT_PLANNED    ?= $(VT_PLANNED_$(DESIGN))
+VT_PLAN_FAILS ?=
+
 vt_check:
-	@python3 scripts/check_vt.py $(VT_FILE) --limit $(VT_LIMIT)
+	@python3 scripts/check_vt.py $(VT_FILE) --limit $(VT_LIMIT) $(if $(VT_PLANNED),--planned $(VT_PLANNED)) \
+	    $(if $(filter 1,$(VT_PLAN_FAILS)),--plan-fails)
 
 # ----------------------------------------------------------------------------
 # Flush, idle time-out and ATB reset with trace off

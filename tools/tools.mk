@@ -72,6 +72,7 @@ synth_units:
 -include tools/units.mk
 -include tools/lite_tests.mk
 -include tools/compare.mk
+-include tools/lite_checks.mk
 
 # ----------------------------------------------------------------------------
 # Tool check
