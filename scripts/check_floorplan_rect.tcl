@@ -23,7 +23,8 @@ set step_tolerance   0.001
 # Pin groups: label, ports, side, layer, stretch along the side as shares
 set pin_groups {
   "south edge"            {rt_* core_clk clk_align core_rst_n} south M5 {0.0  1.0}
-  "east edge"             {atb_* clk_phase* ts_value*}         east  M4 {0.0  1.0}
+  "east edge"             {atb_* clk_phase*}                   east  M4 {0.25 1.0}
+  "east edge, south end"  {ts_value*}                          east  M4 {0.0  0.3}
   "west edge"             {ahb_* hclk}                         west  M4 {0.25 1.0}
   "west edge, south end"  {scan_*}                             west  M4 {0.0  0.3}
 }
