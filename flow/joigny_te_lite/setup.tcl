@@ -64,6 +64,9 @@ set core_margin  1.08
 # Widths step by 0.81 um, so that at 3:2 the height is a whole number of
 # 0.54 um steps and the core holds whole rows and whole sites
 set outline_step 0.81
+# Width fixed at the first full pass (block specification, section 20.5),
+# so that a later netlist keeps the outline
+set frozen_width 147.42
 
 #------------------------------------------------------------------------------
 # FIFO macros
