@@ -205,3 +205,4 @@ picture: $(BUILD)/6_final.def flow/draw.tcl
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_DEF=$< FLOW_IMAGE=runs/$(DESIGN)_layout.png \
 	    FLOW_IMAGE_WIDTH=640 FLOW_IMAGE_SIGNALS=false $(OPENROAD) -no_init -exit flow/draw.tcl \
 	    > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+	convert runs/$(DESIGN)_layout.png -colors 64 PNG8:runs/$(DESIGN)_layout.png
