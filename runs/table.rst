@@ -75,6 +75,11 @@ t30d     trial    tree       -106.6    n/a       +10.0      n/a       n/a       
 t30e     b173f2d  final      +9.9      0         +10.2      0         0 router      11,886       Release 3.0
 s15      3993746  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 3.0
 s16      262060d  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 3.0
+lsyn     2aaf300  synthesis  n/a       n/a       n/a        n/a       n/a           5,116        Release 4.0
+lpb      trial    placement  -10.4     -14.0     n/a        n/a       n/a           5,921        Release 4.0
+lpr      trial    placement  -22.0     -43.7     n/a        n/a       n/a           5,915        Release 4.0
+l1       942913b  final      +21.3     0         +10.1      0         0 router      6,326        Release 4.0
+ls1      942913b  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.0
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -163,4 +168,8 @@ atb-1      262060d  stalled-ATB bench, RTL and s16 final netlist,     3 of 3 cas
                     and a copy where a packer drop sets no bit        full-at-reset fail on the copy
 unit-1     262060d  unit benches of te_regs and te_packer, and the    both pass; each fails on its survivor;      Release 3.0
                     survivor 21 proof of te_byte_queue                proof exit 0, exit 1 on a copy at 15 bytes
+cmp-1      0fba817  bench logs at joigny_te's sizes against release   12 of 12 runs equal; a copy with one        Release 4.0
+                    3.0 (+verbose), and a copy with one stimulus      changed stimulus differs in that run
+lite-1     4af1cd8  lite_wrap, lite_full, lite_comparators on the     3 of 3 pass on each; each fails on its      Release 4.0
+                    RTL, the synthesized and l1 netlists              faulty copy
 =========  =======  ================================================  ==========================================  ===================

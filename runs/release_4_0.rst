@@ -1,0 +1,227 @@
+.. ==========================================================================
+.. release_4_0.rst : Release 4.0, the joigny_te_lite derivative
+.. ==========================================================================
+
+==============================================
+Release 4.0: the joigny_te_lite derivative
+==============================================
+
+1 First synthesis
+=================
+
+The derivative was first synthesized from commit ``2aaf300``, in which
+``te_pkg`` takes its sizes from ``TE_ADDR_COMPARATORS`` and
+``TE_FIFO_WORDS``, with ``make synth DESIGN=joigny_te_lite`` (the flow's flat
+synthesis, SS libraries, the derivative's functional constraints at
+0.625 ns). The same change left ``joigny_te``'s netlist byte for byte that of
+release 3.0 (md5 ``66306ddc``), so its layout stays that of release 3.0. The
+figures of both levels are given below.
+
+=================================  ==================  ==================
+Figure                             ``joigny_te_lite``  ``joigny_te`` (3.0)
+=================================  ==================  ==================
+Instances                          35,472              69,513
+Registers                          7,182               11,958
+Area with the macros (um2)         7,317               14,163
+Macros (um2)                       2,247               4,494
+SLVT share of instances            6.5%                n/a
+Estimate of the plan (instances)   57,000              85,000
+=================================  ==================  ==================
+
+The derivative has 38% fewer instances than the plan's estimate, and the
+``cells`` limit of 114,000 (twice the estimate) leaves room to spare. The
+census by unit below comes from ``make synth_units``, which synthesizes both
+levels with the unit borders kept (so totals differ from the flat run by a
+few percent) and counts each module as often as it is placed. Registers are
+those of the flat register records. Macros and their wrappers are left out.
+
+=======================================  ===============  ==============  =============
+Unit                                     Instances 4/16   Registers 4/16  Area um2 4/16
+=======================================  ===============  ==============  =============
+u_filter                                 8,937 / 32,584   580 / 688       1,085 / 3,758
+u_byte_queue                             9,893 / 9,893    1,577 / 1,578   1,408 / 1,425
+u_lane_pc                                5,770 / 8,851    1,848 / 3,384   879 / 1,394
+u_regs                                   1,594 / 5,821    573 / 2,133     247 / 909
+u_shadow                                 1,703 / 6,388    568 / 2,128     240 / 902
+u_packer                                 3,231 / 4,779    294 / 295       419 / 608
+u_packetizer                             2,107 / 2,100    582 / 582       310 / 310
+u_retire                                 1,178 / 1,188    503 / 503       190 / 191
+u_fifo                                   936 / 1,201      147 / 157       126 / 166
+u_atb                                    688 / 684        272 / 272       108 / 108
+u_sync_sched                             583 / 632        168 / 168       85 / 89
+other (top, clock gates, synchronizers)  114 / 201        0 / 0           19 / 38
+u_context                                171 / 170        38 / 38         24 / 24
+u_ahb                                    84 / 84          14 / 14         10 / 10
+u_clkgen                                 46 / 46          12 / 12         6 / 6
+u_rstgen                                 5 / 5            6 / 6           1 / 1
+logic, all units                         37,040 / 74,627  7,182 / 11,958  5,158 / 9,938
+=======================================  ===============  ==============  =============
+
+One comparator group for four comparators removes three of the four C5
+address copies: ``u_lane_pc`` keeps 1,848 registers of 3,384, the 1,536
+that the review of the plan (L-3) counted. The filter bank, the comparator
+registers and their shadows carry the rest of the saving. The logic area
+falls by 48%, more than the plan's 43% at four address copies.
+
+2 Bank arrangement
+==================
+
+The plan leaves two arrangements of the four banks open: one row along the
+north edge, or two rows of two in the northeast. Before any trial, the wire
+of the FIFO's write and read sides was estimated from the floorplan
+geometry, with the packer taken at the southwest of the FIFO region (below
+the middle of the row for the row arrangement) and the ATB master in its
+channel at the FIFO's middle height. The estimate is given below in bit
+micrometres (151 write bits and 128 read bits a bank, Manhattan distance to
+each bank's pin channel).
+
+================  =============  ============  ============
+Arrangement       Write          Read          Total
+================  =============  ============  ============
+Row of four       30,864         27,750        58,614
+Two rows of two   37,206         25,498        62,704
+================  =============  ============  ============
+
+The estimate favoured the row by 7%. Both arrangements were then placed
+(``FLOW_BANKS=row`` and ``block``, floorplan and placement at four threads)
+and measured by ``scripts/bank_wires.tcl``, which sums the half perimeter of
+every net on a macro's write pins (data, mask, row, enable) and on its read
+data pins. The trial is given below.
+
+================  ===============  ==============  ============  ======================
+Arrangement       Write nets (um)  Read nets (um)  Total (um)    core_clk WNS, placed
+================  ===============  ==============  ============  ======================
+Row of four       54,069           10,163          64,231        -22.0 ps
+Two rows of two   34,209           12,725          46,934        -10.4 ps
+================  ===============  ==============  ============  ======================
+
+Two rows of two in the northeast have 27% less FIFO wire and the better
+placed slack, so they were kept. The estimate missed because the placer puts
+the packer beside the block's southwest corner, where all four pin channels
+are near, rather than under the middle of a 100 um row.
+
+3 First full pass, l1
+=====================
+
+Run l1 built the derivative with ``make final DESIGN=joigny_te_lite
+THREADS=8`` from commit ``942913b`` in 2 min 40 s, from synthesis to GDS. The
+flow's own figures by stage are given below (setup at SS, hold at FF, func
+mode).
+
+=================  ========  ========  =========  ===========
+Stage              WNS (ps)  TNS (ps)  Hold (ps)  Utilization
+=================  ========  ========  =========  ===========
+Placement (ideal)  -10.4     -14.0     n/a        58.5%
+Clock tree         +22.0     0         +3.2       n/a
+Global route       +15.8     0         +9.4       n/a
+Routed             +21.3     0         +7.4       n/a
+After the ECO      +21.3     0         +10.1      n/a
+Final              +21.3     0         +10.1      61.4%
+=================  ========  ========  =========  ===========
+
+No violation was left for closure: the ECO stage only lifted fast-corner
+hold from +7.4 to +10.1 ps. The router left no violation, every net was
+routed, and no antenna rule applies. The outline width, 147.42 um, was then
+fixed in ``flow/joigny_te_lite/setup.tcl``; the rebuild with the fixed width
+gave the same GDS and DEF (md5 ``92956823`` and ``09b644e2``).
+
+The sign-off command ran on l1 with ``signoff/joigny_te_lite.toml`` (whole
+run, eight jobs, 18 min 14 s). The bench files in the checkout were then
+being changed, so its bench, coverage and mutant figures are repeated by the
+release run. It gave every check but one:
+
+.. code-block:: text
+
+   SIGNOFF FAIL joigny_te_lite (not signed off): 28 passed; failed: record;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+   error run: runs/signoff.csv has no row for joigny_te_lite: run once with
+   --record, and commit it
+
+The figures of that run are given below.
+
+=============================  ==============  ===============
+Figure                         l1 sign-off     Target
+=============================  ==============  ===============
+Setup slack, SS, every mode    +27.3 ps        at least 0
+Hold slack, SS and FF          +10.0 ps        at least 0
+Power, sign-off workload (TT)  45.725 mW       at most 52.0 mW
+Static IR drop, VDD / VSS      0.46% / 0.44%   at most 3%
+Coverage, lines / branches     99.63 / 98.60%  90% / 90%
+Mutants / control              93.3% / 100%    85% / 70%
+DRC markers judged             0               0
+Synthesized cells              35,464          114,000
+Retire to FIFO write           17 cycles       at most 20
+=============================  ==============  ===============
+
+Only ``record`` failed, because ``runs/signoff.csv`` held no row for the new
+level. The release run records it.
+
+4 Own checks and hand-off of l1
+===============================
+
+The own checks of the derivative (``make own_checks DESIGN=joigny_te_lite``)
+passed 7 of 7 on l1. The floorplan check of the rectangle
+(``scripts/check_floorplan_rect.tcl``) holds utilization over the core to
+60.0 to 62.0% (60.75% after the clock stage, 61.40% final), the 3:2
+outline, the pin edges, the banks and their channels, the chains and the
+layers. The figures are given below.
+
+==============================  =====================================================
+Check                           l1
+==============================  =====================================================
+Four-state run                  BENCH PASS, no control output unknown after reset
+Scan shift                      8 chains: 5 x 1,162 core_clk, 333 enc_clk, 446 atb_clk,
+                                581 hclk; every pattern shifted
+SLVT share                      5.63% (2,403 of 42,656), plan 10%, limit 25%
+Spare reach                     36 clusters, farthest register 17.77 um
+Insertion, latest sink (SS)     core 262.1, enc 247.0, atb 252.8, hclk 135.9 ps
+Skew (SS)                       core 23.0, enc 7.7, atb 19.2, hclk 5.4 ps
+Crossing skew                   11.6 ps worst pair, 19.1 ps over all crossing pins
+Endpoints with 70 ps            90.8%, every hclk and atb_clk endpoint
+Gate enable slack (36 gates)    +127.0 ps setup SS, +91.1 ps hold FF
+==============================  =====================================================
+
+The hand-off views of l1 (``make handoff DESIGN=joigny_te_lite``) and their
+checks passed: the abstract's size, pins and obstructions over the
+rectangle, and the timing model within 1.1 ps of the flat block for setup
+at SS and 5.7 ps for hold at FF. The exceptions report lists 8 exceptions,
+each with its reason. Each new check was seen to fail once
+(``make lite_fail_once``): a pin moved to the wrong edge in a database copy
+and in a LEF copy, an SLVT limit below the share, and a gate count one too
+high.
+
+5 Bench and tests
+=================
+
+The top-level bench takes its 16 KiB and 16-comparator figures from
+``te_pkg`` (review item L-1). At ``joigny_te``'s sizes every run's log with
+``+verbose`` equals the release 3.0 bench's (``make bench_compare``: 12 of 12
+runs equal and passing, 11 s), and a copy with one changed stimulus fails
+the comparison (``make bench_compare_fail_once``). At the derivative's sizes
+the 12 runs pass in the simulator and in the sign-off command's bench (16
+of 16 items). The directed cases of the derivative, the release 3.0 directed
+tests at its sizes and the gate tests are listed below, each run on the RTL
+and where named on the synthesized and l1 netlists.
+
+=========================  ===============================================  ================================
+Test                       Result                                           Fail once
+=========================  ===============================================  ================================
+lite_wrap                  pass on RTL, synthesized and l1 netlist          fails with the next row held
+lite_full                  pass on RTL, synthesized and l1 netlist          fails with the wrap bit dropped
+lite_comparators           pass on RTL, synthesized and l1 netlist          fails with a 2-bit index decode
+stalled-ATB bench          3 of 3 cases, RTL and both netlists              after_reset, full_at_reset fail
+unit benches, survivor 21  pass at the derivative's sizes                   each fails on its survivor
+trace-off bench, xcheck    pass                                             n/a
+gate activity              3 runs, all 36 gates, no bound broken            a table one row short fails
+random starts              96 of 96                                         n/a
+=========================  ===============================================  ================================
+
+The unit benches run at their own fixed clocks (0.533 ns core and 1.066 ns
+enc_clk), not at 0.625 ns, since they take no period argument.
+
+6 DRC draws
+===========
+
+The budget was set at eight draws of the sign-off deck's sampled windows on
+the derivative's GDS before any was run (``scripts/drc_draws.sh`` with the
+default draw and seeds 1 to 7).
