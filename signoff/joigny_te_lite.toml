@@ -24,6 +24,12 @@ gds   = "$build/6_final.gds"
 figure = "power_mw"
 max    = 52.0
 
+# Outline fixed at the first full pass, l1: 147.42 x 98.28 um
+[[goal]]
+figure = "die_area_um2"
+min    = 14488
+max    = 14489
+
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.0
