@@ -12,11 +12,19 @@ clock. The encoder never stalls the core: trace that cannot be kept is
 dropped, and the stream restarts with an overflow packet and a full
 synchronization.
 
-The block is hardened as one level, `joigny_te`, in the ASAP7 kit. The
-specification is `doc/specification.rst`. Release 3.0 is the 1.875 GHz speed
-grade, for the SoC's bin with LPDDR5X-7500 memory, with the function, pins,
-pin order and outline of release 2.2, which stays the 1.6 GHz grade. The
-tools of each step are named in `tools/README.rst`.
+The block is hardened as two levels in the ASAP7 kit from the same sources.
+`joigny_te` is release 3.0, the 1.875 GHz speed grade with 16 comparators,
+the 16 KiB FIFO and the L-shaped outline of release 2.2, for the SoC's bin
+with LPDDR5X-7500 memory. `joigny_te_lite` is release 4.0, the derivative
+for the family's smaller SoC: four comparators, an 8 KiB FIFO in eight
+`fakeregfile_128x64` SRAMs, a 147.42 x 98.28 um rectangle, and the
+requirements' own clocks (1.6 GHz core, 800 MHz encoder, 400 MHz ATB), with
+the function, ports and port names of release 3.0. The sizes come from two
+defines of `te_pkg`, set for the derivative by `designs/joigny_te_lite.json`,
+and the top module is `joigny_te` in both; software tells the levels apart
+by `ID` (0x0000_0210 and 0x0000_0204). The specification is
+`doc/specification.rst` (section 20 for the derivative). The tools of each
+step are named in `tools/README.rst`.
 
 ![Routed joigny_te, release 3.0: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
 
