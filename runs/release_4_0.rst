@@ -225,3 +225,42 @@ enc_clk), not at 0.625 ns, since they take no period argument.
 The budget was set at eight draws of the sign-off deck's sampled windows on
 the derivative's GDS before any was run (``scripts/drc_draws.sh`` with the
 default draw and seeds 1 to 7).
+The eight draws ran on the l1 GDS, which the release run rebuilt byte for
+byte, two at a time in 49 minutes. Their summary is in
+``runs/excerpts/drc_draws_l1.txt`` and every window with its draws in
+``runs/drc_windows_l1.tsv``. Each draw placed 36 windows of 9.83 um and
+found no marker outside the 15 rules that stock blocks break too. Together
+the draws reached 115 of the die's 150 windows. The 35 windows that no draw
+reached are listed below by place.
+
+===========================================  =======  ==========================================
+Place                                        Windows  Windows
+===========================================  =======  ==========================================
+Over the register files and their channels   27       x08 to x13 in rows y02 to y04, y07 to y09
+(x 78.6 to 137.6 um, y 19.7 to 98.3 um)
+Along the west edge                          4        x00y00, x00y05, x00y08, x00y09
+Along the north edge                         2        x02y09, x06y09
+Along the south edge                         1        x03y00
+Along the east edge                          1        x14y08
+===========================================  =======  ==========================================
+
+7 Trace-off window
+==================
+
+The derivative's filter run makes fewer register writes before its
+trace-off step than ``joigny_te``'s, so the step comes earlier, and its own
+window was found as the trace-off configuration describes
+(``signoff/joigny_te_lite_trace_off.toml``). Sign-off's own build of the
+bench, run with ``+verbose``, gives the retire times of the traced bundles
+and the ATB beats: the last traced bundle before the step at 5032.8 ns, the
+idle flush's beat at 5220.6 ns, and the first traced bundle after it at
+5335.9 ns. The project's simulator with a probe on the CTRL writes, the
+retire bundle and the SRAM pins gives the rest of the step, 15 ns later at
+its end: CTRL written 0 at 5122.0 ns, untraced bundles from 5155.3 to
+5280.3 ns, and the flush's SRAM write at 5207.8 ns. The window from 5157 to
+5205 ns holds untraced traffic and no SRAM access or ATB beat in either
+place of the 15 ns. A build of sign-off's bench with the probe bound in was
+started and stopped after 30 minutes on one generated file of 20 MB, so the
+window rests on the two runs above and was not seen in one run. On l1
+the trace-off configuration gave 26.697 mW against the 30.0 mW goal
+(``--only power,goals``, 6 minutes).
