@@ -101,6 +101,7 @@ RELEASE_2_0_COMMIT = b33e4c2ea0ffe1afeb544b189c0a74b792860612
 RELEASE_2_1_COMMIT = 505337222f5576751bc7d98658714ec42b1116f2
 RELEASE_2_2_COMMIT = 7b9d81e4aced5438170ad115aa6e4c1c7e2169b4
 RELEASE_3_0_COMMIT = 262060d8fef088c81dbf2bacdf71f60fe0f8fbf4
+RELEASE_4_0_COMMIT = ce28385ca4cdf856677e8fa064bb4cf13d984e45
 RELEASE_1_0_GOALS  = final
 RELEASE_1_1_GOALS  = final eco_layout
 RELEASE_2_0_GOALS  = final
@@ -115,3 +116,13 @@ release_1_0 release_1_1 release_2_0 release_2_1 release_2_2 release_3_0: release
 	git archive $(RELEASE_$*_COMMIT) | tar -x -C build/release_$*
 	$(MAKE) -C build/release_$* $(RELEASE_$*_GOALS) THREADS=8
 	cd build/release_$* && md5sum -c $(CURDIR)/runs/release_$*.md5
+
+# Release 4.0 holds both levels: joigny_te as release 3.0 and the derivative
+.PHONY: release_4_0
+release_4_0:
+	rm -rf build/release_4_0
+	mkdir -p build/release_4_0
+	git archive $(RELEASE_4_0_COMMIT) | tar -x -C build/release_4_0
+	$(MAKE) -C build/release_4_0 final THREADS=8
+	$(MAKE) -C build/release_4_0 final DESIGN=joigny_te_lite THREADS=8
+	cd build/release_4_0 && md5sum -c $(CURDIR)/runs/release_4_0.md5
