@@ -47,3 +47,19 @@ joigny_te_2_2,setup_slack_ns,0.029964
 joigny_te_2_2,synth_cells,69568
 joigny_te_2_2,timed_endpoints,79439
 joigny_te_2_2,wire_length_um,880205
+joigny_te_lite,bench_atb_bytes_per_cycle,16
+joigny_te_lite,bench_retire_to_fifo_max_cycles,17
+joigny_te_lite,bench_retired_per_core_cycle,8
+joigny_te_lite,cell_area_um2,6241.93
+joigny_te_lite,core_area_um2,13962.4
+joigny_te_lite,die_area_um2,14488.4
+joigny_te_lite,excepted_endpoints,3442
+joigny_te_lite,exceptions,14
+joigny_te_lite,hold_slack_ns,0.009995
+joigny_te_lite,max_delays_ns,23.875
+joigny_te_lite,period_ns,0.625
+joigny_te_lite,power_mw,45.7252
+joigny_te_lite,setup_slack_ns,0.027305
+joigny_te_lite,synth_cells,35464
+joigny_te_lite,timed_endpoints,47132
+joigny_te_lite,wire_length_um,327132

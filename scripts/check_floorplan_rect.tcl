@@ -104,7 +104,7 @@ if {$utilization < $least_utilization || $utilization > $most_utilization} {
 } else {
   pass "outline sized for $utilization % utilization"
 }
-foreach name {notch_width notch_height notch_pin_gap frozen_width} {
+foreach name {notch_width notch_height notch_pin_gap} {
   if {[info exists $name]} {
     fail "flow setting $name belongs to an outline with a notch"
   }
@@ -128,6 +128,14 @@ if {abs($pin_channel - $channel_width) > $step_tolerance || $bank_arrangement ne
 #==============================================================================
 # Outline
 #==============================================================================
+# A width fixed at the first full pass must be the die's
+if {[info exists frozen_width]} {
+  if {abs($die_width - $frozen_width) > $step_tolerance} {
+    fail [format "die is %.3f um wide, the flow fixes %.3f um" $die_width $frozen_width]
+  } else {
+    pass [format "die width %.3f um as fixed in the flow" $die_width]
+  }
+}
 if {abs($die_width / $die_height - $die_aspect) > 0.01} {
   fail [format "die is %.3f:1, expected 3:2" [expr {$die_width / $die_height}]]
 } else {
