@@ -264,3 +264,36 @@ started and stopped after 30 minutes on one generated file of 20 MB, so the
 window rests on the two runs above and was not seen in one run. On l1
 the trace-off configuration gave 26.697 mW against the 30.0 mW goal
 (``--only power,goals``, 6 minutes).
+
+8 Release runs s17 and s18
+==========================
+
+Run s17 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh
+clone of ``ce28385`` with an empty HOME and a build folder outside the
+checkout. It rebuilt ``joigny_te`` byte for byte (GDS ``7627e428``, DEF
+``fd1a9158``), signed it off with every figure equal to s16's, and passed
+its trace-off run (47.405 mW), proofs, own checks, reports, gate tests,
+directed tests and the bench log comparison. It then rebuilt the derivative
+byte for byte as l1, and the sign-off command gave ``SIGNOFF PASS
+joigny_te_lite: 27 passed``, and the trace-off run 26.697 mW. The run
+stopped in the derivative's own checks, 6 passed and 1 failed, after 81
+minutes (make exit 2):
+
+.. code-block:: text
+
+   FAIL: flow setting frozen_width belongs to an outline with a notch
+   FLOORPLAN CHECK FAILED: 1
+
+The floorplan check of the rectangle had been written before the width was
+fixed, and took ``frozen_width`` for a setting of the L. It now accepts the
+setting and holds the die to it; on a copy of the settings that fixes
+148.23 um it fails with ``die is 147.420 um wide, the flow fixes 148.230
+um``. The derivative's remaining steps (gate slack, slack report by unit,
+gate activity, trace-off bench, random starts, stalled-ATB bench, unit
+benches, survivor 21 proof, its own cases on the RTL and the final netlist)
+were then run on s17's layout from the fixed checkout and passed. No folder
+``../shared`` stood beside that clone, so the lock check was not applicable
+in s17.
+
+Run s18 repeated every step on a fresh clone of ``34449a4``, placed beside
+``../shared`` so that the lock check runs.
