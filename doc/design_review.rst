@@ -567,7 +567,7 @@ L-1    The locked bench holds figures of the 16 KiB,   high      None in the des
        a drain of 4 with no drop allowed, and an 8               drain beat count, the sweep's backlog bound and   release run, ``make     whose fail-once run requires a copy
        KiB FIFO is full after about 683. The same run            the filter run's comparator numbers. At four      bench_compare``         with the trickle run one cycle longer
        needs 1,000 drain beats, where a full 512-word            comparators every kind of filter range is tested                          to differ. At the sizes of
-       FIFO gives about 514, the sweep waits on an               in more steps. The bench is locked again at the                           ``joigny_te_lite`` the 12 runs pass on
+       FIFO gives about 514, the sweep waits on an               in more steps. The bench returns to the lock at                           ``joigny_te_lite`` the 12 runs pass on
        8,192-byte backlog that cannot build before an            release.                                                                  the RTL. The release run gives the
        overflow, and the filter run programs                                                                                               figures of both levels.
        comparators 4 to 15, so its ranges test
@@ -594,6 +594,16 @@ L-4    Sign-off lets the synthesized netlist hold 1.5  low       No change. The 
        admits 171,000 logic instances, three times               a ceiling against growth, and the count is        the release run         gives the count of the release.
        the estimate of 57,000.                                   reported against the estimate.
 =====  ==============================================  ========  ================================================  ======================  ======================================
+
+The release run s18 (``make signoff`` on a fresh clone of ``34449a4``, run
+record of release 4.0, section 8) gave the figures that the table names.
+For L-1, the bench passed 16 of 16 items and the gate-level runs 24 of 24 at
+both levels, with line and branch coverage of 99.63% and 98.60% at both and
+mutants caught at 90% (``joigny_te``) and 93.3% (``joigny_te_lite``) of the
+draw of 30, and the log comparison passed 12 of 12 runs. For L-2, the
+derivative drew 45.725 mW on the sign-off workload and 26.697 mW in its own
+trace-off window, against 52.0 and 30.0 mW. For L-4, the derivative's
+synthesized netlist has 35,464 cells against the estimate of 57,000.
 
 The review also corrected the area estimate of the plan for one address
 copy, to about 14,000 um2 of core, 145 by 97 um. The floorplan derived

@@ -291,9 +291,46 @@ setting and holds the die to it; on a copy of the settings that fixes
 um``. The derivative's remaining steps (gate slack, slack report by unit,
 gate activity, trace-off bench, random starts, stalled-ATB bench, unit
 benches, survivor 21 proof, its own cases on the RTL and the final netlist)
-were then run on s17's layout from the fixed checkout and passed. No folder
-``../shared`` stood beside that clone, so the lock check was not applicable
-in s17.
+were then run on s17's layout from the fixed checkout and passed. The lock folder
+did not stand beside that clone, so the lock check was not applicable in
+s17.
 
 Run s18 repeated every step on a fresh clone of ``34449a4``, placed beside
-``../shared`` so that the lock check runs.
+the lock folder so that the lock check runs.
+It ended with make exit 0 after 72.5 minutes. The verdict lines are:
+
+.. code-block:: text
+
+   SIGNOFF PASS joigny_te: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+   SIGNOFF PASS joigny_te_lite: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Both layouts are byte for byte those of s17 (``runs/release_4_0.md5``), and
+every recorded figure equals s17's, so ``runs/signoff.csv`` did not change.
+The figures of both levels in s18 are given below (setup at SS over every
+mode, hold at SS and FF).
+
+=============================  ==============  ==================
+Figure                         ``joigny_te``   ``joigny_te_lite``
+=============================  ==============  ==================
+Setup slack                    +11.2 ps        +27.3 ps
+Hold slack                     +10.5 ps        +10.0 ps
+Power, sign-off workload (TT)  84.727 mW       45.725 mW
+Power with trace off           47.405 mW       26.697 mW
+Power goals                    88.6 / 51.6 mW  52.0 / 30.0 mW
+Coverage, lines / branches     99.63 / 98.60%  99.63 / 98.60%
+Mutants / control              90% / 100%      93.3% / 100%
+Bench items, gate-level runs   16, 24 of 24    16, 24 of 24
+Synthesized cells              69,497          35,464
+Retire to FIFO write           17 cycles       17 cycles
+Own checks                     7 of 7          7 of 7
+=============================  ==============  ==================
+
+The proofs of both netlists against the RTL, the gate slack and slack
+reports by unit, the gate activity runs (93 and 36 gates), the trace-off
+bench, 96 of 96 random starts at each size, the stalled-ATB bench on the
+RTL and the final netlist, the unit benches and the survivor 21 proof
+passed at both sizes, with the bench log comparison for ``joigny_te`` and
+the derivative's own cases on its RTL and final netlist
+(``runs/excerpts/directed_tests_s18.txt``).

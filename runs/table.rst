@@ -80,6 +80,10 @@ lpb      trial    placement  -10.4     -14.0     n/a        n/a       n/a       
 lpr      trial    placement  -22.0     -43.7     n/a        n/a       n/a           5,915        Release 4.0
 l1       942913b  final      +21.3     0         +10.1      0         0 router      6,326        Release 4.0
 ls1      942913b  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.0
+s17      ce28385  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 4.0
+ls17     ce28385  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.0
+s18      34449a4  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 4.0
+ls18     34449a4  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.0
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -146,6 +150,15 @@ t30e byte for byte and gave ``SIGNOFF OPEN`` with 25 checks and the bench
 misses of ``tb/pending``. s16 is ``make signoff`` on a fresh clone of 262060d, with
 the bench correction that the lock took, which rebuilt the same layout byte
 for byte and gave ``SIGNOFF PASS`` with 29 checks.
+
+The release 4.0 rows whose names start with l are the derivative
+``joigny_te_lite``, the others ``joigny_te``. lpb and lpr are the placement
+trials of the two bank arrangements, l1 the first full pass and ls1 the
+sign-off run on it. s17 and ls17 are the two levels of the first release
+run on a fresh clone of ce28385, which signed off both and stopped in the
+derivative's floorplan check. s18 and ls18 are ``make signoff`` on a fresh
+clone of 34449a4, which rebuilt both layouts byte for byte and signed off
+both levels in one run.
 
 2 Bench and gate-level runs
 ===========================
