@@ -334,3 +334,13 @@ RTL and the final netlist, the unit benches and the survivor 21 proof
 passed at both sizes, with the bench log comparison for ``joigny_te`` and
 the derivative's own cases on its RTL and final netlist
 (``runs/excerpts/directed_tests_s18.txt``).
+
+9 Rebuild and CI
+================
+
+``make release_4_0`` points at ``34449a4``. It exported that commit, built
+both levels at eight threads and found their GDS and DEF byte for byte
+those of s18 (``runs/release_4_0.md5``) in 11.0 minutes, with a CI trial
+running beside it. A trial of ``.ci/run`` on a fresh clone of ``3e47f2d``
+beside the lock folder, with an empty HOME, gave 21 passed and 0 failed in
+26.8 minutes; its layout step found both layouts byte for byte.

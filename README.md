@@ -31,22 +31,22 @@ step are named in `tools/README.rst`.
 
 ## Targets and measured results
 
-The current release is 4.0, commit `ce28385`, and both levels are **signed
-off**. The release run s17 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+The current release is 4.0, commit `34449a4`, and both levels are **signed
+off**. The release run s18 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
 on a fresh clone of that commit with an empty HOME and a build folder
-outside the checkout. It built and signed off both levels in one run (2 h
-@S17TIME@, make exit @S17EXIT@): `SIGNOFF PASS joigny_te: 28 passed` and
-`SIGNOFF PASS joigny_te_lite: 27 passed`. Both trace-off configurations,
-the proofs, the own checks, the gate tests and the directed tests of each
-level passed in the same run. No folder `../shared` stood beside that clone,
-so the lock check was not applicable there; `signoff lock` on the release
-commit in this checkout gives `LOCK PASS`.
+outside the checkout. It built and signed off both levels in one run (72.5
+minutes, make exit 0): `SIGNOFF PASS joigny_te: 29 passed` and `SIGNOFF PASS
+joigny_te_lite: 28 passed`. Both trace-off configurations, the proofs, the
+own checks, the slack reports by unit, the gate tests and the directed tests
+of each level passed in the same run (`runs/excerpts/signoff_s18.txt`,
+`runs/excerpts/directed_tests_s18.txt`).
 
 ### joigny_te, release 3.0
 
-The layout of `joigny_te` in s17 is byte for byte that of release 3.0
-(`runs/release_3_0.md5`, s15 and s16), and every figure that s17 recorded
-equals s16's, so the table keeps the figures of s16. Rows marked 3.0 are
+The layout of `joigny_te` in s18 is byte for byte that of release 3.0
+(`runs/release_3_0.md5`, s15 and s16), and every figure that s18 recorded
+equals s16's, so the table keeps the figures of s16 (s18 also ran the lock
+check, which s16 ran as well). Rows marked 3.0 are
 the targets that release 3.0 adds (specification, section 19.4).
 
 | Target                                      | Limit                          | Measured                                                             | Run                       |
@@ -152,7 +152,10 @@ Run s17, the first release run on `ce28385`, gave `SIGNOFF PASS` for both
 levels but stopped in the derivative's own checks: the floorplan check of
 the rectangle still took the width fixed after l1 for a setting of the L.
 The check now holds the die to that width (it fails on a setup fixing
-148.23 um), and s18 ran every step again on `34449a4`.
+148.23 um), and s18 ran every step again on `34449a4` with make exit 0. Both
+layouts of s18 are byte for byte those of s17, and its figures equal
+s17's. `make release_4_0`, which points at `34449a4`, rebuilt both levels
+from that commit byte for byte in 11.0 minutes (`runs/release_4_0.md5`).
 
 | Step | Command | Record |
 |---|---|---|
@@ -237,7 +240,7 @@ Its records are `runs/release_2_2.rst`, `runs/excerpts/signoff_s14.txt`,
 ## Earlier releases
 
 Each release is rebuilt from its commit by `make release_1_0` to
-`make release_3_0` and compared byte for byte with `runs/release_*.md5`.
+`make release_4_0` and compared byte for byte with `runs/release_*.md5`.
 
 | Release | Commit | Sign-off | Change | Records |
 |---|---|---|---|---|
@@ -304,7 +307,9 @@ full size, the early checks on the placement with the spares, both proofs
 against the RTL, the directed benches on the final netlist and the own
 checks. It also compares the bench's logs with release 3.0's, checks both
 layouts byte for byte against `runs/release_4_0.md5`, runs the frozen check
-of `joigny_te`, and ends with a line `N passed, M failed`. @CITRIAL@
+of `joigny_te`, and ends with a line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit `3e47f2d`
+beside the lock folder with an empty HOME gave 21 passed and 0 failed in
+26.8 minutes; its layout step found both layouts of s18 byte for byte.
 `make signoff` runs outside CI.
 
 | Target | Result |
