@@ -343,4 +343,6 @@ both levels at eight threads and found their GDS and DEF byte for byte
 those of s18 (``runs/release_4_0.md5``) in 11.0 minutes, with a CI trial
 running beside it. A trial of ``.ci/run`` on a fresh clone of ``3e47f2d``
 beside the lock folder, with an empty HOME, gave 21 passed and 0 failed in
-26.8 minutes; its layout step found both layouts byte for byte.
+26.8 minutes; its layout step found both layouts byte for byte. ``make
+release_3_0`` was run again afterwards on this checkout and rebuilt its
+commit ``262060d`` byte for byte in 7.1 minutes (``runs/release_3_0.md5``).

@@ -155,7 +155,8 @@ The check now holds the die to that width (it fails on a setup fixing
 148.23 um), and s18 ran every step again on `34449a4` with make exit 0. Both
 layouts of s18 are byte for byte those of s17, and its figures equal
 s17's. `make release_4_0`, which points at `34449a4`, rebuilt both levels
-from that commit byte for byte in 11.0 minutes (`runs/release_4_0.md5`).
+from that commit byte for byte in 11.0 minutes (`runs/release_4_0.md5`),
+and `make release_3_0` still rebuilds `262060d` byte for byte (7.1 minutes).
 
 | Step | Command | Record |
 |---|---|---|
