@@ -5,10 +5,10 @@
 DESIGN = joigny_te
 BUILD  = build/$(DESIGN)
 
-# Both levels synthesize the top module joigny_te. The derivative's design
-# file sets the sizing defines and the bench period.
-TOP          = joigny_te
+# The level's design file names its top module and sets the sizing defines
+# and the bench period
 DESIGN_FILE  = $(firstword $(wildcard designs/$(DESIGN).json) design.json)
+TOP          := $(shell python3 scripts/level_settings.py $(DESIGN_FILE) top)
 RTL_DEFINES  := $(shell python3 scripts/level_settings.py $(DESIGN_FILE) defines)
 BENCH_PERIOD := $(shell python3 scripts/level_settings.py $(DESIGN_FILE) period)
 

@@ -2,7 +2,12 @@
 // joigny_te.sv : Joigny-TE trace encoder top level
 // ============================================================================
 
-module joigny_te
+// Level name: joigny_te unless the design file names the derivative
+`ifndef TE_TOP_NAME
+`define TE_TOP_NAME joigny_te
+`endif
+
+module `TE_TOP_NAME
   import te_pkg::*;
 (
   // Clock control

@@ -44,8 +44,10 @@ def placements(netlist, names):
     children = {}
     for name, body in re.findall(r"^module\s+\\?(\S+)\s*\(.*?\);(.*?)^endmodule", text, re.S | re.M):
         children[name] = Counter(re.findall(r"^\s*\\?(\S+)\s+\S+\s*\(", body, re.M))
-    if "joigny_te" not in children:
-        sys.exit(f"synth_units: FAIL: no module joigny_te in {netlist}")
+    placed = {child for counts in children.values() for child in counts}
+    tops = sorted(name for name in children if name not in placed)
+    if len(tops) != 1:
+        sys.exit(f"synth_units: FAIL: {len(tops)} top modules in {netlist}: {' '.join(tops)}")
     times = Counter()
 
     def visit(module, count):
@@ -54,7 +56,7 @@ def placements(netlist, names):
             if child in children:
                 visit(child, count * number)
 
-    visit("joigny_te", 1)
+    visit(tops[0], 1)
     for name in names:
         if name != "design hierarchy" and times[name] == 0:
             sys.exit(f"synth_units: FAIL: module {name} is not placed in {netlist}")

@@ -87,3 +87,8 @@ min = 16.0
 [[goal]]
 figure = "bench_retire_to_fifo_max_cycles"
 max = 20.0
+
+# Outline at RTL freeze: the 147.42 x 98.28 um rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 14489.0

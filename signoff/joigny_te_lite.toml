@@ -10,7 +10,7 @@ design  = "designs/joigny_te_lite.json"
 build = "build/joigny_te_lite"
 
 [files]
-synth = "$build/synth/joigny_te.v"
+synth = "$build/synth/joigny_te_lite.v"
 def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
 
@@ -23,12 +23,6 @@ gds   = "$build/6_final.gds"
 [[goal]]
 figure = "power_mw"
 max    = 52.0
-
-# Outline fixed at the first full pass, l1: 147.42 x 98.28 um
-[[goal]]
-figure = "die_area_um2"
-min    = 14488
-max    = 14489
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -5,9 +5,9 @@
 #------------------------------------------------------------------------------
 # Design and run
 #------------------------------------------------------------------------------
-set design       joigny_te
+set design       joigny_te_lite
 set build_dir    [flow_env FLOW_BUILD   build/joigny_te_lite]
-set netlist      [flow_env FLOW_NETLIST $build_dir/synth/joigny_te.v]
+set netlist      [flow_env FLOW_NETLIST $build_dir/synth/joigny_te_lite.v]
 set sdc_file     [flow_env FLOW_SDC     constraints/joigny_te_lite.sdc]
 set test_modes   [dict create shift [file join [file dirname $sdc_file] joigny_te_shift.sdc]]
 set threads      [flow_env FLOW_THREADS 8]

@@ -2,6 +2,11 @@
 // joigny_te_atb_loss_tb.sv : Trace lost behind a stalled ATB
 // ============================================================================
 
+// Level under test, named by the design file
+`ifndef TE_TOP_NAME
+`define TE_TOP_NAME joigny_te
+`endif
+
 module joigny_te_atb_loss_tb;
 
   import te_pkg::*;
@@ -47,7 +52,7 @@ module joigny_te_atb_loss_tb;
 
   assign ahb_ready = ahb_readyout;
 
-  joigny_te dut (
+  `TE_TOP_NAME dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .clk_align    (clk_align),

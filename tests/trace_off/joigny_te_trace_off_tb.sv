@@ -2,6 +2,11 @@
 // joigny_te_trace_off_tb.sv : Flush, idle time-out and ATB reset with trace off
 // ============================================================================
 
+// Level under test, named by the design file
+`ifndef TE_TOP_NAME
+`define TE_TOP_NAME joigny_te
+`endif
+
 module joigny_te_trace_off_tb;
 
   import te_pkg::*;
@@ -47,7 +52,7 @@ module joigny_te_trace_off_tb;
 
   assign ahb_ready = ahb_readyout;
 
-  joigny_te dut (
+  `TE_TOP_NAME dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .clk_align    (clk_align),
