@@ -290,7 +290,7 @@ random_start:
 	$(call check_inputs,random_start,$(START_RTL_LIST) $(START_SOURCES)/tb/files.f $(ICG_MODEL))
 	@bash tools/random_start.sh --rtl $(START_RTL_LIST) --out $(START_DIR) --sources $(START_SOURCES) \
 	    --tests "$(START_TESTS)" --seeds $(START_SEEDS) --period $(BENCH_PERIOD) --defines "$(SIM_DEFINES)" \
-	    --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT)
+	    --top $(TOP) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT)
 
 # ----------------------------------------------------------------------------
 # Trace lost behind a stalled ATB

@@ -4,16 +4,16 @@
 # ============================================================================
 # Usage: random_start.sh --rtl FILES.f --out DIR --tests "T ..."
 #                        --seeds A-B --jobs N --timeout S [--sources DIR]
-#                        [--period NS] [--defines "-DNAME=VALUE ..."]
+#                        [--period NS] [--defines "-DNAME=VALUE ..."] [--top MODULE]
 # Each test runs once for each seed S from A to B, with every register of
-# joigny_te drawn two-state from S. The bench and model are those of tb/ and
+# the level's top module (joigny_te unless named) drawn two-state from S. The bench and model are those of tb/ and
 # model/ in DIR, by default the project's own as they stand. The defines
 # size the level (none for joigny_te) and reach the RTL and the bench alike.
 # Prints one line for each failing run and a count; exits 1 unless every
 # run ends in BENCH PASS with exit 0.
 
 set -u
-rtl=""; out=""; tests=""; seeds=""; jobs=4; limit=600; sources=.; period=0.5333; defines=""
+rtl=""; out=""; tests=""; seeds=""; jobs=4; limit=600; sources=.; period=0.5333; defines=""; top=joigny_te
 while [ $# -gt 0 ]; do
     case "$1" in
         --rtl)     rtl=$2; shift 2 ;;
@@ -25,6 +25,7 @@ while [ $# -gt 0 ]; do
         --sources) sources=$2; shift 2 ;;
         --period)  period=$2; shift 2 ;;
         --defines) defines=$2; shift 2 ;;
+        --top)     top=$2; shift 2 ;;
         *) echo "random_start: FAIL: unknown argument $1"; exit 1 ;;
     esac
 done
@@ -61,7 +62,7 @@ xargs -P "$jobs" -L 1 bash -c '
     log="'"$out"'/runs/$0.$1.log"
     timeout '"$limit"' poppy sim '"$defines"' -f '"$rtl"' -f '"$out"'/bench/files.f tb/models/ICGx1_ASAP7_75t_L.sv \
         --top joigny_te_tb --timescale 1ns/1ps --seed $1 --threads 1 \
-        --two-state=random:$1 --two-state-module joigny_te +test=$0 +seed=1 +period_ns='"$period"' > "$log" 2>&1
+        --two-state=random:$1 --two-state-module '"$top"' +test=$0 +seed=1 +period_ns='"$period"' > "$log" 2>&1
     echo "$0 $1 $?"' < "$out/runs.txt" > "$out/status.txt"
 
 # Verdict

@@ -57,11 +57,11 @@ LITE_DEFINES = $(shell python3 scripts/level_settings.py $(LITE_FILE) defines)
 synth_units:
 	@mkdir -p $(CENSUS_DIR)/joigny_te_lite $(CENSUS_DIR)/joigny_te
 	SYNTH_KEEP_UNITS=1 RTL_DEFINES="$(LITE_DEFINES)" $(SYNTH) tools/synth.tcl $(CENSUS_DIR)/joigny_te_lite \
-	    $(RTL_LIST) $(THREADS) joigny_te constraints/joigny_te_lite.sdc > $(CENSUS_DIR)/joigny_te_lite/synth.log 2>&1
+	    $(RTL_LIST) $(THREADS) joigny_te_lite constraints/joigny_te_lite.sdc > $(CENSUS_DIR)/joigny_te_lite/synth.log 2>&1
 	SYNTH_KEEP_UNITS=1 $(SYNTH) tools/synth.tcl $(CENSUS_DIR)/joigny_te \
 	    $(RTL_LIST) $(THREADS) joigny_te constraints/joigny_te.sdc > $(CENSUS_DIR)/joigny_te/synth.log 2>&1
 	python3 scripts/synth_units.py \
-	    $(CENSUS_DIR)/joigny_te_lite/cells.txt $(CENSUS_DIR)/joigny_te_lite/joigny_te.v $(CENSUS_DIR)/joigny_te_lite/registers.tsv \
+	    $(CENSUS_DIR)/joigny_te_lite/cells.txt $(CENSUS_DIR)/joigny_te_lite/joigny_te_lite.v $(CENSUS_DIR)/joigny_te_lite/registers.tsv \
 	    $(CENSUS_DIR)/joigny_te/cells.txt $(CENSUS_DIR)/joigny_te/joigny_te.v $(CENSUS_DIR)/joigny_te/registers.tsv
 
 # ----------------------------------------------------------------------------
