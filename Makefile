@@ -126,3 +126,39 @@ release_4_0:
 	$(MAKE) -C build/release_4_0 final THREADS=8
 	$(MAKE) -C build/release_4_0 final DESIGN=joigny_te_lite THREADS=8
 	cd build/release_4_0 && md5sum -c $(CURDIR)/runs/release_4_0.md5
+
+# ----------------------------------------------------------------------------
+# Geometry of the renamed derivative
+# ----------------------------------------------------------------------------
+# The derivative's DEF and GDS, with joigny_te_lite renamed to joigny_te,
+# must be release 4.0's byte for byte: a comparison that ignores the design
+# name alone. The fail-once run moves one component or one shape point.
+GEOMETRY_DIR   = build/geometry
+GEOMETRY_BASE  = runs/release_4_0.md5
+GEOMETRY_FILES = def gds
+
+.PHONY: geometry_check geometry_check_fail_once
+geometry_check:
+	@for kind in $(GEOMETRY_FILES); do \
+	    bash scripts/geometry_check.sh joigny_te_lite joigny_te build/joigny_te_lite/6_final.$$kind \
+	        build/joigny_te_lite/6_final.$$kind $(GEOMETRY_BASE) $(GEOMETRY_DIR)/renamed || exit 1; \
+	done
+
+geometry_check_fail_once:
+	@mkdir -p $(GEOMETRY_DIR)/fault
+	@for kind in $(GEOMETRY_FILES); do \
+	    python3 scripts/layout_fault.py build/joigny_te_lite/6_final.$$kind $(GEOMETRY_DIR)/fault/6_final.$$kind \
+	        || exit 1; \
+	    if bash scripts/geometry_check.sh joigny_te_lite joigny_te $(GEOMETRY_DIR)/fault/6_final.$$kind \
+	        build/joigny_te_lite/6_final.$$kind $(GEOMETRY_BASE) $(GEOMETRY_DIR)/fault/renamed \
+	        > $(GEOMETRY_DIR)/fault/$$kind.log 2>&1; then \
+	        cat $(GEOMETRY_DIR)/fault/$$kind.log; \
+	        echo "geometry_check_fail_once: FAIL: the $$kind with one moved shape passed"; exit 1; \
+	    fi; \
+	    if ! grep -q "^geometry_check: FAIL: .* has md5" $(GEOMETRY_DIR)/fault/$$kind.log; then \
+	        cat $(GEOMETRY_DIR)/fault/$$kind.log; \
+	        echo "geometry_check_fail_once: FAIL: the $$kind failed for another reason"; exit 1; \
+	    fi; \
+	    grep -h "^geometry_check: FAIL" $(GEOMETRY_DIR)/fault/$$kind.log; \
+	done
+	@echo "geometry_check_fail_once: PASS: a DEF and a GDS with one moved shape each fail the comparison"

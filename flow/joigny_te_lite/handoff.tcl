@@ -4,11 +4,11 @@
 source flow/common.tcl
 source flow/joigny_te_lite/setup.tcl
 
-# Files carry the level's name, the abstract and views the module's
-set level_name  joigny_te_lite
+# Capture constraints shared with joigny_te
+set level_name  $design
 set handoff_dir [flow_env FLOW_HANDOFF_DIR $build_dir/handoff]
 set database    $handoff_dir/$level_name.odb
-set capture_sdc [file join [file dirname $sdc_file] ${design}_capture.sdc]
+set capture_sdc [file join [file dirname $sdc_file] joigny_te_capture.sdc]
 set test_modes  [dict create capture $capture_sdc]
 
 set_thread_count $threads
