@@ -3,13 +3,14 @@
 # bench_compare.py : Bench logs of two benches compared run by run
 # ============================================================================
 """usage: bench_compare.py runs DESIGN.json
-       bench_compare.py compare DESIGN.json REFERENCE_DIR LOG_DIR
+       bench_compare.py compare DESIGN.json REFERENCE_DIR LOG_DIR [--own NAME]...
 
 'runs' prints one line a run of the design file: a log name, then its
 plusargs. 'compare' reads NAME.log of every run in both folders and exits 0
 when every pair is equal and ends in BENCH PASS, 1 when every log is
 readable and passes but some differ, and 2 when a log is missing, empty, did
-not start or did not pass."""
+not start or did not pass. A run named with --own must pass in both folders
+but is not compared."""
 
 import json
 import sys
@@ -71,11 +72,17 @@ def show_difference(name, reference, lines, index):
             print(f"  {label}        : (log ends)")
 
 
-def compare(design_file, reference_dir, log_dir):
+def compare(design_file, reference_dir, log_dir, own=()):
     runs = bench_runs(design_file)
+    own = set(own)
+    unknown = sorted(set(own) - {name for name, _ in runs})
+    if unknown:
+        print(f"FAIL   --own names no run of {design_file}: {' '.join(unknown)}")
+        return 2
     broken = 0
     differ = 0
     good = 0
+    alone = 0
     for name, plusargs in runs:
         reference, reference_fault = bench_lines(Path(reference_dir) / f"{name}.log")
         lines, fault = bench_lines(Path(log_dir) / f"{name}.log")
@@ -86,6 +93,12 @@ def compare(design_file, reference_dir, log_dir):
         broken += bool(faults)
         if reference is None or lines is None:
             continue
+        if name in own:
+            if not faults:
+                alone += 1
+                print(f"OWN    {name}: {len(reference)} and {len(lines)} bench lines, BENCH PASS in both, "
+                      f"not compared")
+            continue
         index = first_difference(reference, lines)
         if index < max(len(reference), len(lines)):
             differ += 1
@@ -93,8 +106,8 @@ def compare(design_file, reference_dir, log_dir):
         elif not faults:
             good += 1
             print(f"SAME   {name}: {len(lines)} bench lines, BENCH PASS")
-    print(f"bench_compare: {good} of {len(runs)} runs equal and passing, {differ} differ, "
-          f"{broken} with a missing or failing log")
+    print(f"bench_compare: {good} of {len(runs) - len(own)} compared runs equal and passing, {differ} differ, "
+          f"{broken} with a missing or failing log, {alone} of {len(own)} judged alone and passing")
     return 2 if broken else 1 if differ else 0
 
 
@@ -103,9 +116,11 @@ def main():
         for name, plusargs in bench_runs(sys.argv[2]):
             print(name, plusargs)
         return 0
-    if len(sys.argv) == 5 and sys.argv[1] == "compare":
-        return compare(*sys.argv[2:])
-    sys.exit(__doc__)
+    if len(sys.argv) >= 5 and sys.argv[1] == "compare" and len(sys.argv) % 2 == 1 \
+            and all(word == "--own" for word in sys.argv[5::2]):
+        return compare(*sys.argv[2:5], own=sys.argv[6::2])
+    sys.stderr.write(__doc__ + "\n")
+    return 2
 
 
 if __name__ == "__main__":

@@ -110,6 +110,7 @@ module joigny_te_tb;
   int           core_low_ps;
   realtime      period;
   realtime      hclk_period;
+  int           core_reset_min;
   te_random     rng;
   te_program    core_program;
   te_scoreboard sb;
@@ -125,6 +126,7 @@ module joigny_te_tb;
     core_low_ps  = period_ps - core_high_ps;
     period       = period_ps * 1ps;
     hclk_period  = 5015 * 1ps;
+    core_reset_min = core_reset_minimum(period_ns);
     rng     = new(longint'(seed) * 1000 + test_name.len());
     core_program = new(rng);
     sb      = new(period);
@@ -2545,7 +2547,7 @@ module joigny_te_tb;
 
     for (int offset = 0; offset < 4; offset++) begin
       atb_offset(offset);
-      core_reset(32);
+      core_reset(core_reset_min);
       wait_cycles(250);
     end
     for (int offset = 0; offset < 2; offset++) begin
@@ -2559,7 +2561,7 @@ module joigny_te_tb;
     // All three together, started at each core_clk cycle of an atb_clk cycle
     for (int offset = 0; offset < 4; offset++) begin
       atb_offset(offset);
-      core_reset_cycles = 32;
+      core_reset_cycles = core_reset_min;
       atb_reset_cycles  = 8;
       ahb_reset(8);
       while (core_reset_cycles > 0 || atb_reset_cycles > 0)
@@ -2568,9 +2570,12 @@ module joigny_te_tb;
       wait_cycles(250);
     end
 
-    // Core and ATB together, the ATB reset ending six cycles later
-    atb_offset(0);
-    core_reset_cycles = 32;
+    // Core and ATB together, the ATB reset ending six cycles later. A core
+    // reset longer than 32 cycles starts that much ahead of the ATB request,
+    // which is kept on an atb_clk edge.
+    atb_offset((4 - (core_reset_min - 32) % 4) % 4);
+    core_reset_cycles = core_reset_min;
+    wait_cycles(core_reset_min - 32);
     atb_reset_cycles  = 8;
     wait_cycles(290);
   endtask

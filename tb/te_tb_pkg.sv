@@ -8,6 +8,20 @@ package te_tb_pkg;
   import te_model_pkg::*;
 
   // --------------------------------------------------------------------------
+  // Reset lengths
+  // --------------------------------------------------------------------------
+  // core_rst_n lasts at least the pipeline's 32 core_clk cycles and 20 ns,
+  // the four hclk cycles in which the cleared STATUS bits cross into hclk
+  // (block specification, section 3.2)
+  localparam int  CORE_RESET_PIPELINE = 32;
+  localparam real CORE_RESET_NS       = 20.0;
+
+  function automatic int core_reset_minimum(real period_ns);
+    int cycles = $rtoi($ceil(CORE_RESET_NS / period_ns));
+    return (cycles > CORE_RESET_PIPELINE) ? cycles : CORE_RESET_PIPELINE;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Program model
   // --------------------------------------------------------------------------
   typedef enum int {
