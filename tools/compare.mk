@@ -1,14 +1,17 @@
 # ============================================================================
-# compare.mk : Bench logs against the release 3.0 bench
+# compare.mk : Bench logs against the release 4.0 bench
 # ============================================================================
 
 .PHONY: bench_compare bench_compare_fail_once
 
-COMPARE_DIR      = build/compare
-COMPARE_DESIGN   = design.json
-COMPARE_PERIOD   = 0.5333
+# Both benches run at the level of DESIGN: its design file's plusargs, its
+# defines and its core_clk period
+COMPARE_DIR      = build/compare/$(DESIGN)
+COMPARE_DESIGN   = $(DESIGN_FILE)
+COMPARE_PERIOD   = $(BENCH_PERIOD)
 COMPARE_TIMEOUT ?= 300
-COMPARE_RELEASE  = $(COMPARE_DIR)/release_3_0
+COMPARE_COMMIT   = $(RELEASE_4_0_COMMIT)
+COMPARE_RELEASE  = $(COMPARE_DIR)/release_4_0
 COMPARE_BENCH    = $(COMPARE_DIR)/bench
 COMPARE_FAULTY   = $(COMPARE_DIR)/faulty
 COMPARE_SCRIPT   = scripts/bench_compare.py
@@ -19,17 +22,51 @@ COMPARE_FAULT_TO   = wait_cycles(6001);
 COMPARE_FAULT_RUN  = trickle
 
 # ----------------------------------------------------------------------------
+# Runs judged alone
+# ----------------------------------------------------------------------------
+# The bench holds core_rst_n for the longer of 32 core_clk cycles and 20 ns,
+# and the release 4.0 bench for 32 cycles. Where the two differ, the longer
+# resets of reset_lengths move every later edge against atb_clk and hclk, so
+# that run must pass but is not compared.
+COMPARE_CORE_RESET = $(shell awk -v period=$(COMPARE_PERIOD) \
+                       'BEGIN { n = int(20 / period); if (n * period < 20) n++; print ((n > 32) ? n : 32) }')
+COMPARE_OWN_RUNS   = $(if $(filter-out 32,$(COMPARE_CORE_RESET)),reset_lengths)
+
+define compare_own_note
+	@if [ -n "$(COMPARE_OWN_RUNS)" ]; then \
+	    echo "$@: $(COMPARE_OWN_RUNS) left out of the comparison and judged by its own checks alone:" \
+	         "at $(COMPARE_PERIOD) ns its core resets last $(COMPARE_CORE_RESET) core_clk cycles against 32" \
+	         "in release 4.0, which moves every later edge against atb_clk and hclk"; \
+	else \
+	    echo "$@: every run compared, reset_lengths included: at $(COMPARE_PERIOD) ns the core reset minimum" \
+	         "is release 4.0's 32 core_clk cycles"; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
 # Bench copies
 # ----------------------------------------------------------------------------
-# $(call compare_release) writes the tb/ and model/ of release 3.0 into
-# COMPARE_RELEASE with a file list that points there
+# $(call compare_release) writes the tb/ and model/ of release 4.0 into
+# COMPARE_RELEASE with a file list that points there. That bench names the
+# top module joigny_te, so its copy names the level's top instead.
 define compare_release
-	@git cat-file -e $(RELEASE_3_0_COMMIT)^{commit} 2> /dev/null \
-	    || { echo "$@: FAIL: release 3.0 commit $(RELEASE_3_0_COMMIT) is not in this clone"; exit 1; }
+	@test -n "$(COMPARE_COMMIT)" || { echo "$@: FAIL: RELEASE_4_0_COMMIT is not set"; exit 1; }
+	@git cat-file -e $(COMPARE_COMMIT)^{commit} 2> /dev/null \
+	    || { echo "$@: FAIL: release 4.0 commit $(COMPARE_COMMIT) is not in this clone"; exit 1; }
 	@rm -rf $(COMPARE_RELEASE)
 	@mkdir -p $(COMPARE_RELEASE)
-	@git archive $(RELEASE_3_0_COMMIT) tb model | tar -x -C $(COMPARE_RELEASE)
+	@git archive $(COMPARE_COMMIT) tb model | tar -x -C $(COMPARE_RELEASE)
 	@sed -E 's#^(model|tb)/#$(COMPARE_RELEASE)/\1/#' $(COMPARE_RELEASE)/tb/files.f > $(COMPARE_RELEASE)/files.f
+	@if [ "$(TOP)" != joigny_te ]; then \
+	    bench=$(COMPARE_RELEASE)/tb/joigny_te_tb.sv; \
+	    cp $$bench $$bench.orig; \
+	    sed -i 's/^  joigny_te dut (/  $(TOP) dut (/' $$bench; \
+	    changed=$$(diff $$bench.orig $$bench | grep -c '^>'); \
+	    rm -f $$bench.orig; \
+	    if [ $$changed -ne 1 ]; then \
+	        echo "$@: FAIL: $$changed instance lines of the release 4.0 bench renamed, 1 expected"; exit 1; fi; \
+	    echo "$@: the release 4.0 bench instantiates joigny_te, its copy $(TOP)"; \
+	fi
 endef
 
 # $(call compare_list,FOLDER) points FOLDER's file list at the bench of
@@ -42,49 +79,62 @@ endef
 # ----------------------------------------------------------------------------
 # Build and runs
 # ----------------------------------------------------------------------------
-# $(call compare_runs,FOLDERS) builds the bench of each folder on rtl/ at
-# joigny_te's sizes, then runs every entry of the design file's plusargs
-# with each, THREADS at a time, into FOLDER/logs/NAME.log. A run whose simulator
-# exits non-zero gets a last line that says so, which the comparison fails.
+# $(call compare_runs,FOLDERS) builds the bench of each folder on rtl/ with
+# the level's defines, then runs every entry of the design file's plusargs
+# with each, THREADS at a time, into FOLDER/logs/NAME.log. A run whose
+# simulator times out, crashes or exits non-zero gets a last line that says
+# so, which the comparison fails.
 define compare_runs
 	@for folder in $(1); do \
 	    echo "$@: building the bench of $$folder/files.f"; \
-	    $(SIM) sim -f $(RTL_LIST) -f $$folder/files.f $(ICG_MODEL) --top joigny_te_tb \
+	    $(SIM) sim $(SIM_DEFINES) -f $(RTL_LIST) -f $$folder/files.f $(ICG_MODEL) --top joigny_te_tb \
 	        --timescale 1ns/1ps --lint-only > $$folder/build.log 2>&1 \
 	        || { tail -5 $$folder/build.log; echo "$@: FAIL: the bench of $$folder does not build"; exit 1; }; \
 	    rm -rf $$folder/logs; \
 	    mkdir -p $$folder/logs; \
 	done
-	@python3 $(COMPARE_SCRIPT) runs $(COMPARE_DESIGN) > $(COMPARE_DIR)/runs.txt
-	@echo "$@: $$(wc -l < $(COMPARE_DIR)/runs.txt) runs with each of $(1), period $(COMPARE_PERIOD) ns, $(THREADS) at a time"
+	@python3 $(COMPARE_SCRIPT) runs $(COMPARE_DESIGN) > $(COMPARE_DIR)/runs.txt \
+	    || { echo "$@: FAIL: no runs read from $(COMPARE_DESIGN)"; exit 1; }
+	@echo "$@: $$(wc -l < $(COMPARE_DIR)/runs.txt) runs of $(COMPARE_DESIGN) with each of $(1)," \
+	     "period $(COMPARE_PERIOD) ns, defines '$(SIM_DEFINES)', $(THREADS) at a time"
 	@for folder in $(1); do \
 	    while read -r name plusargs; do echo "$$folder $$name $$plusargs"; done < $(COMPARE_DIR)/runs.txt; \
 	done | xargs -P $(THREADS) -L 1 sh -c ' \
 	    folder=$$1; name=$$2; shift 2; log=$$folder/logs/$$name.log; \
-	    timeout $(COMPARE_TIMEOUT) $(SIM) sim -f $(RTL_LIST) -f $$folder/files.f $(ICG_MODEL) --top joigny_te_tb \
-	        --timescale 1ns/1ps --seed 1 --threads 1 "$$@" +verbose +period_ns=$(COMPARE_PERIOD) > $$log 2>&1; \
+	    timeout $(COMPARE_TIMEOUT) $(SIM) sim $(SIM_DEFINES) -f $(RTL_LIST) -f $$folder/files.f $(ICG_MODEL) \
+	        --top joigny_te_tb --timescale 1ns/1ps --seed 1 --threads 1 "$$@" +verbose \
+	        +period_ns=$(COMPARE_PERIOD) > $$log 2>&1; \
 	    status=$$?; \
-	    if [ $$status -ne 0 ]; then echo "simulator exit $$status" >> $$log; fi; \
+	    if [ $$status -eq 124 ]; then echo "simulator time-out after $(COMPARE_TIMEOUT) s" >> $$log; \
+	    elif [ $$status -gt 128 ]; then echo "simulator killed by signal $$((status - 128))" >> $$log; \
+	    elif [ $$status -ne 0 ]; then echo "simulator exit $$status" >> $$log; fi; \
 	    echo "  $$log: $$(tail -1 $$log)"' sh
 endef
+
+COMPARE_INPUTS = $(RTL_LIST) $(RTL) tb/files.f $(ICG_MODEL) $(COMPARE_SCRIPT) $(COMPARE_DESIGN)
 
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
 bench_compare:
+	$(call check_inputs,bench_compare,$(COMPARE_INPUTS))
+	$(compare_own_note)
 	$(compare_release)
 	$(call compare_list,$(COMPARE_BENCH))
 	$(call compare_runs,$(COMPARE_RELEASE) $(COMPARE_BENCH))
 	@python3 $(COMPARE_SCRIPT) compare $(COMPARE_DESIGN) $(COMPARE_RELEASE)/logs $(COMPARE_BENCH)/logs \
-	    > $(COMPARE_DIR)/bench_compare.txt; \
+	    $(addprefix --own ,$(COMPARE_OWN_RUNS)) > $(COMPARE_DIR)/bench_compare.txt; \
 	status=$$?; \
 	grep -v "^SAME" $(COMPARE_DIR)/bench_compare.txt | head -60; \
 	if [ $$status -ne 0 ]; then echo "bench_compare: FAIL: see $(COMPARE_DIR)/bench_compare.txt"; exit 1; fi
-	@echo "bench_compare: PASS: every run of the bench equals release 3.0's log and ends in BENCH PASS"
+	@echo "bench_compare: PASS: $(DESIGN) at $(COMPARE_PERIOD) ns, every compared run of the bench equals" \
+	     "release 4.0's log and every run ends in BENCH PASS$(if $(COMPARE_OWN_RUNS), ($(COMPARE_OWN_RUNS) judged alone))"
 
-# The copy must differ from release 3.0 in the changed run, with every log
+# The copy must differ from release 4.0 in the changed run, with every log
 # present and passing, so a copy that breaks the build or a run cannot pass
 bench_compare_fail_once:
+	$(call check_inputs,bench_compare_fail_once,$(COMPARE_INPUTS))
+	$(compare_own_note)
 	$(compare_release)
 	@rm -rf $(COMPARE_FAULTY)
 	@mkdir -p $(COMPARE_FAULTY)
@@ -96,11 +146,12 @@ bench_compare_fail_once:
 	@sed -E 's#^(model|tb)/#$(COMPARE_FAULTY)/\1/#' tb/files.f > $(COMPARE_FAULTY)/files.f
 	$(call compare_runs,$(COMPARE_RELEASE) $(COMPARE_FAULTY))
 	@python3 $(COMPARE_SCRIPT) compare $(COMPARE_DESIGN) $(COMPARE_RELEASE)/logs $(COMPARE_FAULTY)/logs \
-	    > $(COMPARE_DIR)/bench_compare_fail_once.txt; \
+	    $(addprefix --own ,$(COMPARE_OWN_RUNS)) > $(COMPARE_DIR)/bench_compare_fail_once.txt; \
 	status=$$?; \
 	grep -v "^SAME" $(COMPARE_DIR)/bench_compare_fail_once.txt | head -30; \
 	if [ $$status -eq 1 ] && grep -q "^DIFFER $(COMPARE_FAULT_RUN):" $(COMPARE_DIR)/bench_compare_fail_once.txt; then \
-	    echo "bench_compare_fail_once: PASS: the copy with $(COMPARE_FAULT_TO) fails the comparison in $(COMPARE_FAULT_RUN)"; \
+	    echo "bench_compare_fail_once: PASS: $(DESIGN), the copy with $(COMPARE_FAULT_TO) fails the comparison" \
+	         "in $(COMPARE_FAULT_RUN)"; \
 	else \
 	    echo "bench_compare_fail_once: FAIL: comparison exit $$status, $(COMPARE_FAULT_RUN) not found to differ"; exit 1; \
 	fi

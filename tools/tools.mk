@@ -73,6 +73,7 @@ synth_units:
 -include tools/lite_tests.mk
 -include tools/compare.mk
 -include tools/lite_checks.mk
+-include tools/reset_tests.mk
 
 # ----------------------------------------------------------------------------
 # Tool check
