@@ -421,7 +421,7 @@ lengths from the block specification, section 3.1.
 Reset         Clock     Minimum length         Use inside the block                                Input budget
 ============  ========  =====================  ==================================================  ================
 core_rst_n    core_clk  32 core_clk cycles     used on core_clk, and by the packer through a       280 ps
-                        (20 ns)                core_clk and an enc_clk register
+                        and 20 ns              core_clk and an enc_clk register
 atb_rst_n     atb_clk   8 atb_clk cycles       used on atb_clk by the ATB master and the FIFO      1.0 ns, and
                         (20 ns)                read side, and through a two-stage ``te_sync``      1.5333 ns to the
                                                into core_clk for the divider alignment             synchronizer
@@ -430,9 +430,21 @@ ahb_rst_n     hclk      8 hclk cycles          used on hclk by the slave and the
                                                the configuration shadows                           synchronizer
 ============  ========  =====================  ==================================================  ================
 
-The length of ``core_rst_n`` is set by four hclk cycles, the time that the
-cleared status bits take to reach the hclk side. It holds for hclk at
-200 MHz. With a slower hclk the core reset lasts at least four hclk cycles.
+The length of ``core_rst_n`` is the longer of 32 core_clk cycles, which the
+pipeline needs, and four hclk cycles, the time that the cleared status bits
+take to reach the hclk side (20 ns with hclk at 200 MHz). The table below
+gives it for each level. With a slower hclk the core reset lasts at least
+four hclk cycles.
+
+==================  ============  =========================
+Level               core_clk      Minimum of ``core_rst_n``
+==================  ============  =========================
+``joigny_te``       0.5333 ns     38 cycles (20.27 ns)
+``joigny_te_lite``  0.625 ns      32 cycles (20.00 ns)
+==================  ============  =========================
+
+Release 3.0 gave 32 cycles for ``joigny_te`` too, which is 17.1 ns at its
+period, under the 20 ns of the hclk term.
 
 6.2 Power-on sequence
 ---------------------
@@ -444,7 +456,7 @@ The cluster brings the block out of power-on reset in the steps below.
 2. Once ``core_rst_n`` and ``atb_rst_n`` have been low for three core_clk
    cycles, pulse ``clk_align`` for one core_clk cycle. The pulse edge loads
    phase 0, and the divided clocks have a defined phase from then on.
-3. Keep ``core_rst_n`` low for at least 32 core_clk cycles and
+3. Keep ``core_rst_n`` low for at least its minimum of section 6.1 and
    ``atb_rst_n`` for at least 8 atb_clk cycles, both counted from the pulse
    edge, and ``ahb_rst_n`` for at least 8 hclk cycles.
 4. Release ``atb_rst_n`` at least four core_clk cycles before

@@ -659,7 +659,19 @@ ahb_rst_n      ``ahb_readyout`` high, ``ahb_resp`` OKAY,       address phase sam
 
 A transfer sampled at the release edge itself may be accepted or ignored,
 and the testbench presents none there (project's choice). Each reset lasts at
-least its minimum length (specification, sections 3.1 and 3.2).
+least its minimum length (specification, sections 3.1 and 3.2). For
+``core_rst_n`` that is the longer of 32 core_clk cycles and 20 ns, which the
+table below gives at the period of each level.
+
+==================  ============  ====================
+Level               core_clk      ``core_rst_n``
+==================  ============  ====================
+``joigny_te``       0.5333 ns     38 cycles, 20.27 ns
+``joigny_te_lite``  0.625 ns      32 cycles, 20.00 ns
+==================  ============  ====================
+
+A ``STATUS`` read whose address phase is in the first hclk cycle after the
+release of a reset of that length returns ``OVERFLOWED`` cleared.
 
 8.2 Power-on
 ------------

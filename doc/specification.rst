@@ -147,8 +147,8 @@ minimum length.
 =============  ==========  ========================  ============================================
 Reset          Domain      Minimum length            Effect
 =============  ==========  ========================  ============================================
-core_rst_n     core_clk    32 core_clk cycles        Clears the encoder pipeline, the byte queue,
-                                                     the transfer register and the packer. The
+core_rst_n     core_clk    32 core_clk cycles and    Clears the encoder pipeline, the byte queue,
+                           20 ns (section 3.2)       the transfer register and the packer. The
                                                      FIFO write pointer keeps its value. ALIGN is
                                                      written after the last byte and its word is
                                                      closed with PAD bytes (section 7.4), so every
@@ -198,19 +198,48 @@ One phase hold during the reset                                    3
 Packer E1 and E2 cleared, ALIGN written and its word closed        4
 Closed word counted on the read side, free space on the core side  2
 Pipeline total                                                     22
-STATUS bits seen cleared on hclk (4 hclk cycles)                   32
-Minimum length                                                     32
+Pipeline minimum with its spare cycles                             32
 =================================================================  ============
 
-The hclk term sets the length. The cleared ``STATUS.OVERFLOWED`` crosses into
-hclk through a two-stage ``te_sync``, which needs two hclk cycles and one more
-for the unknown phase between the clocks, and one further cycle covers the
-data phase of a read. Four hclk cycles are 20 ns, which is 32 core_clk
-cycles, so a read after the release never returns a value from before the
-reset. The pipeline needs 22 cycles and has 10 to spare.
-``STATUS.OVERFLOWED`` is cleared by the reset carried to C7, 4.4 ns after the
-reset starts, and the unknown-phase cycle of the hclk term absorbs that delay
-(4.4 + 5 + 5 + 5 ns is below the 20 ns).
+The cleared ``STATUS.OVERFLOWED`` must also have crossed into hclk before the
+first read after the release. It crosses through a two-stage ``te_sync``,
+which needs two hclk cycles and one more for the unknown phase between the
+clocks, and one further cycle covers the data phase of a read. Four hclk
+cycles are 20 ns. The minimum length of ``core_rst_n`` is therefore the
+longer of 32 core_clk cycles and 20 ns, so that a read after the release
+never returns a value from before the reset. The table below gives it at the
+core_clk period of each level.
+
+==================  ==========  ===============  ===============  ===================
+Level               core_clk    32 cycles        20 ns            Minimum length
+==================  ==========  ===============  ===============  ===================
+``joigny_te``       0.5333 ns   17.07 ns         37.5 cycles      38 cycles, 20.27 ns
+``joigny_te_lite``  0.625 ns    20.00 ns         32 cycles        32 cycles, 20.00 ns
+==================  ==========  ===============  ===============  ===================
+
+At 0.625 ns the hclk term and the pipeline give the same length, with 10
+pipeline cycles to spare. At release 3.0's 0.5333 ns the hclk term sets the
+length. ``STATUS.OVERFLOWED`` is cleared by the reset carried to C7, seven
+core_clk cycles (4.4 ns at 0.625 ns) after the reset starts, and the
+unknown-phase cycle of the hclk term absorbs that delay (4.4 + 5 + 5 + 5 ns
+is below the 20 ns). Release 3.0 gave 32 cycles at both periods, which is
+17.1 ns at 0.5333 ns.
+
+The minimum stays as derived, and the table below gives the shortest length
+that the directed bench of the reset minimum passed at every core_clk offset
+within an hclk period, 20 rounds of each, with ``STATUS`` read in the first
+hclk cycle after the release. About 11 ns of the hclk term is margin in
+simulation, because the read's data phase falls after the release and the
+unknown phase between the clocks costs less than a whole cycle. A copy of
+the design whose cleared bit passes one more hclk stage needs about one
+hclk period more and still passes at the minimum.
+
+==================  ===================  ======================  ======================
+Level               Minimum              Shortest passing        With one more stage
+==================  ===================  ======================  ======================
+``joigny_te``       38 cycles, 20.27 ns  17 cycles, 9.06 ns      26 cycles, 13.86 ns
+``joigny_te_lite``  32 cycles, 20.00 ns  15 cycles, 9.38 ns      23 cycles, 14.38 ns
+==================  ===================  ======================  ======================
 
 ``atb_rst_n`` clears the ATB master and the read side, and the write side
 must see it long enough to drop what is in flight and to note the overflow
@@ -1934,8 +1963,9 @@ are those of release 3.0, whose function is that of release 2.2
 
 ``joigny_te`` stays release 3.0. Its synthesized netlist after the change
 of ``te_pkg`` is byte for byte that of release 3.0 (MD5 beginning
-66306ddc), so its layout is unchanged. The top module is ``joigny_te`` in
-both levels.
+66306ddc), so its layout is unchanged. In release 4.0 the top module was
+``joigny_te`` in both levels. From release 4.1 the derivative's top module,
+layout and views are named ``joigny_te_lite`` (section 20.12).
 
 20.1 Sizes
 ----------
@@ -2258,3 +2288,37 @@ Scan chains                                 7 family, 1 hclk      7 family, 1 hc
 
 The instance limit is twice the estimate, as for ``joigny_te`` (170,000
 against 85,000), and is a ceiling against growth.
+
+20.12 Name of the derivative
+----------------------------
+
+Release 4.1 names the derivative ``joigny_te_lite`` in its RTL elaboration,
+its synthesized and routed netlists, its database and DEF, the top cell of
+its GDS, the macro of its abstract, the library cells of both Liberty models,
+both SPEF files and its constraint views. Release 4.0 named it
+``joigny_te``, so a library or an SoC netlist could not hold both levels,
+and a view read into the wrong flow was taken for the other level without a
+message. Function, ports, pins, outline, macro places, ``ID`` and every
+timing target are unchanged.
+
+The top module of ``rtl/joigny_te.sv`` is named by the define
+``TE_TOP_NAME``, ``joigny_te`` by default, and the derivative's design file
+sets it to ``joigny_te_lite`` beside the sizing defines. A define keeps one
+source text for both levels and the instance names of release 4.0 inside the
+level (``u_clkgen.u_enc_gate.u_cell`` and the rest), which the derivative's
+constraints, floorplan queries, regions, scan order and spare clusters name.
+A wrapper module would add a level of hierarchy to every instance name, and
+a rename after synthesis would leave the RTL, the testbench and the
+equivalence proof on the old name. Every testbench instantiates
+```TE_TOP_NAME``, so the same bench runs at both levels on the RTL and on
+every netlist.
+
+``joigny_te``'s synthesized netlist stays byte for byte that of release 3.0
+(MD5 beginning 66306ddc), and its layout that of release 3.0. The
+derivative's synthesized netlist is release 4.0's with the module name
+changed, and its layout is release 4.0's geometry. With the design name
+replaced by ``joigny_te``, its DEF and GDS equal those of release 4.0 byte
+for byte. In the GDS only the top cell's name record differs. The views of
+both levels are checked for their names, merged and linked in one timing
+session, as the integration notes describe (section 16).
+
