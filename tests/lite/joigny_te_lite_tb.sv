@@ -110,8 +110,11 @@ module joigny_te_lite_tb;
   localparam int QUICK_MARGIN     = 64;
   localparam int LOSS_WAIT        = 40;
   localparam int BLOCK_LIMIT      = 200;
-  localparam int SETTLE_BUNDLES   = 16;
-  localparam int FILTER_BUNDLES   = 64;
+  localparam int GAP_MAX          = 3;
+  localparam int TRAFFIC_BYTES    = 7;
+  localparam int RESTART_BYTES    = ALIGN_BYTES + 1 + SYNC_BYTES;
+  localparam int CORE_RESET_MIN   = 32;
+  localparam int ATB_RESET_MIN    = 8;
 
   localparam bit [11:0] ADDR_CTRL         = 12'h000;
   localparam bit [11:0] ADDR_STATUS       = 12'h004;
@@ -123,6 +126,7 @@ module joigny_te_lite_tb;
 
   // Case
   string        case_name   = "unnamed";
+  string        reset_kind  = "none";
   int           start_word  = 300;
   int           stall_words = 400;
 
@@ -134,14 +138,18 @@ module joigny_te_lite_tb;
   realtime      period;
   realtime      hclk_period = 5015ps;
   te_random     rng;
+  te_random     stimulus;
   te_program    core_program;
   te_scoreboard sb;
 
+  // The stimulus draws from a generator of its own, so that the bundles of
+  // one seed do not depend on how many timestamps the run has drawn
   initial begin
     int period_ps;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("reset=%s", reset_kind));
     void'($value$plusargs("start_word=%d", start_word));
     void'($value$plusargs("stall_words=%d", stall_words));
     verbose      = $test$plusargs("verbose");
@@ -150,6 +158,7 @@ module joigny_te_lite_tb;
     core_low_ps  = period_ps - core_high_ps;
     period       = period_ps * 1ps;
     rng          = new(longint'(seed) * 1000 + 11);
+    stimulus     = new(longint'(seed) * 7919 + 5);
     core_program = new(rng);
     core_program.isa = 1'b0;
     sb           = new(period);
@@ -214,10 +223,12 @@ module joigny_te_lite_tb;
   logic [6:0]   sampled_id = '0;
   logic         sampled_afready = '0;
 
-  // Received stream and byte counts since the last FIFO clear
+  // Received stream and byte counts since the last FIFO clear. The write
+  // pointer is counted apart, since an ATB reset moves it to the next word.
   bit [7:0]     stream [$];
   longint       written_base = '0;
   longint       received_base = '0;
+  longint       pointer_base = '0;
   longint       writes_before_rise = '0;
   longint       beats = '0;
   longint       bad_bytes_beats = '0;
@@ -240,7 +251,7 @@ module joigny_te_lite_tb;
   realtime      atb_first_low = 0.0;
 
   // Write edge that covered the last byte of one lap of the FIFO and the
-  // first of the next, in bytes since the pointers were cleared
+  // first of the next, as write pointers
   longint       wrap_write_first = -1;
   longint       wrap_write_last  = -1;
 
@@ -254,6 +265,10 @@ module joigny_te_lite_tb;
 
   function automatic longint received();
     return longint'(stream.size()) - received_base;
+  endfunction
+
+  function automatic longint fifo_pointer();
+    return pointer_base + written();
   endfunction
 
   // ==========================================================================
@@ -276,16 +291,16 @@ module joigny_te_lite_tb;
     if (atb_edge)
       atb_cycle_end();
     drive_core();
-    note_wrap_write(writes_before_rise - written_base, written());
+    note_wrap_write(pointer_base + writes_before_rise - written_base, fifo_pointer());
     writes_before_rise = te_sram_monitor_pkg::byte_writes;
     cycle++;
     -> tick;
   end
 
-  function automatic void note_wrap_write(longint count_before, longint count_after);
-    if (count_after > count_before && count_before / FIFO_BYTES != (count_after - 1) / FIFO_BYTES) begin
-      wrap_write_first = count_before;
-      wrap_write_last  = count_after - 1;
+  function automatic void note_wrap_write(longint pointer_before, longint pointer_after);
+    if (pointer_after > pointer_before && pointer_before / FIFO_BYTES != (pointer_after - 1) / FIFO_BYTES) begin
+      wrap_write_first = pointer_before;
+      wrap_write_last  = pointer_after - 1;
     end
   endfunction
 
@@ -387,9 +402,11 @@ module joigny_te_lite_tb;
       atb_rst_n = 1'b0;
       atb_reset_cycles--;
     end else begin
-      // The FIFO drops every word written before the release, and an ATB
-      // reset that ends after the core reset owes an overflow restart
+      // The FIFO drops every word written before the release, and the write
+      // pointer has moved on to the next word. An ATB reset that ends after
+      // the core reset owes an overflow restart.
       if (!atb_rst_n) begin
+        pointer_base      = (fifo_pointer() + 15) / 16 * 16;
         written_base      = te_sram_monitor_pkg::byte_writes;
         received_base     = stream.size();
         if (atb_marker != null)
@@ -675,12 +692,6 @@ module joigny_te_lite_tb;
     wait_cycles(16);
   endtask
 
-  task automatic set_trace(bit enable);
-    wait_cycles(24);
-    reg_write(ADDR_CTRL, {31'h0, enable});
-    commit_config();
-  endtask
-
   // Read, write with bit 1 at 0, or clear of STATUS from this falling edge of hclk
   task automatic status_access(int kind, output bit [2:0] status);
     bit [31:0] value;
@@ -746,73 +757,268 @@ module joigny_te_lite_tb;
   endtask
 
   // ==========================================================================
-  // Bundles
+  // Bundles and their bytes
   // ==========================================================================
-  // Each case bundle has one lane of ISA 0. In a branch bundle the lane is a
-  // taken branch to a target whose bytes 0 and 1 count the bundles, so every
-  // word of one lap of the FIFO holds bytes of its own.
-  localparam int BRANCH_BYTES = 6;
+  // Every lane is of ISA 0 and four bytes long. A traffic bundle has one to
+  // eight lanes and ends in a taken branch to a target whose bytes 0 and 1
+  // count the bundles, in one of two regions 64 KiB apart, so its TARGET has
+  // two or three bytes and no two words of one lap of the FIFO hold the same
+  // bytes. The bench forms the bytes of every bundle from its own copy of
+  // the filter and compares the received stream with them byte for byte.
+  typedef bit flag_queue_t [$];
 
-  bit [63:0]   stream_reference;
-  int          branch_count = 0;
-  byte_queue_t expected;
+  typedef enum int {
+    RESTART_NONE,
+    RESTART_SYNC,
+    RESTART_OVERFLOW
+  } restart_kind_t;
 
-  function automatic bit [63:0] counted_target(int count);
-    return core_program.region_low + 64'({count[7:0], 8'h00}) + 64'({count[13:8], 2'b00});
+  localparam bit [63:0] REGION_STEP = 64'h1_0000;
+
+  byte_queue_t   expected;
+  flag_queue_t   expected_unknown;
+  longint        expected_pointer;
+  byte_queue_t   scratch;
+  flag_queue_t   scratch_unknown;
+  bit [63:0]     stream_reference;
+  bit            address_known;
+  bit            continuous;
+  restart_kind_t restart_due = RESTART_NONE;
+  int            branch_count;
+  bit            far_region;
+
+  // Tallies
+  longint        lanes_retired;
+  longint        lanes_traced;
+  longint        bundles_retired;
+  longint        bundles_emitted;
+
+  // Bundle that crossed the end of a lap, as a write pointer and a length
+  longint        straddle_first = -1;
+  int            straddle_bytes;
+
+  function automatic longint planned_pointer();
+    return expected_pointer + expected.size();
   endfunction
 
-  // Restart with its lane at the top of the region, so that the first target
-  // differs from the SYNC address in byte 1
-  function automatic retire_t restart_bundle();
-    retire_t r = core_program.full_sequential();
-    r.valid   = 8'h01;
-    r.restart = 1'b1;
-    r.target0 = core_program.region_low + 64'hFFF0;
-    core_program.pc           = r.target0 + 64'd4;
-    core_program.need_restart = 1'b0;
-    stream_reference          = r.target0;
-    return r;
+  function automatic void expect_from(longint pointer);
+    expected.delete();
+    expected_unknown.delete();
+    expected_pointer = pointer;
   endfunction
 
-  // Branch bundle, its bytes appended to the expected stream
-  function automatic retire_t branch_bundle(bit trace_on = 1'b0);
-    retire_t   r = core_program.full_sequential();
-    bit [63:0] target = counted_target(branch_count);
+  function automatic void expect_byte(bit [7:0] value, bit unknown = 1'b0);
+    expected.push_back(value);
+    expected_unknown.push_back(unknown);
+  endfunction
+
+  function automatic void scratch_byte(bit [7:0] value, bit unknown = 1'b0);
+    scratch.push_back(value);
+    scratch_unknown.push_back(unknown);
+  endfunction
+
+  function automatic bit [39:0] program_context();
+    return {3'b001, core_program.isa, core_program.ss, core_program.el, core_program.asid,
+            core_program.vmid};
+  endfunction
+
+  // Filter on the mirrored registers
+  function automatic bit lane_passes(bit [63:0] address);
+    bit include_enabled = 1'b0;
+    bit include_hit     = 1'b0;
+    bit exclude_hit     = 1'b0;
+    bit hit;
+    if (!mirror_ctrl[0])
+      return 1'b0;
+    for (int n = 0; n < ADDR_COMPARATORS; n++) begin
+      if (!mirror_cmp[n][0])
+        continue;
+      hit = address >= mirror_low[n] && address <= mirror_high[n];
+      if (mirror_cmp[n][1])
+        exclude_hit |= hit;
+      else begin
+        include_enabled = 1'b1;
+        include_hit |= hit;
+      end
+    end
+    return (!include_enabled || include_hit) && !exclude_hit;
+  endfunction
+
+  function automatic bit [7:0] traced_lanes(bit [63:0] pc0, int lanes, bit known);
+    bit [7:0] traced = '0;
+    if (known)
+      for (int i = 0; i < lanes; i++)
+        traced[i] = lane_passes(pc0 + 64'(4 * i));
+    return traced;
+  endfunction
+
+  // Packets of an emitted bundle into scratch, and the reference address
+  // they leave. The SYNC timestamp is flagged unknown.
+  function automatic bit [63:0] encode(bit [63:0] pc0, int lanes, bit [7:0] traced, bit branch,
+                                       bit [63:0] target, bit restart, bit [39:0] context_value);
+    bit [63:0] reference = stream_reference;
     int        n;
-    branch_count++;
-    r.valid             = 8'h01;
-    r.branch_class[1:0] = 2'b01;
-    r.taken[0]          = 1'b1;
-    r.target0           = target;
+    scratch.delete();
+    scratch_unknown.delete();
 
-    if (trace_on) begin
-      n = compressed_length(core_program.pc, stream_reference);
-      expected.push_back(HDR_TRACE_ON + 8'(n - 1));
+    // RESTART slot, else TRACE_ON after a break
+    if (restart_due != RESTART_NONE) begin
+      for (int i = 0; i < ALIGN_ZEROS; i++)
+        scratch_byte(8'h00);
+      scratch_byte(HDR_ALIGN_END);
+      if (restart_due == RESTART_OVERFLOW)
+        scratch_byte(HDR_OVERFLOW);
+      scratch_byte(HDR_SYNC);
+      for (int i = 0; i < 8; i++)
+        scratch_byte(pc0[8*i +: 8]);
+      for (int i = 0; i < 5; i++)
+        scratch_byte(context_value[8*i +: 8]);
+      for (int i = 0; i < 8; i++)
+        scratch_byte(8'h00, 1'b1);
+      reference = pc0;
+    end else if (!continuous || restart) begin
+      n = compressed_length(pc0, reference);
+      scratch_byte(HDR_TRACE_ON + 8'(n - 1));
       for (int i = 0; i < n; i++)
-        expected.push_back(core_program.pc[8*i +: 8]);
-      stream_reference = core_program.pc;
+        scratch_byte(pc0[8*i +: 8]);
+      reference = pc0;
     end
 
-    expected.push_back(HDR_BLOCK);
-    expected.push_back(8'h01);
-    expected.push_back(8'h01);
-    n = compressed_length(target, stream_reference);
-    expected.push_back(HDR_TARGET + 8'(n - 1));
-    for (int i = 0; i < n; i++)
-      expected.push_back(target[8*i +: 8]);
-    stream_reference = target;
-    core_program.pc  = target;
+    // BLOCK and TARGET
+    scratch_byte(HDR_BLOCK | 8'(lanes - 1));
+    scratch_byte(traced);
+    scratch_byte(branch ? 8'(1 << (lanes - 1)) : 8'h00);
+    if (branch) begin
+      n = compressed_length(target, reference);
+      scratch_byte(HDR_TARGET + 8'(n - 1));
+      for (int i = 0; i < n; i++)
+        scratch_byte(target[8*i +: 8]);
+      reference = target;
+    end
+    return reference;
+  endfunction
+
+  // Bundle of lanes from the current address, the last lane a taken branch
+  // when branch is set. Its bytes are expected when it is emitted, unless
+  // it is retired in an ATB reset (kept at 0).
+  function automatic retire_t lane_bundle(int lanes, bit branch, bit [63:0] target = '0,
+                                          bit restart = 1'b0, bit kept = 1'b1);
+    retire_t   r   = core_program.full_sequential();
+    bit [63:0] pc0 = core_program.pc;
+    bit [7:0]  traced;
+    bit [63:0] reference;
+    longint    first;
+
+    r.valid = 8'((9'd1 << lanes) - 1);
+    if (restart) begin
+      r.restart     = 1'b1;
+      r.target0     = pc0;
+      address_known = 1'b1;
+    end
+    if (branch) begin
+      r.branch_class[2*(lanes-1) +: 2] = 2'b01;
+      r.taken[lanes-1] = 1'b1;
+      if (restart)
+        r.target1 = target;
+      else
+        r.target0 = target;
+    end
+    traced = traced_lanes(pc0, lanes, address_known);
+    core_program.pc = branch ? target : pc0 + 64'(4 * lanes);
+    lanes_retired += lanes;
+    bundles_retired++;
+
+    if (traced == '0) begin
+      continuous = 1'b0;
+      return r;
+    end
+    if (!kept)
+      return r;
+
+    reference = encode(pc0, lanes, traced, branch, target, restart, context_field(r));
+    first = planned_pointer();
+    if (first / FIFO_BYTES != (first + scratch.size() - 1) / FIFO_BYTES) begin
+      straddle_first = first;
+      straddle_bytes = scratch.size();
+    end
+    foreach (scratch[i])
+      expect_byte(scratch[i], scratch_unknown[i]);
+    stream_reference = reference;
+    restart_due      = RESTART_NONE;
+    continuous       = 1'b1;
+    lanes_traced    += $countones(traced);
+    bundles_emitted++;
     return r;
   endfunction
 
-  // Branch bundles one core_clk cycle apart, then the pipeline drained
-  task automatic send_branches(longint count);
-    for (longint i = 0; i < count; i++) begin
-      scripted.push_back(branch_bundle());
+  function automatic bit [63:0] counted_target(int count, bit far);
+    return core_program.region_low + (far ? REGION_STEP : 64'h0) + 64'({count[7:0], 8'h00})
+           + 64'({count[13:8], 2'b00});
+  endfunction
+
+  // Bytes that a branch bundle would add, with nothing changed
+  function automatic int branch_size(int lanes, bit [63:0] target);
+    bit [7:0] traced = traced_lanes(core_program.pc, lanes, address_known);
+    if (traced == '0)
+      return 0;
+    void'(encode(core_program.pc, lanes, traced, 1'b1, target, 1'b0, program_context()));
+    return scratch.size();
+  endfunction
+
+  // A traffic bundle that would end exactly at the end of a lap takes the
+  // other region for its target, which changes its TARGET by one byte. The
+  // bundle that crosses the end then starts in word 511 and ends in word 0.
+  function automatic retire_t traffic_bundle(bit kept = 1'b1);
+    int     lanes = stimulus.range(1, LANES);
+    bit     far   = stimulus.chance(300) ? !far_region : far_region;
+    longint room  = FIFO_BYTES - planned_pointer() % FIFO_BYTES;
+    if (kept && branch_size(lanes, counted_target(branch_count, far)) == room)
+      far = !far;
+    far_region = far;
+    branch_count++;
+    return lane_bundle(lanes, 1'b1, counted_target(branch_count - 1, far), 1'b0, kept);
+  endfunction
+
+  // First bundle after a core reset, continuing at the current address
+  function automatic retire_t restart_bundle(int lanes);
+    return lane_bundle(lanes, 1'b0, '0, 1'b1);
+  endfunction
+
+  // Idle cycles behind a bundle
+  function automatic void script_gap();
+    int count = stimulus.range(0, GAP_MAX);
+    for (int i = 0; i < count; i++)
       scripted.push_back(core_program.idle_bundle());
+  endfunction
+
+  // Traffic while the next bundle cannot pass a write pointer, then the
+  // pipeline drained
+  task automatic send_traffic(longint limit);
+    while (planned_pointer() + TRAFFIC_BYTES
+           + ((restart_due != RESTART_NONE) ? RESTART_BYTES : 0) <= limit) begin
+      scripted.push_back(traffic_bundle());
+      script_gap();
     end
     wait_scripted();
     wait_cycles(LOSS_WAIT);
+  endtask
+
+  task automatic send_bundles(int count);
+    for (int i = 0; i < count; i++) begin
+      scripted.push_back(traffic_bundle());
+      script_gap();
+    end
+    wait_scripted();
+    wait_cycles(LOSS_WAIT);
+  endtask
+
+  // A SYNC is due on the first bundle emitted after trace is enabled
+  task automatic set_trace(bit enable);
+    wait_cycles(24);
+    if (enable && !mirror_ctrl[0])
+      restart_due = RESTART_SYNC;
+    reg_write(ADDR_CTRL, {31'h0, enable});
+    commit_config();
   endtask
 
   // ==========================================================================
@@ -821,10 +1027,12 @@ module joigny_te_lite_tb;
   int    case_errors;
   string case_seen;
 
+  // Printed past the scoreboard's limit, so that a case names its own miss
   function void check(bit ok, string text);
     if (!ok) begin
       case_errors++;
-      fail(text);
+      sb.errors++;
+      $display("ERROR %0t: %s", $realtime, text);
     end
   endfunction
 
@@ -874,24 +1082,48 @@ module joigny_te_lite_tb;
     return 1'b1;
   endfunction
 
+  // Every expected byte from a mark, then PAD to the end of the word
+  function automatic bit check_expected(string label, longint first);
+    return check_bytes(label, first, expected_pointer, expected, expected_unknown, 1'b1);
+  endfunction
+
+  // With the ATB running, the words completed so far have all left
+  function automatic void check_complete_words(string label, longint first);
+    longint      complete = planned_pointer() / 16 * 16 - expected_pointer;
+    byte_queue_t want;
+    bit          skip [$];
+    for (longint i = 0; i < complete; i++) begin
+      want.push_back(expected[i]);
+      skip.push_back(expected_unknown[i]);
+    end
+    check(received() - first == complete,
+          $sformatf("%s: %0d bytes received ahead of the ATB reset, expected the %0d of its complete words",
+                    label, received() - first, complete));
+    void'(check_bytes(label, first, expected_pointer, want, skip, 1'b0));
+  endfunction
+
   // ==========================================================================
   // Case steps
   // ==========================================================================
-  // Trace on with a restart, then branch bundles with the ATB running up to
-  // a given FIFO word. A flush closes the last word with PAD.
+  string reset_seen;
+
+  // Trace on with a restart at the top of the region, then traffic with the
+  // ATB running up to a FIFO word, closed by a flush
   task automatic fill_to_word(int word);
-    longint bundles;
+    longint mark_received = received();
+    expect_from(fifo_pointer());
     set_trace(1'b1);
-    scripted.push_back(restart_bundle());
+    core_program.pc = core_program.region_low + 64'hFFF0;
+    scripted.push_back(restart_bundle(1));
     wait_scripted();
     wait_cycles(LOSS_WAIT);
-    bundles = (longint'(word) * 16 - written()) / BRANCH_BYTES;
-    send_branches(bundles);
+    send_traffic(longint'(word) * 16);
     flush();
     drain(20);
-    check(written() == longint'(word) * 16 && received() == written(),
-          $sformatf("setup: %0d bytes written and %0d received, expected %0d", written(), received(),
-                    word * 16));
+    check(fifo_pointer() == longint'(word) * 16 && received() == written(),
+          $sformatf("setup: write pointer %0d and %0d bytes received, expected %0d", fifo_pointer(),
+                    received(), word * 16));
+    void'(check_expected("fill", mark_received));
   endtask
 
   // ATB stall and its end with a flush
@@ -907,70 +1139,170 @@ module joigny_te_lite_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Resets in mid-case
+  // --------------------------------------------------------------------------
+  // Core reset with the pipeline empty. The close is expected from the write
+  // pointer, ALIGN and then PAD to the end of the word in which ALIGN ends,
+  // and the first bundle emitted after the release carries ALIGN and SYNC.
+  task automatic core_reset_mid(int cycles);
+    longint writes_before = te_sram_monitor_pkg::byte_writes;
+    longint pointer = fifo_pointer();
+    int     pad     = (32 - int'(pointer % 16) - ALIGN_BYTES) % 16;
+
+    check(pointer == planned_pointer(),
+          $sformatf("setup: write pointer %0d ahead of the core reset, expected %0d", pointer,
+                    planned_pointer()));
+    for (int i = 0; i < ALIGN_ZEROS; i++)
+      expect_byte(8'h00);
+    expect_byte(HDR_ALIGN_END);
+    for (int i = 0; i < pad; i++)
+      expect_byte(HDR_PAD);
+
+    core_reset_cycles = cycles;
+    wait_cycles(1);
+    while (!core_rst_n || core_reset_cycles > 0)
+      @(tick);
+    wait_cycles(LOSS_WAIT);
+    check(te_sram_monitor_pkg::byte_writes - writes_before == ALIGN_BYTES + pad,
+          $sformatf("core reset: %0d bytes written from %s, expected ALIGN and %0d PAD",
+                    te_sram_monitor_pkg::byte_writes - writes_before, word_place(pointer), pad));
+    address_known = 1'b0;
+    continuous    = 1'b0;
+    restart_due   = RESTART_SYNC;
+    reset_seen    = $sformatf("core reset of %0d cycles at %s, ALIGN and %0d PAD", cycles,
+                              word_place(pointer), pad);
+  endtask
+
+  // ATB reset with the pipeline empty. The bundles retired in its second
+  // atb_clk cycle are dropped, nothing may be written from its start to the
+  // restart, and the FIFO starts again at the next word, so no byte written
+  // before it may arrive. The first bundle emitted after the release carries
+  // ALIGN, OVERFLOW and SYNC.
+  task automatic atb_reset_mid(int cycles, int dropped, bit walk);
+    longint writes_before = te_sram_monitor_pkg::byte_writes;
+    longint pointer = fifo_pointer();
+    longint unread  = written() - received();
+
+    restart_due      = RESTART_OVERFLOW;
+    atb_reset_cycles = cycles;
+    while (atb_rst_n)
+      @(tick);
+    wait_atb_cycles(1);
+    for (int i = 0; i < dropped; i++)
+      scripted.push_back(walk ? lane_bundle(LANES, 1'b0, '0, 1'b0, 1'b0) : traffic_bundle(1'b0));
+    wait_scripted();
+    while (!atb_rst_n || atb_reset_cycles > 0)
+      @(tick);
+    wait_cycles(LOSS_WAIT);
+    check(te_sram_monitor_pkg::byte_writes == writes_before,
+          $sformatf("ATB reset: %0d bytes written between its start and the restart",
+                    te_sram_monitor_pkg::byte_writes - writes_before));
+    check(received() == 0, $sformatf("ATB reset: %0d bytes received after the release, ahead of the restart",
+                                     received()));
+    expect_from(fifo_pointer());
+    reset_seen = $sformatf("ATB reset of %0d cycles at %s with %0d byte%s unread and %0d bundles dropped, restart from word %0d",
+                           cycles, word_place(pointer), unread, (unread == 1) ? "" : "s", dropped,
+                           (fifo_pointer() / 16) % FIFO_WORDS);
+  endtask
+
+  function automatic int core_reset_length();
+    return CORE_RESET_MIN + stimulus.range(0, 8);
+  endfunction
+
+  function automatic int atb_reset_length();
+    return ATB_RESET_MIN + stimulus.range(0, 4);
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Wrap of the word pointer behind a stalled ATB
   // --------------------------------------------------------------------------
+  // A reset falls halfway between the start word and the end of the lap.
   task automatic run_wrap();
     longint mark_received;
     longint mark_written;
-    longint bundles = (longint'(stall_words) * 16 + BRANCH_BYTES - 1) / BRANCH_BYTES;
-    bit     skip [$];
+    longint last     = (longint'(start_word) + stall_words) * 16;
+    longint reset_at = longint'(start_word) * 16 + (FIFO_BYTES - longint'(start_word) * 16) / 2;
 
     fill_to_word(start_word);
     stall_atb();
     mark_received    = received();
     mark_written     = written();
     wrap_write_first = -1;
-    expected.delete();
+    straddle_first   = -1;
+    expect_from(fifo_pointer());
 
-    send_branches(bundles);
+    // Reset on the way to the wrap
+    if (reset_kind == "core") begin
+      send_traffic(reset_at);
+      core_reset_mid(core_reset_length());
+      scripted.push_back(restart_bundle(stimulus.range(1, LANES)));
+      script_gap();
+    end else if (reset_kind == "atb") begin
+      send_traffic(reset_at);
+      atb_reset_mid(atb_reset_length(), stimulus.range(1, 4), 1'b0);
+      mark_received = received();
+      mark_written  = written();
+    end
+    send_traffic(last);
+
     check(written() - mark_written == expected.size(),
           $sformatf("%0d bytes written with the ATB stalled, expected %0d with no drop",
                     written() - mark_written, expected.size()));
     check(received() == mark_received, "beats taken with atb_ready low");
-    check(wrap_write_first >= mark_written,
+    check(straddle_first >= 0 && (straddle_first / 16) % FIFO_WORDS == FIFO_WORDS - 1,
+          $sformatf("setup: no bundle from word %0d across the end of the FIFO", FIFO_WORDS - 1));
+    check(wrap_write_first >= 0,
           $sformatf("setup: no write edge covered both the last byte of word %0d and byte 0 of word 0",
                     FIFO_WORDS - 1));
     note($sformatf("%0d bytes from word %0d with the ATB stalled, up to word %0d of the next lap",
-                   written() - mark_written, start_word, ((written() - 1) / 16) % FIFO_WORDS));
+                   written() - mark_written, (expected_pointer / 16) % FIFO_WORDS,
+                   ((fifo_pointer() - 1) / 16) % FIFO_WORDS));
+    if (straddle_first >= 0)
+      note($sformatf("bundle of %0d bytes from byte %0d of word %0d to byte %0d of word 0",
+                     straddle_bytes, straddle_first % 16, (straddle_first / 16) % FIFO_WORDS,
+                     (straddle_first + straddle_bytes - 1) % 16));
     if (wrap_write_first >= 0)
       note($sformatf("one write edge wrote bytes %0d to %0d across the wrap",
                      wrap_write_first % FIFO_BYTES, wrap_write_last % FIFO_BYTES));
+    if (reset_kind != "none")
+      note(reset_seen);
 
     release_atb();
-    if (check_bytes("wrap", mark_received, mark_written, expected, skip, 1'b1))
+    if (check_expected("wrap", mark_received))
       note($sformatf("%0d bytes received in order after the release", received() - mark_received));
   endtask
 
   // --------------------------------------------------------------------------
   // Full FIFO, overflow and restart
   // --------------------------------------------------------------------------
-  // BLOCKs go one core_clk cycle apart up to a margin short of the room that
-  // the FIFO and the output buffer leave, and then one at a time, each judged
-  // before the next is sampled, so that none waits behind the loss.
+  // Traffic goes up to a margin short of the room that the FIFO and the
+  // output buffer leave, and then one bundle at a time, each judged before
+  // the next is sampled, so that none waits behind the loss.
   task automatic fill_until_loss(output realtime lost_capture, output longint lost_written);
-    longint room  = CAPACITY - (written() - received());
-    longint quick = (room - QUICK_MARGIN) / BRANCH_BYTES;
-    longint start = written();
+    longint room    = CAPACITY - (written() - received());
+    longint start   = written();
+    longint planned = expected.size();
     lost_capture = 0.0;
     lost_written = -1;
 
-    send_branches(quick);
-    check(written() - start == BRANCH_BYTES * quick,
-          $sformatf("setup: quick fill of %0d bundles wrote %0d bytes, expected %0d", quick,
-                    written() - start, BRANCH_BYTES * quick));
+    send_traffic(planned_pointer() + room - QUICK_MARGIN);
+    check(written() - start == expected.size() - planned,
+          $sformatf("full: quick fill wrote %0d bytes, expected %0d with no drop", written() - start,
+                    expected.size() - planned));
 
     // The scoreboard accepts an overflow restart from here on
     sb.allow_overflow(1'b1, $realtime);
     for (int i = 0; i < BLOCK_LIMIT; i++) begin
       longint written_before = written();
-      scripted.push_back(branch_bundle());
+      longint size_before    = expected.size();
+      scripted.push_back(traffic_bundle());
       wait_scripted();
       wait_cycles(LOSS_WAIT);
-      if (written() - written_before < BRANCH_BYTES) begin
+      if (written() - written_before < expected.size() - size_before) begin
         lost_capture = scripted_capture;
         lost_written = written() - written_before;
-        note($sformatf("bundle %0d of the fill lost %0d bytes", quick + i + 1,
-                       BRANCH_BYTES - lost_written));
+        note($sformatf("bundle %0d of the fill lost %0d of its %0d bytes", i + 1,
+                       expected.size() - size_before - lost_written, expected.size() - size_before));
         return;
       end
     end
@@ -987,29 +1319,45 @@ module joigny_te_lite_tb;
     bit          at_loss;
     bit          at_release;
     byte_queue_t prefix;
-    bit          skip [$];
-    bit [63:0]   restart_pc;
-    bit [39:0]   restart_context;
+    bit          prefix_unknown [$];
     bit [2:0]    status;
 
     fill_to_word(start_word);
     status_bit(overflowed);
     check(!overflowed, "OVERFLOWED read 1 before the fill");
 
-    // Fill with the ATB stalled
+    // Fill with the ATB stalled, a reset a third of the way
     stall_atb();
-    mark_received    = received();
-    mark_written     = written();
-    wrap_write_first = -1;
-    expected.delete();
+    mark_received = received();
+    mark_written  = written();
+    expect_from(fifo_pointer());
+    if (reset_kind == "core") begin
+      send_traffic(planned_pointer() + CAPACITY / 3);
+      core_reset_mid(core_reset_length());
+      scripted.push_back(restart_bundle(stimulus.range(1, LANES)));
+      wait_scripted();
+      wait_cycles(LOSS_WAIT);
+    end else if (reset_kind == "atb") begin
+      send_traffic(planned_pointer() + CAPACITY / 3);
+      atb_reset_mid(atb_reset_length(), stimulus.range(1, 4), 1'b0);
+      mark_received = received();
+      mark_written  = written();
+      send_bundles(8);
+      wait_cycles(100);
+      reg_write(ADDR_STATUS, 32'h0000_0002);
+      wait_copy(status);
+      check(!status[1], "OVERFLOWED read 1 after a clear behind the restart of the ATB reset");
+    end
     fill_until_loss(lost_capture, lost_written);
     filled = written() - mark_written;
     check(filled == CAPACITY,
           $sformatf("%0d bytes written from word %0d with the ATB stalled, expected %0d (%0d FIFO words and the output buffer)",
-                    filled, start_word, CAPACITY, FIFO_WORDS));
+                    filled, (expected_pointer / 16) % FIFO_WORDS, CAPACITY, FIFO_WORDS));
     check(received() == mark_received, "beats taken with atb_ready low");
-    note($sformatf("%0d bytes written from word %0d to word %0d of the next lap", filled, start_word,
-                   ((written() - 1) / 16) % FIFO_WORDS));
+    note($sformatf("%0d bytes written from word %0d to word %0d of the next lap", filled,
+                   (expected_pointer / 16) % FIFO_WORDS, ((fifo_pointer() - 1) / 16) % FIFO_WORDS));
+    if (reset_kind != "none")
+      note(reset_seen);
 
     while ($realtime < lost_capture + 8 * hclk_period)
       @(tick);
@@ -1019,45 +1367,27 @@ module joigny_te_lite_tb;
     // Release, and every byte up to the drop once
     atb_stall = 1'b0;
     drain(20);
-    for (longint i = 0; i < filled && i < expected.size(); i++)
+    for (longint i = 0; i < filled && i < expected.size(); i++) begin
       prefix.push_back(expected[i]);
+      prefix_unknown.push_back(expected_unknown[i]);
+    end
     check(received() - mark_received == filled,
-          $sformatf("%0d bytes received after the release, expected the %0d written",
+          $sformatf("full: %0d bytes received after the release, expected the %0d written",
                     received() - mark_received, filled));
-    if (check_bytes("full", mark_received, mark_written, prefix, skip, 1'b0))
+    if (check_bytes("full", mark_received, expected_pointer, prefix, prefix_unknown, 1'b0))
       note($sformatf("%0d bytes received in order up to the drop", filled));
     status_bit(at_release);
     check(at_release, "OVERFLOWED read 0 after the release, before any clear");
 
     // Restart on the next emitted bundle: ALIGN, OVERFLOW, SYNC with the
     // lane 0 address and context, the timestamp left to the scoreboard
-    restart_pc       = core_program.pc;
-    restart_context  = context_field(core_program.idle_bundle());
-    stream_reference = restart_pc;
-    expected.delete();
-    for (int i = 0; i < ALIGN_ZEROS; i++)
-      expected.push_back(8'h00);
-    expected.push_back(HDR_ALIGN_END);
-    expected.push_back(HDR_OVERFLOW);
-    expected.push_back(HDR_SYNC);
-    for (int i = 0; i < 8; i++)
-      expected.push_back(restart_pc[8*i +: 8]);
-    for (int i = 0; i < 5; i++)
-      expected.push_back(restart_context[8*i +: 8]);
-    for (int i = 0; i < 8; i++)
-      expected.push_back(8'h00);
-    foreach (expected[i])
-      skip.push_back(i >= ALIGN_BYTES + 2 + 8 + 5);
-    for (int i = 0; i < 6; i++) begin
-      scripted.push_back(branch_bundle());
-      scripted.push_back(core_program.idle_bundle());
-    end
-    wait_scripted();
-    wait_cycles(LOSS_WAIT);
+    expect_from(expected_pointer + filled);
+    restart_due = RESTART_OVERFLOW;
+    send_bundles(6);
     flush();
     drain(20);
     sb.allow_overflow(1'b0, $realtime);
-    if (check_bytes("restart", mark_received + filled, mark_written + filled, expected, skip, 1'b1))
+    if (check_expected("restart", mark_received + filled))
       note("ALIGN OVERFLOW SYNC right after the last byte before the drop, then 6 bundles");
 
     // A clear well after the loss is applied
@@ -1070,7 +1400,7 @@ module joigny_te_lite_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Comparator registers and filtering
+  // Comparator registers
   // --------------------------------------------------------------------------
   function automatic bit [31:0] pattern(int n, int field);
     if (field == 4)
@@ -1101,50 +1431,189 @@ module joigny_te_lite_tb;
       end
   endtask
 
-  task automatic set_comparator(int n, bit [63:0] low, bit [63:0] high, bit [1:0] control);
+  // Control written 0 first, since each write is copied on its own
+  task automatic write_comparator(int n, bit [63:0] low, bit [63:0] high, bit [1:0] control);
     reg_write(comparator_address(n, 4), 32'h0);
     reg_write(comparator_address(n, 0), low[31:0]);
     reg_write(comparator_address(n, 1), low[63:32]);
     reg_write(comparator_address(n, 2), high[31:0]);
     reg_write(comparator_address(n, 3), high[63:32]);
     reg_write(comparator_address(n, 4), {30'h0, control});
+  endtask
+
+  task automatic set_comparator(int n, bit [63:0] low, bit [63:0] high, bit [1:0] control);
+    write_comparator(n, low, high, control);
     commit_config();
   endtask
 
-  // Bundles that the filter must drop whole
-  task automatic filtered_burst(string label, output bit ok);
-    longint    start = written();
-    bit [63:0] reference = stream_reference;
-    send_branches(FILTER_BUNDLES);
-    flush();
-    drain(20);
-    ok = written() == start;
-    check(ok, $sformatf("%0d bytes written with %s", written() - start, label));
-    stream_reference = reference;
+  // --------------------------------------------------------------------------
+  // Lane tests of comparators 0 to 3
+  // --------------------------------------------------------------------------
+  // Each test sets the four comparators, jumps to 64 bytes below the lowest
+  // bound of its window and walks up to 64 bytes past the highest in
+  // bundles of eight sequential lanes. The received BLOCKs must carry
+  // exactly the lanes that the filter passes, every bundle with none must be
+  // missing, and the next one must carry TRACE_ON.
+  localparam bit [1:0] CONTROL_OFF     = 2'b10;
+  localparam bit [1:0] CONTROL_INCLUDE = 2'b01;
+  localparam bit [1:0] CONTROL_EXCLUDE = 2'b11;
+  localparam int       LANE_TESTS      = 2 * LITE_COMPARATORS + 1;
+
+  bit [63:0] range_low  [LITE_COMPARATORS];
+  bit [63:0] range_high [LITE_COMPARATORS];
+  bit [1:0]  range_mode [LITE_COMPARATORS];
+
+  function automatic string range_text(int n);
+    return $sformatf("%0d %s [%h, %h]", n,
+                     range_mode[n] == CONTROL_INCLUDE ? "include" :
+                     range_mode[n] == CONTROL_EXCLUDE ? "exclude" : "off",
+                     range_low[n], range_high[n]);
+  endfunction
+
+  // Window of a test, a seed-dependent number of lanes above a 1 KiB step
+  function automatic bit [63:0] window_base(int test);
+    return core_program.region_low + 64'h4000 + 64'(test) * 64'h400 + 64'(4 * stimulus.range(0, 31));
+  endfunction
+
+  // Bound on a lane address, or up to three bytes to either side of it
+  function automatic bit [63:0] bound(bit [63:0] lane_address, bit exact);
+    int shift;
+    if (exact)
+      return lane_address;
+    shift = stimulus.range(1, 3);
+    return stimulus.chance(500) ? lane_address + 64'(shift) : lane_address - 64'(shift);
+  endfunction
+
+  // Comparator n alone in a mode, the others disabled with an exclude range
+  // over the whole walk, which only the enable bit keeps from acting. Each
+  // comparator has one exact bound in each mode.
+  function automatic void single_ranges(int test, int n, bit exclude, output bit [63:0] walk_from,
+                                        output bit [63:0] walk_to);
+    bit [63:0] base  = window_base(test);
+    int        first = stimulus.range(0, 7);
+    int        last  = first + stimulus.range(2, 24);
+    bit        exact_low = (n % 2 == 0) != exclude;
+    for (int k = 0; k < LITE_COMPARATORS; k++) begin
+      range_low[k]  = base - 64'h100;
+      range_high[k] = base + 64'h300;
+      range_mode[k] = CONTROL_OFF;
+    end
+    range_low[n]  = bound(base + 64'(4 * first), exact_low);
+    range_high[n] = bound(base + 64'(4 * last), !exact_low);
+    range_mode[n] = exclude ? CONTROL_EXCLUDE : CONTROL_INCLUDE;
+    walk_from = base - 64'd64;
+    walk_to   = base + 64'(4 * last) + 64'd64;
+  endfunction
+
+  // All four at once in a seed-dependent order: an include range from
+  // address 0 and an exclude range inside it, then a second include range
+  // whose top part an exclude range up to the last address removes
+  function automatic void mixed_ranges(int test, output bit [63:0] walk_from, output bit [63:0] walk_to);
+    bit [63:0] base = window_base(test);
+    int        order [LITE_COMPARATORS];
+    int        pick;
+    int        swap;
+    int        first_top = stimulus.range(8, 18);
+    int        second    = stimulus.range(26, 36);
+    int        hole      = stimulus.range(1, first_top - 6);
+
+    foreach (order[k])
+      order[k] = k;
+    for (int k = LITE_COMPARATORS - 1; k > 0; k--) begin
+      pick        = stimulus.range(0, k);
+      swap        = order[k];
+      order[k]    = order[pick];
+      order[pick] = swap;
+    end
+
+    range_mode[order[0]] = CONTROL_INCLUDE;
+    range_low[order[0]]  = 64'h0;
+    range_high[order[0]] = bound(base + 64'(4 * first_top), stimulus.chance(500));
+    range_mode[order[1]] = CONTROL_EXCLUDE;
+    range_low[order[1]]  = bound(base + 64'(4 * hole), stimulus.chance(500));
+    range_high[order[1]] = bound(base + 64'(4 * (hole + stimulus.range(1, 4))), stimulus.chance(500));
+    range_mode[order[2]] = CONTROL_INCLUDE;
+    range_low[order[2]]  = bound(base + 64'(4 * second), stimulus.chance(500));
+    range_high[order[2]] = bound(base + 64'(4 * (second + stimulus.range(8, 16))), stimulus.chance(500));
+    range_mode[order[3]] = CONTROL_EXCLUDE;
+    range_low[order[3]]  = bound(base + 64'(4 * (second + stimulus.range(3, 6))), stimulus.chance(500));
+    range_high[order[3]] = 64'hFFFF_FFFF_FFFF_FFFF;
+    walk_from = base - 64'd64;
+    walk_to   = base + 64'(4 * (second + 16)) + 64'd64;
+  endfunction
+
+  task automatic program_ranges();
+    for (int n = 0; n < LITE_COMPARATORS; n++)
+      write_comparator(n, range_low[n], range_high[n], range_mode[n]);
+    commit_config();
   endtask
 
-  // Bundles that the filter must pass whole, the first with TRACE_ON after
-  // a filtered stretch
-  task automatic traced_burst(string label, bit trace_on, output bit ok);
-    longint mark_received = received();
-    longint mark_written  = written();
-    bit     skip [$];
-    expected.delete();
-    scripted.push_back(branch_bundle(trace_on));
-    scripted.push_back(core_program.idle_bundle());
-    send_branches(FILTER_BUNDLES - 1);
+  task automatic lane_test(string label, bit [63:0] walk_from, bit [63:0] walk_to, string reset_here,
+                           output longint traced, output longint retired);
+    longint mark_received;
+    int     bundles      = int'((walk_to - walk_from + 64'd31) / 64'd32);
+    int     reset_bundle = (reset_here == "none") ? -1 : bundles / 2;
+    string  ranges       = "";
+
+    program_ranges();
+    for (int n = 0; n < LITE_COMPARATORS; n++)
+      ranges = {ranges, (n == 0) ? "" : ", ", range_text(n)};
+    mark_received   = received();
+    expect_from(fifo_pointer());
+    lanes_retired   = 0;
+    lanes_traced    = 0;
+    bundles_retired = 0;
+    bundles_emitted = 0;
+
+    // Jump into the window, then the walk
+    scripted.push_back(lane_bundle(1, 1'b1, walk_from));
+    script_gap();
+    for (int b = 0; b < bundles; b++) begin
+      if (b == reset_bundle) begin
+        wait_scripted();
+        wait_cycles(LOSS_WAIT);
+        if (reset_here == "core") begin
+          core_reset_mid(core_reset_length());
+          scripted.push_back(restart_bundle(LANES));
+          script_gap();
+          continue;
+        end
+        drain(20);
+        check_complete_words(label, mark_received);
+        atb_reset_mid(atb_reset_length(), 2, 1'b1);
+        mark_received = received();
+        b += 2;
+        if (b >= bundles)
+          break;
+      end
+      scripted.push_back(lane_bundle(LANES, 1'b0));
+      script_gap();
+    end
+    wait_scripted();
+    wait_cycles(LOSS_WAIT);
     flush();
     drain(20);
-    ok = check_bytes(label, mark_received, mark_written, expected, skip, 1'b1);
+
+    traced  = lanes_traced;
+    retired = lanes_retired;
+    if (check_expected(label, mark_received))
+      $display("LANES %s: %0d of %0d lanes traced in %0d of %0d bundles, bytes checked%s; comparators %s",
+               label, lanes_traced, lanes_retired, bundles_emitted, bundles_retired,
+               (reset_here == "none") ? "" : {"; ", reset_seen}, ranges);
   endtask
 
   task automatic run_comparators();
-    bit        ok;
-    bit        dropped_last;
-    bit        dropped_first;
     int        register_errors;
+    int        lane_errors;
     bit [31:0] value;
     bit [63:0] region = core_program.region_low;
+    bit [63:0] walk_from;
+    bit [63:0] walk_to;
+    longint    traced;
+    longint    retired;
+    longint    traced_total  = 0;
+    longint    retired_total = 0;
+    int        reset_test;
 
     reg_read(ADDR_ID, value);
     check(value == LITE_ID, $sformatf("ID read %08x, expected %08x", value, LITE_ID));
@@ -1177,29 +1646,35 @@ module joigny_te_lite_tb;
       else
         set_comparator(n, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF, 2'b11);
     end
-    set_trace(1'b1);
-    scripted.push_back(restart_bundle());
-    wait_scripted();
-    send_branches(SETTLE_BUNDLES);
-    flush();
-    drain(20);
-    traced_burst("comparators 4 to 15 set", 1'b0, ok);
-    if (ok)
-      note($sformatf("%0d bundles traced with comparators %0d to %0d set to drop them", FILTER_BUNDLES,
+    lane_errors = case_errors;
+    fill_to_word(start_word);
+    if (case_errors == lane_errors)
+      note($sformatf("traffic up to word %0d whole with comparators %0d to %0d set to drop it", start_word,
                      ADDR_COMPARATORS, COMPARATOR_SLOTS - 1));
 
-    // The last and the first implemented comparator filter
-    set_comparator(ADDR_COMPARATORS - 1, region, region + 64'hFFFF, 2'b11);
-    filtered_burst($sformatf("comparator %0d excluding the region", ADDR_COMPARATORS - 1), dropped_last);
-    set_comparator(ADDR_COMPARATORS - 1, region, region + 64'hFFFF, 2'b00);
-    set_comparator(0, region + 64'h2_0000, region + 64'h2_FFFF, 2'b01);
-    filtered_burst("comparator 0 including another region", dropped_first);
-    set_comparator(0, region + 64'h2_0000, region + 64'h2_FFFF, 2'b00);
-    traced_burst("comparators 0 to 3 off again", 1'b1, ok);
-    if (dropped_last && dropped_first)
-      note($sformatf("comparators %0d and 0 dropped %0d bundles each", ADDR_COMPARATORS - 1, FILTER_BUNDLES));
-    if (ok)
-      note("trace back with TRACE_ON once both are off");
+    // Each comparator alone in each mode, then all four
+    reset_test = (reset_kind == "core") ? 3 : (reset_kind == "atb") ? 5 : -1;
+    lane_errors = case_errors;
+    for (int test = 0; test < LANE_TESTS; test++) begin
+      int    n       = test / 2;
+      bit    exclude = test % 2;
+      string label;
+      if (test < 2 * LITE_COMPARATORS) begin
+        single_ranges(test, n, exclude, walk_from, walk_to);
+        label = $sformatf("lanes comparator %0d %s", n, exclude ? "exclude" : "include");
+      end else begin
+        mixed_ranges(test, walk_from, walk_to);
+        label = "lanes comparators 0 to 3";
+      end
+      lane_test(label, walk_from, walk_to, (test == reset_test) ? reset_kind : "none", traced, retired);
+      traced_total  += traced;
+      retired_total += retired;
+    end
+    if (case_errors == lane_errors)
+      note($sformatf("%0d lane tests of comparators 0 to 3, %0d of %0d lanes traced as the filter requires",
+                     LANE_TESTS, traced_total, retired_total));
+    if (reset_test >= 0)
+      note(reset_seen);
   endtask
 
   // ==========================================================================
@@ -1231,6 +1706,8 @@ module joigny_te_lite_tb;
     te_sram_monitor_pkg::read_events.delete();
     written_base  = te_sram_monitor_pkg::byte_writes;
     received_base = stream.size();
+    pointer_base  = 0;
+    expect_from(0);
   endtask
 
   // Stops a run that hangs
@@ -1247,10 +1724,17 @@ module joigny_te_lite_tb;
   initial begin
     int errors_before;
     #2ps;
-    $display("run lite %s seed %0d period %0t", case_name, seed, period);
+    $display("run lite %s seed %0d period %0t start word %0d reset %s", case_name, seed, period, start_word,
+             reset_kind);
     if (ADDR_COMPARATORS != LITE_COMPARATORS || FIFO_WORDS != LITE_WORDS)
       fail($sformatf("bench: te_pkg has %0d comparators and %0d FIFO words, joigny_te_lite %0d and %0d",
                      ADDR_COMPARATORS, FIFO_WORDS, LITE_COMPARATORS, LITE_WORDS));
+    if (reset_kind != "none" && reset_kind != "core" && reset_kind != "atb")
+      fail($sformatf("bench: +reset=%s, expected none, core or atb", reset_kind));
+    if (start_word < 4 || start_word >= FIFO_WORDS || stall_words >= FIFO_WORDS
+        || (case_name == "wrap" && start_word + stall_words <= FIFO_WORDS))
+      fail($sformatf("bench: start word %0d and %0d stall words, the wrap case must cross word %0d",
+                     start_word, stall_words, FIFO_WORDS - 1));
     power_on();
 
     // No periodic SYNC and no idle time-out, so the byte counts are those of

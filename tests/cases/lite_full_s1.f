@@ -1,2 +1,4 @@
 +case=full
++seed=1
 +start_word=200
++reset=none

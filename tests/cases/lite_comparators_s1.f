@@ -1,0 +1,4 @@
++case=comparators
++seed=1
++start_word=5
++reset=none

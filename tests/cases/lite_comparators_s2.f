@@ -1,0 +1,4 @@
++case=comparators
++seed=2
++start_word=260
++reset=core
