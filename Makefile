@@ -40,6 +40,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/family.mk
 -include flow/reports.mk
 -include flow/handoff.mk
 
@@ -70,13 +71,20 @@ SIGNOFF_FLAGS ?=
 LEVELS         = joigny_te joigny_te_lite
 
 # Directed tests of each level beyond the gate tests
-LEVEL_TESTS_joigny_te      = atb_loss_test atb_loss_gates unit_tests mutant_proof bench_compare
-LEVEL_TESTS_joigny_te_lite = atb_loss_test atb_loss_gates unit_tests mutant_proof lite_tests lite_gates
+LEVEL_TESTS_joigny_te      = atb_loss_test atb_loss_gates unit_tests mutant_proof bench_compare \
+                             reset_min_test reset_min_gates reset_min_fault_sweep
+LEVEL_TESTS_joigny_te_lite = atb_loss_test atb_loss_gates unit_tests mutant_proof bench_compare \
+                             reset_min_test reset_min_gates reset_min_fault_sweep lite_tests lite_gates
+
+# Hand-off views of each level are labelled with the run's name
+SIGNOFF_RUN ?= release
 
 .PHONY: signoff signoff_level
 signoff:
 	$(foreach level,$(LEVELS),$(MAKE) signoff_level DESIGN=$(level) THREADS=$(THREADS) \
-	    SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || exit 1;)
+	    SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RUN=$(SIGNOFF_RUN) || exit 1;)
+	$(MAKE) geometry_check family_checks family_checks_fail_once exceptions_record_fail_once \
+	    THREADS=$(THREADS)
 
 signoff_level:
 	rm -rf $(BUILD) build/equiv/$(DESIGN) build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
@@ -85,7 +93,9 @@ signoff_level:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(SIGNOFF) run signoff/$(DESIGN)_trace_off.toml --only power,goals -j $(THREADS) \
 	    --out build/signoff/$(DESIGN)_trace_off
-	$(MAKE) equiv own_checks gate_slack slack_units THREADS=$(THREADS)
+	$(MAKE) equiv own_checks slack_units THREADS=$(THREADS)
+	$(MAKE) handoff handoff_checks RUN=$(SIGNOFF_RUN) THREADS=$(THREADS)
+	$(MAKE) handoff_reports
 	$(MAKE) gate_activity trace_off_test random_start THREADS=$(THREADS)
 	$(MAKE) $(LEVEL_TESTS_$(DESIGN)) THREADS=$(THREADS)
 
@@ -102,6 +112,7 @@ RELEASE_2_1_COMMIT = 505337222f5576751bc7d98658714ec42b1116f2
 RELEASE_2_2_COMMIT = 7b9d81e4aced5438170ad115aa6e4c1c7e2169b4
 RELEASE_3_0_COMMIT = 262060d8fef088c81dbf2bacdf71f60fe0f8fbf4
 RELEASE_4_0_COMMIT = 34449a467459fc06464413485e883b4c50278aa2
+RELEASE_4_1_COMMIT = HEAD
 RELEASE_1_0_GOALS  = final
 RELEASE_1_1_GOALS  = final eco_layout
 RELEASE_2_0_GOALS  = final
@@ -117,15 +128,16 @@ release_1_0 release_1_1 release_2_0 release_2_1 release_2_2 release_3_0: release
 	$(MAKE) -C build/release_$* $(RELEASE_$*_GOALS) THREADS=8
 	cd build/release_$* && md5sum -c $(CURDIR)/runs/release_$*.md5
 
-# Release 4.0 holds both levels: joigny_te as release 3.0 and the derivative
-.PHONY: release_4_0
-release_4_0:
-	rm -rf build/release_4_0
-	mkdir -p build/release_4_0
-	git archive $(RELEASE_4_0_COMMIT) | tar -x -C build/release_4_0
-	$(MAKE) -C build/release_4_0 final THREADS=8
-	$(MAKE) -C build/release_4_0 final DESIGN=joigny_te_lite THREADS=8
-	cd build/release_4_0 && md5sum -c $(CURDIR)/runs/release_4_0.md5
+# Releases 4.0 and 4.1 hold both levels: joigny_te as release 3.0 and the
+# derivative
+.PHONY: release_4_0 release_4_1
+release_4_0 release_4_1: release_%:
+	rm -rf build/release_$*
+	mkdir -p build/release_$*
+	git archive $(RELEASE_$*_COMMIT) | tar -x -C build/release_$*
+	$(MAKE) -C build/release_$* final THREADS=8
+	$(MAKE) -C build/release_$* final DESIGN=joigny_te_lite THREADS=8
+	cd build/release_$* && md5sum -c $(CURDIR)/runs/release_$*.md5
 
 # ----------------------------------------------------------------------------
 # Geometry of the renamed derivative

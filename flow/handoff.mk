@@ -55,6 +55,7 @@ endif
 handoff: $(HANDOFF_MANIFEST)
 	@head -1 $<
 	@tail -n +2 $< | column -t -s "$$(printf '\t')"
+	@$(MAKE) --no-print-directory name_check
 
 # ----------------------------------------------------------------------------
 # Copies

@@ -9,7 +9,7 @@ REPORT_THREADS ?= 2
 REPORT_MODES   ?= func shift capture
 SKEW_CORNERS   ?= slow fast
 SKEW_BOUND     ?= 60
-SIGNOFF_RECORD ?= $(if $(filter joigny_te,$(DESIGN)),runs/signoff.csv,runs/signoff_$(DESIGN).csv)
+SIGNOFF_RECORD ?= runs/signoff.csv
 LAYOUT         ?=
 
 EXCEPTION_RUNS = $(addprefix exceptions_,$(REPORT_MODES))

@@ -568,17 +568,28 @@ proc read_mode_table {mode} {
   return $rows
 }
 
-proc read_record {file} {
-  set figures [dict create]
+# Rows of one level. The name column must equal the level exactly, because
+# joigny_te is a prefix of joigny_te_lite and of the names of older runs.
+proc read_record {file level} {
   if {![file readable $file]} {
-    return $figures
+    report_fail "cannot read the sign-off record $file"
   }
   set handle [open $file]
-  foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
-    lassign [split $line ,] design figure value
-    dict set figures $figure $value
-  }
+  set lines [split [string trim [read $handle]] \n]
   close $handle
+  if {[lindex $lines 0] ne "name,figure,value"} {
+    report_fail "$file does not start with the columns name,figure,value"
+  }
+  set figures [dict create]
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line ,] name figure value
+    if {$name eq $level} {
+      dict set figures $figure $value
+    }
+  }
+  if {[dict size $figures] == 0} {
+    report_fail "the sign-off record $file holds no row of $level"
+  }
   return $figures
 }
 
@@ -593,6 +604,7 @@ proc compare {label value figures key} {
 }
 
 if {$mode eq "summary"} {
+  set record [read_record $record_file $design]
   set layout ""
   set statements [dict create]
   set others [dict create]
@@ -641,7 +653,6 @@ if {$mode eq "summary"} {
       }
     }
   }
-  set record [read_record $record_file]
 
   # Family first, then in the order of reading
   set order {}
@@ -757,6 +768,7 @@ if {$mode eq "summary"} {
            [thousands [dict get $timed $each]] [thousands [dict get $applied_total $each]] \
            [thousands [dict get $matched_total $each]]]
   }
+  say "  Sign-off record $record_file, [dict size $record] figures in the rows of $design"
   say [compare "Path exception statements" $path_count $record exceptions]
   say [compare "  with the case analysis statements" [expr {$path_count + $case_count}] $record exceptions]
   say [compare "  with the clocks on inner pins" [expr {$path_count + $clock_count}] $record exceptions]
