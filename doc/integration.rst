@@ -910,10 +910,12 @@ the whole rectangle, with openings at the pins. The scan chains are seven
 on the synchronous family and one on hclk, as in ``joigny_te``, and the
 chain file and test patterns are made on the netlist of the level.
 
-The file names and the folder carry the level name. The top cell of the
-GDS, the macro of the abstract, the cell of the Liberty models and the
-module of the netlist are ``joigny_te`` in both levels, so the views of the
-two levels must not be read into one library together. Software tells the
+The file names and the folder carry the level name. In release 4.0 the top
+cell of the GDS, the macro of the abstract, the cell of the Liberty models
+and the module of the netlist were ``joigny_te`` in both levels, so those
+views of the two levels must not be read into one library together. From
+release 4.1 every view of the derivative names ``joigny_te_lite``
+(section 16). Software tells the
 levels apart by ``ID``, which reads 0x0000_0204 in ``joigny_te_lite`` and
 0x0000_0210 in ``joigny_te``. The registers of comparators 4 to 15 read 0
 and ignore writes in ``joigny_te_lite`` (Joigny-TE port behaviour, section
@@ -993,3 +995,57 @@ hclk        135.9
 The limits are those of ``joigny_te``: insertion at most 380 ps on core_clk
 and 450 ps on the divided clocks, and skew at most 60 ps in each domain and
 at the crossing registers.
+
+16 Release 4.1: both levels in one library
+==========================================
+
+Release 4.1 names the derivative ``joigny_te_lite`` in its layout and every
+view, so that a family library and an SoC netlist can hold both levels. Its
+geometry, pins, timing and function are those of release 4.0, and
+``joigny_te`` is unchanged from release 3.0 (Joigny-TE block specification,
+section 20.12).
+
+16.1 Names in the views
+-----------------------
+
+Each view of a level carries the level's name in full, as listed below. The
+hand-off target checks every item and fails on any other name.
+
+===================  ===================================  ===================================
+View                 Item                                 Name
+===================  ===================================  ===================================
+GDS                  the one top cell                     ``LEVEL``
+Abstract (LEF)       ``MACRO`` and ``FOREIGN``            ``LEVEL``
+Liberty, slow        library, cell                        ``LEVEL_slow``, ``LEVEL``
+Liberty, fast        library, cell                        ``LEVEL_fast``, ``LEVEL``
+Gate netlist         top module                           ``LEVEL``
+DEF                  ``DESIGN``                           ``LEVEL``
+SPEF, slow and fast  ``*DESIGN``                          ``LEVEL``
+SDC, every mode      ``current_design``                   ``LEVEL``
+===================  ===================================  ===================================
+
+``LEVEL`` is ``joigny_te`` or ``joigny_te_lite``. Because ``joigny_te`` is
+a prefix of ``joigny_te_lite``, a flow that selects cells or rows by
+pattern takes both levels for ``joigny_te``. Name the cells exactly.
+
+16.2 Both levels in one library
+-------------------------------
+
+The views of both levels can be read into one library. Once the names are
+checked, ``make family_checks`` merges both GDS files into one layout with
+cell clashes reported, and reads both abstracts and both levels' Liberty
+models into one timing session with a corner for slow and one for fast. A
+netlist with one instance of each level is then linked and timed, and each
+cell must be found once a corner. The GDS files share the standard cells and
+``fakeregfile_128x64``, whose layouts are equal in both, so only the two top
+cells differ. The timing tools take a second cell of one name without a
+message, so a session that reads views of unchecked names proves nothing.
+
+16.3 Core reset
+---------------
+
+The minimum length of ``core_rst_n`` is the longer of 32 core_clk cycles
+and 20 ns: 38 cycles at ``joigny_te``'s 0.5333 ns and 32 cycles at
+``joigny_te_lite``'s 0.625 ns (section 6.1). A cluster that serves both
+levels from one reset controller holds the reset for 20 ns or more.
+

@@ -46,69 +46,115 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log"
 }
 
+signoff_step_named() {
+  local name=$1
+  shift
+  local config=$1
+  shift
+  step "$name" signoff_step "$config" "$LOGS/$name.verdict" "$@"
+}
+
+# ----------------------------------------------------------------------------
+# Background steps
+# ----------------------------------------------------------------------------
+# A step in the background writes its lines to a file of its own, which is
+# shown and counted once it ends.
+background() {
+  local name=$1
+  shift
+  ( "$@" ) > "$LOGS/$name.step" 2>&1 &
+  eval "pid_$name=$!"
+}
+
+collect() {
+  local name pid
+  for name in "$@"; do
+    pid=pid_$name
+    wait "${!pid}"
+    cat "$LOGS/$name.step"
+    passed=$((passed + $(grep -c '^PASS  ' "$LOGS/$name.step")))
+    local fails
+    fails=$(grep '^FAIL  ' "$LOGS/$name.step" | awk '{ print $2 }')
+    if [ -n "$fails" ]; then
+      failed=$((failed + $(printf '%s\n' "$fails" | wc -l)))
+      failures+=($fails)
+    fi
+    if ! grep -q '^PASS  \|^FAIL  ' "$LOGS/$name.step"; then
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
+
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
 step tools       make --no-print-directory check_tools
 
+# Both layouts in the background, one after the other at the thread count
+# that repeats them, while the RTL steps run
+layouts() {
+  step flow      make final THREADS="$THREADS"
+  step flow_lite make final DESIGN=joigny_te_lite THREADS="$THREADS"
+}
+background flows layouts
+
 # The bench, coverage and mutants on the RTL of each level, the bench's logs
-# at joigny_te's sizes against those of release 3.0, then the project's own
-# gate tests
+# at both levels against those of release 4.0, then the project's own gate
+# tests
 step function    signoff_step "$CONFIG" "$LOGS/function.verdict" --only lock,design,bench,coverage,mutants \
                    -j "$THREADS" --out build/signoff/ci-function
 step function_lite signoff_step "$LITE_CONFIG" "$LOGS/function_lite.verdict" \
                    --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function-lite
 step bench_compare make --no-print-directory bench_compare bench_compare_fail_once THREADS="$THREADS"
+step bench_compare_lite make --no-print-directory bench_compare DESIGN=joigny_te_lite THREADS="$THREADS"
 step gate_tests  make --no-print-directory gate_activity trace_off_test random_start THREADS="$THREADS"
 step gate_tests_lite make --no-print-directory gate_activity trace_off_test random_start \
                    DESIGN=joigny_te_lite THREADS="$THREADS"
 
-# Directed tests of the bench's weaknesses, the surviving mutants and the
-# derivative's FIFO and registers, each also run once on the faulty copy
-# that it must fail
-step directed    make --no-print-directory atb_loss_test unit_tests mutant_proof THREADS="$THREADS"
-step directed_lite make --no-print-directory atb_loss_test unit_tests mutant_proof lite_tests \
+# Directed tests of the bench's weaknesses, the surviving mutants, the core
+# reset minimum and the derivative's FIFO and registers, each also run once
+# on the faulty copy that it must fail. The reset case passes on its copy at
+# the minimum (a listed miss), so the copy is judged by its shortest length.
+step directed    make --no-print-directory atb_loss_test unit_tests mutant_proof reset_min_test THREADS="$THREADS"
+step directed_lite make --no-print-directory atb_loss_test unit_tests mutant_proof reset_min_test lite_tests \
                    DESIGN=joigny_te_lite THREADS="$THREADS"
 step fail_once   make --no-print-directory atb_loss_fail_once unit_tests_fail_once mutant_proof_fail_once \
-                   lite_tests_fail_once THREADS="$THREADS"
+                   lite_tests_fail_once reset_min_fault_sweep THREADS="$THREADS"
+step fail_once_lite make --no-print-directory reset_min_fault_sweep DESIGN=joigny_te_lite THREADS="$THREADS"
+collect flows
 
-step flow        make final THREADS="$THREADS"
-step flow_lite   make final DESIGN=joigny_te_lite THREADS="$THREADS"
-
-# The layouts of the release 4.0 sign-off run, byte for byte, joigny_te's
-# being release 3.0's
-step layout      md5sum -c runs/release_4_0.md5
+# The layouts of the release 4.1 sign-off run, byte for byte, joigny_te's
+# being release 3.0's, and the derivative's being release 4.0's geometry
+# under its own name
+step layout      md5sum -c runs/release_4_1.md5
+step geometry    make --no-print-directory geometry_check geometry_check_fail_once
 
 # The early checks read only the placement with the spares, and the frozen
 # check of pins and outline only the final DEF, so they run beside the
-# equivalence proofs and the own checks. Each line and count is taken from
-# the step's own log once it ends.
-( step early signoff_step "$CONFIG" "$LOGS/early.verdict" --early build/joigny_te/3_spares.def \
-    --out build/signoff/ci-early ) > "$LOGS/early.step" 2>&1 &
-early=$!
-( step frozen signoff_step "$CONFIG" "$LOGS/frozen.verdict" --only frozen \
-    --out build/signoff/ci-frozen ) > "$LOGS/frozen.step" 2>&1 &
-frozen=$!
-( step early_lite signoff_step "$LITE_CONFIG" "$LOGS/early_lite.verdict" \
-    --early build/joigny_te_lite/3_spares.def --out build/signoff/ci-early-lite ) > "$LOGS/early_lite.step" 2>&1 &
-early_lite=$!
+# equivalence proofs and the own checks
+background early signoff_step_named early "$CONFIG" --early build/joigny_te/3_spares.def \
+    --out build/signoff/ci-early
+background frozen signoff_step_named frozen "$CONFIG" --only frozen --out build/signoff/ci-frozen
+background early_lite signoff_step_named early_lite "$LITE_CONFIG" \
+    --early build/joigny_te_lite/3_spares.def --out build/signoff/ci-early-lite
 step equivalence make equiv THREADS="$THREADS"
 step equivalence_lite make equiv DESIGN=joigny_te_lite THREADS="$THREADS"
-step atb_loss_gates make --no-print-directory atb_loss_gates THREADS="$THREADS"
-step lite_gates  make --no-print-directory atb_loss_gates lite_gates DESIGN=joigny_te_lite THREADS="$THREADS"
+step gate_level  make --no-print-directory atb_loss_gates reset_min_gates THREADS="$THREADS"
+step gate_level_lite make --no-print-directory atb_loss_gates reset_min_gates lite_gates \
+                   DESIGN=joigny_te_lite THREADS="$THREADS"
 step own_checks  make own_checks THREADS="$THREADS"
 step own_checks_lite make own_checks lite_floorplan_fail_once lite_vt_fail_once lite_gate_slack_fail_once \
                    DESIGN=joigny_te_lite THREADS="$THREADS"
-for background in early frozen early_lite; do
-  wait "${!background}"
-  cat "$LOGS/$background.step"
-  if grep -q "^PASS  $background " "$LOGS/$background.step"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    failures+=("$background")
-  fi
-done
+
+# Hand-off views of both levels, their names, merge and one-session link,
+# each also run once on views with the release 4.0 names, and the sign-off
+# record read by exact level
+step handoff     make --no-print-directory handoff RUN=ci THREADS="$THREADS"
+step handoff_lite make --no-print-directory handoff DESIGN=joigny_te_lite RUN=ci THREADS="$THREADS"
+step family      make --no-print-directory family_checks family_checks_fail_once exceptions_record_fail_once \
+                   THREADS="$THREADS"
+collect early frozen early_lite
 
 # ----------------------------------------------------------------------------
 # Summary
