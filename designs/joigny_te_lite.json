@@ -24,7 +24,7 @@
     "rtl/joigny_te.sv"
   ],
   "inc": [],
-  "defines": {"TE_TOP_NAME": "joigny_te_lite", "TE_ADDR_COMPARATORS": "4", "TE_FIFO_WORDS": "512"},
+  "defines": {"TE_LITE": "1", "TE_ADDR_COMPARATORS": "4", "TE_FIFO_WORDS": "512"},
   "clocks": [
     {"port": "core_clk", "period_ns": 0.625, "target_ns": 0.625},
     {"port": "hclk", "period_ns": 5.0, "target_ns": 5.0}

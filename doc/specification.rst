@@ -2301,17 +2301,20 @@ and a view read into the wrong flow was taken for the other level without a
 message. Function, ports, pins, outline, macro places, ``ID`` and every
 timing target are unchanged.
 
-The top module of ``rtl/joigny_te.sv`` is named by the define
-``TE_TOP_NAME``, ``joigny_te`` by default, and the derivative's design file
-sets it to ``joigny_te_lite`` beside the sizing defines. A define keeps one
-source text for both levels and the instance names of release 4.0 inside the
-level (``u_clkgen.u_enc_gate.u_cell`` and the rest), which the derivative's
+The top module of ``rtl/joigny_te.sv`` is ``joigny_te`` unless the define
+``TE_LITE`` is set, which the derivative's design file sets beside the sizing
+defines. Both module lines are written out in the file, one for each level.
+A module named by a macro was tried first, and sign-off's mutant run, which
+finds the top by its text, then simulated the unchanged top beside the
+mutated copy and caught none of its 30 mutants (run n1). One source text
+keeps the instance names of release 4.0 inside the level
+(``u_clkgen.u_enc_gate.u_cell`` and the rest), which the derivative's
 constraints, floorplan queries, regions, scan order and spare clusters name.
 A wrapper module would add a level of hierarchy to every instance name, and
 a rename after synthesis would leave the RTL, the testbench and the
 equivalence proof on the old name. Every testbench instantiates
-```TE_TOP_NAME``, so the same bench runs at both levels on the RTL and on
-every netlist.
+``joigny_te_lite`` when ``TE_LITE`` is set and ``joigny_te`` otherwise, so
+the same bench runs at both levels on the RTL and on every netlist.
 
 ``joigny_te``'s synthesized netlist stays byte for byte that of release 3.0
 (MD5 beginning 66306ddc), and its layout that of release 3.0. The

@@ -2,12 +2,12 @@
 // joigny_te.sv : Joigny-TE trace encoder top level
 // ============================================================================
 
-// Level name: joigny_te unless the design file names the derivative
-`ifndef TE_TOP_NAME
-`define TE_TOP_NAME joigny_te
+// Level name, written out for the tools that find the top by its text
+`ifndef TE_LITE
+module joigny_te
+`else
+module joigny_te_lite
 `endif
-
-module `TE_TOP_NAME
   import te_pkg::*;
 (
   // Clock control

@@ -2,11 +2,6 @@
 // joigny_te_scan_tb.sv : Scan shift test of the stitched netlist
 // ============================================================================
 
-// Level under test, named by the design file
-`ifndef TE_TOP_NAME
-`define TE_TOP_NAME joigny_te
-`endif
-
 // Shifts a pseudo-random pattern into every chain from scan_in[k] and checks
 // that scan_out[k] returns it exactly length_k edges later, inverted where the
 // chain's parity is 1. Each chain's length, parity and clock come from
@@ -42,7 +37,12 @@ module joigny_te_scan_tb;
   wire               ahb_resp;
 
   // Functional inputs held still, resets released
-  `TE_TOP_NAME dut (
+  // Level under test, named by the design file's defines
+`ifndef TE_LITE
+  joigny_te dut (
+`else
+  joigny_te_lite dut (
+`endif
     .core_clk     (core_clk),
     .core_rst_n   (1'b1),
     .clk_align    (1'b0),

@@ -2,11 +2,6 @@
 // joigny_te_lite_tb.sv : Directed cases of the joigny_te_lite derivative
 // ============================================================================
 
-// Level under test, named by the design file
-`ifndef TE_TOP_NAME
-`define TE_TOP_NAME joigny_te
-`endif
-
 module joigny_te_lite_tb;
 
   import te_pkg::*;
@@ -52,7 +47,12 @@ module joigny_te_lite_tb;
 
   assign ahb_ready = ahb_readyout;
 
-  `TE_TOP_NAME dut (
+  // Level under test, named by the design file's defines
+`ifndef TE_LITE
+  joigny_te dut (
+`else
+  joigny_te_lite dut (
+`endif
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .clk_align    (clk_align),
