@@ -15,7 +15,7 @@ LITE_DESIGN_FILE  = designs/joigny_te_lite.json
 LITE_TEST_DEFINES = $(addprefix -D,$(shell python3 scripts/level_settings.py $(LITE_DESIGN_FILE) defines))
 LITE_TEST_TOP     = $(shell python3 scripts/level_settings.py $(LITE_DESIGN_FILE) top)
 LITE_PERIOD       = $(shell python3 scripts/level_settings.py $(LITE_DESIGN_FILE) period)
-LITE_SETTINGS     = -DTE_ADDR_COMPARATORS=4 -DTE_FIFO_WORDS=512 -DTE_TOP_NAME=joigny_te_lite
+LITE_SETTINGS     = -DTE_ADDR_COMPARATORS=4 -DTE_FIFO_WORDS=512 -DTE_LITE=1
 LITE_DIR          = build/lite_tests
 LITE_TB_LIST      = tests/lite/files.f
 LITE_TOP          = joigny_te_lite_tb
