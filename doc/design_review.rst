@@ -609,3 +609,74 @@ The review also corrected the area estimate of the plan for one address
 copy, to about 14,000 um2 of core, 145 by 97 um. The floorplan derived
 13,915.5 um2 and a core of 145.26 x 96.12 um (block specification, section
 20.5).
+
+12 Release 4.1 review
+=====================
+
+Release 4.1 names the derivative ``joigny_te_lite`` in its layout and views,
+checks the names of both levels' hand-off, and sets the core reset minimum
+by level (block specification, sections 3.2 and 20.12). The findings on the
+release 4.0 hand-off (V) and on the release 4.1 plan (R4.1) are listed below
+with the test or run that covers each. s19 is the release run of the run
+record of release 4.1.
+
+======  ============================================  ========  ==============================================  ================================  ========================================
+ID      Failing case                                  Severity  Fix in this design                              Covered by                        Status
+======  ============================================  ========  ==============================================  ================================  ========================================
+V-1     Both levels' GDS top cell, LEF macro,         medium    The derivative is ``joigny_te_lite`` in its     ``make geometry_check``           fixed. Renamed back, the derivative's
+        Liberty cell and netlist module are                     RTL, netlists, database, DEF, GDS, LEF,         ``make family_checks``            DEF and GDS equal release 4.0's byte for
+        ``joigny_te``. In one library the last one              Liberty, SPEF and SDC, with release 4.0's       equivalence of                    byte. Both levels' views merge and link
+        read wins, and the derivative's timing then             geometry and instance names.                    ``joigny_te_lite``                in one session. Equivalence proves the
+        times the other level without a message.                                                                                                  renamed netlists against the RTL
+                                                                                                                                                  elaborated as ``joigny_te_lite``.
+V-2     The derivative's exceptions report compared   medium    Each level's report reads the rows of the       ``make exceptions_report``        fixed. Each level's summary reads 16
+        no record, reading ``runs/signoff.csv``                 record whose level column equals its name and   ``exceptions_record_fail_once``   figures of its own rows. With a record
+        without its level column.                               fails without one.                                                                of the other level's rows alone, both
+                                                                                                                                                  fail.
+V-3     The specification set ``core_rst_n``'s        medium    The minimum is the longer of 32 core_clk        reset-length runs of the bench    fixed. 38 cycles at 0.5333 ns and 32 at
+        minimum by four hclk cycles (20 ns) and                 cycles and 20 ns, 38 cycles at 0.5333 ns. The   ``make reset_min_test``           0.625 ns pass at every offset on the RTL
+        wrote it as 32 core_clk cycles, 17.1 ns at              bench's reset-length runs take it from the      ``reset_min_gates``               and the final netlists.
+        0.5333 ns.                                              period.
+V-4     The derivative's cases ran one seed, one      low       Three seeds and start words each, a wrap        ``make lite_tests``               fixed. Nine runs pass on the RTL and the
+        start word and no reset after power-on.                 inside a bundle, a core and an ATB reset in     ``lite_gates``                    final netlist. Each of six faulty copies
+                                                                mid-case, comparators 0 to 3 judged by their    ``lite_tests_fail_once``          fails every run that it is listed for.
+                                                                traced lanes.
+R4.1-1  No check could fail on a view that kept the   high      A name check of every view of each level, the   ``make handoff``                  fixed. 14 of 14 items at each level. On
+        old name.                                               GDS merge with cell clashes reported, and the   ``family_checks``                 views with the release 4.0 names the
+                                                                one-session link counting each cell once a      ``family_checks_fail_once``       name check, the merge and the link each
+                                                                corner.                                                                           fail, also on the real release 4.0
+                                                                                                                                                  views.
+R4.1-2  The log comparison could not hold at 0.5333   medium    Equal logs for every run at both levels but     ``make bench_compare``            fixed. 11 of 11 runs equal at
+        ns, where the longer reset moves every later            the reset-length run at 0.5333 ns, which is                                       ``joigny_te`` and 12 of 12 at
+        edge.                                                   judged by its own checks and named as left                                        ``joigny_te_lite``.
+                                                                out.
+R4.1-3  The reset minimum was tested at one hclk      medium    The case starts the reset at every core_clk     ``make reset_min_test``           open. The case passes at every offset,
+        phase, and the planned case could not fail.             offset of an hclk period (10 and 8) and reads   ``reset_min_fail_once``           but it also passes on the copy with one
+                                                                ``STATUS`` in the first hclk cycle after the    ``reset_min_sweep``               more hclk stage, since about 11 ns of
+                                                                release.                                        ``reset_min_fault_sweep``         the 20 ns is margin. The sweep sees the
+                                                                                                                                                  copy, which needs 26 and 23 cycles where
+                                                                                                                                                  the RTL needs 17 and 15.
+R4.1-4  ``joigny_te`` is a prefix of                  low       Exact matches of the level column and of cell   ``exceptions_record_fail_once``   fixed. Both directions fail as they
+        ``joigny_te_lite``, so a pattern takes both             names, and the record check in both             the link's counts                 must, and the link counts cells by exact
+        levels.                                                 directions.                                                                       name.
+======  ============================================  ========  ==============================================  ================================  ========================================
+
+The release 4.0 summary of ``joigny_te``'s exceptions compared its figures
+with the derivative's rows, the last in the record (12,802 excepted
+endpoints against the record's 3,442), so the fault of V-2 also hid
+``joigny_te``'s own record. Read in one session under the old names, the
+layout tool kept the first LEF macro of the name and the timer took the pins
+of the first Liberty cell and the delays of the last, so the ``joigny_te``
+instance was timed with the derivative's arcs (latest arrival 712.7 ps at
+SS against its own 1,622.7 ps).
+
+Found and left open: when an overflow restart is still owed at the start of
+a core reset (an ATB reset that ended after the core reset, with no traced
+bundle since), ``OVERFLOWED`` reads 0 at the first read after the core reset
+and 1 five hclk cycles later with no new loss, where the port behaviour
+document, section 7.3, and the block specification, section 9.2, end the
+restart at a core reset. It was seen on a scratch copy of the bench and is
+not covered by a committed test. Release 4.1 changes no function. The
+``resets``, ``workload`` and other runs of the bench, and ``tests/atb_loss``,
+still hold ``core_rst_n`` for 32 cycles at 0.5333 ns, under the new minimum;
+they pass on the margin that R4.1-3 measured.
