@@ -2306,7 +2306,7 @@ The top module of ``rtl/joigny_te.sv`` is ``joigny_te`` unless the define
 defines. Both module lines are written out in the file, one for each level.
 A module named by a macro was tried first, and sign-off's mutant run, which
 finds the top by its text, then simulated the unchanged top beside the
-mutated copy and caught none of its 30 mutants (run n1). One source text
+mutated copy and caught none of its 30 mutants (trial run ln1). One source text
 keeps the instance names of release 4.0 inside the level
 (``u_clkgen.u_enc_gate.u_cell`` and the rest), which the derivative's
 constraints, floorplan queries, regions, scan order and spare clusters name.

@@ -41,7 +41,7 @@ netlist, both Liberty models, both SPEF files and the three SDC views.
 
 The first form of the change named the module by a macro (``module
 `TE_TOP_NAME``). It synthesized and laid out as above, but the derivative's
-sign-off trial run n1 failed its mutant check with 0 of 30 caught. Sign-off
+sign-off trial run ln1 failed its mutant check with 0 of 30 caught. Sign-off
 finds the top module by its text, renames it in a copy of the top's file and
 simulates the mutated netlist in its place. With the macro it found no
 declaration, so the unchanged top stood beside the mutated one and every
@@ -200,3 +200,73 @@ of release 4.0 (wrap, full, comparators) and three new ones (the high bound
 of comparator n taken from comparator n/2, the read pointer kept in an ATB
 reset, no ALIGN and PAD at a core reset). Only one period is run, each
 reset stands alone, and only ISA 0 lanes with one context are used.
+
+6 Trial runs
+============
+
+Before the release run the derivative's renamed layout was signed off on its
+own (ln1, ``signoff run signoff/joigny_te_lite.toml -j 8`` on commit
+``c3bfc50``, 19.9 minutes). Every check passed but mutants, which caught 0
+of 30 and 0 of 20 control mutants, with the module named by a macro
+(section 1). With both module lines written out (commit ``e1ae059``), the
+mutant check alone was run again at both levels (n2m, ``--only mutants``)
+and passed: 93.3% of the draw at ``joigny_te_lite`` and 90% at
+``joigny_te``, 100% of the control mutants at each, with the survivors of
+release 4.0 (11 and 19 at both levels, and 22 at ``joigny_te``, the
+occupancy bit of ``te_byte_queue`` that the own proof covers). The own checks, gate tests, equivalence and the view
+checks of the derivative also passed on n1 under its new name.
+
+A trial of ``.ci/run`` on a fresh clone of ``1dd1007`` beside the lock
+folder, with an empty HOME and an empty environment but ``PATH``, gave 27
+passed and 0 failed in 17.3 minutes. Both layouts are now built in the
+background while the RTL steps run, which took 9.6 minutes off the release
+4.0 trial's 26.8 minutes although the new steps (log comparison at both
+levels, reset cases, geometry check, both hand-offs with their name checks,
+merge, link and fail-once runs) were added.
+
+7 Release run s19
+=================
+
+The release run s19 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record
+SIGNOFF_RUN=s19`` on a fresh clone of ``1dd1007`` beside the lock folder,
+with an empty HOME and the build folder outside the checkout. It built both
+layouts from a clean build folder and ran every step in one run in 73.5
+minutes, make exit 0. Its verdict lines are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS joigny_te: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS joigny_te_lite: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``joigny_te``'s layout is byte for byte that of release 3.0 (GDS
+``7627e428``, DEF ``fd1a9158``), and the derivative's that of n1 (GDS
+``1dba373a``, DEF ``37384e00``), whose geometry is release 4.0's. Every
+figure of both levels equals that of s18: the sign-off figures written to
+``runs/signoff.csv`` (which did not change), both trace-off figures (47.405
+and 26.697 mW), and every line of the own checks, the clock report, the
+slack report by unit and the gate slacks. The same run passed, for each
+level, the equivalence proofs of both netlists, the seven own checks, the
+hand-off with its name check, the abstract and timing-view checks, both
+reports against the level's own record rows, the gate tests, the stalled-ATB
+bench, the unit benches and proof, the log comparison, the reset minimum
+cases on the RTL and the final netlist with the sweep of the faulty copy,
+and at the derivative its nine directed runs on the RTL and the final
+netlist. It then passed the geometry check, the family checks and their
+fail-once runs, and the record check in both directions. The lines are in
+``runs/excerpts/signoff_s19.txt``, ``directed_tests_s19.txt``,
+``family_s19.txt`` and ``handoff_s19.txt``.
+
+The figures that the release run measured are those of release 4.0 for both
+levels, since neither layout moved. The DRC windows of release 4.0 (115 of
+150 reached at the derivative, 218 of 338 at ``joigny_te``) stand for the
+same geometry and were not drawn again.
+
+8 Rebuild
+=========
+
+``make release_4_1`` points at ``1dd1007`` and rebuilds both levels from it
+into a folder of its own, then compares them with ``runs/release_4_1.md5``.
+It rebuilt both levels byte for byte in 8.5 minutes.
+``make release_4_0`` still rebuilt ``34449a4`` byte for byte (10.0 minutes,
+both levels) and ``make release_3_0`` still rebuilt ``262060d`` byte for
+byte (6.8 minutes), both run after the rename, while s19 ran.

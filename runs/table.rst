@@ -84,6 +84,10 @@ s17      ce28385  sign-off   +11.2     0         +10.5      0         0 deck    
 ls17     ce28385  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.0
 s18      34449a4  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 4.0
 ls18     34449a4  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.0
+n1       314e2ad  final      +21.3     0         +10.1      0         0 router      6,326        Release 4.1
+ln1      c3bfc50  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.1
+s19      1dd1007  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 4.1
+ls19     1dd1007  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.1
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -160,6 +164,12 @@ derivative's floorplan check. s18 and ls18 are ``make signoff`` on a fresh
 clone of 34449a4, which rebuilt both layouts byte for byte and signed off
 both levels in one run.
 
+n1 is the derivative's layout under its own name, whose geometry equals l1
+byte for byte once renamed, and ln1 its sign-off trial, which passed every
+check but mutants (0 of 30, with the top module named by a macro). s19 and
+ls19 are the two levels of the release 4.1 run, whose layouts and figures
+equal those of s18 and ls18 (run record of release 4.1, sections 6 and 7).
+
 2 Bench and gate-level runs
 ===========================
 
@@ -185,4 +195,11 @@ cmp-1      0fba817  bench logs at joigny_te's sizes against release   12 of 12 r
                     3.0 (+verbose), and a copy with one stimulus      changed stimulus differs in that run
 lite-1     4af1cd8  lite_wrap, lite_full, lite_comparators on the     3 of 3 pass on each; each fails on its      Release 4.0
                     RTL, the synthesized and l1 netlists              faulty copy
+cmp-2      1dd1007  bench logs at both levels against release 4.0     11 of 11 and 12 of 12 equal;                Release 4.1
+                    (+verbose), reset_lengths at 0.5333 ns alone      reset_lengths judged alone and passing
+rmin-1     1dd1007  core reset minimum at every hclk offset, RTL and  10 of 10 and 8 of 8 pass on each;           Release 4.1
+                    final netlist, sweep, copy with one more stage    shortest 17 and 15 cycles; the copy passes
+                                                                      at the minimum, needs 26 and 23
+lite-2     1dd1007  three seeds of each derivative case, RTL and n1   9 of 9 pass on each; six faulty copies      Release 4.1
+                    netlist, resets in mid-case, lanes of 0 to 3      fail every listed run
 =========  =======  ================================================  ==========================================  ===================

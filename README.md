@@ -15,39 +15,45 @@ synchronization.
 The block is hardened as two levels in the ASAP7 kit from the same sources.
 `joigny_te` is release 3.0, the 1.875 GHz speed grade with 16 comparators,
 the 16 KiB FIFO and the L-shaped outline of release 2.2, for the SoC's bin
-with LPDDR5X-7500 memory. `joigny_te_lite` is release 4.0, the derivative
-for the family's smaller SoC: four comparators, an 8 KiB FIFO in eight
+with LPDDR5X-7500 memory. `joigny_te_lite` is the derivative for the
+family's smaller SoC: four comparators, an 8 KiB FIFO in eight
 `fakeregfile_128x64` SRAMs, a 147.42 x 98.28 um rectangle, and the
 requirements' own clocks (1.6 GHz core, 800 MHz encoder, 400 MHz ATB), with
 the function, ports and port names of release 3.0. The sizes come from two
 defines of `te_pkg`, set for the derivative by `designs/joigny_te_lite.json`,
-and the top module is `joigny_te` in both; software tells the levels apart
-by `ID` (0x0000_0210 and 0x0000_0204). The specification is
-`doc/specification.rst` (section 20 for the derivative). The tools of each
-step are named in `tools/README.rst`.
+which also selects the top module `joigny_te_lite`. Since release 4.1 each
+level carries its own name in its layout and every view, so one library can
+hold both; software tells the levels apart by `ID` (0x0000_0210 and
+0x0000_0204). The specification is `doc/specification.rst` (section 20 for
+the derivative). The tools of each step are named in `tools/README.rst`.
 
 ![Routed joigny_te, release 3.0: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
-![Routed joigny_te_lite, release 4.0: four SRAM banks in the northeast and the clock wires](runs/joigny_te_lite_layout.png)
+![Routed joigny_te_lite, releases 4.0 and 4.1: four SRAM banks in the northeast and the clock wires](runs/joigny_te_lite_layout.png)
 
 ## Targets and measured results
 
-The current release is 4.0, commit `34449a4`, and both levels are **signed
-off**. The release run s18 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-on a fresh clone of that commit with an empty HOME and a build folder
-outside the checkout. It built and signed off both levels in one run (72.5
-minutes, make exit 0): `SIGNOFF PASS joigny_te: 29 passed` and `SIGNOFF PASS
-joigny_te_lite: 28 passed`. Both trace-off configurations, the proofs, the
-own checks, the slack reports by unit, the gate tests and the directed tests
-of each level passed in the same run (`runs/excerpts/signoff_s18.txt`,
-`runs/excerpts/directed_tests_s18.txt`).
+The current release is 4.1, commit `1dd1007`, and both levels are **signed
+off**. The release run s19 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record
+SIGNOFF_RUN=s19` on a fresh clone of that commit with an empty HOME and a
+build folder outside the checkout. It built and signed off both levels in
+one run (73.5 minutes, make exit 0): `SIGNOFF PASS joigny_te: 29 passed`
+and `SIGNOFF PASS joigny_te_lite: 28 passed`. Both trace-off configurations,
+the proofs, the own checks, the slack reports by unit, both levels' hand-off
+views with their name checks and reports, the family checks of both levels
+together, the geometry check of the renamed derivative, the gate tests and
+the directed tests of each level passed in the same run
+(`runs/excerpts/signoff_s19.txt`, `directed_tests_s19.txt`,
+`family_s19.txt`, `handoff_s19.txt`). Both layouts and every figure equal
+those of release 4.0's run s18.
 
 ### joigny_te, release 3.0
 
-The layout of `joigny_te` in s18 is byte for byte that of release 3.0
-(`runs/release_3_0.md5`, s15 and s16), and every figure that s18 recorded
-equals s16's, so the table keeps the figures of s16 (s18 also ran the lock
-check, which s16 ran as well). Rows marked 3.0 are
-the targets that release 3.0 adds (specification, section 19.4).
+The layout of `joigny_te` in s19 is byte for byte that of release 3.0
+(`runs/release_3_0.md5`, s15, s16 and s18), and every figure that s19
+recorded equals s16's, so the table keeps the figures of s16 (s18 and s19
+also ran the lock check, which s16 ran as well). Rows marked 3.0 are the
+targets that release 3.0 adds (specification, section 19.4), and rows
+marked 4.1 those of release 4.1, measured in s19.
 
 | Target                                      | Limit                          | Measured                                                             | Run                       |
 |---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
@@ -80,44 +86,94 @@ the targets that release 3.0 adds (specification, section 19.4).
 | Mutants caught, line and branch coverage    | 85% and 70%; 90%               | 90% of the draw of 30 (27 caught), 100% of 20 control mutants; 99.63% lines, 98.60% branches | s16                      |
 | Bench runs on the RTL and both netlists     | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                        | s16                      |
 | Bench weakness W-1, surviving mutants       | a test or a proof each         | stalled-ATB bench 3 of 3 cases on the RTL and the final netlist; unit benches of survivors 11 and 19 pass; survivor 21 proved equal; each seen to fail on its faulty copy | s16; `directed_tests_s16.txt` |
+| Names in every hand-off view                | 4.1: the level's name          | 14 of 14 items name `joigny_te`; both levels merge and link in one session, one cell of each name a corner | s19; `family_s19.txt` |
+| Minimum core reset, STATUS after it         | 4.1: 38 cycles (20.27 ns)      | 10 of 10 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist; shortest passing 17 cycles; the copy with one more stage passes (listed miss) | s19; `directed_tests_s19.txt` |
 
-### joigny_te_lite, release 4.0
+### joigny_te_lite, release 4.1
 
 The derivative's targets (specification, section 20.11, and its locked
-limits) are listed below against run s18. Its layout in s18 is byte for
-byte that of the first full pass l1 (`runs/release_4_0.md5`).
+limits) are listed below against run s19. Its layout is that of n1, the
+geometry of release 4.0's first full pass l1 under the name
+`joigny_te_lite` (`runs/release_4_1.md5`; renamed back, its DEF and GDS
+equal l1's byte for byte), and every figure equals that of s18.
 
 | Target                                          | Limit                          | Measured                                                                                                                                    | Run                              |
 |-------------------------------------------------|--------------------------------|---------------------------------------------------------------------------------------------------------------------------------------------|----------------------------------|
-| Sign-off verdict                                | `SIGNOFF PASS`                 | `SIGNOFF PASS`: 28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable                                               | s18                              |
-| core_clk, enc_clk, atb_clk periods (func)       | 0.625, 1.25, 2.5 ns            | 0.625 ns core_clk; uncertainty 19, 38, 75 ps; sdc check passes                                                                              | s18                              |
-| Setup at SS, func, shift, capture               | slack >= 0                     | +27.3 ps, gating checks included                                                                                                            | s18                              |
-| Hold at SS and FF, every mode                   | slack >= 0, 8 ps uncertainty   | +10.0 ps                                                                                                                                    | s18                              |
-| Endpoints with 70 ps of setup room              | reported; hclk, atb_clk all    | 90.8% of 15,700 (u_byte_queue 61.7%, u_context 78.9%, u_clkgen 88.5%); every hclk and atb_clk endpoint, the least +346.5 ps                 | own slack report, s18            |
-| Clock gate enables                              | slack >= 0 at SS and FF        | worst +127.0 ps setup at SS, +91.1 ps hold at FF (36 gates)                                                                                 | own gate slack report, s18       |
-| Outline                                         | 14,488 um2 (first full pass)   | 147.42 x 98.28 um, 3:2, goal on `die_area_um2` passes                                                                                       | s18                              |
-| Utilization over the rectangle, spares included | 60.0% to 62.0%                 | 61.40% routed (cells 6,326 um2 with taps, SRAMs 2,247 um2 over 13,962 um2)                                                                  | own floorplan check, s18         |
-| SLVT share of instances                         | 25%, planned 10%               | 5.63% (2,403 of 42,656)                                                                                                                     | own SLVT check, s18              |
-| Power on the sign-off workload (TT)             | 52.0 mW                        | 45.73 mW (SRAMs estimated)                                                                                                                  | s18                              |
-| Power with trace off, own window                | 30.0 mW                        | 26.70 mW, 5157 to 5205 ns of the filter run                                                                                                 | s18                              |
-| Retire to FIFO write                            | 20 cycles                      | 17 cycles                                                                                                                                   | bench workload, s18              |
-| Retired instructions a core_clk cycle           | 8                              | 8                                                                                                                                           | bench workload, s18              |
-| ATB bytes an atb_clk cycle                      | 16                             | 16                                                                                                                                          | bench workload, s18              |
-| Insertion delay, core_clk                       | 380 ps                         | 246.6 ps mean, 262.1 ps latest                                                                                                              | own clock report, s18            |
-| Insertion delay, enc_clk / atb_clk              | 450 ps                         | 247.0 / 252.8 ps latest                                                                                                                     | own clock report, s18            |
-| Skew in each domain                             | 60 ps                          | 23.0 / 7.7 / 19.2 / 5.4 ps (core, enc, atb, hclk)                                                                                           | own clock report, s18            |
-| Skew at crossing registers, each direction      | 60 ps                          | 11.6 ps worst register pair at SS and FF; 19.1 ps over all crossing pins (estimate)                                                         | own crossing skew, s18           |
-| Registers within 20 um of a spare cluster       | every one                      | every one of 7,182, farthest 17.77 um; 36 clusters                                                                                          | own spare check, s18             |
-| Port budgets, 5% OCV                            | as specified                   | sdc, slack and clocks checks pass                                                                                                           | s18                              |
-| Signal layers                                   | M1 to M7                       | M2 to M7, routing check passes                                                                                                              | s18                              |
-| Static IR drop, 2 mW a macro                    | 3% a rail                      | 0.46% (estimate)                                                                                                                            | s18                              |
-| Instances                                       | 114,000 (estimate 57,000)      | 35,464 synthesized, 42,656 in the final netlist                                                                                             | s18                              |
-| Equivalence with the RTL                        | proved                         | sign-off equiv and rtl pass; own proofs of both netlists                                                                                    | s18                              |
-| DRC, LVS, routing                               | clean                          | pass; 8 draws reached 115 of 150 windows, no marker outside the stock rules                                                                 | s18; 8 draws on the same GDS     |
-| Scan chains                                     | by family, hclk alone, 200 MHz | 5 x 1,162 core, 333 enc, 446 atb, 581 hclk; all shift                                                                                       | own scan check, s18              |
-| Mutants caught, line and branch coverage        | 85% and 70%; 90%               | 93.3% of the draw of 30 (28 caught), 100% of 20 control mutants; 99.63% lines, 98.60% branches                                              | s18                              |
-| Bench runs on the RTL and both netlists         | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                                                                                               | s18                              |
-| Directed cases of the derivative                | each passes and fails once     | FIFO wrap at 512 words, full 8 KiB FIFO, comparator registers 4 to 15: pass on the RTL and the final netlist, each fails on its faulty copy | s18; `make lite_tests_fail_once` |
+| Sign-off verdict                                | `SIGNOFF PASS`                 | `SIGNOFF PASS`: 28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable                                               | s19                              |
+| core_clk, enc_clk, atb_clk periods (func)       | 0.625, 1.25, 2.5 ns            | 0.625 ns core_clk; uncertainty 19, 38, 75 ps; sdc check passes                                                                              | s19                              |
+| Setup at SS, func, shift, capture               | slack >= 0                     | +27.3 ps, gating checks included                                                                                                            | s19                              |
+| Hold at SS and FF, every mode                   | slack >= 0, 8 ps uncertainty   | +10.0 ps                                                                                                                                    | s19                              |
+| Endpoints with 70 ps of setup room              | reported; hclk, atb_clk all    | 90.8% of 15,700 (u_byte_queue 61.7%, u_context 78.9%, u_clkgen 88.5%); every hclk and atb_clk endpoint, the least +346.5 ps                 | own slack report, s19            |
+| Clock gate enables                              | slack >= 0 at SS and FF        | worst +127.0 ps setup at SS, +91.1 ps hold at FF (36 gates)                                                                                 | own gate slack report, s19       |
+| Outline                                         | 14,489 um2 (locked goal)       | 147.42 x 98.28 um, 3:2, goal on `die_area_um2` passes                                                                                       | s19                              |
+| Utilization over the rectangle, spares included | 60.0% to 62.0%                 | 61.40% routed (cells 6,326 um2 with taps, SRAMs 2,247 um2 over 13,962 um2)                                                                  | own floorplan check, s19         |
+| SLVT share of instances                         | 25%, planned 10%               | 5.63% (2,403 of 42,656)                                                                                                                     | own SLVT check, s19              |
+| Power on the sign-off workload (TT)             | 52.0 mW                        | 45.73 mW (SRAMs estimated)                                                                                                                  | s19                              |
+| Power with trace off, own window                | 30.0 mW                        | 26.70 mW, 5157 to 5205 ns of the filter run                                                                                                 | s19                              |
+| Retire to FIFO write                            | 20 cycles                      | 17 cycles                                                                                                                                   | bench workload, s19              |
+| Retired instructions a core_clk cycle           | 8                              | 8                                                                                                                                           | bench workload, s19              |
+| ATB bytes an atb_clk cycle                      | 16                             | 16                                                                                                                                          | bench workload, s19              |
+| Insertion delay, core_clk                       | 380 ps                         | 246.6 ps mean, 262.1 ps latest                                                                                                              | own clock report, s19            |
+| Insertion delay, enc_clk / atb_clk              | 450 ps                         | 247.0 / 252.8 ps latest                                                                                                                     | own clock report, s19            |
+| Skew in each domain                             | 60 ps                          | 23.0 / 7.7 / 19.2 / 5.4 ps (core, enc, atb, hclk)                                                                                           | own clock report, s19            |
+| Skew at crossing registers, each direction      | 60 ps                          | 11.6 ps worst register pair at SS and FF; 19.1 ps over all crossing pins (estimate)                                                         | own crossing skew, s19           |
+| Registers within 20 um of a spare cluster       | every one                      | every one of 7,182, farthest 17.77 um; 36 clusters                                                                                          | own spare check, s19             |
+| Port budgets, 5% OCV                            | as specified                   | sdc, slack and clocks checks pass                                                                                                           | s19                              |
+| Signal layers                                   | M1 to M7                       | M2 to M7, routing check passes                                                                                                              | s19                              |
+| Static IR drop, 2 mW a macro                    | 3% a rail                      | 0.46% (estimate)                                                                                                                            | s19                              |
+| Instances                                       | 114,000 (estimate 57,000)      | 35,464 synthesized, 42,656 in the final netlist                                                                                             | s19                              |
+| Equivalence with the RTL                        | proved                         | sign-off equiv and rtl pass; own proofs of both netlists                                                                                    | s19                              |
+| DRC, LVS, routing                               | clean                          | pass; 8 draws reached 115 of 150 windows, no marker outside the stock rules                                                                 | s19; 8 draws on l1's geometry   |
+| Scan chains                                     | by family, hclk alone, 200 MHz | 5 x 1,162 core, 333 enc, 446 atb, 581 hclk; all shift                                                                                       | own scan check, s19              |
+| Mutants caught, line and branch coverage        | 85% and 70%; 90%               | 93.3% of the draw of 30 (28 caught), 100% of 20 control mutants; 99.63% lines, 98.60% branches                                              | s19                              |
+| Bench runs on the RTL and both netlists         | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                                                                                               | s19                              |
+| Directed cases of the derivative                | each passes and fails once     | FIFO wrap, full FIFO and comparators at three seeds each, with a bundle across the wrap, a core and an ATB reset in mid-case and comparators 0 to 3 judged by their lanes: 9 of 9 on the RTL and the final netlist; six faulty copies fail | s19; `make lite_tests_fail_once` |
+| Names in every hand-off view                    | 4.1: the level's name          | 14 of 14 items name `joigny_te_lite`; the names of the two levels differ | s19; `family_s19.txt` |
+| Minimum core reset, STATUS after it             | 4.1: 32 cycles (20.00 ns)      | 8 of 8 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist; shortest passing 15 cycles; the copy with one more stage passes (listed miss) | s19; `directed_tests_s19.txt` |
+
+## Release 4.1
+
+Release 4.1 (specification, sections 3.2 and 20.12) gives the derivative
+its own name in its layout and every view, and changes no function, pin,
+outline or timing target. `rtl/joigny_te.sv` declares `joigny_te`, or
+`joigny_te_lite` when the design file defines `TE_LITE`, and every bench
+instantiates the module that its defines select. `joigny_te`'s netlist and
+layout stay byte for byte those of release 3.0. The derivative's layout,
+renamed back to `joigny_te`, equals release 4.0's l1 byte for byte in its
+DEF and GDS (`make geometry_check`). A first form that named the module by
+a macro hid the top from sign-off's mutant run, which finds it by its text,
+and caught no mutant (trial ln1); the module lines are now written out.
+
+The hand-off now checks every view of each level for its name (14 items),
+merges both levels' GDS with cell clashes reported and links one instance
+of each level in one session with a slow and a fast corner, counting each
+cell once a corner (`make family_checks`). Each step fails on views with the
+release 4.0 names, made by renaming and once on the real release 4.0 views.
+The exceptions report reads the sign-off record by exact level and fails on
+a record of the other level alone.
+
+The minimum of `core_rst_n` is the longer of 32 core_clk cycles and 20 ns,
+38 cycles at `joigny_te`'s 0.5333 ns. The bench's reset-length runs take it
+from the period, and a new directed bench starts the reset at every core_clk
+offset of an hclk period and requires `OVERFLOWED` clear at the first read;
+the shortest length passing every offset is 17 and 15 cycles. The log
+comparison now takes the release 4.0 bench as its baseline at both levels
+and leaves out only `joigny_te`'s reset-length run, saying so. The
+derivative's directed cases run three seeds each with resets in mid-case and
+lane checks of comparators 0 to 3. The review rows V-1 to V-4 and R4.1-1 to
+R4.1-4 (design review, section 12) name their runs, and the run record is
+`runs/release_4_1.rst`.
+
+| Step | Command | Record |
+|---|---|---|
+| Both levels: layout, sign-off, trace-off figure, proofs, own checks, hand-off with name checks and reports, family checks, gate and directed tests | `make signoff THREADS=8` | `runs/release_4_1.rst`, `runs/excerpts/signoff_s19.txt` |
+| Names of one level's views | `make handoff RUN=NAME` (ends in `make name_check`) | `runs/excerpts/family_s19.txt` |
+| Both levels in one library, and the fail-once runs on the old names | `make family_checks family_checks_fail_once` | `runs/excerpts/family_s19.txt` |
+| Sign-off record by level, both directions | `make exceptions_record_fail_once` | `runs/release_4_1.rst`, section 3 |
+| Derivative's geometry against release 4.0 | `make geometry_check geometry_check_fail_once` | `runs/release_4_1.rst`, section 1 |
+| Core reset minimum, RTL and netlist, sweep and faulty copy | `make reset_min_test reset_min_gates reset_min_sweep reset_min_fault_sweep reset_min_fail_once` | `tests/reset_min/README.rst` |
+| Bench logs against release 4.0 at a level | `make bench_compare bench_compare_fail_once` | `tb/README.rst` |
+| Both levels from the release commit, byte for byte | `make release_4_1` | `runs/release_4_1.md5` |
 
 ## Release 4.0
 
@@ -241,7 +297,7 @@ Its records are `runs/release_2_2.rst`, `runs/excerpts/signoff_s14.txt`,
 ## Earlier releases
 
 Each release is rebuilt from its commit by `make release_1_0` to
-`make release_4_0` and compared byte for byte with `runs/release_*.md5`.
+`make release_4_1` and compared byte for byte with `runs/release_*.md5`.
 
 | Release | Commit | Sign-off | Change | Records |
 |---|---|---|---|---|
@@ -259,19 +315,34 @@ Each release is rebuilt from its commit by `make release_1_0` to
   for the beats and traced bundles and on the project's simulator, 15 ns
   apart at the step's end, for the CTRL writes and SRAM accesses; no single
   run showed all of them. The window keeps clear of both timings.
-- `joigny_te_lite`: the new directed cases each run one seed, one period and
-  one start word; comparators 1 and 2 are judged through their registers
-  only, and no core or ATB reset follows power-on in their bench. The unit
-  benches run at their own fixed clocks at either size.
-- The bench's log comparison covers the 12 runs of the design file in the
+- The reset minimum case passes on the copy whose cleared `OVERFLOWED`
+  takes one more hclk stage, at both levels, because about 11 ns of the 20 ns
+  minimum is margin in simulation (`make reset_min_fail_once` fails, a listed
+  miss, `runs/excerpts/reset_min_fail_once.txt`). The sweep sees the copy,
+  which needs 26 and 23 cycles against the RTL's 17 and 15.
+- When an overflow restart is still owed at the start of a core reset, as
+  after an ATB reset that ended after the core reset with no traced bundle
+  since, `OVERFLOWED` reads 0 at the first read after the core reset and 1
+  five hclk cycles later with no new loss; the port behaviour document,
+  section 7.3, ends the restart at a core reset. Seen on a scratch copy of
+  the bench, not covered by a committed test, and not changed in release
+  4.1, which changes no function.
+- Runs of the bench other than `reset_lengths`, and `tests/atb_loss`, still
+  hold `core_rst_n` for 32 cycles at 0.5333 ns, under the new 38-cycle
+  minimum, so that their logs still compare; they pass on the margin above.
+- `joigny_te_lite`: the directed cases run one period; each reset stands
+  alone with nothing else in flight, and only ISA 0 lanes of one context are
+  used. The unit benches run at their own fixed clocks at either size.
+- The bench's log comparison covers the 12 runs of each design file in the
   project's simulator only; a drain point added to the errors run for 8 KiB
   does not act at 16 KiB with seed 1 but could with other seeds.
-- Both levels' views name the cell `joigny_te`, so one library cannot hold
-  both (integration notes, section 15).
+- The one-session link of both levels times only unconstrained arrivals,
+  since its top has no port delays; it checks the link and the cell counts.
 - Survivors 11 and 19 of the mutant draw are caught only by unit benches,
   since the block's ports cannot show them under the specified reset
-  lengths; survivor 21 is proved equal to the unchanged unit in the
-  functional mode only (design review, section 10).
+  lengths; the occupancy survivor of `te_byte_queue` (21 in the unit
+  bench's numbering, 22 in sign-off's draw) is proved equal to the
+  unchanged unit in the functional mode only (design review, section 10).
 - The stalled-ATB bench judges a packer drop in two of its three cases; in
   the third a held-back bundle also sets the bit. It runs one seed and one
   period.
@@ -306,12 +377,17 @@ coverage and mutants, the gate activity and trace-off tests and the
 random-start runs, the directed tests with their fail-once runs, the flow at
 full size, the early checks on the placement with the spares, both proofs
 against the RTL, the directed benches on the final netlist and the own
-checks. It also compares the bench's logs with release 3.0's, checks both
-layouts byte for byte against `runs/release_4_0.md5`, runs the frozen check
-of `joigny_te`, and ends with a line `N passed, M failed`. A trial of `.ci/run` on a fresh clone of commit `3e47f2d`
-beside the lock folder with an empty HOME gave 21 passed and 0 failed in
-26.8 minutes; its layout step found both layouts of s18 byte for byte.
-`make signoff` runs outside CI.
+checks. It also compares the bench's logs with release 4.0's at both
+levels, runs the core reset minimum cases and the sweep of their faulty copy,
+checks both layouts byte for byte against `runs/release_4_1.md5` and the
+renamed derivative against release 4.0, writes both levels' hand-off views
+with their name checks, runs the family checks with their fail-once runs on
+the old names and the record check, runs the frozen check of `joigny_te`,
+and ends with a line `N passed, M failed`. Both layouts are built in the
+background while the RTL steps run. A trial of `.ci/run` on a fresh clone
+of commit `1dd1007` beside the lock folder with an empty HOME gave 27 passed
+and 0 failed in 17.3 minutes; its layout step found both layouts of s19 byte
+for byte. `make signoff` runs outside CI.
 
 | Target | Result |
 |---|---|
@@ -325,9 +401,12 @@ beside the lock folder with an empty HOME gave 21 passed and 0 failed in
 | `make atb_loss_fail_once`, `make unit_tests_fail_once`, `make mutant_proof_fail_once` | the same tests on their faulty copies, which they must fail |
 | `make random_start` | the bench from random two-state starts of the RTL |
 | `make handoff RUN=NAME`, `make handoff_reports` | hand-off views with manifest and checks, and the reports |
-| `make bench_compare`, `make lite_tests`, `make lite_gates` | the bench's logs against release 3.0; the derivative's directed cases on the RTL and the final netlist |
-| `make signoff` | for both levels, the layout from a clean build folder, the whole sign-off, the trace-off figure, proofs, own checks, reports, gate tests and directed tests |
-| `make release_1_0` to `make release_4_0` | a release from its commit, checked byte for byte |
+| `make bench_compare`, `make lite_tests`, `make lite_gates` | the bench's logs against release 4.0; the derivative's directed cases on the RTL and the final netlist |
+| `make reset_min_test`, `make reset_min_gates`, `make reset_min_sweep`, `make reset_min_fault_sweep` | the core reset minimum at every hclk offset on the RTL and the final netlist, the shortest passing length, and that length on the faulty copy |
+| `make name_check`, `make family_checks`, `make family_checks_fail_once` | the names in one level's views; both levels merged and linked in one session; the same on views with the old names |
+| `make geometry_check`, `make exceptions_record_fail_once` | the renamed derivative against release 4.0; the sign-off record read by exact level |
+| `make signoff` | for both levels, the layout from a clean build folder, the whole sign-off, the trace-off figure, proofs, own checks, hand-off and reports, gate tests and directed tests, then the family, geometry and record checks |
+| `make release_1_0` to `make release_4_1` | a release from its commit, checked byte for byte |
 
 Required tools: the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, Verilator, OpenROAD and KLayout for
@@ -340,13 +419,13 @@ and `signoff/pending` have no entry.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface behaviour, microarchitecture, review table, integration notes |
-| `rtl/` | RTL of releases 3.0 and 4.0, sized by two defines of `te_pkg` |
-| `designs/` | design file of `joigny_te_lite` (the defines and its clocks); `design.json` is `joigny_te`'s |
-| `tb/`, `model/` | testbench (release 3.0's with bench correction 2, its sizes taken from `te_pkg`) and the locked reference model |
-| `tests/` | gate activity monitor, trace-off, stalled-ATB and derivative benches with the cases in `tests/cases/`, unit benches |
+| `rtl/` | RTL of releases 3.0 to 4.1, sized by two defines of `te_pkg`; `TE_LITE` selects the derivative's module name |
+| `designs/` | design file of `joigny_te_lite` (its top, the defines and its clocks); `design.json` is `joigny_te`'s |
+| `tb/`, `model/` | testbench (release 3.0's with bench correction 2, its sizes taken from `te_pkg`, its core reset minimum from the period) and the locked reference model |
+| `tests/` | gate activity monitor, trace-off, stalled-ATB, reset minimum and derivative benches with the cases in `tests/cases/`, unit benches |
 | `constraints/` | SDC of the func, shift and capture modes; `joigny_te_lite.sdc` is the derivative's func mode |
-| `flow/` | floorplan, power grid, scan, placement, spare cell, clock, routing and ECO scripts, a folder for each level |
+| `flow/` | floorplan, power grid, scan, placement, spare cell, clock, routing and ECO scripts, a folder for each level; hand-off, reports and the checks of both levels together |
 | `tools/` | tool commands, synthesis script, hooks, versions |
 | `signoff/` | sign-off configurations, locked limits, the cut DEFs of releases 1.1, 2.0 and 2.2 |
-| `scripts/` | own checks and reports, DRC draws, power groups, faulty RTL copies and the integration steps |
+| `scripts/` | own checks and reports, name checks, GDS merge and link of both levels, geometry check, DRC draws, power groups, faulty RTL copies and the integration steps |
 | `runs/` | run table, run records, layout picture and report excerpts |
