@@ -516,26 +516,34 @@ in releases 1.1 to 2.1 (section 7.5).
 A clear is written as 1 to ``STATUS`` bit 1 in a write whose data phase
 ends at H0, and travels with the copy of section 7.2 (specification, section
 9.2). A bundle is lost when the bench sees it neither delivered nor excused
-by a core reset or an AHB reset. The reads of ``OVERFLOWED`` from the read
-that first returns ``COPY_BUSY`` 0 after the clear are listed below. Times
-are counted in core_clk edges, plus one for each edge held by ``clk_align``
-(project's choice of windows).
+by a core reset or an AHB reset. A bundle lost whole, dropped in the byte
+queue or held back by the overflow wait, counts from its R. A bundle cut by a
+full FIFO is seen only where the packer drops its first byte, and counts from
+the core_clk edge at which the cut is seen. That edge is at most 22 core_clk
+cycles after R, since the packer drops the byte at most 20 cycles after R
+(section 3.4) and the drop takes two more core_clk edges to reach the status.
+The reads of ``OVERFLOWED`` from the read that first returns ``COPY_BUSY`` 0
+after the clear are listed below. Times are counted in core_clk edges, plus
+one for each edge held by ``clk_align`` (project's choice of windows).
 
 ==============================================================  =====================================
 Events around the clear                                         ``OVERFLOWED``
 ==============================================================  =====================================
-A bundle with R at or after H0 - 11 is lost, or an atb_clk      1
-edge at or after H0 samples ``atb_rst_n`` low outside a core
-reset
+A bundle with R at or after H0 - 11 is lost whole, a cut by a   1
+full FIFO is seen at or after H0 - 2, or an atb_clk edge at or
+after H0 samples ``atb_rst_n`` low outside a core reset
 No bundle with R at or after H0 - 64 is lost, and no atb_clk    0, until a later loss reaches hclk
 edge from H0 - 64 on samples ``atb_rst_n`` low
 Otherwise                                                       0 or 1
 ==============================================================  =====================================
 
-A loss after the read follows the rule above: ``OVERFLOWED`` reads 1 from
-eight hclk cycles after R of the bundle that lost bytes. Reads between H0
-and the first read with ``COPY_BUSY`` 0 return the value before the clear
-or 1. A clear never hides a loss of a bundle with R at or after H0 - 11.
+A loss after the read follows the rule above, and ``OVERFLOWED`` reads 1
+from eight hclk cycles after R of the bundle that lost bytes. A cut seen
+after H0 can reach hclk only after the read that first returns ``COPY_BUSY``
+0, and reads 1 from three hclk cycles after it is seen. Reads between H0 and
+the first read with ``COPY_BUSY`` 0 return the value before the clear or 1.
+A clear never hides the loss of a bundle lost whole with R at or after
+H0 - 11, nor a cut by a full FIFO seen at or after H0 - 2.
 
 7.4 Meeting requests
 --------------------
@@ -562,8 +570,10 @@ Write during a core reset                  Completes as outside the reset, becau
 Write to ``CTRL`` during an overflow wait  The restart waits for space as before. If trace is disabled, the
                                            overflow restart stays pending until trace is enabled again.
 Clear of ``OVERFLOWED`` and a new          The loss wins in every cycle of the crossing, as section 7.3
-overflow                                   lists: a bundle lost with R at or after H0 - 11 reads 1 once
-                                           ``COPY_BUSY`` reads 0.
+overflow                                   lists. A bundle lost whole with R at or after H0 - 11, or cut by
+                                           a full FIFO with the cut seen at or after H0 - 2, reads 1 once
+                                           ``COPY_BUSY`` reads 0, and a cut seen after H0 from three hclk
+                                           cycles after it is seen.
 Clear while trace is being lost            With traced bundles held back (``atb_ready`` held low and the
                                            FIFO full, or during ``atb_rst_n``), ``OVERFLOWED`` reads 1.
                                            With no traced bundle, or trace disabled, the clear is applied
