@@ -93,10 +93,12 @@ p      c      ``clk_phase`` after E0 to   enc_clk rises at      atb_clk rises at
 =====  =====  ==========================  ====================  ================  ===============
 
 Each held edge lengthens the enc_clk cycle and the atb_clk cycle that contain
-it by one core_clk cycle. The longest enc_clk cycle is therefore five and the
-longest atb_clk cycle seven core_clk cycles, and no cycle is shortened. A
-pulse sampled at a held edge is ignored. A pulse at any other edge is a new
-pulse, and at E0 + 4k it finds c = 0 and changes nothing.
+it by one core_clk cycle, and no cycle is shortened. A pulse sampled at a
+held edge is ignored. A pulse at any other edge is a new pulse, and at
+E0 + 4k it finds c = 0 and changes nothing. One pulse makes the longest
+enc_clk cycle five and the longest atb_clk cycle seven core_clk cycles. A new
+pulse at the first edge after a hold lengthens the same cycles by up to three
+more.
 
 Every interface goes on working through a hold. Bundles are sampled at every
 core_clk edge, and the ATB and timestamp ports act at the atb_clk edges of
@@ -139,8 +141,8 @@ undefined    0 1 2 3 0                   E0+2, E0+4, and E0    E0+4, and E0     
                                          set                   was set
 ===========  ==========================  ====================  ================  ==================================
 
-The longest divided cycles are those of a hold, five core_clk cycles for
-enc_clk and seven for atb_clk (section 2.2).
+A pulse in reset lengthens a divided cycle no more than one pulse out of
+reset does (section 2.2).
 
 3 Retire bundle
 ===============
@@ -304,10 +306,13 @@ second SYNC on a later emitted bundle answers it.
 4.4 Timestamp in a SYNC
 -----------------------
 
-The timestamp of a SYNC is the value of ``ts_value`` sampled at one of the
-atb_clk edges from R - 1 to R + 8 of its bundle. The specification counts
-eight cycles back from the edge at which the bundle leaves C8, which is
-R + 7 or R + 8, and the testbench accepts either (project's choice).
+The timestamp of a SYNC is the value of ``ts_value`` sampled at the last
+atb_clk edge at least two core_clk cycles before the edge at which its bundle
+leaves C8. The sample passes an atb_clk register and a core_clk copy, which
+C8 reads. The bundle leaves C8 at R + 7 or R + 8, so the sample is one of
+the atb_clk edges from R - 1 to R + 8 unless repeated pulses lengthen the
+atb_clk cycle (section 2.2). The testbench accepts any edge of that window
+(project's choice).
 
 4.5 Close at a core reset
 -------------------------

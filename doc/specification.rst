@@ -538,8 +538,9 @@ with a later emitted bundle.
 
 The SYNC packet carries the address of lane 0 of its bundle, the bundle's
 context, and the timestamp. The timestamp is the value of ``ts_value``
-sampled on an atb_clk edge at most 8 core_clk cycles before the bundle left
-C8. A SYNC resets the byte count to the size of the RESTART slot.
+sampled on the last atb_clk edge at least 2 core_clk cycles before the bundle
+left C8, which is at most 8 cycles before unless a new pulse follows a hold
+(section 2.2). A SYNC resets the byte count to the size of the RESTART slot.
 
 6.5 Byte queue and transfer
 ---------------------------
