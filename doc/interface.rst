@@ -399,12 +399,13 @@ flush or is closed by a core reset.
 
 Every atb_clk edge that samples ``atb_syncreq`` high makes a request,
 answered as section 4.3 states. Requests sampled before the answering SYNC
-merge into it, so a request held high for several cycles is answered once,
-or twice if it is still high after the answer (project's choice). The
-request register has no reset, so ``atb_rst_n`` does not mask the port. A
-request sampled while ``atb_rst_n`` is in reset is answered at the latest by
-the SYNC of the overflow restart that follows that reset (section 8.4), and
-one that meets ``core_rst_n`` by the SYNC after the core reset.
+merge into it, and a later sample that no SYNC answers by section 4.3 gets a
+SYNC of its own (project's choice). The request register has no reset, so
+``atb_rst_n`` does not mask the port. A request sampled while ``atb_rst_n``
+is in reset is answered at the latest by the SYNC of the overflow restart
+that follows that reset (section 8.4). A request sampled while
+``core_rst_n`` is in effect (section 8.1) is answered by the SYNC after the
+core reset.
 
 5.5 Meeting requests
 --------------------
@@ -762,8 +763,10 @@ and back)                                                   abandoned, since the
                                                             and the read pointer follows it
                                                core_rst_n   the reset closes the word once, and the flush completes
                                                             (section 5.5)
-Sync request and timestamp (atb_clk to         core_rst_n   absorbed by the SYNC that follows the core reset
-core_clk)                                      atb_rst_n    the request stands and is answered by the SYNC of the
+Sync request and timestamp (atb_clk to         core_rst_n   a request in the transfer, or sampled while the reset is in
+core_clk)                                                   effect, is answered by the SYNC after the core reset at the
+                                                            latest, and a later sample follows section 4.3 (section 5.4)
+                                               atb_rst_n    the request stands and is answered by the SYNC of the
                                                             overflow restart after the reset, or earlier (section 5.4)
 Free space and drop state (enc_clk to          core_rst_n   the SYNC after the release is written if it fits, otherwise
 core_clk)                                                   an overflow restart follows. The drop that a reset starts
