@@ -512,8 +512,9 @@ ports, ``ERROR`` reads 1 from five hclk cycles after R of an error bundle
 until five hclk cycles after R of the next restart bundle. An error that a
 restart clears within three hclk cycles may never read 1. ``OVERFLOWED``
 reads 1 from eight hclk cycles after R of the first bundle that lost bytes,
-or after an atb_clk edge that samples ``atb_rst_n`` low outside a core reset
-(section 8.4), until the next ``core_rst_n`` or an applied clear.
+or after the first atb_clk edge of an ATB reset that samples ``atb_rst_n``
+low outside a core reset (section 8.4), until the next ``core_rst_n`` or an
+applied clear.
 ``core_rst_n`` clears ``ERROR`` as well as ``OVERFLOWED`` (project's choice).
 ``ID`` reads ``ADDR_COMPARATORS`` in bits 4:0, 16 in ``joigny_te`` and 4 in
 ``joigny_te_lite``, and the revision in bits 11:8, 2 from release 2.2 and 1
@@ -536,10 +537,12 @@ one for each edge held by ``clk_align`` (project's choice of windows).
 Events around the clear                                         ``OVERFLOWED``
 ==============================================================  =====================================
 A bundle with R at or after H0 - 11 is lost whole, a cut by a   1
-full FIFO is seen at or after H0 - 2, or an atb_clk edge at or
-after H0 samples ``atb_rst_n`` low outside a core reset
-No bundle with R at or after H0 - 64 is lost, and no atb_clk    0, until a later loss reaches hclk
-edge from H0 - 64 on samples ``atb_rst_n`` low
+full FIFO is seen at or after H0 - 2, or the first atb_clk
+edge of an ATB reset that samples ``atb_rst_n`` low outside a
+core reset falls at or after H0
+No bundle with R at or after H0 - 64 is lost, and no first      0, until a later loss reaches hclk
+atb_clk edge of an ATB reset that samples ``atb_rst_n`` low
+outside a core reset falls from H0 - 64 on
 Otherwise                                                       0 or 1
 ==============================================================  =====================================
 
