@@ -529,9 +529,11 @@ full FIFO is seen only where the packer drops its first byte, and counts from
 the core_clk edge at which the cut is seen. That edge is at most 22 core_clk
 cycles after R, since the packer drops the byte at most 20 cycles after R
 (section 3.4) and the drop takes two more core_clk edges to reach the status.
-The reads of ``OVERFLOWED`` from the read that first returns ``COPY_BUSY`` 0
-after the clear are listed below. Times are counted in core_clk edges, plus
-one for each edge held by ``clk_align`` (project's choice of windows).
+Reads between H0 and the end of the clear's copy, which is the first read
+with ``COPY_BUSY`` 0 or the H0 of the next accepted write, return the value
+before the clear or 1. The table below holds from there and gives the reads
+of ``OVERFLOWED``. Times are counted in core_clk edges, plus one for each
+edge held by ``clk_align`` (project's choice of windows).
 
 ==============================================================  =====================================
 Events around the clear                                         ``OVERFLOWED``
@@ -546,13 +548,12 @@ outside a core reset falls from H0 - 64 on
 Otherwise                                                       0 or 1
 ==============================================================  =====================================
 
-A loss after the read follows the rule above, and ``OVERFLOWED`` reads 1
-from eight hclk cycles after R of the bundle that lost bytes. A cut seen
-after H0 can reach hclk only after the read that first returns ``COPY_BUSY``
-0, and reads 1 from three hclk cycles after it is seen. Reads between H0 and
-the first read with ``COPY_BUSY`` 0 return the value before the clear or 1.
-A clear never hides the loss of a bundle lost whole with R at or after
-H0 - 11, nor a cut by a full FIFO seen at or after H0 - 2.
+A loss after the end of the copy follows the rule above, and ``OVERFLOWED``
+reads 1 from eight hclk cycles after R of the bundle that lost bytes. A cut
+seen after H0 can reach hclk only after the copy has ended, and reads 1 from
+three hclk cycles after it is seen. A clear never hides the loss of a bundle
+lost whole with R at or after H0 - 11, nor a cut by a full FIFO seen at or
+after H0 - 2.
 
 7.4 Meeting requests
 --------------------
@@ -580,8 +581,8 @@ Write to ``CTRL`` during an overflow wait  The restart waits for space as before
                                            overflow restart stays pending until trace is enabled again.
 Clear of ``OVERFLOWED`` and a new          The loss wins in every cycle of the crossing, as section 7.3
 overflow                                   lists. A bundle lost whole with R at or after H0 - 11, or cut by
-                                           a full FIFO with the cut seen at or after H0 - 2, reads 1 once
-                                           ``COPY_BUSY`` reads 0, and a cut seen after H0 from three hclk
+                                           a full FIFO with the cut seen at or after H0 - 2, reads 1 from the
+                                           end of the clear's copy, and a cut seen after H0 from three hclk
                                            cycles after it is seen.
 Clear while trace is being lost            With traced bundles held back (``atb_ready`` held low and the
                                            FIFO full, or during ``atb_rst_n``), ``OVERFLOWED`` reads 1.

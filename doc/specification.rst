@@ -725,9 +725,10 @@ retried. Software reads STATUS after the copy and writes the clear again if
 it still needs one.
 
 Reads return the hclk copy of the bit through a two-stage ``te_sync``, as
-before. Reads before ``COPY_BUSY`` reads 0 again return the value from before
-the clear or 1. The read that first returns ``COPY_BUSY`` at 0, and every
-later read, return the outcome at C unless a later loss has reached hclk.
+before. Reads before the copy ends, at the first read with ``COPY_BUSY`` 0
+or at the end of the next accepted write's data phase, return the value from
+before the clear or 1. Every read from there returns the outcome at C unless
+a later loss has reached hclk.
 The port behaviour document, section 7.3, gives these rules at the ports.
 
 ``core_rst_n`` clears ``OVERFLOWED`` as in release 1.0 and takes priority
