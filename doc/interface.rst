@@ -385,6 +385,11 @@ if that beat was transferred at A or earlier. The first edge that samples
 ``atb_afready`` high is X + 1 or X + 2, so ``atb_afready`` rises at X or
 X + 1 (project's choice). The design raises it at X + 1.
 
+A close that the flush asked for can also close a partial word of bytes
+written at A or later. Its beat is presented within six atb_clk cycles after
+``atb_afready``, counted from the transfer of the last beat ahead of it when
+that beat waited for ``atb_ready`` (project's choice).
+
 5.3 Idle time-out
 -----------------
 
@@ -872,7 +877,8 @@ No.   Rule                                                                      
 11    Timestamp window R - 1 to R + 8                                             4.4
 12    ``atb_id`` changes only between beats                                       5.1
 13    ``atb_afvalid`` still high after ``atb_afready`` starts a new flush         5.2
-14    Bytes covered by a flush and the ``atb_afready`` delay                      5.2
+14    Bytes covered by a flush, the ``atb_afready`` delay and the beat of a       5.2
+      close after it
 15    Idle time-out window N - 2 to N + 8                                         5.3
 16    Merging of sync requests                                                    5.4
 17    ``ts_value`` sampled in every reset state                                   6
