@@ -717,10 +717,19 @@ The specification, section 3.1, gives the effect of each reset alone. Seen
 at the ports, a core reset ends the stream as section 4.2 states, while the
 words written before it drain to ATB. An ATB reset drops the beat in flight
 and every unread word, and an AHB reset returns every register to its reset
-value and stops trace at a bundle boundary. Bundles with R more than 16
-core_clk cycles before the hclk edge that first samples ``ahb_rst_n`` low
-are traced as before, bundles with R after that edge are not, and trace
-stops at one bundle boundary in between (project's choice of window).
+value and stops trace at a bundle boundary.
+
+Let H be the hclk edge that first samples ``ahb_rst_n`` low. An hclk
+register takes the reset at H and passes it to the core_clk shadows through
+a two-stage synchronizer, so the shadows take their reset values no earlier
+than H and a few core_clk cycles after it. Bundles with R more than 16
+core_clk cycles before H are traced as before, bundles with R after H are
+not, and trace stops at one bundle boundary in between (project's choice of
+window). ``ATB_ID``, ``IDLE_TIMEOUT`` and ``SYNC_PERIOD`` take their reset
+values with the other shadows. ``SYNC_PERIOD`` takes effect within the same
+window, in an order against the bundles that is free. ``ATB_ID`` takes
+effect on beats first presented after the shadows are reset, and
+``IDLE_TIMEOUT`` on the time-out counted after that.
 
 8.4 Resets together
 -------------------
