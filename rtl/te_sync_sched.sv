@@ -58,15 +58,13 @@ module te_sync_sched
   end
 
   // The atb_clk register holds for four or more core_clk cycles. Its copy is
-  // read once, in the second cycle after the edge that loads phase 0.
+  // read once, in the second cycle after the edge that loads phase 0. Neither
+  // register is reset, because reset_c7_n stays low for six cycles after a
+  // core reset is released and a request sampled then must still set
+  // request_due.
   always_ff @(posedge core_clk) begin
-    if (!reset_c7_n) begin
-      atb_edge      <= 1'b0;
-      syncreq_fresh <= 1'b0;
-    end else begin
-      atb_edge      <= (phase == 2'd3) && phase_advance;
-      syncreq_fresh <= atb_edge;
-    end
+    atb_edge      <= (phase == 2'd3) && phase_advance;
+    syncreq_fresh <= atb_edge;
   end
 
   // --------------------------------------------------------------------------
