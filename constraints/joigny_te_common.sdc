@@ -74,11 +74,6 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# ahb_rst_n also feeds a te_sync on core_clk. Its bound adds the port budget,
-# because the delay is counted from the hclk edge outside.
-set_max_delay [expr {$ahb_budget + $core_period}] -ignore_clock_latency \
-    -from [get_ports ahb_rst_n] -to [get_clocks core_clk]
-
 # ----------------------------------------------------------------------------
 # Reset synchronizer
 # ----------------------------------------------------------------------------

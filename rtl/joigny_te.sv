@@ -80,6 +80,7 @@ module joigny_te_lite
   te_rstgen u_rstgen (
     .core_clk       (core_clk),
     .enc_clk        (enc_clk),
+    .hclk           (hclk),
     .core_rst_n     (core_rst_n),
     .atb_rst_n      (atb_rst_n),
     .ahb_rst_n      (ahb_rst_n),

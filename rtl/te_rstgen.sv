@@ -5,6 +5,7 @@
 module te_rstgen (
   input  logic core_clk,
   input  logic enc_clk,
+  input  logic hclk,
   input  logic core_rst_n,
   input  logic atb_rst_n,
   input  logic ahb_rst_n,
@@ -44,10 +45,19 @@ module te_rstgen (
   // ==========================================================================
   // AHB reset into core_clk
   // ==========================================================================
+  // The port is taken on hclk first, at the edge where the slave and the
+  // registers take it, so the core side resets only after the copy of every
+  // write completed at an earlier hclk edge.
+  logic ahb_reset_q;
+
+  always_ff @(posedge hclk) begin
+    ahb_reset_q <= ahb_rst_n;
+  end
+
   te_sync u_ahb_reset_sync (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     (ahb_rst_n),
+    .d     (ahb_reset_q),
     .q     (shadow_rst_n)
   );
 

@@ -114,10 +114,10 @@ from   = ["u_filter.protocol_error", "u_packetizer.overflowed", "u_regs.request_
 reason = "status bits and the shadow copy's request and acknowledge toggles, each through te_sync"
 
 [[crossing]]
-scheme = "reset"
-from   = ["ahb_rst_n"]
+scheme = "synchroniser"
+from   = ["u_rstgen.ahb_reset_q"]
 to     = ["u_rstgen.u_ahb_reset_sync.stage1_q"]
-reason = "the AHB reset reaches the core_clk shadows only through te_sync"
+reason = "the AHB reset, taken on hclk at the edge where the slave takes it, reaches the core_clk shadows only through te_sync"
 
 [[crossing]]
 scheme = "synchroniser"
