@@ -33,9 +33,9 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Capture: the clock gates are open and every scan flop loads D
-set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Capture: every scan flop loads D. scan_en and scan_mode are left free and
+# timed as test inputs with their budget, so this mode also covers their
+# paths to the scan flops and the test enables of the clock gates.
 
 source [file join [file dirname [info script]] joigny_te_common.sdc]
 

@@ -68,11 +68,10 @@ set_output_delay {*}$outside -max $ahb_budget $ahb_outputs
 # a te_sync first stage or on a shadow register that the synchronized copy
 # request enables. Each path is bounded to one core_clk period, so a shadow
 # settles a cycle before the copy and every synchronizer input stays short.
-# Hold is not checked between unrelated edges.
+# Hold between the two is checked in the test modes, where both clocks come
+# from the tester on common edges; the functional mode waives it.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # ----------------------------------------------------------------------------
 # Reset synchronizer

@@ -40,6 +40,14 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] joigny_te_common.sdc]
 
 # ----------------------------------------------------------------------------
+# hclk crossings
+# ----------------------------------------------------------------------------
+# hclk is asynchronous to the core_clk family in this mode, so hold is not
+# checked between their unrelated edges
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# ----------------------------------------------------------------------------
 # Test ports
 # ----------------------------------------------------------------------------
 set shift_period 5000

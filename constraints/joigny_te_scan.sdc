@@ -13,3 +13,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set_output_delay {*}$outside -min 0            [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
 }
+
+# Test controls, which reach every family and hclk
+set outside [at_mean_arrival core_clk]
+set_input_delay  {*}$outside -min 0            [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_en scan_mode}]
