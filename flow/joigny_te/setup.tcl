@@ -9,7 +9,9 @@ set design       joigny_te
 set build_dir    [flow_env FLOW_BUILD   build/joigny_te]
 set netlist      [flow_env FLOW_NETLIST $build_dir/synth/joigny_te.v]
 set sdc_file     [flow_env FLOW_SDC     constraints/joigny_te.sdc]
-set test_modes   [dict create shift [file join [file dirname $sdc_file] joigny_te_shift.sdc]]
+set test_modes   [dict create \
+                    shift   [file join [file dirname $sdc_file] joigny_te_shift.sdc] \
+                    capture [file join [file dirname $sdc_file] joigny_te_capture.sdc]]
 set threads      [flow_env FLOW_THREADS 8]
 
 #------------------------------------------------------------------------------
@@ -154,9 +156,12 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set tree_skew         30
+set hclk_lag          12
+set hclk_delay_buffer BUFx4_ASAP7_75t_L
+set hclk_delay_limit  12
 set setup_margin      10
 set hold_margin       10
-set port_hold_ports   {ahb_wdata* ahb_addr* ahb_write ahb_sel ahb_trans* ahb_size* ts_value* rt_*}
+set port_hold_ports   {ahb_wdata* ahb_addr* ahb_write ahb_sel ahb_trans* ahb_size* ts_value* rt_* scan_en}
 set port_hold_cell    HB1xp67_ASAP7_75t_L
 set port_hold_limit   6
 set port_hold_ends    4

@@ -107,6 +107,35 @@ foreach clock [concat core_clk $divided_clocks hclk] {
 }
 
 #==============================================================================
+# hclk against core_clk
+#==============================================================================
+
+# In shift and capture the tester drives hclk and core_clk on common edges,
+# and every shadow on core_clk loads from an hclk register. Root buffers
+# start hclk's tree later until its mean arrival at the slow corner is
+# within hclk_lag, about half a buffer's delay, of core_clk's, so those paths
+# meet hold without a delay cell at each shadow. In func hclk is asynchronous and its port budgets
+# count from its own mean arrival, so the delay costs no path there.
+set core_mean  [mean_clock_latency [clock_sinks core_clk] core_clk slow]
+set hclk_sinks [clock_sinks hclk]
+set hclk_mean  [mean_clock_latency $hclk_sinks hclk slow]
+set hclk_delays 0
+while {$core_mean - $hclk_mean > $hclk_lag} {
+  if {$hclk_delays >= $hclk_delay_limit} {
+    flow_fail [format "hclk is %.1f ps ahead of core_clk after %d root buffers" \
+                 [expr {$core_mean - $hclk_mean}] $hclk_delays]
+  }
+  set root [[$block findBTerm hclk] getNet]
+  insert_buffer -buffer_cell $hclk_delay_buffer -net [get_nets [$root getName]] \
+    -buffer_name hclk_delay -net_name hclk_delay
+  estimate_parasitics -placement
+  set hclk_mean [mean_clock_latency $hclk_sinks hclk slow]
+  incr hclk_delays
+}
+puts [format "hclk root buffers: %d, mean latency %.1f ps against core_clk %.1f ps" \
+        $hclk_delays $hclk_mean $core_mean]
+
+#==============================================================================
 # Scan chains by clock leaf
 #==============================================================================
 

@@ -27,11 +27,19 @@ stitch_scan_chains
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Every switching port gets a buffer of its own, which sign-off asks for.
-# scan_en is held by case analysis in the SDC, and its tree comes from the
-# port net repair.
+# scan_en is held by case analysis in the SDC of the functional mode, and its
+# tree comes from the port net repair.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_port_nets
+
+# The port net repair leaves loads of scan_en and scan_mode on their port
+# nets. Capture lets both switch, so each gets a port buffer of its own,
+# behind which scan_en's loads can also take hold delay.
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell $port_buffer -net [get_nets $port] \
+    -buffer_name ${port}_port -net_name ${port}_port
+}
 
 # The nets between the ports and their buffers are kept out of later repair,
 # which would otherwise hang logic on them again, as setup repair did on
