@@ -31,7 +31,7 @@ REGISTER_CLOCK = {
                     "read_pointer_enc", "close_request_enc", "close_word_enc"},
     },
     "u_sync_sched": {"atb_clk": {"timestamp_atb", "syncreq_atb"}},
-    "u_rstgen": {"enc_clk": {"enc_reset_q"}},
+    "u_rstgen": {"enc_clk": {"enc_reset_q"}, "hclk": {"ahb_reset_q"}},
 }
 
 # Clock roots: the ports, and the divided clocks at their gates
