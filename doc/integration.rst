@@ -102,11 +102,12 @@ the sign-off of the block itself, which takes that credit, a cluster sees
 output slacks up to about 45 ps lower for setup at SS and up to about 22 ps
 lower for hold at FF.
 
-The bounds on ``atb_rst_n`` and ``ahb_rst_n`` into their core_clk
-synchronizers are maximum delays with the clock latency ignored
-(section 7), and the model writer leaves out every exception given with
-``-to``. A view cannot carry these bounds, so the cluster times the two
-reset pins against their port budgets of section 7 and not by their arcs.
+The bound on ``atb_rst_n`` into its core_clk synchronizer is a maximum
+delay with the clock latency ignored (section 7), and the model writer
+leaves out every exception given with ``-to``. A view cannot carry this
+bound, so the cluster times ``atb_rst_n`` against its port budget of
+section 7 and not by its arcs. ``ahb_rst_n`` reaches only hclk registers
+and is timed like the other AHB-Lite inputs.
 
 The slow and fast SPEF files are identical, because the kit has one set of
 extraction rules for both corners. The corners differ only in the cell
@@ -425,9 +426,10 @@ core_rst_n    core_clk  32 core_clk cycles     used on core_clk, and by the pack
 atb_rst_n     atb_clk   8 atb_clk cycles       used on atb_clk by the ATB master and the FIFO      1.0 ns, and
                         (20 ns)                read side, and through a two-stage ``te_sync``      1.5333 ns to the
                                                into core_clk for the divider alignment             synchronizer
-ahb_rst_n     hclk      8 hclk cycles          used on hclk by the slave and the registers, and    2.5 ns, and
-                        (40 ns)                through a two-stage ``te_sync`` into core_clk for   3.0333 ns to the
-                                               the configuration shadows                           synchronizer
+ahb_rst_n     hclk      8 hclk cycles          used on hclk by the slave and the registers, and    2.5 ns
+                        (40 ns)                through an hclk register and a two-stage
+                                               ``te_sync`` into core_clk for the configuration
+                                               shadows
 ============  ========  =====================  ==================================================  ================
 
 The length of ``core_rst_n`` is the longer of 32 core_clk cycles, which the
@@ -501,16 +503,14 @@ Paths                                        Constraint
 ===========================================  ==============================================================
 ``atb_rst_n`` to its core_clk ``te_sync``    maximum delay of 1.5333 ns (the ATB budget and one core_clk
                                              period), clock latency ignored
-``ahb_rst_n`` to its core_clk ``te_sync``    maximum delay of 3.0333 ns (the AHB budget and one core_clk
-                                             period), clock latency ignored
 hclk to core_clk and core_clk to hclk        maximum delay of 0.5333 ns, no hold check
 ``scan_in``, ``scan_out`` in func            false paths
 ===========================================  ==============================================================
 
 In func at SS the exception report of the release 3.0 layout gives the
-worst slack under each bound as 50.3 ps on ``atb_rst_n``, 114.8 ps on
-``ahb_rst_n``, 260.2 ps from hclk to core_clk and 411.1 ps from core_clk to
-hclk (release 2.2: 175.4, 162.5, 307.3 and 508.3 ps).
+worst slack under each bound as 50.3 ps on ``atb_rst_n``, 260.2 ps from
+hclk to core_clk and 411.1 ps from core_clk to hclk (release 2.2: 175.4,
+307.3 and 508.3 ps).
 
 In shift and capture chain k runs from ``scan_in[k]`` to ``scan_out[k]`` on
 one tree, chains 0 to 4 on core_clk, chain 5 on enc_clk, chain 6 on
@@ -975,8 +975,8 @@ hclk        5.0 ns    150 ps              5.0 ns        west edge
 
 The cluster declares atb_clk on the ``core_clk`` pin as section 5.3 states,
 with a period of 2500 ps. The port budgets are those of section 7. The
-bounds on ``atb_rst_n`` and ``ahb_rst_n`` into their core_clk synchronizers
-are 1.625 and 3.125 ns, and the hclk crossings are bounded to 0.625 ns.
+bound on ``atb_rst_n`` into its core_clk synchronizer is 1.625 ns, and the
+hclk crossings are bounded to 0.625 ns.
 
 The views carry the latency of the block's trees, as in section 5.1. The
 first full layout of the level measured the mean latencies at SS below.

@@ -40,7 +40,8 @@ te_regs             hclk         register file
 te_shadow           core_clk     shadow copy handshake and shadows
 te_clkgen           core_clk     phase counter, alignment, clock gates, clk_phase
 te_rstgen           core_clk,    reset distribution
-                    enc_clk
+                    enc_clk,
+                    hclk
 ==================  ===========  ==================================================
 
 2 Interfaces between unit groups
@@ -120,6 +121,8 @@ phase_advance        1       the next core_clk edge advances the counter
 enc_core_rst_n       1       ``core_rst_n`` through a core_clk and an enc_clk register
 atb_rst_sync_n       1       ``atb_rst_n`` through ``te_sync`` into core_clk, for the
                              alignment in reset
-shadow_rst_n         1       ``ahb_rst_n`` through ``te_sync`` into core_clk
+ahb_reset_q          1       ``ahb_rst_n`` taken on hclk at the edge where the slave
+                             takes it, a flip-flop without reset
+shadow_rst_n         1       ``ahb_reset_q`` through ``te_sync`` into core_clk
 config               struct  ``te_config_t`` from the shadows, core_clk
 ===================  ======  ==========================================================

@@ -164,9 +164,11 @@ atb_rst_n      atb_clk     8 atb_clk cycles          Clears the ATB master. ``at
                                                      during the reset and restarts with OVERFLOW
                                                      and SYNC after it.
 ahb_rst_n      hclk        8 hclk cycles             Returns the registers to their reset values,
-                                                     which disables trace. The shadows take the
-                                                     reset values through a synchronizer into
-                                                     core_clk. ``ahb_readyout`` is high and no
+                                                     which disables trace. An hclk register takes
+                                                     the reset with the registers and passes it
+                                                     through a synchronizer into core_clk, where
+                                                     the shadows take their reset values (section
+                                                     3.2). ``ahb_readyout`` is high and no
                                                      transfer is accepted. The encoder stops at a
                                                      bundle boundary. A clear of
                                                      ``STATUS.OVERFLOWED`` already written is
@@ -271,19 +273,33 @@ handshake. The terms are listed below.
 =================================================================  ============
 Term                                                               hclk
 =================================================================  ============
-Slave, registers and the hclk end of the handshake                 1
+Slave, registers, hclk end of the handshake, ``ahb_reset_q``       1
 Reset through ``te_sync`` into core_clk, core end and shadows      1
 Acknowledge synchronizer refilled from the cleared core end        3
 Total                                                              5
 Minimum length                                                     8
 =================================================================  ============
 
-The core end takes the reset after two synchronizer stages, one cycle for
-the unknown phase and one edge to clear, four core_clk cycles or 2.1 ns,
-which is within one hclk cycle. An acknowledge toggle can be in flight when
-the reset starts, so the two-stage acknowledge synchronizer on hclk must
-then sample the cleared core end for two cycles plus one for the unknown
-phase before the slave may leave reset. Eight cycles leave three to spare.
+Let H be the hclk edge that first samples ``ahb_rst_n`` low. The slave and
+the registers take the reset at H, and so does ``ahb_reset_q`` in
+``te_rstgen``, an hclk flip-flop without reset that feeds the two-stage
+``te_sync`` into core_clk. The core end of the handshake and the shadows
+take their reset values at the third core_clk edge after H, or at the
+fourth when the first synchronizer stage misses the first edge. That is 2
+to 4 core_clk cycles after H (1.07 to 2.13 ns at 0.5333 ns, 1.25 to 2.5 ns
+at 0.625 ns), within the first hclk cycle of the reset. A bundle sampled at
+the retire pins two or more core_clk cycles before H is traced, a bundle
+sampled less than one cycle before H or later is not, and the bundle
+between may go either way. Because the core side takes the reset only after
+H, a write completed at an earlier hclk edge is copied first, and a clear
+that it carries is applied (section 9.2). The release takes the same path,
+so the core side leaves reset at the third or fourth core_clk edge after the
+release edge, long before a write accepted after the release can complete.
+
+An acknowledge toggle can be in flight when the reset starts, so the
+two-stage acknowledge synchronizer on hclk must then sample the cleared core
+end for two cycles plus one for the unknown phase before the slave may leave
+reset. Eight cycles leave three to spare.
 The hclk copies of ``STATUS.ERROR`` and ``STATUS.OVERFLOWED`` are refilled in
 the same three cycles.
 
@@ -734,9 +750,11 @@ The port behaviour document, section 7.3, gives these rules at the ports.
 ``core_rst_n`` clears ``OVERFLOWED`` as in release 1.0 and takes priority
 over a clear. ``ahb_rst_n`` clears the slave's clear flag and both ends of
 the copy handshake. A clear whose write completed at an hclk edge that
-sampled ``ahb_rst_n`` high is decided at C, within 3.2 ns, before the next
-hclk edge can sample the reset, so that reset never drops it. A write whose
-data phase meets the reset is abandoned and requests no clear.
+sampled ``ahb_rst_n`` high is decided at C, within 3.2 ns and so before the
+next hclk edge. The core side takes the reset only 2 or more core_clk
+cycles after the hclk edge that samples it (section 3.2), so that reset
+never drops the clear. A write whose data phase meets the reset is abandoned
+and requests no clear.
 ``core_rst_n`` and ``ahb_rst_n`` together leave the bit at 0. An
 ``atb_rst_n`` that ends after ``core_rst_n`` sets it again (port behaviour
 document, section 8.4).
@@ -825,7 +843,8 @@ hclk                   core_clk               registers into shadows, qualified 
                                               synchronized request
 hclk                   core_clk               overflow clear flag into its core_clk
                                               register, qualified by the same request
-port ``ahb_rst_n``     core_clk               ``shadow_rst_n``, ``te_sync``
+hclk                   core_clk               AHB reset from ``ahb_reset_q`` into
+                                              ``shadow_rst_n``, ``te_sync``
 port ``atb_rst_n``     core_clk               reset state for the alignment of section
                                               2.2, ``te_sync``
 core_clk               hclk                   copy acknowledge toggle, ``te_sync``
@@ -840,14 +859,19 @@ into the shadows and into the core_clk register of the overflow clear flag
 are constrained by a data-path maximum delay of one
 core_clk period (533.3 ps) instead of a false path, and hold is not checked
 between the unrelated edges. This bound keeps the qualified data settled one
-cycle before the copy and keeps each synchronizer input short. A reset port
-that feeds a ``te_sync`` on core_clk has its port budget added to the bound,
-because its delay counts from the edge of its own clock outside the block.
+cycle before the copy and keeps each synchronizer input short.
+
+``ahb_rst_n`` reaches only hclk registers, where its 2.5 ns input budget
+times it. The AHB reset enters core_clk from ``ahb_reset_q``, which takes the
+port at the edge where the slave and the registers take it, so its path into
+the synchronizer is an hclk crossing with the same bound as the others.
 
 ``atb_rst_n`` belongs to the family, but the alignment must see it while
 atb_clk has no defined phase, so that one use passes a ``te_sync`` on
 core_clk. Timed as an atb_clk input, its 1.0 ns budget could never meet a
-core_clk capture, so it takes the same bound as ``ahb_rst_n``. Apart from
+core_clk capture. Its path from the port into the first stage is therefore
+bounded by the port budget and one core_clk period (1.5333 ns), because its
+delay counts from the atb_clk edge outside the block. Apart from
 the test ports, which are timed in the test modes only, these bounds are the
 only timing exceptions of the block, and each carries its reason in the
 constraints.

@@ -71,9 +71,11 @@ module te_regs_reset_tb;
   // ==========================================================================
   // Core end of the handshake
   // ==========================================================================
-  // As te_rstgen and te_shadow build it, ahb_rst_n reaches core_clk through
-  // two stages and then resets the request synchronizer and the acknowledge
-  // register, which returns each request toggle one edge after the sync.
+  // ahb_rst_n goes straight into two core_clk stages, which then reset the
+  // request synchronizer and the acknowledge register. te_rstgen takes the
+  // port into an hclk register first, so this end clears earlier than the
+  // block's, before the hclk edge that samples the reset. The acknowledge
+  // returns each request toggle one edge after the sync.
   logic [1:0] shadow_reset_q;
   logic       shadow_rst_n;
   logic [1:0] request_q;
