@@ -374,7 +374,15 @@ this way. The setting was not tried on a cluster.
 hclk is the 200 MHz fabric clock and is asynchronous to core_clk. Single
 bits cross through two-stage ``te_sync`` synchronizers, and the
 configuration crosses as a qualified copy, so the cluster needs no phase
-relation between hclk and core_clk. In shift hclk moves scan chain 7.
+relation between hclk and core_clk in func. In shift hclk moves scan chain 7.
+
+In shift and capture the tester drives hclk and core_clk at 5.0 ns, and the
+constraints of both modes have the two clocks rise together at the pins of
+the block. Hold between them is checked in these modes. Every core_clk
+shadow loads from an hclk register, so the layout flow starts hclk's tree
+late, with buffers at its root, until the mean arrival of hclk at SS is no
+more than 12 ps ahead of that of core_clk. In func hclk's budgets count from
+its own mean arrival, so the added delay costs no port path.
 
 5.5 Insertion delay and skew
 ----------------------------
@@ -478,8 +486,9 @@ repeated before func use.
 Each budget is the delay outside the block, counted from the mean clock
 arrival at the port registers of the block. The maximum is the setup budget,
 and the minimum of 0 is the hold budget. All inputs are driven by a
-``BUFx4_ASAP7_75t_L`` and all outputs carry 4 fF. The budgets of the
-func constraints are listed below.
+``BUFx4_ASAP7_75t_L`` and all outputs carry 4 fF. The budgets are listed
+below. Those of the functional ports are timed in every mode, and those of
+the test ports in shift and capture.
 
 ==============  =======================================================  ========  =========  =========
 Interface       Ports                                                    Clock     Inputs     Outputs
@@ -494,6 +503,7 @@ Timestamp       ``ts_value``                                             atb_clk
 AHB-Lite        ``ahb_*`` in, ``ahb_rdata``, ``ahb_readyout``,           hclk      2.5 ns     2.5 ns
                 ``ahb_resp`` out
 Test            ``scan_in``, ``scan_out``                                chain     2.0 ns     2.0 ns
+Test controls   ``scan_en``, ``scan_mode``, timed in capture             core_clk  2.0 ns
 ==============  =======================================================  ========  =========  =========
 
 The exceptions that touch the ports are listed below.
@@ -503,7 +513,8 @@ Paths                                        Constraint
 ===========================================  ==============================================================
 ``atb_rst_n`` to its core_clk ``te_sync``    maximum delay of 1.5333 ns (the ATB budget and one core_clk
                                              period), clock latency ignored
-hclk to core_clk and core_clk to hclk        maximum delay of 0.5333 ns, no hold check
+hclk to core_clk and core_clk to hclk        maximum delay of one core_clk period in every mode (0.5333 ns
+                                             in func), no hold check in func
 ``scan_in``, ``scan_out`` in func            false paths
 ===========================================  ==============================================================
 
@@ -515,9 +526,12 @@ hclk to core_clk and 411.1 ps from core_clk to hclk (release 2.2: 175.4,
 In shift and capture chain k runs from ``scan_in[k]`` to ``scan_out[k]`` on
 one tree, chains 0 to 4 on core_clk, chain 5 on enc_clk, chain 6 on
 atb_clk and chain 7 on hclk, with 2.0 ns in and out (40% of the 5.0 ns shift
-period). ``scan_mode`` and ``scan_en`` are held constant in each mode and
-change between edges, as inputs with the same 2.0 ns. The functional ports
-keep their func budgets in shift and capture.
+period). The constraints hold ``scan_mode`` and ``scan_en`` at 0 in func
+and at 1 in shift by case analysis. In capture both are inputs with the
+same 2.0 ns against the mean arrival of core_clk and a minimum of 0, which
+times their paths to the SE pins of the scan flip-flops and to the test
+enables of the clock gates at both corners. The functional ports keep their
+func budgets in shift and capture.
 
 8 Points to confirm with the macro owner
 ========================================

@@ -319,13 +319,15 @@ Divider phase   ``clk_phase[1:0]``                                 core_clk  out
 ATB master      ``atb_*``                                          atb_clk   1.0 ns in and out  notch, west side
 Timestamp       ``ts_value[63:0]``                                 atb_clk   input 1.0 ns       notch, south side
 AHB-Lite slave  ``hclk``, ``ahb_*``                                hclk      2.5 ns in and out  west
-Test            ``scan_mode``, ``scan_en``, ``scan_in``,           shift     2.0 ns             west, south end
-                ``scan_out``
+Scan chains     ``scan_in``, ``scan_out``                          chain     2.0 ns in and out  west, south end
+Test controls   ``scan_mode``, ``scan_en``                         core_clk  input 2.0 ns       west, south end
 ==============  =================================================  ========  =================  =================
 
-The edges are those of the L-shaped outline of ``joigny_te``.
-``joigny_te_lite`` has the same ports on three edges of a rectangle
-(section 20.7).
+The test ports are timed only in the test modes, ``scan_in[k]`` and
+``scan_out[k]`` in shift and capture against the tree of chain k, and
+``scan_mode`` and ``scan_en`` in capture (section 12.2). The edges are those
+of the L-shaped outline of ``joigny_te``. ``joigny_te_lite`` has the same
+ports on three edges of a rectangle (section 20.7).
 
 4.1 Port list
 -------------
@@ -856,10 +858,13 @@ The hclk registers do not change from the request toggle until the
 acknowledge returns, and the core side samples them at least two core_clk
 edges after the toggle. The paths into the first synchronizer stages,
 into the shadows and into the core_clk register of the overflow clear flag
-are constrained by a data-path maximum delay of one
-core_clk period (533.3 ps) instead of a false path, and hold is not checked
-between the unrelated edges. This bound keeps the qualified data settled one
-cycle before the copy and keeps each synchronizer input short.
+are constrained in every mode by a data-path maximum delay of one core_clk
+period (533.3 ps in func) instead of a false path. This bound keeps the
+qualified data settled one cycle before the copy and keeps each
+synchronizer input short. Hold between hclk and core_clk is not checked in
+func, where their edges are unrelated. In shift and capture the tester
+drives both clocks at 5.0 ns on common edges, so hold between them is
+checked there, and hclk's tree is started late to meet it (section 14.2).
 
 ``ahb_rst_n`` reaches only hclk registers, where its 2.5 ns input budget
 times it. The AHB reset enters core_clk from ``ahb_reset_q``, which takes the
@@ -870,11 +875,11 @@ the synchronizer is an hclk crossing with the same bound as the others.
 atb_clk has no defined phase, so that one use passes a ``te_sync`` on
 core_clk. Timed as an atb_clk input, its 1.0 ns budget could never meet a
 core_clk capture. Its path from the port into the first stage is therefore
-bounded by the port budget and one core_clk period (1.5333 ns), because its
-delay counts from the atb_clk edge outside the block. Apart from
-the test ports, which are timed in the test modes only, these bounds are the
-only timing exceptions of the block, and each carries its reason in the
-constraints.
+bounded by the port budget and one core_clk period (1.5333 ns in func),
+because its delay counts from the atb_clk edge outside the block. Apart from
+the test ports, which are timed in the test modes only, these bounds and the
+hold waiver of func are the only timing exceptions of the block, and each
+carries its reason in the constraints.
 
 11.3 Crossings in capture
 -------------------------
@@ -930,7 +935,14 @@ capture    1             0           setup at SS at 200 MHz, hold at SS and FF
 
 In shift every core_clk edge moves chains 0 to 6 by one flip-flop and every
 hclk edge moves chain 7. Capture applies one edge with ``scan_en`` low. The
-test ports have 2.0 ns, 40% of the shift period, in and out.
+scan ports have 2.0 ns, 40% of the 5.0 ns test period, in and out, with a
+minimum of 0.
+
+The constraints hold ``scan_mode`` and ``scan_en`` at 0 in func and at 1 in
+shift by case analysis. Capture leaves both free and times them as inputs
+with the same 2.0 ns against the mean arrival of core_clk, so that mode
+covers their paths to the SE pins of the scan flip-flops and to the test
+enables of the clock gates, with the clock gating checks, at both corners.
 
 The two clock gates of ``te_clkgen`` take ``scan_mode`` as their test
 enable, so enc_clk and atb_clk follow core_clk in shift and capture. The
@@ -1136,6 +1148,14 @@ balanced within 30 ps of their mean arrival, which meets 5% of the period or
 30 ps on every interface. In shift and capture the open gates pass core_clk
 into the same trees, and the window is not rebuilt. Hold in capture is
 closed as section 11.3 states.
+
+In shift and capture hclk and core_clk have common edges, and every core_clk
+shadow loads from an hclk register. The clock tree stage therefore puts
+``BUFx4_ASAP7_75t_L`` buffers at the root of hclk's tree until the mean
+arrival of hclk at SS is no more than 12 ps, about half a buffer's delay,
+ahead of that of core_clk. The shadows then meet hold without a delay cell
+each. In func hclk is asynchronous and its port budgets count from its own
+mean arrival, so the added delay costs no path.
 
 15 Stage timing budget
 ======================
