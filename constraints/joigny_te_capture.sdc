@@ -19,10 +19,11 @@ set hclk_setup_margin 150
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-# scan_mode holds both clock gates open, so the divided trees carry core_clk
-# through the same cells as in func. Capture is the test mode in which the
-# registers load D, so the crossings among the three trees are timed here
-# on a common edge.
+# The tester holds scan_mode at 1 in test, which opens both clock gates, so
+# the divided trees carry core_clk through the same cells as in func. The
+# clocks stand at the gates' outputs, so they hold while scan_mode itself is
+# left free below. Capture is the test mode in which the registers load D, so
+# the crossings among the three trees are timed here on a common edge.
 create_generated_clock -name enc_clk -source [get_ports core_clk] -divide_by 1 \
     [get_pins u_clkgen.u_enc_gate.u_cell/GCLK]
 create_generated_clock -name atb_clk -source [get_ports core_clk] -divide_by 1 \
