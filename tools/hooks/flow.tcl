@@ -2,8 +2,9 @@
 # flow.tcl : Router's own variants of layout flow commands
 #==============================================================================
 
-# Nets of ports under case analysis (scan_en, scan_mode) keep all their loads
-# in a plain repair, so the option that buffers them is named here.
+# Nets of ports under case analysis in the functional constraints (scan_en,
+# scan_mode) keep all their loads in a plain repair, so the option that
+# buffers them is named here.
 proc repair_port_nets {} {
   repair_design -case_ports
 }
