@@ -221,16 +221,15 @@ module te_packer
   end
 
   // Overflow restart owed to the packetizer: bytes were dropped and no
-  // RESTART mark has been written since. The drop that a core reset starts
-  // owes none, because the first restart after the reset ends it.
-  //
-  // The last cycle of an ATB reset decides: the restart is owed when the
-  // core is out of reset then, and not when both resets are low. A core reset
-  // alone keeps it, so an ATB reset that ends just before still gets OVERFLOW.
+  // RESTART mark has been written since. A core reset clears it, and the
+  // drop that the reset starts owes none, because the first restart after
+  // the reset ends it. An ATB reset outside a core reset sets it.
   always_ff @(posedge enc_clk) begin
-    if (read_reset) begin
-      fifo_drop <= !core_reset;
-    end else if (!core_reset && !no_restart) begin
+    if (core_reset) begin
+      fifo_drop <= 1'b0;
+    end else if (read_reset) begin
+      fifo_drop <= 1'b1;
+    end else if (!no_restart) begin
       fifo_drop <= !fits || (fifo_drop && !dropping && (half_mark == '0));
     end
   end
