@@ -82,9 +82,11 @@ module te_packer
   assign restart1   = dropping && !half_mark[0] && half_mark[1];
   assign no_restart = dropping && !half_mark[0] && !half_mark[1];
 
-  // Partial word close on request
+  // Partial word close on request. The ALIGN close of a core reset takes
+  // its edge and closes the word itself, which also answers the request.
   assign close_match = close_word_enc == write_pointer[BYTE_POINTER-1:4];
-  assign pad_close   = !read_reset && (offset != '0) && close_request_enc && close_match && queue_idle;
+  assign pad_close   = !read_reset && !align_close && (offset != '0) && close_request_enc && close_match
+                     && queue_idle;
 
   // The core reset writes ALIGN and PAD once, at its first enc_clk edge, and
   // on a word boundary too, as the reset may have cut a packet there. In an
