@@ -372,6 +372,7 @@ module joigny_te_lite
   logic                     stream_idle;
   logic [BYTE_POINTER-1:0]  fifo_free_bytes;
   logic                     fifo_drop;
+  logic                     atb_rst_atb_n;
 
   te_context u_context (
     .core_clk      (core_clk),
@@ -419,6 +420,7 @@ module joigny_te_lite
     .soft_sync_c10            (soft_sync_c10),
     .fill_bound               (fill_bound),
     .fifo_drop                (fifo_drop),
+    .atb_rst_atb_n            (atb_rst_atb_n),
     .overflow_clear           (overflow_clear_pulse),
     .overflowed               (overflowed),
     .pkt_valid                (pkt_valid),
@@ -554,6 +556,7 @@ module joigny_te_lite
     .atb_rst_enc_n       (atb_rst_enc_n),
     .close_request_enc   (close_request_enc),
     .close_word_enc      (close_word_enc),
+    .atb_rst_atb_n       (atb_rst_atb_n),
     .fetch_ready         (fetch_ready),
     .beat                (beat),
     .fetch_valid         (fetch_valid),

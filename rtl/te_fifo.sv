@@ -24,6 +24,9 @@ module te_fifo
   output logic                          close_request_enc,
   output logic [BYTE_POINTER-5:0]       close_word_enc,
 
+  // Packetizer
+  output logic                          atb_rst_atb_n,
+
   // ATB master
   input  logic                          fetch_ready,
   input  logic                          beat,
@@ -48,6 +51,8 @@ module te_fifo
   always_ff @(posedge atb_clk) begin
     atb_rst_q <= atb_rst_n;
   end
+
+  assign atb_rst_atb_n = atb_rst_q;
 
   always_ff @(posedge enc_clk) begin
     atb_rst_enc_n     <= atb_rst_q;

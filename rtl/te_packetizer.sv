@@ -24,6 +24,7 @@ module te_packetizer
   input  logic                     soft_sync_c10,
   input  logic [7:0]               fill_bound,
   input  logic                     fifo_drop,
+  input  logic                     atb_rst_atb_n,
   input  logic                     overflow_clear,
   output logic                     overflowed,
 
@@ -108,6 +109,10 @@ module te_packetizer
   logic [2:0] quiet;
   logic       drop_rise;
   logic       drop_stuck;
+  logic [7:2] atb_rst_c_n;
+  logic       atb_reset;
+  logic       atb_reset_last;
+  logic       atb_reset_start;
   logic       overflow_trigger;
   logic       restart_go;
   logic       restart_sent;
@@ -119,13 +124,27 @@ module te_packetizer
     fifo_drop_seen <= fifo_drop;
   end
 
+  // ATB reset along the stages. The atb_clk sample in te_fifo and six
+  // copies are seven registers, as many as core_rst_n passes to reach
+  // reset_c7_n, so both resets arrive here as sampled at one edge and their
+  // releases keep their order through any clk_align hold. atb_clk rises on
+  // a core_clk edge, so the first copy is a plain register.
+  always_ff @(posedge core_clk) begin
+    atb_rst_c_n <= {atb_rst_c_n[6:2], atb_rst_atb_n};
+  end
+
+  // Out of the core reset, an ATB reset owes the restart for as long as it
+  // lasts and counts as a loss once, where it starts
+  assign atb_reset       = !atb_rst_c_n[7];
+  assign atb_reset_start = atb_reset && !atb_reset_last;
+
   // A drop flag that stays high long after a marked restart was sent means
   // the packer left its drop state at the mark and fell back into it at
   // once. The packer leaves its drop state at overflow restarts and at the
   // first restart after a core reset, so only these are marked.
   assign drop_rise        = fifo_drop_seen && !fifo_drop_last;
   assign drop_stuck       = fifo_drop_seen && !overflow_pending && (restart_age == 5'd31);
-  assign overflow_trigger = queue_drop || drop_rise || drop_stuck;
+  assign overflow_trigger = queue_drop || drop_rise || drop_stuck || atb_reset_start;
 
   // The queue room is measured two cycles late, so the restart also waits
   // until no bundle has left C8 for four cycles.
@@ -146,12 +165,13 @@ module te_packetizer
   assign trace_lost    = overflow_trigger || held_back;
   assign clear_refused = loss_age != 3'd7;
 
-  // The drop copy is cleared in reset, so that a drop that an ATB reset
-  // starts before this stage leaves reset still counts as a rise. fifo_drop
-  // never shows the drop of the core reset itself.
+  // The drop and ATB reset copies are cleared in reset, so that an ATB
+  // reset that still stands when this stage leaves reset counts as new.
+  // fifo_drop is low by then unless that ATB reset has set it again.
   always_ff @(posedge core_clk) begin
     if (!reset_c7_n) begin
       fifo_drop_last   <= 1'b0;
+      atb_reset_last   <= 1'b0;
       first_restart    <= 1'b1;
       overflow_pending <= 1'b0;
       overflowed       <= 1'b0;
@@ -161,8 +181,9 @@ module te_packetizer
       loss_age         <= 3'd7;
     end else begin
       fifo_drop_last <= fifo_drop_seen;
+      atb_reset_last <= atb_reset;
 
-      if (overflow_trigger) begin
+      if (overflow_trigger || atb_reset) begin
         overflow_pending <= 1'b1;
       end else if (restart_sent) begin
         overflow_pending <= 1'b0;
