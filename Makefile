@@ -83,8 +83,7 @@ SIGNOFF_RUN ?= release
 signoff:
 	$(foreach level,$(LEVELS),$(MAKE) signoff_level DESIGN=$(level) THREADS=$(THREADS) \
 	    SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RUN=$(SIGNOFF_RUN) || exit 1;)
-	$(MAKE) geometry_check family_checks family_checks_fail_once exceptions_record_fail_once \
-	    THREADS=$(THREADS)
+	$(MAKE) family_checks family_checks_fail_once exceptions_record_fail_once THREADS=$(THREADS)
 
 signoff_level:
 	rm -rf $(BUILD) build/equiv/$(DESIGN) build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
@@ -142,9 +141,11 @@ release_4_0 release_4_1: release_%:
 # ----------------------------------------------------------------------------
 # Geometry of the renamed derivative
 # ----------------------------------------------------------------------------
-# The derivative's DEF and GDS, with joigny_te_lite renamed to joigny_te,
-# must be release 4.0's byte for byte: a comparison that ignores the design
-# name alone. The fail-once run moves one component or one shape point.
+# The derivative's DEF and GDS of release 4.1, with joigny_te_lite renamed to
+# joigny_te, must be release 4.0's byte for byte: a comparison that ignores
+# the design name alone. The fail-once run moves one component or one shape
+# point. Release 4.2 lays the derivative out again, so these rules hold only
+# at the release 4.1 commits and run neither in CI nor in make signoff.
 GEOMETRY_DIR   = build/geometry
 GEOMETRY_BASE  = runs/release_4_0.md5
 GEOMETRY_FILES = def gds

@@ -128,7 +128,6 @@ collect flows
 # being release 3.0's, and the derivative's being release 4.0's geometry
 # under its own name
 step layout      md5sum -c runs/release_4_1.md5
-step geometry    make --no-print-directory geometry_check geometry_check_fail_once
 
 # The early checks read only the placement with the spares, and the frozen
 # check of pins and outline only the final DEF, so they run beside the
