@@ -87,8 +87,10 @@ stream_idle          1        no bundle in C8 to C10, and the queue and both hal
 Only the RESTART slots that end a drop of the packer are marked: those of an
 overflow restart and of the first restart after a core reset.
 
-2.3 Packer and FIFO to packetizer (enc_clk to core_clk)
--------------------------------------------------------
+2.3 Packer and FIFO to packetizer (enc_clk and atb_clk to core_clk)
+-------------------------------------------------------------------
+
+The signals that return to the core side are listed below.
 
 ===================  =====  ==========================================================
 Signal               Bits   Meaning
@@ -96,19 +98,72 @@ Signal               Bits   Meaning
 fifo_free_bytes      15     free bytes in the FIFO after the last write, 0 during
                             ``atb_rst_n``, enc_clk
 fifo_drop            1      an overflow restart is owed, enc_clk
+atb_rst_atb_n        1      ``atb_rst_n`` as the read side samples it (``atb_rst_q``
+                            of ``te_fifo``), atb_clk
 ===================  =====  ==========================================================
 
-``fifo_drop`` is set when the packer drops a byte for lack of room. During
-``atb_rst_n`` it is set at every edge at which the packer is out of the core
-reset and cleared at every other, so the last edge of the ATB reset decides.
-It falls at the edge that writes a marked RESTART slot. It is not the
-packer's own drop state: the drop that a core reset starts when fewer than
-13 bytes are free for ALIGN owes no restart, because the first restart after
-the reset ends it, so ``fifo_drop`` stays low. The packetizer starts an
-overflow restart when ``fifo_drop`` rises, or when it is high with no restart
-pending 31 core_clk cycles or more after the last marked restart left C8.
+``fifo_drop`` is set when the packer drops a byte for lack of room, and at
+every enc_clk edge of ``atb_rst_n`` at which the packer is out of the core
+reset. Every enc_clk edge at which the packer is in the core reset clears
+it, so a restart owed before a core reset is not owed after it. It falls at the edge that writes
+a marked RESTART slot. It is not the packer's own drop state. The drop that
+a core reset starts when fewer than 13 bytes are free for ALIGN owes no
+restart, because the first restart after the reset ends it, so
+``fifo_drop`` stays low.
 
-2.4 Clocks and resets
+The packetizer copies ``atb_rst_atb_n`` through six core_clk registers,
+``atb_rst_c_n[2]`` to ``atb_rst_c_n[7]``. With ``atb_rst_q`` that makes
+seven registers from the port, as many as ``core_rst_n`` passes to reach
+``reset_c7_n``, so C8 sees both resets as sampled at one core_clk edge and
+their releases keep their order through any ``clk_align`` hold. The first
+copy is a plain register, because atb_clk rises on a core_clk edge.
+
+An overflow restart is owed (``overflow_pending``) after any of the causes
+below, until a bundle leaves C8 as the restart.
+
+* a bundle dropped by the byte queue,
+* a rise of ``fifo_drop`` (``drop_rise``),
+* ``fifo_drop`` high with no restart owed 31 core_clk cycles or more after
+  the last marked restart left C8 (``drop_stuck``), which means that the
+  packer fell back into its drop state at the mark,
+* ``atb_rst_c_n[7]`` low while ``reset_c7_n`` is high, an ATB reset out of
+  the core reset.
+
+The last cause keeps ``overflow_pending`` set in every cycle of the ATB
+reset, so a restart sent meanwhile leaves the restart owed. Each cause sets
+``OVERFLOWED``. The ATB reset sets it once, in its first cycle
+(``atb_reset_start``), also when an earlier restart is still owed. Every
+traced bundle that the wait holds back sets it again. The copies
+``fifo_drop_last`` and ``atb_reset_last`` are cleared with the stage, so an
+ATB reset that still stands when ``reset_c7_n`` rises counts there as a new
+one. ``fifo_drop`` is low by then unless that ATB reset has set it again.
+
+2.4 FIFO to packer (atb_clk to enc_clk)
+---------------------------------------
+
+The packer sees the read side through the enc_clk registers of ``te_fifo``
+listed below.
+
+===================  =====  ==========================================================
+Signal               Bits   Meaning
+===================  =====  ==========================================================
+atb_rst_enc_n        1      ``atb_rst_q`` copied on enc_clk
+read_pointer_enc     11     read word pointer with its wrap bit
+close_request_enc    1      the read side asks for a PAD close
+close_word_enc       11     the word that the request may close
+===================  =====  ==========================================================
+
+The packer makes a PAD close when the request is high, its word is the word
+at the write pointer, the write offset is not 0, ``stream_idle`` was high at
+the last capture and ``atb_rst_enc_n`` is high. At its first enc_clk edge
+in a core reset it makes an ALIGN close (port behaviour document, section
+4.5), unless ``atb_rst_n`` is also low or fewer than 13 bytes are free.
+When a PAD close and the ALIGN close fall on one edge, the ALIGN close takes
+the edge. It ends on a word boundary, so it also answers the request.
+``te_fifo`` drops the request once no partial word is left, and a flush
+completes with the closed word.
+
+2.5 Clocks and resets
 ---------------------
 
 ===================  ======  ==========================================================
@@ -126,3 +181,28 @@ ahb_reset_q          1       ``ahb_rst_n`` taken on hclk at the edge where the s
 shadow_rst_n         1       ``ahb_reset_q`` through ``te_sync`` into core_clk
 config               struct  ``te_config_t`` from the shadows, core_clk
 ===================  ======  ==========================================================
+
+2.6 Sync request capture (atb_clk to core_clk)
+----------------------------------------------
+
+``te_sync_sched`` samples ``ts_value`` and ``atb_syncreq`` on atb_clk and
+copies both into core_clk with plain registers. The registers that turn a
+sample into a due request are listed below.
+
+=================  =========  ============  =================================================
+Register           Clock      Reset         Content
+=================  =========  ============  =================================================
+syncreq_atb        atb_clk    none          ``atb_syncreq`` at the last atb_clk edge
+syncreq_core       core_clk   none          copy of ``syncreq_atb``
+atb_edge           core_clk   none          1 in the cycle after the edge that loads phase 0
+syncreq_fresh      core_clk   none          ``atb_edge`` one cycle later, the one cycle in
+                                            which ``syncreq_core`` is read
+request_due        core_clk   reset_c7_n    a requested SYNC is due in C9
+=================  =========  ============  =================================================
+
+``atb_edge`` and ``syncreq_fresh`` follow the phase counter and have no
+reset, because ``reset_c7_n`` stays low for six core_clk cycles after the
+release of ``core_rst_n`` and a request sampled then must still set
+``request_due``. ``request_due`` keeps its reset, so a request that would
+set it while the core reset is carried down to C7 merges into the forced
+SYNC after the reset.
