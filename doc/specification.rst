@@ -645,6 +645,11 @@ the FIFO's free space covers every byte in flight after C8 and the RESTART
 slot with its bundle. The next emitted bundle then carries ALIGN, OVERFLOW
 and SYNC.
 
+The overflow that ``atb_rst_n`` causes outside a core reset stays owed
+until a restart after the reset. A core reset ends an overflow, so the
+stream after its release starts with ALIGN and SYNC, unless ``atb_rst_n``
+is released after ``core_rst_n`` (port behaviour document, section 8.4).
+
 9 Registers
 ===========
 
@@ -705,10 +710,12 @@ at a bundle boundary.
 -------------------
 
 ``STATUS.OVERFLOWED`` is held on core_clk. It is set by every overflow of
-section 8, including the one that ``atb_rst_n`` causes, and again by every
-bundle with a traced lane that the overflow wait holds back, because such a
-bundle is lost trace too. It therefore reports every capture that lost trace
-since the last applied clear or core reset.
+section 8. Every ``atb_rst_n`` outside a core reset sets it once, where the
+reset starts (port behaviour document, section 7.3), also while an earlier
+overflow restart is still owed. It is
+set again by every bundle with a traced lane that the overflow wait holds
+back, because such a bundle is lost trace too. It therefore reports every
+capture that lost trace since the last applied clear or core reset.
 
 A write to STATUS with bit 1 set requests a clear. Like every accepted
 write, a STATUS write starts a shadow copy and sets ``COPY_BUSY`` (section
@@ -822,9 +829,14 @@ atb_clk                enc_clk                read pointer, close request with i
                                               ATB reset
 enc_clk (SRAM wclk)    atb_clk (SRAM rclk)    FIFO rows, read one enc_clk cycle or more
                                               after their last write
-atb_clk                core_clk               timestamp, sync request
+atb_clk                core_clk               timestamp, sync request, ATB reset sample
+                                              of the read side
 core_clk               atb_clk                ``ATB_ID`` and ``IDLE_TIMEOUT`` shadows
 =====================  =====================  ===========================================
+
+The ATB reset sample passes six plain core_clk copies to reach C8 beside
+the core reset, so the packetizer sees both resets as sampled at one
+core_clk edge (Joigny-TE microarchitecture, section 2.3).
 
 No multicycle path is used, so the routed block reports no excepted path
 among the synchronous family. It reports the skew measured at the crossing
