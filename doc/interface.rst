@@ -517,9 +517,12 @@ ports, ``ERROR`` reads 1 from five hclk cycles after R of an error bundle
 until five hclk cycles after R of the next restart bundle. An error that a
 restart clears within three hclk cycles may never read 1. ``OVERFLOWED``
 reads 1 from eight hclk cycles after R of the first bundle that lost bytes,
-or after the first atb_clk edge of an ATB reset that samples ``atb_rst_n``
-low outside a core reset (section 8.4), until the next ``core_rst_n`` or an
-applied clear.
+or after an edge at which an ATB reset starts outside a core reset, until
+the next ``core_rst_n`` or an applied clear. An ATB reset starts outside a
+core reset at its first atb_clk edge when ``core_rst_n`` is not in effect
+there, and at the release edge of ``core_rst_n`` when the ATB reset is
+still in effect there, that is when ``atb_rst_n`` is released after
+``core_rst_n`` (section 8.4).
 ``core_rst_n`` clears ``ERROR`` as well as ``OVERFLOWED`` (project's choice).
 ``ID`` reads ``ADDR_COMPARATORS`` in bits 4:0, 16 in ``joigny_te`` and 4 in
 ``joigny_te_lite``, and the revision in bits 11:8, 2 from release 2.2 and 1
@@ -544,12 +547,10 @@ edge held by ``clk_align`` (project's choice of windows).
 Events around the clear                                         ``OVERFLOWED``
 ==============================================================  =====================================
 A bundle with R at or after H0 - 11 is lost whole, a cut by a   1
-full FIFO is seen at or after H0 - 2, or the first atb_clk
-edge of an ATB reset that samples ``atb_rst_n`` low outside a
-core reset falls at or after H0
-No bundle with R at or after H0 - 64 is lost, and no first      0, until a later loss reaches hclk
-atb_clk edge of an ATB reset that samples ``atb_rst_n`` low
-outside a core reset falls from H0 - 64 on
+full FIFO is seen at or after H0 - 2, or an ATB reset starts
+outside a core reset at or after H0
+No bundle with R at or after H0 - 64 is lost, and no ATB reset  0, until a later loss reaches hclk
+starts outside a core reset from H0 - 64 on
 Otherwise                                                       0 or 1
 ==============================================================  =====================================
 
@@ -740,8 +741,9 @@ The outcomes of resets that overlap are listed below.
 Resets                       Outcome
 ===========================  =====================================================================================
 core_rst_n and atb_rst_n     Both FIFO pointers are cleared, and the next written byte is byte 0 of word 0. The
-                             next emitted bundle carries ALIGN and SYNC, and OVERFLOW as well when an atb_clk edge
-                             after the release edge of ``core_rst_n`` sampled ``atb_rst_n`` low. When the two
+                             next emitted bundle carries ALIGN and SYNC, and OVERFLOW as well when ``atb_rst_n``
+                             is released after ``core_rst_n``, that is when the atb_clk edge that first samples
+                             ``atb_rst_n`` high comes after the release edge of ``core_rst_n``. When the two
                              releases fall within four core_clk cycles, either outcome is accepted (project's
                              choice).
 core_rst_n and ahb_rst_n     Each acts as alone. Trace is disabled until software enables it again.
@@ -749,10 +751,11 @@ atb_rst_n and ahb_rst_n      Each acts as alone. The overflow restart stays pend
 All three                    As core_rst_n and atb_rst_n together, with trace disabled.
 ===========================  =====================================================================================
 
-Every ``atb_rst_n`` that ends after ``core_rst_n`` makes an overflow
+Every ``atb_rst_n`` released after ``core_rst_n`` makes an overflow
 restart, whether or not a byte was dropped, because unread words may have
 been discarded and the ATB side has lost its place in the stream (project's
-choice). It also sets ``STATUS.OVERFLOWED``.
+choice). It starts outside the core reset at the release edge of
+``core_rst_n``, so it also sets ``STATUS.OVERFLOWED`` once (section 7.3).
 
 8.5 A reset during a transfer between clocks
 --------------------------------------------
