@@ -2383,3 +2383,39 @@ for byte. In the GDS only the top cell's name record differs. The views of
 both levels are checked for their names, merged and linked in one timing
 session, as the integration notes describe (section 16).
 
+
+21 Release 4.2: reset mends
+===========================
+
+Release 4.2 mends six faults around the resets and times two test-mode
+paths, in one new layout of each level. Function, ports, pins, outline,
+macro places, ``ID`` and every target are unchanged.
+
+The faults are listed below with the rule that each broke and its mend.
+
+====  ==============================================  ==================================  ============================================
+No.   Fault                                           Rule broken                         Mend
+====  ==============================================  ==================================  ============================================
+1     An overflow restart owed at a core reset        section 3.1, port behaviour         A core reset clears the owed restart.
+      survived it, and the first traced bundle        document, sections 4.2, 7.3, 8.5
+      after the release was lost.
+2     A core reset that met a PAD close wrote PAD     port behaviour document, sections   The ALIGN close takes the edge.
+      for ALIGN.                                      4.1, 4.5
+3     A sync request sampled while the core reset     port behaviour document, sections   The request capture has no reset.
+      was carried down to C7 was lost.                4.3, 5.4, 8.1
+4     An ATB reset that ended after a core reset      port behaviour document, sections   The ATB reset is decided on core_clk beside
+      got no OVERFLOW when a ``clk_align`` hold       2.2, 8.4                            the core reset.
+      fell at the core release.
+5     An ATB reset while an earlier overflow          section 9.2, port behaviour         ``OVERFLOWED`` is set where each ATB reset
+      restart was owed did not set ``OVERFLOWED``.    document, sections 7.3, 8.4         starts.
+6     A clear of ``OVERFLOWED`` written just before   sections 3.1, 9.2, port behaviour   ``ahb_rst_n`` reaches the core_clk shadows
+      ``ahb_rst_n`` was lost.                         document, section 8.5               through an hclk register.
+====  ==============================================  ==================================  ============================================
+
+Hold between hclk and core_clk is checked in shift and capture and waived
+in func only, and ``scan_en`` and ``scan_mode`` are timed in capture with
+their 2.0 ns budget. Buffers at the root of hclk's tree start it as late as
+core_clk's (sections 11.2, 12.2 and 14.2).
+
+Each fault has a directed case in ``tests/reset_faults`` that fails on the
+release 4.1 RTL and passes on release 4.2.
