@@ -1,0 +1,1 @@
++case=f1_drained

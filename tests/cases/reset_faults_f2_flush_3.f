@@ -1,0 +1,3 @@
++case=f2_flush_3
++close=flush
++offset=3

@@ -1,0 +1,3 @@
++case=f2_flush_7
++close=flush
++offset=7

@@ -1,0 +1,3 @@
++case=f2_timeout_3
++close=timeout
++offset=3

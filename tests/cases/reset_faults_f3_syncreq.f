@@ -1,0 +1,1 @@
++case=f3_syncreq

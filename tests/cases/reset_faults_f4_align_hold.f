@@ -1,0 +1,1 @@
++case=f4_align_hold

@@ -1,0 +1,1 @@
++case=f5_atb_twice

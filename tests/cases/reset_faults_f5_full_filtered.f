@@ -1,0 +1,1 @@
++case=f5_full_filtered

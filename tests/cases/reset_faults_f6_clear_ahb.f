@@ -1,0 +1,1 @@
++case=f6_clear_ahb
