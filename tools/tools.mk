@@ -74,6 +74,7 @@ synth_units:
 -include tools/compare.mk
 -include tools/lite_checks.mk
 -include tools/reset_tests.mk
+-include tools/reset_faults.mk
 
 # ----------------------------------------------------------------------------
 # Tool check
