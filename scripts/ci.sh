@@ -113,15 +113,18 @@ step gate_tests_lite make --no-print-directory gate_activity trace_off_test rand
                    DESIGN=joigny_te_lite THREADS="$THREADS"
 
 # Directed tests of the bench's weaknesses, the surviving mutants, the core
-# reset minimum and the derivative's FIFO and registers, each also run once
-# on the faulty copy that it must fail. The reset case passes on its copy at
-# the minimum (a listed miss), so the copy is judged by its shortest length.
-step directed    make --no-print-directory atb_loss_test unit_tests mutant_proof reset_min_test THREADS="$THREADS"
+# reset minimum, the derivative's FIFO and registers and the reset faults,
+# each also run once on the faulty copy that it must fail. The reset case
+# passes on its copy at the minimum (a listed miss), so the copy is judged by
+# its shortest length. The reset faults must fail on the release 4.1 RTL.
+step directed    make --no-print-directory atb_loss_test unit_tests mutant_proof reset_min_test reset_faults_test \
+                   THREADS="$THREADS"
 step directed_lite make --no-print-directory atb_loss_test unit_tests mutant_proof reset_min_test lite_tests \
-                   DESIGN=joigny_te_lite THREADS="$THREADS"
+                   reset_faults_test DESIGN=joigny_te_lite THREADS="$THREADS"
 step fail_once   make --no-print-directory atb_loss_fail_once unit_tests_fail_once mutant_proof_fail_once \
-                   lite_tests_fail_once reset_min_fault_sweep THREADS="$THREADS"
-step fail_once_lite make --no-print-directory reset_min_fault_sweep DESIGN=joigny_te_lite THREADS="$THREADS"
+                   lite_tests_fail_once reset_min_fault_sweep reset_faults_fail_once THREADS="$THREADS"
+step fail_once_lite make --no-print-directory reset_min_fault_sweep reset_faults_fail_once DESIGN=joigny_te_lite \
+                   THREADS="$THREADS"
 collect flows
 
 # The layouts of the release 4.1 sign-off run, byte for byte, joigny_te's
