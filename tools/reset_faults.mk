@@ -156,7 +156,7 @@ reset_faults_fail_once:
 	        elif [ -n "$$(grep -m 1 "^ERROR [0-9]*: [a-z0-9_]*: setup:\|^ERROR watchdog\|$$reason" $$log | grep -v "$$reason")" ]; then \
 	            result="FAIL: set-up error ahead of its error line, $$(grep -m 1 'setup:\|watchdog' $$log | cut -c1-200)"; \
 	        elif grep -q "^CASE $$name: PASS" $$log || ! grep -q "^BENCH FAIL" $$log; then \
-	            result="FAIL: passed on release 4.1"; \
+	            result="FAIL: passed on the RTL of $(RESET_FAULTS_OLD_COMMIT)"; \
 	        elif ! grep -q "$$reason" $$log; then \
 	            result="FAIL: failed without its error line, $$(sed -n "s/^CASE $$name: FAIL: //p" $$log | cut -c1-200)"; \
 	        else \
