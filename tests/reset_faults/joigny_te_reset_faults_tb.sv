@@ -1390,6 +1390,8 @@ module joigny_te_reset_faults_tb;
     for (int first = 1; first <= 3; first++)
       for (int step = 0; step < 8; step++)
         clear_round(first, 20 + step * period_ps / 8);
+    note($sformatf("24 rounds, first low at H0 + 1 to H0 + 3, falls from 20 to %0d ps after the hclk edge",
+                   20 + 7 * period_ps / 8));
   endtask
 
   task automatic clear_round(int first, int delay_ps);
