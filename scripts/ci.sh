@@ -142,8 +142,8 @@ background early_lite signoff_step_named early_lite "$LITE_CONFIG" \
     --early build/joigny_te_lite/3_spares.def --out build/signoff/ci-early-lite
 step equivalence make equiv THREADS="$THREADS"
 step equivalence_lite make equiv DESIGN=joigny_te_lite THREADS="$THREADS"
-step gate_level  make --no-print-directory atb_loss_gates reset_min_gates THREADS="$THREADS"
-step gate_level_lite make --no-print-directory atb_loss_gates reset_min_gates lite_gates \
+step gate_level  make --no-print-directory atb_loss_gates reset_min_gates reset_faults_gates THREADS="$THREADS"
+step gate_level_lite make --no-print-directory atb_loss_gates reset_min_gates reset_faults_gates lite_gates \
                    DESIGN=joigny_te_lite THREADS="$THREADS"
 step own_checks  make own_checks THREADS="$THREADS"
 step own_checks_lite make own_checks lite_floorplan_fail_once lite_vt_fail_once lite_gate_slack_fail_once \
