@@ -111,29 +111,35 @@ foreach clock [concat core_clk $divided_clocks hclk] {
 #==============================================================================
 
 # In shift and capture the tester drives hclk and core_clk on common edges,
-# and every shadow on core_clk loads from an hclk register. Root buffers
-# start hclk's tree later until its mean arrival at the slow corner is
-# within hclk_lag, about half a buffer's delay, of core_clk's, so those paths
-# meet hold without a delay cell at each shadow. In func hclk is asynchronous and its port budgets
-# count from its own mean arrival, so the delay costs no path there.
-set core_mean  [mean_clock_latency [clock_sinks core_clk] core_clk slow]
-set hclk_sinks [clock_sinks hclk]
-set hclk_mean  [mean_clock_latency $hclk_sinks hclk slow]
-set hclk_delays 0
-while {$core_mean - $hclk_mean > $hclk_lag} {
+# and every shadow on core_clk loads from a register of u_regs on hclk. Root
+# buffers start hclk's tree later until its mean arrival at those registers
+# is at least hclk_lag past core_clk's at the shadows, at the slow corner, so
+# the shadows meet hold without a delay cell each. In func hclk is
+# asynchronous and its port budgets count from its own mean arrival, so the
+# delay costs no path there.
+proc sinks_of {clock pattern} {
+  return [lsearch -all -inline -glob [lmap pin [clock_sinks $clock] {get_full_name $pin}] $pattern]
+}
+
+set shadow_pins  [get_pins [sinks_of core_clk $hclk_capture_sinks]]
+set launch_pins  [get_pins [sinks_of hclk $hclk_launch_sinks]]
+set shadow_mean  [mean_clock_latency $shadow_pins core_clk slow]
+set launch_mean  [mean_clock_latency $launch_pins hclk slow]
+set hclk_delays  0
+while {$launch_mean - $shadow_mean < $hclk_lag} {
   if {$hclk_delays >= $hclk_delay_limit} {
-    flow_fail [format "hclk is %.1f ps ahead of core_clk after %d root buffers" \
-                 [expr {$core_mean - $hclk_mean}] $hclk_delays]
+    flow_fail [format "hclk at %s is %.1f ps behind core_clk at %s after %d root buffers" \
+                 $hclk_launch_sinks [expr {$launch_mean - $shadow_mean}] $hclk_capture_sinks $hclk_delays]
   }
   set root [[$block findBTerm hclk] getNet]
   insert_buffer -buffer_cell $hclk_delay_buffer -net [get_nets [$root getName]] \
     -buffer_name hclk_delay -net_name hclk_delay
   estimate_parasitics -placement
-  set hclk_mean [mean_clock_latency $hclk_sinks hclk slow]
+  set launch_mean [mean_clock_latency $launch_pins hclk slow]
   incr hclk_delays
 }
-puts [format "hclk root buffers: %d, mean latency %.1f ps against core_clk %.1f ps" \
-        $hclk_delays $hclk_mean $core_mean]
+puts [format "hclk root buffers: %d, mean latency %.1f ps at %d launch registers against %.1f ps at %d shadows" \
+        $hclk_delays $launch_mean [llength $launch_pins] $shadow_mean [llength $shadow_pins]]
 
 #==============================================================================
 # Scan chains by clock leaf

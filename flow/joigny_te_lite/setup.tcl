@@ -159,7 +159,9 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set tree_skew         30
-set hclk_lag          12
+set hclk_launch_sinks u_regs.*
+set hclk_capture_sinks u_shadow.*
+set hclk_lag          15
 set hclk_delay_buffer BUFx4_ASAP7_75t_L
 set hclk_delay_limit  12
 set setup_margin      10
