@@ -474,8 +474,10 @@ module joigny_te_tb;
         atb_release_time = last_rise + 4 * period;
         if (verbose)
           $display("%0t ATB reset released at the next atb_clk edge", $realtime);
-        if (atb_marker != null)
+        if (atb_marker != null) begin
           atb_marker.requires_overflow = core_rst_n && core_release_time < last_rise;
+          sb.atb_released(atb_marker, atb_release_time);
+        end
       end
       atb_rst_n = 1'b1;
     end
@@ -2581,6 +2583,52 @@ module joigny_te_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // reset_order: ATB releases before, around and after a core release
+  // --------------------------------------------------------------------------
+  task automatic run_reset_order();
+    bit [2:0] status;
+
+    start_trace();
+    core_program.mode          = PROGRAM_RANDOM;
+    core_program.idle_permille = 300;
+    core_program.need_restart  = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+
+    // Restart of an ATB reset still owed at a later core reset
+    // Traffic is held back from before the ATB reset to after the core
+    // reset, so no bundle can send the restart in between.
+    for (int step = 0; step < 4; step++) begin
+      pause_traffic();
+      atb_reset(8 + step);
+      wait_cycles(20 + 9 * step);
+      status_read(status);
+      core_reset(core_reset_min);
+      traffic_on = 1'b1;
+      wait_cycles(250);
+      status_read(status);
+    end
+
+    // Both resets, the ATB reset started from 12 cycles before the core
+    // reset to 11 cycles after it
+    for (int start = -12; start < 12; start++) begin
+      if (start < 0) begin
+        atb_reset_cycles = 8;
+        wait_cycles(-start);
+        core_reset_cycles = core_reset_min;
+      end else begin
+        core_reset_cycles = core_reset_min;
+        wait_cycles(start);
+        atb_reset_cycles = 8;
+      end
+      while (core_reset_cycles > 0 || atb_reset_cycles > 0)
+        @(tick);
+      wait_cycles(200);
+      status_read(status);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // align: clk_align at every phase, in and out of reset, with a backlog
   // --------------------------------------------------------------------------
   task automatic run_align();
@@ -3183,6 +3231,7 @@ module joigny_te_tb;
       "filter":        run_filter();
       "resets":        run_resets();
       "reset_lengths": run_reset_lengths();
+      "reset_order":   run_reset_order();
       "align":         run_align();
       "shadow":        run_shadow();
       "random":        run_random();

@@ -491,6 +491,8 @@ package te_tb_pkg;
     realtime         core_reset_to [$];
     realtime         atb_low_time [$];
     bit              atb_low_core [$];
+    te_trace_bundle  atb_released_marker [$];
+    realtime         atb_release_edge [$];
     realtime         atb_restarts [$];
     realtime         ahb_reset_time [$];
     realtime         clear_written [$];
@@ -701,7 +703,9 @@ package te_tb_pkg;
       te_trace_bundle e;
       bit             crossed_core;
       bit             crossed_atb;
+      te_trace_bundle atb_before;
       bit             need_overflow;
+      bit             overflow_owed;
       bit             light;
       int             lowest_period;
       bit             one_period;
@@ -744,17 +748,25 @@ package te_tb_pkg;
       e = model.expected[found];
 
       // Bundles skipped ahead of it
-      crossed_core = 1'b0;
-      crossed_atb  = 1'b0;
+      crossed_core  = 1'b0;
+      crossed_atb   = 1'b0;
+      atb_before    = null;
       need_overflow = 1'b0;
+      overflow_owed = 1'b0;
       for (int j = 0; j < found; j++) begin
         te_trace_bundle s = model.expected[j];
         if (s.kind == ITEM_CORE_RESET) begin
           crossed_core = 1'b1;
+          if (atb_before != null) begin
+            overflow_owed = !atb_ended_before(atb_before, s);
+            need_overflow = overflow_owed && atb_before.requires_overflow;
+          end
           continue;
         end
         if (s.kind == ITEM_ATB_RESET) begin
-          crossed_atb = 1'b1;
+          crossed_atb    = 1'b1;
+          atb_before     = s;
+          overflow_owed  = 1'b1;
           need_overflow |= s.requires_overflow;
           continue;
         end
@@ -780,9 +792,11 @@ package te_tb_pkg;
         error($sformatf("no OVERFLOW after an ATB reset: %s", d.describe()));
       if (d.has_overflow) begin
         overflows++;
-        if (!crossed_atb && !overflow_window((have_last ? last_retire_time : 0) - 30 * period,
-                                             e.retire_time + 10 * period))
-          error($sformatf("OVERFLOW without a cause: %s", d.describe()));
+        if (!overflow_owed && !overflow_window((have_last ? last_retire_time : 0) - 30 * period,
+                                               e.retire_time + 10 * period))
+          error($sformatf("OVERFLOW without a cause%s: %s",
+                          crossed_atb ? " after a core reset that ended the restart of an ATB reset" : "",
+                          d.describe()));
       end
 
       // SYNC
@@ -1027,6 +1041,30 @@ package te_tb_pkg;
     function void status_atb_low(realtime at_time, bit core_high);
       atb_low_time.push_back(at_time);
       atb_low_core.push_back(core_high);
+    endfunction
+
+    function void atb_released(te_trace_bundle marker, realtime at_time);
+      atb_released_marker.push_back(marker);
+      atb_release_edge.push_back(at_time);
+    endfunction
+
+    // Overflow restart of an ATB reset across a later core reset
+    // The core reset ends the restart when the ATB reset was released more
+    // than four core_clk cycles before the core reset's release. Within four
+    // cycles either outcome is accepted (port behaviour, section 8.4), and a
+    // release still to come keeps the restart owed.
+    function bit atb_ended_before(te_trace_bundle atb_marker, te_trace_bundle core_marker);
+      realtime atb_release  = FOREVER;
+      realtime core_release = FOREVER;
+      foreach (atb_released_marker[i])
+        if (atb_released_marker[i] == atb_marker)
+          atb_release = atb_release_edge[i];
+      foreach (core_reset_from[i])
+        if (core_reset_from[i] == core_marker.retire_time)
+          core_release = core_reset_to[i];
+      if (atb_release == FOREVER || core_release == FOREVER)
+        return 1'b0;
+      return cycles_between(atb_release, core_release) > 4;
     endfunction
 
     function void status_ahb_reset(realtime at_time);
