@@ -3,14 +3,15 @@
 # bench_compare.py : Bench logs of two benches compared run by run
 # ============================================================================
 """usage: bench_compare.py runs DESIGN.json
-       bench_compare.py compare DESIGN.json REFERENCE_DIR LOG_DIR [--own NAME]...
+       bench_compare.py compare DESIGN.json REFERENCE_DIR LOG_DIR [--own NAME]... [--alone NAME]...
 
 'runs' prints one line a run of the design file: a log name, then its
 plusargs. 'compare' reads NAME.log of every run in both folders and exits 0
 when every pair is equal and ends in BENCH PASS, 1 when every log is
 readable and passes but some differ, and 2 when a log is missing, empty, did
 not start or did not pass. A run named with --own must pass in both folders
-but is not compared."""
+but is not compared. A run named with --alone must pass in LOG_DIR, and its
+reference log is neither compared nor judged."""
 
 import json
 import sys
@@ -72,20 +73,34 @@ def show_difference(name, reference, lines, index):
             print(f"  {label}        : (log ends)")
 
 
-def compare(design_file, reference_dir, log_dir, own=()):
+def compare(design_file, reference_dir, log_dir, own=(), bench_only=()):
     runs = bench_runs(design_file)
     own = set(own)
-    unknown = sorted(set(own) - {name for name, _ in runs})
+    bench_only = set(bench_only)
+    unknown = sorted((own | bench_only) - {name for name, _ in runs})
     if unknown:
-        print(f"FAIL   --own names no run of {design_file}: {' '.join(unknown)}")
+        print(f"FAIL   --own or --alone names no run of {design_file}: {' '.join(unknown)}")
+        return 2
+    if own & bench_only:
+        print(f"FAIL   named with both --own and --alone: {' '.join(sorted(own & bench_only))}")
         return 2
     broken = 0
     differ = 0
     good = 0
     alone = 0
     for name, plusargs in runs:
-        reference, reference_fault = bench_lines(Path(reference_dir) / f"{name}.log")
         lines, fault = bench_lines(Path(log_dir) / f"{name}.log")
+        if name in bench_only:
+            reference, reference_fault = bench_lines(Path(reference_dir) / f"{name}.log")
+            if fault:
+                broken += 1
+                print(f"FAIL   {name} ({plusargs}): {log_dir}/{name}.log: {fault}")
+                continue
+            alone += 1
+            verdict = reference_fault or "BENCH PASS"
+            print(f"ALONE  {name}: {len(lines)} bench lines, BENCH PASS, reference not judged ({verdict})")
+            continue
+        reference, reference_fault = bench_lines(Path(reference_dir) / f"{name}.log")
         faults = [f"{folder}/{name}.log: {text}"
                   for folder, text in ((reference_dir, reference_fault), (log_dir, fault)) if text]
         for text in faults:
@@ -106,8 +121,9 @@ def compare(design_file, reference_dir, log_dir, own=()):
         elif not faults:
             good += 1
             print(f"SAME   {name}: {len(lines)} bench lines, BENCH PASS")
-    print(f"bench_compare: {good} of {len(runs) - len(own)} compared runs equal and passing, {differ} differ, "
-          f"{broken} with a missing or failing log, {alone} of {len(own)} judged alone and passing")
+    print(f"bench_compare: {good} of {len(runs) - len(own) - len(bench_only)} compared runs equal and passing, "
+          f"{differ} differ, {broken} with a missing or failing log, "
+          f"{alone} of {len(own) + len(bench_only)} judged alone and passing")
     return 2 if broken else 1 if differ else 0
 
 
@@ -117,8 +133,11 @@ def main():
             print(name, plusargs)
         return 0
     if len(sys.argv) >= 5 and sys.argv[1] == "compare" and len(sys.argv) % 2 == 1 \
-            and all(word == "--own" for word in sys.argv[5::2]):
-        return compare(*sys.argv[2:5], own=sys.argv[6::2])
+            and all(word in ("--own", "--alone") for word in sys.argv[5::2]):
+        options = list(zip(sys.argv[5::2], sys.argv[6::2]))
+        return compare(*sys.argv[2:5],
+                       own=[name for option, name in options if option == "--own"],
+                       bench_only=[name for option, name in options if option == "--alone"])
     sys.stderr.write(__doc__ + "\n")
     return 2
 
