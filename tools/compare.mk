@@ -32,14 +32,31 @@ COMPARE_CORE_RESET = $(shell awk -v period=$(COMPARE_PERIOD) \
                        'BEGIN { n = int(20 / period); if (n * period < 20) n++; print ((n > 32) ? n : 32) }')
 COMPARE_OWN_RUNS   = $(if $(filter-out 32,$(COMPARE_CORE_RESET)),reset_lengths)
 
+# Release 4.0's bench asks for OVERFLOW on the first restart after a core
+# reset that follows the release of an ATB reset whose overflow restart is
+# still owed. The bench takes the rule of port behaviour, section 8.4, under
+# which that core reset ends the restart. Seed 9 of the random run reaches
+# that order only at joigny_te_lite, where release 4.0's bench therefore
+# fails on the RTL. The run is judged there by this bench alone, and its
+# reference log not at all.
+COMPARE_ALONE_joigny_te_lite = random_9
+COMPARE_ALONE_RUNS           = $(COMPARE_ALONE_$(DESIGN))
+COMPARE_SKIPPED              = $(strip $(COMPARE_OWN_RUNS) $(COMPARE_ALONE_RUNS))
+
 define compare_own_note
 	@if [ -n "$(COMPARE_OWN_RUNS)" ]; then \
 	    echo "$@: $(COMPARE_OWN_RUNS) left out of the comparison and judged by its own checks alone:" \
 	         "at $(COMPARE_PERIOD) ns its core resets last $(COMPARE_CORE_RESET) core_clk cycles against 32" \
 	         "in release 4.0, which moves every later edge against atb_clk and hclk"; \
 	else \
-	    echo "$@: every run compared, reset_lengths included: at $(COMPARE_PERIOD) ns the core reset minimum" \
+	    echo "$@: reset_lengths compared: at $(COMPARE_PERIOD) ns the core reset minimum" \
 	         "is release 4.0's 32 core_clk cycles"; \
+	fi
+	@if [ -n "$(COMPARE_ALONE_RUNS)" ]; then \
+	    echo "$@: $(COMPARE_ALONE_RUNS) left out of the comparison and judged by the bench's own checks alone," \
+	         "release 4.0's log not judged: at $(DESIGN) it meets a core reset after the release of an ATB reset" \
+	         "whose overflow restart is still owed, where release 4.0's bench asks for OVERFLOW and port behaviour," \
+	         "section 8.4, lets the core reset end the restart"; \
 	fi
 endef
 
@@ -123,12 +140,13 @@ bench_compare:
 	$(call compare_list,$(COMPARE_BENCH))
 	$(call compare_runs,$(COMPARE_RELEASE) $(COMPARE_BENCH))
 	@python3 $(COMPARE_SCRIPT) compare $(COMPARE_DESIGN) $(COMPARE_RELEASE)/logs $(COMPARE_BENCH)/logs \
-	    $(addprefix --own ,$(COMPARE_OWN_RUNS)) > $(COMPARE_DIR)/bench_compare.txt; \
+	    $(addprefix --own ,$(COMPARE_OWN_RUNS)) $(addprefix --alone ,$(COMPARE_ALONE_RUNS)) \
+	    > $(COMPARE_DIR)/bench_compare.txt; \
 	status=$$?; \
 	grep -v "^SAME" $(COMPARE_DIR)/bench_compare.txt | head -60; \
 	if [ $$status -ne 0 ]; then echo "bench_compare: FAIL: see $(COMPARE_DIR)/bench_compare.txt"; exit 1; fi
 	@echo "bench_compare: PASS: $(DESIGN) at $(COMPARE_PERIOD) ns, every compared run of the bench equals" \
-	     "release 4.0's log and every run ends in BENCH PASS$(if $(COMPARE_OWN_RUNS), ($(COMPARE_OWN_RUNS) judged alone))"
+	     "release 4.0's log and every run ends in BENCH PASS$(if $(COMPARE_SKIPPED), ($(COMPARE_SKIPPED) judged alone))"
 
 # The copy must differ from release 4.0 in the changed run, with every log
 # present and passing, so a copy that breaks the build or a run cannot pass
@@ -146,7 +164,8 @@ bench_compare_fail_once:
 	@sed -E 's#^(model|tb)/#$(COMPARE_FAULTY)/\1/#' tb/files.f > $(COMPARE_FAULTY)/files.f
 	$(call compare_runs,$(COMPARE_RELEASE) $(COMPARE_FAULTY))
 	@python3 $(COMPARE_SCRIPT) compare $(COMPARE_DESIGN) $(COMPARE_RELEASE)/logs $(COMPARE_FAULTY)/logs \
-	    $(addprefix --own ,$(COMPARE_OWN_RUNS)) > $(COMPARE_DIR)/bench_compare_fail_once.txt; \
+	    $(addprefix --own ,$(COMPARE_OWN_RUNS)) $(addprefix --alone ,$(COMPARE_ALONE_RUNS)) \
+	    > $(COMPARE_DIR)/bench_compare_fail_once.txt; \
 	status=$$?; \
 	grep -v "^SAME" $(COMPARE_DIR)/bench_compare_fail_once.txt | head -30; \
 	if [ $$status -eq 1 ] && grep -q "^DIFFER $(COMPARE_FAULT_RUN):" $(COMPARE_DIR)/bench_compare_fail_once.txt; then \
