@@ -71,18 +71,22 @@ module te_regs_reset_tb;
   // ==========================================================================
   // Core end of the handshake
   // ==========================================================================
-  // ahb_rst_n goes straight into two core_clk stages, which then reset the
-  // request synchronizer and the acknowledge register. te_rstgen takes the
-  // port into an hclk register first, so this end clears earlier than the
-  // block's, before the hclk edge that samples the reset. The acknowledge
+  // As in te_rstgen, ahb_rst_n is taken by an hclk register at the edge
+  // where te_regs takes it and then passes two core_clk stages, which reset
+  // the request synchronizer and the acknowledge register. The acknowledge
   // returns each request toggle one edge after the sync.
+  logic       ahb_reset_q;
   logic [1:0] shadow_reset_q;
   logic       shadow_rst_n;
   logic [1:0] request_q;
   logic       acknowledge_q;
 
+  always @(posedge hclk) begin
+    ahb_reset_q <= ahb_rst_n;
+  end
+
   always @(posedge core_clk) begin
-    shadow_reset_q <= {shadow_reset_q[0], ahb_rst_n};
+    shadow_reset_q <= {shadow_reset_q[0], ahb_reset_q};
   end
 
   assign shadow_rst_n = shadow_reset_q[1];
@@ -109,16 +113,17 @@ module te_regs_reset_tb;
     $display("ERROR %s at %0t", message, $realtime);
   endfunction
 
-  // Core end cleared within four core_clk edges of ahb_rst_n low
+  // Core end cleared by the fourth core_clk edge after the hclk edge that
+  // samples the reset
   int core_reset_edges = 0;
 
   always @(posedge core_clk) begin
-    if (ahb_rst_n) begin
+    if (ahb_reset_q !== 1'b0) begin
       core_reset_edges = 0;
     end else begin
       core_reset_edges++;
       if (core_reset_edges > 4 && copy_acknowledge !== 1'b0)
-        fail("bench: core end of the handshake not cleared four core_clk edges into the reset");
+        fail("bench: core end of the handshake not cleared four core_clk edges after the hclk edge of the reset");
     end
   end
 
