@@ -13,9 +13,10 @@ UNIT_FAULT = python3 scripts/rtl_fault.py
 # The sources are taken where the RTL list names them. Each copy is written
 # to a folder of its own with an RTL list that names it in place of the
 # source.
-UNIT_REGS_SOURCE   = $(filter %/te_regs.sv,$(RTL))
-UNIT_PACKER_SOURCE = $(filter %/te_packer.sv,$(RTL))
-UNIT_QUEUE_SOURCE  = $(filter %/te_byte_queue.sv,$(RTL))
+UNIT_REGS_SOURCE       = $(filter %/te_regs.sv,$(RTL))
+UNIT_PACKER_SOURCE     = $(filter %/te_packer.sv,$(RTL))
+UNIT_QUEUE_SOURCE      = $(filter %/te_byte_queue.sv,$(RTL))
+UNIT_PACKETIZER_SOURCE = $(filter %/te_packetizer.sv,$(RTL))
 
 # Survivor 11, acknowledge synchronizer of te_regs without reset
 SURVIVOR_11_DIR    = $(UNITS_DIR)/survivor_11
@@ -25,6 +26,10 @@ SURVIVOR_11_WHERE  = --instance u_acknowledge_sync
 # Survivor 19, no drop after a core reset without room
 SURVIVOR_19_DIR    = $(UNITS_DIR)/survivor_19
 SURVIVOR_19_CHANGE = "dropping <= !align_room;" "dropping <= 1'b0;"
+
+# Survivor 28, ATB reset copy of te_packetizer not cleared by the C7 reset
+SURVIVOR_28_DIR    = $(UNITS_DIR)/survivor_28
+SURVIVOR_28_CHANGE = "atb_reset_last   <= 1'b0;" "atb_reset_last   <= atb_reset;"
 
 # Survivor 21, occupancy bit 0 held in the release compare
 SURVIVOR_21_DIR    = $(UNITS_DIR)/survivor_21
@@ -40,16 +45,21 @@ QUEUE_FAULT_CHANGE = "if (occupancy >= 7'd16) begin" "if (occupancy >= 7'd15) be
 # ----------------------------------------------------------------------------
 # Bench runs
 # ----------------------------------------------------------------------------
-UNIT_REGS_BENCH    = tests/units/te_regs_reset_tb.sv
-UNIT_REGS_TOP      = te_regs_reset_tb
-UNIT_PACKER_BENCH  = tests/units/te_packer_reset_drop_tb.sv
-UNIT_PACKER_TOP    = te_packer_reset_drop_tb
+UNIT_REGS_BENCH       = tests/units/te_regs_reset_tb.sv
+UNIT_REGS_TOP         = te_regs_reset_tb
+UNIT_PACKER_BENCH     = tests/units/te_packer_reset_drop_tb.sv
+UNIT_PACKER_TOP       = te_packer_reset_drop_tb
+UNIT_PACKETIZER_BENCH = tests/units/te_packetizer_atb_reset_tb.sv
+UNIT_PACKETIZER_TOP   = te_packetizer_atb_reset_tb
+UNIT_BENCHES          = $(UNIT_REGS_BENCH) $(UNIT_PACKER_BENCH) $(UNIT_PACKETIZER_BENCH)
 
 # Error line and failed case expected on each mutant
 SURVIVOR_11_REASON = ^ERROR reset: copy_busy 1 after hclk edge 1 of the reset
 SURVIVOR_11_CASE   = ^CASE odd copies: FAIL
 SURVIVOR_19_REASON = ^ERROR drop: bytes written at enc_clk edge 1 after the release, before the RESTART mark
 SURVIVOR_19_CASE   = ^CASE drop, 12 bytes free, mark in half 1: FAIL
+SURVIVOR_28_REASON = ^ERROR atb reset: OVERFLOWED 0 after edge 0 out of the C7 reset, 1 expected
+SURVIVOR_28_CASE   = ^CASE standing ATB reset, no drop flag: FAIL
 
 # $(call unit_sim,CHECK,LIST,BENCH,TOP,LOG) runs a bench on an RTL list and
 # leaves its exit in status. A time-out, a crash or a missing start line
@@ -92,28 +102,33 @@ endef
 # Benches on the RTL
 # ----------------------------------------------------------------------------
 unit_tests:
-	$(call check_inputs,unit_tests,$(RTL_LIST) $(RTL) $(ICG_MODEL) $(UNIT_REGS_BENCH) $(UNIT_PACKER_BENCH))
+	$(call check_inputs,unit_tests,$(RTL_LIST) $(RTL) $(ICG_MODEL) $(UNIT_BENCHES))
 	@mkdir -p $(UNITS_DIR)
 	@$(call unit_pass,unit_tests,$(RTL_LIST),$(UNIT_REGS_BENCH),$(UNIT_REGS_TOP),$(UNITS_DIR)/$(UNIT_REGS_TOP).log)
 	@$(call unit_pass,unit_tests,$(RTL_LIST),$(UNIT_PACKER_BENCH),$(UNIT_PACKER_TOP),$(UNITS_DIR)/$(UNIT_PACKER_TOP).log)
-	@echo "unit_tests: PASS: both benches passed every case on $(RTL_LIST)"
+	@$(call unit_pass,unit_tests,$(RTL_LIST),$(UNIT_PACKETIZER_BENCH),$(UNIT_PACKETIZER_TOP),$(UNITS_DIR)/$(UNIT_PACKETIZER_TOP).log)
+	@echo "unit_tests: PASS: all three benches passed every case on $(RTL_LIST)"
 
 # ----------------------------------------------------------------------------
 # Benches on their mutants
 # ----------------------------------------------------------------------------
 unit_tests_fail_once:
-	$(call check_inputs,unit_tests_fail_once,$(RTL_LIST) $(RTL) $(ICG_MODEL) $(UNIT_REGS_BENCH) $(UNIT_PACKER_BENCH))
-	@test -n "$(UNIT_REGS_SOURCE)" -a -n "$(UNIT_PACKER_SOURCE)" \
-	    || { echo "unit_tests_fail_once: FAIL: $(RTL_LIST) names no te_regs.sv or no te_packer.sv"; exit 1; }
-	@rm -rf $(SURVIVOR_11_DIR) $(SURVIVOR_19_DIR)
+	$(call check_inputs,unit_tests_fail_once,$(RTL_LIST) $(RTL) $(ICG_MODEL) $(UNIT_BENCHES))
+	@test -n "$(UNIT_REGS_SOURCE)" -a -n "$(UNIT_PACKER_SOURCE)" -a -n "$(UNIT_PACKETIZER_SOURCE)" \
+	    || { echo "unit_tests_fail_once: FAIL: $(RTL_LIST) names no te_regs.sv, te_packer.sv or te_packetizer.sv"; exit 1; }
+	@rm -rf $(SURVIVOR_11_DIR) $(SURVIVOR_19_DIR) $(SURVIVOR_28_DIR)
 	@$(UNIT_FAULT) $(UNIT_REGS_SOURCE) $(SURVIVOR_11_CHANGE) $(SURVIVOR_11_DIR)/$(notdir $(UNIT_REGS_SOURCE)) \
 	    $(SURVIVOR_11_WHERE) --list $(RTL_LIST) --list-out $(SURVIVOR_11_DIR)/files.f \
 	    || { echo "unit_tests_fail_once: FAIL: no copy of survivor 11"; exit 1; }
 	@$(UNIT_FAULT) $(UNIT_PACKER_SOURCE) $(SURVIVOR_19_CHANGE) $(SURVIVOR_19_DIR)/$(notdir $(UNIT_PACKER_SOURCE)) \
 	    --list $(RTL_LIST) --list-out $(SURVIVOR_19_DIR)/files.f \
 	    || { echo "unit_tests_fail_once: FAIL: no copy of survivor 19"; exit 1; }
+	@$(UNIT_FAULT) $(UNIT_PACKETIZER_SOURCE) $(SURVIVOR_28_CHANGE) $(SURVIVOR_28_DIR)/$(notdir $(UNIT_PACKETIZER_SOURCE)) \
+	    --list $(RTL_LIST) --list-out $(SURVIVOR_28_DIR)/files.f \
+	    || { echo "unit_tests_fail_once: FAIL: no copy of survivor 28"; exit 1; }
 	@$(call unit_fail,unit_tests_fail_once,$(SURVIVOR_11_DIR)/files.f,$(UNIT_REGS_BENCH),$(UNIT_REGS_TOP),$(SURVIVOR_11_DIR)/$(UNIT_REGS_TOP).log,$(SURVIVOR_11_REASON),$(SURVIVOR_11_CASE))
 	@$(call unit_fail,unit_tests_fail_once,$(SURVIVOR_19_DIR)/files.f,$(UNIT_PACKER_BENCH),$(UNIT_PACKER_TOP),$(SURVIVOR_19_DIR)/$(UNIT_PACKER_TOP).log,$(SURVIVOR_19_REASON),$(SURVIVOR_19_CASE))
+	@$(call unit_fail,unit_tests_fail_once,$(SURVIVOR_28_DIR)/files.f,$(UNIT_PACKETIZER_BENCH),$(UNIT_PACKETIZER_TOP),$(SURVIVOR_28_DIR)/$(UNIT_PACKETIZER_TOP).log,$(SURVIVOR_28_REASON),$(SURVIVOR_28_CASE))
 	@echo "unit_tests_fail_once: PASS: each bench fails on its mutant for the expected reason"
 
 # ----------------------------------------------------------------------------
