@@ -168,3 +168,48 @@ reset_faults_fail_once:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "reset_faults_fail_once: FAIL: $$failed of $$runs runs"; exit 1; fi; \
 	echo "reset_faults_fail_once: PASS: all $$runs runs failed on release 4.1 with their error lines"
+
+# ----------------------------------------------------------------------------
+# Reset order run of the top-level bench
+# ----------------------------------------------------------------------------
+# The bench's reset_order run is not among the twelve runs of the design
+# description, so it runs here on the RTL, and on the release 4.1 RTL, which
+# keeps the owed restart across a core reset and must fail it.
+RESET_ORDER_DIR = build/reset_order/$(DESIGN)
+RESET_ORDER_OLD_ERROR = ^ERROR.*OVERFLOW without a cause after a core reset
+
+# $(call reset_order_run,LABEL,SOURCES) runs +test=reset_order into
+# RESET_ORDER_DIR/LABEL.log and leaves the exit status in status
+define reset_order_run
+	mkdir -p $(RESET_ORDER_DIR); \
+	log=$(RESET_ORDER_DIR)/$(1).log; \
+	echo "$(1): +test=reset_order +seed=1 on $(DESIGN), log $$log"; \
+	timeout $(CHECKS_TIMEOUT) $(SIM) sim $(SIM_DEFINES) $(2) -f tb/files.f $(ICG_MODEL) \
+	    --top joigny_te_tb --timescale 1ns/1ps --seed 1 $(RESET_FAULTS_THREADS) \
+	    +test=reset_order +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	if ! grep -q "^run reset_order seed" $$log; then \
+	    tail -5 $$log; echo "$(1): FAIL: the run did not start"; exit 1; fi
+endef
+
+.PHONY: reset_order_test reset_order_fail_once
+reset_order_test:
+	$(call check_inputs,reset_order_test,$(RTL_LIST) $(RTL) tb/files.f $(ICG_MODEL))
+	@$(call reset_order_run,reset_order_test,-f $(RTL_LIST)); \
+	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $$log || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	    grep -m 5 "^ERROR" $$log; tail -3 $$log; echo "reset_order_test: FAIL: exit $$status, no BENCH PASS at the end"; exit 1; fi; \
+	echo "reset_order_test: PASS: BENCH PASS"
+
+reset_order_fail_once:
+	@rm -rf $(RESET_ORDER_DIR)/release_4_1 && mkdir -p $(RESET_ORDER_DIR)/release_4_1
+	@git archive $(RESET_FAULTS_OLD_COMMIT) rtl | tar -x -C $(RESET_ORDER_DIR)/release_4_1 \
+	    || { echo "reset_order_fail_once: FAIL: cannot unpack rtl of $(RESET_FAULTS_OLD_COMMIT)"; exit 1; }
+	@sed -e 's|^rtl/|$(RESET_ORDER_DIR)/release_4_1/rtl/|' $(RESET_ORDER_DIR)/release_4_1/$(RTL_LIST) \
+	    > $(RESET_ORDER_DIR)/release_4_1/files.f
+	@$(call reset_order_run,reset_order_fail_once,-f $(RESET_ORDER_DIR)/release_4_1/files.f); \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "reset_order_fail_once: FAIL: passed on the RTL of $(RESET_FAULTS_OLD_COMMIT)"; exit 1; fi; \
+	if ! grep -q "$(RESET_ORDER_OLD_ERROR)" $$log; then \
+	    grep -m 5 "^ERROR" $$log; echo "reset_order_fail_once: FAIL: failed for another reason"; exit 1; fi; \
+	echo "reset_order_fail_once: PASS: $$(grep -c '$(RESET_ORDER_OLD_ERROR)' $$log) errors on the RTL of $(RESET_FAULTS_OLD_COMMIT), first:"; \
+	grep -m 1 "$(RESET_ORDER_OLD_ERROR)" $$log | cut -c1-200
