@@ -15,3 +15,12 @@ proc repair_port_nets {} {
 proc repair_setup_paths {margin} {
   repair_timing -setup -setup_margin $margin -few_cells
 }
+
+# Hold repair on routes mends the ends under the margin alone. The plain
+# repair also pads ends that meet the margin narrowly, which after routing
+# took about 900 delay cells a stage on the derivative.
+proc repair_hold_missed {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use $::hold_cells
+}
