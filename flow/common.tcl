@@ -34,6 +34,12 @@ if {[info commands repair_port_nets] eq ""} {
   }
 }
 
+if {[info commands repair_hold_missed] eq ""} {
+  proc repair_hold_missed {margin} {
+    repair_hold $margin
+  }
+}
+
 #------------------------------------------------------------------------------
 # Libraries
 #------------------------------------------------------------------------------

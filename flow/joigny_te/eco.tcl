@@ -21,7 +21,7 @@ report_scene_slack "Routed"
 # are brought up to date around them, and the router then connects them.
 global_route -start_incremental
 repair_setup_paths $eco_setup_margin
-repair_hold $eco_hold_margin
+repair_hold_missed $eco_hold_margin
 
 # Slew and load once more, on the nets that the hold cells lengthened
 repair_port_nets

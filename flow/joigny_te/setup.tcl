@@ -156,6 +156,10 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set tree_skew         30
+# Leaf slew at SS that the tree builder aims at. Its own aim of 32 ps took
+# half as many leaf buffers again and 35 ps more insertion on the release 4.2
+# placements; the trees of releases 3.0 and 4.0 reached 39 ps.
+set tree_slew         40
 set hclk_launch_sinks u_regs.*
 set hclk_capture_sinks u_shadow.*
 set hclk_lag          15

@@ -97,7 +97,8 @@ estimate_parasitics -placement
 #==============================================================================
 # Trees
 #==============================================================================
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew \
+  -max_slew $tree_slew
 repair_clock_nets
 estimate_parasitics -placement
 

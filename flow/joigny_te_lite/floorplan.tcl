@@ -30,8 +30,11 @@ set b       [expr {-$margin2 * (1.0 + 1.0 / $aspect)}]
 set c       [expr {$margin2 * $margin2 - $core_need}]
 set width   [expr {(-$b + sqrt($b * $b - 4.0 * $c / $aspect)) / (2.0 / $aspect)}]
 set width   [snap_up $width $outline_step]
+# A frozen outline has only to hold the estimate under the top of the
+# utilization band, since a later netlist cannot move it
 if {[info exists frozen_width]} {
-  set width $frozen_width
+  set width     $frozen_width
+  set core_need [expr {($routed_area + $macro_area) / ($utilization_limit / 100.0)}]
 }
 set height  [expr {round($width / $aspect / 0.001) * 0.001}]
 set core_rect [expr {($width - $margin2) * ($height - $margin2)}]

@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 # Repair on the global routes, then route again what the repair changed
 global_route -start_incremental
 repair_setup_paths $route_setup_margin
-repair_hold $route_hold_margin
+repair_hold_missed $route_hold_margin
 
 # Slew and load once more, on the nets that the hold cells lengthened
 repair_port_nets

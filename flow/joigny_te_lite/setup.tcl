@@ -58,6 +58,7 @@ set tap_master   TAPCELL_ASAP7_75t_L
 # The rectangle is sized for 61% at the routed estimate, the middle of the
 # 60.0 to 62.0% band, so that the estimate may miss by a point either way
 set utilization  61.0
+set utilization_limit 62.0
 # Growth from the synthesized to the routed cell area, as measured on
 # joigny_te's release 3.0 layout (11886 um2 against 9760 um2)
 set growth       1.22
@@ -159,6 +160,10 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set tree_skew         30
+# Leaf slew at SS that the tree builder aims at. Its own aim of 32 ps took
+# half as many leaf buffers again and 35 ps more insertion on the release 4.2
+# placements; the trees of releases 3.0 and 4.0 reached 39 ps.
+set tree_slew         40
 set hclk_launch_sinks u_regs.*
 set hclk_capture_sinks u_shadow.*
 set hclk_lag          15
