@@ -102,16 +102,8 @@ module te_sync_sched
   logic signed [17:0] period_wide;
   logic signed [17:0] period_delta;
   logic [15:0]        gap_period;
-  logic [15:0]        period;
 
-  // The shadow stands on a gated branch of the tree, so the period is
-  // copied here first and the gap adders start from a register of this
-  // unit. A new period acts one cycle later, within the copy's window.
-  always_ff @(posedge core_clk) begin
-    period <= sync_period;
-  end
-
-  assign period_wide  = {2'b00, period};
+  assign period_wide  = {2'b00, sync_period};
   assign period_delta = period_wide - $signed({2'b00, gap_period});
 
   // Counting stops far below any period
@@ -120,9 +112,9 @@ module te_sync_sched
   always_ff @(posedge core_clk) begin
     if (!reset_c7_n) begin
       gap        <= period_wide;
-      gap_period <= period;
+      gap_period <= sync_period;
     end else begin
-      gap_period <= period;
+      gap_period <= sync_period;
       if (bundle_c10 && sync_c10) begin
         gap <= period_wide - $signed({12'd0, bytes_c10});
       end else if (bundle_c10) begin
@@ -148,10 +140,10 @@ module te_sync_sched
 
   // Period that a SYNC bundle alone can reach, 0 for none
   always_comb begin
-    if (period == 16'd0 || period > 16'd63) begin
+    if (sync_period == 16'd0 || sync_period > 16'd63) begin
       period_short = 7'd64;
     end else begin
-      period_short = {1'b0, period[5:0]};
+      period_short = {1'b0, sync_period[5:0]};
     end
   end
 
