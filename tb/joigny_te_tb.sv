@@ -1647,6 +1647,8 @@ module joigny_te_tb;
       report_workload();
     if (test_name == "trickle")
       report_trickle();
+    if (test_name == "sync")
+      report_sync();
     if (sb.errors > 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, sb.errors);
     end else begin
@@ -1843,8 +1845,101 @@ module joigny_te_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // sync: period boundary at every offset, syncreq, trace enable
+  // sync: period boundary at every offset, syncreq, trace enable, periods
+  // next to the longest SYNC bundle
   // --------------------------------------------------------------------------
+  // The plan follows the sync count of the next bundle. Each bundle follows
+  // ten idle cycles, so that a due SYNC may not wait, except a bundle on the
+  // edge right after a SYNC bundle. That one is never due, since no SYNC
+  // bundle reaches the periods used here.
+  localparam int PLAN_GAP     = 10;
+  localparam int RESTART_SLOT = ALIGN_BYTES + SYNC_BYTES;
+
+  int plan_period;
+  int plan_count;
+  bit plan_synced;
+  int edge_periods [$];
+
+  task automatic plan_bundle(int bytes, bit next_edge = 1'b0);
+    if (next_edge && !(plan_synced && plan_count < plan_period))
+      fail($sformatf("bundle planned on the edge after a SYNC bundle that may be due, count %0d",
+                     plan_count));
+    if (!next_edge)
+      repeat (PLAN_GAP)
+        scripted.push_back(core_program.idle_bundle());
+    scripted.push_back(core_program.measured_bundle(bytes));
+    plan_synced = !next_edge && plan_count >= plan_period;
+    plan_count  = plan_synced ? RESTART_SLOT + bytes : plan_count + bytes;
+  endtask
+
+  task automatic plan_sync_on(int bytes);
+    do
+      plan_bundle(bytes);
+    while (!plan_synced);
+  endtask
+
+  // Bundles of 13, 22 or 15 bytes set the count modulo 4, and BLOCKs of 4
+  // bytes bring it to the target
+  task automatic plan_reach(int target);
+    int left  = target - plan_count;
+    int first = (left % 4 == 1) ? 13 : (left % 4 == 2) ? 22 : (left % 4 == 3) ? 15 : 0;
+    if (target > plan_period || left < first)
+      fail($sformatf("sync count %0d not reachable from %0d", target, plan_count));
+    if (first > 0)
+      plan_bundle(first);
+    repeat ((left - first) / 4)
+      plan_bundle(4);
+  endtask
+
+  // A light bundle one byte short of the period, then a bundle of 24 bytes
+  // at the period, which takes the SYNC and is followed on the next edge
+  task automatic period_edge_step(int value);
+    int followers [5] = '{4, 13, 15, 22, 24};
+    edge_periods.push_back(value);
+    pause_traffic();
+    reg_write(12'h00C, 32'(value));
+    set_trace(1'b0);
+    commit_config();
+    core_program.isa = 1'b1;
+    set_trace(1'b1);
+    commit_config();
+    // The first SYNC comes more than 64 cycles after the write, so that
+    // the scoreboard sees one period in force from there on
+    wait_cycles(70);
+    plan_period = value;
+    plan_count  = RESTART_SLOT + 4;
+    plan_synced = 1'b1;
+    scripted.push_back(core_program.measured_bundle(4));
+    for (int round = 0; round < 2; round++) begin
+      foreach (followers[i]) begin
+        plan_sync_on(4);
+        plan_reach(value - 1);
+        plan_bundle(4);
+        plan_sync_on(4);
+        plan_reach(value);
+        plan_bundle(24);
+        plan_bundle(followers[i], 1'b1);
+      end
+    end
+    while (scripted.size() > 0)
+      @(tick);
+    wait_cycles(60);
+  endtask
+
+  task automatic report_sync();
+    foreach (edge_periods[i]) begin
+      int value    = edge_periods[i];
+      int short_of = sb.period_short_of.exists(value) ? sb.period_short_of[value] : 0;
+      int at       = sb.period_at.exists(value) ? sb.period_at[value] : 0;
+      int after    = sb.long_sync_followers.exists(value) ? sb.long_sync_followers[value] : 0;
+      $display("SYNC_PERIOD %0d: light bundles judged at %0d bytes %0d, at %0d bytes %0d, %s %0d bytes %0d",
+               value, value - 1, short_of, value, at, "bundles on the edge after a SYNC bundle of",
+               LONGEST_SYNC_BUNDLE, after);
+      if (short_of == 0 || at == 0 || after == 0)
+        fail($sformatf("SYNC_PERIOD %0d: a planned case was not delivered", value));
+    end
+  endtask
+
   task automatic run_sync();
     start_trace();
     core_program.mode          = PROGRAM_TWO_REGIONS;
@@ -1899,6 +1994,10 @@ module joigny_te_tb;
     commit_config();
     traffic_on = 1'b1;
     wait_cycles(400);
+
+    // Periods next to the longest SYNC bundle
+    for (int value = 61; value <= 64; value++)
+      period_edge_step(value);
   endtask
 
   // --------------------------------------------------------------------------

@@ -21,6 +21,10 @@ package te_tb_pkg;
     return (cycles > CORE_RESET_PIPELINE) ? cycles : CORE_RESET_PIPELINE;
   endfunction
 
+  // Longest bundle with a periodic SYNC: ALIGN, SYNC, a BLOCK with its size
+  // mask, two TARGETs of 9 bytes and EXCEPTION
+  localparam int LONGEST_SYNC_BUNDLE = ALIGN_BYTES + SYNC_BYTES + 4 + 2 * 9 + 2;
+
   // --------------------------------------------------------------------------
   // Program model
   // --------------------------------------------------------------------------
@@ -403,6 +407,48 @@ package te_tb_pkg;
       need_restart = 1'b1;
       return r;
     endfunction
+
+    // Bundle whose packets take a given number of bytes without a SYNC: 4
+    // (BLOCK), 13 (one branch), 15 (an exception), 22 (two branches) or 24
+    // (a branch and an exception). The context must have ISA 1 and stay as
+    // it is. The first target differs from lane 0 in its top byte and the
+    // second from the first, so every TARGET takes 9 bytes, also after a
+    // SYNC. Bit 55 stays 0 so that no lane carries into the top byte.
+    function retire_t measured_bundle(int bytes);
+      retire_t   r = full_sequential();
+      bit [63:0] first = rng.next64();
+      bit [63:0] second = rng.next64();
+      int        branch = rng.below(7);
+      int        later = branch + 1 + rng.below(7 - branch);
+      r.size    = 8'(rng.next64());
+      r.target0 = {pc[63:56] ^ 8'hA5, 1'b0, first[54:1], 1'b0};
+      r.target1 = {pc[63:56], 1'b0, second[54:1], 1'b0};
+      case (bytes)
+        13: begin
+          r.branch_class[2*branch +: 2] = 2'b10;
+          r.taken[branch] = 1'b1;
+        end
+        15: begin
+          r.excode[6*later +: 6] = 6'(rng.range(1, 63));
+          fill_junk(r, later + 1);
+        end
+        22: begin
+          r.branch_class[2*branch +: 2] = 2'b01;
+          r.taken[branch] = 1'b1;
+          r.branch_class[2*later +: 2] = 2'b11;
+          r.taken[later] = 1'b1;
+        end
+        24: begin
+          r.branch_class[2*branch +: 2] = 2'b10;
+          r.taken[branch] = 1'b1;
+          r.excode[6*later +: 6] = 6'(rng.range(1, 63));
+          fill_junk(r, later + 1);
+        end
+        default: r.valid = 8'hFF >> rng.below(8);
+      endcase
+      advance(r, (bytes == 15 || bytes == 24) ? later + 1 : $countones(r.valid));
+      return r;
+    endfunction
   endclass
 
   // --------------------------------------------------------------------------
@@ -452,6 +498,13 @@ package te_tb_pkg;
     string           loss_text;
     realtime         period_time [$];
     int              period_value [$];
+
+    // Light bundles judged one byte short of the period and at it, and
+    // bundles on the edge after the longest SYNC bundle, by period
+    int              period_short_of [int];
+    int              period_at [int];
+    int              long_sync_followers [int];
+    realtime         long_sync_time = -1;
 
     // Timestamps, holds, requests and overflow windows
     realtime         ts_time [longint unsigned];
@@ -825,6 +878,16 @@ package te_tb_pkg;
           void'(request_open.pop_front());
         end
       end
+      if (light && one_period && lowest_period != 0) begin
+        if (d.bytes_since_sync == lowest_period - 1)
+          period_short_of[lowest_period]++;
+        if (d.bytes_since_sync == lowest_period)
+          period_at[lowest_period]++;
+      end
+      if (long_sync_time >= 0 && one_period && lowest_period != 0
+          && cycles_between(long_sync_time, e.retire_time) == 1)
+        long_sync_followers[lowest_period]++;
+      long_sync_time = (d.has_sync && d.raw.size() >= LONGEST_SYNC_BUNDLE) ? e.retire_time : -1;
       recent_time.push_back(e.retire_time);
       recent_bytes.push_back(d.raw.size());
       while (recent_time.size() > 16)
