@@ -30,7 +30,13 @@ COMPARE_FAULT_RUN  = trickle
 # that run must pass but is not compared.
 COMPARE_CORE_RESET = $(shell awk -v period=$(COMPARE_PERIOD) \
                        'BEGIN { n = int(20 / period); if (n * period < 20) n++; print ((n > 32) ? n : 32) }')
-COMPARE_OWN_RUNS   = $(if $(filter-out 32,$(COMPARE_CORE_RESET)),reset_lengths)
+COMPARE_RESET_RUNS = $(if $(filter-out 32,$(COMPARE_CORE_RESET)),reset_lengths)
+
+# The sync run ends with steps at SYNC_PERIOD 61 to 64 that release 4.0's
+# bench does not have, so the two logs part there at both levels. Both
+# benches must still pass it.
+COMPARE_SYNC_RUNS  = sync
+COMPARE_OWN_RUNS   = $(strip $(COMPARE_RESET_RUNS) $(COMPARE_SYNC_RUNS))
 
 # Release 4.0's bench asks for OVERFLOW on the first restart after a core
 # reset that follows the release of an ATB reset whose overflow restart is
@@ -44,8 +50,11 @@ COMPARE_ALONE_RUNS           = $(COMPARE_ALONE_$(DESIGN))
 COMPARE_SKIPPED              = $(strip $(COMPARE_OWN_RUNS) $(COMPARE_ALONE_RUNS))
 
 define compare_own_note
-	@if [ -n "$(COMPARE_OWN_RUNS)" ]; then \
-	    echo "$@: $(COMPARE_OWN_RUNS) left out of the comparison and judged by its own checks alone:" \
+	@echo "$@: $(COMPARE_SYNC_RUNS) left out of the comparison and judged by its own checks alone:" \
+	     "it ends with steps at SYNC_PERIOD 61 to 64 that release 4.0's bench does not have," \
+	     "so the logs differ from there on, and both benches must pass it"
+	@if [ -n "$(COMPARE_RESET_RUNS)" ]; then \
+	    echo "$@: $(COMPARE_RESET_RUNS) left out of the comparison and judged by its own checks alone:" \
 	         "at $(COMPARE_PERIOD) ns its core resets last $(COMPARE_CORE_RESET) core_clk cycles against 32" \
 	         "in release 4.0, which moves every later edge against atb_clk and hclk"; \
 	else \
