@@ -102,8 +102,16 @@ module te_sync_sched
   logic signed [17:0] period_wide;
   logic signed [17:0] period_delta;
   logic [15:0]        gap_period;
+  logic [15:0]        period;
 
-  assign period_wide  = {2'b00, sync_period};
+  // The shadow stands on a gated branch of the tree, so the period is
+  // copied here first and the gap adders start from a register of this
+  // unit. A new period reaches the gap one cycle later.
+  always_ff @(posedge core_clk) begin
+    period <= sync_period;
+  end
+
+  assign period_wide  = {2'b00, period};
   assign period_delta = period_wide - $signed({2'b00, gap_period});
 
   // Counting stops far below any period
@@ -112,9 +120,9 @@ module te_sync_sched
   always_ff @(posedge core_clk) begin
     if (!reset_c7_n) begin
       gap        <= period_wide;
-      gap_period <= sync_period;
+      gap_period <= period;
     end else begin
-      gap_period <= sync_period;
+      gap_period <= period;
       if (bundle_c10 && sync_c10) begin
         gap <= period_wide - $signed({12'd0, bytes_c10});
       end else if (bundle_c10) begin
