@@ -172,10 +172,34 @@ dict for {region members} $by_region {
   dict set targets $region [list $target_x $target_y]
 }
 
-# A cluster whose registers all lie within reach of other clusters is left
-# out, the sparsest regions first. Reach here is the limit less the room that
-# legalizing may take.
+# Reach is the limit less the room that legalizing may take. A register
+# beyond reach of every target, in a corner of a region whose cluster moved
+# toward the far side, draws the nearest target toward it by the distance it
+# lies beyond.
 set reach [expr {$spare_limit - $spare_legal_room}]
+foreach member $registers {
+  lassign $member inst x y
+  set nearest ""
+  set best 1e30
+  dict for {region target} $targets {
+    lassign $target target_x target_y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$distance < $best} {
+      set best    $distance
+      set nearest $region
+    }
+  }
+  if {$best > $reach} {
+    lassign [dict get $targets $nearest] target_x target_y
+    set pull [expr {($best - $reach + 0.1) / $best}]
+    dict set targets $nearest [list [expr {$target_x + $pull * ($x - $target_x)}] \
+                                    [expr {$target_y + $pull * ($y - $target_y)}]]
+    puts [format "Cluster %s drawn %.2f um toward %s" $nearest [expr {$best - $reach}] [$inst getName]]
+  }
+}
+
+# A cluster whose registers all lie within reach of other clusters is left
+# out, the sparsest regions first.
 set cover [dict create]
 foreach member $registers {
   lassign $member inst x y
