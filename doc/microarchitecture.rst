@@ -207,10 +207,10 @@ release of ``core_rst_n`` and a request sampled then must still set
 set it while the core reset is carried down to C7 merges into the forced
 SYNC after the reset.
 
-The gap counter of the periodic SYNC counts against ``SYNC_PERIOD`` through
-a copy of the shadow in ``te_sync_sched`` (``period``, core_clk, no reset).
+The periodic SYNC counts against ``SYNC_PERIOD`` through a copy of the
+shadow in ``te_sync_sched`` (``period``, core_clk, no reset).
 The shadow stands on a gated branch of the clock tree that can arrive tens
 of picoseconds after the scheduler's own, so the gap adders start from this
-copy, and a new period reaches the gap one core_clk cycle after the shadow
-copy, within the window of the port behaviour document, section 7.2. The
-compare of a SYNC bundle against the period reads the shadow itself.
+copy, and a new period acts one core_clk cycle after the shadow copy, within
+the window of the port behaviour document, section 7.2. The compare of a
+SYNC bundle against the short period reads the same copy.

@@ -106,7 +106,7 @@ module te_sync_sched
 
   // The shadow stands on a gated branch of the tree, so the period is
   // copied here first and the gap adders start from a register of this
-  // unit. A new period reaches the gap one cycle later.
+  // unit. A new period acts one cycle later, within the copy's window.
   always_ff @(posedge core_clk) begin
     period <= sync_period;
   end
@@ -148,10 +148,10 @@ module te_sync_sched
 
   // Period that a SYNC bundle alone can reach, 0 for none
   always_comb begin
-    if (sync_period == 16'd0 || sync_period > 16'd63) begin
+    if (period == 16'd0 || period > 16'd63) begin
       period_short = 7'd64;
     end else begin
-      period_short = {1'b0, sync_period[5:0]};
+      period_short = {1'b0, period[5:0]};
     end
   end
 
