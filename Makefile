@@ -82,16 +82,23 @@ LEVEL_TESTS_joigny_te_lite = atb_loss_test atb_loss_gates unit_tests mutant_proo
 SIGNOFF_RUN ?= release
 
 .PHONY: signoff signoff_level
+# A level whose sign-off verdict fails still runs every later step, and so
+# does the next level; make signoff then fails at its end.
 signoff:
-	$(foreach level,$(LEVELS),$(MAKE) signoff_level DESIGN=$(level) THREADS=$(THREADS) \
-	    SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RUN=$(SIGNOFF_RUN) || exit 1;)
-	$(MAKE) family_checks family_checks_fail_once exceptions_record_fail_once THREADS=$(THREADS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) signoff_level DESIGN=$$level THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	        SIGNOFF_RUN=$(SIGNOFF_RUN) || status=1; \
+	done; \
+	$(MAKE) family_checks family_checks_fail_once exceptions_record_fail_once THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 signoff_level:
 	rm -rf $(BUILD) build/equiv/$(DESIGN) build/checks build/signoff/$(DESIGN) build/signoff/$(DESIGN)_trace_off
 	$(MAKE) final THREADS=$(THREADS)
 	md5sum $(BUILD)/6_final.gds $(BUILD)/6_final.def
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN); \
+	    echo $$? > build/signoff/$(DESIGN).status
 	$(SIGNOFF) run signoff/$(DESIGN)_trace_off.toml --only power,goals -j $(THREADS) \
 	    --out build/signoff/$(DESIGN)_trace_off
 	$(MAKE) equiv own_checks slack_units THREADS=$(THREADS)
@@ -99,6 +106,8 @@ signoff_level:
 	$(MAKE) handoff_reports
 	$(MAKE) gate_activity trace_off_test random_start THREADS=$(THREADS)
 	$(MAKE) $(LEVEL_TESTS_$(DESIGN)) THREADS=$(THREADS)
+	@test "$$(cat build/signoff/$(DESIGN).status)" = 0 \
+	    || { echo "signoff_level: the sign-off verdict of $(DESIGN) failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Releases
@@ -114,6 +123,7 @@ RELEASE_2_2_COMMIT = 7b9d81e4aced5438170ad115aa6e4c1c7e2169b4
 RELEASE_3_0_COMMIT = 262060d8fef088c81dbf2bacdf71f60fe0f8fbf4
 RELEASE_4_0_COMMIT = 34449a467459fc06464413485e883b4c50278aa2
 RELEASE_4_1_COMMIT = 1dd10072449e2b8d41f8168fa873a852e0d4e82f
+RELEASE_4_2_COMMIT = ca5f17d7ace8fbb597d523b03684436789b3dd0d
 RELEASE_1_0_GOALS  = final
 RELEASE_1_1_GOALS  = final eco_layout
 RELEASE_2_0_GOALS  = final
@@ -129,10 +139,10 @@ release_1_0 release_1_1 release_2_0 release_2_1 release_2_2 release_3_0: release
 	$(MAKE) -C build/release_$* $(RELEASE_$*_GOALS) THREADS=8
 	cd build/release_$* && md5sum -c $(CURDIR)/runs/release_$*.md5
 
-# Releases 4.0 and 4.1 hold both levels: joigny_te as release 3.0 and the
-# derivative
-.PHONY: release_4_0 release_4_1
-release_4_0 release_4_1: release_%:
+# Releases 4.0 to 4.2 hold both levels: joigny_te, as release 3.0 until 4.1,
+# and the derivative
+.PHONY: release_4_0 release_4_1 release_4_2
+release_4_0 release_4_1 release_4_2: release_%:
 	rm -rf build/release_$*
 	mkdir -p build/release_$*
 	git archive $(RELEASE_$*_COMMIT) | tar -x -C build/release_$*

@@ -128,10 +128,8 @@ step fail_once_lite make --no-print-directory reset_min_fault_sweep reset_faults
                    THREADS="$THREADS"
 collect flows
 
-# The layouts of the release 4.1 sign-off run, byte for byte, joigny_te's
-# being release 3.0's, and the derivative's being release 4.0's geometry
-# under its own name
-step layout      md5sum -c runs/release_4_1.md5
+# The layouts of the release 4.2 sign-off run, byte for byte
+step layout      md5sum -c runs/release_4_2.md5
 
 # The early checks read only the placement with the spares, and the frozen
 # check of pins and outline only the final DEF, so they run beside the
