@@ -680,3 +680,55 @@ not covered by a committed test. Release 4.1 changes no function. The
 ``resets``, ``workload`` and other runs of the bench, and ``tests/atb_loss``,
 still hold ``core_rst_n`` for 32 cycles at 0.5333 ns, under the new minimum;
 they pass on the margin that R4.1-3 measured.
+
+13 Release 4.2 review
+=====================
+
+Release 4.2 mends six faults around the resets, times two test-mode paths
+that release 4.1 left untimed, and lays both levels out again (block
+specification, section 21). The faults (F), the test-mode findings (T) and
+what the work on them found further (P) are listed below with the test or
+run that covers each. s20 is the release run of the run record of release
+4.2.
+
+======  ============================================  ========  ==============================================  ================================  ========================================
+ID      Failing case                                  Severity  Fix in this design                              Covered by                        Status
+======  ============================================  ========  ==============================================  ================================  ========================================
+F-1     An overflow restart owed at a core reset      high      A core reset clears the owed restart in         ``make reset_faults_test``        fixed. Four cases pass at both levels
+        survived it, the first traced bundle after              ``te_packer``.                                  ``reset_faults_gates``            and seeds and fail on the release 4.1
+        the release was lost and ``OVERFLOWED`` read                                                            ``reset_faults_fail_once``        RTL. The point left open at release
+        1 with nothing lost.                                                                                                                      4.1 (section 12) is this fault.
+F-2     A core reset that met a PAD close wrote PAD   medium    The ALIGN close takes the edge of a PAD close   the same                          fixed. Four cases, time-out and flush
+        in place of its ALIGN.                                  and answers its request.                                                          closes at offsets 3 and 7.
+F-3     A sync request sampled while the core reset   medium    The request capture of ``te_sync_sched`` has    the same                          fixed. Every request edge from the
+        was carried to C7 was lost.                             no reset.                                                                         release to 12 cycles after it.
+F-4     An ATB reset ending after a core reset got    medium    The ATB reset is sampled on atb_clk and         the same                          fixed. Eight ``clk_align`` rounds at
+        no OVERFLOW when a ``clk_align`` hold fell              carried to C8 beside the core reset, seven      ``reset_order_test``              the release.
+        at the core release.                                    registers each.
+F-5     An ATB reset while an earlier restart was     medium    ``OVERFLOWED`` is set where each ATB reset      ``make reset_faults_test``        fixed. Trace off and full FIFO.
+        owed did not set ``OVERFLOWED``.                        starts.
+F-6     A clear of ``OVERFLOWED`` written just        medium    ``ahb_rst_n`` reaches the core_clk shadows      the same                          fixed. 24 rounds: H0 + 1 to H0 + 3 and
+        before ``ahb_rst_n`` was lost.                          through an hclk register.                                                         eight fall times.
+T-1     ``scan_en`` and ``scan_mode`` were never      medium    Capture times both with the 2.0 ns budget,      sign-off slack in capture         fixed. See the run record.
+        timed; case analysis held them in every                 clock-gating checks included; each gets a       at both corners, electrical
+        mode.                                                   port buffer.
+T-2     Hold between hclk and core_clk was waived     medium    The waiver stands in func alone. hclk's tree    sign-off slack in shift and       fixed. See the run record.
+        in shift and capture too (-87.7 ps on the               starts later than core_clk's at the shadows.    capture at both corners
+        derivative's shadows).
+P-1     The bench asked for OVERFLOW after a core     medium    The scoreboard ends the owed OVERFLOW at a      the bench's ``reset_order`` run   fixed. ``reset_order`` fails on the
+        reset that ended an ATB reset's owed                    core reset released after the ATB reset.        ``reset_order_fail_once``         release 4.1 RTL with four errors.
+        restart (``random`` seed 9 of the
+        derivative).
+P-2     Survivor of the draw: ``atb_reset_last``      low       Unit bench of ``te_packetizer`` over 60         ``make unit_tests``               fixed at unit level. The ports cannot
+        not cleared by the C7 reset.                            release pairs.                                  ``unit_tests_fail_once``          show it under the documents' windows.
+P-3     The path from the ``SYNC_PERIOD`` shadow      medium    ``te_sync_sched`` copies the shadow into a      sign-off slack of joigny_te       fixed. See the run record.
+        into the gap counter missed by 11.9 ps on               register of its own; a new period acts one
+        joigny_te's new layout.                                 cycle later.
+P-5     With P-3, sign-off's draw at joigny_te        medium    none: no SYNC bundle exceeds 60 bytes           sign-off mutants                  open. 25 of 30 at joigny_te, a miss;
+        takes the short-period bound of 63 as 61,               (block specification, section 6.3), so no                                         26 of 30 at the derivative.
+        which no bench can tell apart.                          bench can tell the two apart.
+P-4     A held-back bundle is noted at R + 7, so on   low       none                                            none                              open. Found by reading, not simulated.
+        the bounds of specification 9.2 a clear
+        could hide one with R at H0 - 11 or H0 - 10,
+        against port behaviour 7.3.
+======  ============================================  ========  ==============================================  ================================  ========================================

@@ -380,9 +380,10 @@ In shift and capture the tester drives hclk and core_clk at 5.0 ns, and the
 constraints of both modes have the two clocks rise together at the pins of
 the block. Hold between them is checked in these modes. Every core_clk
 shadow loads from an hclk register, so the layout flow starts hclk's tree
-late, with buffers at its root, until the mean arrival of hclk at SS is no
-more than 12 ps ahead of that of core_clk. In func hclk's budgets count from
-its own mean arrival, so the added delay costs no port path.
+late, with buffers at its root, until hclk's mean arrival at the registers
+of ``u_regs`` at SS is at least 15 ps after core_clk's at the shadows. In
+func hclk's budgets count from its own mean arrival, so the added delay costs
+no port path.
 
 5.5 Insertion delay and skew
 ----------------------------

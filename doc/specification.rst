@@ -1164,10 +1164,12 @@ closed as section 11.3 states.
 In shift and capture hclk and core_clk have common edges, and every core_clk
 shadow loads from an hclk register. The clock tree stage therefore puts
 ``BUFx4_ASAP7_75t_L`` buffers at the root of hclk's tree until the mean
-arrival of hclk at SS is no more than 12 ps, about half a buffer's delay,
-ahead of that of core_clk. The shadows then meet hold without a delay cell
-each. In func hclk is asynchronous and its port budgets count from its own
-mean arrival, so the added delay costs no path.
+arrival of hclk at the registers of ``u_regs`` at SS is at least 15 ps after
+that of core_clk at the shadows of ``u_shadow``, which sit on gated branches.
+The shadows then meet hold without a delay cell each, and the three
+synchronizers that take core_clk signals into hclk take the hold delay. In
+func hclk is asynchronous and its port budgets count from its own mean
+arrival, so the added delay costs no path.
 
 15 Stage timing budget
 ======================
@@ -2388,8 +2390,11 @@ session, as the integration notes describe (section 16).
 ===========================
 
 Release 4.2 mends six faults around the resets and times two test-mode
-paths, in one new layout of each level. Function, ports, pins, outline,
-macro places, ``ID`` and every target are unchanged.
+paths, in one new layout of each level. Ports, pins, outline, macro places,
+``ID`` and every target are unchanged. To close ``joigny_te``'s timing the
+sync scheduler copies the ``SYNC_PERIOD`` shadow before its gap adders, so a
+new period acts one core_clk cycle later, within the window of the port
+behaviour document, section 7.2.
 
 The faults are listed below with the rule that each broke and its mend.
 
@@ -2414,8 +2419,8 @@ No.   Fault                                           Rule broken               
 
 Hold between hclk and core_clk is checked in shift and capture and waived
 in func only, and ``scan_en`` and ``scan_mode`` are timed in capture with
-their 2.0 ns budget. Buffers at the root of hclk's tree start it as late as
-core_clk's (sections 11.2, 12.2 and 14.2).
+their 2.0 ns budget. Buffers at the root of hclk's tree start it at least
+15 ps after core_clk reaches the shadows (sections 11.2, 12.2 and 14.2).
 
 Each fault has a directed case in ``tests/reset_faults`` that fails on the
 release 4.1 RTL and passes on release 4.2.
