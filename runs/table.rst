@@ -88,6 +88,18 @@ n1       314e2ad  final      +21.3     0         +10.1      0         0 router  
 ln1      c3bfc50  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.1
 s19      1dd1007  sign-off   +11.2     0         +10.5      0         0 deck        11,886       Release 4.1
 ls19     1dd1007  sign-off   +27.3     0         +10.0      0         0 deck        6,242        Release 4.1
+c1-l     trial    final      +18.7     0         +10.0      0         0 router      6,374        Release 4.2
+c1       trial    final      +2.0      0         +10.2      0         0 router      12,221       Release 4.2
+m2-l     trial    final      +21.5     0         +10.6      0         0 router      6,446        Release 4.2
+m2       trial    final      -7.5      n/a       +10.5      0         0 router      12,368       Release 4.2
+m4       trial    final      -11.9     -354.4    +11.4      0         0 router      12,118       Release 4.2
+m5       trial    final      +10.2     0         +11.0      0         0 router      12,108       Release 4.2
+m5-l     trial    final      +13.4     0         +10.2      0         0 router      6,462        Release 4.2
+m6-l     trial    final      +13.1     0         +5.2       0         0 router      6,360        Release 4.2
+m6       trial    final      +14.3     0         +6.4       0         0 router      12,005       Release 4.2
+m8       trial    clock      -23.4     -278.3    n/a        n/a       n/a           11,929       Release 4.2
+m9       trial    final      -23.1     n/a       +5.2       0         0 router      n/a          Release 4.2
+m11      trial    clock      +1.4      0         n/a        n/a       n/a           12,279       Release 4.2
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -169,6 +181,18 @@ byte for byte once renamed, and ln1 its sign-off trial, which passed every
 check but mutants (0 of 30, with the top module named by a macro). s19 and
 ls19 are the two levels of the release 4.1 run, whose layouts and figures
 equal those of s18 and ls18 (run record of release 4.1, sections 6 and 7).
+
+The release 4.2 rows are trials on the working tree, at eight threads; rows
+ending in -l are the derivative. c1 read the new test-mode constraints with
+the release 4.1 RTL, m2 added the six mends, m4 balanced hclk by the shadows
+and aimed the tree at 40 ps of leaf slew, m5 copied ``SYNC_PERIOD`` in the
+sync scheduler, m6 repaired hold on routes only under the margin, m8 allowed useful
+skew in the tree and was stopped at the clock stage, m9 took
+the shadow gate's clock a tree level up without the copy, and m11 copied
+``SYNC_PERIOD`` for the gap counter alone and built a tree of 691 leaf
+buffers. Trial m12, the same with a cluster size of 30, built 645 and was
+stopped at the clock stage. The derivative's trials at other thread counts
+on a second checkout are left out.
 
 2 Bench and gate-level runs
 ===========================

@@ -1,0 +1,200 @@
+.. ==========================================================================
+.. release_4_2.rst : Release 4.2, reset mends and test-mode timing
+.. ==========================================================================
+
+==================================================
+Release 4.2: reset mends and test-mode timing
+==================================================
+
+1 Faults and mends
+==================
+
+Release 4.2 mends six faults of release 4.1 around the resets (block
+specification, section 21). Each was staged at the ports by a directed case
+of ``tests/reset_faults`` before its mend, and each case fails on the
+release 4.1 RTL (``make reset_faults_fail_once``, commit ``1dd1007``) at
+both levels and both seeds. The mends, their commits and the cases that
+each makes pass are listed below. The counts are runs of the 13 case files
+at seeds 1 and 2 on the RTL of each commit, taken with ``git archive``.
+
+=====  =====================================================  ========  ===========================================  ============
+Fault  Mend                                                   Commit    Cases                                        Runs passing
+=====  =====================================================  ========  ===========================================  ============
+3      ``te_sync_sched``: the request capture has no reset    a1e1101   ``f3_syncreq``                               2 of 26
+6      ``te_rstgen``: ``ahb_rst_n`` through an hclk register  5fdfcc5   ``f6_clear_ahb``                             4 of 26
+1      ``te_packer``: a core reset clears the owed restart    309edb7   four ``f1_*`` cases                          12 of 26
+2      ``te_packer``: the ALIGN close takes the edge          f1f5dde   four ``f2_*`` cases                          20 of 26
+4, 5   ``te_packetizer``: the ATB reset decided on core_clk   40d4a4c   ``f4_align_hold``, two ``f5_*`` cases        26 of 26
+=====  =====================================================  ========  ===========================================  ============
+
+Each commit's message gives the case, the cause and the runs. The causes in
+brief:
+
+1. ``te_packer`` kept ``fifo_drop`` through a core reset alone, and
+   ``te_packetizer`` cleared its copy in reset, so a drop flag standing at
+   the release was taken as a new overflow. The first bundle after the
+   release then waited for queue room that the byte queue withholds for some
+   cycles after its reset, and was lost with the FIFO empty.
+2. ``te_packer`` filled with PAD wherever a PAD close was asked, so a core
+   reset whose first enc_clk edge met an idle time-out or flush close wrote
+   PAD in place of its ALIGN.
+3. ``te_sync_sched`` cleared its request capture with ``reset_c7_n``, which
+   stays low for six core_clk cycles after the release, so a request
+   sampled then was lost.
+4. ``te_packer`` decided the owed restart from its enc_clk copies of both
+   resets. A ``clk_align`` hold at the core release delayed the drop flag by
+   up to three cycles, and the first bundle left C8 as a plain forced
+   restart before the overflow restart was owed.
+5. ``te_packetizer`` counted an ATB reset only through a rise of the drop
+   flag, which stays high while an earlier restart is owed.
+6. The core_clk shadows took ``ahb_rst_n`` from the port through a
+   two-stage synchronizer, up to an hclk cycle before the hclk edge that
+   samples it, and cleared a clear of ``OVERFLOWED`` that the slave had
+   completed before that edge.
+
+The mends of faults 4 and 5 replace the drop flag's rise as the sign of an
+ATB reset. ``te_fifo``'s atb_clk sample of ``atb_rst_n`` reaches C8 through
+six plain core_clk copies, seven registers in all, as many as ``core_rst_n``
+passes to reach ``reset_c7_n``, so both resets arrive as sampled at one edge
+whatever ``clk_align`` holds. A sweep of 320 release offsets a level on a
+scratch bench found, on the release 4.1 RTL, 60 runs with a second OVERFLOW
+restart after a delivered bundle and 44 outside the four-cycle tolerance of
+the port behaviour document, section 8.4, and none on the mended RTL. The
+document now states the rule by the order of the two releases, which the
+design follows also when a hold straddles the core release (section 8.4).
+
+2 Test-mode constraints
+=======================
+
+The hold false paths between hclk and core_clk stood in the common
+constraints, so shift and capture waived them too. They now stand in each
+level's functional constraints alone. Capture no longer holds ``scan_en``
+and ``scan_mode`` by case analysis, and times both with the test inputs'
+2.0 ns budget against core_clk's mean arrival, with the clock-gating checks
+of the test enables. The trial c1 read these constraints on the release 4.1
+layouts first. Sign-off's slack check then failed only the shadows of the
+derivative in shift and capture, as below.
+
+.. code-block:: text
+
+   fail hold/capture/SS: -0.087671 ns (at least 0), u_regs.registers_q[312]$_SDFF_PP0_/QN to u_shadow.config_q[312]$_DFF_P_/D; 567 of 22751 endpoints miss, by 38.59 ns in all
+   fail hold/capture/FF: -0.06185 ns (at least 0), u_regs.registers_q[209]$_SDFF_PP0_/QN to u_shadow.config_q[209]$_DFF_P_/D; 567 of 22751 endpoints miss, by 29.2 ns in all
+
+The derivative's hclk tree is short, 135.9 ps of mean insertion at the slow
+corner against core_clk's 251.6 ps, and every shadow loads straight from a
+register of ``u_regs``. The clock stage now starts hclk's tree later by
+BUFx4 root buffers until its mean arrival at ``u_regs`` is at least 15 ps
+past core_clk's at ``u_shadow``, at the slow corner, so that no shadow needs
+a delay cell of its own. The synchronizers that take core_clk signals into
+hclk, three of them, pay the hold delay instead. Balanced on the means of
+all sinks (the first form), joigny_te's shadows still sat a few picoseconds
+from hold and took about 1,800 delay cells more than release 3.0. Each
+level also gets a port buffer on ``scan_en`` and ``scan_mode``: the port net
+repair had left a scan flop's SE pin on the ``scan_en`` port net, 60.2 ps
+short of hold in capture with nothing to delay it, and sign-off's electrical
+check asks a buffer of every port that switches.
+
+3 Layout trials
+===============
+
+Every change of the RTL and the flow reached a routed layout of both levels
+at eight threads before the release run. The trials are listed below with
+the flow's own figures after the ECO stage (setup at SS, hold at FF over
+all modes) and the routed utilization of the own floorplan check.
+
+=====  ========================  ===============  ==========  =========  ==============  ============  ==============================================
+Trial  RTL                       Level            Setup (ps)  Hold (ps)  Utilization     Leaf buffers  Flow
+=====  ========================  ===============  ==========  =========  ==============  ============  ==============================================
+c1     release 4.1               joigny_te_lite   +18.7       +10.0      61.7%           258           new constraints, capture in the repairs, hclk
+                                                                                                       root buffers by the means of all sinks
+c1     release 4.1               joigny_te        +2.0        +10.2      62.4% over L    379           the same
+m2     mends of faults 1 to 6    joigny_te_lite   +21.5       +10.6      62.3%           not read      the same
+m2     mends of faults 1 to 6    joigny_te        -7.5        +10.5      62.9% over L    not read      the same
+m4     the same                  joigny_te        -11.9       +11.4      62.0% over L    542           hclk by the shadows, leaf slew 40 ps
+m5     and ``period``            joigny_te        +10.2       +11.0      61.9% over L    438           the same
+m5     and ``period``            joigny_te_lite   +13.4       +10.2      62.4%           357           the same
+m6     the same                  joigny_te_lite   +13.1       +5.2       61.6%           357           hold repair on routes only under the margin
+m6     the same                  joigny_te        +14.3       +6.4       61.5% over L    438           the same
+=====  ========================  ===============  ==========  =========  ==============  ============  ==============================================
+
+Trial m3, hclk balanced by the shadows with the builder's own slew aim,
+built 577 leaf buffers on joigny_te with 61.7% at the clock stage and was
+stopped during routing. Derivative trials at other thread counts, on a
+second checkout, are left out of the table.
+
+Three causes held the layouts over their limits, each read from the stage
+logs.
+
+1. The tree builder's own aim of 32 ps of leaf slew built 577 leaf buffers
+   and 306 to 316 ps of insertion on joigny_te in trial m3 (release 3.0:
+   379 leaves, 39.2 ps at the registers, 266 to 283 ps) and 393 leaves on
+   the derivative (release 4.0: 258). ``-max_slew 40`` gave 438 to 542 and
+   357.
+2. The route and ECO stages' hold repair also padded ends that met its
+   margin narrowly. On the derivative each stage found one to three ends
+   under the margin and added about 890 delay cells, 0.6% of the core each,
+   taking the worst hold slack from 0.3 to 8.7 ps. Both stages now mend the
+   ends under the margin alone (m6), and the clock stage keeps the full
+   repair.
+3. On joigny_te the path from ``SYNC_PERIOD``'s shadow through the period
+   difference into the sync scheduler's gap counter missed by 11.9 ps after
+   the ECO stage (m4). The shadow's clock, on the gated branch of the
+   shadow's clock gate, arrived 42.4 ps after the scheduler's (294.8 against
+   252.4 ps with derates), and the path holds a subtraction and an addition
+   in series.
+
+Two fixes of the third in the clock tree failed. With useful skew allowed
+the tree builder put none on purpose (CTS-0925: hold at a clock gate is not
+checked), and its tree came out worse (-23.4 ps at the clock stage, m8).
+Taking the shadow gate's clock one tree level up moved its output 18.9 ps
+earlier, but the byte queue's paths then missed by 23.1 ps after the ECO
+stage (m9). The sync scheduler now copies the shadow into a register of its
+own (``period``), and the gap adders and the short-period compare read the
+copy, so a new period acts one core_clk cycle later, within the window of
+the port behaviour document, section 7.2 (m5, m6).
+
+A form that copied the shadow for the gap counter alone, leaving the compare
+on the shadow, was tried because it changes only the failing path. Its
+placements made trees of 691 and 645 leaf buffers, 9 to 11 levels deep and
+62.6% over the L at the clock stage (m11, m12 with a cluster size of 30),
+and its spare stage first stopped at both levels on a register beyond reach
+of every cluster target, which the spare stage now mends (section 4). The
+release keeps the form of m5 and m6, whose layouts met every flow target.
+
+The derivative's outline is frozen, and its floorplan stage stopped on the
+new netlist, whose routed estimate needed 13,980.8 um2 of core at the sizing
+aim of 61% against the 13,962.4 um2 that the outline gives. With the width
+frozen, the stage now holds the estimate to the top of the 60.0 to 62.0%
+band, which the routed layout must meet; the own floorplan check holds the
+routed utilization to the band.
+
+4 Spare clusters
+================
+
+The spare stage moves each region's cluster from the region's centre toward
+the centroid of its registers by up to 5 um, and stops when a register then
+lies beyond 17.5 um (the 20 um limit less the room for legalizing) of every
+target. On the netlist of m11 it stopped at ``u_lane_pc.lane_address_c5[910]``
+of joigny_te and ``u_ahb.addr_q[1]`` of the derivative, each in a corner of
+a region whose cluster had moved toward the far side. Such a register now
+draws the nearest target toward it by the distance it lies beyond, 0.47 and
+0.32 um there. On the release netlist no register lies beyond, so the stage
+places the clusters as before.
+
+5 Mutant draw
+=============
+
+Sign-off draws its mutants from each expression's own text. On the mends
+alone it caught 26 of 30 at joigny_te and 27 of 30 at the derivative. With
+the copy of ``SYNC_PERIOD`` the short-period compare reads ``period``, and
+the draw at both levels takes its bound of 63 as 61. A SYNC bundle has at
+most 60 bytes (block specification, section 6.3), so no input tells the two
+apart, and sign-off's proof did not settle it within its minute. The sync
+run now ends with ``SYNC_PERIOD`` 61 to 64 and bundles of planned length,
+which catch a gap counted one byte late or a SYNC one byte early, and pass
+on that mutant as they must. The other survivors are those of release 4.1
+(the acknowledge synchronizer's reset, the packer's drop state at a core
+reset without room for ALIGN, the byte queue's occupancy bit) and the ATB
+reset start register of ``te_packetizer``, which a new unit bench catches
+over 60 release pairs and the ports cannot show within the windows of the
+port behaviour document, section 7.3.
