@@ -198,3 +198,46 @@ reset without room for ALIGN, the byte queue's occupancy bit) and the ATB
 reset start register of ``te_packetizer``, which a new unit bench catches
 over 60 release pairs and the ports cannot show within the windows of the
 port behaviour document, section 7.3.
+
+6 Release run s20
+=================
+
+Run s20 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record
+SIGNOFF_RUN=s20`` on a fresh clone of ``ca5f17d`` beside the lock folder,
+with an empty HOME and a build folder outside the checkout. It built
+``joigny_te``'s layout byte for byte as trial m6 and signed it off with one
+check failed, in 40.1 minutes. That form of ``make signoff`` stopped at the
+failed verdict, before ``joigny_te``'s trace-off figure, proofs, own checks,
+hand-off and tests and before the derivative. Those steps ran in the same
+clone by their own make calls, with the same rules and arguments, the
+derivative's layout (again byte for byte that of m6) first, while the
+first sign-off still ran. ``make signoff`` now runs every step of both
+levels after a failed verdict and fails at its end. The verdicts are
+below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL joigny_te (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL joigny_te_lite (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both levels caught 25 of 30 mutants against 26, and passed every other
+check. The survivors are those of section 5 and, at the derivative, the
+byte queue's occupancy bit, which sign-off's proof settled as equal in
+other runs of the same RTL (CI's function step on ``7aba29a``: 26 of 30,
+one proved equal) and left undecided within its minute in s20, while the
+other steps of the run loaded the machine. A derivative's sign-off that
+was first started beside them was overwritten by a duplicate of the same
+command, which a leftover watcher started, and its results were thrown
+away; the verdict above is that of the repeat.
+
+The figures of both levels are given in the README's targets tables, and
+the lines of the runs in ``runs/excerpts/signoff_s20.txt``. The own checks
+passed at both levels (7 of 7), the proofs of both netlists passed, and
+the directed tests, gate tests and family checks are listed in the
+excerpt. The hand-off's check of the timing view against the flat block
+failed at both levels on the AHB ports: at ``joigny_te`` 11 ports differ
+by more than 10 ps in setup at SS (up to 40.5 ps, first ``ahb_rdata[16]``
+at 18.1 ps) and 3 in hold at FF, and at the derivative 1 port in hold at
+FF (``ahb_rdata[25]``, 10.2 ps). The views were written as in release 4.1;
+the cause was not traced in this release and stands as a miss, though the
+hclk root buffers of section 2 are the change that reaches these ports.

@@ -100,6 +100,8 @@ m6       trial    final      +14.3     0         +6.4       0         0 router  
 m8       trial    clock      -23.4     -278.3    n/a        n/a       n/a           11,929       Release 4.2
 m9       trial    final      -23.1     n/a       +5.2       0         0 router      n/a          Release 4.2
 m11      trial    clock      +1.4      0         n/a        n/a       n/a           12,279       Release 4.2
+s20      ca5f17d  sign-off   +15.6     0         +5.9       0         0 deck        11,864       Release 4.2
+ls20     ca5f17d  sign-off   +25.8     0         +5.4       0         0 deck        6,275        Release 4.2
 =======  =======  =========  ========  ========  =========  ========  ============  ===========  ===============
 
 r3 ran the flow of commit 9872d87. r4 ran the scan changes that commit
@@ -191,7 +193,9 @@ skew in the tree and was stopped at the clock stage, m9 took
 the shadow gate's clock a tree level up without the copy, and m11 copied
 ``SYNC_PERIOD`` for the gap counter alone and built a tree of 691 leaf
 buffers. Trial m12, the same with a cluster size of 30, built 645 and was
-stopped at the clock stage. The derivative's trials at other thread counts
+stopped at the clock stage. s20 and ls20 are the two levels of the release
+run on ca5f17d, whose layouts equal m6's byte for byte; each failed only
+its mutant check (25 of 30). The derivative's trials at other thread counts
 on a second checkout are left out.
 
 2 Bench and gate-level runs
@@ -226,4 +230,10 @@ rmin-1     1dd1007  core reset minimum at every hclk offset, RTL and  10 of 10 a
                                                                       at the minimum, needs 26 and 23
 lite-2     1dd1007  three seeds of each derivative case, RTL and n1   9 of 9 pass on each; six faulty copies      Release 4.1
                     netlist, resets in mid-case, lanes of 0 to 3      fail every listed run
+rf-1       ca5f17d  13 reset fault cases at seeds 1 and 2, RTL and    26 of 26 pass on each at both levels; all   Release 4.2
+                    s20 netlists, and on the release 4.1 RTL          fail on the release 4.1 RTL
+ro-1       ca5f17d  the bench's reset_order run, and on the release   BENCH PASS at both levels; four errors on   Release 4.2
+                    4.1 RTL                                           the release 4.1 RTL
+cmp-3      ca5f17d  bench logs at both levels against release 4.0     10 of 10 equal at each level; sync,         Release 4.2
+                                                                      reset_lengths, random seed 9 judged alone
 =========  =======  ================================================  ==========================================  ===================

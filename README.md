@@ -13,9 +13,9 @@ dropped, and the stream restarts with an overflow packet and a full
 synchronization.
 
 The block is hardened as two levels in the ASAP7 kit from the same sources.
-`joigny_te` is release 3.0, the 1.875 GHz speed grade with 16 comparators,
-the 16 KiB FIFO and the L-shaped outline of release 2.2, for the SoC's bin
-with LPDDR5X-7500 memory. `joigny_te_lite` is the derivative for the
+`joigny_te` is the 1.875 GHz speed grade of release 3.0 with 16
+comparators, the 16 KiB FIFO and the L-shaped outline of release 2.2, for
+the SoC's bin with LPDDR5X-7500 memory. `joigny_te_lite` is the derivative for the
 family's smaller SoC: four comparators, an 8 KiB FIFO in eight
 `fakeregfile_128x64` SRAMs, a 147.42 x 98.28 um rectangle, and the
 requirements' own clocks (1.6 GHz core, 800 MHz encoder, 400 MHz ATB), with
@@ -24,112 +24,166 @@ defines of `te_pkg`, set for the derivative by `designs/joigny_te_lite.json`,
 which also selects the top module `joigny_te_lite`. Since release 4.1 each
 level carries its own name in its layout and every view, so one library can
 hold both; software tells the levels apart by `ID` (0x0000_0210 and
-0x0000_0204). The specification is `doc/specification.rst` (section 20 for
-the derivative). The tools of each step are named in `tools/README.rst`.
+0x0000_0204). Release 4.2 mends six faults around the
+resets and times the test controls, in a new layout of each level. The
+specification is `doc/specification.rst` (section 20 for the derivative,
+section 21 for release 4.2). The tools of each step are named in
+`tools/README.rst`.
 
-![Routed joigny_te, release 3.0: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
-![Routed joigny_te_lite, releases 4.0 and 4.1: four SRAM banks in the northeast and the clock wires](runs/joigny_te_lite_layout.png)
+![Routed joigny_te, release 4.2: SRAM banks, the notch and the clock wires](runs/joigny_te_layout.png)
+![Routed joigny_te_lite, release 4.2: four SRAM banks in the northeast and the clock wires](runs/joigny_te_lite_layout.png)
 
 ## Targets and measured results
 
-The current release is 4.1, commit `1dd1007`, and both levels are **signed
-off**. The release run s19 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record
-SIGNOFF_RUN=s19` on a fresh clone of that commit with an empty HOME and a
-build folder outside the checkout. It built and signed off both levels in
-one run (73.5 minutes, make exit 0): `SIGNOFF PASS joigny_te: 29 passed`
-and `SIGNOFF PASS joigny_te_lite: 28 passed`. Both trace-off configurations,
-the proofs, the own checks, the slack reports by unit, both levels' hand-off
-views with their name checks and reports, the family checks of both levels
-together, the geometry check of the renamed derivative, the gate tests and
-the directed tests of each level passed in the same run
-(`runs/excerpts/signoff_s19.txt`, `directed_tests_s19.txt`,
-`family_s19.txt`, `handoff_s19.txt`). Both layouts and every figure equal
-those of release 4.0's run s18.
+The current release is 4.2, commit `ca5f17d`, and neither level is signed
+off: in the release run each missed sign-off's mutant bar by one mutant, 25
+of 30 caught against 26, and passed every other check. The release run s20
+is `make signoff THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_RUN=s20` on a
+fresh clone of that commit with an empty HOME and a build folder outside
+the checkout. It built both layouts and gave `SIGNOFF FAIL joigny_te: 28
+passed; failed: mutants`, where that form of `make signoff` stopped. The
+later steps of `joigny_te`, and the derivative's sign-off and steps, ran by
+their own make calls in the same clone and gave `SIGNOFF FAIL
+joigny_te_lite: 27 passed; failed: mutants` (`runs/excerpts/signoff_s20.txt`,
+`runs/release_4_2.rst`, section 6). `joigny_te`'s fifth survivor is a mutant
+that no input can tell apart, and its miss stands in `tb/pending`, so the
+level reads `SIGNOFF OPEN`. The derivative's fifth survivor, the byte
+queue's occupancy bit, is one that sign-off's own proof settled in other
+runs of the same RTL (CI's function step caught 26 of 30) but not within
+its minute in s20, while other runs loaded the machine. The hand-off's check
+of the timing view against the flat block also misses (below).
 
-### joigny_te, release 3.0
+### joigny_te, release 4.2
 
-The layout of `joigny_te` in s19 is byte for byte that of release 3.0
-(`runs/release_3_0.md5`, s15, s16 and s18), and every figure that s19
-recorded equals s16's, so the table keeps the figures of s16 (s18 and s19
-also ran the lock check, which s16 ran as well). Rows marked 3.0 are the
-targets that release 3.0 adds (specification, section 19.4), and rows
-marked 4.1 those of release 4.1, measured in s19.
+The targets of `joigny_te` (specification, sections 19.4 and 21, and its
+locked limits) are listed below against run s20 on `ca5f17d`. Its layout is
+new in release 4.2 (`runs/release_4_2.md5`); the pins, pin order, outline
+and macro places are still those of release 2.2.
 
 | Target                                      | Limit                          | Measured                                                             | Run                       |
 |---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
-| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF PASS`: 29 passed; antenna, rebuilt, levels, faults and record not applicable | s16 |
-| core_clk, enc_clk, atb_clk periods (func)   | 3.0: 0.5333, 1.0667, 2.1333 ns | 0.5333 ns core_clk; uncertainty 16, 32, 64 ps; sdc check passes      | s16                      |
-| Setup at SS, func, shift, capture           | slack >= 0                     | +11.2 ps, gating checks included                                     | s16                      |
-| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +10.5 ps                                                             | s16                      |
-| Endpoints with 70 ps of setup room          | 3.0: reported; hclk, atb_clk all | 90.7% of 26,469 (u_byte_queue 56.5%, u_clkgen 46.2%, u_retire 72.9%); every hclk and atb_clk endpoint above 250 ps; SRAM inputs +46.8 ps, gate enables +47.7 ps | own slack report, s16 |
-| Clock gate enables                          | slack >= 0 at SS and FF        | worst +47.7 ps setup at SS, +65.3 ps hold at FF (93 gates)          | own gate slack report, s16 |
-| Pins, pin order, outline, macro places      | 3.0: those of release 2.2      | frozen check against the release 2.2 DEF, 4 of 4 items              | s16                      |
-| Utilization over the L, spares included     | 62.0%                          | 61.6% routed (cells 12,026.9 um2 with taps, SRAMs 4,494.3 um2)       | own floorplan check, s16 |
-| SLVT share of instances                     | 25%, planned 15%               | 15.31% (12,765 of 83,393)                                            | own SLVT check, s16      |
-| Power on the sign-off workload (TT)         | 3.0: 88.6 mW                   | 84.73 mW (SRAMs estimated)                                           | s16                      |
-| Power with trace off, same window           | 3.0: 51.6 mW                   | 47.41 mW: logic 15.41 mW, 31.4% of release 1.1's 41.80 mW scaled to 1.875 GHz | s16; split by group on s15's run |
-| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s16      |
-| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s16      |
-| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s16      |
-| Insertion delay, core_clk                   | 380 ps                         | 252.8 ps mean, 260.6 ps latest                                       | own clock report, s16    |
-| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 259.6 / 257.1 ps latest                                              | own clock report, s16    |
-| Skew in each domain                         | 60 ps                          | 16.1 / 10.9 / 8.9 / 12.6 ps (core, enc, atb, hclk)                   | own clock report, s16    |
-| Skew at crossing registers, each direction  | 60 ps                          | 9.0 ps worst register pair at SS and FF; 12.9 ps over all crossing and SRAM pins (estimate) | own crossing skew, s16 |
-| Registers within 20 um of a spare cluster   | every one                      | every one of 11,958, farthest 17.96 um; 69 clusters                  | own spare check, s16     |
-| Port budgets, 5% OCV                        | as specified                   | sdc, slack and clocks checks pass                                    | s16                      |
-| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s16                      |
-| Static IR drop                              | 3% a rail                      | 0.60% (estimate)                                                     | s16                      |
-| Instances                                   | 170,000                        | 69,497 synthesized, 83,393 placed                                    | s16                      |
-| Equivalence with the RTL                    | proved                         | sign-off equiv and rtl pass; own proofs of both netlists             | s16                      |
-| DRC, LVS, routing                           | clean                          | pass; 8 draws reached 218 of 338 windows, no marker outside the stock rules | s16; 8 draws on the same GDS |
-| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1,803 core, 337 enc, 453 atb, 2,141 hclk; all shift              | own scan check, s16      |
-| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | 90% of the draw of 30 (27 caught), 100% of 20 control mutants; 99.63% lines, 98.60% branches | s16                      |
-| Bench runs on the RTL and both netlists     | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                        | s16                      |
-| Bench weakness W-1, surviving mutants       | a test or a proof each         | stalled-ATB bench 3 of 3 cases on the RTL and the final netlist; unit benches of survivors 11 and 19 pass; survivor 21 proved equal; each seen to fail on its faulty copy | s16; `directed_tests_s16.txt` |
-| Names in every hand-off view                | 4.1: the level's name          | 14 of 14 items name `joigny_te`; both levels merge and link in one session, one cell of each name a corner | s19; `family_s19.txt` |
-| Minimum core reset, STATUS after it         | 4.1: 38 cycles (20.27 ns)      | 10 of 10 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist; shortest passing 17 cycles; the copy with one more stage passes (listed miss) | s19; `directed_tests_s19.txt` |
+| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF FAIL`: 28 passed, mutants failed (25 of 30 caught); `SIGNOFF OPEN` with the miss in `tb/pending` | s20 |
+| core_clk, enc_clk, atb_clk periods (func)   | 3.0: 0.5333, 1.0667, 2.1333 ns | 0.5333 ns core_clk; uncertainty 16, 32, 64 ps; sdc check passes      | s20                       |
+| Setup at SS, func, shift, capture           | slack >= 0                     | +15.6 ps, gating checks included                                     | s20                       |
+| Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +5.9 ps, with hold between hclk and core_clk in shift and capture   | s20                       |
+| Test controls `scan_en`, `scan_mode`        | 4.2: 2.0 ns in capture         | timed in capture at SS and FF, clock-gating checks included; slack check passes | s20          |
+| Endpoints with 70 ps of setup room          | 3.0: reported; hclk, atb_clk all | 90.9% of 26,517 (u_byte_queue 57.1%, u_clkgen 53.8%, u_retire 73.7%); every hclk and atb_clk endpoint above 240 ps; SRAM inputs +50.6 ps, gate enables +40.9 ps                                                          | own slack report, s20     |
+| Clock gate enables                          | slack >= 0 at SS and FF        | worst +40.9 ps setup at SS, +65.6 ps hold at FF (93 gates)                                                           | own gate slack report, s20 |
+| Pins, pin order, outline, macro places      | 3.0: those of release 2.2      | frozen check against the release 2.2 DEF, 4 of 4 items              | s20                       |
+| Utilization over the L, spares included     | 62.0%                          | 61.5% routed (cells 12,004.7 um2 with taps, SRAMs 4,494.3 um2)                                                            | own floorplan check, s20  |
+| SLVT share of instances                     | 25%, planned 15%               | 15.69%                                                            | own SLVT check, s20       |
+| Power on the sign-off workload (TT)         | 3.0: 88.6 mW                   | 85.52 mW (SRAMs estimated)                                           | s20                       |
+| Power with trace off, same window           | 3.0: 51.6 mW                   | 47.75 mW                                                          | s20                       |
+| Retire to FIFO write                        | 20 cycles                      | 17 cycles                                                            | bench workload, s20       |
+| Retired instructions a core_clk cycle       | 8                              | 8                                                                    | bench workload, s20       |
+| ATB bytes an atb_clk cycle                  | 16                             | 16                                                                   | bench workload, s20       |
+| Insertion delay, core_clk                   | 380 ps                         | 250.3 ps mean, 260.7 ps latest                                                        | own clock report, s20     |
+| Insertion delay, enc_clk / atb_clk          | 450 ps                         | 256.5 / 262.0 ps latest                                                         | own clock report, s20     |
+| Skew in each domain                         | 60 ps                          | 18.3 / 13.9 / 19.4 / 17.4 ps (core, enc, atb, hclk)                                                            | own clock report, s20     |
+| Skew at crossing registers, each direction  | 60 ps                          | 11.1 ps worst register pair at SS and FF; 19.4 ps over all crossing and SRAM pins (estimate)                                                           | own crossing skew, s20    |
+| Registers within 20 um of a spare cluster   | every one                      | every one of 11,982, farthest 18.08 um; 70 clusters                                                           | own spare check, s20      |
+| Port budgets, 5% OCV                        | as specified                   | sdc, slack and clocks checks pass                                    | s20                       |
+| Signal layers                               | M1 to M7                       | M2 to M7, routing check passes                                       | s20                       |
+| Static IR drop                              | 3% a rail                      | 0.57% (estimate)                                                     | s20                       |
+| Instances                                   | 170,000                        | 69,618 synthesized, 69,474 counted by sign-off                       | s20                       |
+| Equivalence with the RTL                    | proved                         | sign-off equiv and rtl pass; own proofs of both netlists                              | s20                       |
+| DRC, LVS, routing                           | clean                          | pass; the deck ran on 68 of 338 windows; draws of other windows not repeated on this layout | s20 |
+| Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1,807 to 1,808 core, 337 enc, 453 atb, 2,142 hclk; all shift                                                            | own scan check, s20       |
+| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | 83.3% of the draw of 30 (25 caught, a miss), 100% of 20 control mutants; 99.82% lines, 98.87% branches | s20 |
+| Bench runs on the RTL and both netlists     | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                        | s20                       |
+| Reset fault cases                           | 4.2: each fails on 4.1, passes | 13 cases at seeds 1 and 2: 26 of 26 on the RTL and on the final netlist; all fail on the release 4.1 RTL                                                          | s20                       |
+| Bench weakness W-1, surviving mutants       | a test or a proof each         | stalled-ATB bench 3 of 3 cases on the RTL and the final netlist; unit benches of the acknowledge synchronizer, the packer drop and the ATB reset start pass; survivor 22 proved equal                                                              | s20                       |
+| Names in every hand-off view                | 4.1: the level's name          | 14 of 14 items name `joigny_te`; both levels merge and link in one session                                                           | s20                       |
+| Timing view against the flat block          | 10 ps at each port             | AHB ports differ by up to 40.5 ps (setup at SS, 11 ports over 10 ps) and 41.0 ps (hold at FF, 3 ports); a miss of the hand-off check | own timing model check, s20 |
+| Minimum core reset, STATUS after it         | 4.1: 38 cycles (20.27 ns)      | 10 of 10 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist                                                            | s20                       |
 
-### joigny_te_lite, release 4.1
+### joigny_te_lite, release 4.2
 
 The derivative's targets (specification, section 20.11, and its locked
-limits) are listed below against run s19. Its layout is that of n1, the
-geometry of release 4.0's first full pass l1 under the name
-`joigny_te_lite` (`runs/release_4_1.md5`; renamed back, its DEF and GDS
-equal l1's byte for byte), and every figure equals that of s18.
+limits) are listed below against run s20. Its layout is new in release 4.2
+(`runs/release_4_2.md5`), in the outline and macro places of release 4.0.
 
 | Target                                          | Limit                          | Measured                                                                                                                                    | Run                              |
 |-------------------------------------------------|--------------------------------|---------------------------------------------------------------------------------------------------------------------------------------------|----------------------------------|
-| Sign-off verdict                                | `SIGNOFF PASS`                 | `SIGNOFF PASS`: 28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable                                               | s19                              |
-| core_clk, enc_clk, atb_clk periods (func)       | 0.625, 1.25, 2.5 ns            | 0.625 ns core_clk; uncertainty 19, 38, 75 ps; sdc check passes                                                                              | s19                              |
-| Setup at SS, func, shift, capture               | slack >= 0                     | +27.3 ps, gating checks included                                                                                                            | s19                              |
-| Hold at SS and FF, every mode                   | slack >= 0, 8 ps uncertainty   | +10.0 ps                                                                                                                                    | s19                              |
-| Endpoints with 70 ps of setup room              | reported; hclk, atb_clk all    | 90.8% of 15,700 (u_byte_queue 61.7%, u_context 78.9%, u_clkgen 88.5%); every hclk and atb_clk endpoint, the least +346.5 ps                 | own slack report, s19            |
-| Clock gate enables                              | slack >= 0 at SS and FF        | worst +127.0 ps setup at SS, +91.1 ps hold at FF (36 gates)                                                                                 | own gate slack report, s19       |
-| Outline                                         | 14,489 um2 (locked goal)       | 147.42 x 98.28 um, 3:2, goal on `die_area_um2` passes                                                                                       | s19                              |
-| Utilization over the rectangle, spares included | 60.0% to 62.0%                 | 61.40% routed (cells 6,326 um2 with taps, SRAMs 2,247 um2 over 13,962 um2)                                                                  | own floorplan check, s19         |
-| SLVT share of instances                         | 25%, planned 10%               | 5.63% (2,403 of 42,656)                                                                                                                     | own SLVT check, s19              |
-| Power on the sign-off workload (TT)             | 52.0 mW                        | 45.73 mW (SRAMs estimated)                                                                                                                  | s19                              |
-| Power with trace off, own window                | 30.0 mW                        | 26.70 mW, 5157 to 5205 ns of the filter run                                                                                                 | s19                              |
-| Retire to FIFO write                            | 20 cycles                      | 17 cycles                                                                                                                                   | bench workload, s19              |
-| Retired instructions a core_clk cycle           | 8                              | 8                                                                                                                                           | bench workload, s19              |
-| ATB bytes an atb_clk cycle                      | 16                             | 16                                                                                                                                          | bench workload, s19              |
-| Insertion delay, core_clk                       | 380 ps                         | 246.6 ps mean, 262.1 ps latest                                                                                                              | own clock report, s19            |
-| Insertion delay, enc_clk / atb_clk              | 450 ps                         | 247.0 / 252.8 ps latest                                                                                                                     | own clock report, s19            |
-| Skew in each domain                             | 60 ps                          | 23.0 / 7.7 / 19.2 / 5.4 ps (core, enc, atb, hclk)                                                                                           | own clock report, s19            |
-| Skew at crossing registers, each direction      | 60 ps                          | 11.6 ps worst register pair at SS and FF; 19.1 ps over all crossing pins (estimate)                                                         | own crossing skew, s19           |
-| Registers within 20 um of a spare cluster       | every one                      | every one of 7,182, farthest 17.77 um; 36 clusters                                                                                          | own spare check, s19             |
-| Port budgets, 5% OCV                            | as specified                   | sdc, slack and clocks checks pass                                                                                                           | s19                              |
-| Signal layers                                   | M1 to M7                       | M2 to M7, routing check passes                                                                                                              | s19                              |
-| Static IR drop, 2 mW a macro                    | 3% a rail                      | 0.46% (estimate)                                                                                                                            | s19                              |
-| Instances                                       | 114,000 (estimate 57,000)      | 35,464 synthesized, 42,656 in the final netlist                                                                                             | s19                              |
-| Equivalence with the RTL                        | proved                         | sign-off equiv and rtl pass; own proofs of both netlists                                                                                    | s19                              |
-| DRC, LVS, routing                               | clean                          | pass; 8 draws reached 115 of 150 windows, no marker outside the stock rules                                                                 | s19; 8 draws on l1's geometry   |
-| Scan chains                                     | by family, hclk alone, 200 MHz | 5 x 1,162 core, 333 enc, 446 atb, 581 hclk; all shift                                                                                       | own scan check, s19              |
-| Mutants caught, line and branch coverage        | 85% and 70%; 90%               | 93.3% of the draw of 30 (28 caught), 100% of 20 control mutants; 99.63% lines, 98.60% branches                                              | s19                              |
-| Bench runs on the RTL and both netlists         | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                                                                                               | s19                              |
-| Directed cases of the derivative                | each passes and fails once     | FIFO wrap, full FIFO and comparators at three seeds each, with a bundle across the wrap, a core and an ATB reset in mid-case and comparators 0 to 3 judged by their lanes: 9 of 9 on the RTL and the final netlist; six faulty copies fail | s19; `make lite_tests_fail_once` |
-| Names in every hand-off view                    | 4.1: the level's name          | 14 of 14 items name `joigny_te_lite`; the names of the two levels differ | s19; `family_s19.txt` |
-| Minimum core reset, STATUS after it             | 4.1: 32 cycles (20.00 ns)      | 8 of 8 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist; shortest passing 15 cycles; the copy with one more stage passes (listed miss) | s19; `directed_tests_s19.txt` |
+| Sign-off verdict                                | `SIGNOFF PASS`                 | `SIGNOFF FAIL`: 27 passed, mutants failed (25 of 30 caught, the occupancy mutant unproved in the run's minute); frozen, antenna, rebuilt, levels, faults and record not applicable | s20 |
+| core_clk, enc_clk, atb_clk periods (func)       | 0.625, 1.25, 2.5 ns            | 0.625 ns core_clk; uncertainty 19, 38, 75 ps; sdc check passes                                                                              | s20                              |
+| Setup at SS, func, shift, capture               | slack >= 0                     | +25.8 ps, gating checks included                                                                                                            | s20                              |
+| Hold at SS and FF, every mode                   | slack >= 0, 8 ps uncertainty   | +5.4 ps, with hold between hclk and core_clk in shift and capture                                                                          | s20                              |
+| Test controls `scan_en`, `scan_mode`            | 4.2: 2.0 ns in capture         | timed in capture at SS and FF, clock-gating checks included; slack check passes                                                             | s20                              |
+| Endpoints with 70 ps of setup room              | reported; hclk, atb_clk all    | 91.0% of 15,748 (u_byte_queue 63.1%, u_clkgen 88.5%); every hclk and atb_clk endpoint, the least +335.6 ps                                                                                                                                      | own slack report, s20            |
+| Clock gate enables                              | slack >= 0 at SS and FF        | worst +150.7 ps setup at SS, +53.6 ps hold at FF (36 gates)                                                                                                                                     | own gate slack report, s20       |
+| Outline                                         | 14,489 um2 (locked goal)       | 147.42 x 98.28 um, 3:2, goal on `die_area_um2` passes                                                                                       | s20                              |
+| Utilization over the rectangle, spares included | 60.0% to 62.0%                 | 61.64% routed (cells 6,359.5 um2 with taps, SRAMs 2,247.2 um2 over 13,962.4 um2)                                                                                                                                      | own floorplan check, s20         |
+| SLVT share of instances                         | 25%, planned 10%               | 6.53%                                                                                                                                      | own SLVT check, s20              |
+| Power on the sign-off workload (TT)             | 52.0 mW                        | 46.45 mW (SRAMs estimated)                                                                                                                  | s20                              |
+| Power with trace off, own window                | 30.0 mW                        | 27.18 mW, 5157 to 5205 ns of the filter run                                                                                                 | s20                              |
+| Retire to FIFO write                            | 20 cycles                      | 17 cycles                                                                                                                                   | bench workload, s20              |
+| Retired instructions a core_clk cycle           | 8                              | 8                                                                                                                                           | bench workload, s20              |
+| ATB bytes an atb_clk cycle                      | 16                             | 16                                                                                                                                          | bench workload, s20              |
+| Insertion delay, core_clk                       | 380 ps                         | 272.0 ps mean, 282.9 ps latest                                                                                                                                  | own clock report, s20            |
+| Insertion delay, enc_clk / atb_clk              | 450 ps                         | 273.4 / 267.7 ps latest                                                                                                                                   | own clock report, s20            |
+| Skew in each domain                             | 60 ps                          | 17.4 / 3.9 / 10.8 / 5.8 ps (core, enc, atb, hclk)                                                                                                                                      | own clock report, s20            |
+| Skew at crossing registers, each direction      | 60 ps                          | 16.4 ps worst register pair at SS and FF; 21.4 ps over all crossing pins (estimate)                                                                                                                                     | own crossing skew, s20           |
+| Registers within 20 um of a spare cluster       | every one                      | every one of 7,206, farthest 17.30 um; 36 clusters                                                                                                                                     | own spare check, s20             |
+| Port budgets, 5% OCV                            | as specified                   | sdc, slack and clocks checks pass                                                                                                           | s20                              |
+| Signal layers                                   | M1 to M7                       | M2 to M7, routing check passes                                                                                                              | s20                              |
+| Static IR drop, 2 mW a macro                    | 3% a rail                      | 0.47% (estimate)                                                                                                                            | s20                              |
+| Instances                                       | 114,000 (estimate 57,000)      | 35,865 synthesized, 35,768 counted by sign-off                                                                                              | s20                              |
+| Equivalence with the RTL                        | proved                         | sign-off equiv and rtl pass; own proofs of both netlists                                                                                                        | s20                              |
+| DRC, LVS, routing                               | clean                          | pass; draws of other windows not repeated on this layout                                                                                    | s20                              |
+| Scan chains                                     | by family, hclk alone, 200 MHz | 5 x 1,166 to 1,167 core, 333 enc, 446 atb, 582 hclk; all shift                                                                                                                                      | own scan check, s20              |
+| Mutants caught, line and branch coverage        | 85% and 70%; 90%               | 83.3% of the draw of 30 (25 caught, a miss), 100% of 20 control mutants; 99.82% lines, 98.87% branches                                      | s20                              |
+| Bench runs on the RTL and both netlists         | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                                                                                               | s20                              |
+| Directed cases of the derivative                | each passes and fails once     | FIFO wrap, full FIFO and comparators at three seeds each: 9 of 9 on the RTL and the final netlist                                                                                                                                      | s20                              |
+| Reset fault cases                               | 4.2: each fails on 4.1, passes | 13 cases at seeds 1 and 2: 26 of 26 on the RTL and on the final netlist; all fail on the release 4.1 RTL                                                                                                                                    | s20                              |
+| Names in every hand-off view                    | 4.1: the level's name          | 14 of 14 items name `joigny_te_lite`; the names of the two levels differ                                                                                                                                     | s20                              |
+| Timing view against the flat block              | 10 ps at each port             | one AHB port differs by 10.2 ps (hold at FF, `ahb_rdata[25]`); a miss of the hand-off check                                                 | own timing model check, s20      |
+| Minimum core reset, STATUS after it             | 4.1: 32 cycles (20.00 ns)      | 8 of 8 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist                                                                                                                                      | s20                              |
+
+## Release 4.2
+
+Release 4.2 (specification, section 21) mends six faults around the resets
+and times two test-mode paths that release 4.1 left untimed, in one new
+layout of each level. Function, ports, pins, outline, macro places, `ID`
+and every target are unchanged.
+
+| Fault | Mend | Rule |
+|---|---|---|
+| An overflow restart owed at a core reset survived it; the first traced bundle after the release was lost and `OVERFLOWED` read 1 | a core reset clears the owed restart (`te_packer`) | specification 3.1; port behaviour 4.2, 7.3, 8.5 |
+| A core reset that met a PAD close wrote PAD for its ALIGN | the ALIGN close takes the edge | port behaviour 4.1, 4.5 |
+| A sync request sampled while the core reset was carried to C7 was lost | the request capture has no reset (`te_sync_sched`) | port behaviour 4.3, 5.4, 8.1 |
+| An ATB reset ending after a core reset got no OVERFLOW when a `clk_align` hold fell at the core release | the ATB reset is sampled on atb_clk and carried to C8 beside the core reset (`te_packetizer`) | port behaviour 2.2, 8.4 |
+| An ATB reset while an earlier restart was owed did not set `OVERFLOWED` | `OVERFLOWED` is set where each ATB reset starts | specification 9.2; port behaviour 7.3, 8.4 |
+| A clear of `OVERFLOWED` written just before `ahb_rst_n` was lost | `ahb_rst_n` reaches the core_clk shadows through an hclk register (`te_rstgen`) | specification 3.1, 9.2; port behaviour 8.5 |
+
+Each fault has a directed case in `tests/reset_faults` (13 case files, both
+levels, seeds 1 and 2) that fails on the release 4.1 RTL and passes on
+release 4.2, on the RTL and on the final netlists. The top-level bench now
+ends an owed OVERFLOW at a later core reset, and its `reset_order` run, run
+by `make reset_order_test`, fails on the release 4.1 RTL. The sync run ends
+with `SYNC_PERIOD` 61 to 64 and bundles of planned length. A unit bench of
+`te_packetizer` answers a new mutant survivor that the ports cannot show.
+
+The constraints now waive hold between hclk and core_clk in func alone,
+and capture times `scan_en` and `scan_mode` with their 2.0 ns budget,
+clock-gating checks included. The clock stage starts hclk's tree later by
+root buffers until hclk reaches `u_regs` at least 15 ps after core_clk
+reaches `u_shadow`, and both test controls get port buffers. The new
+netlists met their targets only after three more changes, each traced in
+`runs/release_4_2.rst`: the tree builder aims at 40 ps of leaf slew, the
+hold repair on routes mends only the ends under its margin, and the sync
+scheduler copies `SYNC_PERIOD`'s shadow before its gap adders, so a new
+period acts one core_clk cycle later (within the window of port behaviour,
+section 7.2). That copy moved sign-off's mutant draw at `joigny_te` onto an
+equivalent mutant, which leaves it one mutant short of its bar.
+
+| Step | Command | Record |
+|---|---|---|
+| Both levels: layout, sign-off, trace-off figure, proofs, own checks, hand-off with name checks and reports, family checks, gate and directed tests | `make signoff THREADS=8` | `runs/release_4_2.rst`, `runs/excerpts/signoff_s20.txt` |
+| Reset fault cases on the RTL and the final netlist, and on the release 4.1 RTL, which must fail each | `make reset_faults_test reset_faults_gates reset_faults_fail_once` | `tests/reset_faults/README.rst` |
+| The bench's `reset_order` run, and on the release 4.1 RTL | `make reset_order_test reset_order_fail_once` | `tb/README.rst` |
+| Unit benches with the packetizer's ATB reset start, and their faulty copies | `make unit_tests unit_tests_fail_once` | `tests/units/README.rst` |
+| Both levels from the release commit, byte for byte | `make release_4_2` | `runs/release_4_2.md5` |
 
 ## Release 4.1
 
@@ -170,7 +224,7 @@ R4.1-4 (design review, section 12) name their runs, and the run record is
 | Names of one level's views | `make handoff RUN=NAME` (ends in `make name_check`) | `runs/excerpts/family_s19.txt` |
 | Both levels in one library, and the fail-once runs on the old names | `make family_checks family_checks_fail_once` | `runs/excerpts/family_s19.txt` |
 | Sign-off record by level, both directions | `make exceptions_record_fail_once` | `runs/release_4_1.rst`, section 3 |
-| Derivative's geometry against release 4.0 | `make geometry_check geometry_check_fail_once` | `runs/release_4_1.rst`, section 1 |
+| Derivative's geometry against release 4.0, at the release 4.1 commits only (`cfbd023`), outside CI and `make signoff` since release 4.2 | `make geometry_check geometry_check_fail_once` | `runs/release_4_1.rst`, section 1 |
 | Core reset minimum, RTL and netlist, sweep and faulty copy | `make reset_min_test reset_min_gates reset_min_sweep reset_min_fault_sweep reset_min_fail_once` | `tests/reset_min/README.rst` |
 | Bench logs against release 4.0 at a level | `make bench_compare bench_compare_fail_once` | `tb/README.rst` |
 | Both levels from the release commit, byte for byte | `make release_4_1` | `runs/release_4_1.md5` |
@@ -297,7 +351,7 @@ Its records are `runs/release_2_2.rst`, `runs/excerpts/signoff_s14.txt`,
 ## Earlier releases
 
 Each release is rebuilt from its commit by `make release_1_0` to
-`make release_4_1` and compared byte for byte with `runs/release_*.md5`.
+`make release_4_2` and compared byte for byte with `runs/release_*.md5`.
 
 | Release | Commit | Sign-off | Change | Records |
 |---|---|---|---|---|
@@ -308,9 +362,48 @@ Each release is rebuilt from its commit by `make release_1_0` to
 
 ## Open items
 
-- `joigny_te_lite`: 35 of the 150 DRC windows were reached by none of the
-  eight draws of the budget, 27 of them over the register files and their
-  channels and 8 along the die's edges (`runs/drc_windows_l1.tsv`).
+- Both levels missed sign-off's mutant bar by one in s20: 25 of 30 caught
+  against 26. Their survivors are the short-period bound of 63 read as 61,
+  which no bench can tell apart since a SYNC bundle has at most 60 bytes
+  (specification, section 6.3); the `OVERFLOWED` acknowledge synchronizer,
+  the packer's drop state at a core reset without room for ALIGN and the
+  ATB reset start register of `te_packetizer`, which the ports cannot show
+  under the specified reset lengths and which unit benches catch
+  (`tests/units`); and the byte queue's occupancy bit, proved equal to the
+  unchanged unit by `make mutant_proof`. At the derivative sign-off's own
+  proof settled the occupancy bit as equal in CI (26 of 30) but not within
+  its minute in s20, on a loaded machine. The first survivor came with the
+  copy of `SYNC_PERIOD` in the sync scheduler that closed `joigny_te`'s
+  timing; the form that copied it for the gap counter alone drew no such
+  mutant but gave trees of 9 to 11 levels and 62.6% over the L (design
+  review, P-5; `runs/release_4_2.rst`). `joigny_te`'s miss stands in
+  `tb/pending`.
+- The hand-off's check of the timing view against the flat block fails on
+  the AHB ports: at `joigny_te` 11 ports differ by more than 10 ps in setup
+  at SS (up to 40.5 ps) and 3 in hold at FF, at the derivative one port by
+  10.2 ps in hold at FF. The cause was not traced; the hclk root buffers of
+  release 4.2 are the change that reaches these ports.
+- On the placements of the release 4.2 netlists the tree builder's result
+  swings with the netlist: 438 to 691 leaf buffers at `joigny_te` for
+  netlists that differ in one register's reads. The layouts kept are those
+  that met every target; the cause of the swing was not found.
+- By reading, not simulation: a bundle held back by the overflow wait is
+  noted at R + 7, so on the bounds of the specification, section 9.2, a
+  clear could hide one with R at H0 - 11 or H0 - 10, against the port
+  behaviour document, section 7.3 (design review, P-4). Whether a STATUS
+  read in the first hclk cycle after a core reset can see `OVERFLOWED` set
+  by an ATB reset released after the core reset (port behaviour, section
+  8.1) was not worked out.
+- The reset fault cases use one context, no branches and an ATB stall only
+  in faults 1 and 5; the AHB reset case reads STATUS only after the reset.
+  The filtered case of fault 1 showed `OVERFLOWED` at the second read after
+  the release on the release 4.1 RTL, not about 490 cycles later as first
+  seen, with this bench's traffic.
+- `joigny_te_lite`: the DRC draws of the budget were run on release 4.0's
+  geometry (35 of the 150 windows reached by none of eight draws,
+  `runs/drc_windows_l1.tsv`) and `joigny_te`'s on release 3.0's (120 of
+  338, `runs/drc_windows_t30e.tsv`); they were not repeated on the release
+  4.2 layouts, which sign-off's DRC passes.
 - `joigny_te_lite`: the trace-off window rests on sign-off's own bench run
   for the beats and traced bundles and on the project's simulator, 15 ns
   apart at the step's end, for the CTRL writes and SRAM accesses; no single
@@ -320,38 +413,23 @@ Each release is rebuilt from its commit by `make release_1_0` to
   minimum is margin in simulation (`make reset_min_fail_once` fails, a listed
   miss, `runs/excerpts/reset_min_fail_once.txt`). The sweep sees the copy,
   which needs 26 and 23 cycles against the RTL's 17 and 15.
-- When an overflow restart is still owed at the start of a core reset, as
-  after an ATB reset that ended after the core reset with no traced bundle
-  since, `OVERFLOWED` reads 0 at the first read after the core reset and 1
-  five hclk cycles later with no new loss; the port behaviour document,
-  section 7.3, ends the restart at a core reset. Seen on a scratch copy of
-  the bench, not covered by a committed test, and not changed in release
-  4.1, which changes no function.
 - Runs of the bench other than `reset_lengths`, and `tests/atb_loss`, still
-  hold `core_rst_n` for 32 cycles at 0.5333 ns, under the new 38-cycle
-  minimum, so that their logs still compare; they pass on the margin above.
+  hold `core_rst_n` for 32 cycles at 0.5333 ns, under the 38-cycle minimum,
+  so that their logs still compare; they pass on the margin above.
 - `joigny_te_lite`: the directed cases run one period; each reset stands
   alone with nothing else in flight, and only ISA 0 lanes of one context are
   used. The unit benches run at their own fixed clocks at either size.
-- The bench's log comparison covers the 12 runs of each design file in the
-  project's simulator only; a drain point added to the errors run for 8 KiB
-  does not act at 16 KiB with seed 1 but could with other seeds.
+- The bench's log comparison covers the runs of each design file in the
+  project's simulator only, and judges some alone: `sync` at both levels
+  (its new periods 61 to 64), `reset_lengths` at `joigny_te` and `random`
+  seed 9 at the derivative (the owed OVERFLOW that a later core reset now
+  ends). A drain point added to the errors run for 8 KiB does not act at
+  16 KiB with seed 1 but could with other seeds.
 - The one-session link of both levels times only unconstrained arrivals,
   since its top has no port delays; it checks the link and the cell counts.
-- Survivors 11 and 19 of the mutant draw are caught only by unit benches,
-  since the block's ports cannot show them under the specified reset
-  lengths; the occupancy survivor of `te_byte_queue` (21 in the unit
-  bench's numbering, 22 in sign-off's draw) is proved equal to the
-  unchanged unit in the functional mode only (design review, section 10).
 - The stalled-ATB bench judges a packer drop in two of its three cases; in
   the third a held-back bundle also sets the bit. It runs one seed and one
   period.
-- The SLVT share is 15.31%, just over the planned 15% (limit 25%).
-- DRC: 120 of the 338 windows were reached by none of the eight draws of the
-  budget (50 in the notch, 10 on its edge, 50 on the register files, 10 of
-  cells only; `runs/drc_windows_t30e.tsv`).
-- Only 56.5% of `u_byte_queue`'s endpoints keep 70 ps of setup room, so a
-  metal-only fix there needs more than a spare gives.
 - The bench still counts a `clk_align` pulse edge in reset as an atb_clk
   edge whatever the phase before it; the design raises atb_clk there only
   from phase 3. This falls in reset, after the outputs are known.
@@ -374,20 +452,21 @@ Each release is rebuilt from its commit by `make release_1_0` to
 The test command is `make ci`, which CI runs through `.ci/run`. For each
 level it runs the sign-off command on the lock, the design, the bench,
 coverage and mutants, the gate activity and trace-off tests and the
-random-start runs, the directed tests with their fail-once runs, the flow at
-full size, the early checks on the placement with the spares, both proofs
-against the RTL, the directed benches on the final netlist and the own
-checks. It also compares the bench's logs with release 4.0's at both
-levels, runs the core reset minimum cases and the sweep of their faulty copy,
-checks both layouts byte for byte against `runs/release_4_1.md5` and the
-renamed derivative against release 4.0, writes both levels' hand-off views
+random-start runs, the directed tests with their fail-once runs (the reset
+fault cases and the bench's `reset_order` run among them, each also on the
+release 4.1 RTL, which they must fail), the flow at full size, the early
+checks on the placement with the spares, both proofs against the RTL, the
+directed benches on the final netlist and the own checks. It also compares
+the bench's logs with release 4.0's at both levels, runs the core reset
+minimum cases and the sweep of their faulty copy, checks both layouts byte
+for byte against `runs/release_4_2.md5`, writes both levels' hand-off views
 with their name checks, runs the family checks with their fail-once runs on
 the old names and the record check, runs the frozen check of `joigny_te`,
 and ends with a line `N passed, M failed`. Both layouts are built in the
-background while the RTL steps run. A trial of `.ci/run` on a fresh clone
-of commit `1dd1007` beside the lock folder with an empty HOME gave 27 passed
-and 0 failed in 17.3 minutes; its layout step found both layouts of s19 byte
-for byte. `make signoff` runs outside CI.
+background while the RTL steps run. The trial of `.ci/run` on the final
+commit is given in `runs/release_4_2.rst`. `make signoff` runs outside CI;
+a level whose sign-off verdict fails still runs its later steps, and the
+next level runs too.
 
 | Target | Result |
 |---|---|
@@ -404,25 +483,26 @@ for byte. `make signoff` runs outside CI.
 | `make bench_compare`, `make lite_tests`, `make lite_gates` | the bench's logs against release 4.0; the derivative's directed cases on the RTL and the final netlist |
 | `make reset_min_test`, `make reset_min_gates`, `make reset_min_sweep`, `make reset_min_fault_sweep` | the core reset minimum at every hclk offset on the RTL and the final netlist, the shortest passing length, and that length on the faulty copy |
 | `make name_check`, `make family_checks`, `make family_checks_fail_once` | the names in one level's views; both levels merged and linked in one session; the same on views with the old names |
-| `make geometry_check`, `make exceptions_record_fail_once` | the renamed derivative against release 4.0; the sign-off record read by exact level |
-| `make signoff` | for both levels, the layout from a clean build folder, the whole sign-off, the trace-off figure, proofs, own checks, hand-off and reports, gate tests and directed tests, then the family, geometry and record checks |
-| `make release_1_0` to `make release_4_1` | a release from its commit, checked byte for byte |
+| `make geometry_check`, `make exceptions_record_fail_once` | the renamed derivative against release 4.0 (at the release 4.1 commits only); the sign-off record read by exact level |
+| `make reset_faults_test`, `make reset_faults_gates`, `make reset_order_test` | the reset fault cases on the RTL and the final netlist; the bench's reset order run |
+| `make signoff` | for both levels, the layout from a clean build folder, the whole sign-off, the trace-off figure, proofs, own checks, hand-off and reports, gate tests and directed tests, then the family and record checks |
+| `make release_1_0` to `make release_4_2` | a release from its commit, checked byte for byte |
 
 Required tools: the synthesis, place-and-route, simulation and equivalence
 tools named in `tools/README.rst`, Verilator, OpenROAD and KLayout for
 pictures and the GDS merge, and the installed sign-off command `signoff`.
 Only a `SIGNOFF PASS` of that command counts as signed off. `tb/pending`
-and `signoff/pending` have no entry.
+holds `joigny_te`'s mutant miss, and there is no `signoff/pending`.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface behaviour, microarchitecture, review table, integration notes |
-| `rtl/` | RTL of releases 3.0 to 4.1, sized by two defines of `te_pkg`; `TE_LITE` selects the derivative's module name |
+| `rtl/` | RTL of release 4.2, sized by two defines of `te_pkg`; `TE_LITE` selects the derivative's module name |
 | `designs/` | design file of `joigny_te_lite` (its top, the defines and its clocks); `design.json` is `joigny_te`'s |
 | `tb/`, `model/` | testbench (release 3.0's with bench correction 2, its sizes taken from `te_pkg`, its core reset minimum from the period) and the locked reference model |
-| `tests/` | gate activity monitor, trace-off, stalled-ATB, reset minimum and derivative benches with the cases in `tests/cases/`, unit benches |
+| `tests/` | gate activity monitor, trace-off, stalled-ATB, reset minimum, reset fault and derivative benches with the cases in `tests/cases/`, unit benches |
 | `constraints/` | SDC of the func, shift and capture modes; `joigny_te_lite.sdc` is the derivative's func mode |
 | `flow/` | floorplan, power grid, scan, placement, spare cell, clock, routing and ECO scripts, a folder for each level; hand-off, reports and the checks of both levels together |
 | `tools/` | tool commands, synthesis script, hooks, versions |
