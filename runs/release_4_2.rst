@@ -241,3 +241,19 @@ at 18.1 ps) and 3 in hold at FF, and at the derivative 1 port in hold at
 FF (``ahb_rdata[25]``, 10.2 ps). The views were written as in release 4.1;
 the cause was not traced in this release and stands as a miss, though the
 hclk root buffers of section 2 are the change that reaches these ports.
+
+7 CI
+====
+
+``.ci/run`` on a fresh clone of ``7aba29a`` beside the lock folder, with an
+empty HOME and an environment of PATH alone, ended in ``26 passed, 0
+failed`` after 23.7 minutes. Its layout step found both layouts of s20 byte
+for byte (``runs/release_4_2.md5``), its function steps read ``open:
+mutants`` at ``joigny_te`` (the miss in ``tb/pending``) and passed the
+derivative's mutants with 26 of 30, and its directed and fail-once steps
+ran the reset fault cases and the ``reset_order`` run on the RTL, on the
+final netlists and on the release 4.1 RTL. Two earlier trials on
+``72a78c5`` and ``e11fc81`` stopped: the first when sign-off read both
+``tb/pending`` and ``signoff/pending`` and stopped with ``SIGNOFF ERROR``,
+the second when it was stopped to leave memory to the release run. The
+commits after ``7aba29a`` change records and documents alone.

@@ -174,8 +174,9 @@ netlists met their targets only after three more changes, each traced in
 hold repair on routes mends only the ends under its margin, and the sync
 scheduler copies `SYNC_PERIOD`'s shadow before its gap adders, so a new
 period acts one core_clk cycle later (within the window of port behaviour,
-section 7.2). That copy moved sign-off's mutant draw at `joigny_te` onto an
-equivalent mutant, which leaves it one mutant short of its bar.
+section 7.2). That copy moved sign-off's mutant draw at both levels onto an
+equivalent mutant, which left each one mutant short of its bar in the
+release run.
 
 | Step | Command | Record |
 |---|---|---|
@@ -463,8 +464,10 @@ for byte against `runs/release_4_2.md5`, writes both levels' hand-off views
 with their name checks, runs the family checks with their fail-once runs on
 the old names and the record check, runs the frozen check of `joigny_te`,
 and ends with a line `N passed, M failed`. Both layouts are built in the
-background while the RTL steps run. The trial of `.ci/run` on the final
-commit is given in `runs/release_4_2.rst`. `make signoff` runs outside CI;
+background while the RTL steps run. A trial of `.ci/run` on a fresh clone
+of `7aba29a` beside the lock folder with an empty HOME gave 26 passed and 0
+failed in 23.7 minutes (`runs/release_4_2.rst`, section 7); later commits
+change records alone. `make signoff` runs outside CI;
 a level whose sign-off verdict fails still runs its later steps, and the
 next level runs too.
 
