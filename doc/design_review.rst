@@ -724,10 +724,10 @@ P-2     Survivor of the draw: ``atb_reset_last``      low       Unit bench of ``
 P-3     The path from the ``SYNC_PERIOD`` shadow      medium    ``te_sync_sched`` copies the shadow into a      sign-off slack of joigny_te       fixed. See the run record.
         into the gap counter missed by 11.9 ps on               register of its own; a new period acts one
         joigny_te's new layout.                                 cycle later.
-P-5     With P-3, sign-off's draw at both levels      medium    none: no SYNC bundle exceeds 60 bytes           sign-off mutants                  open. 25 of 30 at both levels in s20,
-        takes the short-period bound of 63 as 61,               (block specification, section 6.3), so no                                         a miss. The derivative's occupancy
-        which no bench can tell apart.                          bench can tell the two apart.                                                     mutant was proved equal in CI (26 of
-                                                                                                                                                  30) but not within s20's minute.
+P-5     With P-3, sign-off's draw at both levels      medium    none: no SYNC bundle exceeds 60 bytes           sign-off mutants                  open at joigny_te: 25 of 30 in s20, a
+        takes the short-period bound of 63 as 61,               (block specification, section 6.3), so no                                         miss. The derivative caught 26 of 30
+        which no bench can tell apart.                          bench can tell the two apart.                                                     in s21 (its occupancy mutant proved
+                                                                                                                                                  equal) and 25 in s20 (left unproved).
 P-4     A held-back bundle is noted at R + 7, so on   low       none                                            none                              open. Found by reading, not simulated.
         the bounds of specification 9.2 a clear
         could hide one with R at H0 - 11 or H0 - 10,

@@ -230,6 +230,16 @@ was first started beside them was overwritten by a duplicate of the same
 command, which a leftover watcher started, and its results were thrown
 away; the verdict above is that of the repeat.
 
+Run s21 is a whole sign-off of the derivative's s20 layout, ``signoff run
+signoff/joigny_te_lite.toml -j 8`` in the same clone with its own output
+folder and no other run on the machine, in 16.9 minutes. Its proof settled
+the occupancy mutant as equal, and it gave the verdict below, with every
+figure equal to s20's and the record check passing against s20's rows.
+
+.. code-block:: text
+
+   SIGNOFF PASS joigny_te_lite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The figures of both levels are given in the README's targets tables, and
 the lines of the runs in ``runs/excerpts/signoff_s20.txt``. The own checks
 passed at both levels (7 of 7), the proofs of both netlists passed, and

@@ -35,23 +35,25 @@ section 21 for release 4.2). The tools of each step are named in
 
 ## Targets and measured results
 
-The current release is 4.2, commit `ca5f17d`, and neither level is signed
-off: in the release run each missed sign-off's mutant bar by one mutant, 25
-of 30 caught against 26, and passed every other check. The release run s20
+The current release is 4.2, commit `ca5f17d`. `joigny_te_lite` is **signed
+off**; `joigny_te` is not, one mutant short of sign-off's mutant bar (25 of
+30 caught against 26) with every other check passed. The release run s20
 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_RUN=s20` on a
 fresh clone of that commit with an empty HOME and a build folder outside
 the checkout. It built both layouts and gave `SIGNOFF FAIL joigny_te: 28
 passed; failed: mutants`, where that form of `make signoff` stopped. The
 later steps of `joigny_te`, and the derivative's sign-off and steps, ran by
 their own make calls in the same clone and gave `SIGNOFF FAIL
-joigny_te_lite: 27 passed; failed: mutants` (`runs/excerpts/signoff_s20.txt`,
-`runs/release_4_2.rst`, section 6). `joigny_te`'s fifth survivor is a mutant
-that no input can tell apart, and its miss stands in `tb/pending`, so the
-level reads `SIGNOFF OPEN`. The derivative's fifth survivor, the byte
-queue's occupancy bit, is one that sign-off's own proof settled in other
-runs of the same RTL (CI's function step caught 26 of 30) but not within
-its minute in s20, while other runs loaded the machine. The hand-off's check
-of the timing view against the flat block also misses (below).
+joigny_te_lite: 27 passed; failed: mutants`: the byte queue's occupancy
+mutant, which sign-off's own proof settles as equal in other runs of the
+same RTL, stayed undecided within its minute while other runs loaded the
+machine. Run s21, a whole sign-off of the derivative's s20 layout in the
+same clone with the machine otherwise idle, gave `SIGNOFF PASS
+joigny_te_lite: 29 passed` (`runs/excerpts/signoff_s20.txt`,
+`runs/release_4_2.rst`, section 6). `joigny_te`'s fifth survivor is a
+mutant that no input can tell apart; its miss stands in `tb/pending`, so
+the level reads `SIGNOFF OPEN`. The hand-off's check of the timing view
+against the flat block also misses (below).
 
 ### joigny_te, release 4.2
 
@@ -105,7 +107,7 @@ limits) are listed below against run s20. Its layout is new in release 4.2
 
 | Target                                          | Limit                          | Measured                                                                                                                                    | Run                              |
 |-------------------------------------------------|--------------------------------|---------------------------------------------------------------------------------------------------------------------------------------------|----------------------------------|
-| Sign-off verdict                                | `SIGNOFF PASS`                 | `SIGNOFF FAIL`: 27 passed, mutants failed (25 of 30 caught, the occupancy mutant unproved in the run's minute); frozen, antenna, rebuilt, levels, faults and record not applicable | s20 |
+| Sign-off verdict                                | `SIGNOFF PASS`                 | `SIGNOFF PASS`: 29 passed; frozen, antenna, rebuilt, levels and faults not applicable (s21). In s20 `SIGNOFF FAIL`: 27 passed, mutants 25 of 30, the occupancy mutant unproved within the proof's minute | s21, s20 |
 | core_clk, enc_clk, atb_clk periods (func)       | 0.625, 1.25, 2.5 ns            | 0.625 ns core_clk; uncertainty 19, 38, 75 ps; sdc check passes                                                                              | s20                              |
 | Setup at SS, func, shift, capture               | slack >= 0                     | +25.8 ps, gating checks included                                                                                                            | s20                              |
 | Hold at SS and FF, every mode                   | slack >= 0, 8 ps uncertainty   | +5.4 ps, with hold between hclk and core_clk in shift and capture                                                                          | s20                              |
@@ -132,7 +134,7 @@ limits) are listed below against run s20. Its layout is new in release 4.2
 | Equivalence with the RTL                        | proved                         | sign-off equiv and rtl pass; own proofs of both netlists                                                                                                        | s20                              |
 | DRC, LVS, routing                               | clean                          | pass; draws of other windows not repeated on this layout                                                                                    | s20                              |
 | Scan chains                                     | by family, hclk alone, 200 MHz | 5 x 1,166 to 1,167 core, 333 enc, 446 atb, 582 hclk; all shift                                                                                                                                      | own scan check, s20              |
-| Mutants caught, line and branch coverage        | 85% and 70%; 90%               | 83.3% of the draw of 30 (25 caught, a miss), 100% of 20 control mutants; 99.82% lines, 98.87% branches                                      | s20                              |
+| Mutants caught, line and branch coverage        | 85% and 70%; 90%               | 86.7% of the draw of 30 (26 caught, the occupancy mutant proved equal) in s21, 83.3% in s20; 100% of 20 control mutants; 99.82% lines, 98.87% branches | s21, s20              |
 | Bench runs on the RTL and both netlists         | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                                                                                               | s20                              |
 | Directed cases of the derivative                | each passes and fails once     | FIFO wrap, full FIFO and comparators at three seeds each: 9 of 9 on the RTL and the final netlist                                                                                                                                      | s20                              |
 | Reset fault cases                               | 4.2: each fails on 4.1, passes | 13 cases at seeds 1 and 2: 26 of 26 on the RTL and on the final netlist; all fail on the release 4.1 RTL                                                                                                                                    | s20                              |
@@ -363,7 +365,8 @@ Each release is rebuilt from its commit by `make release_1_0` to
 
 ## Open items
 
-- Both levels missed sign-off's mutant bar by one in s20: 25 of 30 caught
+- `joigny_te` misses sign-off's mutant bar by one (s20), and the derivative
+  missed it in s20 and met it in s21: 25 of 30 caught
   against 26. Their survivors are the short-period bound of 63 read as 61,
   which no bench can tell apart since a SYNC bundle has at most 60 bytes
   (specification, section 6.3); the `OVERFLOWED` acknowledge synchronizer,
@@ -372,8 +375,8 @@ Each release is rebuilt from its commit by `make release_1_0` to
   under the specified reset lengths and which unit benches catch
   (`tests/units`); and the byte queue's occupancy bit, proved equal to the
   unchanged unit by `make mutant_proof`. At the derivative sign-off's own
-  proof settled the occupancy bit as equal in CI (26 of 30) but not within
-  its minute in s20, on a loaded machine. The first survivor came with the
+  proof settled the occupancy bit as equal in CI and in s21 (26 of 30,
+  `SIGNOFF PASS`) but not within its minute in s20, on a loaded machine. The first survivor came with the
   copy of `SYNC_PERIOD` in the sync scheduler that closed `joigny_te`'s
   timing; the form that copied it for the gap counter alone drew no such
   mutant but gave trees of 9 to 11 levels and 62.6% over the L (design
