@@ -85,8 +85,13 @@ width to the west, and neither of those files is used for the cluster.
 
 Each Liberty model serves func mode at one corner. It was written in a
 session that loaded that corner alone, from the func constraints without
-``set_driving_cell``. Its arcs therefore hold no input driver, and the
-cluster times the block with the drivers it places. The arcs start at the
+``set_driving_cell`` and with ``scan_en`` and ``scan_mode`` free. Its arcs
+therefore hold no input driver, and the cluster times the block with the
+drivers it places and holds both test ports at 0 on the instance's pins in
+func mode. With the test ports held at 0 on the block's own ports, the
+model writer gave ``ahb_rdata`` fall arcs of release 4.2 up to 40 ps beyond
+the latest arrival that the same session timed, so the views of that
+release are written with the ports free. The arcs start at the
 clock pins of the block and include its clock trees, so the latency of
 section 5.5 is already part of each clock-to-output and setup value. The
 four ``atb_bytes`` pins carry no arc, since they are held at 15. The
@@ -97,7 +102,8 @@ The timing view check of the hand-off folder timed each model at the block
 boundary against the flat block at the same corner, with setup at SS and
 hold at FF. The reconvergence credit was left out of the flat session,
 because a view cannot carry it. Every port slack of the views lies within
-10 ps of the flat block, and the worst difference on r8 was 2.9 ps. Against
+10 ps of the flat block; the worst difference was 2.9 ps on r8 and 6.4 ps
+on the release 4.2 views of run tv-1. Against
 the sign-off of the block itself, which takes that credit, a cluster sees
 output slacks up to about 45 ps lower for setup at SS and up to about 22 ps
 lower for hold at FF.

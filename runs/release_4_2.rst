@@ -248,9 +248,8 @@ excerpt. The hand-off's check of the timing view against the flat block
 failed at both levels on the AHB ports: at ``joigny_te`` 11 ports differ
 by more than 10 ps in setup at SS (up to 40.5 ps, first ``ahb_rdata[16]``
 at 18.1 ps) and 3 in hold at FF, and at the derivative 1 port in hold at
-FF (``ahb_rdata[25]``, 10.2 ps). The views were written as in release 4.1;
-the cause was not traced in this release and stands as a miss, though the
-hclk root buffers of section 2 are the change that reaches these ports.
+FF (``ahb_rdata[25]``, 10.2 ps). The views were written as in release 4.1.
+Section 8 gives the cause and the views written again, which pass.
 
 7 CI
 ====
@@ -267,3 +266,80 @@ final netlists and on the release 4.1 RTL. Two earlier trials on
 ``tb/pending`` and ``signoff/pending`` and stopped with ``SIGNOFF ERROR``,
 the second when it was stopped to leave memory to the release run. The
 commits after ``7aba29a`` change records and documents alone.
+
+8 Timing views
+==============
+
+The timing view check of s20 failed on ``ahb_rdata`` ports alone, with the
+view's slack below the flat block's. Sessions on the s20 layout of
+``joigny_te`` at SS, each from the view constraints without derates, gave
+the following for ``ahb_rdata[26]`` at no load.
+
+=========================================================  ==============  ==============
+Session                                                    rise (ps)       fall (ps)
+=========================================================  ==============  ==============
+Latest arrival, test ports held at 0 as in the views       1602.8          1657.8
+Latest arrival, test ports free                            1602.8          1657.8
+View arc, written with the test ports held at 0            1607.1          1697.9
+View arc, written with the test ports free                 1605.6          1660.6
+=========================================================  ==============  ==============
+
+The arrivals did not move with the input slews or with the loads of the
+other outputs, and the model writer gave the same arc with every path
+exception left out, as long as the two ports were held by case analysis.
+It therefore adds up to 40 ps to fall arcs through the read data
+multiplexer when the ports are held, while the timer finds no such path.
+Why it does so was not found. The views are now written with ``scan_en``
+and ``scan_mode`` free (``flow/*/view.tcl``, commit ``1f5a326``); a top
+holds both at 0 on the view's pins in func mode.
+
+Run tv-1 wrote the four views again from the s20 layouts at that commit
+(``make views``, ``make handoff RUN=tv-1`` and ``make handoff_checks`` at
+each level in the clone of s20). The timing view check passed at both
+levels and both corners, as listed below; the failing s20 views are the
+check's failing case. The abstracts, the netlists, the parasitics and the
+constraints of the hand-off are unchanged from s20
+(``runs/excerpts/handoff_tv-1.txt``).
+
+================  ======================  ======================
+Level             setup at SS, largest    hold at FF, largest
+                  difference (ps)         difference (ps)
+================  ======================  ======================
+joigny_te         4.1 (s20: 40.5)         3.5 (s20: 41.0)
+joigny_te_lite    1.1 (s20: within 10)    6.4 (s20: 10.2)
+================  ======================  ======================
+
+9 Mutant survivor 22 of joigny_te
+=================================
+
+Sign-off draws the same 30 mutants from the release RTL in every run. At
+``joigny_te`` five survive, one more than the bar allows. Four were
+answered in the earlier sections: survivor 11 cannot be told apart by any
+bench, and survivors 12, 19 and 28 are caught by the unit benches alone.
+Survivor 22 holds ``u_byte_queue.occupancy[0]`` at 1 in ``occupancy >=
+7'd16``; since 16 is even, bit 0 never changes that compare, and no output
+can change. The runs below were made to see why sign-off does not settle
+it as it settles the same change at the derivative.
+
+=======  =======  ========================================================  ==========================================
+Run      Commit   What                                                      Outcome
+=======  =======  ========================================================  ==========================================
+mut-1    648e0fb  ``signoff run signoff/joigny_te.toml --only                25 of 30, survivor 22 left after its proof
+                  lock,design,mutants -j 8`` with only view writes           reached 8 frames and stopped at the
+                  beside it                                                  proof's CPU limit of 20 s
+mut-2    1f5a326  the same on a copy of the configuration with               25 of 30; the proof's CPU limit stayed at
+                  ``patience = 5``                                           20 s and the spread step's at 32 s
+p22      1f5a326  sign-off's own proof command for survivor 22, from a       networks equivalent after 69 s of CPU
+                  third such run, with a CPU limit of 600 s
+=======  =======  ========================================================  ==========================================
+
+Sign-off's help states that ``patience`` multiplies every tool's time-out,
+and mut-2 shows that it does not reach the mutant proofs. The survivor is
+therefore an item that sign-off cannot settle at this size, and its row in
+``tb/pending`` starts with ``tool:``. ``make mutant_proof`` stands in: it
+proves the change equal to the unchanged ``te_byte_queue`` with the
+project's equivalence job, and ``make mutant_proof_fail_once`` shows it
+failing on a copy that differs (``tests/units/README.rst``). Counted with
+that proof, 26 of 30 are settled at ``joigny_te``; as sign-off runs, 25.
+The design and the draw are unchanged.
+

@@ -238,4 +238,12 @@ ro-1       ca5f17d  the bench's reset_order run, and on the release   BENCH PASS
                     4.1 RTL                                           the release 4.1 RTL
 cmp-3      ca5f17d  bench logs at both levels against release 4.0     10 of 10 equal at each level; sync,         Release 4.2
                                                                       reset_lengths, random seed 9 judged alone
+tv-1       1f5a326  timing views of the s20 layouts written again     within 4.1 ps (joigny_te) and 6.4 ps of     Release 4.2
+                    with the test ports free, hand-off checks         the flat block; s20's views fail
+mut-1      648e0fb  sign-off mutants of joigny_te, little else on     25 of 30; survivor 22 stopped at the        Release 4.2
+                    the machine                                       proof's 20 s CPU limit
+mut-2      1f5a326  the same with patience = 5 in a copy of the       25 of 30; the proof's limit unchanged       Release 4.2
+                    configuration
+p22        1f5a326  sign-off's proof command for survivor 22 with     equivalent after 69 s of CPU                Release 4.2
+                    600 s of CPU
 =========  =======  ================================================  ==========================================  ===================

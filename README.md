@@ -51,9 +51,12 @@ machine. Run s21, a whole sign-off of the derivative's s20 layout in the
 same clone with the machine otherwise idle, gave `SIGNOFF PASS
 joigny_te_lite: 29 passed` (`runs/excerpts/signoff_s20.txt`,
 `runs/release_4_2.rst`, section 6). `joigny_te`'s fifth survivor is a
-mutant that no input can tell apart; its miss stands in `tb/pending`, so
-the level reads `SIGNOFF OPEN`. The hand-off's check of the timing view
-against the flat block also misses (below).
+mutant that no input can tell apart, which sign-off's proof leaves
+undecided at its CPU limit on a block of this size; its miss stands in
+`tb/pending` as a `tool:` row with `make mutant_proof` standing in, so the
+level reads `SIGNOFF OPEN`. The hand-off's check of the timing view
+against the flat block missed on the AHB ports of the s20 views; the views
+written again with the test ports free (run tv-1) pass it at both levels.
 
 ### joigny_te, release 4.2
 
@@ -96,7 +99,7 @@ and macro places are still those of release 2.2.
 | Reset fault cases                           | 4.2: each fails on 4.1, passes | 13 cases at seeds 1 and 2: 26 of 26 on the RTL and on the final netlist; all fail on the release 4.1 RTL                                                          | s20                       |
 | Bench weakness W-1, surviving mutants       | a test or a proof each         | stalled-ATB bench 3 of 3 cases on the RTL and the final netlist; unit benches of the acknowledge synchronizer, the packer drop and the ATB reset start pass; survivor 22 proved equal                                                              | s20                       |
 | Names in every hand-off view                | 4.1: the level's name          | 14 of 14 items name `joigny_te`; both levels merge and link in one session                                                           | s20                       |
-| Timing view against the flat block          | 10 ps at each port             | AHB ports differ by up to 40.5 ps (setup at SS, 11 ports over 10 ps) and 41.0 ps (hold at FF, 3 ports); a miss of the hand-off check | own timing model check, s20 |
+| Timing view against the flat block          | 10 ps at each port             | within 4.1 ps (setup at SS) and 3.5 ps (hold at FF); the s20 views missed by up to 41.0 ps on AHB ports | own timing model check, tv-1 on `1f5a326` |
 | Minimum core reset, STATUS after it         | 4.1: 38 cycles (20.27 ns)      | 10 of 10 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist                                                            | s20                       |
 
 ### joigny_te_lite, release 4.2
@@ -139,7 +142,7 @@ limits) are listed below against run s20. Its layout is new in release 4.2
 | Directed cases of the derivative                | each passes and fails once     | FIFO wrap, full FIFO and comparators at three seeds each: 9 of 9 on the RTL and the final netlist                                                                                                                                      | s20                              |
 | Reset fault cases                               | 4.2: each fails on 4.1, passes | 13 cases at seeds 1 and 2: 26 of 26 on the RTL and on the final netlist; all fail on the release 4.1 RTL                                                                                                                                    | s20                              |
 | Names in every hand-off view                    | 4.1: the level's name          | 14 of 14 items name `joigny_te_lite`; the names of the two levels differ                                                                                                                                     | s20                              |
-| Timing view against the flat block              | 10 ps at each port             | one AHB port differs by 10.2 ps (hold at FF, `ahb_rdata[25]`); a miss of the hand-off check                                                 | own timing model check, s20      |
+| Timing view against the flat block              | 10 ps at each port             | within 1.1 ps (setup at SS) and 6.4 ps (hold at FF); the s20 views missed by 10.2 ps on `ahb_rdata[25]`                                    | own timing model check, tv-1 on `1f5a326` |
 | Minimum core reset, STATUS after it             | 4.1: 32 cycles (20.00 ns)      | 8 of 8 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist                                                                                                                                      | s20                              |
 
 ## Release 4.2
@@ -180,6 +183,15 @@ section 7.2). That copy moved sign-off's mutant draw at both levels onto an
 equivalent mutant, which left each one mutant short of its bar in the
 release run.
 
+The Liberty views of both levels are written with `scan_en` and
+`scan_mode` free. Held at 0 on the ports, as in release 4.1, they made the
+model writer give `joigny_te`'s `ahb_rdata` fall arcs up to 40 ps beyond the
+latest arrival that the same session timed, and the s20 views failed the
+hand-off's timing view check on AHB ports at both levels. The views of the
+s20 layouts written again in run tv-1 lie within 4.1 ps of the flat block
+at `joigny_te` and 6.4 ps at the derivative (`runs/release_4_2.rst`,
+section 8).
+
 | Step | Command | Record |
 |---|---|---|
 | Both levels: layout, sign-off, trace-off figure, proofs, own checks, hand-off with name checks and reports, family checks, gate and directed tests | `make signoff THREADS=8` | `runs/release_4_2.rst`, `runs/excerpts/signoff_s20.txt` |
@@ -187,6 +199,7 @@ release run.
 | The bench's `reset_order` run, and on the release 4.1 RTL | `make reset_order_test reset_order_fail_once` | `tb/README.rst` |
 | Unit benches with the packetizer's ATB reset start, and their faulty copies | `make unit_tests unit_tests_fail_once` | `tests/units/README.rst` |
 | Both levels from the release commit, byte for byte | `make release_4_2` | `runs/release_4_2.md5` |
+| Timing views written again from the s20 layouts, hand-off and its checks | `make views handoff handoff_checks RUN=tv-1` at each level | `runs/excerpts/handoff_tv-1.txt` |
 
 ## Release 4.1
 
@@ -365,28 +378,28 @@ Each release is rebuilt from its commit by `make release_1_0` to
 
 ## Open items
 
-- `joigny_te` misses sign-off's mutant bar by one (s20), and the derivative
-  missed it in s20 and met it in s21: 25 of 30 caught
-  against 26. Their survivors are the short-period bound of 63 read as 61,
-  which no bench can tell apart since a SYNC bundle has at most 60 bytes
-  (specification, section 6.3); the `OVERFLOWED` acknowledge synchronizer,
-  the packer's drop state at a core reset without room for ALIGN and the
-  ATB reset start register of `te_packetizer`, which the ports cannot show
-  under the specified reset lengths and which unit benches catch
-  (`tests/units`); and the byte queue's occupancy bit, proved equal to the
-  unchanged unit by `make mutant_proof`. At the derivative sign-off's own
-  proof settled the occupancy bit as equal in CI and in s21 (26 of 30,
-  `SIGNOFF PASS`) but not within its minute in s20, on a loaded machine. The first survivor came with the
-  copy of `SYNC_PERIOD` in the sync scheduler that closed `joigny_te`'s
-  timing; the form that copied it for the gap counter alone drew no such
-  mutant but gave trees of 9 to 11 levels and 62.6% over the L (design
-  review, P-5; `runs/release_4_2.rst`). `joigny_te`'s miss stands in
-  `tb/pending`.
-- The hand-off's check of the timing view against the flat block fails on
-  the AHB ports: at `joigny_te` 11 ports differ by more than 10 ps in setup
-  at SS (up to 40.5 ps) and 3 in hold at FF, at the derivative one port by
-  10.2 ps in hold at FF. The cause was not traced; the hclk root buffers of
-  release 4.2 are the change that reaches these ports.
+- `joigny_te` misses sign-off's mutant bar by one: 25 of 30 caught against
+  26 (s20, and mut-1 on a machine otherwise idle). Its fifth survivor, the
+  byte queue's occupancy bit in `occupancy >= 16`, changes no output for
+  any input, since 16 is even. Sign-off's own proof command decides it
+  equal when given 69 s of CPU (run p22), but sign-off stops that proof at
+  20 s of CPU on a block of this size and counts a survivor, and its
+  `patience` setting did not raise that limit (mut-2). The pending row in
+  `tb/pending` therefore starts with `tool:`, and `make mutant_proof`, which
+  proves the change equal on the unit and fails on a copy that differs,
+  stands in. The other survivors are the short-period bound of 63 read as
+  61, which no bench can tell apart since a SYNC bundle has at most 60
+  bytes (specification, section 6.3); and the `OVERFLOWED` acknowledge
+  synchronizer, the packer's drop state at a core reset without room for
+  ALIGN and the ATB reset start register of `te_packetizer`, which the ports
+  cannot show under the specified reset lengths and which unit benches
+  catch (`tests/units`). At the derivative sign-off's proof settled the
+  same occupancy change as equal in CI and in s21 (26 of 30, `SIGNOFF
+  PASS`) but not within its limit in s20, on a loaded machine. The first
+  survivor came with the copy of `SYNC_PERIOD` in the sync scheduler that
+  closed `joigny_te`'s timing; the form that copied it for the gap counter
+  alone drew no such mutant but gave trees of 9 to 11 levels and 62.6% over
+  the L (design review, P-5; `runs/release_4_2.rst`, section 9).
 - On the placements of the release 4.2 netlists the tree builder's result
   swings with the netlist: 438 to 691 leaf buffers at `joigny_te` for
   netlists that differ in one register's reads. The layouts kept are those
