@@ -148,11 +148,12 @@ step own_checks  make own_checks THREADS="$THREADS"
 step own_checks_lite make own_checks lite_floorplan_fail_once lite_vt_fail_once lite_gate_slack_fail_once \
                    DESIGN=joigny_te_lite THREADS="$THREADS"
 
-# Hand-off views of both levels, their names, merge and one-session link,
-# each also run once on views with the release 4.0 names, and the sign-off
-# record read by exact level
-step handoff     make --no-print-directory handoff RUN=ci THREADS="$THREADS"
-step handoff_lite make --no-print-directory handoff DESIGN=joigny_te_lite RUN=ci THREADS="$THREADS"
+# Hand-off views of both levels with their abstract and timing view checks,
+# their names, merge and one-session link, each also run once on views with
+# the release 4.0 names, and the sign-off record read by exact level
+step handoff     make --no-print-directory handoff handoff_checks RUN=ci THREADS="$THREADS"
+step handoff_lite make --no-print-directory handoff handoff_checks DESIGN=joigny_te_lite RUN=ci \
+                   THREADS="$THREADS"
 step family      make --no-print-directory family_checks family_checks_fail_once exceptions_record_fail_once \
                    THREADS="$THREADS"
 collect early frozen early_lite
