@@ -331,6 +331,7 @@ mut-2    1f5a326  the same on a copy of the configuration with               25 
                   ``patience = 5``                                           20 s and the spread step's at 32 s
 p22      1f5a326  sign-off's own proof command for survivor 22, from a       networks equivalent after 69 s of CPU
                   third such run, with a CPU limit of 600 s
+mut-4    59379c6  as mut-1, with the ``tool:`` row in ``tb/pending``          ``OPEN mutants``, 25 of 30, the row read
 =======  =======  ========================================================  ==========================================
 
 Sign-off's help states that ``patience`` multiplies every tool's time-out,

@@ -246,4 +246,6 @@ mut-2      1f5a326  the same with patience = 5 in a copy of the       25 of 30; 
                     configuration
 p22        1f5a326  sign-off's proof command for survivor 22 with     equivalent after 69 s of CPU                Release 4.2
                     600 s of CPU
+mut-4      59379c6  sign-off mutants of joigny_te with the tool: row  mutants open, 25 of 30, the row read         Release 4.2
+                    in tb/pending
 =========  =======  ================================================  ==========================================  ===================

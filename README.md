@@ -67,7 +67,7 @@ and macro places are still those of release 2.2.
 
 | Target                                      | Limit                          | Measured                                                             | Run                       |
 |---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
-| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF FAIL`: 28 passed, mutants failed (25 of 30 caught); `SIGNOFF OPEN` with the miss in `tb/pending` | s20 |
+| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF FAIL`: 28 passed, mutants failed (25 of 30 caught); `SIGNOFF OPEN` with the miss in `tb/pending` as a `tool:` row (mutants open in mut-4), `make mutant_proof` standing in | s20, mut-4 on `59379c6` |
 | core_clk, enc_clk, atb_clk periods (func)   | 3.0: 0.5333, 1.0667, 2.1333 ns | 0.5333 ns core_clk; uncertainty 16, 32, 64 ps; sdc check passes      | s20                       |
 | Setup at SS, func, shift, capture           | slack >= 0                     | +15.6 ps, gating checks included                                     | s20                       |
 | Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +5.9 ps, with hold between hclk and core_clk in shift and capture   | s20                       |
