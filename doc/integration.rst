@@ -1070,3 +1070,55 @@ and 20 ns: 38 cycles at ``joigny_te``'s 0.5333 ns and 32 cycles at
 ``joigny_te_lite``'s 0.625 ns (section 6.1). A cluster that serves both
 levels from one reset controller holds the reset for 20 ns or more.
 
+
+17 Release 4.2: reset mends and test-mode timing
+================================================
+
+Release 4.2 mends six faults around the resets and times ``scan_en`` and
+``scan_mode`` in capture, in one new layout of each level (Joigny-TE block
+specification, section 21). Ports, pins, pin order, outline, macro places,
+registers and ``ID`` are those of release 4.1. The items that matter for
+integration are listed below, with the figures of the release run s20.
+
+==============================  ==========================================================
+Item                            Release 4.2 against release 4.1
+==============================  ==========================================================
+Outline, pins, pin order        unchanged at both levels (``joigny_te``: frozen check
+                                against release 2.2, 4 of 4 items)
+Supply and grid                 unchanged; static drop 0.57% (``joigny_te``) and 0.47%
+                                (``joigny_te_lite``), estimates
+Clock trees                     built again. hclk's tree starts with root buffers, so
+                                that hclk reaches ``u_regs`` at least 15 ps after
+                                core_clk reaches ``u_shadow`` at SS. core_clk insertion
+                                250.3 ps mean (``joigny_te``) and 272.0 ps mean
+                                (``joigny_te_lite``); skew in each domain at most 19.4 ps
+Port budgets                    unchanged. ``scan_en`` and ``scan_mode`` are now timed in
+                                capture with their 2.0 ns budget, clock-gating checks
+                                included, and each has a port buffer
+Timing views                    written with ``scan_en`` and ``scan_mode`` free (section
+                                1.2); within 4.1 ps and 6.4 ps of the flat block (run
+                                tv-1)
+Worst slack of the block        setup +15.6 ps and hold +5.9 ps (``joigny_te``), setup
+                                +25.8 ps and hold +5.4 ps (``joigny_te_lite``)
+Scan                            chains stitched again: 5 x 1,807 to 1,808 core, 337 enc,
+                                453 atb and 2,142 hclk flip-flops (``joigny_te``); 5 x
+                                1,166 to 1,167, 333, 446 and 582 (``joigny_te_lite``)
+GDS                             new layout of each level, every mask
+Software                        no register or field changed. A new ``SYNC_PERIOD`` acts
+                                one core_clk cycle later, within the window of the port
+                                behaviour document, section 7.2
+==============================  ==========================================================
+
+Hold between hclk and core_clk is checked in shift and capture, where both
+clocks come from the tester on common edges, and is waived in func alone.
+The block meets it through the later start of hclk's tree. A cluster that
+brings hclk to the block's pin earlier than core_clk in a test mode takes
+that difference off the margin of these paths, so its test-mode
+constraints must keep the check.
+
+``ahb_rst_n`` now reaches the core_clk shadows through an hclk register and
+a two-stage synchronizer (section 6.1), so a write that completes before the
+reset is sampled keeps its effect, a clear of ``OVERFLOWED`` included. A
+core reset clears an owed overflow restart, and an ATB reset sets
+``OVERFLOWED`` where it starts also while an earlier restart is owed (Joigny-TE
+port behaviour, sections 7.3 and 8.4).
