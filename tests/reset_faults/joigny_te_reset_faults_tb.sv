@@ -519,6 +519,7 @@ module joigny_te_reset_faults_tb;
   // ==========================================================================
   // AHB-Lite master
   // ==========================================================================
+  realtime address_time;
   realtime data_end_time;
 
   // One word transfer from the next falling edge of hclk
@@ -540,6 +541,7 @@ module joigny_te_reset_faults_tb;
         break;
       end
     end
+    address_time = $realtime;
     @(negedge hclk);
     ahb_sel   = 1'b0;
     ahb_trans = 2'b00;
@@ -1447,6 +1449,322 @@ module joigny_te_reset_faults_tb;
   endtask
 
   // ==========================================================================
+  // Edge times
+  // ==========================================================================
+  // Both clocks run from fixed start times, so the edge before any time is
+  // known ahead and a transfer can be planned against a core_clk edge.
+  localparam int HCLK_PS = 5015;
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  function automatic longint core_edge_ps(longint n);
+    return 1 + core_low_ps + (n - 1) * period_ps;
+  endfunction
+
+  function automatic longint hclk_edge_ps(longint m);
+    return hclk_start_ps + (m - 1) * HCLK_PS;
+  endfunction
+
+  // Edges at or before a time
+  function automatic longint core_edges_by(longint t);
+    return (t < core_edge_ps(1)) ? 0 : (t - core_edge_ps(1)) / period_ps + 1;
+  endfunction
+
+  function automatic longint hclk_edges_by(longint t);
+    return (t < hclk_start_ps) ? 0 : (t - hclk_start_ps) / HCLK_PS + 1;
+  endfunction
+
+  task automatic wait_until_ps(longint t);
+    longint now = now_ps();
+    if (t > now)
+      #((t - now) * 1ps);
+  endtask
+
+  // ==========================================================================
+  // Clear of OVERFLOWED beside a held-back bundle
+  // ==========================================================================
+  // The FIFO stays full behind a stalled ATB with the overflow restart owed,
+  // so every traced bundle is held back and lost whole. A placement sends one
+  // bundle at R after a quiet spell and ends the data phase of a clear at
+  // H0, the hclk edge that follows core_clk edge R + d. The distance H0 - R
+  // is d, the bench's edge count at H0 less R.
+  localparam int CLEAR_QUIET    = 96;
+  localparam int CLEAR_NEAREST  = 6;
+  localparam int CLEAR_FARTHEST = 16;
+  localparam int CLEAR_FAR      = 70;
+  localparam int CLEAR_PHASES   = 8;
+  localparam int CLEAR_LIMIT    = 11;
+  localparam int CLEAR_OPEN_TO  = 64;
+  localparam int CLEAR_LATER    = 6;
+
+  int clear_reached [int];
+  int clear_ones;
+  int clear_zeros;
+  int clear_open;
+  int clear_misses;
+
+  task automatic case_clear_window();
+    bit [3:0] status;
+    longint   full;
+    longint   last_loss;
+    string    text;
+
+    configure(1'b1, 4'hF, 0);
+    ready_level = 1'b0;
+    fill_until_overflow();
+    wait_edges(24);
+    status_read(status);
+    if (!status[1])
+      setup_fail("OVERFLOWED read 0 after the FIFO overflowed");
+    full      = written();
+    last_loss = sent[$].retire_edge;
+
+    for (int phase = 0; phase < CLEAR_PHASES; phase++) begin
+      for (int distance = CLEAR_NEAREST; distance <= CLEAR_FARTHEST; distance++)
+        window_round(distance, 1'b1, phase, full, last_loss);
+      window_round(CLEAR_FAR, 1'b1, phase, full, last_loss);
+      window_round(CLEAR_FAR, 1'b0, phase, full, last_loss);
+    end
+    for (int distance = CLEAR_LIMIT - 1; distance <= CLEAR_LIMIT; distance++)
+      if (!clear_reached.exists(distance))
+        fail($sformatf("placement H0 - R = %0d never reached", distance));
+
+    // The restart after the drain must carry OVERFLOW, which shows that every
+    // placement was made in the overflow wait
+    ready_level = 1'b1;
+    begin
+      longint start = edge_count;
+      while (stream.size() < full && edge_count < start + 16 * full)
+        @(tick);
+    end
+    wait_edges(40);
+    if (stream.size() != full)
+      setup_fail($sformatf("%0d of %0d bytes drained after the placements", stream.size(), full));
+    send(edge_count + 2, lanes_bundle(2, 1'b0, 1'b1));
+    wait_edges(40);
+    flush("restart after the placements");
+    drain(8);
+    if (check_restart("setup: restart after the placements", full, sent[$], 1'b1, text))
+      note($sformatf("R = %0d: %s", sent[$].retire_edge, text));
+    note($sformatf("%0d placements read 1 as expected, %0d read 0 as expected, %0d not judged, %0d misses",
+                   clear_ones, clear_zeros, clear_open, clear_misses));
+  endtask
+
+  task automatic window_round(int distance, bit with_bundle, int phase, longint full, ref longint last_loss);
+    bit [3:0] prior;
+    bit [3:0] first;
+    bit [3:0] later;
+    longint   earliest;
+    longint   start;
+    longint   m;
+    longint   n;
+    longint   retire;
+    longint   offset;
+    longint   seen;
+    longint   h0_ps;
+    int       measured;
+    int       expected;
+    real      cycles;
+    string    where;
+    string    verdict;
+
+    status_read(prior);
+    earliest = last_loss + CLEAR_QUIET;
+    if (earliest < edge_count + 8)
+      earliest = edge_count + 8;
+
+    // First H0 far enough ahead whose offset after core_clk edge n is in
+    // the phase, an eighth of the core_clk cycle, and 20 ps clear of an edge
+    start = hclk_edges_by(now_ps()) + 3;
+    for (m = start; m < start + 1000; m++) begin
+      n      = core_edges_by(hclk_edge_ps(m));
+      offset = hclk_edge_ps(m) - core_edge_ps(n);
+      if (n - distance >= earliest && offset >= 20 && offset <= period_ps - 20
+          && offset * CLEAR_PHASES / period_ps == phase)
+        break;
+    end
+    if (m == start + 1000) begin
+      setup_fail($sformatf("no hclk edge at phase %0d within 1000 cycles", phase));
+      return;
+    end
+    h0_ps  = hclk_edge_ps(m);
+    retire = n - distance;
+    if (with_bundle) begin
+      send(retire, lanes_bundle(2, 1'b0));
+      last_loss = retire;
+    end
+
+    // Clear with its address sampled at m - 1, so that its data phase ends
+    // at m with no wait state
+    wait_until_ps(hclk_edge_ps(m - 2) + 100);
+    reg_write(ADDR_STATUS, 32'h2);
+    seen     = edge_count;
+    measured = int'(seen - last_loss);
+    cycles   = real'(longint'(data_end_time / 1ps) - core_edge_ps(last_loss)) / real'(period_ps);
+    if (longint'(data_end_time / 1ps) != h0_ps || seen != n)
+      setup_fail($sformatf("clear planned to end at %0d ps after edge %0d ended at %0d ps after edge %0d", h0_ps, n,
+                           longint'(data_end_time / 1ps), seen));
+    wait_copy(first);
+    repeat (CLEAR_LATER) @(negedge hclk);
+    status_read(later);
+    if (written() != full)
+      setup_fail($sformatf("%0d bytes written in the overflow wait", written() - full));
+
+    // Port behaviour, section 7.3
+    if (!with_bundle || measured > CLEAR_OPEN_TO)
+      expected = 0;
+    else if (measured <= CLEAR_LIMIT)
+      expected = 1;
+    else
+      expected = -1;
+
+    where = with_bundle ? $sformatf("H0 - R = %0d (%.2f core_clk cycles)", measured, cycles)
+                        : $sformatf("no bundle, last loss at H0 - %0d (%.2f core_clk cycles)", measured, cycles);
+    if (expected < 0) begin
+      verdict = "not judged, 0 or 1";
+      clear_open++;
+    end else if (first[1] == expected && later[1] == expected) begin
+      verdict = "PASS";
+      if (expected == 1)
+        clear_ones++;
+      else
+        clear_zeros++;
+    end else begin
+      verdict = "FAIL";
+      clear_misses++;
+      fail($sformatf("%s, phase %0d: OVERFLOWED read %0d after the copy and %0d %0d hclk cycles later, expected %0d",
+                     where, phase, first[1], later[1], CLEAR_LATER, expected));
+    end
+    if (with_bundle)
+      clear_reached[measured]++;
+    $display("PLACEMENT %s: %s, R = %0d, H0 %0d ps after edge %0d, phase %0d, OVERFLOWED %0d before, %0d after the copy, %0d later, expected %s: %s",
+             case_name, where, last_loss, offset, n, phase, prior[1], first[1], later[1],
+             expected < 0 ? "0 or 1" : $sformatf("%0d", expected), verdict);
+  endtask
+
+  // ==========================================================================
+  // First STATUS read after core and ATB resets released in turn
+  // ==========================================================================
+  // Both resets fall at one edge, the core reset lasts its minimum and ends
+  // at Rel, and the ATB reset ends a gap later. H1 is the first hclk edge
+  // after Rel, and the phase sets how long after Rel it comes, in eighths of
+  // an hclk cycle.
+  localparam int FIRST_READ_PHASES = 8;
+  localparam int FIRST_READ_COUNT  = 12;
+  localparam int FIRST_READ_SET    = 8;
+
+  int first_read_rounds;
+  int first_read_misses;
+
+  task automatic case_first_read();
+    int gaps [5] = '{6, 12, 24, 48, 96};
+
+    configure(1'b1, 4'hF, 0);
+    foreach (gaps[g])
+      for (int phase = 0; phase < FIRST_READ_PHASES; phase++)
+        first_read_round(gaps[g], phase);
+    note($sformatf("%0d rounds, gaps 6 to 96 edges at %0d phases, %0d misses", first_read_rounds, FIRST_READ_PHASES,
+                   first_read_misses));
+  endtask
+
+  task automatic first_read_round(int gap, int phase);
+    bit [3:0] status;
+    bit       prior;
+    bit       values [FIRST_READ_COUNT];
+    longint   after_ps [FIRST_READ_COUNT];
+    longint   low;
+    longint   high;
+    longint   start;
+    longint   m;
+    longint   release_edge;
+    longint   release_ps;
+    longint   h1_ps;
+    longint   atb_gap;
+    int       misses = 0;
+    int       judged_from = -1;
+    string    reads = "";
+    string    where;
+
+    // OVERFLOWED set before the resets, by an ATB reset alone where needed
+    status_read(status);
+    if (!status[1]) begin
+      atb_reset_now();
+      wait_edges(80);
+      status_read(status);
+      if (!status[1])
+        setup_fail("OVERFLOWED read 0 after an ATB reset alone");
+    end
+    prior = status[1];
+
+    // Rel, with H1 between low and high after it
+    low  = phase * HCLK_PS / FIRST_READ_PHASES;
+    high = (phase + 1) * HCLK_PS / FIRST_READ_PHASES;
+    if (low < 20)
+      low = 20;
+    start = hclk_edges_by(now_ps() + longint'(reset_min + 24) * period_ps) + 1;
+    for (m = start; m < start + 1000; m++) begin
+      release_edge = core_edges_by(hclk_edge_ps(m) - low);
+      if (hclk_edge_ps(m) - core_edge_ps(release_edge) < high)
+        break;
+    end
+    if (m == start + 1000) begin
+      setup_fail($sformatf("no core_clk edge at phase %0d within 1000 hclk cycles", phase));
+      return;
+    end
+    h1_ps      = hclk_edge_ps(m);
+    release_ps = core_edge_ps(release_edge);
+    core_reset_at(release_edge - reset_min, reset_min);
+    atb_reset_at(release_edge - reset_min, reset_min + gap);
+
+    // Reads back to back, the first with its address sampled at H1
+    wait_until_ps(h1_ps - HCLK_PS + 100);
+    for (int i = 0; i < FIRST_READ_COUNT; i++) begin
+      status_read(status);
+      values[i]   = status[1];
+      after_ps[i] = longint'(address_time / 1ps) - release_ps;
+      reads       = {reads, $sformatf(" %0d", status[1])};
+    end
+    wait_edge(atb_high_from + 8);
+    atb_gap = atb_release_edge - release_edge;
+    first_read_rounds++;
+
+    where = $sformatf("gap %0d, phase %0d: core released at edge %0d, ATB at Rel %s %0d, first read sampled %0d ps after Rel",
+                      gap, phase, release_edge, atb_gap < 0 ? "-" : "+", atb_gap < 0 ? -atb_gap : atb_gap, after_ps[0]);
+    if (after_ps[0] != h1_ps - release_ps || after_ps[0] <= 0 || after_ps[0] > HCLK_PS)
+      setup_fail($sformatf("%s, planned at %0d ps, not in the first hclk cycle", where, h1_ps - release_ps));
+    if (atb_gap <= 4)
+      setup_fail($sformatf("%s: the ATB not released after Rel + 4", where));
+
+    // Port behaviour, section 8.1, then sections 7.3 and 8.4
+    if (values[0]) begin
+      misses++;
+      fail($sformatf("%s: OVERFLOWED read 1 at the first read after the core reset, expected 0", where));
+    end
+    for (int i = 1; i < FIRST_READ_COUNT; i++) begin
+      if (after_ps[i] < FIRST_READ_SET * HCLK_PS)
+        continue;
+      if (judged_from < 0)
+        judged_from = i;
+      if (!values[i]) begin
+        misses++;
+        fail($sformatf("%s: OVERFLOWED read 0 at the read sampled %.2f hclk cycles after Rel, expected 1", where,
+                       real'(after_ps[i]) / HCLK_PS));
+        break;
+      end
+    end
+    if (judged_from < 0)
+      setup_fail($sformatf("%s: no read sampled %0d hclk cycles after Rel", where, FIRST_READ_SET));
+    if (misses > 0)
+      first_read_misses++;
+    $display("ROUND %s: %s, OVERFLOWED %0d before, reads at %.2f + 2k hclk cycles after Rel:%s, judged from %.2f: %s",
+             case_name, where, prior, real'(after_ps[0]) / HCLK_PS, reads,
+             judged_from < 0 ? 0.0 : real'(after_ps[judged_from]) / HCLK_PS, misses == 0 ? "PASS" : "FAIL");
+    wait_edges(40);
+  endtask
+
+  // ==========================================================================
   // Power-on
   // ==========================================================================
   // All three resets start asserted, clk_align falls at edge 4 while the
@@ -1493,16 +1811,18 @@ module joigny_te_reset_faults_tb;
     if (case_name.substr(0, 2) == "f2_")
       case_close();
     else case (case_name)
-      "f1_drained":       case_drained();
-      "f1_atb_late":      case_atb_late();
-      "f1_trace_off":     case_trace_off();
-      "f1_filtered":      case_filtered();
-      "f3_syncreq":       case_syncreq();
-      "f4_align_hold":    case_align_hold();
-      "f5_atb_twice":     case_atb_twice();
-      "f5_full_filtered": case_full_filtered();
-      "f6_clear_ahb":     case_clear_ahb_reset();
-      default:            setup_fail($sformatf("no case %s", case_name));
+      "f1_drained":             case_drained();
+      "f1_atb_late":            case_atb_late();
+      "f1_trace_off":           case_trace_off();
+      "f1_filtered":            case_filtered();
+      "f3_syncreq":             case_syncreq();
+      "f4_align_hold":          case_align_hold();
+      "f5_atb_twice":           case_atb_twice();
+      "f5_full_filtered":       case_full_filtered();
+      "f6_clear_ahb":           case_clear_ahb_reset();
+      "clear_window_held_back": case_clear_window();
+      "first_read_atb_late":    case_first_read();
+      default:                  setup_fail($sformatf("no case %s", case_name));
     endcase
 
     if (te_sram_monitor_pkg::same_row_collisions > 0)

@@ -1,0 +1,1 @@
++case=clear_window_held_back

@@ -1,0 +1,1 @@
++case=first_read_atb_late
