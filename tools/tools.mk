@@ -75,6 +75,7 @@ synth_units:
 -include tools/lite_checks.mk
 -include tools/reset_tests.mk
 -include tools/reset_faults.mk
+-include tools/status_cases.mk
 
 # ----------------------------------------------------------------------------
 # Tool check
