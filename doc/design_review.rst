@@ -725,11 +725,19 @@ P-3     The path from the ``SYNC_PERIOD`` shadow      medium    ``te_sync_sched`
         into the gap counter missed by 11.9 ps on               register of its own; a new period acts one
         joigny_te's new layout.                                 cycle later.
 P-5     With P-3, sign-off's draw at both levels      medium    none: no SYNC bundle exceeds 60 bytes           sign-off mutants                  open at joigny_te: 25 of 30 in s20, a
-        takes the short-period bound of 63 as 61,               (block specification, section 6.3), so no                                         miss. The derivative caught 26 of 30
-        which no bench can tell apart.                          bench can tell the two apart.                                                     in s21 (its occupancy mutant proved
-                                                                                                                                                  equal) and 25 in s20 (left unproved).
-P-4     A held-back bundle is noted at R + 7, so on   low       none                                            none                              open. Found by reading, not simulated.
-        the bounds of specification 9.2 a clear
-        could hide one with R at H0 - 11 or H0 - 10,
-        against port behaviour 7.3.
+        takes the short-period bound of 63 as 61,               (block specification, section 6.3), so no                                         miss; sign-off's proof leaves the
+        which no bench can tell apart.                          bench can tell the two apart.                                                     equal occupancy mutant undecided at its
+                                                                                                                                                  CPU limit there (a tool: row). The
+                                                                                                                                                  derivative caught 26 of 30 in s21.
+P-4     A held-back bundle is noted at R + 7, so on   medium    none                                            ``make clear_window_test``        open, a miss. A clear ending 11 core_clk
+        the bounds of specification 9.2 a clear                                                                                                   edges after R hides the bundle at every
+        could hide one with R at H0 - 11 or H0 - 10,                                                                                              phase and seed, both levels; at 10 edges
+        against port behaviour 7.3.                                                                                                               or fewer it reads 1.
+P-6     Port behaviour 8.1 asks ``OVERFLOWED`` 0 at   low       none                                            ``make first_read_test``          closed. The first read returned 0 and
+        the first read after a core reset, while an                                                                                               reads from 8 hclk cycles on 1, in 40
+        ATB reset released later sets it (8.4).                                                                                                   rounds a run, both levels, seeds 1 to 4.
+P-7     The s20 timing views strayed from the flat    medium    The views are written with ``scan_en`` and      ``make handoff_checks``, in CI    fixed. Run tv-1: within 4.1 ps and
+        block by up to 41.0 ps on AHB ports, as the             ``scan_mode`` free; the cluster holds them at                                     6.4 ps of the flat block.
+        model writer lengthened ``ahb_rdata`` arcs              0 on the instance.
+        with the test ports held.
 ======  ============================================  ========  ==============================================  ================================  ========================================

@@ -344,3 +344,46 @@ failing on a copy that differs (``tests/units/README.rst``). Counted with
 that proof, 26 of 30 are settled at ``joigny_te``; as sign-off runs, 25.
 The design and the draw are unchanged.
 
+10 OVERFLOWED at the AHB side
+=============================
+
+Two points of the design review were left by reading at release 4.2 (P-4
+and the first read of port behaviour, section 8.1). Both are now staged at
+the ports by cases of the reset faults bench (``tests/reset_faults``,
+section 6), on the RTL of commit ``7bfb635`` at seeds 1 to 4 of each level.
+The results are listed below (``runs/excerpts/status_cases_42.txt``).
+
+==========================  =================================  =====================  =====================
+Case                        Rule                               ``joigny_te``          ``joigny_te_lite``
+==========================  =================================  =====================  =====================
+``clear_window_held_back``  port behaviour 7.3, a clear never  0 of 4 pass; 8 of 104  0 of 4 pass; 8 of 104
+                            hides a loss with R at or after    placements a run miss  placements a run miss
+                            H0 - 11
+``first_read_atb_late``     port behaviour 8.1 and 8.4         4 of 4 pass, 40        4 of 4 pass, 40
+                                                               rounds a run           rounds a run
+==========================  =================================  =====================  =====================
+
+In the clear window case one bundle is held back by the overflow wait, and
+a clear of ``OVERFLOWED`` ends at H0 6 to 16 core_clk edges after its R, at
+eight phases of H0 within the core_clk cycle. Every placement with H0 - R
+of 10 edges or fewer reads 1 after the copy, as section 7.3 asks. Every
+placement at 11 edges reads 0, both at the first read with ``COPY_BUSY`` 0
+and six hclk cycles later, so the clear hides the loss. Those bundles were
+sampled 11.04 to 11.92 core_clk periods before H0. The miss therefore rests
+on counting H0 - 11 in edges, which is how section 7.3 states its times; on
+a count in periods these placements would fall in the table's "0 or 1" row.
+The case stays in as a listed miss and runs outside CI. The design was not
+changed, as release 4.2 adds no work beyond its faults.
+
+In the first read case a minimum core reset ends 6 to 99 core_clk edges
+before the ATB reset. The first ``STATUS`` read, with its address phase in
+the first hclk cycle after the core release, returned ``OVERFLOWED`` 0 in
+all 160 rounds of each level, and the reads from eight hclk cycles on
+returned 1, so section 8.1 and section 8.4 hold together. It runs in CI and
+in ``make signoff``. Each case was seen to fail on copies of the bench with
+one line changed, as listed in the bench's README.
+
+The bench change left the reset fault cases as they were: 26 of 26 on the
+RTL and on the s20 netlists of both levels, and all 26 runs failing on the
+release 4.1 RTL at ``joigny_te``.
+
