@@ -387,3 +387,25 @@ The bench change left the reset fault cases as they were: 26 of 26 on the
 RTL and on the s20 netlists of both levels, and all 26 runs failing on the
 release 4.1 RTL at ``joigny_te``.
 
+11 DRC draws
+============
+
+Sign-off's DRC check runs the kit's deck on a draw of windows of each
+layout. The budget of earlier releases, the default draw and seeds 1 to 7,
+was run again on both release 4.2 layouts (``scripts/drc_draws.sh``, two
+draws side by side; ``runs/excerpts/drc_draws_s20.txt`` and
+``drc_draws_ls20.txt``). Every draw passed, and none found a marker outside
+the stock rules. The windows reached are listed below.
+
+================  =======  ================  ==============  ==================================
+Level             Windows  Placed a draw     Reached         Reached by none
+================  =======  ================  ==============  ==================================
+joigny_te         338      68                214             124: 50 in the notch, 10 on its
+                                                             edge, 51 on macros, 13 of cells
+joigny_te_lite    150      36                112             38
+================  =======  ================  ==============  ==================================
+
+The windows of each draw are in ``runs/drc_windows_s20.tsv`` and
+``runs/drc_windows_ls20.tsv``. At release 3.0 and 4.0 the same budget left
+120 of 338 and 35 of 150 windows unreached.
+

@@ -248,4 +248,8 @@ p22        1f5a326  sign-off's proof command for survivor 22 with     equivalent
                     600 s of CPU
 mut-4      59379c6  sign-off mutants of joigny_te with the tool: row  mutants open, 25 of 30, the row read         Release 4.2
                     in tb/pending
+cw-1       7bfb635  clear window and first read cases of              clear window 0 of 4 a level (a miss at      Release 4.2
+                    OVERFLOWED, RTL, seeds 1 to 4, both levels        H0 - R = 11 edges); first read 4 of 4
+drc-s20    59379c6  DRC draws, default and seeds 1 to 7, on the s20   all pass, no marker outside the stock       Release 4.2
+                    layouts of both levels                            rules; 124 of 338 and 38 of 150 unreached
 =========  =======  ================================================  ==========================================  ===================

@@ -92,9 +92,9 @@ and macro places are still those of release 2.2.
 | Static IR drop                              | 3% a rail                      | 0.57% (estimate)                                                     | s20                       |
 | Instances                                   | 170,000                        | 69,618 synthesized, 69,474 counted by sign-off                       | s20                       |
 | Equivalence with the RTL                    | proved                         | sign-off equiv and rtl pass; own proofs of both netlists                              | s20                       |
-| DRC, LVS, routing                           | clean                          | pass; the deck ran on 68 of 338 windows; draws of other windows not repeated on this layout | s20 |
+| DRC, LVS, routing                           | clean                          | pass; the deck ran on 68 of 338 windows a draw; eight draws reached 214 windows with no marker outside the stock rules, 124 reached by none (50 in the notch, 51 on macros) | s20, draws on `59379c6` |
 | Scan chains                                 | 7 family + 1 hclk, no mixing   | 5 x 1,807 to 1,808 core, 337 enc, 453 atb, 2,142 hclk; all shift                                                            | own scan check, s20       |
-| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | 83.3% of the draw of 30 (25 caught, a miss), 100% of 20 control mutants; 99.82% lines, 98.87% branches | s20 |
+| Mutants caught, line and branch coverage    | 85% and 70%; 90%               | 83.3% of the draw of 30 (25 caught, a miss; the equal occupancy mutant left undecided at sign-off's proof limit, a `tool:` row, and proved equal by `make mutant_proof`), 100% of 20 control mutants; 99.82% lines, 98.87% branches | s20, mut-4 |
 | Bench runs on the RTL and both netlists     | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                        | s20                       |
 | Reset fault cases                           | 4.2: each fails on 4.1, passes | 13 cases at seeds 1 and 2: 26 of 26 on the RTL and on the final netlist; all fail on the release 4.1 RTL                                                          | s20                       |
 | Bench weakness W-1, surviving mutants       | a test or a proof each         | stalled-ATB bench 3 of 3 cases on the RTL and the final netlist; unit benches of the acknowledge synchronizer, the packer drop and the ATB reset start pass; survivor 22 proved equal                                                              | s20                       |
@@ -137,7 +137,7 @@ limits) are listed below against run s20. Its layout is new in release 4.2
 | Static IR drop, 2 mW a macro                    | 3% a rail                      | 0.47% (estimate)                                                                                                                            | s20                              |
 | Instances                                       | 114,000 (estimate 57,000)      | 35,865 synthesized, 35,768 counted by sign-off                                                                                              | s20                              |
 | Equivalence with the RTL                        | proved                         | sign-off equiv and rtl pass; own proofs of both netlists                                                                                                        | s20                              |
-| DRC, LVS, routing                               | clean                          | pass; draws of other windows not repeated on this layout                                                                                    | s20                              |
+| DRC, LVS, routing                               | clean                          | pass; the deck ran on 36 of 150 windows a draw; eight draws reached 112 windows with no marker outside the stock rules, 38 reached by none | s20, draws on `7bfb635` |
 | Scan chains                                     | by family, hclk alone, 200 MHz | 5 x 1,166 to 1,167 core, 333 enc, 446 atb, 582 hclk; all shift                                                                                                                                      | own scan check, s20              |
 | Mutants caught, line and branch coverage        | 85% and 70%; 90%               | 86.7% of the draw of 30 (26 caught, the occupancy mutant proved equal) in s21, 83.3% in s20; 100% of 20 control mutants; 99.82% lines, 98.87% branches | s21, s20              |
 | Bench runs on the RTL and both netlists         | every run passes               | 16 of 16 bench runs, 24 of 24 gate-level runs                                                                                               | s20                              |
@@ -205,6 +205,7 @@ section 8).
 | Both levels from the release commit, byte for byte | `make release_4_2` | `runs/release_4_2.md5` |
 | Timing views written again from the s20 layouts, hand-off and its checks | `make views handoff handoff_checks RUN=tv-1` at each level | `runs/excerpts/handoff_tv-1.txt` |
 | Clear window of `OVERFLOWED` (a listed miss) and first read after a core reset with a later ATB release | `make clear_window_test first_read_test` at each level | `tests/reset_faults/README.rst`, section 6; `runs/excerpts/status_cases_42.txt` |
+| DRC draws on both release 4.2 layouts, the default and seeds 1 to 7, and their union | `scripts/drc_draws.sh` at each level, `scripts/drc_union.py` at `joigny_te` | `runs/drc_windows_s20.tsv`, `runs/drc_windows_ls20.tsv`, `runs/excerpts/drc_draws_s20.txt`, `drc_draws_ls20.txt` |
 
 ## Release 4.1
 
@@ -424,11 +425,11 @@ Each release is rebuilt from its commit by `make release_1_0` to
   The filtered case of fault 1 showed `OVERFLOWED` at the second read after
   the release on the release 4.1 RTL, not about 490 cycles later as first
   seen, with this bench's traffic.
-- `joigny_te_lite`: the DRC draws of the budget were run on release 4.0's
-  geometry (35 of the 150 windows reached by none of eight draws,
-  `runs/drc_windows_l1.tsv`) and `joigny_te`'s on release 3.0's (120 of
-  338, `runs/drc_windows_t30e.tsv`); they were not repeated on the release
-  4.2 layouts, which sign-off's DRC passes.
+- The eight DRC draws of the budget leave windows that no draw reached on
+  the release 4.2 layouts: 124 of 338 at `joigny_te` (50 in the notch, 10
+  on its edge, 51 on macros, 13 of cells, `runs/drc_windows_s20.tsv`) and
+  38 of 150 at the derivative (`runs/drc_windows_ls20.tsv`). No draw found
+  a marker outside the stock rules.
 - `joigny_te_lite`: the trace-off window rests on sign-off's own bench run
   for the beats and traced bundles and on the project's simulator, 15 ns
   apart at the step's end, for the CTRL writes and SRAM accesses; no single
