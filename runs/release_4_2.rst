@@ -264,8 +264,15 @@ ran the reset fault cases and the ``reset_order`` run on the RTL, on the
 final netlists and on the release 4.1 RTL. Two earlier trials on
 ``72a78c5`` and ``e11fc81`` stopped: the first when sign-off read both
 ``tb/pending`` and ``signoff/pending`` and stopped with ``SIGNOFF ERROR``,
-the second when it was stopped to leave memory to the release run. The
-commits after ``7aba29a`` change records and documents alone.
+the second when it was stopped to leave memory to the release run.
+
+A second trial on a fresh clone of ``38707c5``, in the same way with no
+other run on the machine, ended in ``26 passed, 0 failed`` after 23.1
+minutes. It ran the views written with the test ports free and the
+hand-off's abstract and timing view checks of both levels (section 8),
+and ``first_read_test`` at both levels (section 10); its function step
+read ``open: mutants`` at ``joigny_te`` under the ``tool:`` row of
+``tb/pending`` (section 9).
 
 8 Timing views
 ==============
@@ -297,7 +304,9 @@ Run tv-1 wrote the four views again from the s20 layouts at that commit
 (``make views``, ``make handoff RUN=tv-1`` and ``make handoff_checks`` at
 each level in the clone of s20). The timing view check passed at both
 levels and both corners, as listed below; the failing s20 views are the
-check's failing case. The abstracts, the netlists, the parasitics and the
+check's failing case. The view sessions warn that tied pins may make gates
+within a model switch as one; the check times each view with both test
+pins tied, as a cluster does in func mode. The abstracts, the netlists, the parasitics and the
 constraints of the hand-off are unchanged from s20
 (``runs/excerpts/handoff_tv-1.txt``).
 

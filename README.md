@@ -486,12 +486,12 @@ directed benches on the final netlist and the own checks. It also compares
 the bench's logs with release 4.0's at both levels, runs the core reset
 minimum cases and the sweep of their faulty copy, checks both layouts byte
 for byte against `runs/release_4_2.md5`, writes both levels' hand-off views
-with their name checks, runs the family checks with their fail-once runs on
+with their abstract, timing view and name checks, runs the family checks with their fail-once runs on
 the old names and the record check, runs the frozen check of `joigny_te`,
 and ends with a line `N passed, M failed`. Both layouts are built in the
 background while the RTL steps run. A trial of `.ci/run` on a fresh clone
-of `7aba29a` beside the lock folder with an empty HOME gave 26 passed and 0
-failed in 23.7 minutes (`runs/release_4_2.rst`, section 7); later commits
+of `38707c5` beside the lock folder with an empty HOME gave 26 passed and 0
+failed in 23.1 minutes (`runs/release_4_2.rst`, section 7); later commits
 change records alone. `make signoff` runs outside CI;
 a level whose sign-off verdict fails still runs its later steps, and the
 next level runs too.
