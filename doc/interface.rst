@@ -541,13 +541,15 @@ Reads between H0 and the end of the clear's copy, which is the first read
 with ``COPY_BUSY`` 0 or the H0 of the next accepted write, return the value
 before the clear or 1. The table below holds from there and gives the reads
 of ``OVERFLOWED``. Times are counted in core_clk edges, plus one for each
-edge held by ``clk_align`` (project's choice of windows).
+edge held by ``clk_align``. H0 - n is the time n core_clk periods before
+H0, and an event at exactly that time may count on either side (project's
+choice of windows).
 
 ==============================================================  =====================================
 Events around the clear                                         ``OVERFLOWED``
 ==============================================================  =====================================
 A bundle with R at or after H0 - 11 is lost whole, a cut by a   1
-full FIFO is seen at or after H0 - 2, or an ATB reset starts
+full FIFO is seen from H0 - 2 to H0, or an ATB reset starts
 outside a core reset at or after H0
 No bundle with R at or after H0 - 64 is lost, and no ATB reset  0, until a later loss reaches hclk
 starts outside a core reset from H0 - 64 on
@@ -587,7 +589,7 @@ Write to ``CTRL`` during an overflow wait  The restart waits for space as before
                                            overflow restart stays pending until trace is enabled again.
 Clear of ``OVERFLOWED`` and a new          The loss wins in every cycle of the crossing, as section 7.3
 overflow                                   lists. A bundle lost whole with R at or after H0 - 11, or cut by
-                                           a full FIFO with the cut seen at or after H0 - 2, reads 1 from the
+                                           a full FIFO with the cut seen from H0 - 2 to H0, reads 1 from the
                                            end of the clear's copy, and a cut seen after H0 from three hclk
                                            cycles after it is seen.
 Clear while trace is being lost            With traced bundles held back (``atb_ready`` held low and the
@@ -722,14 +724,15 @@ value and stops trace at a bundle boundary.
 
 Let H be the hclk edge that first samples ``ahb_rst_n`` low. An hclk
 register takes the reset at H and passes it to the core_clk shadows through
-a two-stage synchronizer, so the shadows take their reset values no earlier
-than H and a few core_clk cycles after it. Bundles with R more than 16
+a two-stage synchronizer, so the shadows take their reset values at the
+third or fourth core_clk edge after H. Bundles with R more than 16
 core_clk cycles before H are traced as before, bundles with R after H are
 not, and trace stops at one bundle boundary in between (project's choice of
 window). ``ATB_ID``, ``IDLE_TIMEOUT`` and ``SYNC_PERIOD`` take their reset
 values with the other shadows. ``SYNC_PERIOD`` takes effect within the same
 window, in an order against the bundles that is free. ``ATB_ID`` takes
-effect on beats first presented after the shadows are reset, and
+effect on beats first presented from the second atb_clk edge after the
+shadows are reset, and
 ``IDLE_TIMEOUT`` on the time-out counted after that.
 
 8.4 Resets together
