@@ -729,10 +729,10 @@ P-5     With P-3, sign-off's draw at both levels      medium    none: no SYNC bu
         which no bench can tell apart.                          bench can tell the two apart.                                                     equal occupancy mutant undecided at its
                                                                                                                                                   CPU limit there (a tool: row). The
                                                                                                                                                   derivative caught 26 of 30 in s21.
-P-4     A held-back bundle is noted at R + 7, so on   medium    none                                            ``make clear_window_test``        open, a miss. A clear ending 11 core_clk
-        the bounds of specification 9.2 a clear                                                                                                   edges after R hides the bundle at every
-        could hide one with R at H0 - 11 or H0 - 10,                                                                                              phase and seed, both levels; at 10 edges
-        against port behaviour 7.3.                                                                                                               or fewer it reads 1.
+P-4     A held-back bundle is noted at R + 7, so on   medium    none in the design. Port behaviour 7.3 counts   ``make clear_window_test``        closed by the document's count. Hidden
+        the bounds of specification 9.2 a clear                 H0 - n as the time n core_clk periods before    ``clear_window_fail_once``        bundles lay 11.04 to 11.92 periods
+        could hide one with R at H0 - 11 or H0 - 10,            H0, either side at exactly that time.                                             before H0, and all within 10.92 read 1:
+        against port behaviour 7.3.                                                                                                               4 of 4 seeds at both levels (cw-2).
 P-6     Port behaviour 8.1 asks ``OVERFLOWED`` 0 at   low       none                                            ``make first_read_test``          closed. The first read returned 0 and
         the first read after a core reset, while an                                                                                               reads from 8 hclk cycles on 1, in 40
         ATB reset released later sets it (8.4).                                                                                                   rounds a run, both levels, seeds 1 to 4.

@@ -1489,7 +1489,8 @@ module joigny_te_reset_faults_tb;
   // so every traced bundle is held back and lost whole. A placement sends one
   // bundle at R after a quiet spell and ends the data phase of a clear at
   // H0, the hclk edge that follows core_clk edge R + d. The distance H0 - R
-  // is d, the bench's edge count at H0 less R.
+  // is judged as a time in core_clk periods, d and a fraction; a time of
+  // exactly 11 or 64 periods may count on either side (port behaviour 7.3).
   localparam int CLEAR_QUIET    = 96;
   localparam int CLEAR_NEAREST  = 6;
   localparam int CLEAR_FARTHEST = 16;
@@ -1527,9 +1528,9 @@ module joigny_te_reset_faults_tb;
       window_round(CLEAR_FAR, 1'b1, phase, full, last_loss);
       window_round(CLEAR_FAR, 1'b0, phase, full, last_loss);
     end
-    for (int distance = CLEAR_LIMIT - 1; distance <= CLEAR_LIMIT; distance++)
-      if (!clear_reached.exists(distance))
-        fail($sformatf("placement H0 - R = %0d never reached", distance));
+    for (int whole = CLEAR_LIMIT - 1; whole <= CLEAR_LIMIT; whole++)
+      if (!clear_reached.exists(whole))
+        fail($sformatf("no placement with H0 - R from %0d to %0d core_clk cycles", whole, whole + 1));
 
     // The restart after the drain must carry OVERFLOW, which shows that every
     // placement was made in the overflow wait
@@ -1612,10 +1613,10 @@ module joigny_te_reset_faults_tb;
     if (written() != full)
       setup_fail($sformatf("%0d bytes written in the overflow wait", written() - full));
 
-    // Port behaviour, section 7.3
-    if (!with_bundle || measured > CLEAR_OPEN_TO)
+    // Port behaviour, section 7.3, with H0 - n as the time n periods before H0
+    if (!with_bundle || cycles > real'(CLEAR_OPEN_TO))
       expected = 0;
-    else if (measured <= CLEAR_LIMIT)
+    else if (cycles < real'(CLEAR_LIMIT))
       expected = 1;
     else
       expected = -1;
@@ -1638,7 +1639,7 @@ module joigny_te_reset_faults_tb;
                      where, phase, first[1], later[1], CLEAR_LATER, expected));
     end
     if (with_bundle)
-      clear_reached[measured]++;
+      clear_reached[int'($floor(cycles))]++;
     $display("PLACEMENT %s: %s, R = %0d, H0 %0d ps after edge %0d, phase %0d, OVERFLOWED %0d before, %0d after the copy, %0d later, expected %s: %s",
              case_name, where, last_loss, offset, n, phase, prior[1], first[1], later[1],
              expected < 0 ? "0 or 1" : $sformatf("%0d", expected), verdict);
