@@ -2,7 +2,7 @@
 # status_cases.mk : Directed cases of OVERFLOWED at the AHB side
 # ============================================================================
 
-.PHONY: clear_window_test first_read_test
+.PHONY: clear_window_test clear_window_fail_once first_read_test
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -92,3 +92,39 @@ first_read_test:
 	$(call check_inputs,first_read_test,$(STATUS_CASES_RTL_LIST) $(RESET_FAULTS_TB_LIST) $(ICG_MODEL) $(FIRST_READ_CASES))
 	$(call status_cases_sim,first_read_test,$(FIRST_READ_CASES),-f $(STATUS_CASES_RTL_LIST) $(ICG_MODEL),$(FIRST_READ_DIR)/rtl)
 	$(call status_cases_judge,first_read_test,$(FIRST_READ_CASES),$(FIRST_READ_DIR)/rtl)
+
+# ----------------------------------------------------------------------------
+# Judge seen failing
+# ----------------------------------------------------------------------------
+# A copy of the bench whose window for 1 ends 12 core_clk periods before H0,
+# one more than port behaviour 7.3, must fail every seed on the placements
+# at 11 edges and only on them
+CLEAR_WINDOW_BAD_DIR = $(CLEAR_WINDOW_DIR)/fail_once
+CLEAR_WINDOW_BAD_ERROR = ^ERROR [0-9]*: clear_window_held_back: H0 - R = 11 (11\.[0-9]* core_clk cycles), phase [0-7]: OVERFLOWED read 0 after the copy
+
+clear_window_fail_once:
+	$(call check_inputs,clear_window_fail_once,$(STATUS_CASES_RTL_LIST) $(RESET_FAULTS_TB_LIST) $(ICG_MODEL) $(CLEAR_WINDOW_CASES))
+	@rm -rf $(CLEAR_WINDOW_BAD_DIR) && mkdir -p $(CLEAR_WINDOW_BAD_DIR)
+	@bench=$$(grep 'reset_faults_tb\.sv$$' $(RESET_FAULTS_TB_LIST)); \
+	if [ -z "$$bench" ] || [ ! -r "$$bench" ]; then \
+	    echo "clear_window_fail_once: FAIL: no bench in $(RESET_FAULTS_TB_LIST)"; exit 1; fi; \
+	sed -e 's/^\(  localparam int CLEAR_LIMIT *= \)11;$$/\112;/' $$bench > $(CLEAR_WINDOW_BAD_DIR)/bench.sv; \
+	if cmp -s $$bench $(CLEAR_WINDOW_BAD_DIR)/bench.sv; then \
+	    echo "clear_window_fail_once: FAIL: window limit not found in $$bench"; exit 1; fi; \
+	sed -e "s|^$$bench\$$|$(CLEAR_WINDOW_BAD_DIR)/bench.sv|" $(RESET_FAULTS_TB_LIST) > $(CLEAR_WINDOW_BAD_DIR)/files.f
+	@$(MAKE) --no-print-directory clear_window_test RESET_FAULTS_TB_LIST=$(CLEAR_WINDOW_BAD_DIR)/files.f \
+	    CLEAR_WINDOW_DIR=$(CLEAR_WINDOW_BAD_DIR) > $(CLEAR_WINDOW_BAD_DIR)/make.log 2>&1; \
+	runs=0; bad=0; \
+	for seed in $(STATUS_CASES_SEEDS); do \
+	    log=$(CLEAR_WINDOW_BAD_DIR)/rtl/clear_window_held_back_s$$seed.log; runs=$$((runs + 1)); \
+	    errors=$$(grep -c '^ERROR' $$log 2>/dev/null || true); \
+	    expected=$$(grep -c '$(CLEAR_WINDOW_BAD_ERROR)' $$log 2>/dev/null || true); \
+	    if [ "$$(tail -1 $$log 2>/dev/null)" = "BENCH PASS" ] || [ "$${errors:-0}" -eq 0 ]; then \
+	        echo "clear_window_fail_once: seed $$seed: FAIL: passed with the wider window"; bad=$$((bad + 1)); \
+	    elif [ "$$errors" != "$$expected" ]; then \
+	        echo "clear_window_fail_once: seed $$seed: FAIL: $$((errors - expected)) errors of another kind"; bad=$$((bad + 1)); \
+	    else \
+	        echo "clear_window_fail_once: seed $$seed: PASS: $$errors errors, all at H0 - R = 11 edges"; fi; \
+	done; \
+	test $$bad -eq 0 || exit 1; \
+	echo "clear_window_fail_once: PASS: the wider window fails $$runs of $$runs seeds"
