@@ -73,10 +73,12 @@ LEVELS         = joigny_te joigny_te_lite
 # Directed tests of each level beyond the gate tests
 LEVEL_TESTS_joigny_te      = atb_loss_test atb_loss_gates unit_tests mutant_proof bench_compare \
                              reset_min_test reset_min_gates reset_min_fault_sweep \
-                             reset_faults_test reset_faults_gates reset_order_test first_read_test
+                             reset_faults_test reset_faults_gates reset_order_test first_read_test \
+                             clear_window_test clear_window_fail_once
 LEVEL_TESTS_joigny_te_lite = atb_loss_test atb_loss_gates unit_tests mutant_proof bench_compare \
                              reset_min_test reset_min_gates reset_min_fault_sweep lite_tests lite_gates \
-                             reset_faults_test reset_faults_gates reset_order_test first_read_test
+                             reset_faults_test reset_faults_gates reset_order_test first_read_test \
+                             clear_window_test clear_window_fail_once
 
 # Hand-off views of each level are labelled with the run's name
 SIGNOFF_RUN ?= release

@@ -117,16 +117,17 @@ step gate_tests_lite make --no-print-directory gate_activity trace_off_test rand
 # each also run once on the faulty copy that it must fail. The reset case
 # passes on its copy at the minimum (a listed miss), so the copy is judged by
 # its shortest length. The reset faults must fail on the release 4.1 RTL.
-# The clear window case of OVERFLOWED, a listed miss, stays out.
+# The clear window case must fail with its window one period wider.
 step directed    make --no-print-directory atb_loss_test unit_tests mutant_proof reset_min_test reset_faults_test \
-                   reset_order_test first_read_test THREADS="$THREADS"
+                   reset_order_test first_read_test clear_window_test THREADS="$THREADS"
 step directed_lite make --no-print-directory atb_loss_test unit_tests mutant_proof reset_min_test lite_tests \
-                   reset_faults_test reset_order_test first_read_test DESIGN=joigny_te_lite THREADS="$THREADS"
+                   reset_faults_test reset_order_test first_read_test clear_window_test DESIGN=joigny_te_lite \
+                   THREADS="$THREADS"
 step fail_once   make --no-print-directory atb_loss_fail_once unit_tests_fail_once mutant_proof_fail_once \
                    lite_tests_fail_once reset_min_fault_sweep reset_faults_fail_once \
-                   reset_order_fail_once THREADS="$THREADS"
-step fail_once_lite make --no-print-directory reset_min_fault_sweep reset_faults_fail_once DESIGN=joigny_te_lite \
-                   THREADS="$THREADS"
+                   reset_order_fail_once clear_window_fail_once THREADS="$THREADS"
+step fail_once_lite make --no-print-directory reset_min_fault_sweep reset_faults_fail_once clear_window_fail_once \
+                   DESIGN=joigny_te_lite THREADS="$THREADS"
 collect flows
 
 # The layouts of the release 4.2 sign-off run, byte for byte
