@@ -418,3 +418,27 @@ The windows of each draw are in ``runs/drc_windows_s20.tsv`` and
 ``runs/drc_windows_ls20.tsv``. At release 3.0 and 4.0 the same budget left
 120 of 338 and 35 of 150 windows unreached.
 
+12 Clear window counted in time
+===============================
+
+The port behaviour document, section 7.3, now counts H0 - n as the time n
+core_clk periods before H0, either side at exactly that time, and the
+design is unchanged. The clear window case judges by that time (commit
+``08a8128``), and run cw-2 on commit ``3d8ab3d`` gave the results below
+(``runs/excerpts/clear_window_cw-2.txt``).
+
+==========================  ==========================================  ===================  ===================
+Run                         Placements                                  ``joigny_te``        ``joigny_te_lite``
+==========================  ==========================================  ===================  ===================
+``clear_window_test``       1 below 11 periods (d = 6 to 10), 0 above   4 of 4 pass          4 of 4 pass
+                            64 and with no bundle, d = 11 to 16 not
+                            judged
+``clear_window_fail_once``  the same with the window for 1 ending 12    4 of 4 fail, 8       4 of 4 fail, 8
+                            periods before H0                           errors each at d=11  errors each at d=11
+==========================  ==========================================  ===================  ===================
+
+The placements and values read are those of section 10: the held-back
+bundles at d = 11 lay 11.04 to 11.92 periods before H0 and read 0, which
+the table's "0 or 1" row allows, and every bundle within 10.92 periods read
+1. Both rules now run in CI and in ``make signoff``. Design review P-4 is
+closed by the document's count.

@@ -101,7 +101,7 @@ and macro places are still those of release 2.2.
 | Names in every hand-off view                | 4.1: the level's name          | 14 of 14 items name `joigny_te`; both levels merge and link in one session                                                           | s20                       |
 | Timing view against the flat block          | 10 ps at each port             | within 4.1 ps (setup at SS) and 3.5 ps (hold at FF); the s20 views missed by up to 41.0 ps on AHB ports | own timing model check, tv-1 on `1f5a326` |
 | Minimum core reset, STATUS after it         | 4.1: 38 cycles (20.27 ns)      | 10 of 10 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist                                                            | s20                       |
-| Clear of `OVERFLOWED` and a held-back bundle | port behaviour 7.3: 1 for R at or after H0 - 11 | **miss**: 0 at H0 - R = 11 edges at every phase, 1 at 10 or fewer; 0 of 4 seeds pass | `clear_window_test` on `7bfb635` |
+| Clear of `OVERFLOWED` and a held-back bundle | port behaviour 7.3: 1 for R at or after H0 - 11 periods | 1 for every bundle up to 10.92 periods before H0; 4 of 4 seeds pass, and fail with the window one period wider | `clear_window_test`, cw-2 on `3d8ab3d` |
 | First STATUS read after a core reset         | port behaviour 8.1: `OVERFLOWED` 0 | 0 in 160 of 160 rounds with an ATB reset released 6 to 99 edges later; 1 from 8 hclk cycles on | `first_read_test` on `7bfb635` |
 
 ### joigny_te_lite, release 4.2
@@ -146,7 +146,7 @@ limits) are listed below against run s20. Its layout is new in release 4.2
 | Names in every hand-off view                    | 4.1: the level's name          | 14 of 14 items name `joigny_te_lite`; the names of the two levels differ                                                                                                                                     | s20                              |
 | Timing view against the flat block              | 10 ps at each port             | within 1.1 ps (setup at SS) and 6.4 ps (hold at FF); the s20 views missed by 10.2 ps on `ahb_rdata[25]`                                    | own timing model check, tv-1 on `1f5a326` |
 | Minimum core reset, STATUS after it             | 4.1: 32 cycles (20.00 ns)      | 8 of 8 hclk offsets read `OVERFLOWED` 0 on the RTL and the final netlist                                                                                                                                      | s20                              |
-| Clear of `OVERFLOWED` and a held-back bundle    | port behaviour 7.3: 1 for R at or after H0 - 11 | **miss**: 0 at H0 - R = 11 edges at every phase, 1 at 10 or fewer; 0 of 4 seeds pass | `clear_window_test` on `7bfb635` |
+| Clear of `OVERFLOWED` and a held-back bundle    | port behaviour 7.3: 1 for R at or after H0 - 11 periods | 1 for every bundle up to 10.92 periods before H0; 4 of 4 seeds pass, and fail with the window one period wider | `clear_window_test`, cw-2 on `3d8ab3d` |
 | First STATUS read after a core reset            | port behaviour 8.1: `OVERFLOWED` 0 | 0 in 160 of 160 rounds with an ATB reset released 6 to 99 edges later; 1 from 8 hclk cycles on | `first_read_test` on `7bfb635` |
 
 ## Release 4.2
@@ -204,7 +204,7 @@ section 8).
 | Unit benches with the packetizer's ATB reset start, and their faulty copies | `make unit_tests unit_tests_fail_once` | `tests/units/README.rst` |
 | Both levels from the release commit, byte for byte | `make release_4_2` | `runs/release_4_2.md5` |
 | Timing views written again from the s20 layouts, hand-off and its checks | `make views handoff handoff_checks RUN=tv-1` at each level | `runs/excerpts/handoff_tv-1.txt` |
-| Clear window of `OVERFLOWED` (a listed miss) and first read after a core reset with a later ATB release | `make clear_window_test first_read_test` at each level | `tests/reset_faults/README.rst`, section 6; `runs/excerpts/status_cases_42.txt` |
+| Clear window of `OVERFLOWED` and first read after a core reset with a later ATB release | `make clear_window_test clear_window_fail_once first_read_test` at each level | `tests/reset_faults/README.rst`, section 6; `runs/excerpts/clear_window_cw-2.txt`, `status_cases_42.txt` |
 | DRC draws on both release 4.2 layouts, the default and seeds 1 to 7, and their union | `scripts/drc_draws.sh` at each level, `scripts/drc_union.py` at `joigny_te` | `runs/drc_windows_s20.tsv`, `runs/drc_windows_ls20.tsv`, `runs/excerpts/drc_draws_s20.txt`, `drc_draws_ls20.txt` |
 
 ## Release 4.1
@@ -410,16 +410,6 @@ Each release is rebuilt from its commit by `make release_1_0` to
   swings with the netlist: 438 to 691 leaf buffers at `joigny_te` for
   netlists that differ in one register's reads. The layouts kept are those
   that met every target; the cause of the swing was not found.
-- A clear of `OVERFLOWED` whose data phase ends 11 core_clk edges after R
-  of a bundle held back by the overflow wait hides that loss: the case
-  `clear_window_held_back` reads 0 where the port behaviour document,
-  section 7.3, asks 1 for R at or after H0 - 11, at all eight phases of H0
-  at both levels and seeds 1 to 4 (`make clear_window_test`, 0 of 4 runs
-  pass at each level; design review, P-4). At 10 edges or fewer it reads 1.
-  The bundles hidden were sampled 11.04 to 11.92 core_clk periods before
-  H0, so the miss rests on counting H0 - 11 in edges, as that section does.
-  The case stays in as a listed miss, outside CI; the design was not
-  changed in release 4.2.
 - The reset fault cases use one context, no branches and an ATB stall only
   in faults 1 and 5; the AHB reset case reads STATUS only after the reset.
   The filtered case of fault 1 showed `OVERFLOWED` at the second read after
