@@ -252,6 +252,8 @@ cw-1       7bfb635  clear window and first read cases of              clear wind
                     OVERFLOWED, RTL, seeds 1 to 4, both levels        H0 - R = 11 edges); first read 4 of 4
 drc-s20    59379c6  DRC draws, default and seeds 1 to 7, on the s20   all pass, no marker outside the stock       Release 4.2
                     layouts of both levels                            rules; 124 of 338 and 38 of 150 unreached
+mut-5      3f34486  sign-off mutants of joigny_te tried again with    25 of 30, mutants open; survivor 22's       Release 4.2
+                    sign-off 1.6d                                     proof still stopped at 20 s of CPU
 cw-2       3d8ab3d  clear window case judged by time, and the same    4 of 4 pass a level (1 up to 10.92          Release 4.2
                     case with its window one period wider             periods); the wider window fails 4 of 4
 =========  =======  ================================================  ==========================================  ===================

@@ -67,7 +67,7 @@ and macro places are still those of release 2.2.
 
 | Target                                      | Limit                          | Measured                                                             | Run                       |
 |---------------------------------------------|--------------------------------|----------------------------------------------------------------------|---------------------------|
-| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF FAIL`: 28 passed, mutants failed (25 of 30 caught); `SIGNOFF OPEN` with the miss in `tb/pending` as a `tool:` row (mutants open in mut-4), `make mutant_proof` standing in | s20, mut-4 on `59379c6` |
+| Sign-off verdict                            | `SIGNOFF PASS`                 | `SIGNOFF FAIL`: 28 passed, mutants failed (25 of 30 caught); `SIGNOFF OPEN` with the miss in `tb/pending` as a `tool:` row (mutants open in mut-4, and in mut-5 with sign-off 1.6d), `make mutant_proof` standing in | s20, mut-4 on `59379c6`, mut-5 on `3f34486` |
 | core_clk, enc_clk, atb_clk periods (func)   | 3.0: 0.5333, 1.0667, 2.1333 ns | 0.5333 ns core_clk; uncertainty 16, 32, 64 ps; sdc check passes      | s20                       |
 | Setup at SS, func, shift, capture           | slack >= 0                     | +15.6 ps, gating checks included                                     | s20                       |
 | Hold at SS and FF, every mode               | slack >= 0, 8 ps uncertainty   | +5.9 ps, with hold between hclk and core_clk in shift and capture   | s20                       |
@@ -390,7 +390,8 @@ Each release is rebuilt from its commit by `make release_1_0` to
   any input, since 16 is even. Sign-off's own proof command decides it
   equal when given 69 s of CPU (run p22), but sign-off stops that proof at
   20 s of CPU on a block of this size and counts a survivor, and its
-  `patience` setting did not raise that limit (mut-2). The pending row in
+  `patience` setting did not raise that limit (mut-2). Tried again with
+  sign-off 1.6d (mut-5), the proof stopped at the same limit. The pending row in
   `tb/pending` therefore starts with `tool:`, and `make mutant_proof`, which
   proves the change equal on the unit and fails on a copy that differs,
   stands in. The other survivors are the short-period bound of 63 read as
