@@ -342,7 +342,7 @@ p22      1f5a326  sign-off's own proof command for survivor 22, from a       net
                   third such run, with a CPU limit of 600 s
 mut-4    59379c6  as mut-1, with the ``tool:`` row in ``tb/pending``          ``OPEN mutants``, 25 of 30, the row read
 mut-5    3f34486  as mut-4, with sign-off 1.6d                               ``OPEN mutants``, 25 of 30; the proof
-                                                                            still stopped at 20 s of CPU
+                                                                             still stopped at 20 s of CPU
 =======  =======  ========================================================  ==========================================
 
 Sign-off's help states that ``patience`` multiplies every tool's time-out,
