@@ -444,3 +444,8 @@ bundles at d = 11 lay 11.04 to 11.92 periods before H0 and read 0, which
 the table's "0 or 1" row allows, and every bundle within 10.92 periods read
 1. Both rules now run in CI and in ``make signoff``. Design review P-4 is
 closed by the document's count.
+
+A CI trial on a fresh clone of ``048d772`` (``.ci/run`` beside the lock,
+empty home folder, machine otherwise idle) gave 26 passed and 0 failed in
+about 23 minutes, with ``clear_window_test`` in the directed steps and
+``clear_window_fail_once`` in the fail-once steps of both levels.
